@@ -1,0 +1,175 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : faults found in the plan and their fixes
+.. ---------------------------------------------------------------------------
+
+=======================================
+PIMC Uplink PIM Canceller: Plan Review
+=======================================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, working concrete cases through it. A second
+reading of the plan and the requirements added cases P1 to P6. Every fault is
+fixed in the specification and the model. The table below gives each case,
+its severity, the fix and the test or run that covers it. Runs are those of
+the test plan (doc/verification.rst).
+
+2 Findings
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Skid buffers accept the next receive beat as soon as they have room, so
+       in a sustained stream a beat waits 8 to 17 cycles for its slot and the
+       latency reaches 23 to 32 cycles.
+     - serious
+     - Receive and transmit beats accepted together by one registered ready,
+       only when a slot can start. Latency is a constant 16 cycles.
+     - ``workload`` (``FIGURE latency_cycles``), ``stalls``
+   * - R2
+     - A change of the active set reshuffles lanes through the live bank, and
+       an in-flight update computed for the old candidate lands on the new one.
+     - serious
+     - Kept candidates keep their lanes. Entering coefficients are staged
+       before one switch sample. Outgoing ones take their last update in the
+       staging register and are written back after it.
+     - ``swap``, model tests at K = 6 and 12
+   * - R3
+     - Restore takes the newest checkpoint, which a slow divergence has already
+       reached. An empty ring restores unknown words, and a freeze during a
+       checkpoint write restores a half-written entry.
+     - serious
+     - A checkpoint is good only when complete and followed by a clean monitor
+       window. A freeze abandons a partial checkpoint. Entry 0 is written as
+       zeros at reset.
+     - ``restore``
+   * - R4
+     - Spectrum read-modify-writes are not atomic. A host baseline write and a
+       power update to one word overwrite each other, and the window scan
+       races the next window's subcarriers.
+     - serious
+     - One spectrum controller performs every read-modify-write whole.
+       ``s_fft_tready`` stays low from the window-ending beat to the end of
+       the scan.
+     - ``spectrum``
+   * - R5
+     - Registers behind clock gates whose enable is low or unknown in reset
+       never see an edge, so the synchronous reset misses them.
+     - serious
+     - The synchronized reset is ORed into every gate enable. Ring pointers
+       and valid bits are on ungated clocks.
+     - four-state reset simulation, gate-level runs from random starts
+   * - R6
+     - The kit's SRAM models OR each write into the old word and start
+       unknown, so clearing leaves unknowns and the delay line wrap stores two
+       samples ORed.
+     - serious
+     - The project's own models of both macros, in which a write replaces the
+       word.
+     - ``delay`` (``D`` = 512 past the wrap)
+   * - R7
+     - The update basis ``b(n)`` has left the bank or moved by the time
+       ``e(n)`` exists.
+     - minor
+     - Update basis register in every lane.
+     - bit-exact comparison in every run
+   * - R8
+     - Gating the update registers on odd samples stops the update, which runs
+       in a later slot.
+     - minor
+     - Update gate enabled from the update pipeline's own valid bits.
+     - gate-level runs of the bench
+   * - R9
+     - A write acknowledged just before ``rst_n`` alone is performed again,
+       because the host still holds ``reg_req``.
+     - minor
+     - The front end withdraws its crossing request on the acknowledge, and the
+       ``clk``-side acknowledge level has no reset and clears itself.
+     - ``resets``
+   * - R10
+     - A saturated receive burst trips every sample, each trip restarts a
+       restore, and the register port starves.
+     - minor
+     - A trip while frozen starts nothing. Phase 8 of every slot is reserved
+       for the host on the coefficient SRAM.
+     - ``saturate``, ``regs``
+   * - R11
+     - A host read of an active candidate's live-bank word is stale, and a
+       write is overwritten at the next write-back.
+     - minor
+     - Such a read returns the lane's coefficient. Live-bank writes are
+       performed only while frozen.
+     - ``regs``, ``restore``
+   * - R12
+     - The lane quadrants start near 66% utilization while the southwest
+       quadrant holds 30%.
+     - minor
+     - Each branch takes half of the southwest quadrant, and banks and lanes
+       are placed nearest the elbow.
+     - floorplan check per region, placement pictures in runs/
+   * - R13
+     - The estimate places 61,000 to 66,000 cells at K = 8, and only K = 6
+       comes near 50,000.
+     - minor
+     - K is set from the first synthesis.
+     - first synthesis run record
+   * - R14
+     - With ``scan_en`` held at 1 in the flow, no edge passes the clock gates,
+       so shift-mode hold behind them is never repaired.
+     - minor
+     - The flow's constraints leave ``scan_en`` free, and only sign-off's shift
+       mode holds it.
+     - sign-off timing, shift mode at the fast corner
+   * - P1
+     - A group that has cancelled well falls below its threshold, is dropped
+       at the next window end, and comes back a window later, so the noise
+       floor rises and falls.
+     - serious
+     - The threshold admits a group and gates its updates only. An admitted
+       group stays until its largest coefficient falls below its release
+       threshold or a higher-priority group needs its lanes.
+     - ``swap``
+   * - P2
+     - With a window of 7,000 samples and an interval of 1,000, the write at
+       14,500 replaces the only good checkpoint.
+     - serious
+     - The checkpoint writer skips the entry of the newest good checkpoint.
+     - ``restore``, model test of the ring
+   * - P3
+     - A core reset clears a transmit beat held one slot early, so receive
+       ``n + 1`` is paired with transmit ``n + 2`` after it, by chance.
+     - serious
+     - No transmit beat is held: both beats are accepted in one cycle.
+     - ``resets``, ``stalls``
+   * - P4
+     - A pending lane write-back puts a diverged coefficient back after a
+       restore, and a staged value enters a lane after it.
+     - serious
+     - A trip cancels every swap-engine action from slot ``T + 2``, including
+       a later switch and every pending write-back.
+     - ``restore`` (a trip right after a switch)
+   * - P5
+     - The end of a freeze is undefined, and a live-bank write while adapting
+       is never acknowledged, which hangs the register port.
+     - serious
+     - A trip's freeze ends by itself at ``T + 8``. A host freeze bit. A refused
+       write is acknowledged at once, discarded and flagged.
+     - ``restore``
+   * - P6
+     - A reset of one domain clears crossing data that the other domain is
+       still sampling, so a wrong word is written or zero is returned as data.
+     - serious
+     - Held request fields and held read data have no reset and are loaded
+       only for a new access. ``reg_rst_n`` is held longer than the longest
+       access.
+     - ``resets`` (a reset in each cycle of a register transfer)

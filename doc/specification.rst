@@ -1,0 +1,700 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : PIMC uplink PIM canceller specification
+.. ---------------------------------------------------------------------------
+
+=========================================
+PIMC Uplink PIM Canceller: Specification
+=========================================
+
+1 Design
+========
+
+The PIMC block removes transmit intermodulation and leakage from two receive
+branches (RX0, RX1) of an FDD radio front end. It models the interference
+from the two transmit branches (TX0, TX1) with odd-order memory-polynomial
+bases, subtracts K weighted bases from each receive sample, and adapts the
+weights by gated NLMS. A residual spectrum per resource block (RB) decides
+which orders and transmit branches take part, and a divergence monitor
+freezes adaptation and restores a checkpoint when the canceller makes the
+residual worse.
+
+The block is one flat ASAP7 hard macro, top module ``pimc``. The core clock
+``clk`` runs at 1105.92 MHz, nine times the 122.88 Msps sample rate, and
+every unit works on a 9-cycle sample slot. The register port runs on
+``reg_clk`` at 245.76 MHz, asynchronous to ``clk``. The ports, registers and
+reset behaviour are given in the interface specification (doc/interface.rst).
+
+The Python model in ``model/`` is the bit-exact definition of every port's
+behaviour. Where this document and the model disagree, the disagreement is a
+fault of one of them and is fixed, not tolerated.
+
+1.1 Parameters
+--------------
+
+The table below lists the sizing parameters.
+
+=====================  =======  ==============================================
+Parameter              Value    Meaning
+=====================  =======  ==============================================
+``K``                  6        active coefficient lanes per receive branch
+                                (architecture accepts 6 to 12; Section 13)
+``NUM_CANDIDATES``     24       3 orders x 2 TX branches x 4 memory taps
+``NUM_GROUPS``         6        3 orders x 2 TX branches
+``NUM_RB``             273      resource blocks of a 100 MHz carrier
+``DELAY_MAX``          512      longest transmit delay in samples
+``SLOT_CYCLES``        9        clock cycles per sample slot
+=====================  =======  ==============================================
+
+2 Arithmetic
+============
+
+All values are two's complement integers at a stated binary scale. Products
+and sums are kept at full width until a width shrinks. Every shrink rounds
+half up and saturates, using the two operators below.
+
+``rnd(x, s)``
+   ``floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1``, and ``x`` for ``s = 0``.
+   This is an arithmetic right shift after adding half an LSB, so ties round
+   towards plus infinity for both signs.
+
+``sat_s(x, w)`` and ``sat_u(x, w)``
+   ``x`` clamped to the signed range ``[-2^(w-1), 2^(w-1)-1]`` or the
+   unsigned range ``[0, 2^w - 1]``.
+
+The formats are the following.
+
+===================  ======  =========  ==================================
+Quantity             Width   Scale      Notes
+===================  ======  =========  ==================================
+IQ sample (I or Q)   16      2^-15      Q1.15, receive, transmit, residual
+basis (I or Q)       18      2^-16      signed, range [-2, 2)
+magnitude terms      18      2^-16      unsigned ``a2``, ``a4``
+coefficient (I, Q)   20      2^-19      signed Q1.19, range [-1, 1)
+basis power ``P``    20      2^-16      unsigned leaky average
+spectrum power       32      2^-22      unsigned, per RB and branch
+===================  ======  =========  ==================================
+
+A complex value ``z`` has parts ``z.i`` and ``z.q``. Every formula below
+applies its rounding to each part separately.
+
+3 Sample slot and streams
+=========================
+
+3.1 Accepting a sample
+----------------------
+
+A sample ``n`` is one receive beat (RX0 and RX1) and one transmit beat (TX0
+and TX1), accepted in the same cycle. ``s_rx_tready`` and ``s_tx_tready`` are
+one registered signal. It is high for exactly one cycle, and only when all of
+the following held in the cycle before:
+
+* ``s_rx_tvalid`` and ``s_tx_tvalid`` were both high,
+* the slot engine will be idle or in phase 8 in the cycle of the accept,
+* the output has credit for one more residual beat (Section 3.3),
+* the clock domain is out of reset and the memories are cleared.
+
+Because AXI4-Stream keeps TVALID and TDATA stable until the transfer, the
+accept happens in that cycle. No TREADY depends combinationally on any
+TVALID. Accepting both beats together means that a reset can never leave a
+held transmit beat behind, so receive sample ``n`` is always paired with the
+transmit sample accepted with it.
+
+The sample index ``n`` counts accepted pairs from 0 after the memories are
+cleared (32 bits, wrapping). Sample ``n`` is an *update sample* when ``n`` is
+even.
+
+3.2 Slot phases
+---------------
+
+Slot ``n`` starts in the cycle after sample ``n`` is accepted and lasts nine
+cycles, phases 0 to 8. The next slot can start in the cycle after phase 8, so
+one sample per branch leaves every nine cycles in a sustained stream, for
+every ``K``. If no sample is accepted, the slot engine is idle and every
+per-slot activity (Sections 6 to 9) waits.
+
+Every event of this specification is placed either in a slot (it happens at a
+fixed phase of that slot) or relative to the accept cycle ``A(n)`` of sample
+``n``. Events placed in a slot depend only on sample indices, so input stalls
+never change a result.
+
+3.3 Latency and output
+----------------------
+
+The residual of sample ``n`` is formed in the residual register at
+``A(n) + 14`` and is offered on ``m_res`` at ``A(n) + 16`` when the output
+queue is empty. The table below gives the budget.
+
+=========================================================  ======
+Step                                                       Cycles
+=========================================================  ======
+Accept to slot start                                       1
+Bank swap offset (bases of sample ``n`` formed in slot
+``n - 1``)                                                 3
+Basis latch and four lane products, two-stage multiplier   6
+Lane accumulate                                            1
+Adder tree over K lanes                                    2
+Round, subtract, saturate into the residual register       1
+Residual register to ``m_res`` output register             2
+Total                                                      16
+=========================================================  ======
+
+The limit is 21 cycles. The output queue holds four beats. A slot starts only
+when the beats in flight plus the beats queued are fewer than four, so the
+queue never overflows and a stalled ``m_res_tready`` stops accepting after at
+most four samples.
+
+4 Reference path
+================
+
+4.1 Delay line
+--------------
+
+Transmit sample ``x(n)`` (both branches, one 64-bit word) is written into a
+ring of 512 entries at address ``n mod 512`` in slot ``n``. In the same slot
+the delay line reads ``x(n + 1 - D)``, the tap-0 transmit sample of sample
+``n + 1``, in a later cycle than the write. ``D`` is the ``DELAY`` setting
+(1 to 512) sampled at the start of slot ``n``. After reset the ring is
+cleared, so ``x(k)`` for ``k < 0`` reads as zero. Entries with address bit 0
+clear are in DL0 and the others in DL1 (word ``address >> 1``).
+
+4.2 Basis generator
+-------------------
+
+For each transmit branch ``t`` and transmit sample ``x`` the generator forms
+the magnitude terms and three bases:
+
+.. code-block:: text
+
+   a2 = sat_u(rnd(x.i*x.i + x.q*x.q, 14), 18)
+   a4 = sat_u(rnd(a2*a2, 16), 18)
+   b3 = sat_s(rnd(x*a2, 15), 18)          per part
+   b5 = sat_s(rnd(x*a4, 15), 18)          per part
+   b7 = sat_s(rnd(b3*a4, 16), 18)         per part, from the rounded b3
+
+``b7`` is formed from the rounded ``b3``, which keeps the critical chain to
+three multiplier passes.
+
+4.3 Groups and candidates
+-------------------------
+
+The six *groups* are numbered ``g = 2*o + t``, with order index ``o`` (0 for
+third, 1 for fifth, 2 for seventh order) and transmit branch ``t``. Candidate
+``c = 4*g + m`` is group ``g`` at memory tap ``m`` (0 to 3). The basis of
+candidate ``c`` for sample ``n`` is
+
+.. code-block:: text
+
+   b_c(n) = B_g(x_t(n - D - m))
+
+where ``B_g`` is the group's basis function and ``x_t(n - D - m)`` is the
+transmit sample that was the tap-0 sample of sample ``n - m``. Each receive
+branch keeps its own bank, a shift register of taps 0 to 3 of the six groups,
+which shifts once per slot. After reset the bank holds zeros.
+
+4.4 Basis power
+---------------
+
+For every group the block keeps a leaky average ``P_g`` of the tap-0 basis
+power. With ``b = b_{4g}(n)``:
+
+.. code-block:: text
+
+   q_g(n) = sat_u(rnd(b.i*b.i + b.q*b.q, 16), 20)
+   P_g(n) = P_g(n-1) + rnd(q_g(n) - P_g(n-1), 6)          P_g(-1) = 0
+   p_g(n) = index of the most significant one of P_g(n)   (0 when P_g(n) = 0)
+
+``p_g(n)`` is the step exponent of group ``g`` for an update from sample
+``n``. Both branches share the basis power.
+
+5 Canceller
+===========
+
+5.1 Lanes
+---------
+
+Each branch has ``K`` lanes. A lane is either idle or holds one active
+candidate ``c`` and its coefficient ``w`` (20-bit I and Q). Idle lanes add
+nothing. The estimate and residual of sample ``n`` are
+
+.. code-block:: text
+
+   est.i(n) = sum over active lanes of (w.i*b.i - w.q*b.q)       full width
+   est.q(n) = sum over active lanes of (w.i*b.q + w.q*b.i)
+   e(n)     = sat_s(r(n) - rnd(est(n), 20), 16)                   per part
+
+where ``r(n)`` is the receive sample of the branch, ``b = b_c(n)`` and ``w``
+is the lane's coefficient *for sample n* (Section 6.2). A part that saturates
+sets the branch's saturation flag in ``m_res_tuser``.
+
+5.2 Residual output
+-------------------
+
+``m_res_tdata`` carries ``e(n)`` of RX0 in bits 31:0 and of RX1 in bits
+63:32, I in the low half of each. ``m_res_tuser`` is given in the interface
+specification.
+
+6 NLMS update
+=============
+
+6.1 Update formula
+------------------
+
+Only update samples (even ``n``) produce updates. For every lane that holds
+candidate ``c`` of group ``g`` at sample ``n`` and whose update enable is set
+(Section 7.4), the update is
+
+.. code-block:: text
+
+   h.i   = e.i(n)*b.i + e.q(n)*b.q            b = b_c(n), full width
+   h.q   = e.q(n)*b.i - e.i(n)*b.q
+   s     = min(MU + p_g(n), 35)
+   delta = rnd(h, s)                           per part
+   w'    = sat_s(w + delta, 20)                per part
+
+``MU`` is the step setting sampled at the start of slot ``n``. Since ``|h| <
+2^34``, every shift of 35 or more gives ``delta = 0``, so the clamp changes no
+result. The lane keeps ``b_c(n)`` in its own update basis register, because
+the bank has shifted by the time ``e(n)`` exists.
+
+6.2 Landing
+-----------
+
+The update from sample ``n`` is computed in slot ``n + 2`` and *lands* there:
+sample ``n + 3`` is the first whose estimate uses ``w'``, and samples ``n +
+1`` and ``n + 2`` use the old coefficient. No later update can land before it,
+because updates come only from even samples.
+
+The update from sample ``n`` is discarded (it never lands) when the branch is
+frozen at sample ``n`` (Section 8.2). The decision is made from the state at
+sample ``n`` and is carried with the update, so a trip that happens later
+never stops an update whose residual was sound. In the RTL the coefficient
+add, its saturation and the freeze select form a one-cycle loop on the
+coefficient register.
+
+If the lane changed candidate at a switch sample ``S`` with ``n < S <= n +
+2``, the update lands on the outgoing coefficient, which the lane holds in its
+staging register until it is written back (Section 7.5).
+
+7 Residual spectrum and selector
+================================
+
+7.1 Accumulation
+----------------
+
+Every accepted FFT return beat carries the same subcarrier of RX0 (bits 31:0)
+and RX1 (bits 63:32) and its RB index ``rb`` in ``s_fft_tuser``. A beat with
+``rb > 272`` is accepted and discarded. For each branch the power of the
+subcarrier is added to the RB's power field:
+
+.. code-block:: text
+
+   pw       = rnd(d.i*d.i + d.q*d.q, 8)
+   power_rb = sat_u(power_rb + pw, 32)
+
+Each branch's spectrum SRAM holds, in word ``j`` (0 to 136), power and
+baseline of RBs ``2j`` and ``2j + 1`` (Section 10). The spectrum controller
+is the only user of the SRAM and performs every read-modify-write whole, so a
+host write and a power update to one word never overwrite each other.
+
+7.2 Window end and scan
+-----------------------
+
+``s_fft_tlast`` marks the last beat of an FFT symbol. A window is
+``WINDOW_SYMBOLS`` symbols. The beat that carries the window's last TLAST is
+accumulated first, and the scan then starts. ``s_fft_tready`` stays low from
+that beat until the scan has read and rewritten all 137 words, because
+returned subcarriers may arrive in any RB order. The scan ends at most 400
+cycles after the window-ending beat is accepted.
+
+For each RB the scan forms ``ex_rb = max(0, power_rb - baseline_rb)``, adds
+it to the excess ``E_g`` of every group whose range ``RB_LO_g <= rb <=
+RB_HI_g`` contains it, and writes the word back with both power fields zero
+and the baselines unchanged. The scan gives, for every group,
+
+.. code-block:: text
+
+   over_g = GROUP_ENABLE_g and (E_g > 256 * THRESHOLD_g  or  GROUP_FORCE_g)
+
+7.3 Decision
+------------
+
+A scan result is *taken* at the start of the first slot ``N`` that starts
+after the scan has ended, while the swap engine is idle (Section 7.5), no
+checkpoint is being written (Section 8.4) and the branch is not frozen
+(Section 8.2). A result that is waiting when the next scan ends is replaced
+by the new one. At ``N`` the selector forms
+
+.. code-block:: text
+
+   M_g        = largest max(|w.i|, |w.q|) over the lanes holding a candidate of
+                group g at sample N (0 if none)
+   admitted'_g = GROUP_ENABLE_g and (over_g or (admitted_g and M_g >= RELEASE_g))
+   update'_g   = over_g
+
+A group is admitted while its excess is over the threshold, and stays
+admitted, and cancelling, after it has converged, until its largest
+coefficient falls below its release threshold or it is disabled. Its updates
+run only while its excess is over the threshold. The selected list is the
+first ``K`` entries of
+
+.. code-block:: text
+
+   [4*g + m  for g in PRIORITY order if admitted'_g,  for m = 0, 1, 2, 3]
+
+so a higher-priority admitted group takes lanes from a lower one. A candidate
+that stays selected keeps its lane. Entering candidates (selected now, not
+before) take the lanes freed by leaving candidates and the idle lanes, in
+ascending lane order, in the order of the list.
+
+7.4 Update enable
+-----------------
+
+A lane's update enable is ``update_g`` of its candidate's group, and changes
+together with the lane map at the switch sample.
+
+7.5 Swap engine and switch
+--------------------------
+
+A decision taken at slot ``N`` is carried out by the swap engine, which uses
+phases 0 to 3 of each slot on the branch's coefficient SRAM (Section 10):
+
+=============================  =============================================
+Slots                          Action
+=============================  =============================================
+``N + 1`` to ``N + 3``         read the live-bank word of each entering
+                               candidate into its lane's staging register
+``S = N + 4``                  switch: every changed lane exchanges its
+                               coefficient and staging registers, the lane
+                               map, ``admitted``, ``update`` and the update
+                               enables take their new values; sample ``S``
+                               is the first to use them
+``S + 2`` to ``S + 4``         write each outgoing coefficient from its
+                               staging register to its live-bank word
+=============================  =============================================
+
+An outgoing coefficient's last in-flight update lands by slot ``S + 1``
+(Section 6.2), so the write-back carries it. The engine is idle again after
+slot ``S + 4``. A decision that changes no lane still takes effect at ``S``
+and keeps the engine busy until ``S + 4``.
+
+8 Divergence monitor
+====================
+
+8.1 Trips
+---------
+
+Each branch trips on any of the three conditions below. Each has a *trip
+sample* ``T``.
+
+==================  =====================================================  =========
+Trip                Condition                                              ``T``
+==================  =====================================================  =========
+bound               ``max(|e.i(n)|, |e.q(n)|) > BOUND``                    ``n``
+window ratio        window ``j`` ends with ``RATIO != 0`` and              ``(j+1)*2^w``
+                    ``16 * P_res > RATIO * P_rx``
+coefficient         an active lane's coefficient for sample ``m`` has      ``m``
+                    ``max(|w.i|, |w.q|) >= COEF_LIMIT`` (``COEF_LIMIT``
+                    nonzero)
+==================  =====================================================  =========
+
+The monitor window is ``2^w`` samples, ``w`` being ``MON_WINDOW_LOG2``, and
+window ``j`` holds samples ``j*2^w`` to ``(j+1)*2^w - 1``. Its sums are
+
+.. code-block:: text
+
+   P_res = sum of e.i^2 + e.q^2,   P_rx = sum of r.i^2 + r.q^2   (exact)
+
+A trip is *taken* only if the branch is not frozen at ``T``. Several trips
+with one ``T`` are one trip. ``TRIP_COUNT`` counts taken trips, and the
+``m_res_tuser`` trip flag of sample ``T`` is set.
+
+8.2 Freeze
+----------
+
+A branch is frozen at sample ``m`` when the host freeze bit was set at the
+start of slot ``m``, or ``T <= m < T + 8`` for the last trip taken. While
+frozen, updates are discarded (Section 6.2), no trip is taken, no checkpoint
+starts and no scan result is taken. The ``m_res_tuser`` frozen flag of sample
+``m`` shows it.
+
+The bound trip of residual ``e(T)`` is formed at ``A(T) + 14`` and the freeze
+is in effect in the next cycle, well within the 8 cycles that the
+requirements allow, and before the update from ``e(T)`` could land at slot
+``T + 2``. The freeze of a trip ends by itself at sample ``T + 8``, after the
+restore (Section 8.3) has reloaded the lanes, so sample ``T + 8`` is the first
+that adapts again. The host can hold the freeze with its own bit, for example
+to write the live bank.
+
+8.3 Restore
+-----------
+
+A taken trip at ``T`` starts a restore in slot ``T + 2``. At that slot it
+
+* abandons a checkpoint that is being written (it never becomes good),
+* cancels every swap-engine action in slot ``T + 2`` or later, including a
+  switch with ``S >= T + 2`` (the decision is then dropped, and ``admitted``
+  and ``update`` keep their old values) and every pending write-back; a
+  result not yet taken stays waiting,
+* discards updates that would land on an outgoing coefficient.
+
+In slots ``T + 2`` to ``T + 7`` it copies the 24 words of the newest good
+checkpoint into the live bank, four words a slot in candidate order, and
+loads each word whose candidate is in a lane into that lane's staging
+register. At the start of slot ``T + 8`` every active lane takes its staged
+value, so sample ``T + 8`` uses the restored coefficients.
+
+8.4 Checkpoints
+---------------
+
+A checkpoint of all 24 candidates starts at every sample ``n`` that is a
+nonzero multiple of ``CKPT_INTERVAL`` (0 disables checkpoints) when the
+branch is not frozen at ``n``, no checkpoint is being written and the swap
+engine is idle. Otherwise that checkpoint is skipped. Because a decision is
+never taken while a checkpoint is written, no candidate changes lane during a
+checkpoint. It uses
+phases 4 to 7, two words a slot: word ``c`` is written in slot ``n + 1 +
+floor(c/2)``. Its value is the coefficient that the lane holding ``c`` uses
+for the sample of that slot, or the live-bank word if ``c`` is in no lane.
+The checkpoint is complete at the end of slot ``n + 12``.
+
+The ring has eight entries (0 to 7). A checkpoint goes into the entry after
+the last one written, skipping the entry of the newest good checkpoint, so a
+good checkpoint always remains. An entry is marked not good when a write into
+it starts.
+
+A complete checkpoint becomes *good* at the end of the first monitor window
+that starts after it is complete and in which no trip is taken (a trip with
+``T`` from the window's first sample to one past its last sample counts).
+Goodness is updated at the start of slot ``(j+1)*2^w + 2`` for window ``j``,
+before a restore in that slot chooses its checkpoint. After reset entry 0
+holds zeros and is the newest good checkpoint, and the next checkpoint goes
+into entry 1.
+
+9 Register port crossing
+========================
+
+The front end in the ``reg_clk`` domain captures ``reg_addr``, ``reg_we`` and
+``reg_wdata`` when it accepts ``reg_req`` and holds them while the request
+crosses. The crossing request is a level of the front end's own, raised on
+accept and withdrawn as soon as the synchronized acknowledge is seen, so a
+request that the host still holds is never performed twice. It reaches the
+``clk`` domain through a two-flop synchronizer, and the held fields cross as
+qualified data. The ``clk`` domain performs the access, loads the held read
+data and raises its acknowledge level, which crosses back the same way. The
+acknowledge falls when the synchronized request is low.
+
+The held request fields and the held read data have no reset and are loaded
+only for a new access, so a reset of one domain never changes data that the
+other is still sampling. The acknowledge level in the ``clk`` domain has no
+reset either: it follows ``ack' = req_sync and (ack or done)``, so it clears
+itself whenever the request is low, and a reset of the ``clk`` domain alone
+neither repeats nor loses an acknowledge. The front end accepts a new request
+only when the synchronized acknowledge is low.
+
+10 Memories
+===========
+
+10.1 Contents
+-------------
+
+The six SRAMs are the kit's single-port macros, without a write mask, behind
+the wrappers ``pimc_sram_256x64`` and ``pimc_sram_256x128``.
+
+========  ===================  ==================================================
+Instance  Macro                Contents
+========  ===================  ==================================================
+DL0, DL1  ``fakeram_256x64``   transmit ring, word ``{TX1, TX0}``, Section 4.1
+SP0, SP1  ``fakeram_256x128``  word ``j``: bits 31:0 power of RB ``2j``, 63:32
+                               its baseline, 95:64 power of RB ``2j+1``, 127:96
+                               its baseline; words 0 to 136
+CK0, CK1  ``fakeram_256x64``   words 0 to 23: live bank, candidate ``c`` in word
+                               ``c``; words 24 to 215: checkpoint entry ``k`` in
+                               words ``24 + 24k`` to ``47 + 24k``; each word
+                               ``{Q[19:0], I[19:0]}`` in bits 39:0, rest zero
+========  ===================  ==================================================
+
+10.2 Rules
+----------
+
+The macro drives unknown read data after a cycle in which its chip enable was
+low, so each wrapper captures read data only in the cycle after a read. No
+unit reads and writes one address in the same cycle, and no result depends on
+read-during-write behaviour, following the discussion of read and write
+enables and transparency in *Memory port enables and transparency* (chat
+log). The kit's simulation models OR each write into the old word, so the
+project has its own models of both macros (``sim/``), with the LEF's pins, in
+which a write replaces the word, read data is unknown in the cycle after a
+write or a cycle with chip enable low, and the array starts unknown.
+
+10.3 Schedule and arbitration
+-----------------------------
+
+Each SRAM has one controller with a fixed schedule, so the wait of every
+requester is bounded.
+
+========  ======================================================================
+SRAM      Schedule
+========  ======================================================================
+DL        write of ``x(n)`` in phase 0 of slot ``n``, read of ``x(n+1-D)`` in
+          phase 1; no other user
+SP        spectrum controller, in priority order: scan, host access, FFT beat.
+          A beat or a host access takes four cycles (read, wait, modify,
+          write). A host access waits at most for one beat and one scan.
+CK        phases 0 to 3: restore or swap engine; phases 4 to 7: restore or
+          checkpoint engine; phase 8 and every cycle with the slot engine
+          idle: host access. A host access waits at most 9 cycles.
+========  ======================================================================
+
+After reset each controller clears its SRAM: DL words 0 to 255 of both
+macros, SP words 0 to 136, CK words 0 to 47 (live bank and checkpoint entry
+0). Clearing takes 256 cycles, and the stream ports stay not ready until it
+ends.
+
+11 Units and hierarchy
+======================
+
+The table below lists the units in data-flow order, with their instance
+names, which the floorplan scripts find by query.
+
+=====================  ==============================  ========================================
+Module                 Instance                        Function
+=====================  ==============================  ========================================
+``pimc_slot``          ``u_slot``                      stream accept, slot phases, sample
+                                                       index, output queue and credit
+``pimc_delay``         ``u_delay`` (``u_dl0``,         transmit ring, Section 4.1
+                       ``u_dl1``)
+``pimc_basis_gen``     ``u_basis_gen``                 Section 4.2
+``pimc_basis_power``   ``u_basis_power``               Section 4.4
+``pimc_basis_bank``    ``gen_branch[b].u_bank``        taps 0 to 3, 24 candidates
+``pimc_lane``          ``gen_branch[b].gen_lane[k].    candidate select, estimate and update
+                       u_lane``                        basis registers, one shared 18 x 20
+                                                       two-stage multiplier, coefficient and
+                                                       staging registers
+``pimc_sum``           ``gen_branch[b].u_sum``         adder tree, round, subtract, saturate
+``pimc_nlms``          ``gen_branch[b].u_nlms``        update schedule, step shift, tags
+``pimc_spectrum``      ``gen_branch[b].u_spectrum``    SP controller (``u_sp``), scan
+``pimc_selector``      ``gen_branch[b].u_selector``    decision, lane map, swap engine
+``pimc_monitor``       ``gen_branch[b].u_monitor``     trips, freeze, restore, checkpoints,
+                                                       CK controller (``u_ck``)
+``pimc_regs``          ``u_regs``                      settings and status, ``clk`` domain
+``pimc_reg_cdc``       ``u_reg_cdc``                   register port front end and crossing
+``pimc_reset_sync``    ``u_rst_sync``,                 reset synchronizers
+                       ``u_reg_rst_sync``
+wrappers               ``pimc_sram_256x64``,           the only places where kit cells and
+                       ``pimc_sram_256x128``,          macros are instantiated; the macro
+                       ``pimc_clock_gate``,            inside a SRAM wrapper is ``u_macro``
+                       ``pimc_sync``
+=====================  ==============================  ========================================
+
+12 Clocking, test and threshold voltage
+=======================================
+
+12.1 Clocks and modes
+---------------------
+
+=============  ============  ===========  =====================================
+Clock or mode  Frequency     Period       Notes
+=============  ============  ===========  =====================================
+``clk``        1105.92 MHz   0.904224 ns  core, 9 x 122.88 MHz
+``reg_clk``    245.76 MHz    4.069010 ns  register port, asynchronous to ``clk``
+``func``                                  both clocks as above, ``scan_en`` = 0
+``shift``      100 MHz       10 ns        both clocks from the tester,
+                                          ``scan_en`` = 1
+=============  ============  ===========  =====================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock in every mode.
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation and a 10% derate on the SRAMs, whose Liberty is typical only.
+
+12.2 Clock gating
+-----------------
+
+Clock gates are the kit's ICG cells inside ``pimc_clock_gate``, with the test
+enable tied to ``scan_en``. They gate idle lanes, the update registers of
+every lane (enabled from the update pipeline's own valid bits), the spectrum
+accumulators and the checkpoint logic. The synchronized reset is ORed into
+every gate's enable, so the synchronous reset reaches every register behind
+a gate. Ring pointers and checkpoint valid bits are on ungated clocks.
+
+12.3 Scan
+---------
+
+Full scan uses the kit's SDFH scan flip-flops, swapped in after the
+floorplan and stitched by location after a first global placement into eight
+chains. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``reg_clk``
+domain, so no chain crosses clocks, and no chain ends on the first stage of a
+synchronizer. The scan ports are in the RTL, with ``scan_out`` tied low until
+stitching. The flow's constraints leave ``scan_en`` free, so shift paths
+behind the gates are timed and get hold repair, and only the sign-off's shift
+mode holds it at 1.
+
+12.4 Threshold voltage
+----------------------
+
+By cell count, SLVT is at most 28% and RVT at least 30%. Flip-flops and the
+clock tree are RVT. Synthesis maps to RVT and LVT, and SLVT is used only where
+a path needs it after placement.
+
+13 Size and floorplan
+=====================
+
+Section 13 is completed from the first synthesis (runs/), which measures one
+lane and the fixed part and sets ``K``.
+
+14 Verification
+===============
+
+14.1 Model and cases
+--------------------
+
+The model (``model/pimc_model.py``) computes every port's behaviour from a
+*program*, a text file of commands. ``model/gen_cases.py`` writes each
+program with its expected residuals into ``tests/cases/`` (generated files,
+committed with their generator). The model's own tests (``model/test_model.py``)
+run at ``K`` = 6, 8 and 12.
+
+A program has one command a line, numbers in hexadecimal, ``#`` starting a
+comment:
+
+==================================  ==============================================
+Command                             Meaning
+==================================  ==============================================
+``wr ADDR DATA``                    register write; waits for ``reg_ack``
+``rd ADDR DATA MASK``               register read; ``reg_rdata & MASK`` must equal
+                                    ``DATA``
+``smp RX TX``                       one sample: 64-bit receive and transmit words
+``fft RB LAST DATA``                one FFT return beat
+``par`` ... ``end``                 the ``smp``, ``fft`` and ``rd`` lines inside run
+                                    as three concurrent streams; the block ends
+                                    when all three are done
+``par nocheck`` ... ``end``         a block whose residuals are not compared,
+                                    because a core reset falls inside it
+``drain``                           wait until every expected residual so far has
+                                    arrived and the FFT port is ready again
+``wait N``                          N idle ``clk`` cycles
+``reset core|reg|both N [AT]``      assert ``rst_n``, ``reg_rst_n`` or both for N
+                                    cycles of the clock of each, then wait for the
+                                    ports to be ready; inside a ``par`` block the
+                                    reset starts AT ``clk`` cycles after the block
+==================================  ==============================================
+
+Outside ``par`` blocks every command starts after the previous one has
+finished. ``smp`` and ``fft`` lines outside a block are one-line blocks. The
+expected file ``NAME.res`` has one line per residual beat, ``TDATA TUSER`` in
+hexadecimal, in order. A program places window-ending ``fft`` beats and
+register accesses that change results outside ``par`` blocks followed by
+``drain``, so their slot is fixed: a register write takes effect from the
+first slot that starts after its ``reg_ack``, and a scan result is taken at
+the first slot after the scan ends (Section 7.3). ``rd`` lines inside a
+``par`` block read settings only.
+
+14.2 Testbench runs
+-------------------
+
+The testbench (``tb/pimc_tb.sv``) plays one program per run and compares
+every residual beat with the expected file. It checks the stream and
+register protocols at every edge, sampling valid and payload at the rising
+edge as the *Chisel tutorial: FIR filter* (section "motivation") describes
+for its stream, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog
+ends a run that stops making progress. The runs are listed in the
+verification plan (doc/verification.rst).
