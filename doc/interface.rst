@@ -167,25 +167,31 @@ In ``PRIORITY`` a group number above 5 is skipped, and a group listed twice
 counts at its first rank. Each branch has the registers below at base
 ``0x040`` (RX0) and ``0x080`` (RX1).
 
-======  ==============  ======  ======  =========================================
-Offset  Name            Access  Reset   Fields
-======  ==============  ======  ======  =========================================
-0x00    ``BR_CONTROL``  RW      0       0 host freeze
-0x01    ``BOUND``       RW      0xFFFF  15:0 residual bound
-0x02    ``RATIO``       RW      0       7:0 ratio, four fraction bits; 0 off
-0x03    ``COEF_LIMIT``  RW      0       19:0 coefficient limit; 0 off
-0x04    ``BR_STATUS``   RO/W1C  0x100   0 frozen, 1 restoring, 2 refused write
-                                        (write 1 clears), 3 scan result waiting,
-                                        4 swap engine busy, 5 checkpoint
-                                        in progress, 10:8 newest good entry,
-                                        23:16 good entries
-0x05    ``TRIP_COUNT``  RO      0       15:0 trips taken, wrapping
-0x06    ``SELECTION``   RO      0       5:0 admitted, 13:8 update
-0x07    ``LAST_TRIP``   RO      0       1:0 kind: 1 bound, 2 ratio, 3 coefficient
-0x10+k  ``LANE_k``      RO      0       4:0 candidate, 8 active; k below K
-======  ==============  ======  ======  =========================================
+======  ==============  ======  =======  =========================================
+Offset  Name            Access  Reset    Fields
+======  ==============  ======  =======  =========================================
+0x00    ``BR_CONTROL``  RW      0        0 host freeze
+0x01    ``BOUND``       RW      0xFFFF   15:0 residual bound
+0x02    ``RATIO``       RW      0        7:0 ratio, four fraction bits; 0 off
+0x03    ``COEF_LIMIT``  RW      0        19:0 coefficient limit; 0 off
+0x04    ``BR_STATUS``   RO/W1C  0x10000  0 frozen, 1 restoring, 2 refused write
+                                         (write 1 clears), 3 scan result waiting,
+                                         4 swap engine busy, 5 checkpoint
+                                         in progress, 10:8 newest good entry,
+                                         23:16 good entries
+0x05    ``TRIP_COUNT``  RO      0        15:0 trips taken, wrapping
+0x06    ``SELECTION``   RO      0        5:0 admitted, 13:8 update
+0x07    ``LAST_TRIP``   RO      0        1:0 kind: 1 bound, 2 ratio, 3 coefficient
+0x10+k  ``LANE_k``      RO      0        4:0 candidate, 8 active; k below K
+======  ==============  ======  =======  =========================================
 
-``BR_STATUS`` reads 0x10100 after clearing (entry 0 good and newest).
+``BR_STATUS`` reads 0x10000 after clearing (entry 0 good and newest). Its
+status bits mean the following, for the last sample whose slot has started:
+frozen is the host bit or a trip freeze (``T`` to ``T + 7``), restoring is
+slots ``T + 2`` to ``T + 7``, swap engine busy is slots ``N`` to ``S + 4``,
+and checkpoint in progress is slots ``n`` to ``n + 11`` of a checkpoint
+started at ``n``. A setting's field bits are taken first and then clamped,
+so ``DELAY`` written as 0x400 gives 1.
 
 3.3 Memory windows
 ------------------
@@ -211,8 +217,9 @@ Words 0 to 23 are the live bank. A read of the word of a candidate that is in
 a lane returns the lane's coefficient. A Q write to the live bank is
 performed only while the branch is frozen; otherwise it is acknowledged at
 once, discarded, and sets the refused flag in ``BR_STATUS``. A performed
-write to the word of a candidate in a lane also sets the lane's coefficient,
-from the next slot. Checkpoint words can be read and written at any time.
+write to the word of a candidate in a lane also sets the lane's coefficient
+at once, so an update from an earlier sample that lands later adds to the
+written value. Checkpoint words can be read and written at any time.
 
 4 Shared resources and ordering
 ===============================

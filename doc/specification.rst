@@ -115,7 +115,9 @@ per-slot activity (Sections 6 to 9) waits.
 Every event of this specification is placed either in a slot (it happens at a
 fixed phase of that slot) or relative to the accept cycle ``A(n)`` of sample
 ``n``. Events placed in a slot depend only on sample indices, so input stalls
-never change a result.
+never change a result. Every setting that sample ``n`` uses is its value at
+the start of slot ``n`` (slot ``N`` for a decision), and the scan uses the
+values at the time of the scan.
 
 3.3 Latency and output
 ----------------------
@@ -294,13 +296,16 @@ subcarrier is added to the RB's power field:
 Each branch's spectrum SRAM holds, in word ``j`` (0 to 136), power and
 baseline of RBs ``2j`` and ``2j + 1`` (Section 10). The spectrum controller
 is the only user of the SRAM and performs every read-modify-write whole, so a
-host write and a power update to one word never overwrite each other.
+host write and a power update to one word never overwrite each other. A beat
+with ``rb > 272`` has no effect at all, and its TLAST does not count.
 
 7.2 Window end and scan
 -----------------------
 
 ``s_fft_tlast`` marks the last beat of an FFT symbol. A window is
-``WINDOW_SYMBOLS`` symbols. The beat that carries the window's last TLAST is
+``WINDOW_SYMBOLS`` symbols, and it ends at the first TLAST at which the
+symbol count reaches the setting, so lowering the setting inside a window
+ends it at the next TLAST. The beat that carries the window's last TLAST is
 accumulated first, and the scan then starts. ``s_fft_tready`` stays low from
 that beat until the scan has read and rewritten all 137 words, because
 returned subcarriers may arrive in any RB order. The scan ends at most 400
@@ -320,9 +325,13 @@ and the baselines unchanged. The scan gives, for every group,
 
 A scan result is *taken* at the start of the first slot ``N`` that starts
 after the scan has ended, while the swap engine is idle (Section 7.5), no
-checkpoint is being written (Section 8.4) and the branch is not frozen
-(Section 8.2). A result that is waiting when the next scan ends is replaced
-by the new one. At ``N`` the selector forms
+checkpoint is being written or starts at ``N`` (Section 8.4) and the branch
+is not frozen as known at ``N``. *Frozen as known at* ``N`` means the host
+freeze bit, or a trip with ``T <= N - 2`` and ``N < T + 8``, since a trip at
+``N - 1`` or ``N`` is not yet known when slot ``N`` starts. A later trip
+cancels the decision through its restore (Section 8.3). A result that is
+waiting when the next scan ends is replaced by the new one. ``over_g`` uses
+``GROUP_ENABLE`` at the scan, and ``admitted'`` uses it at ``N``. At ``N`` the selector forms
 
 .. code-block:: text
 
@@ -331,7 +340,9 @@ by the new one. At ``N`` the selector forms
    admitted'_g = GROUP_ENABLE_g and (over_g or (admitted_g and M_g >= RELEASE_g))
    update'_g   = over_g
 
-A group is admitted while its excess is over the threshold, and stays
+A group that holds no lane has ``M_g = 0``, so it is released when its
+release threshold is nonzero. A group is admitted while its excess is over
+the threshold, and stays
 admitted, and cancelling, after it has converged, until its largest
 coefficient falls below its release threshold or it is disabled. Its updates
 run only while its excess is over the threshold. The selected list is the
@@ -372,8 +383,11 @@ Slots                          Action
                                staging register to its live-bank word
 =============================  =============================================
 
-An outgoing coefficient's last in-flight update lands by slot ``S + 1``
-(Section 6.2), so the write-back carries it. The engine is idle again after
+Entering words are read in the order of the list, and outgoing words are
+written back in ascending lane order, four a slot. A lane that becomes idle
+exchanges its registers like any changed lane. An outgoing coefficient's last
+in-flight update lands by slot ``S + 1`` (Section 6.2), so the write-back
+carries it. The engine is idle again after
 slot ``S + 4``. A decision that changes no lane still takes effect at ``S``
 and keeps the engine busy until ``S + 4``.
 
@@ -404,8 +418,11 @@ window ``j`` holds samples ``j*2^w`` to ``(j+1)*2^w - 1``. Its sums are
 
    P_res = sum of e.i^2 + e.q^2,   P_rx = sum of r.i^2 + r.q^2   (exact)
 
-A trip is *taken* only if the branch is not frozen at ``T``. Several trips
-with one ``T`` are one trip. ``TRIP_COUNT`` counts taken trips, and the
+A window ends at every sample ``m > 0`` with ``m mod 2^w = 0``, using ``w``
+as set at slot ``m``, and its sums run from the previous window end. A trip
+is *taken* only if the branch is not frozen at ``T``. Several trips with one
+``T`` are one trip, and ``LAST_TRIP`` then records the lowest kind code
+(bound, then ratio, then coefficient). ``TRIP_COUNT`` counts taken trips, and the
 ``m_res_tuser`` trip flag of sample ``T`` is set.
 
 8.2 Freeze
@@ -458,13 +475,17 @@ for the sample of that slot, or the live-bank word if ``c`` is in no lane.
 The checkpoint is complete at the end of slot ``n + 12``.
 
 The ring has eight entries (0 to 7). A checkpoint goes into the entry after
-the last one written, skipping the entry of the newest good checkpoint, so a
-good checkpoint always remains. An entry is marked not good when a write into
-it starts.
+the last one written (an abandoned one counts as written), skipping the entry
+of the newest good checkpoint, so a good checkpoint always remains. An entry
+is marked not good when a write into it starts. A checkpoint that is due in
+the slot in which a waiting scan result could be taken starts first, and the
+result waits.
 
-A complete checkpoint becomes *good* at the end of the first monitor window
-that starts after it is complete and in which no trip is taken (a trip with
-``T`` from the window's first sample to one past its last sample counts).
+A complete checkpoint is rated by the first monitor window that starts after
+it is complete. It becomes *good* at that window's end if no trip is taken in
+the window (a trip with ``T`` from the window's first sample to one past its
+last sample counts), and otherwise it never becomes good, so a checkpoint
+written during a slow divergence is never restored.
 Goodness is updated at the start of slot ``(j+1)*2^w + 2`` for window ``j``,
 before a restore in that slot chooses its checkpoint. After reset entry 0
 holds zeros and is the newest good checkpoint, and the next checkpoint goes
@@ -547,8 +568,8 @@ CK        phases 0 to 3: restore or swap engine; phases 4 to 7: restore or
 
 After reset each controller clears its SRAM: DL words 0 to 255 of both
 macros, SP words 0 to 136, CK words 0 to 47 (live bank and checkpoint entry
-0). Clearing takes 256 cycles, and the stream ports stay not ready until it
-ends.
+0). Checkpoint entries 1 to 7 are not cleared and are marked empty. Clearing
+takes 256 cycles, and the stream ports stay not ready until it ends.
 
 11 Units and hierarchy
 ======================
