@@ -1,0 +1,418 @@
+// ---------------------------------------------------------------------------
+// pimc_spectrum.sv : residual spectrum accumulation and window scan
+// ---------------------------------------------------------------------------
+
+module pimc_spectrum
+  import pimc_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
+
+  // FFT return beat
+  input  logic                                fft_beat_valid,
+  input  logic [31:0]                         fft_data,
+  input  logic [8:0]                          fft_rb,
+  input  logic                                fft_last,
+  output logic                                fft_ready,
+
+  // settings
+  input  logic [7:0]                          cfg_window_symbols,
+  input  logic [NUM_GROUPS-1:0]               cfg_group_enable,
+  input  logic [NUM_GROUPS-1:0]               cfg_group_force,
+  input  logic [NUM_GROUPS-1:0][8:0]          cfg_rb_lo,
+  input  logic [NUM_GROUPS-1:0][8:0]          cfg_rb_hi,
+  input  logic [NUM_GROUPS-1:0][31:0]         cfg_threshold,
+
+  // host window
+  input  logic                                spectrum_request,
+  input  logic                                spectrum_write,
+  input  logic [8:0]                          spectrum_rb,
+  input  logic                                spectrum_field,
+  input  logic [31:0]                         spectrum_write_data,
+  output logic                                spectrum_done,
+  output logic [31:0]                         spectrum_read_data,
+
+  // scan result
+  output logic                                scan_done,
+  output logic [NUM_GROUPS-1:0]               scan_over,
+
+  output logic                                spectrum_clear_done
+);
+
+  localparam int LAST_WORD = (NUM_RB - 1) / 2;
+  localparam int SCAN_END  = 2 * LAST_WORD + 7;
+
+  // ---------------------------------------------------------------------------
+  // Controller state
+  // ---------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    OP_IDLE,
+    OP_BEAT,
+    OP_HOST
+  } op_t;
+
+  op_t         op;
+  logic [1:0]  op_step;
+  logic        op_free_next;
+  logic        start_beat;
+  logic        start_host;
+  logic        start_scan;
+  logic        scan_pending;
+  logic        scan_active;
+  logic [8:0]  scan_step;
+  logic [7:0]  clear_count;
+  logic [7:0]  symbol_count;
+  logic        window_end;
+  logic        op_idle_next;
+
+  assign op_free_next = (op == OP_IDLE) | (op_step == 2'd3);
+  assign start_beat   = fft_beat_valid;
+  assign start_scan   = spectrum_clear_done & op_free_next & scan_pending & ~start_beat;
+  assign start_host   = spectrum_clear_done & op_free_next & ~scan_pending & ~scan_active & ~start_beat &
+                        spectrum_request & ~spectrum_done & (op != OP_HOST);
+  assign window_end   = fft_last & (symbol_count + 8'd1 >= cfg_window_symbols);
+  assign op_idle_next = ~start_beat & ~start_host & op_free_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op                  <= OP_IDLE;
+      op_step             <= '0;
+      scan_pending        <= 1'b0;
+      scan_active         <= 1'b0;
+      scan_step           <= '0;
+      clear_count         <= '0;
+      spectrum_clear_done <= 1'b0;
+      symbol_count        <= '0;
+      fft_ready           <= 1'b0;
+    end else begin
+      if (!spectrum_clear_done) begin
+        clear_count <= clear_count + 8'd1;
+        if (clear_count == 8'(LAST_WORD)) begin
+          spectrum_clear_done <= 1'b1;
+        end
+      end
+
+      if (start_beat) begin
+        op      <= OP_BEAT;
+        op_step <= '0;
+      end else if (start_host) begin
+        op      <= OP_HOST;
+        op_step <= '0;
+      end else if (op != OP_IDLE) begin
+        op_step <= op_step + 2'd1;
+        if (op_step == 2'd3) begin
+          op <= OP_IDLE;
+        end
+      end
+
+      if (start_beat && fft_last) begin
+        if (window_end) begin
+          symbol_count <= '0;
+          scan_pending <= 1'b1;
+        end else begin
+          symbol_count <= symbol_count + 8'd1;
+        end
+      end
+
+      if (start_scan) begin
+        scan_pending <= 1'b0;
+        scan_active  <= 1'b1;
+        scan_step    <= '0;
+      end else if (scan_active) begin
+        scan_step <= scan_step + 9'd1;
+        if (scan_step == 9'(SCAN_END)) begin
+          scan_active <= 1'b0;
+        end
+      end
+
+      // A beat is offered only when its read can follow in the next cycle,
+      // and never while a host access or the scan is due.
+      fft_ready <= spectrum_clear_done & ~start_beat & ~scan_pending & ~start_scan & ~scan_active &
+                   ~spectrum_request & ~start_host &
+                   (op_idle_next | ((op != OP_IDLE) & (op_step == 2'd2)));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat and host operands
+  // ---------------------------------------------------------------------------
+  logic        data_clock;
+  logic [31:0] beat_data;
+  logic [8:0]  op_rb;
+  logic        op_rb_valid;
+  logic        op_field;
+  logic        op_write;
+  logic [31:0] op_write_data;
+  logic [47:0] parts_i;
+  logic [47:0] parts_q;
+  logic [23:0] beat_power;
+  logic [31:0] field_next;
+
+  pimc_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (rst | start_beat | start_host | (op != OP_IDLE) | scan_active | start_scan),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  logic [127:0] sp_rdata;
+  logic [31:0]  old_field;
+  logic [32:0]  power_sum;
+
+  assign old_field = field_of(sp_rdata, op_rb[0], op_field);
+  assign power_sum = {1'b0, old_field} + {9'd0, beat_power};
+
+  always_ff @(posedge data_clock) begin
+    if (rst) begin
+      beat_data     <= '0;
+      op_rb         <= '0;
+      op_rb_valid   <= 1'b0;
+      op_field      <= 1'b0;
+      op_write      <= 1'b0;
+      op_write_data <= '0;
+      parts_i       <= '0;
+      parts_q       <= '0;
+      beat_power    <= '0;
+      field_next    <= '0;
+    end else begin
+      if (start_beat) begin
+        beat_data   <= fft_data;
+        op_rb       <= fft_rb;
+        op_rb_valid <= fft_rb < 9'(NUM_RB);
+        op_field    <= 1'b0;
+        op_write    <= 1'b1;
+      end else if (start_host) begin
+        op_rb         <= spectrum_rb;
+        op_rb_valid   <= 1'b1;
+        op_field      <= spectrum_field;
+        op_write      <= spectrum_write;
+        op_write_data <= spectrum_write_data;
+      end
+      if (op == OP_BEAT && op_step == 2'd0) begin
+        parts_i <= square_parts(beat_data[15:0]);
+        parts_q <= square_parts(beat_data[31:16]);
+      end
+      if (op == OP_BEAT && op_step == 2'd1) begin
+        beat_power <= 24'(({1'b0, square_sum(parts_i)} + {1'b0, square_sum(parts_q)} + 33'd128) >> 8);
+      end
+      if (op_step == 2'd2) begin
+        if (op == OP_BEAT) begin
+          field_next <= power_sum[32] ? 32'hFFFF_FFFF : power_sum[31:0];
+        end else begin
+          field_next <= op_write_data;
+        end
+      end
+    end
+  end
+
+  // A 16-bit square as three byte products, summed in the next cycle
+  function automatic logic [47:0] square_parts(input logic [15:0] value);
+    logic signed [7:0]  high;
+    logic        [7:0]  low;
+    logic        [14:0] high_high;
+    logic signed [16:0] high_low;
+    logic        [15:0] low_low;
+    high      = value[15:8];
+    low       = value[7:0];
+    high_high = high * high;
+    high_low  = high * $signed({1'b0, low});
+    low_low   = low * low;
+    return {high_high, high_low, low_low};
+  endfunction
+
+  function automatic logic [31:0] square_sum(input logic [47:0] parts);
+    return {1'b0, parts[47:33], 16'd0} + {{6{parts[32]}}, parts[32:16], 9'd0} + {16'd0, parts[15:0]};
+  endfunction
+
+  function automatic logic [31:0] field_of(input logic [127:0] word, input logic odd, input logic baseline);
+    return word[{odd, baseline, 5'd0} +: 32];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spectrum_done      <= 1'b0;
+      spectrum_read_data <= '0;
+    end else begin
+      spectrum_done <= (op == OP_HOST) & (op_step == 2'd3);
+      if (op == OP_HOST && op_step == 2'd2) begin
+        spectrum_read_data <= old_field;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scan
+  // ---------------------------------------------------------------------------
+  // Word j is read at scan step 2j, its excess formed at 2j+2, and the word
+  // written back at 2j+3 while the read data still holds it.
+  logic [7:0]  scan_word;
+  logic        scan_read;
+  logic        scan_write;
+  logic        scan_excess;
+  logic        scan_pair;
+  logic        scan_low;
+  logic        scan_high;
+  logic [8:0]  excess_rb;
+  logic [31:0] excess_even;
+  logic [31:0] excess_odd;
+  logic [NUM_GROUPS-1:0] in_even;
+  logic [NUM_GROUPS-1:0] in_odd;
+  logic [NUM_GROUPS-1:0][32:0] pair_sum;
+  logic [NUM_GROUPS-1:0][20:0] excess_low;
+  logic [NUM_GROUPS-1:0][19:0] excess_high;
+  logic [NUM_GROUPS-1:0]       excess_carry;
+  logic [NUM_GROUPS-1:0][11:0] pair_high;
+  logic [NUM_GROUPS-1:0]       high_greater;
+  logic [NUM_GROUPS-1:0]       high_equal;
+  logic [NUM_GROUPS-1:0]       low_greater;
+  logic [NUM_GROUPS-1:0]       low_equal;
+  logic [NUM_GROUPS-1:0]       fraction_nonzero;
+  logic [40:0]                 excess_total [NUM_GROUPS];
+
+  assign scan_read   = scan_active & ~scan_step[0] & (scan_step <= 9'(2 * LAST_WORD));
+  assign scan_write  = scan_active & scan_step[0] & (scan_step >= 9'd3) & (scan_step <= 9'(2 * LAST_WORD + 3));
+  assign scan_excess = scan_active & ~scan_step[0] & (scan_step >= 9'd2) & (scan_step <= 9'(2 * LAST_WORD + 2));
+  assign scan_pair   = scan_active & scan_step[0] & (scan_step >= 9'd3) & (scan_step <= 9'(2 * LAST_WORD + 3));
+  assign scan_low    = scan_active & ~scan_step[0] & (scan_step >= 9'd4) & (scan_step <= 9'(2 * LAST_WORD + 4));
+  assign scan_high   = scan_active & scan_step[0] & (scan_step >= 9'd5) & (scan_step <= 9'(2 * LAST_WORD + 5));
+  assign scan_word   = scan_write ? 8'((scan_step - 9'd3) >> 1) : 8'(scan_step >> 1);
+
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      excess_total[g] = {excess_high[g], excess_low[g]};
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    if (rst) begin
+      excess_rb        <= '0;
+      excess_even      <= '0;
+      excess_odd       <= '0;
+      pair_sum         <= '0;
+      pair_high        <= '0;
+      excess_low       <= '0;
+      excess_high      <= '0;
+      excess_carry     <= '0;
+      high_greater     <= '0;
+      high_equal       <= '0;
+      low_greater      <= '0;
+      low_equal        <= '0;
+      fraction_nonzero <= '0;
+    end else begin
+      if (start_scan) begin
+        excess_low  <= '0;
+        excess_high <= '0;
+      end
+      if (scan_excess) begin
+        excess_rb   <= {scan_word - 8'd1, 1'b0};
+        excess_even <= positive_excess(sp_rdata[31:0], sp_rdata[63:32]);
+        excess_odd  <= positive_excess(sp_rdata[95:64], sp_rdata[127:96]);
+      end
+      if (scan_pair) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          pair_sum[g] <= {1'b0, in_even[g] ? excess_even : 32'd0} + {1'b0, in_odd[g] ? excess_odd : 32'd0};
+        end
+      end
+      if (scan_low) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          {excess_carry[g], excess_low[g]} <= {1'b0, excess_low[g]} + {1'b0, pair_sum[g][20:0]};
+          pair_high[g] <= pair_sum[g][32:21];
+        end
+      end
+      if (scan_high) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          excess_high[g] <= excess_high[g] + 20'(pair_high[g]) + 20'(excess_carry[g]);
+        end
+      end
+      if (scan_active && scan_step == 9'(SCAN_END - 1)) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          high_greater[g]     <= excess_total[g][40:24] > {1'b0, cfg_threshold[g][31:16]};
+          high_equal[g]       <= excess_total[g][40:24] == {1'b0, cfg_threshold[g][31:16]};
+          low_greater[g]      <= excess_total[g][23:8] > cfg_threshold[g][15:0];
+          low_equal[g]        <= excess_total[g][23:8] == cfg_threshold[g][15:0];
+          fraction_nonzero[g] <= excess_total[g][7:0] != 8'd0;
+        end
+      end
+    end
+  end
+
+  // RB ranges of the pair, one cycle ahead of the pair sums
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      in_even[g] = (cfg_rb_lo[g] <= excess_rb) & (excess_rb <= cfg_rb_hi[g]);
+      in_odd[g]  = (cfg_rb_lo[g] <= (excess_rb | 9'd1)) & ((excess_rb | 9'd1) <= cfg_rb_hi[g]);
+    end
+  end
+
+  function automatic logic [31:0] positive_excess(input logic [31:0] power, input logic [31:0] baseline);
+    return (power > baseline) ? power - baseline : 32'd0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_done <= 1'b0;
+      scan_over <= '0;
+    end else begin
+      scan_done <= scan_active & (scan_step == 9'(SCAN_END));
+      if (scan_active && scan_step == 9'(SCAN_END)) begin
+        scan_over <= cfg_group_enable &
+                     (cfg_group_force | high_greater | (high_equal & (low_greater | (low_equal & fraction_nonzero))));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Spectrum SRAM port
+  // ---------------------------------------------------------------------------
+  logic         sp_ce;
+  logic         sp_we;
+  logic [7:0]   sp_addr;
+  logic [127:0] sp_wdata;
+  logic [127:0] merged_word;
+
+  always_comb begin
+    merged_word = sp_rdata;
+    merged_word[{op_rb[0], op_field, 5'd0} +: 32] = field_next;
+  end
+
+  always_comb begin
+    sp_ce    = 1'b0;
+    sp_we    = 1'b0;
+    sp_addr  = '0;
+    sp_wdata = '0;
+    if (!spectrum_clear_done) begin
+      sp_ce   = 1'b1;
+      sp_we   = 1'b1;
+      sp_addr = clear_count;
+    end else if (scan_read) begin
+      sp_ce   = 1'b1;
+      sp_addr = scan_word;
+    end else if (scan_write) begin
+      sp_ce    = 1'b1;
+      sp_we    = 1'b1;
+      sp_addr  = scan_word;
+      sp_wdata = {sp_rdata[127:96], 32'd0, sp_rdata[63:32], 32'd0};
+    end else if (op != OP_IDLE && op_rb_valid) begin
+      sp_addr = op_rb[8:1];
+      if (op_step == 2'd0) begin
+        sp_ce = 1'b1;
+      end else if (op_step == 2'd3) begin
+        sp_ce    = op_write;
+        sp_we    = 1'b1;
+        sp_wdata = merged_word;
+      end
+    end
+  end
+
+  pimc_sram_256x128 u_sp (
+    .clk   (clk),
+    .rst   (rst),
+    .ce    (sp_ce),
+    .we    (sp_we),
+    .addr  (sp_addr),
+    .wdata (sp_wdata),
+    .rdata (sp_rdata)
+  );
+
+endmodule

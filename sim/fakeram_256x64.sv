@@ -1,0 +1,36 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x64.sv : simulation model of the 256x64 SRAM macro
+// ---------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  output logic [63:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] mem [256];
+
+  // Unknown contents at start
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      mem[i] = 'x;
+    end
+  end
+
+  // A write replaces the word, and read data is unknown after any cycle
+  // that was not a read.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out       <= 'x;
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
