@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : flow settings of pimc, by stage
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+set design_top          pimc
+set sdc_func            constraints/pimc.sdc
+set sdc_shift           constraints/pimc_shift.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The box side comes from the outline script, which sizes the L from the
+# synthesized area; the notch is the northeast quarter of the box.
+set core_margin         1.08
+set macro_row_halo      2.0
+set tap_distance        25
+
+# Macro places, in um from the notch corner or the die edges
+set delay_corner_gap    6.0
+set delay_channel       20.0
+set branch_macro_gap    30.0
+
+# Pin spacing in um, and the stretch of the notch edges kept clear of pins
+set pin_pitch           0.288
+set notch_pin_offset    2.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set strap_m5_pitch      5.4
+set strap_m6_pitch      5.4
+set strap_m8_pitch      21.6
+set strap_m9_pitch      21.6
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains_core    7
+set scan_chain_register 7
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density       0.62
+set place_seed          1
+set vt_recover_margins  {120 80 60 45 35 25}

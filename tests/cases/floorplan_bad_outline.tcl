@@ -1,0 +1,1 @@
+set box_side 180.00
