@@ -188,7 +188,7 @@ Offset  Name            Access  Reset    Fields
 ``BR_STATUS`` reads 0x10000 after clearing (entry 0 good and newest). Its
 status bits mean the following, for the last sample whose slot has started:
 frozen is the host bit or a trip freeze (``T`` to ``T + 7``), restoring is
-slots ``T + 2`` to ``T + 7``, swap engine busy is slots ``N`` to ``S + 4``,
+slots ``T + 2`` to ``T + 7``, swap engine busy is slots ``N`` to ``S + 3``,
 and checkpoint in progress is slots ``n`` to ``n + 11`` of a checkpoint
 started at ``n``. A setting's field bits are taken first and then clamped,
 so ``DELAY`` written as 0x400 gives 1.

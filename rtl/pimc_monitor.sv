@@ -26,7 +26,9 @@ module pimc_monitor
   input  logic                                res_valid,
   input  logic [31:0]                         res_e,
   input  logic [31:0]                         res_r,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                         res_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                                tag_valid,
   output logic                                tag_frozen,
   output logic                                tag_trip,
@@ -78,71 +80,130 @@ module pimc_monitor
   // Phase decode
   // ---------------------------------------------------------------------------
   logic phase_3;
-  logic phase_4;
   logic phase_5;
+  logic phase_6;
+  logic phase_7;
   logic phase_8;
   logic phase_low;
   logic phase_high;
   logic host_slot;
 
   assign phase_3    = slot_phase == 4'd3;
-  assign phase_4    = slot_phase == 4'd4;
   assign phase_5    = slot_phase == 4'd5;
+  assign phase_6    = slot_phase == 4'd6;
+  assign phase_7    = slot_phase == 4'd7;
   assign phase_8    = slot_phase == 4'd8;
   assign phase_low  = slot_phase <= 4'd3;
   assign phase_high = (slot_phase >= 4'd4) & (slot_phase <= 4'd7);
   assign host_slot  = phase_8 | (slot_phase == 4'hF);
 
   // ---------------------------------------------------------------------------
-  // Window mask
+  // Window end of the starting slot
   // ---------------------------------------------------------------------------
-  logic [20:0] window_mask;
+  logic [19:0] window_mask;
+  logic        window_end_now;
 
   always_comb begin
-    for (int i = 0; i < 21; i++) begin
+    for (int i = 0; i < 20; i++) begin
       window_mask[i] = 5'(i) < cfg_mon_window_log2;
     end
   end
 
+  assign window_end_now = ((slot_index[19:0] & window_mask) == 20'd0) & (slot_index != 32'd0);
+
   // ---------------------------------------------------------------------------
   // Per-slot records, indexed by sample parity
   // ---------------------------------------------------------------------------
-  logic [1:0]   host_freeze_slot;
-  logic [1:0]   coef_trip_slot;
-  logic [K-1:0] coef_over;
-  logic         last_slot_parity;
+  logic [1:0]  host_freeze_slot;
+  logic [1:0]  window_end_slot;
+  logic [1:0]  window_id_slot;
+  logic [1:0]  coef_trip_slot;
+  logic        window_id;
+  logic [1:0]  end_history;
+  logic        last_slot_parity;
+  logic        limit_on;
+  logic [19:0] limit_less;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       host_freeze_slot <= '0;
-      coef_trip_slot   <= '0;
-      coef_over        <= '0;
+      window_end_slot  <= '0;
+      window_id_slot   <= '0;
+      window_id        <= 1'b0;
+      end_history      <= '0;
       last_slot_parity <= 1'b1;
-    end else begin
-      if (slot_start) begin
-        host_freeze_slot[slot_index[0]] <= cfg_host_freeze;
-        last_slot_parity                <= slot_index[0];
-      end
-      if (phase_3) begin
-        for (int k = 0; k < K; k++) begin
-          coef_over[k] <= lane_active[k] & (cfg_coef_limit != 20'd0) &
-                          ((magnitude20(lane_coef[k][19:0]) >= cfg_coef_limit) |
-                           (magnitude20(lane_coef[k][39:20]) >= cfg_coef_limit));
+      limit_on         <= 1'b0;
+      limit_less       <= '0;
+    end else if (slot_start) begin
+      host_freeze_slot[slot_index[0]] <= cfg_host_freeze;
+      window_end_slot[slot_index[0]]  <= window_end_now;
+      window_id_slot[slot_index[0]]   <= window_id ^ window_end_now;
+      window_id                       <= window_id ^ window_end_now;
+      end_history                     <= {end_history[0], window_end_now};
+      last_slot_parity                <= slot_index[0];
+      limit_on                        <= cfg_coef_limit != 20'd0;
+      limit_less                      <= cfg_coef_limit - 20'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Coefficient limit, a few lanes a cycle from phase 3
+  // ---------------------------------------------------------------------------
+  localparam int CHECK_LANES = (K + 4) / 5;
+  localparam int CHECK_STEPS = (K + CHECK_LANES - 1) / CHECK_LANES;
+
+  logic [2:0] check_step;
+  logic       check_run;
+  logic       check_hit;
+  logic       coef_over;
+
+  assign check_step = 3'(slot_phase - 4'd3);
+  assign check_run  = (slot_phase >= 4'd3) & (slot_phase < 4'(3 + CHECK_STEPS));
+
+  // |w| >= L is v + s > L - 1, with v the ones' complement magnitude and s
+  // the sign, so only a carry chain is needed per part.
+  function automatic logic limit_reached(input logic [19:0] value, input logic [19:0] bound_less);
+    logic [19:0] folded;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    folded = value[19] ? ~value : value;
+    total  = {1'b0, folded} + {1'b0, ~bound_less} + 21'(value[19]);
+    return total[20];
+  endfunction
+
+  always_comb begin
+    check_hit = 1'b0;
+    for (int j = 0; j < CHECK_LANES; j++) begin
+      logic [39:0] word;
+      logic        active;
+      word   = '0;
+      active = 1'b0;
+      for (int s = 0; s < CHECK_STEPS; s++) begin
+        if (s * CHECK_LANES + j < K && check_step == 3'(s)) begin
+          word   = lane_coef[s * CHECK_LANES + j];
+          active = lane_active[s * CHECK_LANES + j];
         end
       end
-      if (phase_4) begin
-        coef_trip_slot[slot_index[0]] <= |coef_over;
+      if (active && (limit_reached(word[19:0], limit_less) || limit_reached(word[39:20], limit_less))) begin
+        check_hit = 1'b1;
       end
     end
   end
 
-  function automatic logic [19:0] magnitude20(input logic [19:0] value);
-    return value[19] ? 20'(-value) : value;
-  endfunction
-
-  function automatic logic [16:0] magnitude16(input logic [15:0] value);
-    return value[15] ? 17'(-{1'b1, value}) : {1'b0, value};
-  endfunction
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_over      <= 1'b0;
+      coef_trip_slot <= '0;
+    end else begin
+      if (check_run) begin
+        coef_over <= (coef_over & ~phase_3) | (check_hit & limit_on);
+      end
+      if (phase_8) begin
+        coef_trip_slot[slot_index[0]] <= coef_over;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Trip and freeze at the residual
@@ -154,14 +215,15 @@ module pimc_monitor
   logic        trip_taken;
   logic [2:0]  freeze_left;
   logic [1:0]  trip_kind;
-  logic        trip_window_parity;
-  logic        trip_window_first;
-  logic        trip_taken_late;
-  logic        restore_begin;
-  logic        restore_copy;
-  logic        reload_pending;
-  logic [1:0]  restore_wait;
+  logic [3:0]  trip_age;
   logic        latest_parity;
+  logic        frozen_known;
+  logic        frozen_now;
+  logic        restore_begin;
+
+  function automatic logic [16:0] magnitude16(input logic [15:0] value);
+    return value[15] ? 17'(-{1'b1, value}) : {1'b0, value};
+  endfunction
 
   assign bound_hit = (magnitude16(res_e[15:0]) > {1'b0, cfg_bound}) |
                      (magnitude16(res_e[31:16]) > {1'b0, cfg_bound});
@@ -170,6 +232,12 @@ module pimc_monitor
   assign frozen_before = host_freeze_slot[res_index[0]] | (freeze_left != 3'd0);
   assign trip_taken    = res_valid & trip_hit & ~frozen_before;
   assign latest_parity = slot_start ? slot_index[0] : last_slot_parity;
+
+  // trip_age counts slots from the trip sample to the latest slot, and
+  // stops at 8. A trip at N - 1 or N is not yet known at slot N.
+  assign frozen_known  = cfg_host_freeze | ((trip_age >= 4'd1) & (trip_age <= 4'd6));
+  assign frozen_now    = cfg_host_freeze | (trip_age <= 4'd7);
+  assign restore_begin = slot_start & (trip_age == 4'd1);
 
   always_comb begin
     if (bound_hit) begin
@@ -183,14 +251,15 @@ module pimc_monitor
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_valid    <= 1'b0;
-      tag_frozen   <= 1'b0;
-      tag_trip     <= 1'b0;
-      tag_parity   <= 1'b0;
-      freeze_left  <= '0;
-      trip_count   <= '0;
-      last_trip    <= '0;
-      restore_wait <= '0;
+      tag_valid     <= 1'b0;
+      tag_frozen    <= 1'b0;
+      tag_trip      <= 1'b0;
+      tag_parity    <= 1'b0;
+      freeze_left   <= '0;
+      trip_count    <= '0;
+      last_trip     <= '0;
+      trip_age      <= 4'd8;
+      decision_hold <= 1'b0;
     end else begin
       tag_valid <= res_valid;
       if (res_valid) begin
@@ -206,93 +275,33 @@ module pimc_monitor
       if (trip_taken) begin
         trip_count <= trip_count + 16'd1;
         last_trip  <= trip_kind;
+        trip_age   <= (latest_parity == res_index[0]) ? 4'd0 : 4'd1;
+      end else if (slot_start && trip_age != 4'd8) begin
+        trip_age <= trip_age + 4'd1;
       end
-
-      // Restore starts two slots after the trip sample. The slot after it
-      // may already have started when the trip becomes known.
-      if (trip_taken) begin
-        restore_wait <= (latest_parity == res_index[0]) ? 2'd2 : 2'd1;
-      end else if (slot_start && restore_wait != 2'd0) begin
-        restore_wait <= restore_wait - 2'd1;
+      if (slot_start) begin
+        decision_hold <= frozen_known;
       end
     end
   end
 
-  // Window of a trip, for checkpoint goodness
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      trip_window_parity <= 1'b0;
-      trip_window_first  <= 1'b0;
-    end else if (res_valid) begin
-      trip_window_parity <= res_index[cfg_mon_window_log2];
-      trip_window_first  <= ((res_index[20:0] & window_mask) == 21'd0) &
-                            ((res_index >> cfg_mon_window_log2) != 32'd0);
-    end
-  end
-
   // ---------------------------------------------------------------------------
-  // Window power sums and ratio trip
+  // Window power sums
   // ---------------------------------------------------------------------------
-  logic [3:0]         power_step;
-  logic               power_first;
-  logic               power_last;
-  logic [31:0]        sample_e;
-  logic [31:0]        sample_r;
-  logic [47:0]        parts_e;
-  logic [47:0]        parts_r;
-  logic [31:0]        square_e;
-  logic [31:0]        square_r;
-  logic [5:0]         square_high_e;
-  logic [5:0]         square_high_r;
-  logic [25:0]        residual_low;
-  logic [25:0]        residual_high;
-  logic [25:0]        receive_low;
-  logic [25:0]        receive_high;
-  logic               residual_carry;
-  logic               receive_carry;
-  logic [51:0]        residual_power;
-  logic [51:0]        receive_power;
-  logic [61:0]        compare_sum;
-  logic [61:0]        compare_carry;
-  logic               compare_low_carry;
-  logic               compare_high_zero;
-  logic               compare_high_one;
-  logic [26:0]        residual_low_next;
-  logic [26:0]        receive_low_next;
-
-  assign residual_power = {residual_high, residual_low};
-  assign receive_power  = {receive_high, receive_low};
-
-  assign residual_low_next = {1'b0, residual_low} + {1'b0, square_e[25:0]};
-  assign receive_low_next  = {1'b0, receive_low} + {1'b0, square_r[25:0]};
-
-  // 62-bit sum of RATIO * P_rx and the complement of 16 * P_res, reduced to
-  // two vectors in one cycle so that no carry chain spans the word.
-  logic [61:0] product_terms [9];
-  logic [61:0] level1 [6];
-  logic [61:0] level2 [4];
-  logic [61:0] level3 [3];
-  logic [61:0] level4 [2];
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      product_terms[b] = cfg_ratio[b] ? (62'(receive_power) << b) : 62'd0;
-    end
-    product_terms[8] = ~(62'(residual_power) << 4);
-    for (int i = 0; i < 3; i++) begin
-      level1[2*i]     = product_terms[3*i] ^ product_terms[3*i+1] ^ product_terms[3*i+2];
-      level1[2*i + 1] = majority(product_terms[3*i], product_terms[3*i+1], product_terms[3*i+2]) << 1;
-    end
-    for (int i = 0; i < 2; i++) begin
-      level2[2*i]     = level1[3*i] ^ level1[3*i+1] ^ level1[3*i+2];
-      level2[2*i + 1] = majority(level1[3*i], level1[3*i+1], level1[3*i+2]) << 1;
-    end
-    level3[0] = level2[0] ^ level2[1] ^ level2[2];
-    level3[1] = majority(level2[0], level2[1], level2[2]) << 1;
-    level3[2] = level2[3];
-    level4[0] = level3[0] ^ level3[1] ^ level3[2];
-    level4[1] = (majority(level3[0], level3[1], level3[2]) << 1) | 62'd1;
-  end
+  // One squarer takes r.i, r.q, e.i and e.q in turn from the residual cycle,
+  // so P_rx is final three cycles after it and P_res five.
+  logic [2:0]  power_step;
+  logic        power_first;
+  logic        power_parity;
+  logic        summed_parity;
+  logic [15:0] square_operand;
+  logic [47:0] square_parts_q;
+  logic [31:0] square;
+  logic [51:0] receive_power;
+  logic [51:0] residual_power;
+  logic [51:0] power_base;
+  logic [51:0] power_next;
+  logic        power_to_receive;
 
   // A 16-bit square as three byte products, summed in the next cycle
   function automatic logic [47:0] square_parts(input logic [15:0] value);
@@ -313,148 +322,155 @@ module pimc_monitor
     return {1'b0, parts[47:33], 16'd0} + {{6{parts[32]}}, parts[32:16], 9'd0} + {16'd0, parts[15:0]};
   endfunction
 
-  function automatic logic [61:0] majority(input logic [61:0] a, input logic [61:0] b, input logic [61:0] c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
+  always_comb begin
+    case (power_step)
+      3'd1:    square_operand = res_r[31:16];
+      3'd2:    square_operand = res_e[15:0];
+      3'd3:    square_operand = res_e[31:16];
+      default: square_operand = res_r[15:0];
+    endcase
+  end
 
-  // Only the carry of the low half and the sign of the high half are kept.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] compare_low_sum;
-  logic [30:0] compare_high_sum;
-  logic [30:0] compare_high_sum_one;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign compare_low_sum      = {1'b0, compare_sum[30:0]} + {1'b0, compare_carry[30:0]};
-  assign compare_high_sum     = compare_sum[61:31] + compare_carry[61:31];
-  assign compare_high_sum_one = compare_sum[61:31] + compare_carry[61:31] + 31'd1;
+  assign power_to_receive = (power_step == 3'd2) | (power_step == 3'd3);
+  assign power_base       = power_to_receive ? receive_power : residual_power;
+  assign power_next       = ((power_first && (power_step == 3'd2 || power_step == 3'd4)) ? 52'd0 : power_base) +
+                            52'(square);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       power_step     <= '0;
       power_first    <= 1'b0;
-      power_last     <= 1'b0;
-      sample_e       <= '0;
-      sample_r       <= '0;
-      parts_e        <= '0;
-      parts_r        <= '0;
-      square_e       <= '0;
-      square_r       <= '0;
-      residual_low   <= '0;
-      residual_high  <= '0;
-      receive_low    <= '0;
-      receive_high   <= '0;
-      residual_carry <= 1'b0;
-      receive_carry  <= 1'b0;
-      ratio_pending  <= 1'b0;
-      compare_sum    <= '0;
-      compare_carry  <= '0;
-      compare_low_carry <= 1'b0;
-      compare_high_zero <= 1'b0;
-      compare_high_one  <= 1'b0;
+      power_parity   <= 1'b0;
+      summed_parity  <= 1'b0;
+      square_parts_q <= '0;
+      square         <= '0;
+      receive_power  <= '0;
+      residual_power <= '0;
     end else begin
       if (res_valid) begin
-        sample_e    <= res_e;
-        sample_r    <= res_r;
-        power_first <= (res_index[20:0] & window_mask) == 21'd0;
-        power_last  <= (res_index[20:0] & window_mask) == window_mask;
-        power_step  <= 4'd1;
-        ratio_pending <= 1'b0;
-      end else if (power_step != 4'd0) begin
-        power_step <= (power_step == 4'd8) ? 4'd0 : power_step + 4'd1;
+        power_step   <= 3'd1;
+        power_first  <= window_end_slot[res_index[0]];
+        power_parity <= res_index[0];
+      end else if (power_step != 3'd0) begin
+        power_step <= (power_step == 3'd5) ? 3'd0 : power_step + 3'd1;
       end
-
-      // squares of I, then Q, through split products
-      if (power_step == 4'd1) begin
-        parts_e <= square_parts(sample_e[15:0]);
-        parts_r <= square_parts(sample_r[15:0]);
-        if (power_first) begin
-          residual_low  <= '0;
-          residual_high <= '0;
-          receive_low   <= '0;
-          receive_high  <= '0;
-        end
+      if (res_valid || (power_step >= 3'd1 && power_step <= 3'd3)) begin
+        square_parts_q <= square_parts(square_operand);
       end
-      if (power_step == 4'd2) begin
-        parts_e <= square_parts(sample_e[31:16]);
-        parts_r <= square_parts(sample_r[31:16]);
+      if (power_step >= 3'd1 && power_step <= 3'd4) begin
+        square <= square_sum(square_parts_q);
       end
-      if (power_step == 4'd2 || power_step == 4'd3) begin
-        square_e <= square_sum(parts_e);
-        square_r <= square_sum(parts_r);
+      if (power_to_receive) begin
+        receive_power <= power_next;
       end
-
-      // split accumulation, low half then high half with the carry
-      if (power_step == 4'd3 || power_step == 4'd4) begin
-        residual_low   <= residual_low_next[25:0];
-        receive_low    <= receive_low_next[25:0];
-        residual_carry <= residual_low_next[26];
-        receive_carry  <= receive_low_next[26];
+      if (power_step == 3'd4 || power_step == 3'd5) begin
+        residual_power <= power_next;
       end
-      if (power_step == 4'd4 || power_step == 4'd5) begin
-        residual_high <= residual_high + 26'(square_high_e) + 26'(residual_carry);
-        receive_high  <= receive_high + 26'(square_high_r) + 26'(receive_carry);
-      end
-
-      // ratio comparison at the window end
-      if (power_step == 4'd6) begin
-        compare_sum   <= level4[0];
-        compare_carry <= level4[1];
-      end
-      if (power_step == 4'd7) begin
-        compare_low_carry <= compare_low_sum[31];
-        compare_high_zero <= compare_high_sum[30];
-        compare_high_one  <= compare_high_sum_one[30];
-      end
-      if (power_step == 4'd8) begin
-        ratio_pending <= power_last & (cfg_ratio != 8'd0) &
-                         (compare_low_carry ? compare_high_one : compare_high_zero);
+      if (power_step == 3'd3) begin
+        summed_parity <= power_parity;
       end
     end
   end
 
-  // The high six bits of each square enter the high half one step later.
+  // ---------------------------------------------------------------------------
+  // Window ratio
+  // ---------------------------------------------------------------------------
+  // RATIO * P_rx is formed two ratio bits a cycle, most significant first, in
+  // carry-save form, and 16 * P_res is subtracted in the last step. The
+  // comparison for window end m starts once slot m has started and P_rx holds
+  // sample m - 1, and ends by the residual of sample m.
+  logic        compare_request;
+  logic        compare_parity;
+  logic [7:0]  compare_ratio;
+  logic        compare_go;
+  logic [2:0]  compare_step;
+  logic [61:0] compare_sum;
+  logic [61:0] compare_carry;
+  logic [61:0] step_sum;
+  logic [61:0] step_carry;
+  logic [61:0] final_sum;
+  logic [61:0] final_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [61:0] final_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign compare_go = compare_request & (summed_parity != compare_parity) & (compare_step == 3'd0);
+
+  function automatic logic [61:0] majority(input logic [61:0] a, input logic [61:0] b, input logic [61:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  always_comb begin
+    logic [61:0] shifted_sum;
+    logic [61:0] shifted_carry;
+    logic [61:0] term_high;
+    logic [61:0] term_low;
+    logic [61:0] first_sum;
+    logic [61:0] first_carry;
+    logic [61:0] residual_term;
+    shifted_sum   = compare_go ? 62'd0 : compare_sum << 2;
+    shifted_carry = compare_go ? 62'd0 : compare_carry << 2;
+    term_high     = compare_ratio[7] ? 62'(receive_power) << 1 : 62'd0;
+    term_low      = compare_ratio[6] ? 62'(receive_power) : 62'd0;
+    first_sum     = shifted_sum ^ shifted_carry ^ term_high;
+    first_carry   = majority(shifted_sum, shifted_carry, term_high) << 1;
+    step_sum      = first_sum ^ first_carry ^ term_low;
+    step_carry    = majority(first_sum, first_carry, term_low) << 1;
+    residual_term = ~(62'(residual_power) << 4);
+    final_sum     = compare_sum ^ compare_carry ^ residual_term;
+    final_carry   = (majority(compare_sum, compare_carry, residual_term) << 1) | 62'd1;
+  end
+
+  assign final_total = final_sum + final_carry;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      square_high_e <= '0;
-      square_high_r <= '0;
-    end else if (power_step == 4'd3 || power_step == 4'd4) begin
-      square_high_e <= square_e[31:26];
-      square_high_r <= square_r[31:26];
+      compare_request <= 1'b0;
+      compare_parity  <= 1'b0;
+      compare_ratio   <= '0;
+      compare_step    <= '0;
+      compare_sum     <= '0;
+      compare_carry   <= '0;
+      ratio_pending   <= 1'b0;
+    end else begin
+      if (slot_start && window_end_now && cfg_ratio != 8'd0) begin
+        compare_request <= 1'b1;
+        compare_parity  <= slot_index[0];
+        compare_ratio   <= cfg_ratio;
+      end else if (compare_go) begin
+        compare_request <= 1'b0;
+      end
+      if (compare_go || (compare_step >= 3'd1 && compare_step <= 3'd3)) begin
+        compare_sum   <= step_sum;
+        compare_carry <= step_carry;
+        compare_ratio <= compare_ratio << 2;
+      end
+      if (compare_go) begin
+        compare_step <= 3'd1;
+      end else if (compare_step != 3'd0) begin
+        compare_step <= (compare_step == 3'd4) ? 3'd0 : compare_step + 3'd1;
+      end
+      if (res_valid) begin
+        ratio_pending <= 1'b0;
+      end
+      if (compare_step == 3'd4) begin
+        ratio_pending <= final_total[61];
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Slot bookkeeping for windows and checkpoints
+  // Checkpoint due
   // ---------------------------------------------------------------------------
-  logic [31:0] next_index;
-  logic [31:0] next_index_less2;
-  logic        next_window_start;
-  logic        next_window_end;
-  logic        next_window_parity;
   logic        first_slot;
   logic [15:0] ckpt_count;
   logic        ckpt_due;
 
-  assign next_index       = slot_index + 32'd1;
-  assign next_index_less2 = slot_index - 32'd1;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_window_start  <= 1'b1;
-      next_window_end    <= 1'b0;
-      next_window_parity <= 1'b0;
-      first_slot         <= 1'b1;
-    end else begin
-      if (phase_4) begin
-        next_window_start  <= (next_index[20:0] & window_mask) == 21'd0;
-        next_window_end    <= ((next_index_less2[20:0] & window_mask) == 21'd0) &
-                              ((next_index_less2 >> cfg_mon_window_log2) != 32'd0) &
-                              (next_index >= 32'd2);
-        next_window_parity <= ~next_index_less2[cfg_mon_window_log2];
-      end
-      if (slot_start) begin
-        first_slot <= 1'b0;
-      end
+      first_slot <= 1'b1;
+    end else if (slot_start) begin
+      first_slot <= 1'b0;
     end
   end
 
@@ -534,179 +550,134 @@ module pimc_monitor
   // ---------------------------------------------------------------------------
   // Checkpoint ring
   // ---------------------------------------------------------------------------
-  logic [7:0]       good;
-  logic [7:0]       complete;
-  logic [7:0]       eligible_current;
-  logic [7:0]       eligible_previous;
-  logic [7:0][2:0]  rank;
-  logic [2:0]       newest_good;
-  logic [2:0]       last_written;
-  logic [1:0]       window_dirty;
-  logic             window_clean;
-  logic             goodness_update;
-  logic [7:0]       good_after;
-  logic [2:0]       newest_after;
-  logic [2:0]       newest_eligible;
-  logic [2:0]       next_entry_step;
-  logic [2:0]       next_entry;
+  // A complete entry is assigned to the first window that starts after it,
+  // and is rated at the start of slot end + 2 of that window.
+  logic [7:0] good;
+  logic [7:0] complete;
+  logic [7:0] assigned_current;
+  logic [7:0] assigned_previous;
+  logic [2:0] newest_current;
+  logic [2:0] newest_previous;
+  logic [2:0] last_complete;
+  logic [2:0] newest_good;
+  logic [2:0] last_written;
+  logic [1:0] window_dirty;
+  logic       rate_now;
+  logic       window_clean;
+  logic [7:0] good_after;
+  logic [2:0] newest_after;
+  logic [2:0] next_entry_step;
+  logic [2:0] next_entry;
+  logic       ckpt_start;
+  logic       ckpt_finish;
+  logic [2:0] ckpt_entry;
+  logic [3:0] ckpt_offset;
 
-  assign goodness_update = slot_start & next_window_end;
-  assign window_clean    = ~window_dirty[next_window_parity];
-
-  logic [7:0] eligible_newest;
-
-  always_comb begin
-    newest_eligible = 3'd0;
-    for (int e = 0; e < 8; e++) begin
-      eligible_newest[e] = eligible_previous[e];
-      for (int x = 0; x < 8; x++) begin
-        if (x != e && eligible_previous[x] && rank[x] < rank[e]) begin
-          eligible_newest[e] = 1'b0;
-        end
-      end
-    end
-    for (int e = 0; e < 8; e++) begin
-      if (eligible_newest[e]) begin
-        newest_eligible = 3'(e);
-      end
-    end
-  end
+  assign rate_now     = slot_start & end_history[1];
+  assign window_clean = ~window_dirty[~window_id];
 
   always_comb begin
     good_after   = good;
     newest_after = newest_good;
-    if (goodness_update && window_clean && eligible_previous != 8'd0) begin
-      good_after   = good | eligible_previous;
-      newest_after = newest_eligible;
+    if (rate_now && window_clean && assigned_previous != 8'd0) begin
+      good_after   = good | assigned_previous;
+      newest_after = newest_previous;
     end
   end
 
   assign next_entry_step = last_written + 3'd1;
   assign next_entry      = (next_entry_step == newest_after) ? next_entry_step + 3'd1 : next_entry_step;
 
-  // ---------------------------------------------------------------------------
-  // Checkpoint engine
-  // ---------------------------------------------------------------------------
-  logic        ckpt_confirmed;
-  logic        ckpt_parity;
-  logic [3:0]  ckpt_offset;
-  logic [2:0]  ckpt_entry;
-  logic [7:0]  ckpt_base;
-  logic        ckpt_start;
-  logic        ckpt_confirm;
-  logic        ckpt_cancel;
-  logic        ckpt_finish;
-  logic [2:0]  ckpt_entry_pending;
-
-  assign ckpt_start   = slot_start & ckpt_due & ~ckpt_active & ~swap_busy & ~decision_hold & ~restore_begin;
-  assign ckpt_confirm = ckpt_active & ~ckpt_confirmed & tag_valid & (tag_parity == ckpt_parity) & ~tag_frozen;
-  assign ckpt_cancel  = ckpt_active & ~ckpt_confirmed & tag_valid & (tag_parity == ckpt_parity) & tag_frozen;
-  assign ckpt_finish  = ckpt_active & ckpt_confirmed & (ckpt_offset == 4'd12) & (slot_phase == 4'd7);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      ckpt_active        <= 1'b0;
-      ckpt_confirmed     <= 1'b0;
-      ckpt_parity        <= 1'b0;
-      ckpt_offset        <= '0;
-      ckpt_entry         <= '0;
-      ckpt_entry_pending <= '0;
-      ckpt_base          <= '0;
+      good              <= 8'h01;
+      complete          <= '0;
+      assigned_current  <= '0;
+      assigned_previous <= '0;
+      newest_current    <= '0;
+      newest_previous   <= '0;
+      last_complete     <= '0;
+      newest_good       <= '0;
+      last_written      <= '0;
+      window_dirty      <= '0;
     end else begin
-      if (restore_begin || ckpt_cancel || ckpt_finish) begin
-        ckpt_active    <= 1'b0;
-        ckpt_confirmed <= 1'b0;
-      end else if (ckpt_start) begin
-        ckpt_active        <= 1'b1;
-        ckpt_confirmed     <= 1'b0;
-        ckpt_parity        <= slot_index[0];
-        ckpt_offset        <= '0;
-        ckpt_entry_pending <= next_entry;
-      end else begin
-        if (ckpt_confirm) begin
-          ckpt_confirmed <= 1'b1;
-          ckpt_entry     <= ckpt_entry_pending;
-          ckpt_base      <= entry_base(ckpt_entry_pending);
+      good        <= good_after;
+      newest_good <= newest_after;
+      if (rate_now) begin
+        complete          <= complete & ~assigned_previous;
+        assigned_previous <= '0;
+        window_dirty[~window_id] <= 1'b0;
+      end
+      if (slot_start && window_end_now) begin
+        assigned_previous <= assigned_current;
+        newest_previous   <= newest_current;
+        assigned_current  <= complete & ~assigned_current;
+        newest_current    <= last_complete;
+      end
+      if (trip_taken) begin
+        window_dirty[window_id_slot[res_index[0]]] <= 1'b1;
+        if (window_end_slot[res_index[0]]) begin
+          window_dirty[~window_id_slot[res_index[0]]] <= 1'b1;
         end
-        if (ckpt_active && phase_8) begin
-          ckpt_offset <= ckpt_offset + 4'd1;
-        end
+      end
+      if (ckpt_start) begin
+        good[next_entry]              <= 1'b0;
+        complete[next_entry]          <= 1'b0;
+        assigned_current[next_entry]  <= 1'b0;
+        assigned_previous[next_entry] <= 1'b0;
+        last_written                  <= next_entry;
+      end
+      if (ckpt_finish) begin
+        complete[ckpt_entry] <= 1'b1;
+        last_complete        <= ckpt_entry;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Checkpoint engine
+  // ---------------------------------------------------------------------------
+  logic [7:0] ckpt_base;
+
+  assign ckpt_start  = slot_start & ckpt_due & ~ckpt_active & ~swap_busy & ~frozen_known;
+  assign ckpt_finish = ckpt_active & (ckpt_offset == 4'd12) & phase_7;
 
   function automatic logic [7:0] entry_base(input logic [2:0] entry);
     return 8'(24 * (32'(entry) + 1));
   endfunction
 
-  // Ring state on the free clock
   always_ff @(posedge clk) begin
     if (rst) begin
-      good              <= 8'h01;
-      complete          <= 8'h01;
-      eligible_current  <= 8'h00;
-      eligible_previous <= 8'h00;
-      newest_good       <= 3'd0;
-      last_written      <= 3'd0;
-      window_dirty      <= 2'b00;
-      for (int e = 0; e < 8; e++) begin
-        rank[e] <= 3'(e);
-      end
+      ckpt_active <= 1'b0;
+      ckpt_offset <= '0;
+      ckpt_entry  <= '0;
+      ckpt_base   <= '0;
     end else begin
-      good        <= good_after;
-      newest_good <= newest_after;
-      if (goodness_update) begin
-        window_dirty[next_window_parity] <= 1'b0;
+      if (restore_begin || ckpt_finish) begin
+        ckpt_active <= 1'b0;
+      end else if (ckpt_start) begin
+        ckpt_active <= 1'b1;
+        ckpt_offset <= '0;
+        ckpt_entry  <= next_entry;
+        ckpt_base   <= entry_base(next_entry);
+      end else if (ckpt_active && phase_8) begin
+        ckpt_offset <= ckpt_offset + 4'd1;
       end
-      if (slot_start && next_window_start) begin
-        eligible_previous <= eligible_current;
-        eligible_current  <= complete;
-      end
-      if (trip_taken_late) begin
-        window_dirty[trip_window_parity] <= 1'b1;
-        if (trip_window_first) begin
-          window_dirty[~trip_window_parity] <= 1'b1;
-        end
-      end
-      if (ckpt_confirm) begin
-        good[ckpt_entry_pending]              <= 1'b0;
-        complete[ckpt_entry_pending]          <= 1'b0;
-        eligible_current[ckpt_entry_pending]  <= 1'b0;
-        eligible_previous[ckpt_entry_pending] <= 1'b0;
-        last_written                          <= ckpt_entry_pending;
-        for (int e = 0; e < 8; e++) begin
-          if (rank[e] < rank[ckpt_entry_pending]) begin
-            rank[e] <= rank[e] + 3'd1;
-          end
-        end
-        rank[ckpt_entry_pending] <= 3'd0;
-      end
-      if (ckpt_finish) begin
-        complete[ckpt_entry] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      trip_taken_late <= 1'b0;
-    end else begin
-      trip_taken_late <= trip_taken;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Restore sequence
   // ---------------------------------------------------------------------------
+  logic       restore_copy;
+  logic       reload_pending;
   logic [2:0] restore_offset;
   logic [7:0] restore_base;
   logic [7:0] restore_base_now;
 
-  assign restore_begin    = slot_start & (restore_wait == 2'd1);
   assign restore_now      = restore_begin | restore_copy;
   assign restore_base_now = restore_copy ? restore_base : entry_base(newest_after);
   assign drop_outgoing    = restore_now;
-  assign decision_hold    = cfg_host_freeze | (restore_wait != 2'd0) | restore_copy | reload_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -761,38 +732,49 @@ module pimc_monitor
   end
 
   // ---------------------------------------------------------------------------
-  // Host window
+  // Lane word select
   // ---------------------------------------------------------------------------
-  logic        host_busy;
-  logic        host_start;
-  logic        host_live;
-  logic [K-1:0] host_lane_hit;
-  logic        host_in_lane;
-  logic [39:0] host_lane_word;
-  logic        host_refuse;
-  logic        host_sram_write;
-  logic        host_sram_read;
-  logic [19:0] host_hold_i;
-  logic [1:0]  host_read_pipe;
-  logic        host_part_latched;
-  logic        frozen_now;
-  logic        refused;
+  // One select serves the checkpoint (phases 5 and 6, words 2j and 2j + 1)
+  // and the host read of a live word held in a lane.
+  logic [4:0]   ckpt_word_low;
+  logic [4:0]   select_word;
+  logic [K-1:0] select_hit;
+  logic [39:0]  select_coef;
 
-  assign frozen_now = cfg_host_freeze | (freeze_left != 3'd0);
-  assign host_start = coef_request & ~host_busy & host_slot & monitor_clear_done;
-  assign host_live  = coef_word < 8'd24;
+  assign ckpt_word_low = {ckpt_offset - 4'd1, 1'b0};
+  assign select_word   = phase_6 ? (ckpt_word_low | 5'd1) : phase_5 ? ckpt_word_low : coef_word[4:0];
 
   always_comb begin
-    host_lane_word = '0;
+    select_coef = '0;
     for (int k = 0; k < K; k++) begin
-      host_lane_hit[k] = host_live & lane_active[k] & (lane_cand[k] == coef_word[4:0]);
-      if (host_lane_hit[k]) begin
-        host_lane_word = host_lane_word | lane_coef[k];
+      select_hit[k] = lane_active[k] & (lane_cand[k] == select_word);
+      if (select_hit[k]) begin
+        select_coef = select_coef | lane_coef[k];
       end
     end
   end
 
-  assign host_in_lane    = |host_lane_hit;
+  // ---------------------------------------------------------------------------
+  // Host window
+  // ---------------------------------------------------------------------------
+  logic         host_busy;
+  logic         host_start;
+  logic         host_live;
+  logic [K-1:0] host_lane_hit;
+  logic         host_in_lane;
+  logic         host_refuse;
+  logic         host_sram_write;
+  logic         host_sram_read;
+  logic [19:0]  host_hold_i;
+  logic [1:0]   host_read_pipe;
+  logic         host_part_latched;
+  logic         refused;
+
+  assign host_start    = coef_request & ~host_busy & host_slot & monitor_clear_done;
+  assign host_live     = coef_word < 8'd24;
+  assign host_lane_hit = select_hit & {K{host_live}};
+  assign host_in_lane  = |host_lane_hit;
+
   assign host_refuse     = coef_write & coef_part & host_live & ~frozen_now;
   assign host_sram_write = host_start & coef_write & coef_part & ~host_refuse;
   assign host_sram_read  = host_start & ~coef_write & ~host_in_lane;
@@ -803,6 +785,12 @@ module pimc_monitor
       lane_host_we[k] = host_sram_write & host_lane_hit[k];
     end
   end
+
+  function automatic logic [31:0] part_extend(input logic [39:0] word, input logic part);
+    logic [19:0] value;
+    value = part ? word[39:20] : word[19:0];
+    return {{12{value[19]}}, value};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -818,13 +806,11 @@ module pimc_monitor
       host_read_pipe <= {host_read_pipe[0], host_sram_read};
       if (host_start) begin
         host_part_latched <= coef_part;
-        if (host_sram_read) begin
-          host_busy <= 1'b1;
-        end else begin
+        host_busy         <= 1'b1;
+        if (!host_sram_read) begin
           coef_done <= 1'b1;
-          host_busy <= 1'b1;
           if (!coef_write) begin
-            coef_read_data <= part_extend(host_lane_word, coef_part);
+            coef_read_data <= part_extend(select_coef, coef_part);
           end
           if (coef_write && !coef_part) begin
             host_hold_i <= coef_write_data[19:0];
@@ -846,21 +832,12 @@ module pimc_monitor
     end
   end
 
-  function automatic logic [31:0] part_extend(input logic [39:0] word, input logic part);
-    logic [19:0] value;
-    value = part ? word[39:20] : word[19:0];
-    return {{12{value[19]}}, value};
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Checkpoint word capture
   // ---------------------------------------------------------------------------
   logic        ckpt_clock;
-  logic [39:0] ckpt_lane_word [2];
-  logic [1:0]  ckpt_in_lane;
-  logic [4:0]  ckpt_word_low;
-
-  assign ckpt_word_low = {ckpt_offset - 4'd1, 1'b0};
+  logic [39:0] ckpt_lane_word;
+  logic        ckpt_in_lane;
 
   pimc_clock_gate u_ckpt_gate (
     .clk     (clk),
@@ -869,31 +846,13 @@ module pimc_monitor
     .gclk    (ckpt_clock)
   );
 
-  logic [39:0] ckpt_lane_next [2];
-  logic [1:0]  ckpt_hit_next;
-
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      ckpt_lane_next[j] = '0;
-      ckpt_hit_next[j]  = 1'b0;
-      for (int k = 0; k < K; k++) begin
-        if (lane_active[k] && lane_cand[k] == (ckpt_word_low | 5'(j))) begin
-          ckpt_lane_next[j] = ckpt_lane_next[j] | lane_coef[k];
-          ckpt_hit_next[j]  = 1'b1;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge ckpt_clock) begin
     if (rst) begin
-      ckpt_lane_word[0] <= '0;
-      ckpt_lane_word[1] <= '0;
-      ckpt_in_lane      <= '0;
-    end else if (phase_5) begin
-      ckpt_lane_word[0] <= ckpt_lane_next[0];
-      ckpt_lane_word[1] <= ckpt_lane_next[1];
-      ckpt_in_lane      <= ckpt_hit_next;
+      ckpt_lane_word <= '0;
+      ckpt_in_lane   <= 1'b0;
+    end else if (phase_5 || phase_6) begin
+      ckpt_lane_word <= select_coef;
+      ckpt_in_lane   <= |select_hit;
     end
   end
 
@@ -940,20 +899,19 @@ module pimc_monitor
       end
     end else if (phase_low) begin
       if (swap_command_valid) begin
-        ck_ce   = 1'b1;
-        ck_we   = swap_command_write;
-        ck_addr = {3'd0, swap_command_word};
+        ck_ce    = 1'b1;
+        ck_we    = swap_command_write;
+        ck_addr  = {3'd0, swap_command_word};
         ck_wdata = {24'd0, swap_write_word};
       end
     end else if (phase_high) begin
       if (ckpt_active && ckpt_offset != 4'd0) begin
+        ck_ce = 1'b1;
         if (slot_phase[1]) begin
-          ck_ce    = ckpt_confirmed;
           ck_we    = 1'b1;
           ck_addr  = ckpt_base + {3'd0, ckpt_word};
-          ck_wdata = {24'd0, ckpt_in_lane[slot_phase[0]] ? ckpt_lane_word[slot_phase[0]] : ck_rdata[39:0]};
+          ck_wdata = {24'd0, ckpt_in_lane ? ckpt_lane_word : ck_rdata[39:0]};
         end else begin
-          ck_ce   = 1'b1;
           ck_addr = {3'd0, ckpt_word};
         end
       end
@@ -978,13 +936,11 @@ module pimc_monitor
   // ---------------------------------------------------------------------------
   // Staging loads
   // ---------------------------------------------------------------------------
-  logic [1:0]  swap_read_pipe;
-  logic [3:0]  swap_lane_pipe [2];
-  logic        restore_load;
-  logic [4:0]  restore_load_word;
+  logic [1:0] swap_read_pipe;
+  logic [3:0] swap_lane_pipe [2];
+  logic       restore_load;
 
-  assign restore_load      = restore_now & (phase_low | phase_high) & slot_phase[1];
-  assign restore_load_word = restore_word;
+  assign restore_load = restore_now & (phase_low | phase_high) & slot_phase[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1000,7 +956,7 @@ module pimc_monitor
       lane_stage_data   <= ck_rdata[39:0];
       for (int k = 0; k < K; k++) begin
         lane_stage_we[k] <= (swap_read_pipe[1] & (swap_lane_pipe[1] == 4'(k))) |
-                            (restore_load & lane_active[k] & (lane_cand[k] == restore_load_word));
+                            (restore_load & lane_active[k] & (lane_cand[k] == restore_word));
       end
     end
   end
@@ -1010,7 +966,7 @@ module pimc_monitor
   // ---------------------------------------------------------------------------
   logic restoring;
 
-  assign restoring = (restore_wait != 2'd0) | restore_copy | reload_pending;
+  assign restoring = (trip_age >= 4'd2) & (trip_age <= 4'd7);
 
   assign monitor_status = {good, 5'd0, newest_good, 2'd0, ckpt_active, 2'd0, refused, restoring, frozen_now};
 

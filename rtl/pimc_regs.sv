@@ -96,19 +96,16 @@ module pimc_regs
   assign window_branch   = spectrum_space ? access_address[11] : access_address[9];
   assign window_in_range = spectrum_space ? (access_address[9:1] < 9'(NUM_RB)) : (access_address[8:1] < 8'd216);
 
+  // The crossing holds the request fields until the access is done.
+  assign access_write   = host_write;
+  assign access_address = host_address;
+  assign access_data    = host_write_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      access         <= 1'b0;
-      access_write   <= 1'b0;
-      access_address <= '0;
-      access_data    <= '0;
+      access <= 1'b0;
     end else begin
       access <= host_valid;
-      if (host_valid) begin
-        access_write   <= host_write;
-        access_address <= host_address;
-        access_data    <= host_write_data;
-      end
     end
   end
 
@@ -219,32 +216,25 @@ module pimc_regs
 
   assign window_start = access & (spectrum_space | coef_space) & window_in_range;
 
+  assign spectrum_write      = access_write;
+  assign spectrum_rb         = access_address[9:1];
+  assign spectrum_field      = access_address[0];
+  assign spectrum_write_data = access_data;
+  assign coef_write          = access_write;
+  assign coef_word           = access_address[8:1];
+  assign coef_part           = access_address[0];
+  assign coef_write_data     = access_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      spectrum_request    <= '0;
-      spectrum_write      <= 1'b0;
-      spectrum_rb         <= '0;
-      spectrum_field      <= 1'b0;
-      spectrum_write_data <= '0;
-      coef_request        <= '0;
-      coef_write          <= 1'b0;
-      coef_word           <= '0;
-      coef_part           <= 1'b0;
-      coef_write_data     <= '0;
+      spectrum_request <= '0;
+      coef_request     <= '0;
     end else begin
       if (window_start && spectrum_space) begin
         spectrum_request[window_branch] <= 1'b1;
-        spectrum_write                  <= access_write;
-        spectrum_rb                     <= access_address[9:1];
-        spectrum_field                  <= access_address[0];
-        spectrum_write_data             <= access_data;
       end
       if (window_start && coef_space) begin
         coef_request[window_branch] <= 1'b1;
-        coef_write                  <= access_write;
-        coef_word                   <= access_address[8:1];
-        coef_part                   <= access_address[0];
-        coef_write_data             <= access_data;
       end
       for (int b = 0; b < 2; b++) begin
         if (spectrum_done[b]) begin

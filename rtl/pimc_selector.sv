@@ -28,9 +28,11 @@ module pimc_selector
   input  logic [K-1:0][39:0]                  lane_coef,
 
   // monitor
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                tag_valid,
   input  logic                                tag_frozen,
   input  logic                                tag_parity,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                                restore_now,
   input  logic                                decision_hold,
   input  logic                                ckpt_active,
@@ -62,7 +64,6 @@ module pimc_selector
   // ---------------------------------------------------------------------------
   logic phase_1;
   logic phase_3;
-  logic phase_4;
   logic phase_5;
   logic phase_6;
   logic phase_7;
@@ -71,7 +72,6 @@ module pimc_selector
 
   assign phase_1   = slot_phase == 4'd1;
   assign phase_3   = slot_phase == 4'd3;
-  assign phase_4   = slot_phase == 4'd4;
   assign phase_5   = slot_phase == 4'd5;
   assign phase_6   = slot_phase == 4'd6;
   assign phase_7   = slot_phase == 4'd7;
@@ -84,20 +84,17 @@ module pimc_selector
   logic [NUM_GROUPS-1:0] result_over;
   logic                  waiting_at_start;
   logic                  take;
-  logic                  pending_confirm;
-  logic                  decision_parity;
-  logic                  confirm;
-  logic                  untake;
   logic [3:0]            offset;
   logic                  switch_now;
   logic                  engine_end;
 
-  assign take    = phase_1 & waiting_at_start & result_waiting & ~swap_busy & ~ckpt_active &
-                   ~decision_hold & ~restore_now;
-  assign confirm = pending_confirm & tag_valid & (tag_parity == decision_parity) & ~tag_frozen;
-  assign untake  = pending_confirm & tag_valid & (tag_parity == decision_parity) & tag_frozen;
+  // A decision is taken in phase 1, after a checkpoint that starts in the
+  // same slot has raised ckpt_active. A trip found later cancels it through
+  // the restore, and the result is then lost.
+  assign take = phase_1 & waiting_at_start & result_waiting & ~swap_busy & ~ckpt_active &
+                ~decision_hold & ~restore_now;
 
-  assign switch_now = slot_start & swap_busy & ~pending_confirm & (offset == 4'd4) & ~restore_now;
+  assign switch_now = slot_start & swap_busy & (offset == 4'd4) & ~restore_now;
   assign engine_end = phase_8 & (offset == 4'd8);
 
   always_ff @(posedge clk) begin
@@ -105,8 +102,6 @@ module pimc_selector
       result_over      <= '0;
       result_waiting   <= 1'b0;
       waiting_at_start <= 1'b0;
-      pending_confirm  <= 1'b0;
-      decision_parity  <= 1'b0;
       swap_busy        <= 1'b0;
       offset           <= '0;
     end else begin
@@ -115,23 +110,14 @@ module pimc_selector
       end
 
       if (take) begin
-        result_waiting  <= 1'b0;
-        pending_confirm <= 1'b1;
-        decision_parity <= slot_index[0];
-        swap_busy       <= 1'b1;
-        offset          <= '0;
+        result_waiting <= 1'b0;
+        swap_busy      <= 1'b1;
+        offset         <= '0;
       end else if (swap_busy && phase_8) begin
         offset <= offset + 4'd1;
       end
 
-      // A decision taken at a sample that turns out frozen was never taken.
-      if (confirm || untake) begin
-        pending_confirm <= 1'b0;
-      end
-      if (untake) begin
-        result_waiting <= 1'b1;
-      end
-      if (untake || restore_now || engine_end) begin
+      if (restore_now || engine_end) begin
         swap_busy <= 1'b0;
       end
 
@@ -147,7 +133,6 @@ module pimc_selector
   // ---------------------------------------------------------------------------
   logic                         deciding;
   logic [NUM_GROUPS-1:0]        decision_over;
-  logic [K-1:0][19:0]           lane_magnitude;
   logic [K-1:0]                 lane_holds;
   logic [NUM_GROUPS-1:0]        admitted_next;
   logic [NUM_GROUPS-1:0]        update_next;
@@ -178,23 +163,42 @@ module pimc_selector
     end
   end
 
-  // stage 1: largest part of each lane
-  logic [K-1:0][19:0] magnitude_i;
-  logic [K-1:0][19:0] magnitude_q;
+  // stage 1: release test per lane, M_g >= RELEASE_g being true of some lane
+  // of the group. |w| >= R is v + s > R - 1, with v the ones' complement
+  // magnitude and s the sign.
+  logic [NUM_GROUPS-1:0][19:0] release_less;
+  logic [NUM_GROUPS-1:0]       release_zero;
+  logic [K-1:0]                release_met_next;
 
   always_comb begin
-    for (int k = 0; k < K; k++) begin
-      magnitude_i[k] = lane_coef[k][19] ? 20'(-lane_coef[k][19:0]) : lane_coef[k][19:0];
-      magnitude_q[k] = lane_coef[k][39] ? 20'(-lane_coef[k][39:20]) : lane_coef[k][39:20];
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      release_less[g] = cfg_release[g] - 20'd1;
+      release_zero[g] = cfg_release[g] == 20'd0;
     end
   end
 
-  // stage 2: release comparison per lane
-  logic [K-1:0] release_met_next;
+  function automatic logic release_reached(input logic [19:0] value, input logic [19:0] bound_less);
+    logic [19:0] folded;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    folded = value[19] ? ~value : value;
+    total  = {1'b0, folded} + {1'b0, ~bound_less} + 21'(value[19]);
+    return total[20];
+  endfunction
 
   always_comb begin
     for (int k = 0; k < K; k++) begin
-      release_met_next[k] = lane_active[k] & (lane_magnitude[k] >= cfg_release[lane_cand[k][4:2]]);
+      logic [19:0] bound_less;
+      bound_less = '0;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        if (lane_cand[k][4:2] == 3'(g)) begin
+          bound_less = release_less[g];
+        end
+      end
+      release_met_next[k] = lane_active[k] &
+                            (release_reached(lane_coef[k][19:0], bound_less) |
+                             release_reached(lane_coef[k][39:20], bound_less));
     end
   end
 
@@ -203,7 +207,7 @@ module pimc_selector
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      release_met_group[g] = cfg_release[g] == 20'd0;
+      release_met_group[g] = release_zero[g];
       for (int k = 0; k < K; k++) begin
         if (lane_holds[k] && lane_cand[k][4:2] == 3'(g)) begin
           release_met_group[g] = 1'b1;
@@ -313,7 +317,6 @@ module pimc_selector
   always_ff @(posedge clk) begin
     if (rst) begin
       decision_over  <= '0;
-      lane_magnitude <= '0;
       lane_holds     <= '0;
       admitted_next  <= '0;
       update_next    <= '0;
@@ -331,11 +334,6 @@ module pimc_selector
         decision_over <= result_over;
       end
       if (deciding && phase_3) begin
-        for (int k = 0; k < K; k++) begin
-          lane_magnitude[k] <= (magnitude_i[k] > magnitude_q[k]) ? magnitude_i[k] : magnitude_q[k];
-        end
-      end
-      if (deciding && phase_4) begin
         lane_holds <= release_met_next;
       end
       if (deciding && phase_5) begin

@@ -137,15 +137,15 @@ module pimc_spectrum
   // ---------------------------------------------------------------------------
   // Beat and host operands
   // ---------------------------------------------------------------------------
+  // The squarer takes I in the accept cycle of the beat and Q in the next.
   logic        data_clock;
-  logic [31:0] beat_data;
+  logic [15:0] beat_q;
   logic [8:0]  op_rb;
   logic        op_rb_valid;
   logic        op_field;
   logic        op_write;
-  logic [31:0] op_write_data;
-  logic [47:0] parts_i;
-  logic [47:0] parts_q;
+  logic [47:0] square_parts_q;
+  logic [31:0] square_i;
   logic [23:0] beat_power;
   logic [31:0] field_next;
 
@@ -165,42 +165,43 @@ module pimc_spectrum
 
   always_ff @(posedge data_clock) begin
     if (rst) begin
-      beat_data     <= '0;
-      op_rb         <= '0;
-      op_rb_valid   <= 1'b0;
-      op_field      <= 1'b0;
-      op_write      <= 1'b0;
-      op_write_data <= '0;
-      parts_i       <= '0;
-      parts_q       <= '0;
-      beat_power    <= '0;
-      field_next    <= '0;
+      beat_q         <= '0;
+      op_rb          <= '0;
+      op_rb_valid    <= 1'b0;
+      op_field       <= 1'b0;
+      op_write       <= 1'b0;
+      square_parts_q <= '0;
+      square_i       <= '0;
+      beat_power     <= '0;
+      field_next     <= '0;
     end else begin
       if (start_beat) begin
-        beat_data   <= fft_data;
-        op_rb       <= fft_rb;
-        op_rb_valid <= fft_rb < 9'(NUM_RB);
-        op_field    <= 1'b0;
-        op_write    <= 1'b1;
+        beat_q         <= fft_data[31:16];
+        square_parts_q <= square_parts(fft_data[15:0]);
+        op_rb          <= fft_rb;
+        op_rb_valid    <= fft_rb < 9'(NUM_RB);
+        op_field       <= 1'b0;
+        op_write       <= 1'b1;
       end else if (start_host) begin
-        op_rb         <= spectrum_rb;
-        op_rb_valid   <= 1'b1;
-        op_field      <= spectrum_field;
-        op_write      <= spectrum_write;
-        op_write_data <= spectrum_write_data;
+        op_rb       <= spectrum_rb;
+        op_rb_valid <= 1'b1;
+        op_field    <= spectrum_field;
+        op_write    <= spectrum_write;
       end
       if (op == OP_BEAT && op_step == 2'd0) begin
-        parts_i <= square_parts(beat_data[15:0]);
-        parts_q <= square_parts(beat_data[31:16]);
+        square_parts_q <= square_parts(beat_q);
+        square_i       <= square_sum(square_parts_q);
       end
       if (op == OP_BEAT && op_step == 2'd1) begin
-        beat_power <= 24'(({1'b0, square_sum(parts_i)} + {1'b0, square_sum(parts_q)} + 33'd128) >> 8);
+        beat_power <= 24'(({1'b0, square_i} + {1'b0, square_sum(square_parts_q)} + 33'd128) >> 8);
       end
       if (op_step == 2'd2) begin
         if (op == OP_BEAT) begin
           field_next <= power_sum[32] ? 32'hFFFF_FFFF : power_sum[31:0];
+        end else if (op_write) begin
+          field_next <= spectrum_write_data;
         end else begin
-          field_next <= op_write_data;
+          field_next <= old_field;
         end
       end
     end
@@ -229,125 +230,88 @@ module pimc_spectrum
     return word[{odd, baseline, 5'd0} +: 32];
   endfunction
 
+  // Read data is the field register of the host operation.
+  assign spectrum_read_data = field_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      spectrum_done      <= 1'b0;
-      spectrum_read_data <= '0;
+      spectrum_done <= 1'b0;
     end else begin
       spectrum_done <= (op == OP_HOST) & (op_step == 2'd3);
-      if (op == OP_HOST && op_step == 2'd2) begin
-        spectrum_read_data <= old_field;
-      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
-  // Word j is read at scan step 2j, its excess formed at 2j+2, and the word
-  // written back at 2j+3 while the read data still holds it.
+  // Word j is read at scan step 2j and written back at 2j + 3. The excess of
+  // RB 2j is formed at 2j + 2 and that of RB 2j + 1 at 2j + 3, and each is
+  // added in the next step.
   logic [7:0]  scan_word;
   logic        scan_read;
   logic        scan_write;
   logic        scan_excess;
-  logic        scan_pair;
-  logic        scan_low;
-  logic        scan_high;
+  logic        scan_add;
   logic [8:0]  excess_rb;
-  logic [31:0] excess_even;
-  logic [31:0] excess_odd;
-  logic [NUM_GROUPS-1:0] in_even;
-  logic [NUM_GROUPS-1:0] in_odd;
-  logic [NUM_GROUPS-1:0][32:0] pair_sum;
-  logic [NUM_GROUPS-1:0][20:0] excess_low;
-  logic [NUM_GROUPS-1:0][19:0] excess_high;
-  logic [NUM_GROUPS-1:0]       excess_carry;
-  logic [NUM_GROUPS-1:0][11:0] pair_high;
-  logic [NUM_GROUPS-1:0]       high_greater;
-  logic [NUM_GROUPS-1:0]       high_equal;
-  logic [NUM_GROUPS-1:0]       low_greater;
-  logic [NUM_GROUPS-1:0]       low_equal;
-  logic [NUM_GROUPS-1:0]       fraction_nonzero;
-  logic [40:0]                 excess_total [NUM_GROUPS];
+  logic [31:0] excess;
+  logic [31:0] excess_power;
+  logic [31:0] excess_baseline;
 
   assign scan_read   = scan_active & ~scan_step[0] & (scan_step <= 9'(2 * LAST_WORD));
   assign scan_write  = scan_active & scan_step[0] & (scan_step >= 9'd3) & (scan_step <= 9'(2 * LAST_WORD + 3));
-  assign scan_excess = scan_active & ~scan_step[0] & (scan_step >= 9'd2) & (scan_step <= 9'(2 * LAST_WORD + 2));
-  assign scan_pair   = scan_active & scan_step[0] & (scan_step >= 9'd3) & (scan_step <= 9'(2 * LAST_WORD + 3));
-  assign scan_low    = scan_active & ~scan_step[0] & (scan_step >= 9'd4) & (scan_step <= 9'(2 * LAST_WORD + 4));
-  assign scan_high   = scan_active & scan_step[0] & (scan_step >= 9'd5) & (scan_step <= 9'(2 * LAST_WORD + 5));
+  assign scan_excess = scan_active & (scan_step >= 9'd2) & (scan_step <= 9'(2 * LAST_WORD + 3));
+  assign scan_add    = scan_active & (scan_step >= 9'd3) & (scan_step <= 9'(2 * LAST_WORD + 4));
   assign scan_word   = scan_write ? 8'((scan_step - 9'd3) >> 1) : 8'(scan_step >> 1);
+
+  assign excess_power    = scan_step[0] ? sp_rdata[95:64] : sp_rdata[31:0];
+  assign excess_baseline = scan_step[0] ? sp_rdata[127:96] : sp_rdata[63:32];
+
+  always_ff @(posedge data_clock) begin
+    if (rst) begin
+      excess_rb <= '0;
+      excess    <= '0;
+    end else if (scan_excess) begin
+      excess_rb <= scan_step - 9'd2;
+      excess    <= (excess_power > excess_baseline) ? excess_power - excess_baseline : 32'd0;
+    end
+  end
+
+  // Each group sum starts at -(256 * THRESHOLD) - 1, so the group is over
+  // its threshold when the sum ends non-negative. The carry out of the low
+  // 32 bits enters the high bits one step later.
+  logic [NUM_GROUPS-1:0][31:0] total_low;
+  logic [NUM_GROUPS-1:0][9:0]  total_high;
+  logic [NUM_GROUPS-1:0]       total_carry;
+  logic [NUM_GROUPS-1:0]       in_range;
 
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      excess_total[g] = {excess_high[g], excess_low[g]};
+      in_range[g] = (cfg_rb_lo[g] <= excess_rb) & (excess_rb <= cfg_rb_hi[g]);
     end
   end
 
   always_ff @(posedge data_clock) begin
     if (rst) begin
-      excess_rb        <= '0;
-      excess_even      <= '0;
-      excess_odd       <= '0;
-      pair_sum         <= '0;
-      pair_high        <= '0;
-      excess_low       <= '0;
-      excess_high      <= '0;
-      excess_carry     <= '0;
-      high_greater     <= '0;
-      high_equal       <= '0;
-      low_greater      <= '0;
-      low_equal        <= '0;
-      fraction_nonzero <= '0;
-    end else begin
-      if (start_scan) begin
-        excess_low  <= '0;
-        excess_high <= '0;
+      total_low   <= '0;
+      total_high  <= '0;
+      total_carry <= '0;
+    end else if (start_scan) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        total_low[g]   <= {~cfg_threshold[g][23:0], 8'hFF};
+        total_high[g]  <= {2'b11, ~cfg_threshold[g][31:24]};
+        total_carry[g] <= 1'b0;
       end
-      if (scan_excess) begin
-        excess_rb   <= {scan_word - 8'd1, 1'b0};
-        excess_even <= positive_excess(sp_rdata[31:0], sp_rdata[63:32]);
-        excess_odd  <= positive_excess(sp_rdata[95:64], sp_rdata[127:96]);
-      end
-      if (scan_pair) begin
-        for (int g = 0; g < NUM_GROUPS; g++) begin
-          pair_sum[g] <= {1'b0, in_even[g] ? excess_even : 32'd0} + {1'b0, in_odd[g] ? excess_odd : 32'd0};
-        end
-      end
-      if (scan_low) begin
-        for (int g = 0; g < NUM_GROUPS; g++) begin
-          {excess_carry[g], excess_low[g]} <= {1'b0, excess_low[g]} + {1'b0, pair_sum[g][20:0]};
-          pair_high[g] <= pair_sum[g][32:21];
-        end
-      end
-      if (scan_high) begin
-        for (int g = 0; g < NUM_GROUPS; g++) begin
-          excess_high[g] <= excess_high[g] + 20'(pair_high[g]) + 20'(excess_carry[g]);
-        end
-      end
-      if (scan_active && scan_step == 9'(SCAN_END - 1)) begin
-        for (int g = 0; g < NUM_GROUPS; g++) begin
-          high_greater[g]     <= excess_total[g][40:24] > {1'b0, cfg_threshold[g][31:16]};
-          high_equal[g]       <= excess_total[g][40:24] == {1'b0, cfg_threshold[g][31:16]};
-          low_greater[g]      <= excess_total[g][23:8] > cfg_threshold[g][15:0];
-          low_equal[g]        <= excess_total[g][23:8] == cfg_threshold[g][15:0];
-          fraction_nonzero[g] <= excess_total[g][7:0] != 8'd0;
+    end else if (scan_active) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        total_high[g] <= total_high[g] + 10'(total_carry[g]);
+        if (scan_add && in_range[g]) begin
+          {total_carry[g], total_low[g]} <= {1'b0, total_low[g]} + {1'b0, excess};
+        end else begin
+          total_carry[g] <= 1'b0;
         end
       end
     end
   end
-
-  // RB ranges of the pair, one cycle ahead of the pair sums
-  always_comb begin
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      in_even[g] = (cfg_rb_lo[g] <= excess_rb) & (excess_rb <= cfg_rb_hi[g]);
-      in_odd[g]  = (cfg_rb_lo[g] <= (excess_rb | 9'd1)) & ((excess_rb | 9'd1) <= cfg_rb_hi[g]);
-    end
-  end
-
-  function automatic logic [31:0] positive_excess(input logic [31:0] power, input logic [31:0] baseline);
-    return (power > baseline) ? power - baseline : 32'd0;
-  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -356,8 +320,9 @@ module pimc_spectrum
     end else begin
       scan_done <= scan_active & (scan_step == 9'(SCAN_END));
       if (scan_active && scan_step == 9'(SCAN_END)) begin
-        scan_over <= cfg_group_enable &
-                     (cfg_group_force | high_greater | (high_equal & (low_greater | (low_equal & fraction_nonzero))));
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          scan_over[g] <= cfg_group_enable[g] & (cfg_group_force[g] | ~total_high[g][9]);
+        end
       end
     end
   end
