@@ -19,6 +19,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 export FLOW_HOME THREADS
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route final views pictures equivalence early \
         check-floorplan check-floorplan-fails vt-mix ci ci-bench ci-place ci-equivalence ci-early \
