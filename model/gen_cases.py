@@ -499,6 +499,27 @@ def case_restore(rec):
         rec.rd(branch_reg(branch, BR_TRIP_COUNT))
     rec.rd(branch_reg(0, BR_LAST_TRIP))
 
+    rec.comment("a trip in every window: the writer skips the newest good entry")
+    rec.wr(branch_reg(0, BR_BOUND), 0x5000)
+    index = mark(rec)
+    rec.begin()
+    skipped = False
+    for step in range(1200):
+        kick = (0.9 + 0.2j, 0j) if rec.model.count % 32 == 20 else (0j, 0j)
+        scene.step(kick)
+        starts = events(rec, "ckpt_start", 0, index)
+        if len(starts) >= 2 and starts[-1]["entry"] == (starts[-2]["entry"] + 2) % 8:
+            skipped = True
+            break
+    rec.end()
+    require(skipped, "the checkpoint writer never skipped the newest good entry")
+    scene.run(24)
+    rec.wr(branch_reg(0, BR_BOUND), 0xFFFF)
+    scene.run(8)
+    rec.drain()
+    rec.rd(branch_reg(0, BR_STATUS))
+    rec.rd(coef_addr(0, 0, 0))
+
     rec.comment("live-bank writes: refused while adapting, performed while frozen")
     word = 1
     write_coefficient(rec, 0, word, (0x12345, -0x6789))
