@@ -37,7 +37,9 @@ module pimc
   output logic [31:0] reg_rdata,
 
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
 );
 
@@ -261,7 +263,7 @@ module pimc
     .rst        (rst),
     .slot_phase (slot_phase),
     .slot_index (slot_index[8:0]),
-    .cfg_delay  (cfg_delay[8:0]),
+    .cfg_delay  (cfg_delay),
     .tx_sample  (tx_sample),
     .tx_delayed (tx_delayed),
     .clearing   (clearing),
@@ -298,8 +300,8 @@ module pimc
   // ---------------------------------------------------------------------------
   for (genvar b = 0; b < 2; b++) begin : gen_branch
     logic [NUM_CAND-1:0][35:0]    bank;
-    logic signed [K-1:0][38:0]    est_i;
-    logic signed [K-1:0][38:0]    est_q;
+    logic [K-1:0]                 estimate_active;
+    logic signed [K-1:0][37:0]    product;
     logic [K-1:0][39:0]           lane_coef;
     logic [K-1:0][39:0]           lane_staging;
     logic [K-1:0]                 lane_upd_en;
@@ -359,24 +361,24 @@ module pimc
         .drop_outgoing   (drop_outgoing),
         .lane_coef       (lane_coef[k]),
         .lane_staging    (lane_staging[k]),
-        .est_i           (est_i[k]),
-        .est_q           (est_q[k])
+        .estimate_active (estimate_active[k]),
+        .product         (product[k])
       );
     end
 
     pimc_sum u_sum (
-      .clk        (clk),
-      .rst        (rst),
-      .slot_phase (slot_phase),
-      .slot_index (slot_index),
-      .rx_sample  (rx_sample[32*b +: 32]),
-      .est_i      (est_i),
-      .est_q      (est_q),
-      .res_valid  (res_valid[b]),
-      .res_e      (res_e[b]),
-      .res_r      (res_r[b]),
-      .res_index  (res_index[b]),
-      .res_sat    (res_sat[b])
+      .clk             (clk),
+      .rst             (rst),
+      .slot_phase      (slot_phase),
+      .slot_index      (slot_index),
+      .rx_sample       (rx_sample[32*b +: 32]),
+      .estimate_active (estimate_active),
+      .product         (product),
+      .res_valid       (res_valid[b]),
+      .res_e           (res_e[b]),
+      .res_r           (res_r[b]),
+      .res_index       (res_index[b]),
+      .res_sat         (res_sat[b])
     );
 
     pimc_nlms u_nlms (

@@ -8,7 +8,7 @@ module pimc_delay (
 
   input  logic [3:0]  slot_phase,
   input  logic [8:0]  slot_index,
-  input  logic [8:0]  cfg_delay,
+  input  logic [9:0]  cfg_delay,
   input  logic [63:0] tx_sample,
 
   output logic [63:0] tx_delayed,
@@ -51,7 +51,7 @@ module pimc_delay (
 
   always_ff @(posedge clk) begin
     if (write_phase) begin
-      read_address <= slot_index + 9'd1 - cfg_delay;
+      read_address <= 9'(10'(slot_index) + 10'd1 - cfg_delay);
     end
   end
 

@@ -31,35 +31,28 @@ module pimc_lane
 
   output logic [39:0]                   lane_coef,
   output logic [39:0]                   lane_staging,
-  output logic signed [38:0]            est_i,
-  output logic signed [38:0]            est_q
+  output logic                          estimate_active,
+  output logic signed [37:0]            product
 );
 
   // ---------------------------------------------------------------------------
   // Control state on the free clock
   // ---------------------------------------------------------------------------
-  logic active_current;
-  logic active_previous;
   logic swapped;
   logic land_on_staging;
 
+  // The sum masks the products of a lane that was idle when the slot took
+  // its basis, so an idle lane needs no flush.
   always_ff @(posedge clk) begin
     if (rst) begin
-      active_current  <= 1'b0;
-      active_previous <= 1'b0;
+      estimate_active <= 1'b0;
     end else if (slot_phase == 4'd3) begin
-      active_current  <= lane_active;
-      active_previous <= active_current;
+      estimate_active <= lane_active;
     end
   end
 
   // Strobes are decoded one phase ahead and qualified by the lane's own
   // state, which keeps the wide slot phase fan-out off the adder paths.
-  logic estimate_busy;
-  logic estimate_i_load;
-  logic estimate_i_subtract;
-  logic estimate_q_load;
-  logic estimate_q_add;
   logic gradient_load;
   logic gradient_add;
   logic gradient_subtract;
@@ -67,14 +60,8 @@ module pimc_lane
   logic delta_q_load;
   logic land_strobe;
 
-  assign estimate_busy = active_current | active_previous;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      estimate_i_load     <= 1'b0;
-      estimate_i_subtract <= 1'b0;
-      estimate_q_load     <= 1'b0;
-      estimate_q_add      <= 1'b0;
       gradient_load       <= 1'b0;
       gradient_add        <= 1'b0;
       gradient_subtract   <= 1'b0;
@@ -82,10 +69,6 @@ module pimc_lane
       delta_q_load        <= 1'b0;
       land_strobe         <= 1'b0;
     end else begin
-      estimate_i_load     <= estimate_busy & (slot_phase == 4'd5);
-      estimate_i_subtract <= estimate_busy & (slot_phase == 4'd6);
-      estimate_q_load     <= estimate_busy & (slot_phase == 4'd7);
-      estimate_q_add      <= estimate_busy & (slot_phase == 4'd8);
       gradient_load       <= update_run & ((slot_phase == 4'd1) | (slot_phase == 4'd3));
       gradient_add        <= update_run & (slot_phase == 4'd2);
       gradient_subtract   <= update_run & (slot_phase == 4'd4);
@@ -123,7 +106,7 @@ module pimc_lane
   logic update_clk;
   logic coef_clk;
 
-  assign datapath_enable = rst | lane_active | active_current | active_previous | update_run;
+  assign datapath_enable = rst | lane_active | estimate_active | update_run;
   assign update_enable   = rst | update_capture | update_run;
   assign coef_enable     = rst | lane_host_we | lane_restore | lane_swap | lane_stage_we | land_strobe;
 
@@ -162,10 +145,9 @@ module pimc_lane
     end
   end
 
-  // An idle lane latches a zero basis, so its estimate flushes to zero.
   always_ff @(posedge datapath_clk) begin
     if (slot_phase == 4'd3) begin
-      estimate_basis <= selected & {36{lane_active}};
+      estimate_basis <= selected;
     end
   end
 
@@ -183,9 +165,6 @@ module pimc_lane
   // operands are loaded in phase 8 and in every idle cycle.
   logic signed [17:0] operand_basis;
   logic signed [19:0] operand_factor;
-  logic signed [28:0] product_low;
-  logic signed [27:0] product_high;
-  logic signed [37:0] product;
 
   always_ff @(posedge datapath_clk) begin
     case (slot_phase)
@@ -202,7 +181,7 @@ module pimc_lane
         operand_factor <= 20'(signed'(update_error[15:0]));
       end
       4'd3: begin
-        operand_basis  <= selected[17:0] & {18{lane_active}};
+        operand_basis  <= selected[17:0];
         operand_factor <= lane_coef[19:0];
       end
       4'd4: begin
@@ -224,37 +203,69 @@ module pimc_lane
     endcase
   end
 
-  // Stage one forms the products with the low and high halves of the factor,
-  // stage two adds them.
-  always_ff @(posedge datapath_clk) begin
-    product_low  <= operand_basis * $signed({1'b0, operand_factor[9:0]});
-    product_high <= operand_basis * $signed(operand_factor[19:10]);
-    product      <= 38'(product_low) + (38'(product_high) <<< 10);
+  // Stage one recodes the factor in radix 4, selects ten partial products
+  // and compresses them to a sum and a carry word. Stage two adds the two.
+  // Every partial product has its sign bit inverted, and the constant row
+  // takes back the 2^19 that this adds to each of them.
+  localparam int          ROWS      = 10;
+  localparam logic [37:0] ROW_CONST = 38'h1555580000;
+
+  logic [ROWS:0][37:0] rows;
+  logic [37:0]         product_sum;
+  logic [37:0]         product_carry;
+
+  always_comb begin
+    logic [37:0] negate_bits;
+    negate_bits = '0;
+    for (int j = 0; j < ROWS; j++) begin
+      logic [2:0]  digit;
+      logic        negate;
+      logic        twice;
+      logic        zero;
+      logic [19:0] magnitude;
+      logic [19:0] partial;
+      digit       = {operand_factor[2*j+1], operand_factor[2*j], (j == 0) ? 1'b0 : operand_factor[(2*j+19) % 20]};
+      negate      = digit[2] & ~(digit[1] & digit[0]);
+      zero        = (digit == 3'b000) | (digit == 3'b111);
+      twice       = (digit == 3'b011) | (digit == 3'b100);
+      magnitude   = twice ? {operand_basis[17], operand_basis, 1'b0} : 20'(operand_basis);
+      magnitude   = zero ? 20'd0 : magnitude;
+      partial     = negate ? ~magnitude : magnitude;
+      partial[19] = ~partial[19];
+      rows[j]     = 38'(partial) << (2 * j);
+      negate_bits[2*j] = negate;
+    end
+    rows[ROWS] = ROW_CONST | negate_bits;
   end
 
-  // ---------------------------------------------------------------------------
-  // Estimate accumulators
-  // ---------------------------------------------------------------------------
-  logic signed [38:0] product_wide;
+  // Carry-save tree of five full-adder levels
+  function automatic logic [75:0] compress(input logic [37:0] a,
+                                           input logic [37:0] b,
+                                           input logic [37:0] c);
+    logic [37:0] sum;
+    logic [37:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
 
-  assign product_wide = 39'(product);
+  logic [8:0][37:0] level_sum;
+  logic [8:0][37:0] level_carry;
+
+  assign {level_carry[0], level_sum[0]} = compress(rows[0], rows[1], rows[2]);
+  assign {level_carry[1], level_sum[1]} = compress(rows[3], rows[4], rows[5]);
+  assign {level_carry[2], level_sum[2]} = compress(rows[6], rows[7], rows[8]);
+  assign {level_carry[3], level_sum[3]} = compress(level_sum[0], level_carry[0], level_sum[1]);
+  assign {level_carry[4], level_sum[4]} = compress(level_carry[1], level_sum[2], level_carry[2]);
+  assign {level_carry[5], level_sum[5]} = compress(level_sum[3], level_carry[3], level_sum[4]);
+  assign {level_carry[6], level_sum[6]} = compress(level_carry[4], rows[9], rows[10]);
+  assign {level_carry[7], level_sum[7]} = compress(level_sum[5], level_carry[5], level_sum[6]);
+  assign {level_carry[8], level_sum[8]} = compress(level_sum[7], level_carry[7], level_carry[6]);
 
   always_ff @(posedge datapath_clk) begin
-    if (rst) begin
-      est_i <= '0;
-      est_q <= '0;
-    end else begin
-      if (estimate_i_load) begin
-        est_i <= product_wide;
-      end else if (estimate_i_subtract) begin
-        est_i <= est_i - product_wide;
-      end
-      if (estimate_q_load) begin
-        est_q <= product_wide;
-      end else if (estimate_q_add) begin
-        est_q <= est_q + product_wide;
-      end
-    end
+    product_sum   <= level_sum[8];
+    product_carry <= level_carry[8];
+    product       <= product_sum + product_carry;
   end
 
   // ---------------------------------------------------------------------------
@@ -296,15 +307,17 @@ module pimc_lane
   // Coefficient and staging registers
   // ---------------------------------------------------------------------------
   // The add, its saturation and the discard select close in one cycle.
-  logic [39:0] land_target;
-  logic [39:0] land_value;
+  // Each register has its own adder, which keeps the target select out of
+  // the loop.
+  logic [39:0] coef_landed;
+  logic [39:0] staging_landed;
   logic        keep_coef;
   logic        keep_staging;
 
-  assign land_target = land_on_staging ? lane_staging : lane_coef;
-
-  assign land_value[19:0]  = pimc_add_sat20(land_target[19:0], delta_i);
-  assign land_value[39:20] = pimc_add_sat20(land_target[39:20], delta_q);
+  assign coef_landed[19:0]     = pimc_add_sat20(lane_coef[19:0], delta_i);
+  assign coef_landed[39:20]    = pimc_add_sat20(lane_coef[39:20], delta_q);
+  assign staging_landed[19:0]  = pimc_add_sat20(lane_staging[19:0], delta_i);
+  assign staging_landed[39:20] = pimc_add_sat20(lane_staging[39:20], delta_q);
 
   assign keep_coef    = land_strobe & ~update_discard & ~land_on_staging;
   assign keep_staging = land_strobe & ~update_discard & land_on_staging & ~drop_outgoing;
@@ -317,7 +330,7 @@ module pimc_lane
     end else if (lane_restore || lane_swap) begin
       lane_coef <= lane_staging;
     end else if (keep_coef) begin
-      lane_coef <= land_value;
+      lane_coef <= coef_landed;
     end
   end
 
@@ -329,7 +342,7 @@ module pimc_lane
     end else if (lane_swap) begin
       lane_staging <= lane_coef;
     end else if (keep_staging) begin
-      lane_staging <= land_value;
+      lane_staging <= staging_landed;
     end
   end
 

@@ -11,9 +11,6 @@ package pimc_pkg;
   localparam int NUM_CAND    = 24;
   localparam int NUM_GROUPS  = 6;
   localparam int NUM_RB      = 273;
-  localparam int SLOT_CYCLES = 9;
-
-  // -------------------------------------------------------------------------
 
   // -------------------------------------------------------------------------
   // Saturation helpers

@@ -41,40 +41,49 @@ module pimc_slot (
   // ---------------------------------------------------------------------------
   // Accept
   // ---------------------------------------------------------------------------
+  // The port valids reach only the ready register and the few slot state
+  // flops through accept. The sample words load whenever the ready is high,
+  // because a source holds its valid up to the transfer, and no slot reads
+  // them between phase 8 and the next accept.
+  logic       both_valid;
   logic       accept;
-  logic       engine_free_next;
   logic       pop;
   logic [2:0] outstanding;
+  logic       engine_free;
   logic       credit;
   logic       slot_busy;
 
-  assign accept = stream_ready & s_rx_tvalid & s_tx_tvalid;
-  assign pop    = m_res_tvalid & m_res_tready;
+  assign both_valid = s_rx_tvalid & s_tx_tvalid;
+  assign accept     = stream_ready & both_valid;
+  assign pop        = m_res_tvalid & m_res_tready;
 
-  assign engine_free_next = (slot_phase == 4'd7) |
-                            (((slot_phase == 4'd8) | (slot_phase == PHASE_IDLE)) & ~accept);
+  // The engine is free in the accept cycle unless that cycle starts a slot.
+  assign engine_free = (slot_phase == 4'd7) |
+                       (((slot_phase == 4'd8) | (slot_phase == PHASE_IDLE)) & ~stream_ready);
 
   // Beats accepted and not yet sent, counted after this cycle's transfer out.
-  assign credit = (outstanding - 3'(pop)) < 3'(DEPTH);
+  assign credit = (outstanding < 3'(DEPTH)) | pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_ready <= 1'b0;
     end else begin
-      stream_ready <= s_rx_tvalid & s_tx_tvalid & engine_free_next & credit & clear_done;
+      stream_ready <= both_valid & engine_free & credit & clear_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + 3'(accept) - 3'(pop);
+    end else if (accept && !pop) begin
+      outstanding <= outstanding + 3'd1;
+    end else if (pop && !accept) begin
+      outstanding <= outstanding - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (stream_ready) begin
       rx_sample <= s_rx_tdata;
       tx_sample <= s_tx_tdata;
     end
@@ -85,23 +94,34 @@ module pimc_slot (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_phase   <= PHASE_IDLE;
-      slot_start   <= 1'b0;
-      slot_busy    <= 1'b0;
-      slot_index   <= '0;
-      sample_count <= '0;
+      slot_phase <= PHASE_IDLE;
+      slot_start <= 1'b0;
+      slot_busy  <= 1'b0;
     end else begin
       slot_start <= accept;
       if (accept) begin
-        slot_phase   <= 4'd0;
-        slot_busy    <= 1'b1;
-        slot_index   <= sample_count;
-        sample_count <= sample_count + 32'd1;
+        slot_phase <= 4'd0;
+        slot_busy  <= 1'b1;
       end else if (slot_phase == 4'd8) begin
         slot_phase <= PHASE_IDLE;
         slot_busy  <= 1'b0;
       end else if (slot_busy) begin
         slot_phase <= slot_phase + 4'd1;
+      end
+    end
+  end
+
+  // The count moves in phase 0, well before the next accept copies it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_index   <= '0;
+      sample_count <= '0;
+    end else begin
+      if (accept) begin
+        slot_index <= sample_count;
+      end
+      if (slot_start) begin
+        sample_count <= sample_count + 32'd1;
       end
     end
   end
@@ -139,38 +159,53 @@ module pimc_slot (
   // Output queue
   // ---------------------------------------------------------------------------
   // Entry 0 is the m_res output register. Entries move down on a transfer,
-  // and a new beat fills the first free entry.
+  // and a new beat fills the first free entry. Both outcomes of every entry
+  // are formed from registers, so m_res_tready only picks one of them.
   logic [DEPTH-1:0]       queue_valid;
   logic [DEPTH-1:0][71:0] queue_entry;
-  logic [2:0]             queue_count;
-  logic [2:0]             write_position;
+  logic [DEPTH-1:0]       valid_kept;
+  logic [DEPTH-1:0]       valid_moved;
+  logic [DEPTH-1:0][71:0] entry_kept;
+  logic [DEPTH-1:0][71:0] entry_moved;
 
   always_comb begin
-    queue_count = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      queue_count = queue_count + 3'(queue_valid[i]);
+      logic fill_kept;
+      logic fill_moved;
+      logic valid_below;
+      logic valid_above;
+      valid_below = (i == 0) ? 1'b1 : queue_valid[(i+DEPTH-1) % DEPTH];
+      valid_above = (i < DEPTH - 1) ? queue_valid[(i+1) % DEPTH] : 1'b0;
+      fill_kept   = stage_valid & ~queue_valid[i] & valid_below;
+      fill_moved  = stage_valid & ~valid_above & queue_valid[i];
+      valid_kept[i]  = queue_valid[i] | fill_kept;
+      valid_moved[i] = valid_above | fill_moved;
+      entry_kept[i]  = fill_kept ? {stage_user, stage_data} : queue_entry[i];
+      if (fill_moved) begin
+        entry_moved[i] = {stage_user, stage_data};
+      end else if (i < DEPTH - 1) begin
+        entry_moved[i] = queue_entry[(i+1) % DEPTH];
+      end else begin
+        entry_moved[i] = queue_entry[i];
+      end
     end
   end
-
-  assign write_position = queue_count - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= '0;
+    end else if (pop) begin
+      queue_valid <= valid_moved;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        queue_valid[i] <= 3'(i) < (write_position + 3'(stage_valid));
-      end
+      queue_valid <= valid_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (stage_valid && write_position == 3'(i)) begin
-        queue_entry[i] <= {stage_user, stage_data};
-      end else if (pop && i < DEPTH - 1) begin
-        queue_entry[i] <= queue_entry[i+1];
-      end
+    if (pop) begin
+      queue_entry <= entry_moved;
+    end else begin
+      queue_entry <= entry_kept;
     end
   end
 

@@ -10,8 +10,8 @@ module pimc_sum
   input  logic [3:0]                    slot_phase,
   input  logic [31:0]                   slot_index,
   input  logic [31:0]                   rx_sample,
-  input  logic signed [K-1:0][38:0]     est_i,
-  input  logic signed [K-1:0][38:0]     est_q,
+  input  logic [K-1:0]                  estimate_active,
+  input  logic signed [K-1:0][37:0]     product,
 
   output logic                          res_valid,
   output logic [31:0]                   res_e,
@@ -26,17 +26,29 @@ module pimc_sum
   // ---------------------------------------------------------------------------
   // Pipeline timing
   // ---------------------------------------------------------------------------
-  // The lanes finish the Q sum in the cycle after phase 8. The tree then
-  // takes two cycles and the residual one more.
+  // The lanes deliver w.i*b.i, w.q*b.q, w.i*b.q and w.q*b.i in phases 6, 7,
+  // 8 and the cycle after phase 8. Each is summed over the lanes in that
+  // cycle and accumulated in the next. The estimate is complete two cycles
+  // after phase 8, and the residual register keeps its old place one cycle
+  // later.
+  logic       part_enable;
+  logic       real_load;
+  logic       real_subtract;
   logic [3:0] stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage     <= '0;
-      res_valid <= 1'b0;
+      part_enable   <= 1'b0;
+      real_load     <= 1'b0;
+      real_subtract <= 1'b0;
+      stage         <= '0;
+      res_valid     <= 1'b0;
     end else begin
-      stage     <= {stage[2:0], slot_phase == 4'd8};
-      res_valid <= stage[3];
+      part_enable   <= (slot_phase == 4'd5) | (slot_phase == 4'd6) | (slot_phase == 4'd7) | (slot_phase == 4'd8);
+      real_load     <= slot_phase == 4'd6;
+      real_subtract <= slot_phase == 4'd7;
+      stage         <= {stage[2:0], slot_phase == 4'd8};
+      res_valid     <= stage[3];
     end
   end
 
@@ -48,43 +60,44 @@ module pimc_sum
   end
 
   // ---------------------------------------------------------------------------
-  // Adder tree
+  // Lane sum and accumulators
   // ---------------------------------------------------------------------------
-  logic signed [NUM_PARTS-1:0][40:0] part_i;
-  logic signed [NUM_PARTS-1:0][40:0] part_q;
-  logic signed [22:0]                rounded_i;
-  logic signed [22:0]                rounded_q;
+  logic signed [NUM_PARTS-1:0][39:0] part;
+  logic signed [43:0]                part_total;
+  logic signed [43:0]                estimate_i;
+  logic signed [43:0]                estimate_q;
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
+    if (part_enable) begin
       for (int p = 0; p < NUM_PARTS; p++) begin
-        logic signed [40:0] sum_i;
-        logic signed [40:0] sum_q;
-        sum_i = '0;
-        sum_q = '0;
+        logic signed [39:0] sum;
+        sum = '0;
         for (int k = GROUP_SIZE * p; k < GROUP_SIZE * (p + 1) && k < K; k++) begin
-          sum_i = sum_i + 41'(signed'(est_i[k]));
-          sum_q = sum_q + 41'(signed'(est_q[k]));
+          sum = sum + (estimate_active[k] ? 40'(signed'(product[k])) : 40'sd0);
         end
-        part_i[p] <= sum_i;
-        part_q[p] <= sum_q;
+        part[p] <= sum;
       end
     end
   end
 
-  // The rounding half of rnd(est, 20) enters as one more operand.
+  always_comb begin
+    part_total = '0;
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      part_total = part_total + 44'(signed'(part[p]));
+    end
+  end
+
+  // The rounding half of rnd(est, 20) is the start value of both sums.
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      logic signed [43:0] total_i;
-      logic signed [43:0] total_q;
-      total_i = 44'sd524288;
-      total_q = 44'sd524288;
-      for (int p = 0; p < NUM_PARTS; p++) begin
-        total_i = total_i + 44'(signed'(part_i[p]));
-        total_q = total_q + 44'(signed'(part_q[p]));
-      end
-      rounded_i <= total_i[42:20];
-      rounded_q <= total_q[42:20];
+    if (real_load) begin
+      estimate_i <= 44'sd524288 + part_total;
+    end else if (real_subtract) begin
+      estimate_i <= estimate_i - part_total;
+    end
+    if (stage[0]) begin
+      estimate_q <= 44'sd524288 + part_total;
+    end else if (stage[1]) begin
+      estimate_q <= estimate_q + part_total;
     end
   end
 
@@ -96,8 +109,8 @@ module pimc_sum
   logic               clip_i;
   logic               clip_q;
 
-  assign error_i = 24'(signed'(res_r[15:0]))  - 24'(rounded_i);
-  assign error_q = 24'(signed'(res_r[31:16])) - 24'(rounded_q);
+  assign error_i = 24'(signed'(res_r[15:0]))  - 24'(signed'(estimate_i[42:20]));
+  assign error_q = 24'(signed'(res_r[31:16])) - 24'(signed'(estimate_q[42:20]));
   assign clip_i  = (error_i > 24'sd32767) | (error_i < -24'sd32768);
   assign clip_q  = (error_q > 24'sd32767) | (error_q < -24'sd32768);
 
@@ -105,7 +118,7 @@ module pimc_sum
     if (stage[3]) begin
       res_e[15:0]  <= clip_i ? {error_i[23], {15{~error_i[23]}}} : error_i[15:0];
       res_e[31:16] <= clip_q ? {error_q[23], {15{~error_q[23]}}} : error_q[15:0];
-      res_sat      <= clip_i | clip_q;
+      res_sat      <= clip_q | clip_i;
     end
   end
 
