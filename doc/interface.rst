@@ -148,7 +148,7 @@ Address                   Name                    Access      Reset             
 0x000                     ``ID``                  RO          0x50494D43                      block identifier
 0x001                     ``CONFIG``              RO          K                               3:0 ``K``
 0x002                     ``STATUS``              RO          0                               0 memories cleared
-0x003                     ``SAMPLE_COUNT``        RO          0                               31:0 samples accepted since clearing
+0x003                     ``SAMPLE_COUNT``        RO          0                               31:0 slots started since clearing
 0x004                     ``DELAY``               RW          1                               9:0 ``D``; a write below 1 gives 1 and
                                                                                               above 512 gives 512
 0x005                     ``MU``                  RW          8                               4:0 step shift

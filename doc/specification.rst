@@ -126,19 +126,19 @@ The residual of sample ``n`` is formed in the residual register at
 ``A(n) + 14`` and is offered on ``m_res`` at ``A(n) + 16`` when the output
 queue is empty. The table below gives the budget.
 
-=========================================================  ======
-Step                                                       Cycles
-=========================================================  ======
-Accept to slot start                                       1
-Bank swap offset (bases of sample ``n`` formed in slot
-``n - 1``)                                                 3
-Basis latch and four lane products, two-stage multiplier   6
-Lane accumulate                                            1
-Adder tree over K lanes                                    2
-Round, subtract, saturate into the residual register       1
-Residual register to ``m_res`` output register             2
-Total                                                      16
-=========================================================  ======
+==========================================================  ======
+Step                                                        Cycles
+==========================================================  ======
+Accept to slot start                                        1
+Bank swap offset (bases of ``n`` formed in slot ``n - 1``)  3
+Basis latch and four lane products, two-stage multiplier    6
+Adder tree over the K lanes' products, one per cycle        1
+Accumulate the four products of each part                   1
+Alignment to the next phase                                 1
+Round, subtract, saturate into the residual register        1
+Residual register to ``m_res`` output register              2
+Total                                                       16
+==========================================================  ======
 
 The limit is 21 cycles. The output queue holds four beats. A slot starts only
 when the beats in flight plus the beats queued are fewer than four, so the
