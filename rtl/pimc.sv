@@ -68,6 +68,7 @@ module pimc
   // Settings and status
   // ---------------------------------------------------------------------------
   logic                               clear_done;
+  logic                               clear_done_next;
   logic                               delay_clear_done;
   logic                               clearing;
   logic [1:0]                         spectrum_clear_done;
@@ -125,7 +126,15 @@ module pimc
   logic [1:0]                         coef_done;
   logic [1:0][31:0]                   coef_read_data;
 
-  assign clear_done = delay_clear_done & (&spectrum_clear_done) & (&monitor_clear_done);
+  assign clear_done_next = delay_clear_done & (&spectrum_clear_done) & (&monitor_clear_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_done <= 1'b0;
+    end else begin
+      clear_done <= clear_done_next;
+    end
+  end
 
   pimc_reg_cdc u_reg_cdc (
     .reg_clk         (reg_clk),
@@ -274,6 +283,7 @@ module pimc
     .clk        (clk),
     .rst        (rst),
     .slot_phase (slot_phase),
+    .slot_start (slot_start),
     .tx_delayed (tx_delayed),
     .basis      (basis)
   );
@@ -289,11 +299,18 @@ module pimc
   // ---------------------------------------------------------------------------
   // FFT return
   // ---------------------------------------------------------------------------
-  logic [1:0] fft_ready;
+  logic [1:0] fft_ready_next;
   logic       fft_beat_valid;
 
-  assign s_fft_tready   = (&fft_ready) & clear_done;
   assign fft_beat_valid = s_fft_tvalid & s_fft_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_fft_tready <= 1'b0;
+    end else begin
+      s_fft_tready <= ~fft_beat_valid & fft_ready_next[0] & fft_ready_next[1] & clear_done_next;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Receive branches
@@ -411,7 +428,7 @@ module pimc
       .fft_data            (s_fft_tdata[32*b +: 32]),
       .fft_rb              (s_fft_tuser),
       .fft_last            (s_fft_tlast),
-      .fft_ready           (fft_ready[b]),
+      .fft_ready_next      (fft_ready_next[b]),
       .cfg_window_symbols  (cfg_window_symbols),
       .cfg_group_enable    (cfg_group_enable),
       .cfg_group_force     (cfg_group_force),

@@ -8,6 +8,7 @@ module pimc_basis_gen
   input  logic                          clk,
   input  logic                          rst,
   input  logic [3:0]                    slot_phase,
+  input  logic                          slot_start,
   input  logic [63:0]                   tx_delayed,
   output logic [NUM_GROUPS-1:0][35:0]   basis
 );
@@ -44,150 +45,184 @@ module pimc_basis_gen
   // ---------------------------------------------------------------------------
   // Schedule
   // ---------------------------------------------------------------------------
-  // The word read in phase 1 is held from phase 3. Magnitude squares are
-  // formed in phases 3 and 4, two multipliers per branch issue in phases 5
-  // to 8, and the last results land in phase 0 of the next slot, two
-  // phases before the bank takes them.
-  logic issue_square;
-  logic issue_magnitude;
-  logic issue_third_q;
-  logic issue_fifth_i;
-  logic issue_fifth_q;
-  logic finish_fourth;
-  logic finish_third_q;
-  logic finish_fifth_i;
-  logic finish_fifth_q;
-  logic pipe_valid;
+  // The word read in phase 1 is valid from phase 3 to phase 0 of the next
+  // slot. Two squarers take transmit branch 0 in phase 3 and branch 1 in
+  // phase 4, and three multipliers issue the 14 products in phases 5 to 0.
+  //
+  //   phase   multiplier 0    multiplier 1    multiplier 2
+  //   5       a2.0 * a2.0     x.i0 * a2.0     x.q0 * a2.0
+  //   6       a2.1 * a2.1     x.i1 * a2.1     x.q1 * a2.1
+  //   7       b3.i0 * a4.0    x.i0 * a4.0     x.q0 * a4.0
+  //   8       b3.q0 * a4.0    x.i1 * a4.1     x.q1 * a4.1
+  //   0       b3.i1 * a4.1    b3.q1 * a4.1
+  //
+  // Each product is rounded in the next phase, so the last bases land at
+  // the end of phase 1, before the bank takes them in phase 2. Group g is
+  // rewritten only after the basis power has read it in phase g+1.
+  //
+  // Phase 0 can follow an idle gap, so its flag is the slot start, held off
+  // until a first slot has filled the pipeline.
+  logic [8:3] at_phase;
+  logic       issue_last;
+  logic       finish_last;
+  logic       pipe_valid;
 
-  assign issue_square    = slot_phase == 4'd3;
-  assign issue_magnitude = slot_phase == 4'd4;
-  assign finish_fourth   = slot_phase == 4'd6;
-  assign finish_third_q  = slot_phase == 4'd7;
-  assign finish_fifth_i  = slot_phase == 4'd8;
-  assign finish_fifth_q  = (slot_phase == 4'd0) & pipe_valid;
+  assign issue_last = slot_start & pipe_valid;
 
-  // Operand selects one cycle ahead of the multipliers
+  // Phase flags decoded one cycle ahead
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_third_q <= 1'b0;
-      issue_fifth_i <= 1'b0;
-      issue_fifth_q <= 1'b0;
-      pipe_valid    <= 1'b0;
+      at_phase    <= '0;
+      finish_last <= 1'b0;
+      pipe_valid  <= 1'b0;
     end else begin
-      issue_third_q <= slot_phase == 4'd5;
-      issue_fifth_i <= slot_phase == 4'd6;
-      issue_fifth_q <= slot_phase == 4'd7;
-      if (issue_square) begin
+      for (int p = 3; p <= 8; p++) begin
+        at_phase[p] <= slot_phase == 4'(p - 1);
+      end
+      finish_last <= issue_last;
+      if (at_phase[3]) begin
         pipe_valid <= 1'b1;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Per transmit branch
+  // Operands
   // ---------------------------------------------------------------------------
+  logic [1:0][18:0] x_i;
+  logic [1:0][18:0] x_q;
+  logic [1:0][18:0] b3_i;
+  logic [1:0][18:0] b3_q;
+  logic [1:0][17:0] a2;
+  logic [1:0][17:0] a4;
+
+  // Signed operands extended to the 19-bit multiplicand
   for (genvar t = 0; t < 2; t++) begin : gen_tx
-    logic signed [15:0] x_i;
-    logic signed [15:0] x_q;
-    logic signed [31:0] square_i;
-    logic signed [31:0] square_q;
-    logic signed [32:0] magnitude_sum;
-    logic        [17:0] a2;
-    logic        [17:0] a4;
+    assign x_i[t]  = 19'($signed(tx_delayed[32*t +: 16]));
+    assign x_q[t]  = 19'($signed(tx_delayed[32*t + 16 +: 16]));
+    assign b3_i[t] = 19'($signed(basis[t][17:0]));
+    assign b3_q[t] = 19'($signed(basis[t][35:18]));
+  end
 
-    assign x_i = tx_delayed[32*t +: 16];
-    assign x_q = tx_delayed[32*t + 16 +: 16];
+  // ---------------------------------------------------------------------------
+  // Magnitude a2
+  // ---------------------------------------------------------------------------
+  logic signed [15:0] square_i_operand;
+  logic signed [15:0] square_q_operand;
+  logic signed [31:0] square_i;
+  logic signed [31:0] square_q;
+  logic signed [32:0] magnitude_sum;
+  logic        [17:0] magnitude;
 
-    // a2 from the sum of squares
-    always_ff @(posedge clk) begin
-      if (issue_square) begin
-        square_i <= x_i * x_i;
-        square_q <= x_q * x_q;
+  assign square_i_operand = at_phase[3] ? x_i[0][15:0] : x_i[1][15:0];
+  assign square_q_operand = at_phase[3] ? x_q[0][15:0] : x_q[1][15:0];
+
+  always_ff @(posedge clk) begin
+    if (at_phase[3] || at_phase[4]) begin
+      square_i <= square_i_operand * square_i_operand;
+      square_q <= square_q_operand * square_q_operand;
+    end
+  end
+
+  assign magnitude_sum = 33'(square_i) + 33'(square_q);
+  assign magnitude     = round_sat_unsigned(38'(magnitude_sum), 14);
+
+  always_ff @(posedge clk) begin
+    if (at_phase[4]) begin
+      a2[0] <= magnitude;
+    end
+    if (at_phase[5]) begin
+      a2[1] <= magnitude;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shared multipliers
+  // ---------------------------------------------------------------------------
+  // Each product is taken as two 9-bit halves of the unsigned multiplier and
+  // summed in the rounding phase.
+  logic [2:0][18:0]        multiplicand;
+  logic [2:0][17:0]        multiplier;
+  logic [2:0][28:0]        product_low;
+  logic [2:0][28:0]        product_high;
+  logic signed [2:0][37:0] product;
+  logic                    issue_any;
+
+  assign issue_any = at_phase[5] | at_phase[6] | at_phase[7] | at_phase[8] | issue_last;
+
+  // The phase flags are one-hot, so the operands are AND-OR selects.
+  assign multiplicand[0] = ({19{at_phase[5]}} & {1'b0, a2[0]}) |
+                           ({19{at_phase[6]}} & {1'b0, a2[1]}) |
+                           ({19{at_phase[7]}} & b3_i[0]) |
+                           ({19{at_phase[8]}} & b3_q[0]) |
+                           ({19{issue_last}} & b3_i[1]);
+  assign multiplicand[1] = ({19{at_phase[5] | at_phase[7]}} & x_i[0]) |
+                           ({19{at_phase[6] | at_phase[8]}} & x_i[1]) |
+                           ({19{issue_last}} & b3_q[1]);
+  assign multiplicand[2] = ({19{at_phase[5] | at_phase[7]}} & x_q[0]) |
+                           ({19{at_phase[6] | at_phase[8]}} & x_q[1]);
+
+  assign multiplier[0] = ({18{at_phase[5]}} & a2[0]) |
+                         ({18{at_phase[6]}} & a2[1]) |
+                         ({18{at_phase[7] | at_phase[8]}} & a4[0]) |
+                         ({18{issue_last}} & a4[1]);
+  assign multiplier[1] = ({18{at_phase[5]}} & a2[0]) |
+                         ({18{at_phase[6]}} & a2[1]) |
+                         ({18{at_phase[7]}} & a4[0]) |
+                         ({18{at_phase[8] | issue_last}} & a4[1]);
+  assign multiplier[2] = ({18{at_phase[5]}} & a2[0]) |
+                         ({18{at_phase[6]}} & a2[1]) |
+                         ({18{at_phase[7]}} & a4[0]) |
+                         ({18{at_phase[8]}} & a4[1]);
+
+  always_ff @(posedge clk) begin
+    if (issue_any) begin
+      for (int m = 0; m < 3; m++) begin
+        product_low[m]  <= $signed(multiplicand[m]) * $signed({1'b0, multiplier[m][8:0]});
+        product_high[m] <= $signed(multiplicand[m]) * $signed({1'b0, multiplier[m][17:9]});
       end
     end
+  end
 
-    assign magnitude_sum = 33'(square_i) + 33'(square_q);
-
-    always_ff @(posedge clk) begin
-      if (issue_magnitude) begin
-        a2 <= round_sat_unsigned(38'(magnitude_sum), 14);
-      end
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      product[m] = 38'($signed(product_low[m])) + (38'($signed(product_high[m])) <<< 9);
     end
+  end
 
-    // Multiplier A: a2*a2, x.q*a2, x.i*a4, x.q*a4
-    // Multiplier B: x.i*a2, b3.i*a4, b3.q*a4
-    logic signed [18:0] a_multiplicand;
-    logic        [17:0] a_multiplier;
-    logic signed [18:0] b_multiplicand;
-    logic        [17:0] b_multiplier;
-    logic signed [28:0] a_low;
-    logic signed [28:0] a_high;
-    logic signed [28:0] b_low;
-    logic signed [28:0] b_high;
-    logic signed [37:0] a_product;
-    logic signed [37:0] b_product;
-    logic               issue_any;
-
-    assign issue_any = (slot_phase == 4'd5) | (slot_phase == 4'd6) |
-                       (slot_phase == 4'd7) | (slot_phase == 4'd8);
-
-    always_comb begin
-      if (issue_fifth_i) begin
-        a_multiplicand = 19'(x_i);
-        b_multiplicand = 19'(signed'(basis[t][17:0]));
-      end else if (issue_fifth_q) begin
-        a_multiplicand = 19'(x_q);
-        b_multiplicand = 19'(signed'(basis[t][35:18]));
-      end else if (issue_third_q) begin
-        a_multiplicand = 19'(x_q);
-        b_multiplicand = 19'(x_i);
-      end else begin
-        a_multiplicand = {1'b0, a2};
-        b_multiplicand = 19'(x_i);
-      end
-      a_multiplier = (issue_fifth_i | issue_fifth_q) ? a4 : a2;
-      b_multiplier = (issue_fifth_i | issue_fifth_q) ? a4 : a2;
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (at_phase[6]) begin
+      a4[0] <= round_sat_unsigned(product[0], 16);
     end
-
-    always_ff @(posedge clk) begin
-      if (issue_any) begin
-        a_low  <= a_multiplicand * $signed({1'b0, a_multiplier[8:0]});
-        a_high <= a_multiplicand * $signed({1'b0, a_multiplier[17:9]});
-        b_low  <= b_multiplicand * $signed({1'b0, b_multiplier[8:0]});
-        b_high <= b_multiplicand * $signed({1'b0, b_multiplier[17:9]});
-      end
+    if (at_phase[7]) begin
+      a4[1] <= round_sat_unsigned(product[0], 16);
     end
+  end
 
-    assign a_product = 38'(a_low) + (38'(a_high) <<< 9);
-    assign b_product = 38'(b_low) + (38'(b_high) <<< 9);
-
-    always_ff @(posedge clk) begin
-      if (finish_fourth) begin
-        a4 <= round_sat_unsigned(a_product, 16);
+  // Group g = 2*o + t holds order o of transmit branch t, as {Q, I}.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      basis <= '0;
+    end else begin
+      if (at_phase[6]) begin
+        basis[0] <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
       end
-    end
-
-    // Results go straight into the tap-0 basis word of each group
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        basis[t]     <= '0;
-        basis[2 + t] <= '0;
-        basis[4 + t] <= '0;
-      end else begin
-        if (finish_fourth) begin
-          basis[t][17:0] <= round_sat_signed(b_product, 15);
-        end
-        if (finish_third_q) begin
-          basis[t][35:18] <= round_sat_signed(a_product, 15);
-        end
-        if (finish_fifth_i) begin
-          basis[2 + t][17:0] <= round_sat_signed(a_product, 15);
-          basis[4 + t][17:0] <= round_sat_signed(b_product, 16);
-        end
-        if (finish_fifth_q) begin
-          basis[2 + t][35:18] <= round_sat_signed(a_product, 15);
-          basis[4 + t][35:18] <= round_sat_signed(b_product, 16);
-        end
+      if (at_phase[7]) begin
+        basis[1] <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
+      end
+      if (at_phase[8]) begin
+        basis[2]       <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
+        basis[4][17:0] <= round_sat_signed(product[0], 16);
+      end
+      if (issue_last) begin
+        basis[3]        <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
+        basis[4][35:18] <= round_sat_signed(product[0], 16);
+      end
+      if (finish_last) begin
+        basis[5] <= {round_sat_signed(product[1], 16), round_sat_signed(product[0], 16)};
       end
     end
   end

@@ -18,17 +18,29 @@ module pimc_basis_power
   // Group g is squared in phase g+1, its power q_g is formed in phase g+2
   // and the average P_g moves in phase g+3, so every P_g of the sample is
   // final at the end of phase 8.
-  logic       square_phase;
-  logic       power_phase;
-  logic       average_phase;
-  logic [2:0] square_group;
-  logic [2:0] average_group;
+  logic                  square_phase;
+  logic                  power_phase;
+  logic                  average_phase;
+  logic [NUM_GROUPS-1:0] square_select;
+  logic [NUM_GROUPS-1:0] average_select;
 
-  assign square_phase  = (slot_phase >= 4'd1) & (slot_phase <= 4'd6);
+  assign square_phase  = |square_select;
   assign power_phase   = (slot_phase >= 4'd2) & (slot_phase <= 4'd7);
-  assign average_phase = (slot_phase >= 4'd3) & (slot_phase <= 4'd8);
-  assign square_group  = 3'(slot_phase - 4'd1);
-  assign average_group = 3'(slot_phase - 4'd3);
+  assign average_phase = |average_select;
+
+  // One-hot group selects, decoded a phase ahead. A running slot steps
+  // through phases 0 to 8 without a gap.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      square_select  <= '0;
+      average_select <= '0;
+    end else begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        square_select[g]  <= slot_phase == 4'(g);
+        average_select[g] <= slot_phase == 4'(g + 2);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Basis power q_g
@@ -37,18 +49,16 @@ module pimc_basis_power
   logic signed [17:0] basis_q;
   logic signed [35:0] square_i;
   logic signed [35:0] square_q;
-  logic signed [37:0] square_sum;
-  logic signed [37:0] square_rounded;
+  logic        [35:0] square_sum;
+  logic        [19:0] square_rounded;
   logic        [19:0] power;
 
   always_comb begin
     basis_i = '0;
     basis_q = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (square_group == 3'(g)) begin
-        basis_i = basis[g][17:0];
-        basis_q = basis[g][35:18];
-      end
+      basis_i = basis_i | (basis[g][17:0] & {18{square_select[g]}});
+      basis_q = basis_q | (basis[g][35:18] & {18{square_select[g]}});
     end
   end
 
@@ -59,12 +69,14 @@ module pimc_basis_power
     end
   end
 
-  assign square_sum     = 38'(square_i) + 38'(square_q);
-  assign square_rounded = (square_sum + 38'sd32768) >>> 16;
+  // Two squares of 18-bit parts stay below 2^35, so q_g never reaches the
+  // 20-bit saturation and none is built.
+  assign square_sum     = 36'(square_i) + 36'(square_q);
+  assign square_rounded = 20'((square_sum + 36'd32768) >> 16);
 
   always_ff @(posedge clk) begin
     if (power_phase) begin
-      power <= (square_rounded > 38'sd1048575) ? 20'hFFFFF : square_rounded[19:0];
+      power <= square_rounded;
     end
   end
 
@@ -79,9 +91,7 @@ module pimc_basis_power
   always_comb begin
     average_old = '0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (average_group == 3'(g)) begin
-        average_old = average[g];
-      end
+      average_old = average_old | (average[g] & {20{average_select[g]}});
     end
   end
 
@@ -93,7 +103,7 @@ module pimc_basis_power
       average <= '0;
     end else if (average_phase) begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        if (average_group == 3'(g)) begin
+        if (average_select[g]) begin
           average[g] <= average_old + step;
         end
       end

@@ -127,90 +127,102 @@ module pimc_slot (
   end
 
   // ---------------------------------------------------------------------------
-  // Residual stage
+  // Output queue
   // ---------------------------------------------------------------------------
-  // One register stage carries the residuals from the branches while the
-  // monitors' flags for the same sample arrive.
-  logic        stage_valid;
-  logic [63:0] stage_data;
-  logic [1:0]  stage_sat;
-  logic        stage_even;
-  logic [7:0]  stage_user;
+  // The m_res output register holds the oldest beat and a ring of three
+  // entries holds the others, so only the output register and the ring
+  // pointers depend on m_res_tready. A residual enters the ring when it is
+  // formed, and the monitors' flags follow into the same entry one cycle
+  // later. An entry read in that cycle takes the flags from the ports.
+  localparam int RING = DEPTH - 1;
+
+  logic [RING-1:0][63:0] ring_data;
+  logic [RING-1:0][2:0]  ring_status;
+  logic [RING-1:0][3:0]  ring_tags;
+  logic [1:0]            write_pointer;
+  logic [1:0]            tag_pointer;
+  logic                  tag_pending;
+  logic [1:0]            read_pointer;
+  logic [1:0]            ring_count;
+  logic                  ring_empty;
+  logic                  output_valid;
+  logic [71:0]           output_entry;
+  logic                  output_load;
+  logic                  output_fill;
+  logic [3:0]            read_tags;
+  logic [2:0]            read_status;
+
+  assign ring_empty  = ring_count == 2'd0;
+  assign output_load = ~output_valid | pop;
+  assign output_fill = output_load & ~ring_empty;
+
+  // Ring writes
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      ring_data[write_pointer]   <= {res_e1, res_e0};
+      ring_status[write_pointer] <= {res_even, res_sat1, res_sat0};
+    end
+    if (tag_pending) begin
+      ring_tags[tag_pointer] <= {tag_trip, tag_frozen};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 1'b0;
+      write_pointer <= '0;
+      tag_pointer   <= '0;
+      tag_pending   <= 1'b0;
     end else begin
-      stage_valid <= res_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      stage_data <= {res_e1, res_e0};
-      stage_sat  <= {res_sat1, res_sat0};
-      stage_even <= res_even;
-    end
-  end
-
-  assign stage_user = {1'b0, stage_even, tag_trip, stage_sat, tag_frozen};
-
-  // ---------------------------------------------------------------------------
-  // Output queue
-  // ---------------------------------------------------------------------------
-  // Entry 0 is the m_res output register. Entries move down on a transfer,
-  // and a new beat fills the first free entry. Both outcomes of every entry
-  // are formed from registers, so m_res_tready only picks one of them.
-  logic [DEPTH-1:0]       queue_valid;
-  logic [DEPTH-1:0][71:0] queue_entry;
-  logic [DEPTH-1:0]       valid_kept;
-  logic [DEPTH-1:0]       valid_moved;
-  logic [DEPTH-1:0][71:0] entry_kept;
-  logic [DEPTH-1:0][71:0] entry_moved;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic fill_kept;
-      logic fill_moved;
-      logic valid_below;
-      logic valid_above;
-      valid_below = (i == 0) ? 1'b1 : queue_valid[(i+DEPTH-1) % DEPTH];
-      valid_above = (i < DEPTH - 1) ? queue_valid[(i+1) % DEPTH] : 1'b0;
-      fill_kept   = stage_valid & ~queue_valid[i] & valid_below;
-      fill_moved  = stage_valid & ~valid_above & queue_valid[i];
-      valid_kept[i]  = queue_valid[i] | fill_kept;
-      valid_moved[i] = valid_above | fill_moved;
-      entry_kept[i]  = fill_kept ? {stage_user, stage_data} : queue_entry[i];
-      if (fill_moved) begin
-        entry_moved[i] = {stage_user, stage_data};
-      end else if (i < DEPTH - 1) begin
-        entry_moved[i] = queue_entry[(i+1) % DEPTH];
-      end else begin
-        entry_moved[i] = queue_entry[i];
+      tag_pending <= res_valid;
+      if (res_valid) begin
+        write_pointer <= (write_pointer == 2'(RING - 1)) ? 2'd0 : write_pointer + 2'd1;
+        tag_pointer   <= write_pointer;
       end
     end
   end
 
+  // Ring reads
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_valid <= '0;
-    end else if (pop) begin
-      queue_valid <= valid_moved;
-    end else begin
-      queue_valid <= valid_kept;
+      read_pointer <= '0;
+    end else if (output_fill) begin
+      read_pointer <= (read_pointer == 2'(RING - 1)) ? 2'd0 : read_pointer + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      queue_entry <= entry_moved;
-    end else begin
-      queue_entry <= entry_kept;
+    if (rst) begin
+      ring_count <= '0;
+    end else if (res_valid && !output_fill) begin
+      ring_count <= ring_count + 2'd1;
+    end else if (!res_valid && output_fill) begin
+      ring_count <= ring_count - 2'd1;
     end
   end
 
-  assign m_res_tvalid = queue_valid[0];
-  assign m_res_tdata  = queue_entry[0][63:0];
-  assign m_res_tuser  = queue_entry[0][71:64];
+  // The only entry can be the one whose flags are still on the ports.
+  assign read_status = ring_status[read_pointer];
+  assign read_tags   = (tag_pending && ring_count == 2'd1) ? {tag_trip, tag_frozen}
+                                                           : ring_tags[read_pointer];
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_valid <= 1'b0;
+    end else if (output_load) begin
+      output_valid <= ~ring_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_fill) begin
+      output_entry <= {1'b0, read_status[2], read_tags[3:2], read_status[1:0], read_tags[1:0],
+                       ring_data[read_pointer]};
+    end
+  end
+
+  assign m_res_tvalid = output_valid;
+  assign m_res_tdata  = output_entry[63:0];
+  assign m_res_tuser  = output_entry[71:64];
 
 endmodule

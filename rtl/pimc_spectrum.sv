@@ -14,7 +14,7 @@ module pimc_spectrum
   input  logic [31:0]                         fft_data,
   input  logic [8:0]                          fft_rb,
   input  logic                                fft_last,
-  output logic                                fft_ready,
+  output logic                                fft_ready_next,
 
   // settings
   input  logic [7:0]                          cfg_window_symbols,
@@ -64,7 +64,6 @@ module pimc_spectrum
   logic [7:0]  clear_count;
   logic [7:0]  symbol_count;
   logic        window_end;
-  logic        op_idle_next;
 
   assign op_free_next = (op == OP_IDLE) | (op_step == 2'd3);
   assign start_beat   = fft_beat_valid;
@@ -72,7 +71,6 @@ module pimc_spectrum
   assign start_host   = spectrum_clear_done & op_free_next & ~scan_pending & ~scan_active & ~start_beat &
                         spectrum_request & ~spectrum_done & (op != OP_HOST);
   assign window_end   = fft_last & (symbol_count + 8'd1 >= cfg_window_symbols);
-  assign op_idle_next = ~start_beat & ~start_host & op_free_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,7 +82,6 @@ module pimc_spectrum
       clear_count         <= '0;
       spectrum_clear_done <= 1'b0;
       symbol_count        <= '0;
-      fft_ready           <= 1'b0;
     end else begin
       if (!spectrum_clear_done) begin
         clear_count <= clear_count + 8'd1;
@@ -125,14 +122,15 @@ module pimc_spectrum
           scan_active <= 1'b0;
         end
       end
-
-      // A beat is offered only when its read can follow in the next cycle,
-      // and never while a host access or the scan is due.
-      fft_ready <= spectrum_clear_done & ~start_beat & ~scan_pending & ~start_scan & ~scan_active &
-                   ~spectrum_request & ~start_host &
-                   (op_idle_next | ((op != OP_IDLE) & (op_step == 2'd2)));
     end
   end
+
+  // The top registers the ready and adds the beat of the current cycle, so
+  // this term leaves out the beat. A beat is offered only when its read can
+  // follow in the next cycle, and never while a host access or the scan is
+  // due.
+  assign fft_ready_next = spectrum_clear_done & ~scan_pending & ~scan_active & ~spectrum_request &
+                          (op_free_next | ((op != OP_IDLE) & (op_step == 2'd2)));
 
   // ---------------------------------------------------------------------------
   // Beat and host operands
@@ -336,9 +334,17 @@ module pimc_spectrum
   logic [127:0] sp_wdata;
   logic [127:0] merged_word;
 
+  // The field is picked by a case rather than a variable part-select. Such
+  // a write elaborates into a select with a negative start, which netlist
+  // simulation takes at offset zero, and the three upper fields were lost.
   always_comb begin
     merged_word = sp_rdata;
-    merged_word[{op_rb[0], op_field, 5'd0} +: 32] = field_next;
+    case ({op_rb[0], op_field})
+      2'd0:    merged_word[31:0]   = field_next;
+      2'd1:    merged_word[63:32]  = field_next;
+      2'd2:    merged_word[95:64]  = field_next;
+      default: merged_word[127:96] = field_next;
+    endcase
   end
 
   always_comb begin
