@@ -17,6 +17,11 @@ with ``BENCH PASS`` or ``BENCH FAIL``. ``+seed=N`` seeds its own random
 stalls. The bench runs in Verilator through the sign-off command, at most
 twelve runs and under 40 seconds together.
 
+Inside a ``par`` block a ``rd`` line may read a setting or a spectrum
+baseline field of either branch. Baselines change only by host writes, which
+a block cannot hold, so such a read gives the same value whenever it is
+performed.
+
 A ``par nocheck`` block is one whose residuals are not compared, because a
 core reset falls inside it. The model gives no expected lines for it, and
 the testbench withdraws the block's remaining beats once the reset has
@@ -32,7 +37,10 @@ Run                       Shows
 ========================  =============================================
 ``+case=workload``        Sustained stream with every input valid and
                           the output always ready, adaptation on, FFT
-                          beats alongside. Prints ``FIGURE
+                          beats alongside. Group 1 is admitted ahead of
+                          group 0, so that the lanes of both branches
+                          hold candidates 0, 1 and 4 to 7, every one
+                          with a nonzero weight. Prints ``FIGURE
                           sample_interval_cycles`` and ``FIGURE
                           latency_cycles`` (goals at most 9 and 21).
                           Gives the activity for power.
@@ -48,12 +56,18 @@ Run                       Shows
                           a crossing during a checkpoint write, a trip
                           right after a switch, freeze ending by
                           itself, refused and frozen live-bank writes
-                          (R3, R11)
+                          (R3, R11), the last two words of a checkpoint
+                          read back from an entry preset to other
+                          values
 ``+case=spectrum``        Subcarriers in descending and random RB order
                           right after TLAST, host baseline writes to
-                          the word being accumulated (R4)
+                          the word being accumulated (R4), baseline
+                          reads of both branches among 232 back-to-back
+                          beats
 ``+case=delay``           ``D`` = 512 past the ring's wrap, ``D`` = 1,
-                          a change of ``D`` (R6)
+                          a change of ``D`` (R6), group 4 adapting on
+                          RX0 at a basis power below 2^-8, TX0 samples
+                          on ``a2`` rounding edges (Section 3)
 ``+case=regs``            Register reset values, read-back, unmapped
                           addresses, register reads inside a
                           full-scale burst within their limits (R10),
@@ -63,7 +77,37 @@ Run                       Shows
                           at their minimum length, alone and together,
                           a reset in each cycle of a register transfer
                           (R9)
-``+case=saturate``        Full-scale receive burst: saturation flags,
-                          repeated bound crossings while frozen start
-                          nothing (R10)
+``+case=saturate``        Window ratio at its edge with idle lanes
+                          (``RATIO`` = 16 never trips, 15 trips),
+                          full-scale receive burst with saturation
+                          flags, repeated bound crossings while frozen
+                          start nothing (R10), RX1 host freeze written
+                          while a slot runs
 ========================  =============================================
+
+3 Edge stimulus
+===============
+
+Some stimulus is placed on exact arithmetic edges, which the generator finds
+with the model. It also checks with the model that each edge occurs in the
+run.
+
+==========================  ================================================
+Stimulus                    Rule
+==========================  ================================================
+``a2`` rounding edge        ``(I^2 + Q^2) mod 2^14`` lies in [8192, 8208),
+                            so the low bits of both squares decide the
+                            rounding of ``a2``. Bit 4 of ``Q^2`` alternates
+                            between samples, and the rounded ``b3`` of each
+                            sample depends on the edge. TX0 samples above
+                            1/8 of full scale, at most one in three, are
+                            moved to the nearest such value.
+Small basis power           Transmit level 0.3, at which ``P`` of group 4
+                            stays below 256 (2^-8), so its step exponent
+                            ``p`` is below 8.
+Ratio edge                  With every lane idle ``e = r`` exactly, so
+                            ``16 * P_res - RATIO * P_rx`` is zero at
+                            ``RATIO`` = 16.
+Last checkpoint words       Candidates 22 and 23 are written in the final
+                            slot of a checkpoint (``n + 12``).
+==========================  ================================================

@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-from pimc_model import PimcModel, ModelError
+from pimc_model import SP_SPAN, SP_WINDOW, ModelError, PimcModel
 
 MIN_CORE_RESET = 0x10
 MIN_REG_RESET  = 0x80
@@ -204,8 +204,11 @@ class Runner:
         elif name == "rd":
             args = [int(word, 16) for word in words[1:]]
             self.expect_args(args, 3)
-            allowed = self.model.is_constant if block["nocheck"] else self.model.is_setting
-            if not allowed(args[0]):
+            if block["nocheck"]:
+                allowed = self.model.is_constant(args[0])
+            else:
+                allowed = self.model.is_setting(args[0]) or self.is_baseline(args[0])
+            if not allowed:
                 self.fail("read at %03x is not allowed inside this block" % args[0])
             self.check_read(*args)
             block["reads"] += 1
@@ -220,6 +223,14 @@ class Runner:
             block["span"] = max(block["span"], at + self.reset_cycles(kind, length))
         else:
             self.fail("%s is not allowed inside a par block" % name)
+
+    @staticmethod
+    def is_baseline(addr):
+        """Spectrum baselines change only by host writes, which a block cannot hold."""
+        for base in SP_WINDOW:
+            if base <= addr < base + SP_SPAN and (addr - base) % 2 == 1:
+                return True
+        return False
 
     def close_block(self):
         block = self.block

@@ -64,13 +64,16 @@ module pimc_spectrum
   logic [7:0]  clear_count;
   logic [7:0]  symbol_count;
   logic        window_end;
+  logic        beat_counted;
 
   assign op_free_next = (op == OP_IDLE) | (op_step == 2'd3);
   assign start_beat   = fft_beat_valid;
   assign start_scan   = spectrum_clear_done & op_free_next & scan_pending & ~start_beat;
   assign start_host   = spectrum_clear_done & op_free_next & ~scan_pending & ~scan_active & ~start_beat &
                         spectrum_request & ~spectrum_done & (op != OP_HOST);
-  assign window_end   = fft_last & (symbol_count + 8'd1 >= cfg_window_symbols);
+  // A beat beyond the last RB has no effect, and its TLAST ends no symbol.
+  assign beat_counted = fft_last & (fft_rb < 9'(NUM_RB));
+  assign window_end   = beat_counted & (symbol_count + 8'd1 >= cfg_window_symbols);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,7 +106,7 @@ module pimc_spectrum
         end
       end
 
-      if (start_beat && fft_last) begin
+      if (start_beat && beat_counted) begin
         if (window_end) begin
           symbol_count <= '0;
           scan_pending <= 1'b1;
@@ -147,9 +150,22 @@ module pimc_spectrum
   logic [23:0] beat_power;
   logic [31:0] field_next;
 
+  // The gate opens in every cycle in which a beat may arrive, so that its
+  // enable comes from registers only: the gate is clocked ahead of the
+  // registers behind it, and an enable from the stream port missed setup.
+  logic beat_may_arrive;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_may_arrive <= 1'b0;
+    end else begin
+      beat_may_arrive <= fft_ready_next;
+    end
+  end
+
   pimc_clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (rst | start_beat | start_host | (op != OP_IDLE) | scan_active | start_scan),
+    .enable  (rst | beat_may_arrive | spectrum_request | (op != OP_IDLE) | scan_active | scan_pending),
     .scan_en (scan_en),
     .gclk    (data_clock)
   );

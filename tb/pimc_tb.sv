@@ -6,7 +6,7 @@
 module pimc_tb;
 
   // ===========================================================================
-  // Limits from the interface
+  // Limits
   // ===========================================================================
   localparam int  LATENCY          = 16;
   localparam int  FORM_OFFSET      = 14;
@@ -103,7 +103,6 @@ module pimc_tb;
   int unsigned random_state = 32'h2545_f491;
   bit          failed       = 1'b0;
   longint      cycle        = 0;
-  longint      reg_cycle    = 0;
   longint      progress     = 0;
   string       waiting_on   = "start";
 
@@ -146,12 +145,12 @@ module pimc_tb;
   localparam int DOMAIN_REG  = 2;
   localparam int DOMAIN_BOTH = 3;
 
-  command_t    cmd_kind[$];
-  logic [63:0] cmd_a[$];
-  logic [63:0] cmd_b[$];
-  logic [63:0] cmd_c[$];
-  bit          cmd_flag[$];
-  int          cmd_line[$];
+  command_t    command_kind[$];
+  logic [63:0] command_first[$];
+  logic [63:0] command_second[$];
+  logic [63:0] command_third[$];
+  bit          command_flag[$];
+  int          command_line[$];
 
   logic [63:0] expect_data[$];
   logic [7:0]  expect_user[$];
@@ -172,6 +171,7 @@ module pimc_tb;
   function automatic void split_line(string line, ref string tokens[$]);
     int start = -1;
     int stop  = line.len();
+    bit blank;
     tokens.delete();
     for (int i = 0; i < line.len(); i++)
       if (line.getc(i) == "#") begin
@@ -179,7 +179,7 @@ module pimc_tb;
         break;
       end
     for (int i = 0; i <= stop; i++) begin
-      bit blank = i == stop || is_space(line.getc(i));
+      blank = i == stop || is_space(line.getc(i));
       if (blank && start >= 0) begin
         tokens.push_back(line.substr(start, i - 1));
         start = -1;
@@ -195,8 +195,9 @@ module pimc_tb;
     if (text.len() > 2 && text.getc(0) == "0" && (text.getc(1) == "x" || text.getc(1) == "X"))
       first = 2;
     for (int i = first; i < text.len(); i++) begin
-      byte c = text.getc(i);
+      byte        c;
       logic [3:0] nibble;
+      c = text.getc(i);
       if (c == "_")
         continue;
       if (c >= "0" && c <= "9")
@@ -226,12 +227,12 @@ module pimc_tb;
 
   function automatic void add_command(command_t kind, logic [63:0] a, logic [63:0] b,
                                       logic [63:0] c, bit flag, int line);
-    cmd_kind.push_back(kind);
-    cmd_a.push_back(a);
-    cmd_b.push_back(b);
-    cmd_c.push_back(c);
-    cmd_flag.push_back(flag);
-    cmd_line.push_back(line);
+    command_kind.push_back(kind);
+    command_first.push_back(a);
+    command_second.push_back(b);
+    command_third.push_back(c);
+    command_flag.push_back(flag);
+    command_line.push_back(line);
   endfunction
 
   function automatic bit read_program(string path);
@@ -249,9 +250,10 @@ module pimc_tb;
     end
 
     while ($fgets(line, file) > 0) begin
-      string  op;
-      int     args;
-      bit     good = 1'b1;
+      string op;
+      int    args;
+      bit    good;
+      good = 1'b1;
       line_number++;
       line = trim_line(line);
       split_line(line, tokens);
@@ -281,7 +283,8 @@ module pimc_tb;
         add_command(CMD_WAIT, values[0], '0, '0, 1'b0, line_number);
       else if (op == "reset" && (args == 2 || (args == 3 && in_block)) &&
                parse_numbers(tokens, 2, args - 1, values) && values[0] > 0) begin
-        int domain = 0;
+        int domain;
+        domain = 0;
         if (tokens[1] == "core")
           domain = DOMAIN_CORE;
         else if (tokens[1] == "reg")
@@ -305,7 +308,7 @@ module pimc_tb;
       fail($sformatf("%s ends inside a par block", path));
       return 1'b0;
     end
-    if (cmd_kind.size() == 0) begin
+    if (command_kind.size() == 0) begin
       fail($sformatf("%s holds no command", path));
       return 1'b0;
     end
@@ -360,15 +363,15 @@ module pimc_tb;
   int     accept_block[$];
   int     sample_index     = 0;
 
-  bit     head_seen        = 1'b0;
-  longint last_res_taken   = -1000;
-  bit     res_stalled      = 1'b0;
-  logic [63:0] res_data_held = '0;
-  logic [7:0]  res_user_held = '0;
+  bit          head_seen           = 1'b0;
+  longint      last_residual_taken = -1000;
+  bit          residual_stalled    = 1'b0;
+  logic [63:0] residual_data_held  = '0;
+  logic [7:0]  residual_user_held  = '0;
 
-  bit     prev_rx_valid    = 1'b0;
-  bit     prev_tx_valid    = 1'b0;
-  bit     prev_rx_ready    = 1'b0;
+  bit     previous_rx_valid = 1'b0;
+  bit     previous_tx_valid = 1'b0;
+  bit     previous_rx_ready = 1'b0;
 
   bit     rx_held          = 1'b0;
   bit     rx_ready_seen    = 1'b0;
@@ -382,7 +385,6 @@ module pimc_tb;
   int     freeze_latency   = 0;
   int     latency_max      = 0;
   int     beats_compared   = 0;
-  int     beats_seen       = 0;
 
   int     block_id         = 0;
   bit     block_check      = 1'b1;
@@ -407,11 +409,11 @@ module pimc_tb;
     accept_index.delete();
     accept_check.delete();
     accept_block.delete();
-    sample_index   = 0;
-    head_seen      = 1'b0;
-    last_res_taken = -1000;
-    res_stalled    = 1'b0;
-    trip_active    = '{1'b0, 1'b0};
+    sample_index        = 0;
+    head_seen           = 1'b0;
+    last_residual_taken = -1000;
+    residual_stalled    = 1'b0;
+    trip_active         = '{1'b0, 1'b0};
   endfunction
 
   // Status bits are judged once per beat, when its TVALID first rises.
@@ -419,7 +421,7 @@ module pimc_tb;
     longint accepted = accept_cycle[0];
     int     index    = accept_index[0];
     int     latency  = int'(cycle - accepted);
-    bit     queue_empty = last_res_taken <= accepted + longint'(FORM_OFFSET);
+    bit     queue_empty = last_residual_taken <= accepted + longint'(FORM_OFFSET);
 
     if (m_res_tuser[7])
       fail($sformatf("sample %0d: m_res_tuser bit 7 is set (%02x)", index, m_res_tuser));
@@ -427,9 +429,12 @@ module pimc_tb;
       fail($sformatf("sample %0d: update flag is %0d", index, m_res_tuser[6]));
 
     for (int branch = 0; branch < 2; branch++) begin
-      bit trip   = m_res_tuser[4 + branch];
-      bit frozen = m_res_tuser[branch];
-      bit frozen_window = trip_active[branch] && index - trip_sample[branch] < FREEZE_SAMPLES;
+      bit trip;
+      bit frozen;
+      bit frozen_window;
+      trip          = m_res_tuser[4 + branch];
+      frozen        = m_res_tuser[branch];
+      frozen_window = trip_active[branch] && index - trip_sample[branch] < FREEZE_SAMPLES;
       if (trip) begin
         trips_seen++;
         if (!frozen)
@@ -439,7 +444,8 @@ module pimc_tb;
           fail($sformatf("sample %0d: RX%0d trip taken while frozen by the trip at sample %0d",
                          index, branch, trip_sample[branch]));
         if (queue_empty) begin
-          int delay = int'(cycle - (accepted + longint'(FORM_OFFSET)));
+          int delay;
+          delay = int'(cycle - (accepted + longint'(FORM_OFFSET)));
           freeze_measured++;
           if (delay > freeze_latency)
             freeze_latency = delay;
@@ -465,7 +471,8 @@ module pimc_tb;
       latency_max = latency;
 
     if (accept_check[0]) begin
-      int block = accept_block[0];
+      int block;
+      block = accept_block[0];
       if (!block_beats.exists(block)) begin
         block_beats[block] = 0;
         block_first[block] = cycle;
@@ -477,7 +484,6 @@ module pimc_tb;
 
   function automatic void residual_taken();
     int index = accept_index[0];
-    beats_seen++;
     if (accept_check[0]) begin
       if (expect_next >= expect_data.size())
         fail($sformatf("sample %0d: residual %016x %02x beyond the %0d lines of the expected file",
@@ -493,15 +499,15 @@ module pimc_tb;
     void'(accept_index.pop_front());
     void'(accept_check.pop_front());
     void'(accept_block.pop_front());
-    head_seen      = 1'b0;
-    last_res_taken = cycle;
+    head_seen           = 1'b0;
+    last_residual_taken = cycle;
   endfunction
 
   always @(posedge clk) begin
     bit rx_go;
     bit tx_go;
     bit fft_go;
-    bit res_go;
+    bit residual_go;
 
     cycle = cycle + 1;
     if (!rst_n) begin
@@ -515,10 +521,10 @@ module pimc_tb;
         core_high_edges = core_high_edges + 1;
     end
 
-    rx_go  = s_rx_tvalid === 1'b1 && s_rx_tready === 1'b1;
-    tx_go  = s_tx_tvalid === 1'b1 && s_tx_tready === 1'b1;
-    fft_go = s_fft_tvalid === 1'b1 && s_fft_tready === 1'b1;
-    res_go = m_res_tvalid === 1'b1 && m_res_tready === 1'b1;
+    rx_go       = s_rx_tvalid === 1'b1 && s_rx_tready === 1'b1;
+    tx_go       = s_tx_tvalid === 1'b1 && s_tx_tready === 1'b1;
+    fft_go      = s_fft_tvalid === 1'b1 && s_fft_tready === 1'b1;
+    residual_go = m_res_tvalid === 1'b1 && m_res_tready === 1'b1;
 
     sample_taken = rx_go && tx_go;
     fft_taken    = fft_go;
@@ -527,7 +533,7 @@ module pimc_tb;
     else
       fft_ready_run = fft_ready_run + 1;
 
-    if (sample_taken || fft_go || res_go)
+    if (sample_taken || fft_go || residual_go)
       bump();
 
     if (core_checks) begin
@@ -570,11 +576,11 @@ module pimc_tb;
         // Receive and transmit accept
         if (s_rx_tready !== s_tx_tready)
           fail($sformatf("s_rx_tready %b and s_tx_tready %b differ", s_rx_tready, s_tx_tready));
-        if (s_rx_tready && prev_rx_ready)
+        if (s_rx_tready && previous_rx_ready)
           fail("s_rx_tready high in two consecutive cycles");
-        if (s_rx_tready && !(prev_rx_valid && prev_tx_valid))
+        if (s_rx_tready && !(previous_rx_valid && previous_tx_valid))
           fail($sformatf("s_rx_tready high without both valids in the previous cycle (rx %0d, tx %0d)",
-                         prev_rx_valid, prev_tx_valid));
+                         previous_rx_valid, previous_tx_valid));
         if (sample_taken) begin
           accept_cycle.push_back(cycle);
           accept_index.push_back(sample_index);
@@ -587,12 +593,12 @@ module pimc_tb;
         end
 
         // Residual stream
-        if (res_stalled) begin
+        if (residual_stalled) begin
           if (m_res_tvalid !== 1'b1)
             fail("m_res_tvalid fell before the beat was taken");
-          else if (m_res_tdata !== res_data_held || m_res_tuser !== res_user_held)
+          else if (m_res_tdata !== residual_data_held || m_res_tuser !== residual_user_held)
             fail($sformatf("m_res payload changed while stalled: %016x %02x became %016x %02x",
-                           res_data_held, res_user_held, m_res_tdata, m_res_tuser));
+                           residual_data_held, residual_user_held, m_res_tdata, m_res_tuser));
         end
         if (m_res_tvalid) begin
           if ($isunknown({m_res_tdata, m_res_tuser}))
@@ -604,19 +610,19 @@ module pimc_tb;
               first_valid();
               head_seen = 1'b1;
             end
-            if (res_go)
+            if (residual_go)
               residual_taken();
           end
         end
-        res_stalled   = m_res_tvalid === 1'b1 && m_res_tready !== 1'b1;
-        res_data_held = m_res_tdata;
-        res_user_held = m_res_tuser;
+        residual_stalled   = m_res_tvalid === 1'b1 && m_res_tready !== 1'b1;
+        residual_data_held = m_res_tdata;
+        residual_user_held = m_res_tuser;
       end
     end
 
-    prev_rx_valid = s_rx_tvalid;
-    prev_tx_valid = s_tx_tvalid;
-    prev_rx_ready = s_rx_tready === 1'b1;
+    previous_rx_valid = s_rx_tvalid;
+    previous_tx_valid = s_tx_tvalid;
+    previous_rx_ready = s_rx_tready === 1'b1;
 
     if (cycle - progress > longint'(WATCHDOG_CYCLES))
       fail($sformatf("no progress for %0d cycles, waiting on %s", WATCHDOG_CYCLES, waiting_on));
@@ -631,9 +637,9 @@ module pimc_tb;
   int          reg_resets      = 0;
   bit          reg_ack_seen    = 1'b0;
   logic [31:0] reg_rdata_seen  = '0;
-  bit          prev_req        = 1'b0;
-  bit          prev_ack        = 1'b0;
-  logic [31:0] prev_rdata      = '0;
+  bit          previous_req    = 1'b0;
+  bit          previous_ack    = 1'b0;
+  logic [31:0] previous_rdata  = '0;
   bit          ack_read        = 1'b0;
   int          ack_wait        = 0;
   int          ack_limit       = LIMIT_REGISTER;
@@ -660,7 +666,6 @@ module pimc_tb;
     bit ack;
     bit req;
 
-    reg_cycle = reg_cycle + 1;
     if (!reg_rst_n) begin
       reg_low_edges  = reg_low_edges + 1;
       reg_high_edges = 0;
@@ -674,7 +679,7 @@ module pimc_tb;
 
     ack = reg_ack === 1'b1;
     req = reg_req;
-    if (ack != prev_ack)
+    if (ack != previous_ack)
       bump();
 
     if (reg_checks) begin
@@ -685,12 +690,12 @@ module pimc_tb;
           fail($sformatf("reg_ack high %0d cycles into a register reset", reg_low_edges));
         ack_wait = 0;
       end else begin
-        if (req && !prev_req) begin
+        if (req && !previous_req) begin
           ack_limit       = class_limit(access_class(reg_addr));
           req_in_clearing = !rst_n || core_high_edges < CLEAR_CYCLES;
           ack_wait        = 0;
         end
-        if (ack && !prev_ack) begin
+        if (ack && !previous_ack) begin
           int kind;
           kind = access_class(reg_addr);
           if (!req)
@@ -707,10 +712,10 @@ module pimc_tb;
             fail($sformatf("unknown reg_rdata %08x from 0x%03x", reg_rdata, reg_addr));
           ack_read = !reg_we;
         end
-        if (!ack && prev_ack && req && prev_req && reg_high_edges > 1)
+        if (!ack && previous_ack && req && previous_req && reg_high_edges > 1)
           fail("reg_ack fell while reg_req was held");
-        if (ack && prev_ack && ack_read && reg_rdata !== prev_rdata)
-          fail($sformatf("reg_rdata changed from %08x to %08x while reg_ack was high", prev_rdata, reg_rdata));
+        if (ack && previous_ack && ack_read && reg_rdata !== previous_rdata)
+          fail($sformatf("reg_rdata changed from %08x to %08x while reg_ack was high", previous_rdata, reg_rdata));
         if (req && !ack) begin
           if (core_ready() && reg_high_edges >= REG_ACCEPT_LAST)
             ack_wait = ack_wait + 1;
@@ -720,12 +725,12 @@ module pimc_tb;
       end
     end
 
-    if (ack && !prev_ack)
+    if (ack && !previous_ack)
       reg_rdata_seen = reg_rdata;
-    reg_ack_seen = ack;
-    prev_req     = req;
-    prev_ack     = ack;
-    prev_rdata   = reg_rdata;
+    reg_ack_seen   = ack;
+    previous_req   = req;
+    previous_ack   = ack;
+    previous_rdata = reg_rdata;
   end
 
   // ===========================================================================
@@ -804,26 +809,29 @@ module pimc_tb;
     logic [31:0] value;
     bit          aborted;
     int          resets_before;
-    bit          write = cmd_kind[index] == CMD_WR;
+    bit          write = command_kind[index] == CMD_WR;
 
     do begin
       resets_before = core_resets;
-      register_access(write, cmd_a[index][11:0], cmd_b[index][31:0], value, aborted);
+      register_access(write, command_first[index][11:0], command_second[index][31:0], value, aborted);
       if (aborted)
         wait_reg_ready();
     end while (aborted && !failed);
 
     if (!write && !(nocheck && core_resets != resets_before)) begin
       reads_checked++;
-      if ((value & cmd_c[index][31:0]) !== cmd_b[index][31:0])
+      if ((value & command_third[index][31:0]) !== command_second[index][31:0])
         fail($sformatf("rd 0x%03x (program line %0d): expected %08x under mask %08x, got %08x",
-                       cmd_a[index][11:0], cmd_line[index], cmd_b[index][31:0], cmd_c[index][31:0], value));
+                       command_first[index][11:0], command_line[index], command_second[index][31:0],
+                       command_third[index][31:0], value));
     end
   endtask
 
   // ===========================================================================
   // Stream drivers
   // ===========================================================================
+  // Inputs change at the falling edge of their clock and the monitors sample
+  // at the rising edge, so zero-delay netlists see no race with the bench.
   logic [63:0] stream_rx[$];
   logic [63:0] stream_tx[$];
   logic [8:0]  stream_fft_rb[$];
@@ -988,8 +996,8 @@ module pimc_tb;
   endtask
 
   task automatic program_reset(int index, bit in_block);
-    int domain = int'(cmd_a[index]);
-    int length = int'(cmd_b[index]);
+    int domain = int'(command_first[index]);
+    int length = int'(command_second[index]);
     fork
       if (domain != DOMAIN_REG) begin
         core_reset_pulse(length);
@@ -1008,8 +1016,10 @@ module pimc_tb;
 
   task automatic drive_resets();
     foreach (stream_resets[i]) begin
-      int index = stream_resets[i];
-      longint start = block_start + longint'(cmd_c[index]);
+      int     index;
+      longint start;
+      index = stream_resets[i];
+      start = block_start + longint'(command_third[index]);
       while (cycle < start && !failed) begin
         bump();
         @(negedge clk);
@@ -1032,29 +1042,29 @@ module pimc_tb;
   endtask
 
   task automatic add_to_streams(int index);
-    case (cmd_kind[index])
+    case (command_kind[index])
       CMD_SMP: begin
-        stream_rx.push_back(cmd_a[index]);
-        stream_tx.push_back(cmd_b[index]);
+        stream_rx.push_back(command_first[index]);
+        stream_tx.push_back(command_second[index]);
       end
       CMD_FFT: begin
-        stream_fft_rb.push_back(cmd_a[index][8:0]);
-        stream_fft_last.push_back(cmd_b[index][0]);
-        stream_fft_data.push_back(cmd_c[index]);
+        stream_fft_rb.push_back(command_first[index][8:0]);
+        stream_fft_last.push_back(command_second[index][0]);
+        stream_fft_data.push_back(command_third[index]);
       end
       CMD_WR, CMD_RD:
         stream_regs.push_back(index);
       CMD_RESET:
         stream_resets.push_back(index);
       default:
-        fail($sformatf("program line %0d: command not allowed inside par", cmd_line[index]));
+        fail($sformatf("program line %0d: command not allowed inside par", command_line[index]));
     endcase
   endtask
 
-  task automatic run_block(bit nocheck, bit check, int line);
+  task automatic run_block(bit nocheck, int line);
     block_id++;
     block_nocheck = nocheck;
-    block_check   = check && !nocheck;
+    block_check   = !nocheck;
     block_line    = line;
     withdraw      = 1'b0;
     block_start   = cycle;
@@ -1077,37 +1087,38 @@ module pimc_tb;
 
   task automatic run_program();
     int index = 0;
-    while (index < cmd_kind.size() && !failed) begin
+    while (index < command_kind.size() && !failed) begin
       @(negedge clk);
-      case (cmd_kind[index])
+      case (command_kind[index])
         CMD_WR, CMD_RD:
           program_register(index, 1'b0);
         CMD_SMP, CMD_FFT: begin
           clear_streams();
           add_to_streams(index);
-          run_block(1'b0, 1'b1, cmd_line[index]);
+          run_block(1'b0, command_line[index]);
         end
         CMD_PAR: begin
-          int first = index;
+          int first;
+          first = index;
           clear_streams();
           index++;
-          while (cmd_kind[index] != CMD_END) begin
+          while (command_kind[index] != CMD_END) begin
             add_to_streams(index);
             index++;
           end
-          run_block(cmd_flag[first], 1'b1, cmd_line[first]);
+          run_block(command_flag[first], command_line[first]);
         end
         CMD_DRAIN:
           drain();
         CMD_WAIT:
-          repeat (int'(cmd_a[index])) begin
+          repeat (int'(command_first[index])) begin
             bump();
             @(negedge clk);
           end
         CMD_RESET:
           program_reset(index, 1'b0);
         default:
-          fail($sformatf("program line %0d: unexpected command", cmd_line[index]));
+          fail($sformatf("program line %0d: unexpected command", command_line[index]));
       endcase
       index++;
     end
@@ -1124,7 +1135,7 @@ module pimc_tb;
       fail($sformatf("%s: 0x%03x reads %08x, expected %08x", context_text, address, got, value));
   endtask
 
-  // Unchecked traffic for the reset tests; its residuals have no model
+  // Unchecked traffic for the reset tests, whose residuals have no model
   task automatic load_samples(int count);
     clear_streams();
     for (int i = 0; i < count; i++) begin
@@ -1140,7 +1151,7 @@ module pimc_tb;
     bump();
   endtask
 
-  // R9: a write whose request is held past its acknowledge must not be performed
+  // A write whose request is held past its acknowledge must not be performed
   // again after rst_n, so the register keeps its reset value.
   task automatic test_held_request();
     bit aborted;
@@ -1173,12 +1184,15 @@ module pimc_tb;
   task automatic test_core_reset_sweep(int length);
     note($sformatf("reset test: rst_n in each of %0d clk cycles of a register write", length + 3));
     for (int offset = 0; offset <= length + 2 && !failed; offset++) begin
-      logic [31:0] value = 32'h10 + 32'(offset % 16);
+      logic [31:0] value;
       logic [31:0] expected;
       logic [31:0] got;
-      bit aborted;
-      bit ack_early = 1'b0;
-      int resets_before;
+      bit          aborted;
+      bit          ack_early;
+      int          resets_before;
+
+      value     = 32'h10 + 32'(offset % 16);
+      ack_early = 1'b0;
 
       register_write(ADDR_MU, 32'h2);
       @(negedge reg_clk);
@@ -1214,10 +1228,14 @@ module pimc_tb;
   task automatic test_reg_reset_sweep(int length);
     note($sformatf("reset test: reg_rst_n in each of %0d clk cycles of a register write", length + 3));
     for (int offset = 0; offset <= length + 2 && !failed; offset++) begin
-      logic [31:0] value = 32'h10 + 32'(offset % 16);
+      logic [31:0] value;
       logic [31:0] got;
-      bit aborted = 1'b0;
-      bit ack_before = 1'b0;
+      bit          aborted;
+      bit          ack_before;
+
+      value      = 32'h10 + 32'(offset % 16);
+      aborted    = 1'b0;
+      ack_before = 1'b0;
 
       register_write(ADDR_MU, 32'h2);
       @(negedge reg_clk);
@@ -1409,9 +1427,9 @@ module pimc_tb;
       void'(read_expected(path));
     end
     note($sformatf("case %s: %0d commands, %0d expected residuals, clk %0.6f ns, seed %0d",
-                   case_name, cmd_kind.size(), expect_data.size(), clk_period, seed));
+                   case_name, command_kind.size(), expect_data.size(), clk_period, seed));
 
-    // Reset from start: both at their minimum lengths
+    // Both resets at their minimum lengths
     if (!failed) begin
       if (case_name == "resets")
         scramble();
