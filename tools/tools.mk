@@ -17,7 +17,8 @@ SYNTHESIZE_UNITS   = SYNTH_UNITS=1 $(call SYNTHESIZE,$(1))
 # Layout
 # ---------------------------------------------------------------------------
 LAYOUT_TOOL       := laypnr
-LAYOUT             = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+LAYOUT_HOOKS      := tools/layout_hooks.tcl
+LAYOUT             = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
                      $(LAYOUT_TOOL) -exit $(1)
 
 # ---------------------------------------------------------------------------
