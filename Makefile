@@ -14,6 +14,7 @@ PYTHON    ?= python3
 
 SDC_FUNC  := constraints/pimc.sdc
 SDC_SHIFT := constraints/pimc_shift.sdc
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 export FLOW_HOME THREADS
@@ -21,7 +22,7 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route final views pictures equivalence early \
+.PHONY: all synth floorplan place cts route eco final views clock-report clock-report-fails pictures equivalence early \
         check-floorplan check-floorplan-fails vt-mix ci ci-bench ci-place ci-equivalence ci-early \
         ci-check-floorplan ci-check-floorplan-fails signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -38,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(LAYOUT_HOOKS)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -65,6 +66,7 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_DB := $(FLOW_DIR)/floorplan/$(TOP).odb
 CELL_LEFS    := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEFS   := $(foreach macro,fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+CELL_GDS     := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl scripts/outline.py,)
@@ -95,43 +97,114 @@ $(PLACE_DB): $(STAMPS)/place
 place: $(PLACE_DB)
 
 # ---------------------------------------------------------------------------
-# Clock tree, routing and final views
+# Clock tree, routing, ECO round and final layout
 # ---------------------------------------------------------------------------
-CTS_DB   := $(FLOW_DIR)/cts/$(TOP).odb
-ROUTE_DB := $(FLOW_DIR)/route/$(TOP).odb
-FINAL_DB := $(FLOW_DIR)/final/$(TOP).odb
+# Each stage starts from the database of the one before and writes its own,
+# with a DEF beside it. The Vt mix is checked at every stage.
+CTS_DB      := $(FLOW_DIR)/cts/$(TOP).odb
+ROUTE_DB    := $(FLOW_DIR)/route/$(TOP).odb
+ECO_DB      := $(FLOW_DIR)/eco/$(TOP).odb
+FINAL_DB    := $(FLOW_DIR)/final/$(TOP).odb
+FINAL_GDS   := $(FLOW_DIR)/final/$(TOP).gds
+LATE_COMMON := $(FLOW_COMMON) flow/reports.tcl flow/vt.tcl
 
 $(STAMPS)/cts: $(PLACE_DB) FORCE
-	$(call stamp,$(FLOW_DIR)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl,)
+	$(call stamp,$(FLOW_DIR)/place/$(TOP).def $(LATE_COMMON) flow/cts.tcl,)
 
 $(CTS_DB): $(STAMPS)/cts
 	@mkdir -p $(@D)
 	$(call LAYOUT,flow/cts.tcl) > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
-	$(PYTHON) scripts/vt_mix.py --stage cts $(@D)/$(TOP).def | tee $(@D)/vt_mix.rpt
+	$(PYTHON) scripts/vt_mix.py --check --stage cts $(@D)/$(TOP).def > $(@D)/vt_mix.rpt \
+	    || { cat $(@D)/vt_mix.rpt; exit 1; }; cat $(@D)/vt_mix.rpt
 
 $(STAMPS)/route: $(CTS_DB) FORCE
-	$(call stamp,$(FLOW_DIR)/cts/$(TOP).def $(FLOW_COMMON) flow/route.tcl flow/eco.tcl,)
+	$(call stamp,$(FLOW_DIR)/cts/$(TOP).def $(LATE_COMMON) flow/route.tcl,)
 
 $(ROUTE_DB): $(STAMPS)/route
 	@mkdir -p $(@D)
 	$(call LAYOUT,flow/route.tcl) > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
-	$(PYTHON) scripts/vt_mix.py --stage route $(@D)/$(TOP).def | tee $(@D)/vt_mix.rpt
+	$(PYTHON) scripts/vt_mix.py --check --stage route $(@D)/$(TOP).def > $(@D)/vt_mix.rpt \
+	    || { cat $(@D)/vt_mix.rpt; exit 1; }; cat $(@D)/vt_mix.rpt
 
-$(STAMPS)/final: $(ROUTE_DB) FORCE
-	$(call stamp,$(FLOW_DIR)/route/$(TOP).def $(FLOW_COMMON) flow/final.tcl flow/gds_merge.py,)
+# ECO_PARASITICS may name the parasitics folder of a sign-off run, with
+# ECO_CORNERS pairing the flow's corners with its files.
+ECO_PARASITICS ?=
+ECO_CORNERS    ?=
+export ECO_PARASITICS ECO_CORNERS
+
+$(STAMPS)/eco: $(ROUTE_DB) FORCE
+	$(call stamp,$(FLOW_DIR)/route/$(TOP).def $(LATE_COMMON) flow/eco.tcl,$(ECO_PARASITICS) $(ECO_CORNERS))
+
+$(ECO_DB): $(STAMPS)/eco
+	@mkdir -p $(@D)
+	$(call LAYOUT,flow/eco.tcl) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	$(PYTHON) scripts/vt_mix.py --check --stage eco $(@D)/$(TOP).def > $(@D)/vt_mix.rpt \
+	    || { cat $(@D)/vt_mix.rpt; exit 1; }; cat $(@D)/vt_mix.rpt
+
+$(STAMPS)/final: $(ECO_DB) FORCE
+	$(call stamp,$(FLOW_DIR)/eco/$(TOP).def $(LATE_COMMON) flow/final.tcl flow/gds_merge.py,)
 
 $(FINAL_DB): $(STAMPS)/final
 	@mkdir -p $(@D)
 	$(call LAYOUT,flow/final.tcl) > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
-	$(PYTHON) scripts/vt_mix.py --stage final $(@D)/$(TOP).def | tee $(@D)/vt_mix.rpt
+	$(PYTHON) scripts/vt_mix.py --check --stage final $(@D)/$(TOP).def > $(@D)/vt_mix.rpt \
+	    || { cat $(@D)/vt_mix.rpt; exit 1; }; cat $(@D)/vt_mix.rpt
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(@D)/$(TOP).def --top $(TOP) \
+	    --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(CELL_GDS)) --out $(FINAL_GDS) > $(@D)/gds_merge.log \
+	    || { cat $(@D)/gds_merge.log; rm -f $(FINAL_GDS); exit 1; }; cat $(@D)/gds_merge.log
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 
-# Liberty of each corner, each in a session of its own, from the final database
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Liberty of each corner is written in a session of its own, from an SDC
+# without the driving cells, which name the slow library.
+VIEWS_DIR := build/views
+
 views: $(FINAL_DB)
-	$(call LAYOUT,flow/views.tcl) > $(FLOW_DIR)/final/views.log 2>&1 || { tail -30 $(FLOW_DIR)/final/views.log; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS_DIR)/$(TOP)_views.sdc
+	@for corner in ss ff; do \
+	    echo "views: $$corner"; \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).spef $(VIEWS_DIR)/
+	cp $(SDC_FUNC) $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP)_shift.sdc
+	ls -l $(VIEWS_DIR)
+
+# ---------------------------------------------------------------------------
+# Clock tree figures of the final layout
+# ---------------------------------------------------------------------------
+# One session for each mode and corner. The skew limit is the tree's own
+# bound (30 ps) and as much again for routing.
+CLOCK_DIR      := $(FLOW_DIR)/final/clocks
+CLOCK_MAX_SKEW := 60
+
+clock-report: $(FINAL_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@for mode in func shift; do for corner in ss ff; do \
+	    echo "clock-report: $$mode $$corner"; \
+	    CLOCK_MODE=$$mode VIEW_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR) $(call LAYOUT,flow/clock_report.tcl) \
+	        > $(CLOCK_DIR)/clock_report_$${mode}_$$corner.log 2>&1 \
+	        || { tail -30 $(CLOCK_DIR)/clock_report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) $(CLOCK_DIR)/clocks_*.tsv > $(CLOCK_DIR)/clock_report.rpt \
+	    || { cat $(CLOCK_DIR)/clock_report.rpt; exit 1; }; cat $(CLOCK_DIR)/clock_report.rpt
+
+# The report must fail on a table with an unclocked sink and a wide skew.
+clock-report-fails:
+	@if $(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) --modes func --corners ss \
+	    tests/cases/clocks_bad.tsv; then \
+	    echo "clock-report-fails: the bad table passed"; exit 1; \
+	else echo "clock-report-fails: the bad table failed, as it must"; fi
 
 # ---------------------------------------------------------------------------
 # Pictures, drawn by OpenROAD from the DEF of a stage
@@ -142,6 +215,8 @@ pictures: $(FLOW_DIR)/$(PICTURE_STAGE)/$(TOP).odb
 	@mkdir -p $(FLOW_DIR)/pictures/$(PICTURE_STAGE)
 	PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE)/$(TOP).def PICTURE_OUT=$(FLOW_DIR)/pictures/$(PICTURE_STAGE) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/pictures/$(PICTURE_STAGE)/picture.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE)/$(TOP).def PICTURE_OUT=$(FLOW_DIR)/pictures/$(PICTURE_STAGE) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/congestion.tcl > $(FLOW_DIR)/pictures/$(PICTURE_STAGE)/congestion.log 2>&1
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design
@@ -195,7 +270,7 @@ ci-check-floorplan: check-floorplan
 ci-check-floorplan-fails: check-floorplan-fails
 
 signoff: final
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml --out build/signoff/full
 
 # ---------------------------------------------------------------------------
 # Documents and model

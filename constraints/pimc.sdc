@@ -116,6 +116,12 @@ set_input_delay  {*}$core_edge     -min 0   [get_ports scan_en]
 set_input_delay  {*}$register_edge -max 450 [get_ports scan_en] -add_delay
 set_input_delay  {*}$register_edge -min 0   [get_ports scan_en] -add_delay
 
+# scan_en changes only between shift and capture, while the tester holds the
+# clocks at the shift rate. Its paths into either domain are bounded by two
+# core periods; the crossing bounds below would count the tree's mean latency
+# at the port against one core period.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
+
 # ---------------------------------------------------------------------------
 # Crossings between reg_clk and clk
 # ---------------------------------------------------------------------------

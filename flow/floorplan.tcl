@@ -77,9 +77,16 @@ proc find_macro {block master pattern} {
     return [lindex $found 0]
 }
 
+# The signal pins sit on the M4 track grid only when the macro's y is a
+# multiple of the track pitch, so y moves to the nearest such value towards
+# the middle of the die; the router finds no access to a pin off its track.
 proc place_at {inst x y orient} {
     set master [$inst getMaster]
     set dbu    [[ord::get_db_block] getDefUnits]
+    set pitch  0.048
+    set middle [expr {[[[ord::get_db_block] getDieArea] dy] / 2.0 / $dbu}]
+    set steps  [expr {$y / $pitch}]
+    set y      [expr {($y < $middle ? ceil($steps - 1e-6) : floor($steps + 1e-6)) * $pitch}]
     puts [format "floorplan: %-44s %-16s %-2s at (%7.2f, %7.2f)" [string map {\\ {}} [$inst getName]] \
         [$master getName] $orient $x $y]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -125,7 +132,9 @@ place_at $monitor_1 $monitor_1_x $margin MY
 # Pins
 # ---------------------------------------------------------------------------
 # Ports are found by name and spread evenly along a stretch of one edge, in
-# the order of their bits.
+# the order of their bits. Each pin sits on an M4 or M5 track (both 0.048 um
+# apart from 0.012 um), and pins on the die's edges lie wholly inside it;
+# the router leaves off-track or overhanging pins with violations.
 proc ports_matching {block patterns} {
     set names {}
     foreach bterm [$block getBTerms] {
@@ -138,6 +147,8 @@ proc ports_matching {block patterns} {
 }
 
 proc place_edge_pins {names layer edge position stretches} {
+    set track_offset 0.012
+    set track_pitch  0.048
     set count [llength $names]
     if {!$count} { error "floorplan: no ports for the $edge edge" }
     set length 0.0
@@ -146,11 +157,17 @@ proc place_edge_pins {names layer edge position stretches} {
     set placed 0
     foreach {from to} $stretches {
         for {set along [expr {$from + $step / 2.0}]} {$along < $to && $placed < $count} {set along [expr {$along + $step}]} {
-            set name [lindex $names $placed]
+            set name  [lindex $names $placed]
+            set track [expr {$track_offset + round(($along - $track_offset) / $track_pitch) * $track_pitch}]
             if {$edge in {west east notch_vertical}} {
-                place_pin -pin_name $name -layer $layer -location [list $position $along]
+                set location [list $position $track]
             } else {
-                place_pin -pin_name $name -layer $layer -location [list $along $position]
+                set location [list $track $position]
+            }
+            if {[string match notch_* $edge]} {
+                place_pin -pin_name $name -layer $layer -location $location
+            } else {
+                place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
             }
             incr placed
         }

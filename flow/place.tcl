@@ -73,7 +73,7 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
-report_failing_paths -format tsv -file $stage_dir/failing.tsv
+layout_failing_paths $stage_dir/failing.tsv
 
 set enable_loads [llength [[[ord::get_db_block] findNet scan_en] getITerms]]
 puts "place: scan_en drives $enable_loads pins directly"

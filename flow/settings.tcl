@@ -40,6 +40,12 @@ set strap_m9_pitch      21.6
 # ---------------------------------------------------------------------------
 set signal_layers       M2-M7
 set clock_layers        M4-M7
+set layer_adjustment    0.25
+
+# Fill of each threshold voltage, so that every gap matches its neighbours'
+# implant
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -53,3 +59,13 @@ set scan_chain_register 7
 set place_density       0.62
 set place_seed          1
 set vt_recover_margins  {120 80 60 45 35 25}
+
+# ---------------------------------------------------------------------------
+# Clock tree and hold
+# ---------------------------------------------------------------------------
+# Skew and sink slew in ps at SS. The sign-off holds clock pins to 60 ps of
+# slew at the typical corner, and registers on port paths to 30 ps of the
+# mean arrival.
+set cts_max_skew        30
+set cts_max_sink_slew   50
+set hold_margin         15

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -25,9 +26,12 @@ read_lef $lef_dir/fakeram_256x128.lef
 # ---------------------------------------------------------------------------
 # SS (0.63 V, 100 C) for setup, FF (0.77 V, 25 C) for hold. The SRAMs have a
 # typical view only, which serves both corners under the SDC's derate.
-define_corners ss ff
+# A session that writes the views of one corner loads that corner alone.
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {ss ff}}]
+define_corners {*}$corners
 
-foreach {corner tag} {ss SS ff FF} {
+foreach corner $corners {
+    set tag [string toupper $corner]
     foreach flavour {RVT LVT SLVT} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
@@ -44,9 +48,9 @@ foreach {corner tag} {ss SS ff FF} {
 # ---------------------------------------------------------------------------
 # The smallest drives crowd the pins, the negative-edge and asynchronous
 # flops and latches have no place here, DFFHQx4 has no scan twin, and every
-# flip-flop stays RVT.
+# flip-flop and clock gate stays RVT.
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
-                  DFFHQN*_ASAP7_75t_L SDFH*_ASAP7_75t_L}
+                  DFFHQN*_ASAP7_75t_L SDFH*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL}
 
 # SLVT is freed only for timing repair after global placement.
 set slvt_cells {*_ASAP7_75t_SL}

@@ -5,7 +5,8 @@
 """Count the ASAP7 cells of each threshold voltage in a Verilog netlist or a DEF.
 
 Taps, fill and decap cells and the macros are left out of the count. With
---check the script fails when SLVT is over its share or RVT under its own.
+--check the script fails when SLVT is over its share or RVT under its own,
+or when a flip-flop, clock gate or clock tree buffer is not RVT.
 """
 
 import argparse
@@ -18,6 +19,8 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL|SRAM)$")
 SLVT_MAX = 28.0
 RVT_MIN = 30.0
+SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL|ASYNC)")
+CLOCK_TREE = re.compile(r"^(clkbuf|clkload|cts)_", re.IGNORECASE)
 
 
 def masters_of_def(path):
@@ -29,7 +32,8 @@ def masters_of_def(path):
             elif line.startswith("END COMPONENTS"):
                 return
             elif inside and line.lstrip().startswith("- "):
-                yield line.split()[2]
+                fields = line.split()
+                yield fields[1], fields[2]
 
 
 def masters_of_verilog(path):
@@ -38,7 +42,7 @@ def masters_of_verilog(path):
         for line in handle:
             match = instance.match(line)
             if match:
-                yield match.group(1)
+                yield match.group(2).lstrip("\\"), match.group(1)
 
 
 def main():
@@ -50,15 +54,23 @@ def main():
 
     reader = masters_of_def if args.design.endswith(".def") else masters_of_verilog
     counts = Counter()
+    clocked = Counter()
+    off_rvt = []
     physical = 0
-    for master in reader(args.design):
+    for name, master in reader(args.design):
         match = CELL.match(master)
         if not match:
             continue
         if PHYSICAL.match(master):
             physical += 1
             continue
-        counts[FLAVOURS[match.group(1)]] += 1
+        flavour = FLAVOURS[match.group(1)]
+        counts[flavour] += 1
+        kind = "sequential" if SEQUENTIAL.match(master) else "clock tree" if CLOCK_TREE.match(name) else ""
+        if kind:
+            clocked[kind, flavour] += 1
+            if flavour != "RVT":
+                off_rvt.append(f"{name} ({master})")
 
     total = sum(counts.values())
     if not total:
@@ -72,12 +84,18 @@ def main():
         if counts[flavour] or flavour != "SRAM":
             print(f"  {flavour:<8} {counts[flavour]:>8} {share[flavour]:>7.1f}%")
     print(f"  {'total':<8} {total:>8}   ({physical} taps and fill not counted)")
+    for kind in ("sequential", "clock tree"):
+        line = ", ".join(f"{flavour} {clocked[kind, flavour]}" for flavour in ("RVT", "LVT", "SLVT")
+                         if clocked[kind, flavour] or flavour == "RVT")
+        print(f"  {kind:<11} {line}")
 
     faults = []
     if share["SLVT"] > SLVT_MAX:
         faults.append(f"SLVT {share['SLVT']:.1f}% over {SLVT_MAX:.0f}%")
     if share["RVT"] < RVT_MIN:
         faults.append(f"RVT {share['RVT']:.1f}% under {RVT_MIN:.0f}%")
+    if off_rvt:
+        faults.append(f"{len(off_rvt)} flip-flops, clock gates or clock buffers not RVT, such as {off_rvt[0]}")
     print(f"  limits: {'; '.join(faults) if faults else 'met'} (SLVT at most {SLVT_MAX:.0f}%, RVT at least {RVT_MIN:.0f}%)")
     if args.check and faults:
         sys.exit(1)

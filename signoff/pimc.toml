@@ -57,17 +57,13 @@ scheme = "qualified"
 from   = ["u_reg_cdc.held_read_data"]
 reason = "read data held in clk while the synchronized acknowledge qualifies it"
 
+# Shift mode only shifts the chains and is not searched for crossings, so
+# the resets need no entry of their own there.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each synchronized in its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "the resets are held inactive by the tester during shift"
 
 # ---------------------------------------------------------------------------
 # Scan, added by the layout
