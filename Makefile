@@ -261,7 +261,7 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-place: place
 ci-equivalence: equivalence

@@ -661,8 +661,65 @@ a path needs it after placement.
 13 Size and floorplan
 =====================
 
-Section 13 is completed from the first synthesis (runs/), which measures one
-lane and the fixed part and sets ``K``.
+13.1 Size and K
+---------------
+
+The first synthesis measured one lane at about 4,000 cells and the part that
+does not scale with ``K`` at about 58,000, so one lane pair (a lane in each
+branch) places about 8,800 cells on a fixed part of about 63,000. ``K = 6``,
+the smallest value that the architecture accepts, is therefore the value
+nearest the planned 50,000 placed cells. After the control units were
+serialized and the lane and basis generator reworked, the synthesized design
+at RTL freeze has the figures below (SS, RVT and LVT, every register kept).
+
+=============================  ============
+Figure                         Value
+=============================  ============
+Cells                          86,306
+Flip-flops                     12,710
+Standard-cell area             11,961 um2
+Scan overhead (SDFH swap)      927 um2
+SRAM area (six macros)         5,618 um2
+=============================  ============
+
+13.2 Outline
+------------
+
+The outline is an L: a square bounding box of side ``a`` whose northeast
+quarter is notched out, so the L has three quarters of the box's area. At the
+53% starting utilization the core of the L must hold the cells, the scan
+overhead and the SRAMs:
+
+.. code-block:: text
+
+   core of the L = (11,961 + 927 + 5,618) / 0.53   = 34,992 um2
+   a             = sqrt(core of the L / 0.75) + edge margins   = 218.16 um
+
+The side is never below 175 um, which the tallest SRAM (84 um) and its
+halos need in one quadrant. The table below gives the outline fixed at RTL
+freeze.
+
+=============================  ============
+Figure                         Value
+=============================  ============
+Bounding box                   218.16 x 218.16 um
+Bounding box area              47,594 um2
+Area of the L                  35,695 um2
+Core area of the L             34,992 um2
+=============================  ============
+
+13.3 Regions
+------------
+
+The two receive branches are mirror images across the diagonal from the
+southwest corner to the notch corner. RX0 owns the northwest quadrant and
+the half of the southwest quadrant above the diagonal, RX1 the southeast
+quadrant and the half below it, and the shared logic sits along the
+diagonal. Each branch's bank and lanes are placed nearest the elbow, and the
+outer parts of the quadrants take the SRAMs and the slower logic: DL0 and
+DL1 at the notch corner facing the basis generator, CK0 and SP0 at the west
+and north edges, CK1 and SP1 at the east and south edges. Every SRAM is
+placed in R0 or MY with its pin edge towards the logic it serves.
 
 14 Verification
 ===============
