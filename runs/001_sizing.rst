@@ -1,8 +1,8 @@
 .. ---------------------------------------------------------------------------
-.. 002_sizing.rst : first synthesis per unit and the choice of K
+.. 001_sizing.rst : first synthesis per unit and the choice of K
 .. ---------------------------------------------------------------------------
 
-Run 002: size per unit and the choice of K
+Run 001: size per unit and the choice of K
 ==========================================
 
 The first full RTL (commit 6ae401d) was synthesized at K = 6 with every
