@@ -766,7 +766,8 @@ register accesses that change results outside ``par`` blocks followed by
 ``drain``, so their slot is fixed: a register write takes effect from the
 first slot that starts after its ``reg_ack``, and a scan result is taken at
 the first slot after the scan ends (Section 7.3). ``rd`` lines inside a
-``par`` block read settings only.
+``par`` block read settings or spectrum baseline fields only, whose values
+no timing can change.
 
 14.2 Testbench runs
 -------------------
