@@ -138,15 +138,17 @@ module pimc_spectrum
   // ---------------------------------------------------------------------------
   // Beat and host operands
   // ---------------------------------------------------------------------------
-  // The squarer takes I in the accept cycle of the beat and Q in the next.
+  // The beat is registered as it arrives, and both parts are squared in the
+  // next cycle, so that no multiplier hangs on the stream port.
   logic        data_clock;
+  logic [15:0] beat_i;
   logic [15:0] beat_q;
   logic [8:0]  op_rb;
   logic        op_rb_valid;
   logic        op_field;
   logic        op_write;
+  logic [47:0] square_parts_i;
   logic [47:0] square_parts_q;
-  logic [31:0] square_i;
   logic [23:0] beat_power;
   logic [31:0] field_next;
 
@@ -179,19 +181,20 @@ module pimc_spectrum
 
   always_ff @(posedge data_clock) begin
     if (rst) begin
+      beat_i         <= '0;
       beat_q         <= '0;
       op_rb          <= '0;
       op_rb_valid    <= 1'b0;
       op_field       <= 1'b0;
       op_write       <= 1'b0;
+      square_parts_i <= '0;
       square_parts_q <= '0;
-      square_i       <= '0;
       beat_power     <= '0;
       field_next     <= '0;
     end else begin
       if (start_beat) begin
+        beat_i         <= fft_data[15:0];
         beat_q         <= fft_data[31:16];
-        square_parts_q <= square_parts(fft_data[15:0]);
         op_rb          <= fft_rb;
         op_rb_valid    <= fft_rb < 9'(NUM_RB);
         op_field       <= 1'b0;
@@ -203,11 +206,11 @@ module pimc_spectrum
         op_write    <= spectrum_write;
       end
       if (op == OP_BEAT && op_step == 2'd0) begin
+        square_parts_i <= square_parts(beat_i);
         square_parts_q <= square_parts(beat_q);
-        square_i       <= square_sum(square_parts_q);
       end
       if (op == OP_BEAT && op_step == 2'd1) begin
-        beat_power <= 24'(({1'b0, square_i} + {1'b0, square_sum(square_parts_q)} + 33'd128) >> 8);
+        beat_power <= 24'(({1'b0, square_sum(square_parts_i)} + {1'b0, square_sum(square_parts_q)} + 33'd128) >> 8);
       end
       if (op_step == 2'd2) begin
         if (op == OP_BEAT) begin
