@@ -675,10 +675,10 @@ at RTL freeze has the figures below (SS, RVT and LVT, every register kept).
 =============================  ============
 Figure                         Value
 =============================  ============
-Cells                          86,306
-Flip-flops                     12,710
-Standard-cell area             11,961 um2
-Scan overhead (SDFH swap)      927 um2
+Cells                          89,956
+Flip-flops                     12,774
+Standard-cell area             12,420 um2
+Scan overhead (SDFH swap)      931 um2
 SRAM area (six macros)         5,618 um2
 =============================  ============
 
@@ -692,8 +692,8 @@ overhead and the SRAMs:
 
 .. code-block:: text
 
-   core of the L = (11,961 + 927 + 5,618) / 0.53   = 34,992 um2
-   a             = sqrt(core of the L / 0.75) + edge margins   = 218.16 um
+   core of the L = (12,420 + 931 + 5,618) / 0.53   = 36,050 um2
+   a             = sqrt(core of the L / 0.75) + edge margins   = 221.40 um
 
 The side is never below 175 um, which the tallest SRAM (84 um) and its
 halos need in one quadrant. The table below gives the outline fixed at RTL
@@ -702,10 +702,10 @@ freeze.
 =============================  ============
 Figure                         Value
 =============================  ============
-Bounding box                   218.16 x 218.16 um
-Bounding box area              47,594 um2
-Area of the L                  35,695 um2
-Core area of the L             34,992 um2
+Bounding box                   221.40 x 221.40 um
+Bounding box area              49,018 um2
+Area of the L                  36,763 um2
+Core area of the L             36,050 um2
 =============================  ============
 
 13.3 Regions
