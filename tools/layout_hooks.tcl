@@ -6,6 +6,15 @@
 # through LAYOUT_HOOKS.
 
 # ---------------------------------------------------------------------------
+# Repair settings
+# ---------------------------------------------------------------------------
+# Setup repair goes on with the ends that are within reach while a few miss
+# the clock by far.
+proc layout_repair_settings {} {
+    set_opt_config -close_reachable 1
+}
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 # Without -max_skew the tree builder spends skew on timing. Buffers only, so
@@ -18,8 +27,8 @@ proc layout_clock_tree {root buffers max_skew max_sink_slew} {
 # ---------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ---------------------------------------------------------------------------
-proc layout_routed_repair {hold_margin rules top_layer} {
-    repair_routed_timing -rounds 3 -hold_margin $hold_margin \
+proc layout_routed_repair {setup_margin hold_margin rules top_layer} {
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -top_routing_layer $top_layer]
 }

@@ -55,11 +55,14 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
+# The balanced goal aims every path at what the worst one reaches (FLOW-042),
+# which left the lanes and the basis generator 100 ps short after layout.
+# The speed goal at high effort builds for the least period instead.
 if {[info exists env(SYNTH_UNITS)]} {
     synthesize
     stat > $out/units.rpt
 } else {
-    synthesize -stages $out/stages
+    synthesize -goal speed -effort high -stages $out/stages
     write_netlist $out/$top.v
     report_results > $out/results.rpt
     report_estimate > $out/estimate.rpt
