@@ -23,8 +23,8 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route eco final views clock-report clock-report-fails pictures equivalence early \
-        check-floorplan check-floorplan-fails vt-mix ci ci-bench ci-place ci-equivalence ci-early \
-        ci-check-floorplan ci-check-floorplan-fails signoff clean FORCE
+        check-floorplan check-floorplan-fails check-abstract check-abstract-fails vt-mix ci ci-bench ci-place \
+        ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-abstract-fails signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -179,6 +179,20 @@ views: $(FINAL_DB)
 	cp $(SDC_FUNC) $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP)_shift.sdc
 	ls -l $(VIEWS_DIR)
+	$(MAKE) --no-print-directory check-abstract
+
+# The abstract keeps out of the notch, and its signal pins stay on the
+# layers that the integration notes give.
+ABSTRACT_PIN_LAYERS := M4,M5
+
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py --pin-layers $(ABSTRACT_PIN_LAYERS) $(VIEWS_DIR)/$(TOP).lef
+
+# The check must fail on an abstract that blocks the notch.
+check-abstract-fails:
+	@if $(PYTHON) scripts/check_abstract.py --pin-layers $(ABSTRACT_PIN_LAYERS) tests/cases/abstract_bad.lef; then \
+	    echo "check-abstract-fails: the bad abstract passed"; exit 1; \
+	else echo "check-abstract-fails: the bad abstract failed, as it must"; fi
 
 # ---------------------------------------------------------------------------
 # Clock tree figures of the final layout
@@ -249,7 +263,7 @@ vt-mix:
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
-CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails
+CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-abstract-fails
 
 ci:
 	@passed=0; \
@@ -268,9 +282,23 @@ ci-equivalence: equivalence
 ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-floorplan-fails: check-floorplan-fails
+ci-check-abstract-fails: check-abstract-fails
+
+# The project's own checks of the final layout run first, since they take
+# minutes and the sign-off run most of an hour. SIGNOFF_ARGS passes more
+# options to the run, such as --record.
+FINAL_NETLIST := $(FLOW_DIR)/final/$(TOP).v
+SIGNOFF_CORES ?= 4
+SIGNOFF_ARGS  ?=
 
 signoff: final
-	signoff run signoff/$(TOP).toml --out build/signoff/full
+	$(PYTHON) scripts/vt_mix.py --check --stage final $(FLOW_DIR)/final/$(TOP).def
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LOG=$(FLOW_DIR)/place/place.log
+	$(MAKE) --no-print-directory xcheck-netlist CHECK_NETLIST=$(FINAL_NETLIST)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS)
 
 # ---------------------------------------------------------------------------
 # Documents and model

@@ -33,9 +33,11 @@ Register port (``reg_``)        north
 Clocks, resets, scan            north
 ==============================  ===============================================
 
-Signal pins are on M4 and lower layers. Signals route on M1 to M7 inside the
-macro, so the chip may route over it on M8 and M9 only where the macro's own
-power straps leave room.
+Signal pins on the west edge and on the notch's vertical edge are on M4, and
+those on the north and south edges and on the notch's horizontal edge are on
+M5, each on the layer's track grid and wholly inside the outline. Signals
+route on M1 to M7 inside the macro, so the chip may route over it on M8 and
+M9 only where the macro's own power straps leave room.
 
 3 Power
 =======

@@ -70,6 +70,14 @@ proc clock_leaves {net x y} {
     return [lsort -integer -index 0 $leaves]
 }
 
+# The SRAM clock pin (25 fF) at the end of a long wire slowed the edges of
+# every register on its leaf to 89 ps at SS, so each SRAM gets a buffer of
+# its own beside the leaf's driver. The buffer hangs on the net above that
+# driver, so it takes the driver's place in the SRAM's clock path and the
+# SRAM stays level with the registers of the leaf.
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_index 0
+
 foreach {inst net} $sram_clocks {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
@@ -77,10 +85,25 @@ foreach {inst net} $sram_clocks {
     set leaves [clock_leaves $net $x $y]
     if {![llength $leaves]} { error "cts: no register leaf below [$net getName] for [$inst getName]" }
     lassign [lindex $leaves 0] distance leaf
-    $pin connect $leaf
+
+    set driver {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$sram_index]
+    set branch [odb::dbNet_create $block clknet_sram_$sram_index]
+    $branch setSigType CLOCK
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $branch
+    $pin connect $branch
+    incr sram_index
+
     puts [format "cts: %-40s on %-32s %6.1f um from its driver" [string map {\\ {}} [$inst getName]] \
         [$leaf getName] [expr {$distance / double([$block getDefUnits])}]]
 }
+global_connect
 
 # ---------------------------------------------------------------------------
 # Constraints behind the tree
@@ -102,15 +125,15 @@ report_clock_latency -digits 1
 # both corners with a margin, which also covers the SRAM input pins.
 repair_design
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $slvt_cells
 set_dont_use $barred_cells
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 source flow/vt.tcl
 vt_recover $vt_recover_margins
 set_dont_use $slvt_cells
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 repair_timing -hold -hold_margin $hold_margin
 

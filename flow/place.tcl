@@ -12,6 +12,9 @@ read_sdc $sdc_func
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Settings of the repair, kept in the database for the later stages
+layout_repair_settings
+
 # ---------------------------------------------------------------------------
 # First placement and scan chains
 # ---------------------------------------------------------------------------

@@ -30,10 +30,14 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the global routes, with the routes of the touched nets redone
+# Repair on the global routes, with the routes of the touched nets redone.
+# SLVT is free from here on, as the Vt mix has room to spare.
+unset_dont_use $slvt_cells
+set_dont_use $barred_cells
+
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
@@ -62,7 +66,7 @@ write_def $stage_dir/detailed.def
 # ---------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ---------------------------------------------------------------------------
-layout_routed_repair $hold_margin $platform/rcx_patterns.rules M7
+layout_routed_repair $setup_margin $hold_margin $platform/rcx_patterns.rules M7
 
 # ---------------------------------------------------------------------------
 # Fill

@@ -67,5 +67,9 @@ set vt_recover_margins  {120 80 60 45 35 25}
 # slew at the typical corner, and registers on port paths to 30 ps of the
 # mean arrival.
 set cts_max_skew        30
-set cts_max_sink_slew   50
+set cts_max_sink_slew   40
 set hold_margin         15
+
+# Setup slack aimed at by the repairs from the clock tree on, in ps, since
+# the sign-off's extraction read a few ps worse than the flow's
+set setup_margin        10
