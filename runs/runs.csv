@@ -9,3 +9,18 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 002,eco,-33.9,-353.6,14.1,0,0,17043,123148
 002,final,-33.9,-354.7,14.1,0,0,17043,123148
 002,signoff,-38.3,-141.6,14.0,,0,17043,123148
+003,synth,24,,,,,12491,90964
+003,place,-28.6,-294.5,13.3,,,13823,96045
+003,cts,-73.8,-1501.0,15.0,,,14286,99863
+003,groute,-68.6,-1332.5,15.0,0,,14411,101300
+003,route,-64.5,-1172.5,17.7,0,0,14632,104068
+003,eco,-64.6,-1182.2,17.7,0,0,14658,104388
+003,final,-64.6,-1182.2,17.7,0,0,14658,104388
+003,signoff,-62.5,-1053.0,17.6,,0,14658,104388
+004,synth,,,,,,12420,91129
+004,place,8.9,0.0,10.7,,,13963,96972
+004,cts,0.0,0.0,15.0,,,14396,100813
+004,route,2.7,0.0,17.3,0,0,14627,103596
+004,eco,2.7,0.0,17.3,0,0,14723,104776
+004,final,2.7,0.0,17.3,0,0,14723,104776
+004,signoff_slack,5.9,0.0,17.2,,,14584,104776
