@@ -24,3 +24,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 004,eco,2.7,0.0,17.3,0,0,14723,104776
 004,final,2.7,0.0,17.3,0,0,14723,104776
 004,signoff_slack,5.9,0.0,17.2,,,14584,104776
+005,synth,,,,,,12420,89956
+005,place,11.2,0.0,11.1,,,13887,94662
+005,cts,0.8,0.0,14.5,,,14230,97322
+005,route,22.9,0.0,18.0,0,0,14438,99898
+005,eco,22.5,0.0,18.0,0,0,14520,100907
+005,final,22.5,0.0,18.0,0,0,14520,100907
+005,signoff,21.8,0.0,18.0,,0,14381,100907
