@@ -70,3 +70,17 @@ Power, workload, typical corner     71.6 mW, 40.7 mW of it in the SRAMs
 
 Power and IR drop rest on the SRAMs' typical-only views and on the
 specification's SRAM power estimates, so they are estimates.
+
+3 Sign-off
+----------
+
+The whole sign-off passed 26 checks and failed one, the clock slew at the
+typical corner:
+
+.. code-block:: text
+
+   fail slew/func/TT: 71.314 ps (at most 60), gen_branch[0].u_spectrum.u_sp.rdata[90]/CLK; 50 of 12774 pins over
+   SIGNOFF FAIL pimc (not signed off): 26 passed; failed: clocks
+
+The SRAM clock pins on register leaves slowed those leaves' edges. Run 005
+gives each SRAM clock pin a buffer of its own and passes.
