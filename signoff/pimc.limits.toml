@@ -104,3 +104,12 @@ max = 9.0
 [[goal]]
 figure = "bench_latency_cycles"           # receive accept to residual valid
 max = 21.0
+
+[[goal]]
+figure = "bench_freeze_latency_cycles"    # crossing residual to adaptation frozen
+max = 8.0
+
+# Outline fixed at RTL freeze: 221.40 um bounding box, L of 36,763 um2
+[[goal]]
+figure = "die_area_um2"
+max = 49018.0
