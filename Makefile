@@ -24,7 +24,8 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route eco final views clock-report clock-report-fails pictures equivalence early \
         check-floorplan check-floorplan-fails check-abstract check-abstract-fails vt-mix ci ci-bench ci-place \
-        ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-abstract-fails signoff clean FORCE
+        ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-abstract-fails ci-scan-shift-fails \
+        ci-xcheck-fails signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -263,7 +264,8 @@ vt-mix:
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
-CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-abstract-fails
+CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-abstract-fails \
+            scan-shift-fails xcheck-fails
 
 ci:
 	@passed=0; \
@@ -283,6 +285,8 @@ ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-floorplan-fails: check-floorplan-fails
 ci-check-abstract-fails: check-abstract-fails
+ci-scan-shift-fails: scan-shift-fails
+ci-xcheck-fails: xcheck-fails
 
 # The project's own checks of the final layout run first, since they take
 # minutes and the sign-off run most of an hour. SIGNOFF_ARGS passes more
