@@ -111,3 +111,61 @@ Ratio edge                  With every lane idle ``e = r`` exactly, so
 Last checkpoint words       Candidates 22 and 23 are written in the final
                             slot of a checkpoint (``n + 12``).
 ==========================  ================================================
+
+4 Figures
+=========
+
+The workload run prints the figures that the sign-off compares with the
+goals of the requirements. Each is counted in ``clk`` cycles between the
+events below.
+
+===========================  ==================================================
+Figure                       Counted from, to
+===========================  ==================================================
+``sample_interval_cycles``   First TVALID of one residual beat to that of the
+                             next, averaged over the longest block of beats
+                             that the bench offers back to back
+``latency_cycles``           Receive beat accepted (``s_rx_tvalid`` and
+                             ``s_rx_tready`` high, cycle ``A``) to the first
+                             cycle its residual beat is valid, largest value
+                             of the run
+``freeze_latency_cycles``    Residual past the divergence bound formed, at
+                             ``A + 14`` (specification, Section 8.2), to the
+                             first cycle its beat is offered with the frozen
+                             flag set in ``m_res_tuser``, largest value of
+                             every run that trips
+===========================  ==================================================
+
+The requirement bounds the time from the crossing residual to adaptation
+frozen, so that no diverged update lands twice. The frozen flag of a sample
+leaves the same register (``tag_frozen`` of the monitor) that marks the
+update from that residual for discard, one cycle after the residual is
+formed, and reaches the port one cycle later. The figure (2 cycles) is
+therefore one cycle longer than the freeze itself. That no update lands
+while a branch is frozen is shown by the comparison of every residual, and
+of the coefficient and checkpoint reads of the ``regs`` and ``restore``
+runs, with the model, which discards those updates.
+
+5 Checks on bad inputs
+======================
+
+Each of the project's own checks also runs on an input with one known
+fault, and its make target passes only when the check fails there. The
+faulty copies are written into the build folder by committed scripts, or
+kept small in ``tests/cases/``.
+
+==========================  ==================================================
+Target                      Bad input and the failure it must give
+==========================  ==================================================
+``scan-shift-fails``        Stitched netlist with the scan input of the middle
+                            flop of chain 3 tied low; chain 3, and no other,
+                            is reported broken
+``xcheck-fails``            RTL with the reset of the residual valid register
+                            removed; ``m_res_tvalid`` is reported unknown
+``check-floorplan-fails``   Small placement that breaks the floorplan rules,
+                            among them a cell in the notch and a turned SRAM
+``check-abstract-fails``    Small abstract with a blockage over the whole box,
+                            the notch included
+``clock-report-fails``      Clock table over the skew bound, with a sink
+                            that has no arrival
+==========================  ==================================================
