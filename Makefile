@@ -22,7 +22,7 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route eco final views clock-report clock-report-fails pictures equivalence early \
+.PHONY: all synth floorplan place cts route eco final views clock-report clock-report-fails insertion-report pictures equivalence early \
         check-floorplan check-floorplan-fails check-abstract check-abstract-fails vt-mix ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-abstract-fails ci-scan-shift-fails \
         ci-xcheck-fails signoff clean FORCE
@@ -220,6 +220,18 @@ clock-report-fails:
 	    tests/cases/clocks_bad.tsv; then \
 	    echo "clock-report-fails: the bad table passed"; exit 1; \
 	else echo "clock-report-fails: the bad table failed, as it must"; fi
+
+# ---------------------------------------------------------------------------
+# Clock insertion delay for the chip's tree
+# ---------------------------------------------------------------------------
+# One session for each corner, since a session with both mixes them.
+insertion-report: $(FINAL_DB)
+	@for corner in ss ff; do \
+	    echo "insertion-report: $$corner"; \
+	    VIEW_CORNER=$$corner $(call LAYOUT,flow/insertion.tcl) > $(FLOW_DIR)/final/insertion_$$corner.log 2>&1 \
+	        || { tail -30 $(FLOW_DIR)/final/insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(FLOW_DIR)/final/insertion_ss.rpt $(FLOW_DIR)/final/insertion_ff.rpt
 
 # ---------------------------------------------------------------------------
 # Pictures, drawn by OpenROAD from the DEF of a stage

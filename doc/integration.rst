@@ -36,25 +36,127 @@ Clocks, resets, scan            north
 Signal pins on the west edge and on the notch's vertical edge are on M4, and
 those on the north and south edges and on the notch's horizontal edge are on
 M5, each on the layer's track grid and wholly inside the outline. Signals
-route on M1 to M7 inside the macro, so the chip may route over it on M8 and
-M9 only where the macro's own power straps leave room.
+route on M1 to M7 inside the macro, and M8 and M9 carry only its supply grid
+(Section 3).
 
 3 Power
 =======
 
-The macro's supply pins are its M9 straps (``VDD`` and ``VSS``), which the
-chip feeds from above. The static drop inside the macro is held to the
-specification's 2% per rail, with 3 mW for each 256x64 SRAM and 5 mW for
-each 256x128 SRAM (estimates from the typical-only SRAM views). The chip's own
-drop to the macro's straps adds to it, so the chip's budget must leave room
-for the macro's share.
+3.1 Supply straps
+-----------------
+
+The macro's supply pins are its M9 straps, which alternate between ``VSS``
+and ``VDD`` across the L. The table below gives them as read from the special
+nets of the final layout of run 005, with centre lines in um from the
+southwest corner of the bounding box.
+
+=======  =====  =========  ======  =======  =============================  =====
+Net      Layer  Direction  Width   Pitch    Centre lines (x)               Count
+=======  =====  =========  ======  =======  =============================  =====
+``VSS``  M9     vertical   1.6 um  21.6 um  3.08 + 21.6 k um, k = 0 to 10  11
+``VDD``  M9     vertical   1.6 um  21.6 um  5.68 + 21.6 k um, k = 0 to 9   10
+=======  =====  =========  ======  =======  =============================  =====
+
+The grid places the first strap's centre 2.0 um from the core boundary, which
+is 1.08 um inside the outline, and each ``VDD`` strap 1.0 um beyond the edge
+of its ``VSS`` neighbour. The straps of the southeast quadrant end 1 um below
+the notch, so the straps have the two lengths below.
+
+==================  ===========  ===========  ===================  ===================
+Straps              ``VSS`` k    ``VDD`` k    Centre lines (x)     Extent (y)
+==================  ===========  ===========  ===================  ===================
+West half           0 to 4       0 to 4       3.08 to 92.08 um     1.071 to 220.329 um
+Southeast quadrant  5 to 10      5 to 9       111.08 to 219.08 um  1.071 to 109.700 um
+==================  ===========  ===========  ===================  ===================
+
+Inside the macro the grid goes on down through horizontal M8 straps of the
+same width and pitch, M7, M6 and M5 straps and the M1 and M2 rails, and the
+M8 straps join the M9 straps of each net.
+
+3.2 Connection to the chip's grid
+---------------------------------
+
+The kit has one routing layer above M9, Pad, which runs horizontally. The
+chip's grid feeds the macro through Pad straps of both nets that cross the M9
+straps, with V9 cuts wherever the nets agree. A Pad strap between y = 1.071
+and 109.700 um crosses all 21 straps, and one above the notch's lower edge
+(y = 110.7 um) crosses only the ten straps of the west half.
+
+The sign-off computes the drop inside the macro with every strap held at the
+supply along its whole length, so the drop along a strap between two of the
+chip's feeds comes on top of it. With the workload's current spread evenly
+over the ``VDD`` straps, that drop is
+
+.. code-block:: text
+
+   supply current             72.1 mW / 0.7 V                       = 103 mA
+   VDD strap length           5 x 219.3 um + 5 x 108.6 um           = 1,640 um
+   current per um of strap    103 mA / 1,640 um                     = 63 uA/um
+   strap resistance           8.9 mOhm/sq / 1.6 um                  = 5.6 mOhm/um
+   drop midway between feeds s apart = 63 uA/um x 5.6 mOhm/um x s^2 / 8
+
+which is 20 uV for s = 21.6 um, and 2.1 mV (0.30% of the supply) for a west
+strap fed only at its two ends. The chip's Pad straps of each net must
+therefore cross the L at most 21.6 um apart, the macro's own M8 pitch, from
+y = 1.071 um to the top of the west straps, so that every M9 strap is fed at
+least every 21.6 um along its length.
+
+3.3 Static drop
+---------------
+
+The static drop inside the macro is held to the specification's 2% per rail,
+with 3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM (estimates from
+the typical-only SRAM views). The sign-off of run 005 gives 1.45% (10.2 mV)
+at 72.1 mW. The chip's own drop to the macro's straps adds to it, so the
+chip's budget must leave room for the macro's share.
 
 4 Clocks and timing
 ===================
 
+4.1 Clocks
+----------
+
 ``clk`` (1105.92 MHz) and ``reg_clk`` (245.76 MHz) are independent and
-asynchronous. Port budgets are counted from the mean clock arrival at the
-macro's registers. The budgets below are the chip's side of each interface.
+asynchronous. The macro has its own tree for each, rooted at its clock pin.
+
+4.2 Insertion delay
+-------------------
+
+The chip's clock tree must treat each clock pin of the macro as one sink
+whose insertion delay is the mean given below, so that the edge reaches the
+macro's registers together with the chip's own. The table gives the arrival
+of the rising edge at the sinks in ps, counted from the macro's clock pin.
+It was measured on the final layout of run 005 with its extracted
+parasitics, the functional constraints and propagated clocks, one corner to
+a session. Each arrival is taken midway between the early and the late
+arrival, as the port budgets take it.
+
+===========  ========================  ======  =======  =======  =======  =======  =======  =======
+Clock        Sinks                     Count   SS min   SS mean  SS max   FF min   FF mean  FF max
+===========  ========================  ======  =======  =======  =======  =======  =======  =======
+``clk``      flip-flops, ungated       5,295   362.8    369.3    384.1    192.4    199.3    207.1
+``clk``      flip-flops behind a gate  7,396   364.4    373.2    381.3    193.7    202.1    211.0
+``clk``      SRAM clock pins           6       384.9    390.1    393.8    207.1    210.5    215.0
+``clk``      all sinks                 12,697  362.8    371.5    393.8    192.4    200.9    215.0
+``reg_clk``  flip-flops, ungated       83      84.9     85.8     86.4     44.9     45.6     46.0
+===========  ========================  ======  =======  =======  =======  =======  =======  =======
+
+The sinks are the clock pins of every flip-flop, on ungated branches and
+behind the 42 clock gates, and of the six SRAMs. The clock gates pass the
+clock on and are part of the tree, so they are not sinks. No ``reg_clk``
+branch is gated. The spread from minimum to maximum is the macro's own skew,
+31.0 ps for ``clk`` at SS. The port budgets count from the mean over the
+flip-flops alone, which differs from the mean over all sinks by less than
+0.1 ps. The shift mode has the same tree and the same arrivals. The flow's
+clock report gives the late arrival, with the 5% late derate, and so reads
+higher (398.2 ps mean for ``clk`` at SS). ``make insertion-report`` repeats
+the measurement and writes one table a corner beside the final layout.
+
+4.3 Port budgets
+----------------
+
+Port budgets are counted from the mean clock arrival at the macro's
+registers. The budgets below are the chip's side of each interface.
 
 =================  ==============  ===============
 Ports              Input delay     Output delay
@@ -66,16 +168,70 @@ Ports              Input delay     Output delay
 ``reg_``           1.8 ns          1.8 ns
 =================  ==============  ===============
 
-``rst_n`` and ``reg_rst_n`` are asynchronous and are synchronized inside the
-macro. Their minimum lengths are given in the interface specification.
+4.4 Resets
+----------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous inputs, each sampled by a
+two-flop synchronizer on its own clock. The macro's flip-flops have no
+asynchronous reset, so a reset acts only through edges of its clock, which
+must run while the reset is low. The table below gives the minimum length of
+each reset.
+
+===============  ===========  ============  ==================  ======================
+Reset            Clock        Minimum low   At nominal period   Takes effect within
+===============  ===========  ============  ==================  ======================
+``rst_n``        ``clk``      16 cycles     14.47 ns            3 ``clk`` cycles
+``reg_rst_n``    ``reg_clk``  128 cycles    520.83 ns           3 ``reg_clk`` cycles
+===============  ===========  ============  ==================  ======================
+
+The 16 ``clk`` cycles cover the synchronizer and every pipeline of the
+``clk`` domain, including its side of the register crossing. The 128
+``reg_clk`` cycles are longer than the longest access in the ``clk`` domain,
+a spectrum access during a window scan, together with the acknowledge's round
+trip through the crossing, so an access in flight has ended and its
+acknowledge has fallen before the register domain leaves reset. The two
+resets may rise in either order.
 
 5 Test
 ======
+
+5.1 Scan chains
+---------------
 
 Full scan has eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Chains 0
 to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``. In shift mode both
 clocks run at 100 MHz from the tester and ``scan_en`` is 1. The chains
 invert, because the kit's scan flip-flop has only an inverted output.
+
+5.2 Scan enable
+---------------
+
+``scan_en`` drives the scan enable of every flip-flop and the test enable of
+every clock gate. It is timed in the functional mode only, since the shift
+mode holds it at 1. The tester changes it only between shift and capture,
+while both clocks run at the shift rate. Every path from the port to an
+enable pin is bounded by two ``clk`` periods (1808.4 ps) from the clock edge
+at the macro's clock pin. That time includes the clock's mean insertion delay
+and the chip's input delay of 450 ps. The bound is a maximum delay that
+ignores the latency of the capturing clock, not a multicycle path. The table
+below gives the tester's window, in time after an active edge of either clock
+at the macro's clock pin.
+
+=====================================================  ======================================
+Event                                                  Time after the edge
+=====================================================  ======================================
+Earliest change of ``scan_en`` (hold is checked)       the mean insertion delay (Section 4.2)
+Latest change of ``scan_en``                           the mean insertion delay + 450 ps
+``scan_en`` settled at every enable pin                1808.4 ps
+Next active edge of either clock, at the earliest      1808.4 ps
+=====================================================  ======================================
+
+A shift period of 10 ns leaves more than 8 ns beyond the bound. One ``clk``
+period, the bound of the crossings, would count the input delay and the
+tree's mean latency against 904.2 ps and leave less than 100 ps for the
+buffer tree that reaches some 12,800 enable pins. At SS the latest enable
+pin of run 005 settles 1505.6 ps after the edge, 248.5 ps inside the bound
+less the flip-flop's setup time.
 
 6 Views
 =======
