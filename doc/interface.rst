@@ -282,9 +282,10 @@ takes effect within 3 ``reg_clk`` cycles and must be held low for at least 128
 ``reg_clk`` cycles, which is longer than the longest access in the ``clk``
 domain (a spectrum access during a scan) plus the acknowledge round trip. A
 register reset alone drops ``reg_ack`` and the crossing request, and keeps
-the held request fields. The ``clk`` domain, its settings and the streams are
-not affected. The front end accepts a request from the 8th ``reg_clk`` cycle
-after ``reg_rst_n`` rises at the latest.
+the held request fields. Once the reset has taken effect, ``reg_rdata`` is
+0 until the first ``reg_ack`` after the reset. The ``clk`` domain, its
+settings and the streams are not affected. The front end accepts a request
+from the 8th ``reg_clk`` cycle after ``reg_rst_n`` rises at the latest.
 
 5.3 Both resets
 ---------------

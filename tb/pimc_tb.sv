@@ -26,8 +26,12 @@ module pimc_tb;
   localparam int  WATCHDOG_CYCLES  = 20000;
   localparam real REG_PERIOD_NS    = 4.069010;
 
-  localparam logic [11:0] ADDR_MU    = 12'h005;
-  localparam logic [31:0] RESET_MU   = 32'h8;
+  localparam logic [11:0] ADDR_MU          = 12'h005;
+  localparam logic [31:0] RESET_MU         = 32'h8;
+  localparam logic [11:0] ADDR_GROUP_FORCE = 12'h00A;
+  localparam logic [11:0] ADDR_SELECTION   = 12'h046;
+  localparam logic [11:0] BRANCH_STRIDE    = 12'h040;
+  localparam logic [11:0] ADDR_SP0         = 12'h400;
 
   // ===========================================================================
   // Ports
@@ -356,6 +360,11 @@ module pimc_tb;
   bit     sample_taken     = 1'b0;
   bit     fft_taken        = 1'b0;
   int     fft_ready_run    = 0;
+  bit     fft_ready_before = 1'b0;
+  longint fft_rise_cycle   = 0;
+  longint fft_fall_cycle   = 0;
+  realtime clk_rise_time   = 0;
+  realtime clk_step        = 0;
 
   longint accept_cycle[$];
   int     accept_index[$];
@@ -532,6 +541,13 @@ module pimc_tb;
       fft_ready_run = 0;
     else
       fft_ready_run = fft_ready_run + 1;
+    if (s_fft_tready === 1'b1 && !fft_ready_before)
+      fft_rise_cycle = cycle;
+    if (s_fft_tready !== 1'b1 && fft_ready_before)
+      fft_fall_cycle = cycle;
+    fft_ready_before = s_fft_tready === 1'b1;
+    clk_step         = $realtime - clk_rise_time;
+    clk_rise_time    = $realtime;
 
     if (sample_taken || fft_go || residual_go)
       bump();
@@ -645,6 +661,9 @@ module pimc_tb;
   int          ack_limit       = LIMIT_REGISTER;
   bit          req_in_clearing = 1'b0;
   int          ack_wait_max[3] = '{0, 0, 0};
+  bit          rdata_cleared   = 1'b0;
+  longint      request_cycle   = 0;
+  bit          request_on_edge = 1'b0;
 
   function automatic int access_class(logic [11:0] address);
     if (address >= 12'hc00)
@@ -688,12 +707,17 @@ module pimc_tb;
       if (!reg_rst_n) begin
         if (reg_low_edges > RESET_GRACE && ack)
           fail($sformatf("reg_ack high %0d cycles into a register reset", reg_low_edges));
+        if (reg_low_edges > RESET_GRACE)
+          rdata_cleared = 1'b1;
         ack_wait = 0;
       end else begin
         if (req && !previous_req) begin
           ack_limit       = class_limit(access_class(reg_addr));
           req_in_clearing = !rst_n || core_high_edges < CLEAR_CYCLES;
           ack_wait        = 0;
+          request_cycle   = cycle;
+          request_on_edge = $realtime - clk_rise_time < 0.001 ||
+                            clk_rise_time + clk_step - $realtime < 0.001;
         end
         if (ack && !previous_ack) begin
           int kind;
@@ -723,6 +747,12 @@ module pimc_tb;
             ack_wait = 0;
         end
       end
+
+      // Read data from a register reset until the first acknowledge
+      if (ack)
+        rdata_cleared = 1'b0;
+      else if (rdata_cleared && reg_rdata !== 32'h0)
+        fail($sformatf("reg_rdata %08x after a register reset and before any acknowledge, expected 0", reg_rdata));
     end
 
     if (ack && !previous_ack)
@@ -1390,6 +1420,123 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Scan edge test
+  // ===========================================================================
+  // The scan takes GROUP_FORCE as it stands in its last cycle, two cycles
+  // before s_fft_tready rises again. Each trial moves the window-ending beat
+  // by one clk cycle against a GROUP_FORCE write, so that the write lands
+  // around that cycle. The cycle in which the write lands is found from a
+  // spectrum read, which drops s_fft_tready two cycles after its own access
+  // cycle: both go through the same crossing, so they land a fixed number of
+  // cycles after the reg_clk edge that takes the request.
+  localparam int SCAN_EDGE_TRIALS = 12;
+  localparam int SCAN_EDGE_LEAD   = 61;
+
+  task automatic idle_register_port();
+    repeat (6)
+      @(negedge reg_clk);
+  endtask
+
+  task automatic scan_edge_trial(int shift, output int margin, output bit decided);
+    logic [31:0] value;
+    longint      read_request;
+    longint      read_fall;
+    longint      write_request;
+    longint      write_land;
+    longint      scan_rise;
+    bit          write_on_edge;
+    bit          read_on_edge;
+    bit          expect_forced;
+
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    idle_register_port();
+
+    // Landing offset of a request, from a spectrum read on an idle port
+    register_read(ADDR_SP0, value);
+    read_request = request_cycle;
+    read_on_edge = request_on_edge;
+    read_fall    = fft_fall_cycle;
+    if (read_fall <= read_request)
+      fail($sformatf("scan edge: s_fft_tready did not fall for the spectrum read requested in cycle %0d",
+                     read_request));
+    idle_register_port();
+
+    // Window-ending beat, then the write
+    @(negedge reg_clk);
+    repeat (shift)
+      @(negedge clk);
+    s_fft_tdata  = 64'h0100_0100_0100_0100;
+    s_fft_tuser  = 9'd0;
+    s_fft_tlast  = 1'b1;
+    s_fft_tvalid = 1'b1;
+    waiting_on = "scan edge: window-ending beat";
+    do
+      @(negedge clk);
+    while (!fft_taken && !failed);
+    s_fft_tvalid = 1'b0;
+    s_fft_tlast  = 1'b0;
+    repeat (SCAN_EDGE_LEAD)
+      @(negedge reg_clk);
+    register_write(ADDR_GROUP_FORCE, 32'h1);
+    write_request = request_cycle;
+    write_on_edge = request_on_edge;
+    write_land    = read_fall - 2 + (write_request - read_request);
+
+    waiting_on = "scan edge: end of the scan";
+    while (!failed && !(s_fft_tready === 1'b1 && fft_ready_run >= 2))
+      @(negedge clk);
+    scan_rise = fft_rise_cycle;
+
+    // Decision and switch on idle samples
+    clear_streams();
+    for (int i = 0; i < 40; i++) begin
+      stream_rx.push_back(64'h0);
+      stream_tx.push_back(64'h0);
+    end
+    block_check = 1'b0;
+    withdraw    = 1'b0;
+    drive_samples();
+    settle();
+
+    margin        = int'(scan_rise - 3 - write_land);
+    decided       = !write_on_edge && !read_on_edge;
+    expect_forced = margin >= 0;
+    for (int branch = 0; branch < 2; branch++) begin
+      logic [31:0] expected;
+      expected = expect_forced ? 32'h0101 : 32'h0;
+      register_read(ADDR_SELECTION + BRANCH_STRIDE * 12'(branch), value);
+      reads_checked++;
+      if (decided && value !== expected)
+        fail($sformatf("scan edge: GROUP_FORCE set %0d cycles before the last scan cycle (negative: after), RX%0d SELECTION reads %08x, expected %08x",
+                       margin, branch, value, expected));
+    end
+    if (decided)
+      note($sformatf("scan edge: shift %0d, GROUP_FORCE set %0d cycles before the last scan cycle", shift, margin));
+    else
+      note($sformatf("scan edge: shift %0d, request on a clk edge, not judged", shift));
+  endtask
+
+  task automatic scan_edge_test();
+    bit at_edge = 1'b0;
+    bit past_edge = 1'b0;
+    note("scan edge test: GROUP_FORCE written around the last cycle of a scan");
+    for (int shift = 0; shift < SCAN_EDGE_TRIALS && !failed; shift++) begin
+      int margin;
+      bit decided;
+      scan_edge_trial(shift, margin, decided);
+      if (decided && margin == 0)
+        at_edge = 1'b1;
+      if (decided && margin == -1)
+        past_edge = 1'b1;
+    end
+    if (!failed && !at_edge)
+      fail("scan edge: no GROUP_FORCE write was set in the last scan cycle");
+    if (!failed && !past_edge)
+      fail("scan edge: no GROUP_FORCE write was set in the cycle after the scan");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -1458,6 +1605,8 @@ module pimc_tb;
 
     if (!failed && case_name == "resets")
       reset_tests();
+    if (!failed && case_name == "spectrum")
+      scan_edge_test();
 
     if (!failed) begin
       if (case_name == "workload") begin
