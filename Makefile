@@ -164,36 +164,111 @@ final: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# Liberty of each corner is written in a session of its own, from an SDC
-# without the driving cells, which name the slow library.
-VIEWS_DIR := build/views
+# Every view comes from the final stage. The kit has one set of extraction
+# rules, so the SPEF of each sign-off corner is the final extraction. The
+# standalone SDC of each mode is resolved with all three corners loaded.
+# Each corner's timing model is written in a session of its own, from the
+# functional SDC without the driving cells, which name the slow library.
+# The Vt-mix report comes from the vt-report target, which writes VT_REPORT.
+VIEWS_DIR    := build/views
+VIEWS_WORK   := $(VIEWS_DIR)/work
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+KIT_LAYERS   := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+VT_REPORT    ?= $(FLOW_DIR)/final/vt_report.rpt
+
+.PHONY: views-timing check-gds-notch-fails
 
 views: $(FINAL_DB)
-	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS_DIR)/$(TOP)_views.sdc
-	@for corner in ss ff; do \
-	    echo "views: $$corner"; \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_WORK)
+	for corner in $(VIEW_CORNERS); do cp $(FLOW_DIR)/final/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
+	@for mode in $(VIEW_MODES); do \
+	    echo "views: $$mode SDC"; \
+	    VIEW_MODE=$$mode VIEW_CORNER="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views_sdc.tcl) \
+	        > $(VIEWS_WORK)/views_sdc_$$mode.log 2>&1 || { tail -30 $(VIEWS_WORK)/views_sdc_$$mode.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(FLOW_DIR)/final/$(TOP).v $(FLOW_DIR)/final/$(TOP).spef $(VIEWS_DIR)/
-	cp $(SDC_FUNC) $(VIEWS_DIR)/$(TOP)_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP)_shift.sdc
+	grep -v set_driving_cell $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_WORK)/$(TOP)_model.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views: $$corner timing model"; \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views.tcl) > $(VIEWS_WORK)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	@echo "views: abstract and netlists"
+	@VIEW_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views_abstract.tcl) > $(VIEWS_WORK)/views_abstract.log 2>&1 \
+	    || { tail -30 $(VIEWS_WORK)/views_abstract.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/views_gds.py --gds $(FINAL_GDS) --tech $(KIT_LAYERS) --top $(TOP) --out $(VIEWS_DIR)/$(TOP).gds
+	$(MAKE) --no-print-directory vt-report
+	cp $(VT_REPORT) $(VIEWS_DIR)/$(TOP)_vt_mix.rpt
+	cd $(VIEWS_DIR) && sha256sum $(TOP).* $(TOP)_* > $(TOP)_views.sha256
 	ls -l $(VIEWS_DIR)
 	$(MAKE) --no-print-directory check-abstract
 
-# The abstract keeps out of the notch, and its signal pins stay on the
-# layers that the integration notes give.
-ABSTRACT_PIN_LAYERS := M4,M5
+# ---------------------------------------------------------------------------
+# Timing from the views alone
+# ---------------------------------------------------------------------------
+# Each session reads the simulation netlist, the SPEF and the standalone SDC
+# from the views, and the kit's Liberty; nothing of the flow. The report sets
+# the slack beside that of the sign-off run, which must have read the same
+# final DEF.
+VIEWS_TIMING_DIR := $(VIEWS_DIR)/timing
+TIMING_SESSIONS  := func_ss func_ff shift_ss shift_ff
+SIGNOFF_REPORT   ?= build/signoff/full/report.json
+
+views-timing:
+	@for view in $(TOP)_sim.v $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_ss.spef $(TOP)_ff.spef; do \
+	    test -f $(VIEWS_DIR)/$$view || { echo "views-timing: no $(VIEWS_DIR)/$$view, make views first"; exit 1; }; \
+	done
+	@rm -rf $(VIEWS_TIMING_DIR) && mkdir -p $(VIEWS_TIMING_DIR)
+	@for session in $(TIMING_SESSIONS); do \
+	    echo "views-timing: $$session"; \
+	    VIEW_MODE=$${session%_*} VIEW_CORNER=$${session#*_} VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views_timing.tcl) \
+	        > $(VIEWS_TIMING_DIR)/timing_$$session.log 2>&1 || { tail -30 $(VIEWS_TIMING_DIR)/timing_$$session.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/views_timing.py --signoff $(SIGNOFF_REPORT) --def $(FLOW_DIR)/final/$(TOP).def \
+	    $(foreach session,$(TIMING_SESSIONS),$(VIEWS_TIMING_DIR)/timing_$(session).tsv) > $(VIEWS_TIMING_DIR)/views_timing.rpt \
+	    || { cat $(VIEWS_TIMING_DIR)/views_timing.rpt; exit 1; }; cat $(VIEWS_TIMING_DIR)/views_timing.rpt
+
+# ---------------------------------------------------------------------------
+# Abstract and GDS checks
+# ---------------------------------------------------------------------------
+# The abstract and the GDS keep out of the notch. Signal pins stay on the
+# layers that the integration notes give, and above the signal layers only
+# the grid's straps (1.6 um wide) are blocked, with the supply pins on M9.
+ABSTRACT_CHECK := $(PYTHON) scripts/check_abstract.py --pin-layers M4,M5 --strap-layers M8,M9 \
+                  --strap-width 1.6 --supply-layer M9
+NOTCH_CHECK    := $(KLAYOUT_PYTHON) scripts/check_gds_notch.py --top $(TOP)
+VIEWS_TESTS    := build/tests
 
 check-abstract:
-	$(PYTHON) scripts/check_abstract.py --pin-layers $(ABSTRACT_PIN_LAYERS) $(VIEWS_DIR)/$(TOP).lef
+	$(ABSTRACT_CHECK) $(VIEWS_DIR)/$(TOP).lef
+	$(NOTCH_CHECK) --lef $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds
 
-# The check must fail on an abstract that blocks the notch.
-check-abstract-fails:
-	@if $(PYTHON) scripts/check_abstract.py --pin-layers $(ABSTRACT_PIN_LAYERS) tests/cases/abstract_bad.lef; then \
-	    echo "check-abstract-fails: the bad abstract passed"; exit 1; \
-	else echo "check-abstract-fails: the bad abstract failed, as it must"; fi
+# $(call must_fail,CASE,COMMAND,FAULTS): COMMAND fails and prints each of
+# the '|'-separated FAULTS.
+define must_fail
+	@mkdir -p $(VIEWS_TESTS)
+	@if $(2) > $(VIEWS_TESTS)/$(1).log 2>&1; then \
+	    cat $(VIEWS_TESTS)/$(1).log; echo "$@: $(1) passed"; exit 1; fi
+	@faults='$(strip $(3))'; IFS='|'; for fault in $$faults; do grep -q -F -- "$$fault" $(VIEWS_TESTS)/$(1).log \
+	    || { cat $(VIEWS_TESTS)/$(1).log; echo "$@: $(1) failed without '$$fault'"; exit 1; }; done
+	@echo "$@: $(1) failed, as it must"
+endef
+
+# The checks must fail on abstracts that block the notch or M8 whole, or put
+# pins on the wrong layers, and on a GDS with shapes in the notch.
+check-abstract-fails: check-gds-notch-fails
+	$(call must_fail,abstract_bad,$(ABSTRACT_CHECK) tests/cases/abstract_bad.lef,\
+	    obstruction on M1|reaches into the notch|signal pin clk on M6|4 faults)
+	$(call must_fail,abstract_bad_straps,$(ABSTRACT_CHECK) tests/cases/abstract_bad_straps.lef,\
+	    obstruction on M8|wider than a strap|supply pin VDD on M8|no ground pin shape|4 faults)
+
+# The touching shape of the small GDS must pass, so exactly four faults.
+check-gds-notch-fails:
+	@mkdir -p $(VIEWS_TESTS)
+	$(KLAYOUT_PYTHON) tests/notch_bad_gds.py --out $(VIEWS_TESTS)/notch_bad.gds
+	$(call must_fail,notch_bad,$(NOTCH_CHECK) --lef tests/cases/abstract_bad.lef $(VIEWS_TESTS)/notch_bad.gds,\
+	    40/0 shape|40/2 label|FILLER_ASAP7_75t_R lies in the notch|50/0 reaches|4 faults)
 
 # ---------------------------------------------------------------------------
 # Clock tree figures of the final layout

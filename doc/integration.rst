@@ -240,3 +240,119 @@ less the flip-flop's setup time.
 Liberty at the slow and fast corners, the final netlist, SPEF and the SDC of
 each mode. Figures that rest on the SRAMs' typical-only Liberty are
 estimates.
+
+7 Hand-off views
+================
+
+The hand-off views of run NNN are written by ``make views`` into
+``build/views/``, from the final stage of the layout (``build/flow/final/``).
+The table below lists each file with its source. The final database is
+``pimc.odb`` of that stage, and ``pimc_views.sha256`` holds a checksum of
+every view.
+
+=============================  ==============================================  ==========================================
+File                           Contents                                        Made from
+=============================  ==============================================  ==========================================
+``pimc.gds``                   merged layout, notch empty                      final stage's merged GDS, with the
+                                                                               die-area marker redrawn as the L and the
+                                                                               notch's placement-blockage marker left out
+``pimc.lef``                   abstract                                        final database
+``pimc_ss.lib``                timing model at SS (0.63 V, 100 C)              final database, SS SPEF, SS Liberty
+``pimc_tt.lib``                timing model at TT (0.70 V, 25 C)               final database, TT SPEF, TT Liberty
+``pimc_ff.lib``                timing model at FF (0.77 V, 0 C)                final database, FF SPEF, FF Liberty
+``pimc.v``                     final netlist with scan, every instance,        final database
+                               supply connections included
+``pimc_sim.v``                 netlist for simulation and timing, without      final database
+                               the fill and tap cells
+``pimc_ss.spef``               parasitics at SS                                final stage's extraction
+``pimc_tt.spef``               parasitics at TT                                final stage's extraction
+``pimc_ff.spef``               parasitics at FF                                final stage's extraction
+``pimc_func.sdc``              standalone constraints of the functional mode   ``constraints/pimc.sdc``, resolved on the
+                                                                               final database at SS, TT and FF
+``pimc_shift.sdc``             standalone constraints of the shift mode        ``constraints/pimc_shift.sdc``, resolved
+                                                                               on the final database at SS, TT and FF
+``pimc_vt_mix.rpt``            threshold-voltage mix of the final layout       final stage, by ``make vt-report``
+=============================  ==============================================  ==========================================
+
+Every file is made by ``make views``, which then runs ``make check-abstract``.
+``make views-timing`` times the views afterwards (Section 7.4).
+
+7.1 Abstract and GDS
+--------------------
+
+The abstract blocks the implant layers and M1 to M7 over the whole L, as two
+rectangles each. Above M7 only the grid is blocked, so the chip can route on
+M8 and M9 between the macro's straps. The table below gives what the
+abstract holds on each layer.
+
+==================  ==========================================================
+Layer               Abstract
+==================  ==========================================================
+Implants, M1 to M7  blocked over the L
+M4                  signal pins on the west edge and the notch's vertical edge
+M5                  signal pins on the north and south edges and the notch's
+                    horizontal edge
+M8                  blocked by the supply straps only (1.6 um wide)
+M9                  supply pins ``VDD`` and ``VSS``, the M9 straps
+Pad                 free
+==================  ==========================================================
+
+``make check-abstract`` fails if any shape of the abstract or of the GDS, on
+any layer and at any level of the hierarchy, covers part of the notch, or if
+a GDS shape leaves the box. A shape that only touches the notch's edges
+passes. It also fails on a signal pin off M4 and M5, a supply pin off M9, or
+a blockage on M8 or M9 wider than a strap. The merged GDS of the final stage
+itself has two markers over the notch (the square die area and the
+placement blockage), which is why the GDS view is redrawn from it.
+
+7.2 Timing models
+-----------------
+
+Each timing model is written in a session that loads its corner alone,
+because with several corners loaded the fast model takes the slow
+clock-to-output delay. The session reads the functional SDC without its
+``set_driving_cell`` lines, since the driving cell's delay would otherwise be
+counted into every arc. The models are written with the SDC's derates in
+force. They leave out the path exceptions that end on a clock, so they can be
+tighter than the macro at the ports that such exceptions cover. The SRAMs
+have a typical view only, so every corner's model uses it under the SDC's
+wider SRAM derate.
+
+7.3 Constraints and parasitics
+------------------------------
+
+In the project's SDC, port budgets count from the mean clock arrival at the
+registers, which a sourced helper of the sign-off installation computes for
+each layout. The standalone SDC of each mode names instead the register clock
+pin that the helper chose as reference for each clock, with SS, TT and FF
+loaded together, and sets the clocks propagated. The file can then be read
+without the sign-off installation, but it fits only this layout. The sign-off
+run picks the reference in each corner's session, so its pin can differ by
+corner, and port paths can differ from it by a few picoseconds.
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction of the final stage, one for each corner that the sign-off
+times.
+
+7.4 Timing from the views
+-------------------------
+
+``make views-timing`` times the final layout from the views alone, once for
+each mode at SS and at FF, in a session that reads ``pimc_sim.v``, the SPEF
+of the corner, the standalone SDC of the mode and the kit's Liberty, and no
+LEF or database of the flow. It writes the worst setup and hold slack of each
+session to ``build/views/timing/views_timing.rpt``, beside the slack of the
+sign-off run named by ``SIGNOFF_REPORT``, which must have read the same
+final DEF. The table below gives the figures of run NNN.
+
+=====  ======  ======  ==========  =============
+Mode   Corner  Check   Views (ps)  Sign-off (ps)
+=====  ======  ======  ==========  =============
+func   SS      setup   22.5        21.8
+func   FF      hold    18.0        18.0
+shift  SS      setup   7,541.9     7,550.1
+shift  FF      hold    18.0        18.0
+=====  ======  ======  ==========  =============
+
+The shift-mode setup at SS ends on a port path of ``reg_clk``, whose
+reference pin differs from the sign-off's SS pin (Section 7.3).
