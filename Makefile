@@ -174,7 +174,6 @@ VIEWS_DIR    := build/views
 VIEWS_WORK   := $(VIEWS_DIR)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
-KIT_LAYERS   := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 VT_REPORT    ?= $(FLOW_DIR)/final/vt_report.rpt
 
 .PHONY: views-timing check-gds-notch-fails
@@ -197,7 +196,7 @@ views: $(FINAL_DB)
 	@echo "views: abstract and netlists"
 	@VIEW_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views_abstract.tcl) > $(VIEWS_WORK)/views_abstract.log 2>&1 \
 	    || { tail -30 $(VIEWS_WORK)/views_abstract.log; exit 1; }
-	$(KLAYOUT_PYTHON) flow/views_gds.py --gds $(FINAL_GDS) --tech $(KIT_LAYERS) --top $(TOP) --out $(VIEWS_DIR)/$(TOP).gds
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
 	$(MAKE) --no-print-directory vt-report
 	cp $(VT_REPORT) $(VIEWS_DIR)/$(TOP)_vt_mix.rpt
 	cd $(VIEWS_DIR) && sha256sum $(TOP).* $(TOP)_* > $(TOP)_views.sha256

@@ -233,15 +233,7 @@ buffer tree that reaches some 12,800 enable pins. At SS the latest enable
 pin of run 005 settles 1505.6 ps after the edge, 248.5 ps inside the bound
 less the flip-flop's setup time.
 
-6 Views
-=======
-
-``make views`` writes the hand-off views into ``build/views/``: GDS, LEF,
-Liberty at the slow and fast corners, the final netlist, SPEF and the SDC of
-each mode. Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
-
-7 Hand-off views
+6 Hand-off views
 ================
 
 The hand-off views of run NNN are written by ``make views`` into
@@ -253,9 +245,7 @@ every view.
 =============================  ==============================================  ==========================================
 File                           Contents                                        Made from
 =============================  ==============================================  ==========================================
-``pimc.gds``                   merged layout, notch empty                      final stage's merged GDS, with the
-                                                                               die-area marker redrawn as the L and the
-                                                                               notch's placement-blockage marker left out
+``pimc.gds``                   merged layout, notch empty                      final stage's merged GDS
 ``pimc.lef``                   abstract                                        final database
 ``pimc_ss.lib``                timing model at SS (0.63 V, 100 C)              final database, SS SPEF, SS Liberty
 ``pimc_tt.lib``                timing model at TT (0.70 V, 25 C)               final database, TT SPEF, TT Liberty
@@ -275,9 +265,9 @@ File                           Contents                                        M
 =============================  ==============================================  ==========================================
 
 Every file is made by ``make views``, which then runs ``make check-abstract``.
-``make views-timing`` times the views afterwards (Section 7.4).
+``make views-timing`` times the views afterwards (Section 6.4).
 
-7.1 Abstract and GDS
+6.1 Abstract and GDS
 --------------------
 
 The abstract blocks the implant layers and M1 to M7 over the whole L, as two
@@ -301,11 +291,12 @@ Pad                 free
 any layer and at any level of the hierarchy, covers part of the notch, or if
 a GDS shape leaves the box. A shape that only touches the notch's edges
 passes. It also fails on a signal pin off M4 and M5, a supply pin off M9, or
-a blockage on M8 or M9 wider than a strap. The merged GDS of the final stage
-itself has two markers over the notch (the square die area and the
-placement blockage), which is why the GDS view is redrawn from it.
+a blockage on M8 or M9 wider than a strap. Streamed from the DEF, the
+layout has two markers over the notch, the square die area and the notch's
+placement blockage, so the merge of the final stage draws the die area as
+the L and leaves the blockage marker out.
 
-7.2 Timing models
+6.2 Timing models
 -----------------
 
 Each timing model is written in a session that loads its corner alone,
@@ -318,7 +309,7 @@ tighter than the macro at the ports that such exceptions cover. The SRAMs
 have a typical view only, so every corner's model uses it under the SDC's
 wider SRAM derate.
 
-7.3 Constraints and parasitics
+6.3 Constraints and parasitics
 ------------------------------
 
 In the project's SDC, port budgets count from the mean clock arrival at the
@@ -334,7 +325,7 @@ The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction of the final stage, one for each corner that the sign-off
 times.
 
-7.4 Timing from the views
+6.4 Timing from the views
 -------------------------
 
 ``make views-timing`` times the final layout from the views alone, once for
@@ -355,4 +346,4 @@ shift  FF      hold    18.0        18.0
 =====  ======  ======  ==========  =============
 
 The shift-mode setup at SS ends on a port path of ``reg_clk``, whose
-reference pin differs from the sign-off's SS pin (Section 7.3).
+reference pin differs from the sign-off's SS pin (Section 6.3).

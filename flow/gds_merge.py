@@ -5,7 +5,8 @@
 """Stream a routed DEF to GDS with KLayout and merge the standard cell GDS.
 
 Cells without a layout fail the merge, except those that --black-box
-matches (the SRAM macros), which keep only their LEF pins.
+matches (the SRAM macros), which keep only their LEF pins. The die area is
+drawn as the L, and nothing of the block is left in the notch.
 """
 
 import argparse
@@ -13,6 +14,16 @@ import re
 import sys
 
 import klayout.db as db
+
+
+def layer_map(path):
+    with open(path) as handle:
+        text = handle.read()
+    found = re.search(r"<lefdef>.*?<layer-map>(.*?)</layer-map>", text, re.S)
+    if not found:
+        sys.exit(f"gds_merge: no DEF layer map in {path}")
+    return dict((name, (int(layer), int(datatype)))
+                for name, layer, datatype in re.findall(r"'(\S+) : (\d+)/(\d+)'", found.group(1)))
 
 
 def main():
@@ -67,6 +78,32 @@ def main():
     merged = result.create_cell(args.top)
     merged.copy_tree(top)
 
+    # Streaming the DEF leaves two markers over the notch: the die area, a box
+    # over the whole square, and the notch's placement blockage on a layer of
+    # its own. The die area is redrawn as the L, and top-cell shapes on layers
+    # that the kit's layer map does not name are dropped.
+    named = layer_map(args.tech)
+    if "DIEAREA" not in named:
+        sys.exit(f"gds_merge: no DIEAREA layer in {args.tech}")
+    die_layer = result.find_layer(*named["DIEAREA"])
+    if die_layer is None or merged.shapes(die_layer).size() != 1:
+        sys.exit("gds_merge: the top cell has no single die area shape")
+    die = next(merged.shapes(die_layer).each()).bbox()
+    half_x = die.left + die.width() // 2
+    half_y = die.bottom + die.height() // 2
+    outline = db.Polygon([db.Point(die.left, die.bottom), db.Point(die.right, die.bottom),
+                          db.Point(die.right, half_y), db.Point(half_x, half_y),
+                          db.Point(half_x, die.top), db.Point(die.left, die.top)])
+    merged.shapes(die_layer).clear()
+    merged.shapes(die_layer).insert(outline)
+    kit_layers = set(named.values())
+    dropped = 0
+    for index in result.layer_indexes():
+        info = result.get_info(index)
+        if merged.shapes(index).size() and (info.layer, info.datatype) not in kit_layers:
+            dropped += merged.shapes(index).size()
+            merged.shapes(index).clear()
+
     faults = []
     for cell in result.each_cell():
         if cell.cell_index() == merged.cell_index():
@@ -85,7 +122,8 @@ def main():
         sys.exit(f"gds_merge: {len(faults)} faults, no GDS written")
 
     result.write(args.out)
-    print(f"gds_merge: {args.out}, {result.cells()} cells, {vias} via cells, {copied} pin shapes copied")
+    print(f"gds_merge: {args.out}, {result.cells()} cells, {vias} via cells, {copied} pin shapes copied, "
+          f"die area drawn as the L, {dropped} marker shapes dropped")
 
 
 if __name__ == "__main__":

@@ -6,7 +6,10 @@
 
 The notch is the northeast quarter of the macro's SIZE box. No obstruction
 or pin shape may reach into it, every obstruction must lie inside the L,
-and every signal pin must be on one of the --pin-layers.
+and every signal pin must be on one of the --pin-layers. On the
+--strap-layers the chip routes between the supply straps, so an obstruction
+there may be no wider than a strap, and the supply pins of both kinds lie
+on the --supply-layer only.
 """
 
 import argparse
@@ -63,16 +66,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
     parser.add_argument("--pin-layers", default="M4,M5", help="layers allowed for signal pins")
+    parser.add_argument("--strap-layers", default="M8,M9", help="layers blocked by supply straps only")
+    parser.add_argument("--strap-width", type=float, default=1.6, help="widest strap, in um")
+    parser.add_argument("--supply-layer", default="M9", help="layer of the supply pins")
     args = parser.parse_args()
 
     size, shapes, pins, use = read_macro(args.lef)
     if size is None:
         sys.exit(f"check_abstract: no SIZE in {args.lef}")
     width, height = size
+    outline = (0.0, 0.0, width, height)
     notch = (width / 2, height / 2, width, height)
-    lower = (0.0, 0.0, width, height / 2)
-    upper = (0.0, height / 2, width / 2, height)
     allowed = set(args.pin_layers.split(","))
+    strap_layers = set(args.strap_layers.split(","))
 
     faults = []
     if not shapes:
@@ -80,21 +86,34 @@ def main():
     for layer, box in shapes:
         if overlaps(box, notch):
             faults.append(f"obstruction on {layer} {box} reaches into the notch")
-        elif not (inside(box, lower) or inside(box, upper)):
+        elif not inside(box, outline):
             faults.append(f"obstruction on {layer} {box} leaves the L")
+        if layer in strap_layers and min(box[2] - box[0], box[3] - box[1]) > args.strap_width + 0.0005:
+            faults.append(f"obstruction on {layer} {box} is wider than a strap ({args.strap_width} um)")
+
     layers = {}
+    supplies = {"POWER": 0, "GROUND": 0}
     for name, boxes in pins.items():
+        kind = use.get(name, "SIGNAL")
         for layer, box in boxes:
             if overlaps(box, notch):
                 faults.append(f"pin {name} on {layer} {box} reaches into the notch")
-            if use.get(name, "SIGNAL") == "SIGNAL":
+            if kind == "SIGNAL":
                 layers[layer] = layers.get(layer, 0) + 1
                 if layer not in allowed:
                     faults.append(f"signal pin {name} on {layer}, outside {args.pin_layers}")
+            elif kind in supplies:
+                supplies[kind] += 1
+                if layer != args.supply_layer:
+                    faults.append(f"supply pin {name} on {layer}, not on {args.supply_layer}")
+    for kind, count in supplies.items():
+        if not count:
+            faults.append(f"no {kind.lower()} pin shape")
 
     print(f"check_abstract: {args.lef}, box {width} x {height} um, notch from ({notch[0]}, {notch[1]})")
     print(f"check_abstract: {len(shapes)} obstructions, {len(pins)} pins, signal pin shapes by layer: "
-          + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
+          + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+          + f", supply pin shapes {supplies['POWER']} power and {supplies['GROUND']} ground")
     for fault in faults[:20]:
         print(f"check_abstract: {fault}")
     if faults:
