@@ -23,9 +23,9 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route eco final views clock-report clock-report-fails insertion-report pictures equivalence early \
-        check-floorplan check-floorplan-fails check-abstract check-abstract-fails vt-mix ci ci-bench ci-place \
+        check-floorplan check-floorplan-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-xcheck-fails signoff clean FORCE
+        ci-xcheck-fails ci-vt-mix-fails signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -174,7 +174,6 @@ VIEWS_DIR    := build/views
 VIEWS_WORK   := $(VIEWS_DIR)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
-VT_REPORT    ?= $(FLOW_DIR)/final/vt_report.rpt
 
 .PHONY: views-timing check-gds-notch-fails
 
@@ -346,12 +345,43 @@ vt-mix:
 	@for stage in synth place cts route final; do \
 	    test -f $(FLOW_DIR)/$$stage/vt_mix.rpt && cat $(FLOW_DIR)/$$stage/vt_mix.rpt; done; true
 
+# Vt mix of the final layout by class and region, with the leakage of each
+# flavour at TT, as the sign-off's power analysis uses, and at SS. The
+# leakage session loads its corners through VIEW_CORNER.
+VT_REPORT       := $(FLOW_DIR)/final/vt_mix_report.rpt
+VT_LEAKAGE      := $(FLOW_DIR)/final/vt_leakage.tsv
+LEAKAGE_CORNERS := tt ss
+
+vt-report: $(FINAL_DB)
+	rm -f $(VT_LEAKAGE) $(VT_REPORT)
+	VIEW_CORNER="$(LEAKAGE_CORNERS)" LEAKAGE_TABLE=$(VT_LEAKAGE) $(call LAYOUT,flow/leakage.tcl) \
+	    > $(FLOW_DIR)/final/leakage.log 2>&1 || { tail -30 $(FLOW_DIR)/final/leakage.log; exit 1; }
+	$(PYTHON) scripts/vt_mix.py --check --report $(VT_REPORT) --leakage $(VT_LEAKAGE) \
+	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(FLOW_DIR)/final/$(TOP).def
+
+# The check must pass the good case and fail each bad one on its own fault:
+# an LVT flip-flop, SLVT over its share and RVT under its own.
+VT_CASES     := vt_good:met vt_lvt_flop:.*not.RVT vt_slvt_over:SLVT.[0-9.]*%.over vt_rvt_under:.*RVT.[0-9.]*%.under
+VT_CASES_DIR := $(FLOW_DIR)/vt_cases
+
+vt-mix-fails:
+	@mkdir -p $(VT_CASES_DIR)
+	@for case in $(VT_CASES); do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    $(PYTHON) scripts/vt_mix.py --check --stage $$name tests/cases/$$name.def > $(VT_CASES_DIR)/$$name.rpt 2>&1; \
+	    status=$$?; cat $(VT_CASES_DIR)/$$name.rpt; \
+	    grep -q "limits: $$fault" $(VT_CASES_DIR)/$$name.rpt \
+	        || { echo "vt-mix-fails: $$name gave no 'limits: $$fault' line"; exit 1; }; \
+	    if [ $$name = vt_good ]; then expected=0; else expected=1; fi; \
+	    [ $$status = $$expected ] || { echo "vt-mix-fails: $$name exited $$status, not $$expected"; exit 1; }; \
+	done; echo "vt-mix-fails: the good case passed and every bad case failed, as they must"
+
 # ---------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
 CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-abstract-fails \
-            scan-shift-fails xcheck-fails
+            scan-shift-fails xcheck-fails vt-mix-fails
 
 ci:
 	@passed=0; \
@@ -373,6 +403,7 @@ ci-check-floorplan-fails: check-floorplan-fails
 ci-check-abstract-fails: check-abstract-fails
 ci-scan-shift-fails: scan-shift-fails
 ci-xcheck-fails: xcheck-fails
+ci-vt-mix-fails: vt-mix-fails
 
 # The project's own checks of the final layout run first, since they take
 # minutes and the sign-off run most of an hour. SIGNOFF_ARGS passes more
@@ -387,8 +418,11 @@ signoff: final
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LOG=$(FLOW_DIR)/place/place.log
+	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-netlist CHECK_NETLIST=$(FINAL_NETLIST)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory views-timing SIGNOFF_REPORT=build/signoff/full/report.json
+	$(MAKE) --no-print-directory insertion-report
 
 # ---------------------------------------------------------------------------
 # Documents and model
