@@ -656,7 +656,11 @@ mode holds it at 1.
 
 By cell count, SLVT is at most 28% and RVT at least 30%. Flip-flops and the
 clock tree are RVT. Synthesis maps to RVT and LVT, and SLVT is used only where
-a path needs it after placement.
+a path needs it after placement. The mix is checked at every stage from the
+clock tree on, and the flow stops where a limit is missed. The report of the
+final layout (``make vt-report``) gives the cells, area and leakage of each
+flavour by cell class and by region, with the leakage at TT (0.70 V, 25 C)
+and SS (0.63 V, 100 C).
 
 13 Size and floorplan
 =====================
