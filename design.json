@@ -45,7 +45,8 @@
       "+case=delay",
       "+case=regs",
       "+case=resets +seed=2",
-      "+case=saturate"
+      "+case=saturate",
+      "+case=groups +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

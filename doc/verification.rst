@@ -13,7 +13,10 @@ The testbench ``tb/pimc_tb.sv`` plays one program of ``tests/cases/`` per
 run, chosen by ``+case=NAME``, and compares every residual beat with
 ``NAME.res`` (program format in the specification, Section 14.1). It checks
 the stream and register handshakes at every edge, keeps a watchdog, and ends
-with ``BENCH PASS`` or ``BENCH FAIL``. ``+seed=N`` seeds its own random
+with ``BENCH PASS`` or ``BENCH FAIL``. Outputs are judged in every cycle, not
+only while valid, where the interface gives a value: ``reg_rdata`` must read
+zero from the fourth ``reg_clk`` edge of a register reset until the next
+``reg_ack``. ``+seed=N`` seeds its own random
 stalls. The bench runs in Verilator through the sign-off command, at most
 twelve runs and under 40 seconds together.
 
@@ -63,7 +66,11 @@ Run                       Shows
                           right after TLAST, host baseline writes to
                           the word being accumulated (R4), baseline
                           reads of both branches among 232 back-to-back
-                          beats
+                          beats. Then, each after a core reset,
+                          ``GROUP_FORCE`` written at the last scan
+                          cycle, a replaced result met by the first
+                          sample at the last scan cycle, and a
+                          baseline read during a scan (Section 3)
 ``+case=delay``           ``D`` = 512 past the ring's wrap, ``D`` = 1,
                           a change of ``D`` (R6), group 4 adapting on
                           RX0 at a basis power below 2^-8, TX0 samples
@@ -71,7 +78,10 @@ Run                       Shows
 ``+case=regs``            Register reset values, read-back, unmapped
                           addresses, register reads inside a
                           full-scale burst within their limits (R10),
-                          coefficient reads during adaptation (R11)
+                          coefficient reads during adaptation (R11),
+                          then coefficient reads of both branches
+                          among back-to-back samples, each within the
+                          10-cycle limit
 ``+case=resets +seed=2``  Each reset alone in mid-traffic, an access in
                           the first cycle after each reset, both resets
                           at their minimum length, alone and together,
@@ -83,14 +93,28 @@ Run                       Shows
                           flags, repeated bound crossings while frozen
                           start nothing (R10), RX1 host freeze written
                           while a slot runs
+``+case=groups +seed=3``  Group 5 admitted from its excess on both
+                          branches and adapting at a step exponent of
+                          12, ahead of group 0 in priority, so that
+                          candidate 20 enters lane 2. Group 0 and then
+                          group 2 released while group 5 stays, the
+                          second time with lane 4 over the release of
+                          group 5. Group 3 adapting under random
+                          input gaps and output backpressure. Live
+                          words of every lane and a checkpoint word
+                          written while adapting, on both branches.
+                          Group 5 kept on RX0 by lane 5 alone. Exact
+                          threshold edges of all six groups on both
+                          branches. The RX1 coefficient limit 0x800
+                          above two negative coefficients.
 ========================  =============================================
 
 3 Edge stimulus
 ===============
 
-Some stimulus is placed on exact arithmetic edges, which the generator finds
-with the model. It also checks with the model that each edge occurs in the
-run.
+Some stimulus is placed on exact edges. The generator finds the arithmetic
+edges with the model and checks with it that each edge occurs in the run. The
+testbench places the timing edge of the last row itself.
 
 ==========================  ================================================
 Stimulus                    Rule
@@ -105,14 +129,181 @@ Stimulus                    Rule
 Small basis power           Transmit level 0.3, at which ``P`` of group 4
                             stays below 256 (2^-8), so its step exponent
                             ``p`` is below 8.
+Step exponent 12            TX1 at 0.65 of full scale, at which ``P`` of
+                            group 5 lies from 4096 to 8191 for most
+                            samples, so its step exponent ``p`` is 12.
 Ratio edge                  With every lane idle ``e = r`` exactly, so
                             ``16 * P_res - RATIO * P_rx`` is zero at
                             ``RATIO`` = 16.
 Last checkpoint words       Candidates 22 and 23 are written in the final
                             slot of a checkpoint (``n + 12``).
+Last scan cycle             The scan takes ``GROUP_FORCE`` as it stands in
+                            its last cycle, two cycles before
+                            ``s_fft_tready`` rises again. Twelve trials, each
+                            after a core reset, move the window-ending beat
+                            by one cycle against a write of
+                            ``GROUP_FORCE`` = 1. The cycle in which the write
+                            lands is found from a spectrum read, which goes
+                            through the same crossing and drops
+                            ``s_fft_tready`` two cycles after its access.
+                            ``SELECTION`` of both branches must read 0x0101
+                            after 40 samples when the write lands by the
+                            last scan cycle and 0 when it lands later. Both
+                            cases must occur.
+Replaced result             A result of group 0 waits with no sample, and
+                            the next scan (group 1) replaces it. The first
+                            sample is accepted from two cycles before to
+                            three cycles after the last scan cycle of the
+                            second scan. Accepted in that cycle or later,
+                            its slot takes the new result alone
+                            (``SELECTION`` 0x0202), and accepted earlier it
+                            takes the old one and then the new one
+                            (0x0203). Both cases must occur.
 ==========================  ================================================
 
-4 Figures
+4 Mutant survivors
+==================
+
+The sign-off's mutant check inverts or sticks one bit of the RTL at a time and
+counts a mutant as caught when some run fails or hangs. Three draws were
+examined: the default draw of a whole sign-off, as in run 005, and the draws
+of seeds 2 and 1, which are other draws and not the default one. The table
+below lists every mutant that survived the testbench of run 005, why it
+survived, and the run or proof that now settles it. A proof runs
+``tools/mutant_proof.py --folder build/proofs NAME``, which applies the
+mutation to a copy of the RTL, synthesizes the copy and compares it with the
+unmutated RTL in the equivalence checker. Only exit status 0 counts as a
+proof. A control mutant (bit 19 in place of bit 16 of default 10) ends in
+exit 1, not equivalent, as it must. A mutant that no test kills and no proof
+settles is listed as a known weakness.
+
+=======  ===  ============================  ==============================  ================================
+Draw     No.  Change                        Survived because                Settled by
+=======  ===  ============================  ==============================  ================================
+default  7    ``pimc_spectrum.sv:340``,     The result then differs only    ``+case=spectrum``: last scan
+              scan result load condition    if ``GROUP_FORCE`` or           cycle (Section 3).
+              inverted, so ``scan_over``    ``GROUP_ENABLE`` changes in
+              of RX0 loads in every cycle   the last scan cycle, and no
+              but the last scan cycle       run wrote them during a scan.
+default  10   ``pimc_pkg.sv:34``, bit 16    Equivalent. The bound -2^19 is  Proof ``default-10`` on
+              of the sum inverted in the    a multiple of 2^17, so the      ``pimc_lane``: exit 0,
+              lower saturation compare      compare reads only bits 22 to   equivalent.
+                                            19.
+default  12   ``pimc_reg_cdc.sv:49``, bit   ``reg_rdata`` was judged only   Every run: ``reg_rdata`` must be
+              21 of the reset value of      while ``reg_ack`` was high.     zero from a register reset until
+              ``reg_rdata`` set                                             the next acknowledge.
+seed 2   3    ``pimc_selector.sv:212``,     No run released a group while   ``+case=groups``: group 2
+              group compare of lane 4 and   lane 4 held another group over  released while lane 4 holds
+              group 2 inverted in the       that group's release.           candidate 22 over the release of
+              release test of RX0                                           group 5 (``SELECTION``).
+seed 2   6    ``pimc_basis_gen.sv:151``,    The multipliers then run in     ``+case=groups +seed=3``: group
+              ``issue_any`` stuck at 1      idle cycles and lose the phase  3 adapting under random input
+                                            8 products that the next slot   gaps (residuals).
+                                            start turns into b5 of TX1 and
+                                            the Q part of b7 of TX0. No
+                                            run with input gaps adapted
+                                            group 3 or 4.
+seed 2   7    ``pimc_basis_power.sv:121``,  No run adapted group 5 with     ``+case=groups``: group 5
+              step exponent 12 of group 5   its basis power from 2^12 to    adapting at exponent 12 (Section
+              turned into 8                 2^13.                           3, residuals).
+seed 2   8    ``pimc_pkg.sv:34``, bit 11    Equivalent, as default 10.      Proof ``seed2-8`` on
+              of the sum stuck at 0 in the                                  ``pimc_lane``: exit 0,
+              lower saturation compare                                      equivalent.
+seed 2   10   ``pimc_sum.sv:40``, reset of  A difference needs a core       Proved equivalent by the
+              ``real_load`` lost in the     reset in phase 6, and the       sign-off's own proof in the
+              RX0 sum                       estimate it loads is replaced   final draw. The proof here,
+                                            in phase 7 of the next slot     ``seed2-10`` (sum with the slot
+                                            before a residual reads it. No  engine, from reset), ended
+                                            output can differ.              undecided (exit 2), and the
+                                                                            sign-off's proof too in the
+                                                                            first draw.
+seed 2   17   ``pimc_clock_gate.sv:12``,    Its registers take the same     Known weakness. Proof attempt
+              update gate of lane 4 of RX1  values half a cycle early, and  ``seed2-17`` (lane with the slot
+              clocked on the falling edge   every reader samples them a     engine and update schedule, from
+                                            cycle or more after the load.   reset): exit 2, undecided, since
+                                            No output can differ in a       the checker pairs no register
+                                            simulation without delays.      across the two clock edges.
+seed 2   27   ``pimc_selector.sv:248``,     Candidate 20 never stayed in    ``+case=groups``: candidate 20
+              lane 2 not seen holding       lane 2 while a lane was free.   stays in lane 2 with lanes 0 and
+              candidate 20 on RX0                                           1 free (``LANE_k``).
+seed 2   97   ``pimc_monitor.sv:98``,       A coefficient access then       ``+case=regs``: coefficient
+              phase 8 dropped from the      waits for an idle slot engine,  reads among back-to-back
+              host slot of RX0              and every run had idle cycles   samples, each acknowledged
+                                            near its coefficient reads.     within 10 ``reg_clk`` cycles.
+seed 2   109  ``pimc_spectrum.sv:324``,     No run put group 5 over its     ``+case=groups``: group 5 over
+              ``scan_add`` stuck at 0 for   threshold from its excess.      its threshold from RBs 200 to
+              group 5 of RX1                                                215 on both branches.
+seed 1   0    ``pimc_spectrum.sv:310``,     The sum moves by 4 at most,     ``+case=groups``: exact
+              bit 2 of the group 5 sum of   which only an exact threshold   threshold edges of all groups on
+              RX0 inverted                  edge shows, and no run had one  both branches (``SELECTION``).
+                                            for group 5.
+seed 1   2    ``pimc_monitor.sv:170``, bit  A negative part then trips up   ``+case=groups``: RX1 limit
+              12 of the ones' complement    to 4096 below the limit, and    0x31800 over two lanes at
+              set in the RX1 coefficient    no run set a limit that close   -0x31000 must not trip (residual
+              limit check                   above a negative coefficient.   flags).
+seed 1   12   ``pimc_pkg.sv:35``, bit 1 of  No run saturated an update      Known weakness. A test needs
+              the lower saturation value    that lands on the staging       lane 0 of RX1 swapped during an
+              set in the staging landing    register of an outgoing         update that takes the outgoing
+              of lane 0 of RX1              coefficient.                    coefficient below -2^19.
+seed 1   15   ``pimc_nlms.sv:96``,          The tag then reloads            Proved equivalent by the
+              ``tag_valid`` stuck at 1 in   ``tag_frozen`` in every cycle   sign-off's own proof in the
+              the discard tag of RX1        of an even sample, and          final draw, though undecided in
+                                            ``tag_frozen`` changes only at  the first. No proof was run
+                                            the edge that sets the tag      here, because the unit needs the
+                                            parity. No output can differ.   residual monitor with its SRAM.
+seed 1   23   ``pimc_selector.sv:124``,     The result then lags one        ``+case=spectrum``: replaced
+              ``scan_done`` inverted as     cycle, which only a replaced    result (Section 3).
+              the load condition of         result taken in the cycle
+              ``result_over`` of RX0        after the scan shows.
+seed 1   24   ``pimc_selector.sv:212``,     No run kept group 5 by lane 5   ``+case=groups``: group 5 kept
+              the term of lane 5 and group  alone.                          on RX0 by candidate 23 in lane 5
+              5 stuck at 0 in the release                                   (residuals).
+              test of RX0
+seed 1   29   ``pimc_monitor.sv:775``,      No run read the live word of    ``+case=groups``: live words of
+              lane 4 dropped from the       the candidate in lane 4 of      every lane read on both
+              live-word hit of RX1          RX1.                            branches.
+seed 1   30   ``pimc_spectrum.sv:306``,     No run had an excess of group   ``+case=groups``: group 4
+              bit 1 of ``RB_LO`` of group   4 that depends on its lower RB  watches RB 244 alone at its
+              4 inverted in the RX0 range   bound.                          threshold edge.
+              test
+seed 1   90   ``pimc_lane.sv:75``,          The extra loads fall in slots   Known weakness. Proof attempt
+              ``update_run`` stuck at 1 in  without an update run, and      ``seed1-90`` (lane with the slot
+              the I delta load of lane 2    each run reloads the delta in   engine and update schedule, from
+              of RX0                        its phase 4 before it lands in  reset): exit 2, undecided, with
+                                            phase 7. No output can differ.  no relation between the
+                                                                            registers found.
+seed 1   92   ``pimc_monitor.sv:774``,      A checkpoint word write is      ``+case=groups``: checkpoint
+              ``host_live`` stuck at 1 on   then refused while the branch   word 100 written and read back
+              RX1                           adapts, and no run wrote an     on both branches while adapting.
+                                            RX1 checkpoint word.
+seed 1   111  ``pimc_regs.sv:319``,         A window access is then         ``+case=spectrum``: a baseline
+              ``!window_start`` stuck at 1  acknowledged at once with zero  read during a scan must return
+              in ``host_done``              data, which shows only when     the written value.
+                                            the access outlasts the
+                                            acknowledge crossing.
+=======  ===  ============================  ==============================  ================================
+
+The sign-off's own proof of a mutant is bounded to about a minute, so a
+mutant near that bound can end as proved in one draw and as a survivor in
+another. The table below gives the mutants caught in each draw with the
+testbench of run 005 and with the present one. Survivors are those that no
+run caught and the sign-off did not prove or set aside.
+
+=======  ==========  ==========  ==========  ==========  =======================
+Draw     All, 005    All, now    Control,    Control,    Survivors now
+                                 005         now
+=======  ==========  ==========  ==========  ==========  =======================
+default  27 of 30    29 of 30    20 of 20    20 of 20    10 (proved here)
+seed 2   23 of 30    28 of 30    18 of 20    20 of 20    8 (proved here), 17
+seed 1   22 of 30    29 of 30    17 of 20    19 of 20    12, 90
+=======  ==========  ==========  ==========  ==========  =======================
+
+Every draw now meets its bars of 85 % over all modules and 70 % in control
+logic. Mutants 97 and 109 of seed 2 and 90, 92 and 111 of seed 1 are from
+the control-logic part of their draw, the others from the part over all
+modules.
+
+5 Figures
 =========
 
 The workload run prints the figures that the sign-off compares with the
@@ -146,7 +337,7 @@ while a branch is frozen is shown by the comparison of every residual, and
 of the coefficient and checkpoint reads of the ``regs`` and ``restore``
 runs, with the model, which discards those updates.
 
-5 Checks on bad inputs
+6 Checks on bad inputs
 ======================
 
 Each of the project's own checks also runs on an input with one known

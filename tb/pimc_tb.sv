@@ -1437,6 +1437,38 @@ module pimc_tb;
       @(negedge reg_clk);
   endtask
 
+  task automatic end_window_beat(output longint taken);
+    s_fft_tdata  = 64'h0100_0100_0100_0100;
+    s_fft_tuser  = 9'd0;
+    s_fft_tlast  = 1'b1;
+    s_fft_tvalid = 1'b1;
+    waiting_on = "window-ending beat";
+    do
+      @(negedge clk);
+    while (!fft_taken && !failed);
+    taken        = cycle;
+    s_fft_tvalid = 1'b0;
+    s_fft_tlast  = 1'b0;
+  endtask
+
+  task automatic wait_scan_end();
+    waiting_on = "end of the scan";
+    while (!failed && !(s_fft_tready === 1'b1 && fft_ready_run >= 2))
+      @(negedge clk);
+  endtask
+
+  task automatic run_idle_samples(int count);
+    clear_streams();
+    for (int i = 0; i < count; i++) begin
+      stream_rx.push_back(64'h0);
+      stream_tx.push_back(64'h0);
+    end
+    block_check = 1'b0;
+    withdraw    = 1'b0;
+    drive_samples();
+    settle();
+  endtask
+
   task automatic scan_edge_trial(int shift, output int margin, output bit decided);
     logic [31:0] value;
     longint      read_request;
@@ -1447,6 +1479,7 @@ module pimc_tb;
     bit          write_on_edge;
     bit          read_on_edge;
     bit          expect_forced;
+    longint      beat_cycle;
 
     core_reset_pulse(CORE_RESET_MIN);
     wait_core_ready();
@@ -1466,16 +1499,7 @@ module pimc_tb;
     @(negedge reg_clk);
     repeat (shift)
       @(negedge clk);
-    s_fft_tdata  = 64'h0100_0100_0100_0100;
-    s_fft_tuser  = 9'd0;
-    s_fft_tlast  = 1'b1;
-    s_fft_tvalid = 1'b1;
-    waiting_on = "scan edge: window-ending beat";
-    do
-      @(negedge clk);
-    while (!fft_taken && !failed);
-    s_fft_tvalid = 1'b0;
-    s_fft_tlast  = 1'b0;
+    end_window_beat(beat_cycle);
     repeat (SCAN_EDGE_LEAD)
       @(negedge reg_clk);
     register_write(ADDR_GROUP_FORCE, 32'h1);
@@ -1483,21 +1507,11 @@ module pimc_tb;
     write_on_edge = request_on_edge;
     write_land    = read_fall - 2 + (write_request - read_request);
 
-    waiting_on = "scan edge: end of the scan";
-    while (!failed && !(s_fft_tready === 1'b1 && fft_ready_run >= 2))
-      @(negedge clk);
+    wait_scan_end();
     scan_rise = fft_rise_cycle;
 
     // Decision and switch on idle samples
-    clear_streams();
-    for (int i = 0; i < 40; i++) begin
-      stream_rx.push_back(64'h0);
-      stream_tx.push_back(64'h0);
-    end
-    block_check = 1'b0;
-    withdraw    = 1'b0;
-    drive_samples();
-    settle();
+    run_idle_samples(40);
 
     margin        = int'(scan_rise - 3 - write_land);
     decided       = !write_on_edge && !read_on_edge;
@@ -1534,6 +1548,139 @@ module pimc_tb;
       fail("scan edge: no GROUP_FORCE write was set in the last scan cycle");
     if (!failed && !past_edge)
       fail("scan edge: no GROUP_FORCE write was set in the cycle after the scan");
+  endtask
+
+  // ===========================================================================
+  // Result replaced at the end of a scan
+  // ===========================================================================
+  // A waiting result (group 0) is replaced by the next scan (group 1). The
+  // first sample after both is accepted around the last scan cycle: a slot
+  // started by a sample accepted in that cycle or later takes the new
+  // result alone, and one accepted earlier takes the old result and then
+  // the new one. s_fft_tready rises two cycles after the last scan cycle,
+  // and the monitor sees an accept one cycle after it happens.
+  localparam int RESULT_EDGE_TRIALS = 6;
+  localparam int RESULT_EDGE_LEAD   = 280;
+
+  task automatic result_edge_trial(int shift, output int margin);
+    logic [31:0] value;
+    longint      beat_cycle;
+    longint      accept_seen;
+    logic [31:0] expected;
+
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_GROUP_FORCE, 32'h1);
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    register_write(ADDR_GROUP_FORCE, 32'h2);
+    idle_register_port();
+
+    end_window_beat(beat_cycle);
+    repeat (RESULT_EDGE_LEAD + shift)
+      @(negedge clk);
+    s_rx_tdata  = '0;
+    s_tx_tdata  = '0;
+    s_rx_tvalid = 1'b1;
+    s_tx_tvalid = 1'b1;
+    block_check = 1'b0;
+    waiting_on  = "result edge: first sample";
+    do
+      @(negedge clk);
+    while (!sample_taken && !failed);
+    accept_seen = cycle;
+    s_rx_tvalid = 1'b0;
+    s_tx_tvalid = 1'b0;
+    wait_scan_end();
+    margin = int'(accept_seen - (fft_rise_cycle - 2));
+    run_idle_samples(40);
+
+    expected = margin >= 0 ? 32'h0202 : 32'h0203;
+    for (int branch = 0; branch < 2; branch++) begin
+      register_read(ADDR_SELECTION + BRANCH_STRIDE * 12'(branch), value);
+      reads_checked++;
+      if (value !== expected)
+        fail($sformatf("result edge: first sample accepted %0d cycles after the last scan cycle, RX%0d SELECTION reads %08x, expected %08x",
+                       margin, branch, value, expected));
+    end
+    note($sformatf("result edge: shift %0d, first sample accepted %0d cycles after the last scan cycle", shift, margin));
+  endtask
+
+  task automatic result_edge_test();
+    bit at_edge = 1'b0;
+    bit before_edge = 1'b0;
+    note("result edge test: a replaced result and the first sample at the end of the scan");
+    for (int shift = 0; shift < RESULT_EDGE_TRIALS && !failed; shift++) begin
+      int margin;
+      result_edge_trial(shift, margin);
+      if (margin == 0)
+        at_edge = 1'b1;
+      if (margin == -1)
+        before_edge = 1'b1;
+    end
+    if (!failed && !at_edge)
+      fail("result edge: no first sample was accepted in the last scan cycle");
+    if (!failed && !before_edge)
+      fail("result edge: no first sample was accepted in the cycle before the last scan cycle");
+  endtask
+
+  // ===========================================================================
+  // Spectrum read during a scan
+  // ===========================================================================
+  // The read waits for the scan, and its data must be that of the finished
+  // access, not the early acknowledge of a window access.
+  task automatic scan_read_test();
+    longint beat_cycle;
+    longint request;
+    note("scan read test: spectrum baseline read while a scan runs");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_SP0 + 12'h00B, 32'h1357_9BDF);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    expect_register(ADDR_SP0 + 12'h00B, 32'h1357_9BDF, "baseline read during a scan");
+    request = request_cycle;
+    if (!failed && fft_rise_cycle <= request)
+      fail("scan read test: the scan had ended before the read was requested");
+    wait_scan_end();
+  endtask
+
+  // ===========================================================================
+  // Coefficient reads in a sustained stream
+  // ===========================================================================
+  // A coefficient access takes phase 8 of a slot. With samples back to back
+  // the slot engine is never idle, so each read must still be acknowledged
+  // within its limit. The words read are among the 48 that the clearing
+  // sets to zero.
+  localparam logic [11:0] COEF_WORDS[4] = '{12'hC00, 12'hC5F, 12'hE03, 12'hE5E};
+
+  task automatic stream_read_test();
+    bit stream_over = 1'b0;
+    note("stream read test: coefficient reads among back-to-back samples");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    clear_streams();
+    for (int i = 0; i < 120; i++) begin
+      stream_rx.push_back(64'h0);
+      stream_tx.push_back(64'h0);
+    end
+    block_check = 1'b0;
+    withdraw    = 1'b0;
+    fork
+      begin
+        drive_samples();
+        stream_over = 1'b1;
+      end
+      begin
+        repeat (40)
+          @(negedge clk);
+        foreach (COEF_WORDS[i])
+          expect_register(COEF_WORDS[i], 32'h0, "coefficient read among back-to-back samples");
+        if (!failed && stream_over)
+          fail("stream read test: the stream ended before the last read");
+      end
+    join
+    settle();
   endtask
 
   // ===========================================================================
@@ -1605,8 +1752,13 @@ module pimc_tb;
 
     if (!failed && case_name == "resets")
       reset_tests();
-    if (!failed && case_name == "spectrum")
+    if (!failed && case_name == "spectrum") begin
       scan_edge_test();
+      result_edge_test();
+      scan_read_test();
+    end
+    if (!failed && case_name == "regs")
+      stream_read_test();
 
     if (!failed) begin
       if (case_name == "workload") begin
