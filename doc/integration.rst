@@ -47,7 +47,7 @@ route on M1 to M7 inside the macro, and M8 and M9 carry only its supply grid
 
 The macro's supply pins are its M9 straps, which alternate between ``VSS``
 and ``VDD`` across the L. The table below gives them as read from the special
-nets of the final layout of run 005, with centre lines in um from the
+nets of the final layout of run 006, with centre lines in um from the
 southwest corner of the bounding box.
 
 =======  =====  =========  ======  =======  =============================  =====
@@ -106,7 +106,7 @@ least every 21.6 um along its length.
 
 The static drop inside the macro is held to the specification's 2% per rail,
 with 3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM (estimates from
-the typical-only SRAM views). The sign-off of run 005 gives 1.45% (10.2 mV)
+the typical-only SRAM views). The sign-off of run 006 gives 1.45% (10.2 mV)
 at 72.1 mW. The chip's own drop to the macro's straps adds to it, so the
 chip's budget must leave room for the macro's share.
 
@@ -126,7 +126,7 @@ The chip's clock tree must treat each clock pin of the macro as one sink
 whose insertion delay is the mean given below, so that the edge reaches the
 macro's registers together with the chip's own. The table gives the arrival
 of the rising edge at the sinks in ps, counted from the macro's clock pin.
-It was measured on the final layout of run 005 with its extracted
+It was measured on the final layout of run 006 with its extracted
 parasitics, the functional constraints and propagated clocks, one corner to
 a session. Each arrival is taken midway between the early and the late
 arrival, as the port budgets take it.
@@ -230,13 +230,13 @@ A shift period of 10 ns leaves more than 8 ns beyond the bound. One ``clk``
 period, the bound of the crossings, would count the input delay and the
 tree's mean latency against 904.2 ps and leave less than 100 ps for the
 buffer tree that reaches some 12,800 enable pins. At SS the latest enable
-pin of run 005 settles 1505.6 ps after the edge, 248.5 ps inside the bound
+pin of run 006 settles 1505.6 ps after the edge, 248.5 ps inside the bound
 less the flip-flop's setup time.
 
 6 Hand-off views
 ================
 
-The hand-off views of run NNN are written by ``make views`` into
+The hand-off views of run 006 are written by ``make views`` into
 ``build/views/``, from the final stage of the layout (``build/flow/final/``).
 The table below lists each file with its source. The final database is
 ``pimc.odb`` of that stage, and ``pimc_views.sha256`` holds a checksum of
@@ -334,7 +334,7 @@ of the corner, the standalone SDC of the mode and the kit's Liberty, and no
 LEF or database of the flow. It writes the worst setup and hold slack of each
 session to ``build/views/timing/views_timing.rpt``, beside the slack of the
 sign-off run named by ``SIGNOFF_REPORT``, which must have read the same
-final DEF. The table below gives the figures of run NNN.
+final DEF. The table below gives the figures of run 006.
 
 =====  ======  ======  ==========  =============
 Mode   Corner  Check   Views (ps)  Sign-off (ps)

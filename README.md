@@ -9,41 +9,75 @@ divergence monitor that freezes adaptation and restores a checkpoint. It is
 one flat ASAP7 hard macro (top module `pimc`) with six SRAM macros, for a
 1.10592 GHz core clock at SS and a 245.76 MHz register port.
 
-![Routed layout](runs/005_route.png)
+![Routed layout](runs/006_route.png)
 
-The layout above is the final pass (run 005): an L-shaped outline of
+The picture is the routed layout of run 006: an L-shaped outline of
 221.40 um whose northeast quarter is left to the neighbouring DPD block's
 SRAMs, with the six SRAMs at the outer edges and at the notch corner.
 
-## Status
-
-**Signed off: SIGNOFF PASS** on run 005 (27 checks passed, the rest not applicable with their reasons). The RTL is frozen at commit 2fbe6c8, with one change after the
-freeze (commit 719fb78, registering the FFT beat) that run 003's timing
-report called for. The outline is fixed at a 221.40 um box (49,018 um2), an
-L of 36,763 um2 and a core of 36,050 um2 (specification, Section 13).
-
 ## Targets and measured results
 
-Each figure names the run (records in `runs/`) and the commit it came from.
-Layout figures are run 005: RTL 719fb78, flow 28f27a7.
+Every figure below comes from run 006 (record `runs/006_closure.rst`), made by
+`make signoff` in one go from a clean checkout of commit bd8a728. Bench
+figures come from the sign-off's bench check in the same run.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 904.224 ps, WNS >= 0 | +21.8 ps (sign-off) | 005 |
-| Hold at SS and FF | >= 0 | +18.0 ps (sign-off) | 005 |
-| Throughput | one sample per branch every 9 cycles | 9.00 cycles | bench workload, 719fb78 |
-| Latency, receive accept to residual | <= 21 cycles | 16 cycles | bench workload, 719fb78 |
-| Divergence freeze | <= 8 cycles after the crossing residual | 2 cycles, seen at the ports | bench, 719fb78 |
-| Coefficient loop | add, saturate and freeze select in one cycle | one cycle, met in the sign-off's timing | 005 |
-| Utilization | 53% starting figure | 53.7% over the L placed, 55.5% final | 005 |
-| Vt mix by cell count | SLVT <= 28%, RVT >= 30% | SLVT 7.2%, RVT 64.3%; flops and clock tree RVT | 005 |
-| Signal layers | M1 to M7; M8, M9 power | routed on M1 to M7, grid to M9 | 005 |
-| Static IR drop | <= 2% per rail | 1.45% (10.2 mV) (estimate: typical-only SRAM views) | 005 |
-| Clock slew at the typical corner | <= 60 ps | 22.4 ps | 005 |
-| Scan | full scan, 8 chains | 7 x 1,813 clk flops, 83 reg_clk flops; shift simulation passes | 005 |
-| Reset | no control output unknown after reset | four-state check passes on RTL and final netlist | 005 |
-| Size | about 50,000 placed cells (estimate) | 100,907 placed, K = 6 (twice the estimate) | 005 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | 005 |
+| Target | Required | Measured |
+|---|---|---|
+| Core clock, setup at SS | 904.224 ps, WNS >= 0 in every mode | +21.8 ps (func), +7,550 ps (shift) |
+| Hold at SS and FF | >= 0 in every mode | +18.0 ps (FF), +46.2 ps (SS) |
+| Register port clock | 245.76 MHz, asynchronous | met; crossings check passes |
+| Scan shift mode | 100 MHz | met in the sign-off's shift mode |
+| Throughput | one sample per branch every 9 cycles | 9 cycles |
+| Latency, receive accept to residual | <= 21 cycles | 16 cycles |
+| Divergence freeze | <= 8 cycles after the crossing residual | 2 cycles (to the frozen flag at the port) |
+| Coefficient loop | add, saturate and freeze select in one cycle | one cycle, met in the sign-off's timing |
+| Utilization | 53% starting figure | 53.7% over the L placed, 55.5% final |
+| Outline | fixed at RTL freeze | 221.40 um box, die area 49,018 um2, L of 36,763 um2 |
+| Vt mix by cell count | SLVT <= 28%, RVT >= 30% | SLVT 7.2%, RVT 64.3%; flip-flops and clock tree RVT |
+| Signal layers | M1 to M7; M8, M9 power | routed on M1 to M7, grid to M9 |
+| Static IR drop | <= 2% per rail | 1.45% (10.2 mV), an estimate (typical-only SRAM views) |
+| Clock slew at the typical corner | <= 60 ps | 22.4 ps |
+| Notch | nothing of the block in it | GDS and LEF checks pass |
+| Scan | full scan | 8 chains: 7 x 1,813 clk flops, 83 reg_clk flops; shift simulation passes |
+| Reset | no control output unknown after reset | four-state check passes on RTL and final netlist |
+| Size | about 50,000 placed cells (estimate) | 100,907 placed at K = 6, about twice the estimate |
+| Bench coverage and mutants | sign-off bars | 100% lines, 99.8% branches; mutants 29 of 30, 20 of 20 in control logic |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
+
+## Status
+
+**Signed off: SIGNOFF PASS on run 006**
+
+Signed off by run 006 (commit bd8a728): SIGNOFF PASS with 28 checks
+passed and the rest not applicable with the command's reasons, and every own
+check of `make signoff` passing in the same run (scan shift, four-state
+reset, Vt mix, floorplan, clock report, abstract and GDS notch). The RTL is
+frozen at commit 2fbe6c8, with one change after the freeze (commit 719fb78,
+registering the FFT beat) that run 003's timing report called for.
+
+Open and known limits:
+
+- No row is pending in `signoff/pending`.
+- Power (72.1 mW) and the IR drop rest on the SRAMs' typical-only views and
+  on the requirements' SRAM power estimates, so both are estimates.
+- The size is about twice the requirements' estimate of 50,000 placed
+  cells, at K = 6, the smallest value that the architecture accepts
+  (`runs/001_sizing.rst`).
+- Three mutants of the draws examined are known weaknesses, listed in the
+  test plan (`doc/verification.rst`, Section 4): two that are believed
+  equivalent but whose proofs ended undecided (an update clock gate moved to
+  the falling edge, an extra delta load), and one saturation constant that
+  no test reaches yet.
+
+## Hand-off views
+
+`make views` writes every view into `build/views/` from the final layout:
+the GDS, the LEF abstract, Liberty timing models at SS, TT and FF, the final
+netlist with scan and a simulation netlist without physical-only cells, a
+SPEF for each sign-off corner, the standalone SDC of the functional and
+shift modes, and the Vt-mix report. The integration notes
+(`doc/integration.rst`) list each file with its source, and give the pins,
+supply straps, insertion delays, port budgets, resets and scan rules.
 
 ## Repository
 
@@ -56,8 +90,24 @@ Layout figures are run 005: RTL 719fb78, flow 28f27a7.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | the Tcl flow by stage and the project's own checks |
 | `tools/` | everything tied to the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | run table, run records and pictures |
+| `signoff/` | sign-off configuration and locked limits |
+| `runs/` | run table, run records, pictures and the recorded sign-off figures |
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks |
+| `make signoff` | rebuilds from a clean checkout to GDS and the hand-off views, runs the project's own checks and the whole sign-off, then times the views alone and writes the insertion report |
+| `make views` | every hand-off view into `build/views/` |
+| `make views-timing` | times the final layout from the views alone, beside the sign-off's slacks |
+| `make vt-report` | the Vt-mix report of the final layout |
+| `python3 model/gen_cases.py` | regenerates the bench programs and expected results |
+
+The flow runs at a fixed thread count (`THREADS`, 8 by default), at which it
+repeats exactly. CI runs `.ci/run`, which calls the test command:
+
+    make ci
 
 ## Tools needed
 
@@ -67,16 +117,3 @@ Layout figures are run 005: RTL 719fb78, flow 28f27a7.
   `tools/README.rst` names, with their versions and the step each runs.
 - OpenROAD, KLayout, Verilator and Python 3.11 for pictures, the GDS merge,
   the bench and the project's own checks.
-
-## Commands
-
-| Command | What it does |
-|---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, equivalence, the early sign-off and the floorplan check |
-| `make signoff` | rebuilds from a clean checkout to GDS and the hand-off views, and runs the whole sign-off and the project's own checks |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
-| `python3 model/gen_cases.py` | regenerates the bench programs and expected results |
-
-CI runs `.ci/run`, which calls the test command:
-
-    make ci
