@@ -236,7 +236,7 @@ less the flip-flop's setup time.
 6 Hand-off views
 ================
 
-The hand-off views of run 006 are written by ``make views`` into
+The hand-off views of run 007 (release 1.0) are written by ``make views`` into
 ``build/views/``, from the final stage of the layout (``build/flow/final/``).
 The table below lists each file with its source. The final database is
 ``pimc.odb`` of that stage, and ``pimc_views.sha256`` holds a checksum of
@@ -334,7 +334,7 @@ of the corner, the standalone SDC of the mode and the kit's Liberty, and no
 LEF or database of the flow. It writes the worst setup and hold slack of each
 session to ``build/views/timing/views_timing.rpt``, beside the slack of the
 sign-off run named by ``SIGNOFF_REPORT``, which must have read the same
-final DEF. The table below gives the figures of run 006.
+final DEF. The table below gives the figures of run 007.
 
 =====  ======  ======  ==========  =============
 Mode   Corner  Check   Views (ps)  Sign-off (ps)

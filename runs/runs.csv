@@ -38,3 +38,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 006,eco,22.5,0.0,18.0,0,0,14520,100907
 006,final,22.5,0.0,18.0,0,0,14520,100907
 006,signoff,21.8,0.0,18.0,,0,14381,100907
+007,synth,,,,,,12420,89956
+007,place,11.2,0.0,11.1,,,13887,94662
+007,cts,0.8,0.0,14.5,,,14230,97322
+007,route,22.9,0.0,18.0,0,0,14438,99898
+007,eco,22.5,0.0,18.0,0,0,14520,100907
+007,final,22.5,0.0,18.0,0,0,14520,100907
+007,signoff,21.8,0.0,18.0,,0,14381,100907

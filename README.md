@@ -9,17 +9,20 @@ divergence monitor that freezes adaptation and restores a checkpoint. It is
 one flat ASAP7 hard macro (top module `pimc`) with six SRAM macros, for a
 1.10592 GHz core clock at SS and a 245.76 MHz register port.
 
-![Routed layout](runs/006_route.png)
+![Routed layout](runs/007_route.png)
 
-The picture is the routed layout of run 006: an L-shaped outline of
+The picture is the released layout (release 1.0, run 007): an L-shaped outline of
 221.40 um whose northeast quarter is left to the neighbouring DPD block's
 SRAMs, with the six SRAMs at the outer edges and at the notch corner.
 
 ## Targets and measured results
 
-Every figure below comes from run 006 (record `runs/006_closure.rst`), made by
-`make signoff` in one go from a clean checkout of commit bd8a728. Bench
-figures come from the sign-off's bench check in the same run.
+Every figure below comes from run 007, the release run of version 1.0
+(record `runs/007_release_1_0.rst`), made by `make signoff` under the
+release bars in one go from a clean checkout of commit e5d4ef3. Bench
+figures come from the sign-off's bench check in the same run. The layout is
+byte for byte that of run 006 (`runs/006_closure.rst`, commit bd8a728), the
+closure run that recorded `runs/signoff.csv`.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -46,11 +49,12 @@ figures come from the sign-off's bench check in the same run.
 
 ## Status
 
-**Signed off: SIGNOFF PASS on run 006**
+**Release 1.0**, commit e5d4ef3 (release notes: `doc/release_notes.rst`)
 
-Signed off by run 006 (commit bd8a728): SIGNOFF PASS with 28 checks
-passed and the rest not applicable with the command's reasons, and every own
-check of `make signoff` passing in the same run (scan shift, four-state
+Signed off by run 007 (commit e5d4ef3): SIGNOFF PASS under the release
+bars, with 29 checks passed, the rest not applicable with the command's
+reasons, nothing open, the record within 2% of run 006's figures, and every
+own check of `make signoff` passing in the same run (scan shift, four-state
 reset, Vt mix, floorplan, clock report, abstract and GDS notch). The RTL is
 frozen at commit 2fbe6c8, with one change after the freeze (commit 719fb78,
 registering the FFT beat) that run 003's timing report called for.
@@ -78,6 +82,20 @@ SPEF for each sign-off corner, the standalone SDC of the functional and
 shift modes, and the Vt-mix report. The integration notes
 (`doc/integration.rst`) list each file with its source, and give the pins,
 supply straps, insertion delays, port budgets, resets and scan rules.
+`make views` empties `build/views/` first, so the report of `make
+views-timing` must be made after it.
+
+The Vt-mix report of the released layout (run 007) begins:
+
+    flavour      cells   share   area um2   share    leak TT uW   share    leak SS uW   share
+    RVT          64837   64.3%    10335.0   71.9%          8.12    8.5%        111.80   15.3%
+    LVT          28789   28.5%     3221.9   22.4%         21.86   22.8%        212.10   29.0%
+    SLVT          7281    7.2%      823.7    5.7%         65.91   68.7%        406.72   55.7%
+    total       100907  100.0%    14380.6  100.0%         95.90  100.0%        730.62  100.0%
+
+Flip-flops, clock gates and the clock tree are all RVT (13,800 cells). The
+leakage is read at TT (0.70 V, 25 C) and SS (0.63 V, 100 C) without an
+activity file; the six SRAMs add 773 uW by their typical view.
 
 ## Repository
 
