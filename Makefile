@@ -180,7 +180,7 @@ VIEW_MODES   := func shift
 views: $(FINAL_DB)
 	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_WORK)
-	for corner in $(VIEW_CORNERS); do cp $(FLOW_DIR)/final/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
+	cp $(FLOW_DIR)/final/$(TOP).spef $(VIEWS_DIR)/$(TOP).spef
 	@for mode in $(VIEW_MODES); do \
 	    echo "views: $$mode SDC"; \
 	    VIEW_MODE=$$mode VIEW_CORNER="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views_sdc.tcl) \
@@ -208,22 +208,25 @@ views: $(FINAL_DB)
 # Each session reads the simulation netlist, the SPEF and the standalone SDC
 # from the views, and the kit's Liberty; nothing of the flow. The report sets
 # the slack beside that of the sign-off run, which must have read the same
-# final DEF.
-VIEWS_TIMING_DIR := $(VIEWS_DIR)/timing
-TIMING_SESSIONS  := func_ss func_ff shift_ss shift_ff
+# final DEF. A TT figure that the sign-off report lacks is printed as such;
+# any other missing figure fails. The output lies beside the views, not in
+# them, so that make views keeps it.
+VIEWS_TIMING_DIR := build/views_timing
+TIMING_SESSIONS  := func_ss func_tt func_ff shift_ss shift_tt shift_ff
 SIGNOFF_REPORT   ?= build/signoff/full/report.json
 
 views-timing:
-	@for view in $(TOP)_sim.v $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_ss.spef $(TOP)_ff.spef; do \
+	@for view in $(TOP)_sim.v $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP).spef; do \
 	    test -f $(VIEWS_DIR)/$$view || { echo "views-timing: no $(VIEWS_DIR)/$$view, make views first"; exit 1; }; \
 	done
 	@rm -rf $(VIEWS_TIMING_DIR) && mkdir -p $(VIEWS_TIMING_DIR)
 	@for session in $(TIMING_SESSIONS); do \
 	    echo "views-timing: $$session"; \
-	    VIEW_MODE=$${session%_*} VIEW_CORNER=$${session#*_} VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views_timing.tcl) \
-	        > $(VIEWS_TIMING_DIR)/timing_$$session.log 2>&1 || { tail -30 $(VIEWS_TIMING_DIR)/timing_$$session.log; exit 1; }; \
+	    VIEW_MODE=$${session%_*} VIEW_CORNER=$${session#*_} VIEWS_DIR=$(VIEWS_DIR) VIEWS_TIMING_DIR=$(VIEWS_TIMING_DIR) \
+	        $(call LAYOUT,flow/views_timing.tcl) > $(VIEWS_TIMING_DIR)/timing_$$session.log 2>&1 \
+	        || { tail -30 $(VIEWS_TIMING_DIR)/timing_$$session.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/views_timing.py --signoff $(SIGNOFF_REPORT) --def $(FLOW_DIR)/final/$(TOP).def \
+	$(PYTHON) scripts/views_timing.py --signoff $(SIGNOFF_REPORT) --def $(FLOW_DIR)/final/$(TOP).def --optional-corners tt \
 	    $(foreach session,$(TIMING_SESSIONS),$(VIEWS_TIMING_DIR)/timing_$(session).tsv) > $(VIEWS_TIMING_DIR)/views_timing.rpt \
 	    || { cat $(VIEWS_TIMING_DIR)/views_timing.rpt; exit 1; }; cat $(VIEWS_TIMING_DIR)/views_timing.rpt
 

@@ -247,16 +247,16 @@ File                           Contents                                        M
 =============================  ==============================================  ==========================================
 ``pimc.gds``                   merged layout, notch empty                      final stage's merged GDS
 ``pimc.lef``                   abstract                                        final database
-``pimc_ss.lib``                timing model at SS (0.63 V, 100 C)              final database, SS SPEF, SS Liberty
-``pimc_tt.lib``                timing model at TT (0.70 V, 25 C)               final database, TT SPEF, TT Liberty
-``pimc_ff.lib``                timing model at FF (0.77 V, 0 C)                final database, FF SPEF, FF Liberty
+``pimc_ss.lib``                timing model at SS (0.63 V, 100 C)              final database, ``pimc.spef``, SS Liberty
+``pimc_tt.lib``                timing model at TT (0.70 V, 25 C)               final database, ``pimc.spef``, TT Liberty
+``pimc_ff.lib``                timing model at FF (0.77 V, 0 C)                final database, ``pimc.spef``, FF Liberty
 ``pimc.v``                     final netlist with scan, every instance,        final database
                                supply connections included
 ``pimc_sim.v``                 netlist for simulation and timing, without      final database
                                the fill and tap cells
-``pimc_ss.spef``               parasitics at SS                                final stage's extraction
-``pimc_tt.spef``               parasitics at TT                                final stage's extraction
-``pimc_ff.spef``               parasitics at FF                                final stage's extraction
+``pimc.spef``                  parasitics of the routed layout, one            final stage's extraction
+                               extraction with the kit's rules; serves SS,
+                               TT and FF
 ``pimc_func.sdc``              standalone constraints of the functional mode   ``constraints/pimc.sdc``, resolved on the
                                                                                final database at SS, TT and FF
 ``pimc_shift.sdc``             standalone constraints of the shift mode        ``constraints/pimc_shift.sdc``, resolved
@@ -321,29 +321,39 @@ without the sign-off installation, but it fits only this layout. The sign-off
 run picks the reference in each corner's session, so its pin can differ by
 corner, and port paths can differ from it by a few picoseconds.
 
-The kit has one set of extraction rules, so the three SPEF files hold the
-same extraction of the final stage, one for each corner that the sign-off
-times.
+The kit has one set of extraction rules, so one SPEF, ``pimc.spef``, holds
+the extraction of the final stage and serves every corner that the sign-off
+times: SS, TT and FF. With several corners in one session, read it once for
+each (``read_spef -corner``).
 
 6.4 Timing from the views
 -------------------------
 
 ``make views-timing`` times the final layout from the views alone, once for
-each mode at SS and at FF, in a session that reads ``pimc_sim.v``, the SPEF
-of the corner, the standalone SDC of the mode and the kit's Liberty, and no
-LEF or database of the flow. It writes the worst setup and hold slack of each
-session to ``build/views/timing/views_timing.rpt``, beside the slack of the
-sign-off run named by ``SIGNOFF_REPORT``, which must have read the same
-final DEF. The table below gives the figures of run 007.
+each mode at SS, TT and FF, in a session that reads ``pimc_sim.v``,
+``pimc.spef``, the standalone SDC of the mode and the kit's Liberty of the
+corner, and no LEF or database of the flow. It writes the worst setup and
+hold slack of each session to ``build/views_timing/views_timing.rpt``, beside
+the slack of the sign-off run named by ``SIGNOFF_REPORT``, which must have
+read the same final DEF. ``make views`` leaves that folder alone. A missing
+view, session table or SS or FF sign-off figure fails. Where the sign-off
+report has no TT slack, the TT rows are printed without it and the report
+says that they are not compared. The table below gives the figures of the
+layout of run 007: SS and FF as timed in run 007, TT from a rebuild of the
+same final DEF, against run 007's sign-off report.
 
 =====  ======  ======  ==========  =============
 Mode   Corner  Check   Views (ps)  Sign-off (ps)
 =====  ======  ======  ==========  =============
 func   SS      setup   22.5        21.8
+func   TT      setup   139.7       138.4
+func   TT      hold    30.3        28.8
 func   FF      hold    18.0        18.0
 shift  SS      setup   7,541.9     7,550.1
+shift  TT      setup   7,680.5     7,683.9
+shift  TT      hold    30.3        28.8
 shift  FF      hold    18.0        18.0
 =====  ======  ======  ==========  =============
 
-The shift-mode setup at SS ends on a port path of ``reg_clk``, whose
-reference pin differs from the sign-off's SS pin (Section 6.3).
+The shift-mode setup at SS and at TT ends on a port path, whose reference
+pin differs from the sign-off's pin at that corner (Section 6.3).

@@ -11,7 +11,7 @@ if {[llength $corners] != 1} { error "views: one corner a session, not $corners"
 
 read_db $::env(FLOW_DIR)/final/pimc.odb
 read_sdc $views_dir/work/pimc_model.sdc
-read_spef $views_dir/pimc_$corner.spef
+read_spef $views_dir/pimc.spef
 
 report_corner_slack views
 

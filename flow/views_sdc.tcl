@@ -9,10 +9,10 @@ set views_dir $::env(VIEWS_DIR)
 set source    [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
 
 # Every sign-off corner is loaded, so that the helper picks the register
-# nearest the mean arrival at all of them at once.
+# nearest the mean arrival at all of them at once. The one SPEF serves each.
 read_db $::env(FLOW_DIR)/final/pimc.odb
 foreach corner $corners {
-    read_spef -corner $corner $views_dir/pimc_$corner.spef
+    read_spef -corner $corner $views_dir/pimc.spef
 }
 set ::clock_tree_built 1
 read_sdc $source

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 set views_dir $::env(VIEWS_DIR)
+set out_dir   $::env(VIEWS_TIMING_DIR)
 set mode      $::env(VIEW_MODE)
 set corner    $::env(VIEW_CORNER)
 set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -40,12 +41,12 @@ foreach {- name} [regexp -all -inline {get_pins \{([^\}]*)\}} $text] {
 }
 
 read_sdc $sdc
-read_spef $views_dir/pimc_$corner.spef
+read_spef $views_dir/pimc.spef
 
 # ---------------------------------------------------------------------------
 # Worst ends
 # ---------------------------------------------------------------------------
-set table [open $views_dir/timing/timing_${mode}_$corner.tsv w]
+set table [open $out_dir/timing_${mode}_$corner.tsv w]
 puts $table "mode\tcorner\tcheck\tslack_ps\tendpoint"
 foreach {check delay} {setup max hold min} {
     set path {}

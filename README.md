@@ -77,13 +77,13 @@ Open and known limits:
 
 `make views` writes every view into `build/views/` from the final layout:
 the GDS, the LEF abstract, Liberty timing models at SS, TT and FF, the final
-netlist with scan and a simulation netlist without physical-only cells, a
-SPEF for each sign-off corner, the standalone SDC of the functional and
-shift modes, and the Vt-mix report. The integration notes
-(`doc/integration.rst`) list each file with its source, and give the pins,
-supply straps, insertion delays, port budgets, resets and scan rules.
-`make views` empties `build/views/` first, so the report of `make
-views-timing` must be made after it.
+netlist with scan and a simulation netlist without physical-only cells, one
+SPEF that serves every sign-off corner (the kit has one set of extraction
+rules), the standalone SDC of the functional and shift modes, and the
+Vt-mix report. The integration notes (`doc/integration.rst`) list each file
+with its source, and give the pins, supply straps, insertion delays, port
+budgets, resets and scan rules. `make views` empties `build/views/` first,
+but not `build/views_timing/`, where `make views-timing` writes its report.
 
 The Vt-mix report of the released layout (run 007) begins:
 
