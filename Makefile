@@ -22,10 +22,10 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route eco final views clock-report clock-report-fails insertion-report pictures equivalence early \
+.PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report pictures equivalence early \
         check-floorplan check-floorplan-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-xcheck-fails ci-vt-mix-fails signoff clean FORCE
+        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -272,6 +272,38 @@ check-gds-notch-fails:
 	    40/0 shape|40/2 label|FILLER_ASAP7_75t_R lies in the notch|50/0 reaches|4 faults)
 
 # ---------------------------------------------------------------------------
+# DRC over further draws of windows
+# ---------------------------------------------------------------------------
+# The sign-off's drc check runs the deck on a draw of the die's windows, and
+# --seed draws others. Each seed's run has a folder of its own; drc-windows
+# lists the windows that the runs drew, their union and those left out.
+DRC_SEEDS ?= 2 3 4
+DRC_CORES ?= 4
+DRC_RUNS  ?= build/signoff/full $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed_$(seed))
+
+.PHONY: drc-seeds drc-windows drc-windows-fails
+
+drc-seeds: $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed_$(seed)/report.json)
+
+build/signoff/drc_seed_%/report.json: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml --only drc --seed $* -j $(DRC_CORES) --out $(@D) > $(@D).log 2>&1 \
+	    || { tail -20 $(@D).log; exit 1; }
+	tail -3 $(@D).log
+
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(FLOW_DIR)/final/$(TOP).def $(DRC_RUNS)
+
+# The union must fail on a draw whose drc check failed, and on a clip that
+# names no single window.
+drc-windows-fails:
+	@mkdir -p $(VIEWS_TESTS)/drc_windows
+	$(KLAYOUT_PYTHON) tests/drc_windows_bad.py --out $(VIEWS_TESTS)/drc_windows
+	$(call must_fail,drc_windows_failed,$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(VIEWS_TESTS)/drc_windows/die.def \
+	    $(VIEWS_TESTS)/drc_windows/run_good $(VIEWS_TESTS)/drc_windows/run_failed,did not pass in)
+	$(call must_fail,drc_windows_split,$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(VIEWS_TESTS)/drc_windows/die.def \
+	    $(VIEWS_TESTS)/drc_windows/run_split,cut to no single window)
+
+# ---------------------------------------------------------------------------
 # Clock tree figures of the final layout
 # ---------------------------------------------------------------------------
 # One session for each mode and corner. The skew limit is the tree's own
@@ -384,7 +416,7 @@ vt-mix-fails:
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
 CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-abstract-fails \
-            scan-shift-fails xcheck-fails vt-mix-fails
+            scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails
 
 ci:
 	@passed=0; \
@@ -407,6 +439,7 @@ ci-check-abstract-fails: check-abstract-fails
 ci-scan-shift-fails: scan-shift-fails
 ci-xcheck-fails: xcheck-fails
 ci-vt-mix-fails: vt-mix-fails
+ci-drc-windows-fails: drc-windows-fails
 
 # The project's own checks of the final layout run first, since they take
 # minutes and the sign-off run most of an hour. SIGNOFF_ARGS passes more

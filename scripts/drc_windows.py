@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# drc_windows.py : union of the DRC windows of several sign-off draws
+# ---------------------------------------------------------------------------
+"""List the die windows that each sign-off DRC run checked, their union, and
+the windows that no run checked.
+
+Each argument is the output folder of one sign-off run with the drc check.
+The run's report.json gives the check's status and notes; its drc/ folder
+holds one GDS clip per window that the deck ran on. The die is split into
+tiles of about 10 um (23 x 23 on this die), and a clip's window is the tile
+that holds its centre. The script fails on a
+folder without a report, a drc check or clips, on a clip that it cannot
+read, and on a run whose drc check did not pass.
+"""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+from collections import Counter
+
+import klayout.db as kdb
+
+
+def die_box(path):
+    units = 1000.0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                values = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
+                xs, ys = values[0::2], values[1::2]
+                return min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units
+    sys.exit(f"drc_windows: no DIEAREA in {path}")
+
+
+def clip_tile(layout, cell, die, tile, halo=2.5):
+    """Window of a clip: the tile that its cut layers centre on.
+
+    Shapes are cut near the window, while long straps stay whole along
+    their length and the die's boundary is kept. Along each axis, a layer
+    no wider than a window and its halo was cut there. Weighted by their
+    extent, most such layers must centre in one tile, since slivers of
+    cells at the window's edge may centre in the next.
+    """
+    window = []
+    for axis in range(2):
+        tiles = Counter()
+        for index in layout.layer_indexes():
+            shapes = cell.shapes(index)
+            if not shapes.size():
+                continue
+            box = kdb.Region(shapes).bbox().to_dtype(layout.dbu)
+            start, end = (box.left, box.right) if axis == 0 else (box.bottom, box.top)
+            if end - start <= tile[axis] + halo:
+                tiles[math.floor(((start + end) / 2 - die[axis]) / tile[axis])] += end - start
+        if not tiles:
+            return None
+        (number, count), = tiles.most_common(1)
+        if count < 0.6 * sum(tiles.values()):
+            return None
+        window.append(number)
+    return tuple(window)
+
+
+def windows_of_run(folder, die, tile):
+    report = os.path.join(folder, "report.json")
+    if not os.path.isfile(report):
+        sys.exit(f"drc_windows: no report.json in {folder}")
+    with open(report) as handle:
+        data = json.load(handle)
+    check = data.get("checks", {}).get("drc")
+    if not check:
+        sys.exit(f"drc_windows: {report} has no drc check")
+    clips = sorted(name for name in os.listdir(os.path.join(folder, "drc"))
+                   if re.fullmatch(r"window\d+\.gds", name))
+    if not clips:
+        sys.exit(f"drc_windows: no window clips in {folder}/drc")
+    drawn = set()
+    for name in clips:
+        layout = kdb.Layout()
+        try:
+            layout.read(os.path.join(folder, "drc", name))
+        except RuntimeError as error:
+            sys.exit(f"drc_windows: {folder}/drc/{name}: {error}")
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            sys.exit(f"drc_windows: {folder}/drc/{name} has {len(tops)} top cells")
+        window = clip_tile(layout, tops[0], die, tile)
+        if window is None:
+            sys.exit(f"drc_windows: {folder}/drc/{name} was cut to no single window")
+        if window in drawn:
+            sys.exit(f"drc_windows: two clips of {folder}/drc fall on window {window}")
+        drawn.add(window)
+    return check, data.get("verdict", ""), len(clips), drawn
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="output folders of sign-off runs")
+    parser.add_argument("--def", dest="design", required=True, help="DEF of the layout, for the die")
+    parser.add_argument("--window", type=float, default=10.0, help="window size in um")
+    args = parser.parse_args()
+
+    die = die_box(args.design)
+    columns = math.ceil((die[2] - die[0]) / args.window - 1e-9)
+    rows = math.ceil((die[3] - die[1]) / args.window - 1e-9)
+    tile = ((die[2] - die[0]) / columns, (die[3] - die[1]) / rows)
+    every = {(column, row) for column in range(columns) for row in range(rows)}
+
+    union = set()
+    failed = []
+    print(f"{'run':<40} {'drc':<6} {'clips':>6} {'windows':>8} {'new':>5} {'union':>6}")
+    for folder in args.runs:
+        check, verdict, clips, drawn = windows_of_run(folder, die, tile)
+        outside = drawn - every
+        if outside:
+            sys.exit(f"drc_windows: {folder} has windows outside the die: {sorted(outside)[:3]}")
+        new = drawn - union
+        union |= drawn
+        print(f"{folder:<40} {check['status']:<6} {clips:>6} {len(drawn):>8} {len(new):>5} {len(union):>6}")
+        for note in check.get("notes", []):
+            if "windows" in note:
+                print(f"    note: {note}")
+        if check["status"] != "pass":
+            failed.append(folder)
+
+    left = sorted(every - union)
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um: {columns} x {rows} = {len(every)} windows of "
+          f"{tile[0]:.3f} x {tile[1]:.3f} um; {len(union)} drawn by at least one run, {len(left)} by none")
+    if left:
+        print("windows drawn by no run (column, row from the southwest corner):")
+        for start in range(0, len(left), 12):
+            print("    " + " ".join(f"({column},{row})" for column, row in left[start:start + 12]))
+    if failed:
+        sys.exit(f"drc_windows: the drc check did not pass in {', '.join(failed)}")
+
+
+if __name__ == "__main__":
+    main()
