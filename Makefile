@@ -394,6 +394,26 @@ vt-report: $(FINAL_DB)
 	$(PYTHON) scripts/vt_mix.py --check --report $(VT_REPORT) --leakage $(VT_LEAKAGE) \
 	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(FLOW_DIR)/final/$(TOP).def
 
+# Leakage of the final layout by unit and cell class, and the cells of each
+# flavour binned by their worst setup slack in each mode at SS. The slack
+# sessions take one mode and one corner each.
+LEAKAGE_DIR    := $(FLOW_DIR)/final/leakage
+LEAKAGE_REPORT := $(LEAKAGE_DIR)/leakage_report.rpt
+SLACK_MODES    := func shift
+
+leakage-report: vt-report
+	@mkdir -p $(LEAKAGE_DIR)
+	@for mode in $(SLACK_MODES); do \
+	    echo "leakage-report: $$mode slack at SS"; \
+	    SLACK_MODE=$$mode VIEW_CORNER=ss SLACK_DB=$(FINAL_DB) SLACK_SPEF=$(FLOW_DIR)/final/$(TOP).spef \
+	        SLACK_TABLE=$(LEAKAGE_DIR)/slack_$${mode}_ss.tsv $(call LAYOUT,flow/cell_slack.tcl) \
+	        > $(LEAKAGE_DIR)/slack_$$mode.log 2>&1 || { tail -30 $(LEAKAGE_DIR)/slack_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/leakage_report.py $(FLOW_DIR)/final/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    --leakage $(VT_LEAKAGE) $(foreach mode,$(SLACK_MODES),--slack $(LEAKAGE_DIR)/slack_$(mode)_ss.tsv) \
+	    --report $(LEAKAGE_REPORT) --cells $(LEAKAGE_DIR)/cells.tsv > /dev/null
+	cat $(LEAKAGE_REPORT)
+
 # The check must pass the good case and fail each bad one on its own fault:
 # an LVT flip-flop, SLVT over its share and RVT under its own.
 VT_CASES     := vt_good:met vt_lvt_flop:.*not.RVT vt_slvt_over:SLVT.[0-9.]*%.over vt_rvt_under:.*RVT.[0-9.]*%.under
