@@ -142,11 +142,32 @@ $(ECO_DB): $(STAMPS)/eco
 	$(PYTHON) scripts/vt_mix.py --check --stage eco $(@D)/$(TOP).def > $(@D)/vt_mix.rpt \
 	    || { cat $(@D)/vt_mix.rpt; exit 1; }; cat $(@D)/vt_mix.rpt
 
-$(STAMPS)/final: $(ECO_DB) FORCE
-	$(call stamp,$(FLOW_DIR)/eco/$(TOP).def $(LATE_COMMON) flow/final.tcl flow/gds_merge.py,)
+# The recovery stage moves cells to slower threshold voltages where the
+# slack of both modes allows, on the ECO stage's wires. It times them on the
+# open extractor's parasitics, which match the sign-off's.
+RECOVER_DB := $(FLOW_DIR)/recover/$(TOP).odb
+
+$(STAMPS)/recover: $(ECO_DB) FORCE
+	$(call stamp,$(FLOW_DIR)/eco/$(TOP).def $(LATE_COMMON) flow/extract.tcl flow/recover.tcl,$(ECO_PARASITICS) $(ECO_CORNERS))
+
+$(RECOVER_DB): $(STAMPS)/recover
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$(FLOW_DIR)/eco/$(TOP).def EXTRACT_SPEF=$(@D)/eco.spef FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	    || { tail -30 $(@D)/extract.log; exit 1; }
+	$(call LAYOUT,flow/recover.tcl) > $(@D)/recover.log 2>&1 || { tail -30 $(@D)/recover.log; exit 1; }
+	grep '^recover:' $(@D)/recover.log
+	$(PYTHON) scripts/vt_mix.py --check --stage recover $(@D)/$(TOP).def > $(@D)/vt_mix.rpt \
+	    || { cat $(@D)/vt_mix.rpt; exit 1; }; cat $(@D)/vt_mix.rpt
+
+$(STAMPS)/final: $(RECOVER_DB) FORCE
+	$(call stamp,$(FLOW_DIR)/recover/$(TOP).def $(LATE_COMMON) flow/extract.tcl flow/final.tcl flow/gds_merge.py,)
 
 $(FINAL_DB): $(STAMPS)/final
 	@mkdir -p $(@D)
+	EXTRACT_DEF=$(FLOW_DIR)/recover/$(TOP).def EXTRACT_SPEF=$(@D)/$(TOP).spef FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	    || { tail -30 $(@D)/extract.log; exit 1; }
 	$(call LAYOUT,flow/final.tcl) > $(@D)/final.log 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
 	$(PYTHON) scripts/vt_mix.py --check --stage final $(@D)/$(TOP).def > $(@D)/vt_mix.rpt \
 	    || { cat $(@D)/vt_mix.rpt; exit 1; }; cat $(@D)/vt_mix.rpt
@@ -159,13 +180,14 @@ $(FINAL_DB): $(STAMPS)/final
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+recover: $(RECOVER_DB)
 final: $(FINAL_DB)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # Every view comes from the final stage. The kit has one set of extraction
-# rules, so the SPEF of each sign-off corner is the final extraction. The
+# rules, so one SPEF, the final extraction, serves every sign-off corner. The
 # standalone SDC of each mode is resolved with all three corners loaded.
 # Each corner's timing model is written in a session of its own, from the
 # functional SDC without the driving cells, which name the slow library.
@@ -362,6 +384,13 @@ equivalence: $(PLACE_DB)
 	$(call EQUIVALENCE_JOB,$(FLOW_DIR)/place/$(TOP).v,$(EQUIVALENCE_DIR))
 	$(call EQUIVALENCE,$(EQUIVALENCE_DIR))
 
+# The final netlist against the RTL, with the same settings as the placed one
+EQUIVALENCE_FINAL_DIR := $(FLOW_DIR)/equivalence_final
+
+equivalence-final: $(FINAL_DB)
+	$(call EQUIVALENCE_JOB,$(FLOW_DIR)/final/$(TOP).v,$(EQUIVALENCE_FINAL_DIR))
+	$(call EQUIVALENCE,$(EQUIVALENCE_FINAL_DIR))
+
 early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def
 
@@ -377,7 +406,7 @@ check-floorplan-fails:
 	else echo "check-floorplan-fails: the bad placement failed, as it must"; fi
 
 vt-mix:
-	@for stage in synth place cts route final; do \
+	@for stage in synth place cts route eco recover final; do \
 	    test -f $(FLOW_DIR)/$$stage/vt_mix.rpt && cat $(FLOW_DIR)/$$stage/vt_mix.rpt; done; true
 
 # Vt mix of the final layout by class and region, with the leakage of each

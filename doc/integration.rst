@@ -254,14 +254,15 @@ File                           Contents                                        M
                                supply connections included
 ``pimc_sim.v``                 netlist for simulation and timing, without      final database
                                the fill and tap cells
-``pimc.spef``                  parasitics of the routed layout, one            final stage's extraction
+``pimc.spef``                  parasitics of the routed layout, one            open extractor on the final layout
                                extraction with the kit's rules; serves SS,
                                TT and FF
 ``pimc_func.sdc``              standalone constraints of the functional mode   ``constraints/pimc.sdc``, resolved on the
                                                                                final database at SS, TT and FF
 ``pimc_shift.sdc``             standalone constraints of the shift mode        ``constraints/pimc_shift.sdc``, resolved
                                                                                on the final database at SS, TT and FF
-``pimc_vt_mix.rpt``            threshold-voltage mix of the final layout       final stage, by ``make vt-report``
+``pimc_vt_mix.rpt``            threshold-voltage mix and leakage of the final  final stage, by ``make vt-report``
+                               layout
 =============================  ==============================================  ==========================================
 
 Every file is made by ``make views``, which then runs ``make check-abstract``.
@@ -321,10 +322,12 @@ without the sign-off installation, but it fits only this layout. The sign-off
 run picks the reference in each corner's session, so its pin can differ by
 corner, and port paths can differ from it by a few picoseconds.
 
-The kit has one set of extraction rules, so one SPEF, ``pimc.spef``, holds
-the extraction of the final stage and serves every corner that the sign-off
-times: SS, TT and FF. With several corners in one session, read it once for
-each (``read_spef -corner``).
+The kit has one set of extraction rules, so one SPEF, ``pimc.spef``, serves
+every corner that the sign-off times: SS, TT and FF. With several corners in
+one session, read it once for each (``read_spef -corner``). It is made by
+OpenROAD's extractor with the kit's rules and the kit's via resistances on
+the cut layers, as the sign-off extracts. The layout tool's own extraction
+read port paths up to 10 ps better than the sign-off.
 
 6.4 Timing from the views
 -------------------------

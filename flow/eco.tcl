@@ -52,8 +52,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-unset_dont_use $slvt_cells
-set_dont_use $barred_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -8,14 +8,19 @@ source flow/reports.tcl
 set stage_dir $::env(FLOW_DIR)/final
 file mkdir $stage_dir
 
-read_db $::env(FLOW_DIR)/eco/pimc.odb
+# The SPEF comes from the open extractor, run on the recovery stage's DEF,
+# whose wires this stage keeps. It is read before the constraints, whose
+# port budgets follow the tree's mean arrival.
+read_db $::env(FLOW_DIR)/recover/pimc.odb
+foreach corner $corners {
+    read_spef -corner $corner $stage_dir/pimc.spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-# Written before extraction, which drops the router's patches.
 check_placement -verbose
 layout_routing_check $stage_dir/drc.rpt
 
@@ -25,15 +30,8 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $filler_cells] $stage_di
 write_sdc     $stage_dir/pimc.sdc
 
 # ---------------------------------------------------------------------------
-# Parasitics and timing
+# Timing
 # ---------------------------------------------------------------------------
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/pimc.spef
-foreach corner $corners {
-    read_spef -corner $corner $stage_dir/pimc.spef
-}
-
 report_design_area
 report_corner_slack final
 report_tns -digits 1

@@ -31,9 +31,9 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the global routes, with the routes of the touched nets redone.
-# SLVT is free from here on, as the Vt mix has room to spare.
-unset_dont_use $slvt_cells
-set_dont_use $barred_cells
+# SLVT stays barred: with it free, this repair moved some 7,000 cells to
+# SLVT, over half of the block's hot leakage, for a miss that RVT and LVT
+# close too.
 
 global_route -start_incremental
 repair_design

@@ -73,3 +73,12 @@ set hold_margin         15
 # Setup slack aimed at by the repairs from the clock tree on, in ps, since
 # the sign-off's extraction read a few ps worse than the flow's
 set setup_margin        10
+
+# ---------------------------------------------------------------------------
+# Leakage recovery on the routed design
+# ---------------------------------------------------------------------------
+# Slack margins of the passes in ps, the setup slack that every pass keeps,
+# and the least hold slack that the stage accepts
+set recover_margins       {150 100 70 50 35 25}
+set recover_setup_target  10
+set recover_hold_floor    0

@@ -52,7 +52,7 @@ foreach corner $corners {
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
                   DFFHQN*_ASAP7_75t_L SDFH*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL}
 
-# SLVT is freed only for timing repair after global placement.
+# SLVT is freed only for timing repair at placement and at the clock tree.
 set slvt_cells {*_ASAP7_75t_SL}
 
 set_dont_use [concat $barred_cells $slvt_cells]
