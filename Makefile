@@ -502,6 +502,8 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory leakage-report
+	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LOG=$(FLOW_DIR)/place/place.log
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-netlist CHECK_NETLIST=$(FINAL_NETLIST)
