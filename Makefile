@@ -313,7 +313,8 @@ build/signoff/drc_seed_%/report.json: $(FINAL_GDS)
 	tail -3 $(@D).log
 
 drc-windows:
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(FLOW_DIR)/final/$(TOP).def $(DRC_RUNS)
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(FLOW_DIR)/final/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    $(DRC_RUNS)
 
 # The union must fail on a draw whose drc check failed, and on a clip that
 # names no single window.

@@ -24,6 +24,8 @@ from collections import Counter
 
 import klayout.db as kdb
 
+import vt_mix
+
 
 def die_box(path):
     units = 1000.0
@@ -99,11 +101,33 @@ def windows_of_run(folder, die, tile):
     return check, data.get("verdict", ""), len(clips), drawn
 
 
+def tile_contents(design, lefs, die, tile, columns, rows):
+    """Tiles that hold a standard cell (fill and taps too), and those that an SRAM overlaps."""
+    masters = vt_mix.read_lefs(lefs)
+    layout = vt_mix.Layout(design, False)
+    cells, macros = set(), set()
+    for name, (master, place) in layout.components.items():
+        if master not in masters:
+            sys.exit(f"drc_windows: no LEF for {master} of {name}")
+        if place is None:
+            continue
+        width, height = masters[master]["size"]
+        found = cells if vt_mix.CELL.match(master) else macros
+        first = (math.floor((place[0] - die[0]) / tile[0]), math.floor((place[1] - die[1]) / tile[1]))
+        last = (math.floor((place[0] + width - die[0] - 1e-6) / tile[0]),
+                math.floor((place[1] + height - die[1] - 1e-6) / tile[1]))
+        for column in range(max(first[0], 0), min(last[0], columns - 1) + 1):
+            for row in range(max(first[1], 0), min(last[1], rows - 1) + 1):
+                found.add((column, row))
+    return cells, macros
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs")
     parser.add_argument("--def", dest="design", required=True, help="DEF of the layout, for the die")
     parser.add_argument("--window", type=float, default=10.0, help="window size in um")
+    parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, to say what an undrawn window holds")
     args = parser.parse_args()
 
     die = die_box(args.design)
@@ -132,7 +156,25 @@ def main():
     left = sorted(every - union)
     print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um: {columns} x {rows} = {len(every)} windows of "
           f"{tile[0]:.3f} x {tile[1]:.3f} um; {len(union)} drawn by at least one run, {len(left)} by none")
-    if left:
+    if left and args.lef:
+        cells, macros = tile_contents(args.design, args.lef, die, tile, columns, rows)
+        half = ((die[2] - die[0]) / 2, (die[3] - die[1]) / 2)
+        reasons = {}
+        for column, row in left:
+            if column * tile[0] >= half[0] and row * tile[1] >= half[1]:
+                reasons[column, row] = "lie in the notch, which holds nothing of the block"
+            elif (column, row) not in cells and (column, row) in macros:
+                reasons[column, row] = "hold an SRAM and no standard cell"
+            elif (column, row) not in cells:
+                reasons[column, row] = "hold no cell (die margin)"
+            else:
+                reasons[column, row] = "hold standard cells"
+        for reason in sorted(set(reasons.values())):
+            windows = [window for window in left if reasons[window] == reason]
+            print(f"{len(windows)} windows drawn by no run {reason}:")
+            for start in range(0, len(windows), 12):
+                print("    " + " ".join(f"({column},{row})" for column, row in windows[start:start + 12]))
+    elif left:
         print("windows drawn by no run (column, row from the southwest corner):")
         for start in range(0, len(left), 12):
             print("    " + " ".join(f"({column},{row})" for column, row in left[start:start + 12]))
