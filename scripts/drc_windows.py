@@ -9,7 +9,8 @@ Each argument is the output folder of one sign-off run with the drc check.
 The run's report.json gives the check's status and notes; its drc/ folder
 holds one GDS clip per window that the deck ran on. The die is split into
 tiles of about 10 um (23 x 23 on this die), and a clip's window is the tile
-that holds its centre. The script fails on a
+that holds its centre. A clip that holds only slivers of cells names no
+window for sure, and is counted as drawing none. The script fails on a
 folder without a report, a drc check or clips, on a clip that it cannot
 read, and on a run whose drc check did not pass.
 """
@@ -40,16 +41,19 @@ def die_box(path):
     sys.exit(f"drc_windows: no DIEAREA in {path}")
 
 
-def clip_tile(layout, cell, die, tile, halo=2.5):
+def clip_tile(layout, cell, die, tile, halo=2.5, least=2.0):
     """Window of a clip: the tile that its cut layers centre on.
 
     Shapes are cut near the window, while long straps stay whole along
     their length and the die's boundary is kept. Along each axis, a layer
     no wider than a window and its halo was cut there. Weighted by their
     extent, most such layers must centre in one tile, since slivers of
-    cells at the window's edge may centre in the next.
+    cells at the window's edge may centre in the next. A clip whose cut
+    layers all span under two microns holds slivers only, which place it
+    in no window for sure; it is returned as "sliver".
     """
     window = []
+    widest = 0.0
     for axis in range(2):
         tiles = Counter()
         for index in layout.layer_indexes():
@@ -60,13 +64,14 @@ def clip_tile(layout, cell, die, tile, halo=2.5):
             start, end = (box.left, box.right) if axis == 0 else (box.bottom, box.top)
             if end - start <= tile[axis] + halo:
                 tiles[math.floor(((start + end) / 2 - die[axis]) / tile[axis])] += end - start
+                widest = max(widest, end - start)
         if not tiles:
             return None
         (number, count), = tiles.most_common(1)
         if count < 0.6 * sum(tiles.values()):
             return None
         window.append(number)
-    return tuple(window)
+    return "sliver" if widest < least else tuple(window)
 
 
 def windows_of_run(folder, die, tile):
@@ -83,6 +88,7 @@ def windows_of_run(folder, die, tile):
     if not clips:
         sys.exit(f"drc_windows: no window clips in {folder}/drc")
     drawn = set()
+    slivers = 0
     for name in clips:
         layout = kdb.Layout()
         try:
@@ -95,10 +101,13 @@ def windows_of_run(folder, die, tile):
         window = clip_tile(layout, tops[0], die, tile)
         if window is None:
             sys.exit(f"drc_windows: {folder}/drc/{name} was cut to no single window")
+        if window == "sliver":
+            slivers += 1
+            continue
         if window in drawn:
             sys.exit(f"drc_windows: two clips of {folder}/drc fall on window {window}")
         drawn.add(window)
-    return check, data.get("verdict", ""), len(clips), drawn
+    return check, data.get("verdict", ""), len(clips), slivers, drawn
 
 
 def tile_contents(design, lefs, die, tile, columns, rows):
@@ -138,15 +147,15 @@ def main():
 
     union = set()
     failed = []
-    print(f"{'run':<40} {'drc':<6} {'clips':>6} {'windows':>8} {'new':>5} {'union':>6}")
+    print(f"{'run':<40} {'drc':<6} {'clips':>6} {'slivers':>8} {'windows':>8} {'new':>5} {'union':>6}")
     for folder in args.runs:
-        check, verdict, clips, drawn = windows_of_run(folder, die, tile)
+        check, verdict, clips, slivers, drawn = windows_of_run(folder, die, tile)
         outside = drawn - every
         if outside:
             sys.exit(f"drc_windows: {folder} has windows outside the die: {sorted(outside)[:3]}")
         new = drawn - union
         union |= drawn
-        print(f"{folder:<40} {check['status']:<6} {clips:>6} {len(drawn):>8} {len(new):>5} {len(union):>6}")
+        print(f"{folder:<40} {check['status']:<6} {clips:>6} {slivers:>8} {len(drawn):>8} {len(new):>5} {len(union):>6}")
         for note in check.get("notes", []):
             if "windows" in note:
                 print(f"    note: {note}")
