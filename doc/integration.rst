@@ -126,30 +126,34 @@ The chip's clock tree must treat each clock pin of the macro as one sink
 whose insertion delay is the mean given below, so that the edge reaches the
 macro's registers together with the chip's own. The table gives the arrival
 of the rising edge at the sinks in ps, counted from the macro's clock pin.
-It was measured on the final layout of run 006 with its extracted
-parasitics, the functional constraints and propagated clocks, one corner to
-a session. Each arrival is taken midway between the early and the late
-arrival, as the port budgets take it.
+It was measured on the final layout of release 1.1 (run 009) with the
+extraction that the sign-off reads, the functional constraints and
+propagated clocks, one corner to a session. Each arrival is taken midway
+between the early and the late arrival, as the port budgets take it.
 
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 Clock        Sinks                     Count   SS min   SS mean  SS max   FF min   FF mean  FF max
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
-``clk``      flip-flops, ungated       5,295   362.8    369.3    384.1    192.4    199.3    207.1
-``clk``      flip-flops behind a gate  7,396   364.4    373.2    381.3    193.7    202.1    211.0
-``clk``      SRAM clock pins           6       384.9    390.1    393.8    207.1    210.5    215.0
-``clk``      all sinks                 12,697  362.8    371.5    393.8    192.4    200.9    215.0
-``reg_clk``  flip-flops, ungated       83      84.9     85.8     86.4     44.9     45.6     46.0
+``clk``      flip-flops, ungated       5,295   372.2    377.6    389.2    199.0    205.5    212.7
+``clk``      flip-flops behind a gate  7,396   371.6    380.3    388.0    198.9    207.5    216.2
+``clk``      SRAM clock pins           6       394.6    398.2    400.8    213.9    216.5    220.5
+``clk``      all sinks                 12,697  371.6    379.2    400.8    198.9    206.7    220.5
+``reg_clk``  flip-flops, ungated       83      84.8     85.6     86.2     44.9     45.5     46.0
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
+
+The clock tree is that of release 1.0. Release 1.0's table, measured on the
+layout tool's own extraction, read about 8 ps less at SS and 6 ps less at
+FF.
 
 The sinks are the clock pins of every flip-flop, on ungated branches and
 behind the 42 clock gates, and of the six SRAMs. The clock gates pass the
 clock on and are part of the tree, so they are not sinks. No ``reg_clk``
 branch is gated. The spread from minimum to maximum is the macro's own skew,
-31.0 ps for ``clk`` at SS. The port budgets count from the mean over the
+29.2 ps for ``clk`` at SS. The port budgets count from the mean over the
 flip-flops alone, which differs from the mean over all sinks by less than
 0.1 ps. The shift mode has the same tree and the same arrivals. The flow's
 clock report gives the late arrival, with the 5% late derate, and so reads
-higher (398.2 ps mean for ``clk`` at SS). ``make insertion-report`` repeats
+higher (406.2 ps mean for ``clk`` at SS). ``make insertion-report`` repeats
 the measurement and writes one table a corner beside the final layout.
 
 4.3 Port budgets
@@ -236,7 +240,7 @@ less the flip-flop's setup time.
 6 Hand-off views
 ================
 
-The hand-off views of run 007 (release 1.0) are written by ``make views`` into
+The hand-off views of release 1.1 (run 010) are written by ``make views`` into
 ``build/views/``, from the final stage of the layout (``build/flow/final/``).
 The table below lists each file with its source. The final database is
 ``pimc.odb`` of that stage, and ``pimc_views.sha256`` holds a checksum of
@@ -342,21 +346,21 @@ read the same final DEF. ``make views`` leaves that folder alone. A missing
 view, session table or SS or FF sign-off figure fails. Where the sign-off
 report has no TT slack, the TT rows are printed without it and the report
 says that they are not compared. The table below gives the figures of the
-layout of run 007: SS and FF as timed in run 007, TT from a rebuild of the
-same final DEF, against run 007's sign-off report.
+release 1.1 layout, timed in run 009 against that run's sign-off report.
 
 =====  ======  ======  ==========  =============
 Mode   Corner  Check   Views (ps)  Sign-off (ps)
 =====  ======  ======  ==========  =============
-func   SS      setup   22.5        21.8
-func   TT      setup   139.7       138.4
-func   TT      hold    30.3        28.8
-func   FF      hold    18.0        18.0
-shift  SS      setup   7,541.9     7,550.1
-shift  TT      setup   7,680.5     7,683.9
-shift  TT      hold    30.3        28.8
-shift  FF      hold    18.0        18.0
+func   SS      setup   9.8         9.9
+func   SS      hold    52.5        52.4
+func   TT      setup   131.9       131.5
+func   TT      hold    30.3        30.5
+func   FF      hold    17.9        17.9
+shift  SS      setup   7,466.7     7,466.9
+shift  TT      setup   7,631.4     7,631.1
+shift  FF      hold    17.9        17.9
 =====  ======  ======  ==========  =============
 
-The shift-mode setup at SS and at TT ends on a port path, whose reference
-pin differs from the sign-off's pin at that corner (Section 6.3).
+Every row is within 0.4 ps of the sign-off, since both read the same
+extraction. With the layout tool's own extraction, release 1.0's views read
+a shift-mode port path 8.2 ps apart from the sign-off.

@@ -6,7 +6,89 @@
 PIMC Uplink PIM Canceller: Releases
 ======================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 cuts the hot leakage of the macro. It holds the RTL, bench,
+constraints and flow of commit 9c6457b. The RTL, the bench and the
+constraints are those of release 1.0; the layout is the same, byte for
+byte, as that of run 009.
+
+1.1 What changed
+----------------
+
+* SLVT stays barred at the global-route repair and the ECO round. Release
+  1.0's global-route repair had moved some 7,000 cells to SLVT, over half
+  of the block's leakage at SS, for a miss that RVT and LVT close too.
+* A recovery stage on the routed design moves SLVT and LVT cells one
+  flavour slower wherever the slack of both modes allows, timing setup at
+  SS and hold at SS and FF after every pass. No wire changes.
+* The recovery and final stages time on OpenROAD's extraction with the
+  kit's rules and via resistances, which matches the sign-off's. The views'
+  SPEF is that extraction, delivered once for all three corners
+  (``pimc.spef``), and the timing from the views is within 0.4 ps of the
+  sign-off in every mode and corner, TT included.
+* New reports and checks: ``make leakage-report`` (leakage by unit and cell
+  class, cells binned by slack), ``make equivalence-final`` (the final
+  netlist proved equal to the RTL), and ``make drc-seeds`` with ``make
+  drc-windows`` (the sign-off's DRC over further draws of windows).
+
+The record of the recovery work is ``runs/008_leakage.rst``.
+
+1.2 What was run
+----------------
+
+The release run (run 010, record ``runs/010_release_1_1.rst``) cloned commit
+9c6457b into a clean folder beside the locked limits and ran, in one go:
+
+.. code-block:: text
+
+   THREADS=8 make signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--release
+   THREADS=8 make views
+
+The sign-off ended SIGNOFF PASS (29 checks passed, the rest not applicable,
+nothing open), with its record check within 2% of the figures of run 009.
+The DRC check was run again with further seeds on the same layout.
+
+=====================================  =====================  =====================
+Figure                                 Release 1.0 (run 007)  Release 1.1 (run 010)
+=====================================  =====================  =====================
+Setup at SS, functional mode           +21.8 ps               +9.9 ps
+Hold, worst corner (FF)                +18.0 ps               +17.9 ps
+Clock slew at TT, skew                 22.4 ps, 18.9 ps       22.4 ps, 17.6 ps
+Static IR drop                         1.45% (10.2 mV)        1.45% (10.2 mV)
+Power (workload, TT)                   72.1 mW                71.7 mW
+Standard-cell leakage at SS            730.6 uW               274.8 uW
+Standard-cell leakage at TT            95.9 uW                24.8 uW
+Vt mix by cell count                   SLVT 7.2%, RVT 64.3%   SLVT 0.1%, RVT 83.6%
+Placed cells                           100,907                101,123
+Die area (L of 36,763 um2)             49,018 um2             49,018 um2
+Throughput, latency, freeze            9, 16 and 2 cycles     9, 16 and 2 cycles
+Mutants (all modules, control logic)   29 of 30, 20 of 20     29 of 30, 20 of 20
+=====================================  =====================  =====================
+
+1.3 What was not run
+--------------------
+
+* No silicon or chip-level timing. The Liberty models of the views are
+  written at SS, TT and FF, but only the flat netlist is timed from the
+  views, not the models themselves.
+* No LVS against transistor-level cell netlists, no antenna check, no
+  dynamic IR drop or electromigration analysis and no ATPG, as in 1.0.
+* The sign-off's DRC deck ran on a draw of the die's windows; the union of
+  the further draws, and the windows that no draw reached, are in the
+  release record.
+
+1.4 Known limits
+----------------
+
+* The limits of release 1.0 (Section 2.3) stand.
+* The recovery leaves the critical paths with about 10 ps of setup slack at
+  SS, against 21.8 ps in release 1.0.
+* The recovery is greedy and moves back more cells than it must; 5,859 LVT
+  cells with over 50 ps of slack stay LVT (run 008, Section 4).
+
+2 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the ``pimc`` hard macro. It holds the
@@ -14,7 +96,7 @@ RTL, constraints and flow of commit e5d4ef3. The RTL is that of the freeze
 (commit 2fbe6c8) with the registered FFT beat of commit 719fb78, and the
 layout is the same, byte for byte, as that of runs 005 and 006.
 
-1.1 What was run
+2.1 What was run
 ----------------
 
 The release run (run 007, record ``runs/007_release_1_0.rst``) cloned commit
@@ -51,7 +133,7 @@ Throughput, latency, freeze            9, 16 and 2 cycles
 Mutants (all modules, control logic)   29 of 30, 20 of 20
 =====================================  ===============================
 
-1.2 What was not run
+2.2 What was not run
 --------------------
 
 * No silicon or chip-level timing: the views were timed alone, not in the
@@ -62,7 +144,7 @@ Mutants (all modules, control logic)   29 of 30, 20 of 20
 * No dynamic IR drop or electromigration analysis.
 * No ATPG: the scan chains are checked by a shift simulation only.
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 * Power and IR drop rest on the SRAMs' typical-only views and the

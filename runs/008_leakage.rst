@@ -163,8 +163,8 @@ on or beside a path that failed, so some that could go stay.
 * A clock tree of lower insertion delay. The tree is 398 ps deep at SS in
   seven levels, and the 5% derate costs each path a tenth of the unshared
   part. On the two worst reg-to-reg paths of attempt A the unshared part was
-  about 110 ps (CRPR credit 36.3 ps) and 290 ps (13.2 ps), about 11 and
-  29 ps. One level less would give back some 5 ps on such paths. The target
+  about 100 ps (CRPR credit 36.3 ps) and 265 ps (13.2 ps), about 10 and
+  27 ps. One level less would give back some 5 ps on such paths. The target
   was met by 236 uW without it, and a new tree would move every clock, skew
   and hold figure of the release, so it was not built.
 * Sizing up in a cell's own flavour. After the recovery 147 SLVT cells

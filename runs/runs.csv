@@ -54,3 +54,12 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 009,recover,10.2,0.0,17.9,0,0,14552,101123
 009,final,10.2,0.0,17.9,0,0,14552,101123
 009,signoff,9.9,0.0,17.9,,0,14413,101123
+010,synth,,,,,,12420,89956
+010,place,11.2,0.0,11.1,,,13887,94662
+010,cts,0.8,0.0,14.5,,,14230,97322
+010,groute,15.6,0.0,15.0,0,,,
+010,route,19.0,0.0,18.0,0,0,14474,100166
+010,eco,18.9,0.0,18.0,0,0,14552,101123
+010,recover,10.2,0.0,17.9,0,0,14552,101123
+010,final,10.2,0.0,17.9,0,0,14552,101123
+010,signoff,9.9,0.0,17.9,,0,14413,101123
