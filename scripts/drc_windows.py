@@ -111,24 +111,29 @@ def windows_of_run(folder, die, tile):
 
 
 def tile_contents(design, lefs, die, tile, columns, rows):
-    """Tiles that hold a standard cell (fill and taps too), and those that an SRAM overlaps."""
+    """Tiles that hold a logic cell, a fill or tap cell, and an SRAM."""
     masters = vt_mix.read_lefs(lefs)
     layout = vt_mix.Layout(design, False)
-    cells, macros = set(), set()
+    cells, physical, macros = set(), set(), set()
     for name, (master, place) in layout.components.items():
         if master not in masters:
             sys.exit(f"drc_windows: no LEF for {master} of {name}")
         if place is None:
             continue
         width, height = masters[master]["size"]
-        found = cells if vt_mix.CELL.match(master) else macros
+        if not vt_mix.CELL.match(master):
+            found = macros
+        elif vt_mix.PHYSICAL.match(master):
+            found = physical
+        else:
+            found = cells
         first = (math.floor((place[0] - die[0]) / tile[0]), math.floor((place[1] - die[1]) / tile[1]))
         last = (math.floor((place[0] + width - die[0] - 1e-6) / tile[0]),
                 math.floor((place[1] + height - die[1] - 1e-6) / tile[1]))
         for column in range(max(first[0], 0), min(last[0], columns - 1) + 1):
             for row in range(max(first[1], 0), min(last[1], rows - 1) + 1):
                 found.add((column, row))
-    return cells, macros
+    return cells, physical, macros
 
 
 def main():
@@ -166,18 +171,20 @@ def main():
     print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um: {columns} x {rows} = {len(every)} windows of "
           f"{tile[0]:.3f} x {tile[1]:.3f} um; {len(union)} drawn by at least one run, {len(left)} by none")
     if left and args.lef:
-        cells, macros = tile_contents(args.design, args.lef, die, tile, columns, rows)
+        cells, physical, macros = tile_contents(args.design, args.lef, die, tile, columns, rows)
         half = ((die[2] - die[0]) / 2, (die[3] - die[1]) / 2)
         reasons = {}
         for column, row in left:
             if column * tile[0] >= half[0] and row * tile[1] >= half[1]:
                 reasons[column, row] = "lie in the notch, which holds nothing of the block"
-            elif (column, row) not in cells and (column, row) in macros:
-                reasons[column, row] = "hold an SRAM and no standard cell"
-            elif (column, row) not in cells:
-                reasons[column, row] = "hold no cell (die margin)"
+            elif (column, row) in cells:
+                reasons[column, row] = "hold logic cells"
+            elif (column, row) in macros:
+                reasons[column, row] = "hold an SRAM, and fill or tap cells at most"
+            elif (column, row) in physical:
+                reasons[column, row] = "hold fill and tap cells only"
             else:
-                reasons[column, row] = "hold standard cells"
+                reasons[column, row] = "hold no cell (die margin)"
         for reason in sorted(set(reasons.values())):
             windows = [window for window in left if reasons[window] == reason]
             print(f"{len(windows)} windows drawn by no run {reason}:")
