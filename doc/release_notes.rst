@@ -75,9 +75,11 @@ Mutants (all modules, control logic)   29 of 30, 20 of 20     29 of 30, 20 of 20
   views, not the models themselves.
 * No LVS against transistor-level cell netlists, no antenna check, no
   dynamic IR drop or electromigration analysis and no ATPG, as in 1.0.
-* The sign-off's DRC deck ran on a draw of the die's windows; the union of
-  the further draws, and the windows that no draw reached, are in the
-  release record.
+* The sign-off's DRC deck runs on a draw of the die's windows. The release
+  draw and 23 further seeds, all passing, cover 327 of the 529 windows. The
+  121 windows of the empty notch and 81 along the die's edges and beside
+  the SRAMs, 29 of them with logic cells, were drawn by none and are not
+  checked by the deck (release record, Section 5).
 
 1.4 Known limits
 ----------------

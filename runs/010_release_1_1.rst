@@ -199,7 +199,70 @@ They ran in the main checkout, whose final DEF is byte for byte that of run
 drc-windows`` (``scripts/drc_windows.py``, commit 8896a86) maps each clip of
 each run's ``drc/`` folder to its window and lists the union.
 
-DRC_RESULTS_HERE
+Seeds 2 to 23 and 31 were run, two to four at a time from 13:13 to 16:06, and
+every draw passed (0 violations beyond the stock markers). At 15:36 the
+build disk filled with the draws' window clips: seeds 16, 17, 22 and 32
+stopped with errors and seeds 23 to 30 and 33 to 40 could not start. After
+space was freed, seeds 16, 17, 22 and 23 were run again and passed; seeds
+24 to 30 and 32 to 40 were not run again.
+
+=========================  =====  =======  =======  ===  =====
+Run                        drc    Clips    Windows  New  Union
+=========================  =====  =======  =======  ===  =====
+run 010 (default draw)     pass   106      106      106  106
+seed 2                     pass   106      106      61   167
+seed 3                     pass   106      106      42   209
+seed 4                     pass   106      104      25   234
+seed 5                     pass   106      106      24   258
+seed 6                     pass   106      105      14   272
+seed 7                     pass   106      106      11   283
+seed 8                     pass   106      105      5    288
+seed 9                     pass   106      105      9    297
+seed 10                    pass   106      104      4    301
+seed 11                    pass   106      105      6    307
+seed 12                    pass   106      104      5    312
+seed 13                    pass   106      105      1    313
+seed 14                    pass   106      105      2    315
+seed 15                    pass   106      105      0    315
+seed 16                    pass   106      105      2    317
+seed 17                    pass   106      105      1    318
+seed 18                    pass   106      106      2    320
+seed 19                    pass   106      106      3    323
+seed 20                    pass   106      106      0    323
+seed 21                    pass   106      105      1    324
+seed 22                    pass   106      106      2    326
+seed 23                    pass   106      105      0    326
+seed 31                    pass   106      106      1    327
+=========================  =====  =======  =======  ===  =====
+
+Seventeen clips held only slivers of cells and were counted as drawing no
+window. The 24 draws cover 327 of the 529 windows. The draws came back to
+the same windows more and more (the last ten added 12), so further seeds
+would not have covered the die in the time left. The 202 windows that no
+draw reached are listed below by what they hold; none of them is counted
+as clean.
+
+===========================================  =======  ====================================================
+What the window holds                        Windows  Windows (column, row from the southwest corner)
+===========================================  =======  ====================================================
+nothing: it lies in the notch                121      columns 12 to 22, rows 12 to 22
+an SRAM, and fill or tap cells at most       38       (0,15) to (0,22), (1,14), (1,15), (1,17), (1,20) to
+                                                      (1,22), (5,19), (5,20), (5,22), (6,7) to (6,9),
+                                                      (6,21), (9,9), (10,8), (16,1), (17,0), (21,2),
+                                                      (21,4), (21,6) to (21,8), (22,0) to (22,3), (22,5)
+                                                      to (22,8)
+fill and tap cells only                      14       (0,0), (0,1), (1,0) to (1,2), (11,21), (15,0),
+                                                      (20,0), (20,2), (20,11), (21,11), (22,9) to (22,11)
+logic cells                                  29       (0,8), (2,0), (2,22), (4,22), (5,7) to (5,9), (6,19),
+                                                      (6,20), (6,22), (8,21), (8,22), (9,21), (9,22),
+                                                      (10,20) to (10,22), (11,20), (11,22), (12,6), (16,2),
+                                                      (16,3), (18,1), (18,2), (19,0) to (19,2), (21,9),
+                                                      (21,10)
+===========================================  =======  ====================================================
+
+The notch is checked empty by the project's GDS notch check, which passed in
+run 010. The other 81 undrawn windows lie along the die's edges and beside
+the SRAMs; they stay unchecked by the deck.
 
 6 Views
 -------
@@ -231,6 +294,7 @@ coupling capacitances against 1,287,480 in the layout tool's extraction.
 
 Power and IR drop rest on typical-only SRAM views and estimates. The Liberty
 models are timed only through the flat netlist of the views, not against
-it. Attempt B of run 008 was not signed off. ``make ci`` was last run on
-commit d6699f0 (11 passed, 0 failed); the later commits change records,
-documents and the DRC window report.
+it. Attempt B of run 008 was not signed off. ``make ci`` on a clean clone of
+commit f4dea2f with an empty HOME passed 11 steps, 0 failed; the later
+commits change records and documents only. The 81 undrawn windows of
+Section 5 that hold cells were not checked by the deck.

@@ -85,9 +85,11 @@ Open and known limits:
 - The size is about twice the requirements' estimate of 50,000 placed
   cells, at K = 6, the smallest value that the architecture accepts
   (`runs/001_sizing.rst`).
-- The sign-off's DRC deck ran on a draw of the die's windows; the windows
-  that further draws covered, and those left undrawn, are in
-  `runs/010_release_1_1.rst`.
+- The sign-off's DRC deck runs on a draw of the die's windows. The release
+  draw and 23 further seeds, all passing, cover 327 of the 529 windows; the
+  121 windows of the empty notch and 81 along the die's edges and beside
+  the SRAMs (29 of them with logic cells) were drawn by none and stay
+  unchecked by the deck (`runs/010_release_1_1.rst`, Section 5).
 - Three mutants of the draws examined are known weaknesses, listed in the
   test plan (`doc/verification.rst`, Section 4): two that are believed
   equivalent but whose proofs ended undecided (an update clock gate moved to
