@@ -92,7 +92,9 @@ Run                       Shows
                           full-scale receive burst with saturation
                           flags, repeated bound crossings while frozen
                           start nothing (R10), RX1 host freeze written
-                          while a slot runs
+                          while a slot runs, lane 0 of RX1 swapped out
+                          while the update that lands on its staging
+                          register saturates at -2^19 (Section 3)
 ``+case=groups +seed=3``  Group 5 admitted from its excess on both
                           branches and adapting at a step exponent of
                           12, ahead of group 0 in priority, so that
@@ -159,6 +161,17 @@ Replaced result             A result of group 0 waits with no sample, and
                             (``SELECTION`` 0x0202), and accepted earlier it
                             takes the old one and then the new one
                             (0x0203). Both cases must occur.
+Staging saturation          Lane 0 of RX1 (candidate 0) is written 0x2600
+                            above -2^19 in both parts while frozen, against
+                            a receive PIM weight of -1.5 - 1.5j on candidate
+                            0, beyond the coefficient range. Group 0 is then
+                            dropped for group 1. The update that lands on
+                            the coefficient before the switch leaves it above
+                            -2^19, and the one that lands on the staging
+                            register at the switch ``S`` (from sample
+                            ``S - 2``) takes both parts below -2^19. Both
+                            parts of live word 0 of RX1 must read back
+                            -2^19 (0xFFF80000) after the write-back.
 ==========================  ================================================
 
 4 Mutant survivors
@@ -241,10 +254,10 @@ seed 1   2    ``pimc_monitor.sv:170``, bit  A negative part then trips up   ``+c
               12 of the ones' complement    to 4096 below the limit, and    0x31800 over two lanes at
               set in the RX1 coefficient    no run set a limit that close   -0x31000 must not trip (residual
               limit check                   above a negative coefficient.   flags).
-seed 1   12   ``pimc_pkg.sv:35``, bit 1 of  No run saturated an update      Known weakness. A test needs
-              the lower saturation value    that lands on the staging       lane 0 of RX1 swapped during an
-              set in the staging landing    register of an outgoing         update that takes the outgoing
-              of lane 0 of RX1              coefficient.                    coefficient below -2^19.
+seed 1   12   ``pimc_pkg.sv:35``, bit 1 of  No run saturated an update      ``+case=saturate``: staging
+              the lower saturation value    that lands on the staging       saturation (Section 3), live
+              set in the staging landing    register of an outgoing         word 0 of RX1 read back as
+              of lane 0 of RX1              coefficient.                    -2^19 after the write-back.
 seed 1   15   ``pimc_nlms.sv:96``,          The tag then reloads            Proved equivalent by the
               ``tag_valid`` stuck at 1 in   ``tag_frozen`` in every cycle   sign-off's own proof in the
               the discard tag of RX1        of an even sample, and          final draw, though undecided in
@@ -295,8 +308,15 @@ Draw     All, 005    All, now    Control,    Control,    Survivors now
 =======  ==========  ==========  ==========  ==========  =======================
 default  27 of 30    29 of 30    20 of 20    20 of 20    10 (proved here)
 seed 2   23 of 30    28 of 30    18 of 20    20 of 20    8 (proved here), 17
-seed 1   22 of 30    29 of 30    17 of 20    19 of 20    12, 90
+seed 1   22 of 30    30 of 30    17 of 20    19 of 20    90
 =======  ==========  ==========  ==========  ==========  =======================
+
+The seed 1 figures now come from a run of the mutant check with ``--seed 1``
+on the testbench that holds the staging saturation of ``+case=saturate``.
+Mutant 12 failed there at the read-back of live word 0 of RX1 (0xFFF80002
+for 0xFFF80000), and the sign-off proved mutant 15 equivalent. A run of the
+default draw on the same testbench gave the figures above, with mutant 10
+the only survivor.
 
 Every draw now meets its bars of 85 % over all modules and 70 % in control
 logic. Mutants 97 and 109 of seed 2 and 90, 92 and 111 of seed 1 are from

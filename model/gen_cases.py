@@ -1053,6 +1053,67 @@ def case_saturate(rec):
             events(rec, "trip", 0, frozen)[0]["n"] >= rec.model.count - 30,
             "a crossing during the host freeze started a trip")
 
+    saturate_outgoing(rec, scene)
+
+
+def saturate_outgoing(rec, scene):
+    """An update that lands on the staging register of RX1 lane 0 saturates low."""
+    # The update from the even sample before a switch lands on the outgoing
+    # coefficient in the lane's staging register (specification, Sections
+    # 6.2 and 7.5). Lane 0 of RX1 starts 0x2600 above -2^19 against a PIM
+    # beyond the coefficient range, so the update that lands on its
+    # coefficient stays in range and the one that lands on its staging
+    # register takes both parts below -2^19. The write-back must carry -2^19.
+    low = -(1 << 19)
+    rx1 = rec.model.branches[1]
+    rec.comment("RX1 lane 0 swapped out while an update takes its coefficient below -2^19")
+    for branch in range(2):
+        rec.wr(branch_reg(branch, BR_BOUND), 0xFFFF)
+    rec.wr(REG_CKPT_INTERVAL, 0)
+    rec.wr(branch_reg(1, BR_CONTROL), 1)
+    scene.run(2)
+    rec.drain()
+    outgoing = rx1.lanes[0].candidate
+    for index, lane in enumerate(rx1.lanes):
+        if lane.active:
+            start = low + 0x2600 if index == 0 else 0
+            write_coefficient(rec, 1, lane.candidate, (start, start))
+    rec.wr(branch_reg(1, BR_CONTROL), 0)
+    scene.true[1] = {outgoing: -1.5 - 1.5j}
+    rec.wr(group_reg(0, GROUP_RELEASE), 0xFFFFF)
+    rec.wr(REG_GROUP_FORCE, 0x02)
+    index = mark(rec)
+    end_window(rec, scene)
+    landings = []
+    lane = rx1.lanes[0]
+    rec.begin()
+    for _ in range(10):
+        n = rec.model.count
+        due = [u for u in rx1.pending if u.lane == 0 and u.source + 2 == n]
+        coef, staging = lane.coef, lane.staging
+        scene.step()
+        for update in due:
+            on_staging = lane.switch_slot is not None and update.source < lane.switch_slot <= n
+            target = (coef if lane.switch_slot == n else staging) if on_staging else coef
+            landings.append((on_staging, target, update.delta, lane.switch_slot == n))
+    rec.end()
+    rec.drain()
+    rec.rd(coef_addr(1, outgoing, 0))
+    rec.rd(coef_addr(1, outgoing, 1))
+    rec.rd(branch_reg(1, BR_LANE))
+    rec.rd(branch_reg(1, BR_SELECTION))
+
+    d = events(rec, "decision", 1, index)
+    require(d and (0, outgoing) in d[0]["outgoing"], "RX1 lane 0 was not swapped out")
+    require(not events(rec, "trip", None, index), "a trip during the staging landing")
+    staged = [landing[1:] for landing in landings if landing[0]]
+    require(len(staged) == 1 and staged[0][2],
+            "no single update landed on the staging register of RX1 lane 0 at its switch")
+    target, delta, _ = staged[0]
+    require(all(t > low and t + dv < low for t, dv in zip(target, delta)),
+            "the staging landing of RX1 lane 0 did not cross -2^19 in both parts")
+    require(rx1.ck[outgoing] == (low, low), "the write-back did not carry -2^19")
+
 
 # ---------------------------------------------------------------------------
 # groups
