@@ -153,14 +153,14 @@ Address                   Name                    Access      Reset             
                                                                                               above 512 gives 512
 0x005                     ``MU``                  RW          8                               4:0 step shift
 0x006                     ``WINDOW_SYMBOLS``      RW          1                               7:0 FFT symbols per window; 0 gives 1
-0x007                     ``MON_WINDOW_LOG2`` RW  10          4:0 ``w``; clamped to 4 to 20
+0x007                     ``MON_WINDOW_LOG2``     RW          10                              4:0 ``w``; clamped to 4 to 20
 0x008                     ``CKPT_INTERVAL``       RW          1024                            15:0 samples between checkpoints; 0 off
 0x009                     ``GROUP_ENABLE``        RW          0x3F                            5:0 one bit per group
 0x00A                     ``GROUP_FORCE``         RW          0                               5:0 group counts as over threshold
 0x00B                     ``PRIORITY``            RW          0x2C688                         3r+2:3r group of rank r, r = 0 to 5
-0x010+4g ``RB_RANGE_g``   RW                      0x01100000  8:0 ``RB_LO``, 24:16 ``RB_HI``
-0x011+4g ``THRESHOLD_g``  RW                      0xFFFFFFFF  31:0
-0x012+4g ``RELEASE_g``    RW                      0           19:0
+0x010+4g                  ``RB_RANGE_g``          RW          0x01100000                      8:0 ``RB_LO``, 24:16 ``RB_HI``
+0x011+4g                  ``THRESHOLD_g``         RW          0xFFFFFFFF                      31:0
+0x012+4g                  ``RELEASE_g``           RW          0                               19:0
 ========================  ======================  ==========  ==============================  =======================================
 
 In ``PRIORITY`` a group number above 5 is skipped, and a group listed twice

@@ -14,8 +14,8 @@ constraints and flow of commit 9c6457b. The RTL, the bench and the
 constraints are those of release 1.0; the layout is the same, byte for
 byte, as that of run 009.
 
-1.1 What changed
-----------------
+What changed
+------------
 
 * SLVT stays barred at the global-route repair and the ECO round. Release
   1.0's global-route repair had moved some 7,000 cells to SLVT, over half
@@ -35,8 +35,8 @@ byte, as that of run 009.
 
 The record of the recovery work is ``runs/008_leakage.rst``.
 
-1.2 What was run
-----------------
+What was run
+------------
 
 The release run (run 010, record ``runs/010_release_1_1.rst``) cloned commit
 9c6457b into a clean folder beside the locked limits and ran, in one go:
@@ -67,8 +67,8 @@ Throughput, latency, freeze            9, 16 and 2 cycles     9, 16 and 2 cycles
 Mutants (all modules, control logic)   29 of 30, 20 of 20     29 of 30, 20 of 20
 =====================================  =====================  =====================
 
-1.3 What was not run
---------------------
+What was not run
+----------------
 
 * No silicon or chip-level timing. The Liberty models of the views are
   written at SS, TT and FF, but only the flat netlist is timed from the
@@ -81,10 +81,10 @@ Mutants (all modules, control logic)   29 of 30, 20 of 20     29 of 30, 20 of 20
   the SRAMs, 29 of them with logic cells, were drawn by none and are not
   checked by the deck (release record, Section 5).
 
-1.4 Known limits
-----------------
+Known limits
+------------
 
-* The limits of release 1.0 (Section 2.3) stand.
+* The limits of release 1.0 (Section 2) stand.
 * The recovery leaves the critical paths with about 10 ps of setup slack at
   SS, against 21.8 ps in release 1.0.
 * The recovery is greedy and moves back more cells than it must; 5,859 LVT
@@ -98,8 +98,8 @@ RTL, constraints and flow of commit e5d4ef3. The RTL is that of the freeze
 (commit 2fbe6c8) with the registered FFT beat of commit 719fb78, and the
 layout is the same, byte for byte, as that of runs 005 and 006.
 
-2.1 What was run
-----------------
+What was run
+------------
 
 The release run (run 007, record ``runs/007_release_1_0.rst``) cloned commit
 e5d4ef3 into a clean folder beside the locked limits and ran, in one go:
@@ -135,8 +135,8 @@ Throughput, latency, freeze            9, 16 and 2 cycles
 Mutants (all modules, control logic)   29 of 30, 20 of 20
 =====================================  ===============================
 
-2.2 What was not run
---------------------
+What was not run
+----------------
 
 * No silicon or chip-level timing: the views were timed alone, not in the
   chip. The TT timing model was written but not timed from the views.
@@ -146,8 +146,8 @@ Mutants (all modules, control logic)   29 of 30, 20 of 20
 * No dynamic IR drop or electromigration analysis.
 * No ATPG: the scan chains are checked by a shift simulation only.
 
-2.3 Known limits
-----------------
+Known limits
+------------
 
 * Power and IR drop rest on the SRAMs' typical-only views and the
   requirements' SRAM power estimates.

@@ -22,7 +22,8 @@ The block is one flat ASAP7 hard macro, top module ``pimc``. The core clock
 ``clk`` runs at 1105.92 MHz, nine times the 122.88 Msps sample rate, and
 every unit works on a 9-cycle sample slot. The register port runs on
 ``reg_clk`` at 245.76 MHz, asynchronous to ``clk``. The ports, registers and
-reset behaviour are given in the interface specification (doc/interface.rst).
+reset behaviour are given in the interface document (PIMC Uplink PIM
+Canceller: Ports, Sections 1 to 3).
 
 The Python model in ``model/`` is the bit-exact definition of every port's
 behaviour. Where this document and the model disagree, the disagreement is a
