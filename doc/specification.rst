@@ -726,6 +726,89 @@ DL1 at the notch corner facing the basis generator, CK0 and SP0 at the west
 and north edges, CK1 and SP1 at the east and south edges. Every SRAM is
 placed in R0 or MY with its pin edge towards the logic it serves.
 
+13.4 Spare cells
+----------------
+
+The layout carries spare gates and flip-flops so that a small functional
+fix (a gate or two on a path, a status register) can be made in metal
+alone. They stand in clusters on a regular grid over the rows of the L.
+Each cluster takes two abutting rows and holds the cells below, all RVT at
+the drives that the design uses most (release 1.1 placed 10,910 SDFHx1 of
+12,686 flip-flops, 16,016 INVx1 and 1,574 XOR2x2 against 813 XOR2x1).
+
+====================  =====  ===================================================
+Cell                  Count  Use
+====================  =====  ===================================================
+``SDFHx1``            2      register; the scan flip-flop that replaces DFFHQN
+``BUFx2``             1      buffer or delay on a repaired path
+``INVx1``             2      inversion
+``NAND2x1``           2      next-state logic
+``NOR2x1``            2      next-state logic
+``AOI22x1``           1      two-input multiplexer or enable merge
+``OAI22x1``           1      two-input multiplexer or enable merge
+``XOR2x2``            1      parity or compare bit
+``TIELOx1``           2      one tie for each row of the cluster
+====================  =====  ===================================================
+
+The flip-flop row (two flip-flops, the buffer and a tie) is 3.13 um long and
+the gate row 3.46 um, so a cluster covers 3.46 x 0.54 um and 1.78 um2 of
+cells. Every logic cell must lie within a reach of 15 um of a whole cluster.
+The grid has equal steps in x and y and an even count over the core, so the
+notch corner falls on a grid line. Snapping a cluster to its rows and past
+the taps may move it by up to 2 um, which the pitch leaves room for:
+
+.. code-block:: text
+
+   pitch limit     = sqrt(2) x (15 um reach - 2 um snapping)     = 18.38 um
+   grid            = 219.24 um core side / 18.38 um -> 12 steps (even)
+   pitch           = 219.24 um / 12                              = 18.27 um
+   farthest point  = pitch / sqrt(2)                             = 12.92 um
+   clusters        = 12 x 12 grid points - 36 in the notch       = 108
+   spare cells     = 108 x 12 = 1,296, with 216 tie cells        = 1,512 cells
+   spare area      = 108 x 1.78 um2                              = 192 um2
+                   = 1.3% of the 14,412 um2 of cells of release 1.1 (at most 2%)
+
+Each grid point is a cluster centre. A point in the notch is dropped. A
+point within 5 um of an SRAM moves to the nearest edge of that keep-out,
+because each SRAM input needs room for its hold buffers at the pin edge.
+The cluster then takes the pair of rows nearest its centre and slides one
+site at a time, and on to the next pair, until no tap, macro or other spare
+lies under it. The places are found from the rows, the SRAMs and the notch
+of the floorplan, after the first global placement and the scan stitching,
+and before the timing-driven placement, the repairs and the clock tree.
+
+Every input of a cluster is tied low through the tie cell of its row, and
+every output is left open. The flip-flops' clock inputs are tied as well,
+so spares are off the clock tree and draw no clock power, and the tree and
+its timing stay those of the design. Spares are placed after the chains are
+stitched and are on no scan chain, because a tied flip-flop on a chain would
+only lengthen its shift and test nothing. Spares are placed FIRM, and the
+gates, ties and tie nets are dont_touch, so no placement, repair, clock
+tree step, leakage recovery or ECO moves, resizes, buffers or removes them.
+The flip-flops are left without dont_touch, because the tree builder stops
+on a dont_touch flip-flop. Their clock and data inputs are constant, so no
+timed path reaches them, and the floorplan check of the final layout
+compares every spare's master, place, orientation and connections with the
+plan that the insertion step writes.
+
+A metal-only change keeps every cell, tap and filler in place (the
+sign-off's frozen check with ``base_layers``, ``placement``, ``pins``,
+``pin_order`` and ``outline`` kept). Only the signal wires on M2 to M7 and
+their vias V1 to V6 change. The cells' own layers, M1 with the rails, and
+the grid above M7 stay as released. A spare gate is used by moving its
+inputs from the tie net to the nets of the fix and taking its output to the
+new loads. A spare flip-flop takes its clock from the nearest leaf net of
+its clock tree (a ``clknet_leaf`` net of ``clk``, or the output net of the
+clock gate whose enable the new register shares), and the leaf's other
+sinks give its insertion delay. It joins the nearest scan chain between two
+neighbouring flip-flops (scan input from the first one's ``QN``, its ``QN``
+to the second one's scan input, ``SE`` from the nearest ``scan_en`` buffer),
+so that chain is one flip-flop longer and the scan check takes the new
+length. The frozen check then lists the used flip-flop under ``except`` for
+``clock_tree`` with that reason, since it adds a sink. Its ``netlist`` and
+``logic`` items are not kept, because the change is functional, and the
+equivalence checks compare the new netlist with the changed RTL.
+
 14 Verification
 ===============
 
