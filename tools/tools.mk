@@ -32,6 +32,7 @@ EQUIVALENCE_JOB    = python3 tools/eqcheck_job.py --top $(TOP) --netlist $(1) --
                      --stages $(FLOW_DIR)/synth/stages --threads $(THREADS) --wall $(EQUIVALENCE_WALL) \
                      --reference-tool $(SYNTHESIS_TOOL) $(RTL_FILES)
 EQUIVALENCE        = cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml
+EQUIVALENCE_SUMMARY = python3 tools/eqcheck_summary.py --report $(1)/report.json --netlist $(2)
 
 # ---------------------------------------------------------------------------
 # Versions, for the record
