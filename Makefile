@@ -87,7 +87,7 @@ floorplan: $(FLOORPLAN_DB)
 PLACE_DB := $(FLOW_DIR)/place/$(TOP).odb
 
 $(STAMPS)/place: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan/$(TOP).def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl,)
+	$(call stamp,$(FLOW_DIR)/floorplan/$(TOP).def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl,)
 
 $(PLACE_DB): $(STAMPS)/place
 	@mkdir -p $(@D)

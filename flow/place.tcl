@@ -25,6 +25,17 @@ source flow/scan.tcl
 scan_stitch_chains $scan_chains_core $scan_chain_register 10.0
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The clusters go in after the chains are stitched, so no spare joins one.
+# They are placed FIRM, and every spare but the flip-flops is dont_touch, so
+# no later placement, repair or recovery moves or changes them. The flops
+# stay free of dont_touch because the tree builder stops on a dont_touch
+# flop; nothing else reaches them, since their pins hold no timed path.
+source flow/spares.tcl
+spare_insert $stage_dir/spares.tsv
+
+# ---------------------------------------------------------------------------
 # Timing-driven placement
 # ---------------------------------------------------------------------------
 buffer_ports -inputs -outputs

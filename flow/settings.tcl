@@ -61,6 +61,22 @@ set place_seed          1
 set vt_recover_margins  {120 80 60 45 35 25}
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Reach from a logic cell to the nearest cluster in um, the part of it that
+# snapping to rows and taps may take, and the keep-out beyond each SRAM's
+# edges, where its pins need room for hold buffers. Each cluster takes two
+# abutting rows, flip-flops in one and gates in the other, each row with its
+# own tie cell last.
+set spare_reach           15.0
+set spare_snap_allowance  2.0
+set spare_halo            5.0
+set spare_row_flops       {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R BUFx2_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set spare_row_gates       {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+                           NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+                           XOR2x2_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+
+# ---------------------------------------------------------------------------
 # Clock tree and hold
 # ---------------------------------------------------------------------------
 # Skew and sink slew in ps at SS. The sign-off holds clock pins to 60 ps of
