@@ -763,15 +763,17 @@ the taps may move it by up to 2 um, which the pitch leaves room for:
    grid            = 219.24 um core side / 18.38 um -> 12 steps (even)
    pitch           = 219.24 um / 12                              = 18.27 um
    farthest point  = pitch / sqrt(2)                             = 12.92 um
-   clusters        = 12 x 12 grid points - 36 in the notch       = 108
-   spare cells     = 108 x 12 = 1,296, with 216 tie cells        = 1,512 cells
-   spare area      = 108 x 1.78 um2                              = 192 um2
-                   = 1.3% of the 14,412 um2 of cells of release 1.1 (at most 2%)
+   grid points     = 12 x 12 - 36 in the notch                   = 108
+   clusters        = 108 - 8 dropped beside an SRAM              = 100
+   spare cells     = 100 x 12 = 1,200, with 200 tie cells        = 1,400 cells
+   spare area      = 100 x 1.78 um2                              = 178 um2
+                   = 1.2% of the 14,412 um2 of cells of release 1.1 (at most 2%)
 
 Each grid point is a cluster centre. A point in the notch is dropped. A
 point within 5 um of an SRAM moves to the nearest edge of that keep-out,
 because each SRAM input needs room for its hold buffers at the pin edge.
-The cluster then takes the pair of rows nearest its centre and slides one
+Of the 34 points so moved, 8 land within half a pitch of a point that did
+not move, which serves their area, and are dropped. The cluster then takes the pair of rows nearest its centre and slides one
 site at a time, and on to the next pair, until no tap, macro or other spare
 lies under it. The places are found from the rows, the SRAMs and the notch
 of the floorplan, after the first global placement and the scan stitching,
