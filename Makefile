@@ -23,8 +23,8 @@ include tools/tools.mk
 include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report pictures equivalence early \
-        check-floorplan check-floorplan-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
-        ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-abstract-fails ci-scan-shift-fails \
+        check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
+        ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
         ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -384,6 +384,7 @@ EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 equivalence: $(PLACE_DB)
 	$(call EQUIVALENCE_JOB,$(FLOW_DIR)/place/$(TOP).v,$(EQUIVALENCE_DIR))
 	$(call EQUIVALENCE,$(EQUIVALENCE_DIR))
+	$(call EQUIVALENCE_SUMMARY,$(EQUIVALENCE_DIR),$(FLOW_DIR)/place/$(TOP).v)
 
 # The final netlist against the RTL, with the same settings as the placed one
 EQUIVALENCE_FINAL_DIR := $(FLOW_DIR)/equivalence_final
@@ -391,13 +392,36 @@ EQUIVALENCE_FINAL_DIR := $(FLOW_DIR)/equivalence_final
 equivalence-final: $(FINAL_DB)
 	$(call EQUIVALENCE_JOB,$(FLOW_DIR)/final/$(TOP).v,$(EQUIVALENCE_FINAL_DIR))
 	$(call EQUIVALENCE,$(EQUIVALENCE_FINAL_DIR))
+	$(call EQUIVALENCE_SUMMARY,$(EQUIVALENCE_FINAL_DIR),$(FLOW_DIR)/final/$(TOP).v)
 
 early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def
 
+SPARE_PLAN := $(FLOW_DIR)/place/spares.tsv
+
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/place/$(TOP).def --settings flow/settings.tcl \
-	    --outline $(FLOW_DIR)/floorplan/outline.tcl --chains 8 | tee $(FLOW_DIR)/place/floorplan_check.rpt
+	    --outline $(FLOW_DIR)/floorplan/outline.tcl --chains 8 --spares $(SPARE_PLAN) \
+	    > $(FLOW_DIR)/place/floorplan_check.rpt || { cat $(FLOW_DIR)/place/floorplan_check.rpt; exit 1; }
+	cat $(FLOW_DIR)/place/floorplan_check.rpt
+
+# The final layout keeps the floorplan, and every spare where the placement
+# stage put it.
+check-floorplan-final: $(FINAL_DB)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/final/$(TOP).def --settings flow/settings.tcl \
+	    --outline $(FLOW_DIR)/floorplan/outline.tcl --chains 8 --spares $(SPARE_PLAN) \
+	    > $(FLOW_DIR)/final/floorplan_check.rpt || { cat $(FLOW_DIR)/final/floorplan_check.rpt; exit 1; }
+	cat $(FLOW_DIR)/final/floorplan_check.rpt
+
+# The spare check must fail on a missing cell, a moved spare, a driven
+# output and a logic cell beyond the reach.
+check-spares-fails:
+	@mkdir -p $(VIEWS_TESTS)/spares
+	$(PYTHON) tests/spares_bad.py --out $(VIEWS_TESTS)/spares
+	$(call must_fail,spares_bad,$(PYTHON) scripts/check_floorplan.py --def $(VIEWS_TESTS)/spares/spares_bad.def \
+	    --settings flow/settings.tcl --outline tests/cases/floorplan_bad_outline.tcl \
+	    --spares $(VIEWS_TESTS)/spares/spares.tsv --spares-only,\
+	    lacks 1 of its 14 cells|spare_c000_buf_0 moved|output Y drives|over the reach|4 faults)
 
 # The check must fail on a placement that breaks the floorplan rules.
 check-floorplan-fails:
@@ -465,8 +489,8 @@ vt-mix-fails:
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
-CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-abstract-fails \
-            scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails
+CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
+            check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails
 
 ci:
 	@passed=0; \
@@ -485,6 +509,7 @@ ci-equivalence: equivalence
 ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-floorplan-fails: check-floorplan-fails
+ci-check-spares-fails: check-spares-fails
 ci-check-abstract-fails: check-abstract-fails
 ci-scan-shift-fails: scan-shift-fails
 ci-xcheck-fails: xcheck-fails
@@ -501,6 +526,7 @@ SIGNOFF_ARGS  ?=
 signoff: final
 	$(PYTHON) scripts/vt_mix.py --check --stage final $(FLOW_DIR)/final/$(TOP).def
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-final
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory leakage-report

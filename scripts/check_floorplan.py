@@ -21,6 +21,7 @@ ORIENT_ALLOWED = {"N", "FN"}
 TOP_SIGNAL_LAYER = 7
 PIN_EDGE_CLEARANCE = 2.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 
 
 # ---------------------------------------------------------------------------
@@ -29,28 +30,31 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 def read_tcl_settings(path):
     values = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-            if match:
-                values[match.group(1)] = match.group(2).strip("{}")
+        text = handle.read()
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.MULTILINE):
+        values[match.group(1)] = " ".join(match.group(2).strip("{}").split())
     return values
 
 
-def read_lef_sizes(paths):
+def read_lef_sizes(paths, inputs=None):
     sizes, classes = {}, {}
     for path in paths:
-        macro = None
+        macro = pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words[0] == "CLASS":
+                    macro, pin = words[1], None
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin is None and words[0] == "CLASS":
                     classes[macro] = words[1]
                 elif macro and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and pin and words[0] == "DIRECTION" and words[1] == "INPUT" and inputs is not None:
+                    inputs.setdefault(macro, set()).add(pin)
     return sizes, classes
 
 
@@ -162,6 +166,8 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     parser.add_argument("--region-limit", type=float, default=0.85)
+    parser.add_argument("--spares", help="spare-cell plan written by the insertion step")
+    parser.add_argument("--spares-only", action="store_true", help="check the spare cells alone")
     args = parser.parse_args()
 
     settings = read_tcl_settings(args.settings)
@@ -170,9 +176,18 @@ def main():
     margin = float(settings.get("core_margin", 0))
     lefs = [path for path in glob.glob(os.path.join(args.lef_dir, "*.lef"))
             if re.search(r"asap7sc7p5t_28_(R|L|SL)_1x|fakeram_256x(64|128)\.lef$", path)]
-    sizes, classes = read_lef_sizes(lefs)
+    inputs = {}
+    sizes, classes = read_lef_sizes(lefs, inputs)
     layout = Def(args.def_path)
     faults = []
+
+    if args.spares:
+        faults += check_spares(layout, args.spares, settings, sizes, classes, inputs)
+    elif args.spares_only:
+        sys.exit("check_floorplan: --spares-only needs --spares")
+    if args.spares_only:
+        report(faults)
+        return
     notch = (half, half, side, side)
 
     # Outline and notch
@@ -306,7 +321,10 @@ def main():
             faults.append(f"a signal net is routed on {layer}")
 
     faults += check_chains(layout, args.chains)
+    report(faults)
 
+
+def report(faults):
     for fault in faults[:50]:
         print(f"check_floorplan: FAIL {fault}")
     if faults:
@@ -351,7 +369,10 @@ def check_chains(layout, expected):
                 return ("inst", inst)
         return None
 
-    flops = {inst for inst, record in layout.components.items() if record[0].startswith("SDFH")}
+    flops = {inst for inst, record in layout.components.items()
+             if record[0].startswith("SDFH") and not inst.startswith(SPARE_PREFIX)}
+    spare_flops = {inst for inst, record in layout.components.items()
+                   if record[0].startswith("SDFH") and inst.startswith(SPARE_PREFIX)}
 
     # Scan inputs reached from a net, through buffers and inverters
     def scan_readers(net):
@@ -417,7 +438,116 @@ def check_chains(layout, expected):
         faults.append(f"{chains} chains traced, not {expected}")
     if flops - on_chain:
         faults.append(f"{len(flops - on_chain)} scan flops are on no chain, such as {sorted(flops - on_chain)[0]}")
+    print(f"  spare flops: {len(spare_flops)}, not counted in the chains (their ties are checked with the spares)")
     return faults
+
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The plan lists each spare as placed by the insertion step. Every cluster
+# must hold the set that the settings give, in the plan's places, with each
+# input on a tie net of its own cluster and every output open; every logic
+# cell must lie within the reach of a whole cluster.
+def check_spares(layout, plan_path, settings, sizes, classes, inputs):
+    faults = []
+    reach = float(settings["spare_reach"])
+    wanted = sorted(settings["spare_row_flops"].split() + settings["spare_row_gates"].split())
+
+    plan = defaultdict(dict)
+    with open(plan_path) as handle:
+        header = handle.readline().split()
+        if header != ["cluster", "instance", "master", "x", "y", "orient"]:
+            return [f"spare plan {plan_path} has the header {header}"]
+        for number, line in enumerate(handle, 2):
+            fields = line.split()
+            if len(fields) != 6:
+                return [f"spare plan {plan_path} line {number} is not understood"]
+            cluster, name, master, x, y, orient = fields
+            plan[cluster][name] = (master, float(x), float(y), orient)
+    if not plan:
+        return [f"spare plan {plan_path} lists no cluster"]
+
+    orient_names = {"R0": "N", "MX": "FS"}
+    whole, counts, area = [], defaultdict(int), 0.0
+    for cluster in sorted(plan):
+        cells = plan[cluster]
+        if sorted(master for master, *_ in cells.values()) != wanted:
+            faults.append(f"cluster {cluster} is planned with other cells than the settings give")
+        missing = sorted(name for name in cells if name not in layout.components)
+        if missing:
+            faults.append(f"cluster {cluster} lacks {len(missing)} of its {len(cells)} cells, such as {missing[0]}")
+            continue
+        box = [float("inf"), float("inf"), -float("inf"), -float("inf")]
+        for name, (master, x, y, orient) in cells.items():
+            placed = layout.components[name]
+            if placed[0] != master:
+                faults.append(f"spare {name} is {placed[0]}, planned as {master}")
+            if abs(placed[1] - x) > 1e-3 or abs(placed[2] - y) > 1e-3 or placed[3] != orient_names.get(orient, orient):
+                faults.append(f"spare {name} moved from ({x:.3f}, {y:.3f}) {orient} to ({placed[1]:.3f}, {placed[2]:.3f}) {placed[3]}")
+            width, height = sizes.get(placed[0], (0.0, 0.0))
+            box = [min(box[0], placed[1]), min(box[1], placed[2]), max(box[2], placed[1] + width), max(box[3], placed[2] + height)]
+            counts[placed[0]] += 1
+            area += width * height
+        whole.append((cluster, box))
+
+    # Ties and open outputs
+    pins_of = defaultdict(dict)
+    for net, members in layout.nets.items():
+        for inst, pin in members:
+            pins_of[inst][pin] = net
+    planned = {name for cells in plan.values() for name in cells}
+    for name, (master, *_ ) in layout.components.items():
+        if name.startswith(SPARE_PREFIX) and name not in planned:
+            faults.append(f"spare {name} is in no cluster of the plan")
+    for cluster, cells in plan.items():
+        ties = {pins_of[name].get("L") for name, (master, *_ ) in cells.items() if master.startswith("TIELO")}
+        for name, (master, *_ ) in cells.items():
+            if name not in layout.components or master.startswith("TIELO"):
+                continue
+            connected = pins_of.get(name, {})
+            for pin in sorted(inputs.get(master, set())):
+                if connected.get(pin) not in ties:
+                    faults.append(f"spare {name} pin {pin} is on {connected.get(pin)}, not a tie net of {cluster}")
+            for pin in sorted(set(connected) - inputs.get(master, set())):
+                faults.append(f"spare {name} output {pin} drives {connected[pin]}")
+
+    # Reach
+    logic = [(name, x + sizes[master][0] / 2, y + sizes[master][1] / 2)
+             for name, (master, x, y, _) in layout.components.items()
+             if master in sizes and classes.get(master) != "BLOCK" and not name.startswith(SPARE_PREFIX)
+             and not PHYSICAL.match(master) and not master.startswith("TIE")]
+    worst = (0.0, None)
+    bucket = max(reach, 1.0)
+    grid = defaultdict(list)
+    for cluster, box in whole:
+        grid[(int(box[0] // bucket), int(box[1] // bucket))].append(box)
+    span = int(reach // bucket) + 2
+    for name, x, y in logic:
+        near = float("inf")
+        column, row = int(x // bucket), int(y // bucket)
+        for dx in range(-span, span + 1):
+            for dy in range(-span, span + 1):
+                for box in grid.get((column + dx, row + dy), ()):
+                    near = min(near, box_distance(x, y, box))
+        if near > reach:
+            near = min((box_distance(x, y, box) for _, box in whole), default=float("inf"))
+        if near > worst[0]:
+            worst = (near, name)
+    print(f"check_floorplan: spares in {len(whole)} whole clusters of {len(plan)}, {sum(counts.values())} cells, {area:.1f} um2")
+    for master in sorted(counts):
+        print(f"  {master:<24} {counts[master]:5d}")
+    print(f"  reach: {len(logic)} logic cells, the farthest ({worst[1]}) {worst[0]:.2f} um from a whole cluster, limit {reach:.1f} um")
+    if worst[0] > reach:
+        faults.append(f"logic cell {worst[1]} lies {worst[0]:.2f} um from the nearest whole cluster, over the reach of {reach:.1f} um")
+    return faults
+
+
+def box_distance(x, y, box):
+    dx = max(box[0] - x, 0.0, x - box[2])
+    dy = max(box[1] - y, 0.0, y - box[3])
+    return (dx * dx + dy * dy) ** 0.5
+
 
 
 if __name__ == "__main__":
