@@ -469,8 +469,9 @@ leakage-report: vt-report
 	cat $(LEAKAGE_REPORT)
 
 # The check must pass the good case and fail each bad one on its own fault:
-# an LVT flip-flop, SLVT over its share and RVT under its own.
-VT_CASES     := vt_good:met vt_lvt_flop:.*not.RVT vt_slvt_over:SLVT.[0-9.]*%.over vt_rvt_under:.*RVT.[0-9.]*%.under
+# an LVT flip-flop, SLVT over its share, RVT under its own and an LVT spare.
+VT_CASES     := vt_good:met vt_lvt_flop:.*not.RVT vt_slvt_over:SLVT.[0-9.]*%.over vt_rvt_under:.*RVT.[0-9.]*%.under \
+                vt_spare_lvt:1.spare.cells.not.RVT
 VT_CASES_DIR := $(FLOW_DIR)/vt_cases
 
 vt-mix-fails:

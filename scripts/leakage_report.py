@@ -17,6 +17,10 @@ the wrappers keep their unit in their instance name. Logic that synthesis
 flattened and the cells that the layout added carry no unit in their names:
 such a cell belongs to the unit whose registers its output reaches, or to
 "several units" when it reaches the registers of more than one unit.
+
+Spare cells (spare_*) are a unit and a class of their own, "spares". They
+have no timed path, so the slack tables count them on a line of their own,
+in no slack bin, and they need no row in the slack tables.
 """
 
 import argparse
@@ -25,7 +29,7 @@ import sys
 from collections import Counter, defaultdict
 
 import vt_mix
-from vt_mix import CELL, FLAVOURS, FLAVOUR_OF, FLIP_FLOP, CLOCK_GATE, PHYSICAL, plain
+from vt_mix import CELL, FLAVOURS, FLAVOUR_OF, FLIP_FLOP, CLOCK_GATE, PHYSICAL, is_spare, plain
 
 # Unit of an instance name prefix, in the order of the RTL hierarchy
 UNITS = (
@@ -43,9 +47,9 @@ UNITS = (
     (r"u_regs\.", "registers"),
     (r"u_reg_cdc\.|u_rst_sync\.|u_reg_rst_sync\.", "crossing and resets"),
 )
-UNIT_ORDER = [unit for _, unit in UNITS] + ["top", "several units", "ports only", "none"]
+UNIT_ORDER = [unit for _, unit in UNITS] + ["top", "several units", "ports only", "spares", "none"]
 
-CLASSES = ("flip-flops", "clock tree and gates", "logic", "hold buffers", "other buffers")
+CLASSES = ("flip-flops", "clock tree and gates", "logic", "hold buffers", "other buffers", "spares")
 ADDED_BUFFER = re.compile(r"^(rebuffer|input|output|load_slew|split|wire|max_cap|max_length)\d")
 BUFFER = re.compile(r"^(BUF|HB)")
 
@@ -67,7 +71,9 @@ def units(layout, masters):
     for name, (master, _) in layout.components.items():
         text = plain(name)
         unit = unit_by_name(text)
-        if unit:
+        if is_spare(name):
+            named[name] = "spares"
+        elif unit:
             named[name] = unit
         elif FLIP_FLOP.match(master) or CLOCK_GATE.match(master) or not CELL.match(master):
             named[name] = "top"
@@ -82,7 +88,10 @@ def units(layout, masters):
             master = layout.components.get(instance, (None,))[0]
             if master not in masters:
                 sys.exit(f"leakage_report: no LEF for {master} of {instance}")
-            (drivers if pin in masters[master]["outputs"] else sinks).append(instance)
+            if pin in masters[master]["outputs"]:
+                drivers.append(instance)
+            elif not is_spare(instance):
+                sinks.append(instance)
         for driver in drivers:
             fanout[driver].extend(sinks)
 
@@ -151,6 +160,8 @@ def read_slack(path):
 
 def cell_class(name, master, on_clock):
     text = plain(name)
+    if is_spare(name):
+        return "spares"
     if FLIP_FLOP.match(master):
         return "flip-flops"
     if CLOCK_GATE.match(master) or vt_mix.CLOCK_TREE.match(text) or name in on_clock:
@@ -210,16 +221,18 @@ def main():
         if not match or PHYSICAL.match(master):
             continue
         text = plain(name)
-        if text not in leakage:
+        cell_leakage = leakage.get(text)
+        if cell_leakage is None:
             sys.exit(f"leakage_report: no leakage for {text} ({master})")
         row = {"name": text, "master": master, "flavour": FLAVOUR_OF[match.group(1)],
-               "unit": owner[name], "class": cell_class(name, master, on_clock),
-               "leak": {corner: leakage[text][corner] for corner in corners}}
+               "unit": owner[name], "class": cell_class(name, master, on_clock), "spare": is_spare(name),
+               "leak": {corner: cell_leakage[corner] for corner in corners}}
         for mode, _ in modes:
-            if text not in slacks[mode]:
+            if text not in slacks[mode] and not row["spare"]:
                 sys.exit(f"leakage_report: no {mode} slack for {text}")
-            row[mode] = slacks[mode][text]
+            row[mode] = slacks[mode].get(text)
         cells.append(row)
+    spares = [cell for cell in cells if cell["spare"]]
     known = {cell["name"] for cell in cells}
     known |= {plain(name) for name, (master, _) in layout.components.items() if not CELL.match(master)}
     for mode, _ in modes:
@@ -246,6 +259,8 @@ def main():
     for mode, corner in modes:
         out(f"Slack        {mode} mode at {corner.upper()}, setup, the least at any pin of the cell")
     out(f"Standard cells {len(cells)}; fill, tap and SRAM macros are not counted.")
+    out(f"Spare cells  {len(spares)}, on a line 'spares' of their own in every table. They are")
+    out("             unconstrained, so no slack bin holds them.")
     out(f"Leakage in uW at {main_corner.upper()}" + (f", with {', '.join(c.upper() for c in other)} beside it" if other else "") + ".")
     out("")
 
@@ -297,15 +312,17 @@ def main():
     out("A unit holds the cells that its instance names give, and the unnamed cells whose output")
     out("reaches its registers alone. 'several units' holds unnamed cells that reach the registers")
     out("of more than one unit; 'ports only' those that reach output ports and no register.")
+    out("'spares' holds the spare cells, which belong to no unit.")
     out("")
     by(lambda cell: cell["class"], CLASSES, "2 Leakage by cell class", "class")
     out("The clock tree holds every cell that drives a clock net, and the clock gates. Hold")
     out("buffers are those that hold repair inserted (named hold*); other buffers are the rest")
-    out("of the buffers and delay cells, and the inverters that repair inserted in pairs.")
+    out("of the buffers and delay cells, and the inverters that repair inserted in pairs. Spares")
+    out("are the spare cells, the spare flip-flops among them, apart from the design's cells.")
     out("")
 
     section = 3
-    bin_labels = [label for label, _, _ in BINS] + ["no path"]
+    bin_labels = [label for label, _, _ in BINS] + ["no path", "spares"]
     for mode, corner in modes:
         title = f"{section} SLVT and LVT cells by worst setup slack, {mode} mode at {corner.upper()}"
         section += 1
@@ -319,7 +336,7 @@ def main():
         count = Counter()
         power = defaultdict(float)
         for cell in cells:
-            key = slack_bin(cell[mode])
+            key = "spares" if cell["spare"] else slack_bin(cell[mode])
             count[key, cell["flavour"]] += 1
             power[key, cell["flavour"]] += cell["leak"][main_corner]
         for label in bin_labels:
@@ -328,6 +345,10 @@ def main():
                 line += f" {count[label, flavour]:>8} {power[label, flavour] * uw:>9.2f}"
             out(line)
         out("")
+        timed = sum(1 for cell in spares if cell[mode] is not None)
+        if timed:
+            out(f"{timed} spare cells have a timed path in {mode} mode, and are still counted as spares.")
+            out("")
     if len(modes) > 1:
         title = f"{section} SLVT and LVT cells by the worse of the modes' setup slack"
         section += 1
@@ -342,7 +363,7 @@ def main():
         power = defaultdict(float)
         for cell in cells:
             values = [cell[mode] for mode, _ in modes if cell[mode] is not None]
-            key = slack_bin(min(values) if values else None)
+            key = "spares" if cell["spare"] else slack_bin(min(values) if values else None)
             count[key, cell["flavour"]] += 1
             power[key, cell["flavour"]] += cell["leak"][main_corner]
         for label in bin_labels:
@@ -362,7 +383,7 @@ def main():
     power = defaultdict(float)
     first = modes[0][0]
     for cell in cells:
-        if cell["flavour"] == "SLVT" and cell[first] is not None and cell[first] < 25:
+        if cell["flavour"] == "SLVT" and not cell["spare"] and cell[first] is not None and cell[first] < 25:
             count[cell["unit"]] += 1
             power[cell["unit"]] += cell["leak"][main_corner]
     out(f"{'unit':<24} {'cells':>7} {'uW':>9}")

@@ -6,10 +6,11 @@
 
 Fill, tap and decap cells and the SRAM macros are left out of the count. With
 --check the script fails when SLVT is over its share or RVT under its own,
-or when a flip-flop, clock gate or clock tree buffer is not RVT. With
---report, a DEF, the cell LEFs and a leakage table from the layout tool, it
-writes the full report: cells, area and leakage by flavour, cell class and
-region.
+or when a flip-flop, clock gate, clock tree buffer or spare cell is not RVT.
+The shares count spare cells (spare_*) as the sign-off does, and are printed
+without them as well. With --report, a DEF, the cell LEFs and a leakage
+table from the layout tool, it writes the full report: cells, area and
+leakage by flavour, cell class and region.
 """
 
 import argparse
@@ -25,11 +26,13 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLIP_FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload|cts)_", re.IGNORECASE)
+SPARE = re.compile(r"^spare_")
+SPARE_NAME = re.compile(r"^spare_c(\d{3})_([a-z0-9]+)_\d+$")
 SLVT_MAX = 28.0
 RVT_MIN = 30.0
 
-CLASSES = ("flip-flops", "clock gates", "clock tree", "logic")
-REGIONS = ("RX0", "RX1", "shared")
+CLASSES = ("flip-flops", "clock gates", "clock tree", "spare", "logic")
+REGIONS = ("RX0", "RX1", "shared", "spares")
 
 
 # ---------------------------------------------------------------------------
@@ -37,6 +40,10 @@ REGIONS = ("RX0", "RX1", "shared")
 # ---------------------------------------------------------------------------
 def plain(name):
     return name.replace("\\", "")
+
+
+def is_spare(name):
+    return bool(SPARE.match(plain(name)))
 
 
 def statements(handle):
@@ -180,6 +187,20 @@ def read_leakage(path):
     return corners, libraries, inputs, leakage
 
 
+def spare_kinds(names):
+    """Count of spare cells of each kind, and the clusters they lie in."""
+    kinds = Counter()
+    clusters = set()
+    for name in names:
+        match = SPARE_NAME.match(plain(name))
+        if match:
+            clusters.add(match.group(1))
+            kinds[match.group(2)] += 1
+        else:
+            kinds["misnamed"] += 1
+    return kinds, clusters
+
+
 def liberty_conditions(paths):
     """Nominal voltage and temperature that every cell library of a corner gives."""
     found = set()
@@ -207,6 +228,8 @@ def liberty_conditions(paths):
 # Cell class and region
 # ---------------------------------------------------------------------------
 def cell_class(name, master, clock_drivers=()):
+    if is_spare(name):
+        return "spare"
     if FLIP_FLOP.match(master):
         return "flip-flops"
     if CLOCK_GATE.match(master):
@@ -245,11 +268,14 @@ def regions(layout, masters):
     logic between them, nor of the buffers that the layout adds. Such a cell
     belongs to a branch when its output reaches that branch's registers
     alone, and is shared when it reaches both branches, a shared unit or a
-    port.
+    port. Spare cells are a region of their own, and a cell that drives a
+    spare is judged by its other sinks.
     """
     named = {}
     for name, (master, _) in layout.components.items():
-        if "." in plain(name) or FLIP_FLOP.match(master) or CLOCK_GATE.match(master) or not CELL.match(master):
+        if is_spare(name):
+            named[name] = "spares"
+        elif "." in plain(name) or FLIP_FLOP.match(master) or CLOCK_GATE.match(master) or not CELL.match(master):
             named[name] = owner_by_name(name)
 
     fanout = defaultdict(list)
@@ -262,7 +288,10 @@ def regions(layout, masters):
             master = layout.components.get(instance, (None,))[0]
             if master not in masters:
                 sys.exit(f"vt_mix: no LEF for {master} of {instance}")
-            (drivers if pin in masters[master]["outputs"] else sinks).append(instance)
+            if pin in masters[master]["outputs"]:
+                drivers.append(instance)
+            elif not is_spare(instance):
+                sinks.append(instance)
         for driver in drivers:
             fanout[driver].extend(sinks)
 
@@ -310,7 +339,7 @@ def half_of(layout, x, y):
 # ---------------------------------------------------------------------------
 # Limits
 # ---------------------------------------------------------------------------
-def limit_faults(counts, total, off_rvt):
+def limit_faults(counts, total, off_rvt, spares_off_rvt):
     share = {flavour: 100.0 * counts[flavour] / total for flavour in FLAVOURS}
     faults = []
     if share["SLVT"] > SLVT_MAX:
@@ -319,7 +348,16 @@ def limit_faults(counts, total, off_rvt):
         faults.append(f"RVT {share['RVT']:.1f}% under {RVT_MIN:.0f}%")
     if off_rvt:
         faults.append(f"{len(off_rvt)} flip-flops, clock gates or clock buffers not RVT, such as {off_rvt[0]}")
+    if spares_off_rvt:
+        faults.append(f"{len(spares_off_rvt)} spare cells not RVT, such as {spares_off_rvt[0]}")
     return share, faults
+
+
+def shares_without(counts, spares):
+    """Flavour shares of the cells that are not spares, and their count."""
+    rest = {flavour: counts[flavour] - spares[flavour] for flavour in FLAVOURS + ("SRAM",)}
+    total = sum(rest.values())
+    return {flavour: 100.0 * rest[flavour] / (total or 1) for flavour in FLAVOURS}, total
 
 
 # ---------------------------------------------------------------------------
@@ -329,7 +367,9 @@ def stage_summary(args):
     reader = masters_of_def if args.design.endswith(".def") else masters_of_verilog
     counts = Counter()
     classes = Counter()
+    spares = Counter()
     off_rvt = []
+    spares_off_rvt = []
     physical = macros = 0
     for name, master in reader(args.design):
         match = CELL.match(master)
@@ -343,13 +383,18 @@ def stage_summary(args):
         counts[flavour] += 1
         kind = cell_class(name, master)
         classes[kind, flavour] += 1
-        if kind != "logic" and flavour != "RVT":
+        if kind == "spare":
+            spares[flavour] += 1
+            if flavour != "RVT":
+                spares_off_rvt.append(f"{plain(name)} ({master})")
+        elif kind != "logic" and flavour != "RVT":
             off_rvt.append(f"{plain(name)} ({master})")
 
     total = sum(counts.values())
     if not total:
         sys.exit(f"vt_mix: no standard cell in {args.design}")
-    share, faults = limit_faults(counts, total, off_rvt)
+    share, faults = limit_faults(counts, total, off_rvt, spares_off_rvt)
+    rest_share, rest_total = shares_without(counts, spares)
 
     label = f" {args.stage}" if args.stage else ""
     print(f"vt_mix{label}: {args.design}")
@@ -359,7 +404,9 @@ def stage_summary(args):
             print(f"  {flavour:<11} {counts[flavour]:>8} {100.0 * counts[flavour] / total:>7.1f}%")
     print(f"  {'total':<11} {total:>8}   ({physical} fill and tap cells and {macros} "
           f"{'macro' if macros == 1 else 'macros'} not counted)")
-    for kind in CLASSES[:3]:
+    print(f"  without spares: {', '.join(f'{flavour} {rest_share[flavour]:.1f}%' for flavour in FLAVOURS)} "
+          f"of {rest_total} cells ({sum(spares.values())} spare cells left out)")
+    for kind in CLASSES[:4]:
         line = ", ".join(f"{flavour} {classes[kind, flavour]}" for flavour in FLAVOURS
                          if classes[kind, flavour] or flavour == "RVT")
         print(f"  {kind:<11} {line}")
@@ -384,6 +431,8 @@ def full_report(args):
     power = defaultdict(float)
     placed = Counter()
     off_rvt = []
+    spares_off_rvt = []
+    spare_names = []
     physical = Counter()
     macro_power = defaultdict(float)
     macros = 0
@@ -415,7 +464,11 @@ def full_report(args):
             for corner in corners:
                 power[key, corner] += row[corner]
         placed[region, half] += 1
-        if kind != "logic" and flavour != "RVT":
+        if kind == "spare":
+            spare_names.append(name)
+            if flavour != "RVT":
+                spares_off_rvt.append(f"{plain(name)} ({master})")
+        elif kind != "logic" and flavour != "RVT":
             off_rvt.append(f"{plain(name)} ({master})")
 
     total = cells["all",]
@@ -424,7 +477,8 @@ def full_report(args):
     extra = set(leakage) - {plain(name) for name in layout.components}
     if extra:
         sys.exit(f"vt_mix: {len(extra)} instances of the leakage table are not in the layout, such as {min(extra)}")
-    share, faults = limit_faults(cells, total, off_rvt)
+    share, faults = limit_faults(cells, total, off_rvt, spares_off_rvt)
+    rest_share, rest_total = shares_without(cells, Counter({flavour: cells["spare", flavour] for flavour in FLAVOURS}))
 
     def corner_label(corner):
         voltage, temperature = conditions[corner]
@@ -492,6 +546,25 @@ def full_report(args):
         out(f"{kind:<12} {counts[0]:>7} {counts[1]:>7} {counts[2]:>7} {sum(counts):>7} "
             f"{kind_area:>10.1f} {kind_power * uw:>9.2f}")
     out("")
+    if spare_names:
+        kinds, clusters = spare_kinds(spare_names)
+        out(f"The {len(spare_names)} spare cells (spare_*) lie in {len(clusters)} clusters and are a class of their own,")
+        out("apart from the design's flip-flops and logic. They must be RVT. By flavour and corner:")
+        out("")
+        heading = f"{'spare':<12} {'cells':>7} {'area um2':>10}"
+        for corner in corners:
+            heading += f" {'leak ' + corner.upper() + ' uW':>13}"
+        out(heading)
+        for flavour in FLAVOURS:
+            line = f"{flavour:<12} {cells['spare', flavour]:>7} {area['spare', flavour]:>10.1f}"
+            for corner in corners:
+                line += f" {power[('spare', flavour), corner] * uw:>13.3f}"
+            out(line)
+        out("")
+        out(f"Kinds: {', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items()))}.")
+    else:
+        out("The layout holds no spare cells.")
+    out("")
 
     out("3 Cells by region")
     out("-" * 17)
@@ -499,8 +572,8 @@ def full_report(args):
     out("A cell belongs to the unit that its instance name gives. Where synthesis or the layout")
     out("left no unit in the name, a cell belongs to a branch if its output reaches registers of")
     out("that branch alone, and is shared otherwise. The last columns count where the cells are")
-    out("placed, in the halves of the L on either side of the diagonal. Leakage at "
-        f"{main.upper()}.")
+    out("placed, in the halves of the L on either side of the diagonal. Spare cells belong to no")
+    out(f"unit and are counted apart. Leakage at {main.upper()}.")
     out("")
     out(f"{'region':<8} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'cells':>7} {'SLVT %':>7} {'area um2':>10} "
         f"{'leak uW':>9} {'in RX0':>7} {'in RX1':>7}")
@@ -529,6 +602,13 @@ def full_report(args):
         f"{'met' if share['RVT'] >= RVT_MIN else 'missed':>7}")
     out(f"{'flip-flops, clock gates and clock tree on RVT':<46} {str(clocked_rvt) + '/' + str(sum(clocked)):>11} "
         f"{'met' if not off_rvt else 'missed':>7}")
+    spare_count = sum(cells["spare", flavour] for flavour in FLAVOURS)
+    out(f"{'spare cells on RVT':<46} {str(cells['spare', 'RVT']) + '/' + str(spare_count):>11} "
+        f"{'met' if not spares_off_rvt else 'missed':>7}")
+    out("")
+    out(f"The shares count every cell, spares included, as the sign-off does. Without the {spare_count}")
+    out(f"spare cells they are {', '.join(f'{flavour} {rest_share[flavour]:.1f}%' for flavour in FLAVOURS)} "
+        f"of {rest_total} cells.")
     out("")
     out(f"Result: {'; '.join(faults) if faults else 'every limit met'}")
 
