@@ -312,9 +312,12 @@ build/signoff/drc_seed_%/report.json: $(FINAL_GDS)
 	    || { tail -20 $(@D).log; exit 1; }
 	tail -3 $(@D).log
 
+# DRC_PRUNE=1 deletes each passed draw's clips once its windows are recorded.
+DRC_PRUNE ?=
+
 drc-windows:
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(FLOW_DIR)/final/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
-	    $(DRC_RUNS)
+	    $(if $(DRC_PRUNE),--prune) $(DRC_RUNS)
 
 # The union must fail on a draw whose drc check failed, and on a clip that
 # names no single window.

@@ -12,16 +12,22 @@ tiles of about 10 um (23 x 23 on this die), and a clip's window is the tile
 that holds its centre. A clip that holds only slivers of cells names no
 window for sure, and is counted as drawing none. The script fails on a
 folder without a report, a drc check or clips, on a clip that it cannot
-read, and on a run whose drc check did not pass.
+read, and on a run whose drc check did not pass. The windows of each run are
+recorded in its drc/ folder (windows.json, tied to the run's report), and
+--prune then deletes the clips of a passed run, whose record stands in for
+them in later calls.
 """
 
 import argparse
+import hashlib
 import json
 import math
 import os
 import re
 import sys
 from collections import Counter
+
+WINDOW_RECORD = "windows.json"
 
 import klayout.db as kdb
 
@@ -85,6 +91,13 @@ def windows_of_run(folder, die, tile):
         sys.exit(f"drc_windows: {report} has no drc check")
     clips = sorted(name for name in os.listdir(os.path.join(folder, "drc"))
                    if re.fullmatch(r"window\d+\.gds", name))
+    record = os.path.join(folder, "drc", WINDOW_RECORD)
+    if not clips and os.path.isfile(record):
+        with open(record) as handle:
+            kept = json.load(handle)
+        if kept.get("report") != report_digest(report):
+            sys.exit(f"drc_windows: {record} belongs to another run of {folder}")
+        return check, data.get("verdict", ""), kept["clips"], kept["slivers"], {tuple(window) for window in kept["drawn"]}
     if not clips:
         sys.exit(f"drc_windows: no window clips in {folder}/drc")
     drawn = set()
@@ -107,7 +120,23 @@ def windows_of_run(folder, die, tile):
         if window in drawn:
             sys.exit(f"drc_windows: two clips of {folder}/drc fall on window {window}")
         drawn.add(window)
+    with open(record, "w") as handle:
+        json.dump({"report": report_digest(report), "clips": len(clips), "slivers": slivers,
+                   "drawn": sorted(drawn)}, handle)
     return check, data.get("verdict", ""), len(clips), slivers, drawn
+
+
+def report_digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+def prune_clips(folder):
+    """Delete a recorded run's clips and the deck's working files beside them."""
+    drc = os.path.join(folder, "drc")
+    for name in os.listdir(drc):
+        if name != WINDOW_RECORD and name.endswith((".gds", ".gds.gz", ".oas")):
+            os.remove(os.path.join(drc, name))
 
 
 def tile_contents(design, lefs, die, tile, columns, rows):
@@ -142,6 +171,7 @@ def main():
     parser.add_argument("--def", dest="design", required=True, help="DEF of the layout, for the die")
     parser.add_argument("--window", type=float, default=10.0, help="window size in um")
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, to say what an undrawn window holds")
+    parser.add_argument("--prune", action="store_true", help="delete each passed run's clips once its windows are recorded")
     args = parser.parse_args()
 
     die = die_box(args.design)
@@ -166,6 +196,8 @@ def main():
                 print(f"    note: {note}")
         if check["status"] != "pass":
             failed.append(folder)
+        elif args.prune:
+            prune_clips(folder)
 
     left = sorted(every - union)
     print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um: {columns} x {rows} = {len(every)} windows of "
