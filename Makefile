@@ -22,7 +22,7 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report pictures equivalence early \
+.PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
         ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails signoff clean FORCE
@@ -378,6 +378,12 @@ pictures: $(FLOW_DIR)/$(PICTURE_STAGE)/$(TOP).odb
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/pictures/$(PICTURE_STAGE)/picture.log 2>&1
 	PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE)/$(TOP).def PICTURE_OUT=$(FLOW_DIR)/pictures/$(PICTURE_STAGE) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/congestion.tcl > $(FLOW_DIR)/pictures/$(PICTURE_STAGE)/congestion.log 2>&1
+
+# The placed layout with each spare cluster marked in red
+spare-picture: $(PLACE_DB)
+	@mkdir -p $(FLOW_DIR)/pictures/place
+	$(PYTHON) scripts/spare_picture.py --def $(FLOW_DIR)/place/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    --out $(FLOW_DIR)/pictures/place/spares.png
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design
