@@ -92,7 +92,12 @@ foreach clock {clk reg_clk} {
     incr sinks [llength [dict get $groups $clock,all]]
 }
 
-set registers [llength [all_registers -clock_pins]]
+# Spare flip-flops have their clock input tied, so they are no sinks.
+set registers 0
+set spares    0
+foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} { incr spares } else { incr registers }
+}
 if {$sinks != $registers} {
     error "insertion: $sinks sinks on the two clocks, but $registers register clock pins"
 }
@@ -115,5 +120,6 @@ foreach clock {clk reg_clk} {
             [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
     }
 }
+puts $table "insertion: $spares spare flip-flops with the clock input tied are not sinks"
 close $table
 puts "insertion: $corner written"

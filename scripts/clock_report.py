@@ -8,13 +8,17 @@ Reads the tables that flow/clock_report.tcl writes, one per mode and corner.
 Insertion delay is the late rising arrival at a sink; skew is the spread of
 those arrivals over the sinks of one clock. The script fails when a table
 is missing or empty, when a mode and corner has no table, when a sink has no
-clock or no arrival, or when the skew of a clock is over --max-skew.
+clock or no arrival, or when the skew of a clock is over --max-skew. Spare
+flip-flops (spare_*) have their clock input tied, so they must have no
+clock; they are counted apart, and one with a clock fails.
 """
 
 import argparse
 import csv
 import sys
 from collections import defaultdict
+
+SPARE_PREFIX = "spare_"
 
 
 def main():
@@ -27,6 +31,7 @@ def main():
 
     faults = []
     groups = defaultdict(list)
+    spares = defaultdict(int)
     seen = set()
     for path in args.tables:
         try:
@@ -40,6 +45,11 @@ def main():
             continue
         for row in rows:
             seen.add((row["mode"], row["corner"]))
+            if row["pin"].startswith(SPARE_PREFIX):
+                if row["clock"]:
+                    faults.append(f"{row['mode']} {row['corner']}: spare {row['pin']} is clocked by {row['clock']}")
+                spares[row["mode"], row["corner"]] += 1
+                continue
             try:
                 early, late, slew = (float(row[key]) for key in ("early_ps", "late_ps", "slew_ps"))
             except (TypeError, ValueError):
@@ -69,6 +79,9 @@ def main():
         if skew > args.max_skew:
             faults.append(f"{mode} {corner} {clock}: skew {skew:.1f} ps over {args.max_skew:.1f} ps, "
                           f"from {sinks[0][3]} to {sinks[-1][3]}")
+
+    for (mode, corner), count in sorted(spares.items()):
+        print(f"{mode:<6} {corner:<6} spare flip-flops with the clock input tied, not counted above: {count}")
 
     for fault in faults[:40]:
         print(f"clock_report: {fault}")
