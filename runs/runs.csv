@@ -63,3 +63,12 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 010,recover,10.2,0.0,17.9,0,0,14552,101123
 010,final,10.2,0.0,17.9,0,0,14552,101123
 010,signoff,9.9,0.0,17.9,,0,14413,101123
+012,synth,,,,,,12420,89956
+012,place,13.6,0.0,9.7,,,14070,96064
+012,cts,0.5,0.0,15.0,,,14461,99314
+012,groute,15.6,0.0,15.2,0,,,
+012,route,17.6,0.0,18.1,0,0,14675,102045
+012,eco,17.6,0.0,18.1,0,0,14757,103074
+012,recover,10.0,0.0,18.0,0,0,14757,103074
+012,final,10.0,0.0,18.0,0,0,14757,103074
+012,signoff,10.3,0.0,18.0,,0,14617,103074

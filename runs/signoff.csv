@@ -3,16 +3,16 @@ pimc,bench_cycles,19412
 pimc,bench_freeze_latency_cycles,2
 pimc,bench_latency_cycles,16
 pimc,bench_sample_interval_cycles,9
-pimc,cell_area_um2,14412.5
+pimc,cell_area_um2,14616.8
 pimc,core_area_um2,48066.2
 pimc,die_area_um2,49018
 pimc,excepted_endpoints,38772
 pimc,exceptions,15
-pimc,hold_slack_ns,0.017882
+pimc,hold_slack_ns,0.01802
 pimc,max_delays_ns,16.7817
 pimc,period_ns,0.904224
-pimc,power_mw,71.7368
-pimc,setup_slack_ns,0.009886
+pimc,power_mw,71.8169
+pimc,setup_slack_ns,0.010334
 pimc,synth_cells,89956
 pimc,timed_endpoints,65158
-pimc,wire_length_um,709301
+pimc,wire_length_um,720096
