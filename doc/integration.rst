@@ -364,3 +364,66 @@ shift  FF      hold    17.9        17.9
 Every row is within 0.4 ps of the sign-off, since both read the same
 extraction. With the layout tool's own extraction, release 1.0's views read
 a shift-mode port path 8.2 ps apart from the sign-off.
+
+7 Spare cells
+=============
+
+7.1 Placement
+-------------
+
+The layout carries 100 clusters of spare cells for metal-only changes, on a
+grid of 18.27 um over the rows of the L (specification, Section 13.4).
+Every logic cell lies within 15 um of a whole cluster. Each cluster holds
+the cells below in two abutting rows, all RVT.
+
+==============  =====================  ======================================
+Cell            In each cluster        Instance names
+==============  =====================  ======================================
+``SDFHx1``      2                      ``spare_cNNN_flop_0``, ``_flop_1``
+``BUFx2``       1                      ``spare_cNNN_buf_0``
+``INVx1``       2                      ``spare_cNNN_inv_0``, ``_inv_1``
+``NAND2x1``     2                      ``spare_cNNN_nand2_0``, ``_nand2_1``
+``NOR2x1``      2                      ``spare_cNNN_nor2_0``, ``_nor2_1``
+``AOI22x1``     1                      ``spare_cNNN_aoi22_0``
+``OAI22x1``     1                      ``spare_cNNN_oai22_0``
+``XOR2x2``      1                      ``spare_cNNN_xor2_0``
+``TIELOx1``     2                      ``spare_cNNN_tie_0`` (flip-flop row),
+                                       ``spare_cNNN_tie_1`` (gate row)
+==============  =====================  ======================================
+
+Every spare input, the flip-flops' clock included, is on the tie net of its
+row (``spare_cNNN_tielo_0`` or ``_1``), and every output is open. The spare
+flip-flops are on no scan chain and off the clock tree, so the chains of
+Section 5.1 and the insertion delays of Section 4.2 are those of the
+design. The placement step writes the plan (``build/flow/place/spares.tsv``:
+cluster, instance, cell, place and orientation), and the floorplan check of
+the final layout holds every spare to it. The spares appear in the views as
+ordinary instances. They add 200 sequential cells to the netlist that no
+timing arc reaches, since their clocks are constant.
+
+7.2 Metal-only changes
+----------------------
+
+A metal-only change starts from the released database and keeps every
+cell, tap and filler in place. The fix is made by reconnecting spares:
+
+* A spare gate's inputs leave the tie net for the nets of the fix, and its
+  output is taken to the new loads. An unused input stays on the tie net.
+* A spare flip-flop's clock input leaves the tie net for the nearest leaf
+  net of its clock (a ``clknet_leaf`` net of ``clk``, or the output net of
+  the clock gate whose enable the new register shares). Its ``SE`` pin
+  joins the nearest ``scan_en`` buffer net, and it is stitched into the
+  nearest chain between two neighbouring flip-flops (scan input from the
+  first one's ``QN``, its ``QN`` to the second one's scan input), so that
+  chain grows by one and the scan check takes the new length.
+* The touched nets are rerouted incrementally on M2 to M7 with vias V1 to
+  V6. M1, the rails, the grid on M8 and M9 and the cells' own layers stay
+  as released.
+
+The change is judged by the sign-off's frozen check against the released
+database, with ``base_layers``, ``placement``, ``pins``, ``pin_order`` and
+``outline`` kept, and with ``clock_tree`` kept except for a spare
+flip-flop that joins a leaf, listed under ``except`` with that reason. The
+netlist is compared with the changed RTL by the equivalence checks, and
+timing, DRC and LVS are signed off again. Each such change is a release of
+its own.
