@@ -126,7 +126,7 @@ The chip's clock tree must treat each clock pin of the macro as one sink
 whose insertion delay is the mean given below, so that the edge reaches the
 macro's registers together with the chip's own. The table gives the arrival
 of the rising edge at the sinks in ps, counted from the macro's clock pin.
-It was measured on the final layout of release 1.1 (run 009) with the
+It was measured on the final layout of release 1.2 (run 013) with the
 extraction that the sign-off reads, the functional constraints and
 propagated clocks, one corner to a session. Each arrival is taken midway
 between the early and the late arrival, as the port budgets take it.
@@ -134,27 +134,28 @@ between the early and the late arrival, as the port budgets take it.
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 Clock        Sinks                     Count   SS min   SS mean  SS max   FF min   FF mean  FF max
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
-``clk``      flip-flops, ungated       5,295   372.2    377.6    389.2    199.0    205.5    212.7
-``clk``      flip-flops behind a gate  7,396   371.6    380.3    388.0    198.9    207.5    216.2
-``clk``      SRAM clock pins           6       394.6    398.2    400.8    213.9    216.5    220.5
-``clk``      all sinks                 12,697  371.6    379.2    400.8    198.9    206.7    220.5
-``reg_clk``  flip-flops, ungated       83      84.8     85.6     86.2     44.9     45.5     46.0
+``clk``      flip-flops, ungated       5,295   372.6    384.8    394.6    202.2    208.9    213.9
+``clk``      flip-flops behind a gate  7,396   375.6    386.6    398.4    201.7    209.3    216.4
+``clk``      SRAM clock pins           6       397.4    403.0    409.0    211.6    217.4    220.2
+``clk``      all sinks                 12,697  372.6    385.8    409.0    201.7    209.2    220.2
+``reg_clk``  flip-flops, ungated       83      83.9     85.1     86.0     44.1     44.9     45.6
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 
-The clock tree is that of release 1.0. Release 1.0's table, measured on the
-layout tool's own extraction, read about 8 ps less at SS and 6 ps less at
-FF.
+The tree was built anew for release 1.2, whose placement holds the spare
+cells. Release 1.1's means were 379.2 ps at SS and 206.7 ps at FF for
+``clk``, so the chip's tree must take the new figures.
 
 The sinks are the clock pins of every flip-flop, on ungated branches and
 behind the 42 clock gates, and of the six SRAMs. The clock gates pass the
-clock on and are part of the tree, so they are not sinks. No ``reg_clk``
-branch is gated. The spread from minimum to maximum is the macro's own skew,
-29.2 ps for ``clk`` at SS. The port budgets count from the mean over the
-flip-flops alone, which differs from the mean over all sinks by less than
-0.1 ps. The shift mode has the same tree and the same arrivals. The flow's
-clock report gives the late arrival, with the 5% late derate, and so reads
-higher (406.2 ps mean for ``clk`` at SS). ``make insertion-report`` repeats
-the measurement and writes one table a corner beside the final layout.
+clock on and are part of the tree, so they are not sinks. The 200 spare
+flip-flops have their clock input tied and are not sinks (Section 7). No
+``reg_clk`` branch is gated. The spread from minimum to maximum is the
+macro's own skew, 36.4 ps for ``clk`` at SS. The port budgets count from
+the mean over the flip-flops alone, which differs from the mean over all
+sinks by less than 0.1 ps. The shift mode has the same tree and the same
+arrivals. The flow's clock report gives the late arrival, with the 5% late
+derate, and so reads higher (413.0 ps mean for ``clk`` at SS). ``make
+insertion-report`` repeats the measurement and writes one table a corner beside the final layout.
 
 4.3 Port budgets
 ----------------
@@ -240,7 +241,7 @@ less the flip-flop's setup time.
 6 Hand-off views
 ================
 
-The hand-off views of release 1.1 (run 010) are written by ``make views`` into
+The hand-off views of release 1.2 (run 013) are written by ``make views`` into
 ``build/views/``, from the final stage of the layout (``build/flow/final/``).
 The table below lists each file with its source. The final database is
 ``pimc.odb`` of that stage, and ``pimc_views.sha256`` holds a checksum of
@@ -346,24 +347,27 @@ read the same final DEF. ``make views`` leaves that folder alone. A missing
 view, session table or SS or FF sign-off figure fails. Where the sign-off
 report has no TT slack, the TT rows are printed without it and the report
 says that they are not compared. The table below gives the figures of the
-release 1.1 layout, timed in run 009 against that run's sign-off report.
+release 1.2 layout, timed in run 013 against that run's sign-off report.
 
 =====  ======  ======  ==========  =============
 Mode   Corner  Check   Views (ps)  Sign-off (ps)
 =====  ======  ======  ==========  =============
-func   SS      setup   9.8         9.9
-func   SS      hold    52.5        52.4
-func   TT      setup   131.9       131.5
-func   TT      hold    30.3        30.5
-func   FF      hold    17.9        17.9
-shift  SS      setup   7,466.7     7,466.9
-shift  TT      setup   7,631.4     7,631.1
-shift  FF      hold    17.9        17.9
+func   SS      setup   10.0        10.3
+func   SS      hold    50.4        47.1
+func   TT      setup   135.4       133.1
+func   TT      hold    30.4        31.4
+func   FF      hold    18.0        18.0
+shift  SS      setup   7,481.8     7,478.2
+shift  TT      setup   7,643.6     7,641.5
+shift  FF      hold    18.0        18.0
 =====  ======  ======  ==========  =============
 
-Every row is within 0.4 ps of the sign-off, since both read the same
-extraction. With the layout tool's own extraction, release 1.0's views read
-a shift-mode port path 8.2 ps apart from the sign-off.
+Both read the same extraction. The rows that differ by more than 1 ps are
+port paths, whose budgets count from a reference register at the mean clock
+arrival. The standalone SDC names one such register for all three corners
+(Section 6.3), and the sign-off chooses one for each corner alone. On this
+layout the two choices lie 3.4 ps apart in late arrival at SS. On release
+1.1 they agreed, and every row was within 0.4 ps.
 
 7 Spare cells
 =============

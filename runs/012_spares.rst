@@ -173,7 +173,14 @@ The other 12 figures, bench figures among them, are unchanged.
 * The timing from the views alone (``make views-timing``) was within
   0.4 ps of the sign-off on release 1.1 and is within 3.6 ps on this
   layout (shift setup at SS +3.6 ps, hold at SS +3.3 ps, TT setup +2.3 ps).
-  The cause was not traced.
+  Every row that differs by more than 1 ps is a port path. The port
+  budgets count from a reference register at the mean clock arrival. The
+  views' standalone SDC names one register chosen over SS, TT and FF
+  together (``rank_entering[16]`` of RX0's selector), while the sign-off
+  chooses one for each corner alone (``product_sum[16]`` of lane 3 of RX1
+  at SS). Both lie at the mean midway arrival, but their late arrivals at
+  SS differ by 3.4 ps (411.6 and 415.0 ps), which is the difference seen.
+  This is the limit of the standalone SDC that release 1.0 lists.
 * No metal-only change was made on this layout, so the procedure of the
   integration notes (Section 7.2) and the frozen check it names are not yet
   exercised.
