@@ -6,7 +6,107 @@
 PIMC Uplink PIM Canceller: Releases
 ======================================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 adds spare cells for metal-only changes. It holds the RTL,
+bench, constraints and flow of commit 91e8113. The RTL and the constraints
+are those of releases 1.0 and 1.1; the layout is the same, byte for byte,
+as that of closure run 012.
+
+What changed
+------------
+
+* 100 clusters of RVT spare cells stand on a grid of 18.27 um over the rows
+  of the L (specification, Section 13.4): in each, two SDFHx1 flip-flops, a
+  BUFx2, two each of INVx1, NAND2x1 and NOR2x1, an AOI22x1, an OAI22x1 and
+  an XOR2x2, with a TIELOx1 for each of its two rows. That is 1,400 cells
+  and 177.9 um2 (1.2% of the cell area), and every logic cell lies within
+  12.78 um of a whole cluster (at most 15 um). Inputs are tied low, outputs
+  open, and the flip-flops are off the clock tree and the scan chains.
+* A flow step places the clusters after the first global placement, from
+  the floorplan's rows, SRAMs and notch. Spares are FIRM, and all but the
+  flip-flops are dont_touch, so no later step moves or changes them. The
+  floorplan check of the final layout holds each spare to its planned
+  place and ties.
+* The own checks count the spares: the floorplan check (by type, reach, a
+  fail case in CI), the Vt-mix and leakage reports (lines of their own),
+  the clock and insertion reports, and the equivalence summary.
+* The testbench's saturate run lands an update that saturates below -2^19
+  on the staging register of an outgoing coefficient, so the last untested
+  mutant of the test plan is caught.
+* Document fixes: the register map's columns for ``MON_WINDOW_LOG2`` and the
+  per-group registers, and the numbering of these notes.
+
+The record of the spare cells is ``runs/012_spares.rst``, and the
+integration notes (Section 7) say how a metal-only change uses them.
+
+What was run
+------------
+
+The release run (run 013, record ``runs/013_release_1_2.rst``) cloned
+commit 91e8113 into a clean folder beside the locked limits and ran, in one
+go:
+
+.. code-block:: text
+
+   THREADS=8 make signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--release
+   THREADS=8 make views
+
+The sign-off ended SIGNOFF PASS (29 checks passed, the rest not applicable, nothing open), with its record check within 2%
+of the figures of run 012. The DRC check was run again with further seeds
+on the same layout.
+
+=====================================  =====================  =====================
+Figure                                 Release 1.1 (run 010)  Release 1.2 (run 013)
+=====================================  =====================  =====================
+Setup at SS, functional mode           +9.9 ps                +10.3 ps
+Hold, worst corner (FF)                +17.9 ps               +18.0 ps
+Clock slew at TT, skew                 22.4 ps, 17.6 ps       22.7 ps, 25.8 ps
+Static IR drop                         1.45% (10.2 mV)        1.45% (10.2 mV)
+Power (workload, TT)                   71.7 mW                71.8 mW
+Standard-cell leakage at SS            274.8 uW               307.3 uW
+Standard-cell leakage at TT            24.8 uW                30.9 uW
+Vt mix by cell count                   SLVT 0.1%, RVT 83.6%   SLVT 1.0%, RVT 85.2%
+Spare cells                            none                   1,400 in 100 clusters
+Placed cells                           101,123                103,074
+Die area (L of 36,763 um2)             49,018 um2             49,018 um2
+Throughput, latency, freeze            9, 16 and 2 cycles     9, 16 and 2 cycles
+Mutants (all modules, control logic)   29 of 30, 20 of 20     29 of 30, 20 of 20
+=====================================  =====================  =====================
+
+What was not run
+----------------
+
+* No metal-only change has been made on this layout, so the procedure of
+  the integration notes and the frozen check it names are not yet
+  exercised.
+* As in 1.1: no silicon or chip-level timing, no LVS against
+  transistor-level cell netlists, no antenna check, no dynamic IR drop or
+  electromigration analysis and no ATPG.
+* The sign-off's DRC deck runs on a draw of the die's windows. The release
+  draw and the 23 further seeds of release 1.1, all passing, cover 330 of
+  the 529 windows. The 121 windows of the empty notch and 78 along the
+  die's edges and beside the SRAMs, 33 of them with logic cells (18 with
+  spare cells), were drawn by none and are not checked by the deck
+  (release record, Section 5).
+
+Known limits
+------------
+
+* The limits of releases 1.0 and 1.1 (Sections 2 and 3) stand, except that
+  the saturation mutant is now caught: two mutants stay known weaknesses of
+  the testbench (test plan, Section 4).
+* The placement that the spares perturbed left more SLVT after the clock
+  tree's repair (999 cells after the recovery, 147 in 1.1), which costs
+  32.5 uW of the leakage at SS, and the clock skew rose from 17.6 to
+  25.8 ps.
+* The timing from the views alone is within 3.6 ps of the sign-off, against
+  0.4 ps in 1.1. The difference is on port paths, whose budgets count from
+  a reference register that the standalone SDC chooses over all three
+  corners and the sign-off for each corner alone (run 012, Section 7).
+
+2 Release 1.1
 =============
 
 Release 1.1 cuts the hot leakage of the macro. It holds the RTL, bench,
@@ -84,13 +184,13 @@ What was not run
 Known limits
 ------------
 
-* The limits of release 1.0 (Section 2) stand.
+* The limits of release 1.0 (Section 3) stand.
 * The recovery leaves the critical paths with about 10 ps of setup slack at
   SS, against 21.8 ps in release 1.0.
 * The recovery is greedy and moves back more cells than it must; 5,859 LVT
   cells with over 50 ps of slack stay LVT (run 008, Section 4).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the ``pimc`` hard macro. It holds the

@@ -72,3 +72,12 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 012,recover,10.0,0.0,18.0,0,0,14757,103074
 012,final,10.0,0.0,18.0,0,0,14757,103074
 012,signoff,10.3,0.0,18.0,,0,14617,103074
+013,synth,,,,,,12420,89956
+013,place,13.6,0.0,9.7,,,14070,96064
+013,cts,0.5,0.0,15.0,,,14461,99314
+013,groute,15.6,0.0,15.2,0,,,
+013,route,17.6,0.0,18.1,0,0,14675,102045
+013,eco,17.6,0.0,18.1,0,0,14757,103074
+013,recover,10.0,0.0,18.0,0,0,14757,103074
+013,final,10.0,0.0,18.0,0,0,14757,103074
+013,signoff,10.3,0.0,18.0,,0,14617,103074
