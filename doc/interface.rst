@@ -177,8 +177,9 @@ Offset  Name            Access  Reset    Fields
 0x04    ``BR_STATUS``   RO/W1C  0x10000  0 frozen, 1 restoring, 2 refused write
                                          (write 1 clears), 3 scan result waiting,
                                          4 swap engine busy, 5 checkpoint
-                                         in progress, 10:8 newest good entry,
-                                         23:16 good entries
+                                         in progress, 6 residual saturated
+                                         (write 1 clears), 10:8 newest good
+                                         entry, 23:16 good entries
 0x05    ``TRIP_COUNT``  RO      0        15:0 trips taken, wrapping
 0x06    ``SELECTION``   RO      0        5:0 admitted, 13:8 update
 0x07    ``LAST_TRIP``   RO      0        1:0 kind: 1 bound, 2 ratio, 3 coefficient
@@ -190,7 +191,13 @@ status bits mean the following, for the last sample whose slot has started:
 frozen is the host bit or a trip freeze (``T`` to ``T + 7``), restoring is
 slots ``T + 2`` to ``T + 7``, swap engine busy is slots ``N`` to ``S + 3``,
 and checkpoint in progress is slots ``n`` to ``n + 11`` of a checkpoint
-started at ``n``. A setting's field bits are taken first and then clamped,
+started at ``n``. Residual saturated (release 1.3) is sticky: it is set by a
+residual of the branch formed saturated, the condition of the branch's
+``m_res_tuser`` saturation bit, and cleared by a write of 1 to bit 6 or a
+core reset, but not by a register reset. A read whose access cycle is
+``A(n) + 15`` or later shows the residual of sample ``n``, and a residual
+formed saturated in the access cycle of a clearing write keeps the flag set
+(specification, Section 8.5). Releases 1.0 to 1.2 read 0 in bit 6. A setting's field bits are taken first and then clamped,
 so ``DELAY`` written as 0x400 gives 1.
 
 3.3 Memory windows

@@ -492,6 +492,32 @@ before a restore in that slot chooses its checkpoint. After reset entry 0
 holds zeros and is the newest good checkpoint, and the next checkpoint goes
 into entry 1.
 
+8.5 Residual saturation flag
+----------------------------
+
+Release 1.3 adds a sticky flag for the host, bit 6 of ``BR_STATUS``, because
+the saturation flags of ``m_res_tuser`` never reach the register port and a
+host that polls would miss every clip between two reads. Releases 1.0 to 1.2
+read 0 in that bit.
+
+The flag of a branch is set at the end of the cycle in which a residual of
+that branch is formed saturated in I or Q, the condition that sets the
+branch's saturation flag in ``m_res_tuser`` (bit 2 for RX0, bit 3 for RX1).
+The residual of sample ``n`` is formed at ``A(n) + 14``, so the flag is set
+from ``A(n) + 15``. It stays set until the host writes ``BR_STATUS`` of that
+branch with bit 6 at 1, or a core reset. A register reset leaves it. A write
+with bit 6 at 0 leaves it, and bit 2 keeps its own rule.
+
+A register access is performed in one ``clk`` cycle, its access cycle
+(Section 9). A read returns the flag as it stands in the access cycle, so a
+saturated residual formed at ``A(n) + 14`` shows in a read whose access cycle
+is ``A(n) + 15`` or later. A clearing write clears the flag at the end of its
+access cycle, and a saturated residual formed in that same cycle leaves it
+set, so no clip is lost. The port carries one access at a time, so a read
+never meets a clearing write. The first read after the write returns 1
+exactly when a residual of the branch was formed saturated in or after the
+write's access cycle.
+
 9 Register port crossing
 ========================
 
@@ -504,6 +530,14 @@ request that the host still holds is never performed twice. It reaches the
 qualified data. The ``clk`` domain performs the access, loads the held read
 data and raises its acknowledge level, which crosses back the same way. The
 acknowledge falls when the synchronized request is low.
+
+The access cycle begins at the fourth rising edge of ``clk`` after the rising
+edge of ``reg_clk`` that accepts the request: two synchronizer stages, the
+start register and the access register. A ``clk`` edge that coincides with the
+accepting ``reg_clk`` edge does not count. A write takes effect at the end of
+the access cycle, and a read returns the state of that cycle. The count is
+exact in simulation, where the synchronizer has no metastability; in silicon
+the access may come one cycle later.
 
 The held request fields and the held read data have no reset and are loaded
 only for a new access, so a reset of one domain never changes data that the
