@@ -24,6 +24,10 @@ def fail(message):
     sys.exit(f"bad_inputs: {message}")
 
 
+class NetlistError(Exception):
+    pass
+
+
 def write_copy(path, text):
     folder = os.path.dirname(os.path.abspath(path))
     os.makedirs(folder, exist_ok=True)
@@ -81,7 +85,7 @@ class Netlist:
             nonlocal position
             if position >= len(tokens) or tokens[position][0] != mark:
                 found = tokens[position][0] if position < len(tokens) else "end of file"
-                fail(f"netlist: expected '{mark}', found '{found}'")
+                raise NetlistError(f"netlist: expected '{mark}', found '{found}'")
             position += 1
 
         def skip_statement():
@@ -116,7 +120,7 @@ class Netlist:
                 cell = word
                 position += 1
                 if tokens[position][0] == "#":
-                    fail(f"netlist: parameters on an instance of {cell} are not read")
+                    raise NetlistError(f"netlist: parameters on an instance of {cell} are not read")
                 name = net_key([tokens[position][0]])
                 position += 1
                 expect("(")
@@ -126,7 +130,7 @@ class Netlist:
                         position += 1
                         continue
                     if tokens[position][0] != ".":
-                        fail(f"netlist: connection by position on {name} is not read")
+                        raise NetlistError(f"netlist: connection by position on {name} is not read")
                     pin = tokens[position + 1][0]
                     position += 2
                     expect("(")
@@ -145,18 +149,31 @@ class Netlist:
                 expect(")")
                 expect(";")
                 if name in self.cells:
-                    fail(f"netlist: instance {name} appears twice")
+                    raise NetlistError(f"netlist: instance {name} appears twice")
                 self.cells[name] = cell
                 self.pins[name] = connections
                 for pin, (net, _, _) in connections.items():
                     self.readers.setdefault(net, []).append((name, pin))
         if self.modules != 1:
-            fail(f"netlist: {self.modules} modules found, a flat netlist has one")
+            raise NetlistError(f"netlist: {self.modules} modules found, a flat netlist has one")
 
 
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
+SCAN_DEFAULTS = {
+    "scan_in":       "scan_in",
+    "scan_out":      "scan_out",
+    "flop":          re.compile(r"^SDFH"),
+    "scan_pin":      "SI",
+    "flop_output":   "QN",
+    "buffer":        re.compile(r"^(BUF|HB)"),
+    "inverter":      re.compile(r"^INV"),
+    "buffer_input":  "A",
+    "buffer_output": "Y",
+}
+
+
 def loads(netlist, net, options):
     """Scan inputs and nets reached from a net through buffers, inverters and aliases.
 
@@ -174,7 +191,7 @@ def loads(netlist, net, options):
             elif pin == options.buffer_input and (options.buffer.search(cell) or options.inverter.search(cell)):
                 output = netlist.pins[name].get(options.buffer_output)
                 if output is None:
-                    fail(f"buffer {name} has no pin {options.buffer_output}")
+                    raise NetlistError(f"buffer {name} has no pin {options.buffer_output}")
                 following.append(output[0])
         for next_net in following:
             if next_net not in reached:
@@ -187,25 +204,25 @@ def trace_chain(netlist, chain, options):
     start = f"{options.scan_in}[{chain}]"
     finish = f"{options.scan_out}[{chain}]"
     if start not in netlist.readers:
-        fail(f"no net {start} in the netlist")
+        raise NetlistError(f"no net {start} in the netlist")
     flops, seen, net = [], set(), start
     while True:
         scan_inputs, reached = loads(netlist, net, options)
         if len(scan_inputs) == 1:
             flop = scan_inputs[0]
             if flop in seen:
-                fail(f"chain {chain} loops back to {flop}")
+                raise NetlistError(f"chain {chain} loops back to {flop}")
             seen.add(flop)
             flops.append(flop)
             output = netlist.pins[flop].get(options.flop_output)
             if output is None:
-                fail(f"flop {flop} has no pin {options.flop_output}")
+                raise NetlistError(f"flop {flop} has no pin {options.flop_output}")
             net = output[0]
         elif not scan_inputs and finish in reached:
             return flops
         else:
-            fail(f"chain {chain} after {len(flops)} flops reaches {len(scan_inputs)} scan inputs "
-                 f"and {'the' if finish in reached else 'not the'} port {finish}")
+            raise NetlistError(f"chain {chain} after {len(flops)} flops reaches {len(scan_inputs)} scan inputs "
+                               f"and {'the' if finish in reached else 'not the'} port {finish}")
 
 
 def chain_cut(options):
@@ -286,15 +303,9 @@ def main():
     cut.add_argument("--chain", type=int, required=True)
     cut.add_argument("--out", required=True)
     cut.add_argument("--tie", choices=["0", "1", "open"], default="0")
-    cut.add_argument("--scan-in", default="scan_in")
-    cut.add_argument("--scan-out", default="scan_out")
-    cut.add_argument("--flop", type=re.compile, default=re.compile(r"^SDFH"))
-    cut.add_argument("--scan-pin", default="SI")
-    cut.add_argument("--flop-output", default="QN")
-    cut.add_argument("--buffer", type=re.compile, default=re.compile(r"^(BUF|HB)"))
-    cut.add_argument("--inverter", type=re.compile, default=re.compile(r"^INV"))
-    cut.add_argument("--buffer-input", default="A")
-    cut.add_argument("--buffer-output", default="Y")
+    for key, value in SCAN_DEFAULTS.items():
+        cut.add_argument("--" + key.replace("_", "-"), default=value,
+                         type=re.compile if isinstance(value, re.Pattern) else str)
     cut.set_defaults(run=chain_cut)
 
     reset = commands.add_parser("reset-cut", help="drop one register from its reset branch")
@@ -307,7 +318,10 @@ def main():
     options = parser.parse_args()
     if os.path.abspath(getattr(options, "netlist", getattr(options, "source", ""))) == os.path.abspath(options.out):
         fail("the copy would overwrite its source")
-    options.run(options)
+    try:
+        options.run(options)
+    except NetlistError as error:
+        fail(str(error))
 
 
 if __name__ == "__main__":

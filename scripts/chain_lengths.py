@@ -1,22 +1,30 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# chain_lengths.py : scan chain lengths from the stitching log
+# chain_lengths.py : scan chain lengths traced in a netlist
 # ---------------------------------------------------------------------------
-# Prints one +lengthN=L argument a chain for the scan shift testbench, and
-# fails unless exactly eight chains were stitched.
-import re
+# Prints one +lengthN=L argument a chain for the scan shift testbench, L being
+# the flops from scan_in[N] to scan_out[N] of the netlist that is simulated.
+# Fails unless exactly eight chains trace whole.
+import argparse
 import sys
 
-if len(sys.argv) != 2:
-    sys.exit("usage: chain_lengths.py PLACE_LOG")
+from bad_inputs import SCAN_DEFAULTS, Netlist, NetlistError, trace_chain
 
-chains = {}
-for line in open(sys.argv[1]):
-    match = re.match(r"scan: chain (\d+),\s+(\d+) flops", line)
-    if match:
-        chains[int(match[1])] = int(match[2])
+CHAINS = 8
 
-if sorted(chains) != list(range(8)):
-    sys.exit(f"chain_lengths: expected chains 0 to 7 in {sys.argv[1]}, found {sorted(chains)}")
+parser = argparse.ArgumentParser(description="Scan chain lengths of a stitched netlist")
+parser.add_argument("netlist")
+args = parser.parse_args()
 
-print(" ".join(f"+length{chain}={length}" for chain, length in sorted(chains.items())))
+try:
+    with open(args.netlist) as handle:
+        netlist = Netlist(handle.read())
+    options = argparse.Namespace(**SCAN_DEFAULTS)
+    lengths = [len(trace_chain(netlist, chain, options)) for chain in range(CHAINS)]
+    extra = f"{options.scan_in}[{CHAINS}]"
+    if extra in netlist.readers:
+        raise NetlistError(f"the netlist has {extra}, more than {CHAINS} chains")
+except (OSError, NetlistError) as error:
+    sys.exit(f"chain_lengths: {args.netlist}: {error}")
+
+print(" ".join(f"+length{chain}={length}" for chain, length in enumerate(lengths)))

@@ -8,6 +8,10 @@ Reports utilization over the L and per region, and fails on anything in the
 notch, a missing notch blockage, a port on the wrong edge, a macro turned
 other than R0 or MY or blocking a pin edge, scan chains of the wrong count
 or domain, and signal layers above M7.
+
+With --patch, the spares that a metal-only change's patch table names are
+held to the table's nets and traced as scan flops; every other spare is held
+to its ties. Without it, every spare must be unused.
 """
 
 import argparse
@@ -16,6 +20,8 @@ import os
 import re
 import sys
 from collections import defaultdict
+
+from patch_table import PatchError, read_patch, used_spares
 
 ORIENT_ALLOWED = {"N", "FN"}
 TOP_SIGNAL_LAYER = 7
@@ -168,6 +174,8 @@ def main():
     parser.add_argument("--region-limit", type=float, default=0.85)
     parser.add_argument("--spares", help="spare-cell plan written by the insertion step")
     parser.add_argument("--spares-only", action="store_true", help="check the spare cells alone")
+    parser.add_argument("--chains-only", action="store_true", help="check the scan chains alone")
+    parser.add_argument("--patch", help="patch table of a metal-only change, which needs --spares")
     args = parser.parse_args()
 
     settings = read_tcl_settings(args.settings)
@@ -181,11 +189,21 @@ def main():
     layout = Def(args.def_path)
     faults = []
 
+    patch = {}
+    if args.patch:
+        try:
+            patch = read_patch(args.patch)
+        except PatchError as error:
+            sys.exit(f"check_floorplan: {error}")
+    used = set(used_spares(patch))
+
     if args.spares:
-        faults += check_spares(layout, args.spares, settings, sizes, classes, inputs)
-    elif args.spares_only:
-        sys.exit("check_floorplan: --spares-only needs --spares")
-    if args.spares_only:
+        faults += check_spares(layout, args.spares, settings, sizes, classes, inputs, patch)
+    elif args.spares_only or args.patch:
+        sys.exit("check_floorplan: --spares-only and --patch need --spares")
+    if args.chains_only:
+        faults += check_chains(layout, args.chains, used)
+    if args.spares_only or args.chains_only:
         report(faults)
         return
     notch = (half, half, side, side)
@@ -320,7 +338,7 @@ def main():
         if int(layer[1:]) > TOP_SIGNAL_LAYER:
             faults.append(f"a signal net is routed on {layer}")
 
-    faults += check_chains(layout, args.chains)
+    faults += check_chains(layout, args.chains, used)
     report(faults)
 
 
@@ -335,7 +353,10 @@ def report(faults):
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-def check_chains(layout, expected):
+# Spare flip-flops that the patch uses are traced and counted like the
+# design's own. The unused ones are traced too, so that one stitched into a
+# chain is seen there.
+def check_chains(layout, expected, used=()):
     faults = []
     pins_of = defaultdict(dict)
     driver = {}
@@ -369,10 +390,11 @@ def check_chains(layout, expected):
                 return ("inst", inst)
         return None
 
-    flops = {inst for inst, record in layout.components.items()
-             if record[0].startswith("SDFH") and not inst.startswith(SPARE_PREFIX)}
-    spare_flops = {inst for inst, record in layout.components.items()
-                   if record[0].startswith("SDFH") and inst.startswith(SPARE_PREFIX)}
+    scan_flops = {inst for inst, record in layout.components.items() if record[0].startswith("SDFH")}
+    spare_flops = {inst for inst in scan_flops if inst.startswith(SPARE_PREFIX)}
+    used_flops = spare_flops & set(used)
+    unused_flops = spare_flops - used_flops
+    flops = scan_flops - unused_flops
 
     # Scan inputs reached from a net, through buffers and inverters
     def scan_readers(net):
@@ -383,7 +405,7 @@ def check_chains(layout, expected):
                 continue
             visited.add(current)
             for inst, pin in readers.get(current, []):
-                if pin == "SI" and inst in flops:
+                if pin == "SI" and inst in scan_flops:
                     found.append(inst)
                 elif pin == "A" and re.match(r"^(BUF|INV|HB)", master(inst)):
                     waiting.append(pins_of[inst].get("Y"))
@@ -423,22 +445,31 @@ def check_chains(layout, expected):
         if end != ("inst", members[-1]):
             faults.append(f"chain {index}: scan_out[{index}] is not driven by the last flop {members[-1]}")
         chains += 1
-        clocks = {domain.get(flop) for flop in members}
+        stray = [flop for flop in members if flop in unused_flops]
+        if stray:
+            faults.append(f"chain {index} holds the unused spare flop {stray[0]}")
+        clocks = {domain.get(flop) for flop in members if flop not in unused_flops}
         wanted = "reg_clk" if index == expected - 1 else "clk"
         if clocks != {wanted}:
             faults.append(f"chain {index} holds clocks {sorted(str(c) for c in clocks)}, not {wanted} alone")
         last = members[-1]
         data = source(pins_of[last].get("D"))
         if data and ((data[0] == "port" and data[1] in ("rst_n", "reg_rst_n"))
-                     or (data[0] == "inst" and domain.get(data[1], domain[last]) != domain[last])):
+                     or (data[0] == "inst" and domain.get(data[1], domain.get(last)) != domain.get(last))):
             faults.append(f"chain {index} ends on the synchronizer first stage {last}")
         on_chain |= set(members)
-        print(f"  chain {index}: {len(members):5d} flops, {wanted}")
+        spares = sum(1 for flop in members if flop in used_flops)
+        note = f", including {spares} used spare flop{'s' if spares > 1 else ''}" if spares else ""
+        print(f"  chain {index}: {len(members):5d} flops, {wanted}{note}")
     if chains != expected:
         faults.append(f"{chains} chains traced, not {expected}")
-    if flops - on_chain:
-        faults.append(f"{len(flops - on_chain)} scan flops are on no chain, such as {sorted(flops - on_chain)[0]}")
-    print(f"  spare flops: {len(spare_flops)}, not counted in the chains (their ties are checked with the spares)")
+    for flop in sorted(used_flops - on_chain):
+        faults.append(f"used spare flop {flop} is on no chain")
+    if flops - used_flops - on_chain:
+        off = sorted(flops - used_flops - on_chain)
+        faults.append(f"{len(off)} scan flops are on no chain, such as {off[0]}")
+    print(f"  spare flops: {len(spare_flops)}, {len(used_flops)} used and counted in the chains, "
+          f"{len(unused_flops)} unused and kept out of them")
     return faults
 
 
@@ -447,9 +478,9 @@ def check_chains(layout, expected):
 # ---------------------------------------------------------------------------
 # The plan lists each spare as placed by the insertion step. Every cluster
 # must hold the set that the settings give, in the plan's places, with each
-# input on a tie net of its own cluster and every output open; every logic
-# cell must lie within the reach of a whole cluster.
-def check_spares(layout, plan_path, settings, sizes, classes, inputs):
+# input of an unused spare on a tie net of its own cluster and every output
+# open; every logic cell must lie within the reach of a whole cluster.
+def check_spares(layout, plan_path, settings, sizes, classes, inputs, patch=None):
     faults = []
     reach = float(settings["spare_reach"])
     wanted = sorted(settings["spare_row_flops"].split() + settings["spare_row_gates"].split())
@@ -500,10 +531,11 @@ def check_spares(layout, plan_path, settings, sizes, classes, inputs):
     for name, (master, *_ ) in layout.components.items():
         if name.startswith(SPARE_PREFIX) and name not in planned:
             faults.append(f"spare {name} is in no cluster of the plan")
+    used = used_spares(patch or {})
     for cluster, cells in plan.items():
         ties = {pins_of[name].get("L") for name, (master, *_ ) in cells.items() if master.startswith("TIELO")}
         for name, (master, *_ ) in cells.items():
-            if name not in layout.components or master.startswith("TIELO"):
+            if name not in layout.components or master.startswith("TIELO") or name in used:
                 continue
             connected = pins_of.get(name, {})
             for pin in sorted(inputs.get(master, set())):
@@ -511,6 +543,7 @@ def check_spares(layout, plan_path, settings, sizes, classes, inputs):
                     faults.append(f"spare {name} pin {pin} is on {connected.get(pin)}, not a tie net of {cluster}")
             for pin in sorted(set(connected) - inputs.get(master, set())):
                 faults.append(f"spare {name} output {pin} drives {connected[pin]}")
+    faults += check_patch(layout, pins_of, patch or {}, planned, inputs)
 
     # Reach
     logic = [(name, x + sizes[master][0] / 2, y + sizes[master][1] / 2)
@@ -540,6 +573,36 @@ def check_spares(layout, plan_path, settings, sizes, classes, inputs):
     print(f"  reach: {len(logic)} logic cells, the farthest ({worst[1]}) {worst[0]:.2f} um from a whole cluster, limit {reach:.1f} um")
     if worst[0] > reach:
         faults.append(f"logic cell {worst[1]} lies {worst[0]:.2f} um from the nearest whole cluster, over the reach of {reach:.1f} um")
+    return faults
+
+
+# Every pin that the patch lists must be on the table's net, and a used
+# spare must have no other pin connected and no input left open.
+def check_patch(layout, pins_of, patch, planned, inputs):
+    faults = []
+    listed = defaultdict(set)
+    for (name, pin), (cell, net) in sorted(patch.items()):
+        listed[name].add(pin)
+        if name not in layout.components:
+            faults.append(f"the patch names {name}, which the layout lacks")
+            continue
+        if layout.components[name][0] != cell:
+            faults.append(f"{name} is {layout.components[name][0]}, the patch gives {cell}")
+        if name.startswith(SPARE_PREFIX) and name not in planned:
+            faults.append(f"the patch uses {name}, which is in no cluster of the plan")
+        found = pins_of.get(name, {}).get(pin)
+        if found != net:
+            faults.append(f"{name} pin {pin} is on {found or 'no net'}, not {net} as the patch gives")
+    for name in sorted(used_spares(patch)):
+        if name not in layout.components:
+            continue
+        connected = pins_of.get(name, {})
+        for pin in sorted(set(connected) - listed[name]):
+            faults.append(f"used spare {name} pin {pin} is on {connected[pin]}, which the patch does not list")
+        for pin in sorted(inputs.get(layout.components[name][0], set()) - listed[name] - set(connected)):
+            faults.append(f"used spare {name} input {pin} is open")
+    if patch:
+        print(f"check_floorplan: patch of {len(patch)} pins, {len(used_spares(patch))} spares used")
     return faults
 
 
