@@ -86,7 +86,9 @@ Run                       Shows
                           the first cycle after each reset, both resets
                           at their minimum length, alone and together,
                           a reset in each cycle of a register transfer
-                          (R9)
+                          (R9). The residual saturated flag of both
+                          branches kept by a register reset and cleared
+                          by a core reset
 ``+case=saturate``        Window ratio at its edge with idle lanes
                           (``RATIO`` = 16 never trips, 15 trips),
                           full-scale receive burst with saturation
@@ -109,7 +111,40 @@ Run                       Shows
                           threshold edges of all six groups on both
                           branches. The RX1 coefficient limit 0x800
                           above two negative coefficients.
+``+case=sticky``          Residual saturated flag (``BR_STATUS`` bit
+                          6), release 1.3. It reads 0 from reset and
+                          while both branches adapt without
+                          saturation. One saturated residual sets it
+                          on RX0 alone, on RX1 alone and on both, and
+                          it stays set through clean samples. Writes
+                          with bit 6 at 0, bit 6 written to other
+                          registers and a clearing write to the other
+                          branch leave it. Clearing writes take bit 6
+                          alone with the refused flag kept, bit 2
+                          alone with the flag kept, and both together.
+                          Then reads and clearing writes of each branch
+                          from 2 cycles before to 2 cycles after the
+                          cycle that forms a saturated residual
+                          (Section 3)
 ========================  =============================================
+
+Release 1.3 regenerates every case with the model that holds bit 6. The
+cases ``workload``, ``stalls``, ``swap``, ``restore``, ``spectrum``,
+``delay``, ``regs`` and ``groups`` are unchanged, because none of their
+``BR_STATUS`` reads follows a saturated residual, so bit 6 reads 0 there.
+The table below lists the cases whose files changed.
+
+============  ==========================================  =========================================
+Case          Change                                      Reason
+============  ==========================================  =========================================
+``saturate``  Line 280, the read of RX0 ``BR_STATUS``     RX0 residuals saturate before it, in the
+              after the host freeze, expects 0x008C0741   full-scale burst, and no write clears
+              in place of 0x008C0701                      bit 6
+``resets``    Eight program lines and one residual        New scenario on fixed words, placed
+              before the core reset at minimum length,    before a core reset so that no later
+              two reads after it                          line changes
+``sticky``    New case                                    New run
+============  ==========================================  =========================================
 
 3 Edge stimulus
 ===============
@@ -172,6 +207,28 @@ Staging saturation          Lane 0 of RX1 (candidate 0) is written 0x2600
                             ``S - 2``) takes both parts below -2^19. Both
                             parts of live word 0 of RX1 must read back
                             -2^19 (0xFFF80000) after the write-back.
+Saturation at the access    A cycle is numbered by the ``clk`` edge that
+cycle                       ends it, as the testbench numbers the accept
+                            cycle ``A`` of a sample. The residual of that
+                            sample is formed in cycle ``A + 14``, and a
+                            request taken by the ``reg_clk`` edge that
+                            follows ``clk`` edge ``c`` has its access in
+                            cycle ``c + 5`` (specification, Sections 3.3
+                            and 9), so both fall in one cycle when ``c - A``
+                            is 9. Candidate 0 is set to 0.5 on both frozen
+                            branches, and a full-scale TX0 sample is
+                            followed by a receive word of -1 on one branch.
+                            Each trial starts at a ``reg_clk`` edge at least
+                            a quarter of a ``clk`` cycle from the nearest
+                            ``clk`` edge, delays the samples by one cycle
+                            more than the trial before, and presents a read
+                            or a clearing write of ``BR_STATUS`` to the
+                            sixth ``reg_clk`` edge after the start, so
+                            ``c - A`` runs from 11 down to 7. A clearing
+                            write must leave bit 6 set up to 9 and clear
+                            it from 10. A read must return 0 up to 9 and
+                            1 from 10. Every value from 7 to 11 must occur
+                            for both kinds of access on both branches.
 ==========================  ================================================
 
 4 Mutant survivors
@@ -322,6 +379,23 @@ Every draw now meets its bars of 85 % over all modules and 70 % in control
 logic. Mutants 97 and 109 of seed 2 and 90, 92 and 111 of seed 1 are from
 the control-logic part of their draw, the others from the part over all
 modules.
+
+The table below gives the three draws on the RTL and testbench of release
+1.3. No draw places a mutant in the residual saturated flag or in its clear,
+whose lines and branches the runs cover in full.
+
+=======  ==========  ==========  ====================================
+Draw     All         Control     Survivors
+=======  ==========  ==========  ====================================
+default  29 of 30    20 of 20    10
+seed 2   28 of 30    20 of 20    8, 17
+seed 1   30 of 30    19 of 20    113 (control)
+=======  ==========  ==========  ====================================
+
+In the seed 1 draw the sign-off proved mutant 90 equivalent. Mutant 113
+(``pimc_monitor.sv:285``, ``decision_hold`` of RX0 stuck at 0) survived
+there with its proof undecided. It lies outside the logic of release 1.3,
+and no run yet settles it, so it stands as a known weakness.
 
 5 Figures
 =========
