@@ -22,10 +22,10 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report pictures spare-picture equivalence early \
+.PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails signoff clean FORCE
+        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,6 +184,136 @@ recover: $(RECOVER_DB)
 final: $(FINAL_DB)
 
 # ---------------------------------------------------------------------------
+# Release 1.3: metal-only change on the release 1.2 base
+# ---------------------------------------------------------------------------
+# The base flow above rebuilds release 1.2, whose final DEF must match the
+# digest in eco/. The RTL, model and bench of release 1.3 are the tree with
+# the patches of eco/ applied, in a copy whose paths are moved under
+# build/eco/src. The patch stage rewires spare cells of the base database as
+# the patch tables say, and routes only the nets that it touched.
+ECO_SRC       := build/eco/src
+ECO_DIFFS   := $(sort $(wildcard eco/*.patch))
+ECO_TREE      := rtl tb tests model sim design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_DESIGN    := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH     := $(ECO_SYNTH_DIR)/$(TOP).v
+BASE_DIGEST   := eco/base.sha256
+PATCH_TABLES  := eco/patch.tsv
+PATCH_DIR     := $(FLOW_DIR)/patch
+PATCH_DB      := $(PATCH_DIR)/$(TOP).odb
+PATCH_GDS     := $(PATCH_DIR)/$(TOP).gds
+
+.PHONY: eco-src eco-synth patch patch-picture base-digest base-digest-fails patch-fails signoff-layout
+
+$(STAMPS)/eco-src: FORCE
+	$(call stamp,$(ECO_DIFFS) $(shell find $(ECO_TREE) -type f | sort) scripts/eco_relocate.py,)
+
+$(ECO_DESIGN): $(STAMPS)/eco-src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_SRC)/
+	@for patch in $(ECO_DIFFS); do \
+	    echo "eco: $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_relocate.py --root $(ECO_SRC)
+
+eco-src: $(ECO_DESIGN)
+
+$(STAMPS)/eco-synth: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(TOP))
+
+$(ECO_SYNTH): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH): $(STAMPS)/eco-synth
+	@mkdir -p $(@D)
+	$(call SYNTHESIZE,$(@D)) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+eco-synth: $(ECO_SYNTH)
+
+# The base must be the layout whose base layers went to mask.
+base-digest: $(FINAL_DB)
+	sha256sum --check --strict $(BASE_DIGEST)
+
+# The digest check must fail on a final DEF with one coordinate moved.
+base-digest-fails: $(FINAL_DB)
+	@mkdir -p $(VIEWS_TESTS)/digest/build/flow/final
+	sed '0,/^DIEAREA/s/( 0 0 )/( 0 1 )/' $(FLOW_DIR)/final/$(TOP).def > $(VIEWS_TESTS)/digest/build/flow/final/$(TOP).def
+	$(call must_fail,digest_moved,(cd $(VIEWS_TESTS)/digest && sha256sum --check --strict $(CURDIR)/$(BASE_DIGEST)),FAILED)
+
+$(STAMPS)/patch: $(FINAL_DB) FORCE
+	$(call stamp,$(FLOW_DIR)/final/$(TOP).def $(LATE_COMMON) $(BASE_DIGEST) $(PATCH_TABLES) flow/patch.tcl flow/extract.tcl flow/patch_report.tcl flow/gds_merge.py,)
+
+$(PATCH_DB): $(STAMPS)/patch
+	$(MAKE) --no-print-directory base-digest
+	@mkdir -p $(@D)
+	PATCH_BASE=$(FINAL_DB) PATCH_DIR=$(@D) PATCH_TABLES="$(PATCH_TABLES)" $(call LAYOUT,flow/patch.tcl) > $(@D)/patch.log 2>&1 \
+	    || { tail -30 $(@D)/patch.log; exit 1; }
+	grep '^patch:' $(@D)/patch.log
+	$(PYTHON) tools/check_log.py $(@D)/patch.log
+	EXTRACT_DEF=$(@D)/$(TOP).def EXTRACT_SPEF=$(@D)/$(TOP).spef FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(@D)/extract.log 2>&1 \
+	    || { tail -30 $(@D)/extract.log; exit 1; }
+	PATCH_DIR=$(@D) $(call LAYOUT,flow/patch_report.tcl) > $(@D)/patch_report.log 2>&1 || { tail -30 $(@D)/patch_report.log; exit 1; }
+	grep '^patch:' $(@D)/patch_report.log
+	$(PYTHON) scripts/vt_mix.py --check --stage patch $(@D)/$(TOP).def > $(@D)/vt_mix.rpt \
+	    || { cat $(@D)/vt_mix.rpt; exit 1; }; cat $(@D)/vt_mix.rpt
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(@D)/$(TOP).def --top $(TOP) \
+	    --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(CELL_GDS)) --out $(PATCH_GDS) > $(@D)/gds_merge.log \
+	    || { cat $(@D)/gds_merge.log; rm -f $(PATCH_GDS); exit 1; }; cat $(@D)/gds_merge.log
+	$(PYTHON) scripts/wire_changes.py $(FLOW_DIR)/final/$(TOP).def $(@D)/$(TOP).def | tee $(@D)/wire_changes.rpt
+
+patch: $(PATCH_DB)
+
+# The patch script must stop on a spare that an earlier table used, on a
+# cell that is not a spare, and on a spare input left on no net. The cases
+# run on the placed database, which holds the spares.
+PATCH_CASES := tests/cases/patch_good.tsv tests/cases/patch_reused.tsv tests/cases/patch_not_spare.tsv tests/cases/patch_open_input.tsv
+
+patch-fails: $(PLACE_DB)
+	@mkdir -p $(VIEWS_TESTS)/patch
+	$(call must_fail,patch_reused,PATCH_BASE=$(PLACE_DB) PATCH_DIR=$(VIEWS_TESTS)/patch PATCH_CHECK_ONLY=1 \
+	    PATCH_TABLES="tests/cases/patch_good.tsv tests/cases/patch_reused.tsv" $(call LAYOUT,flow/patch.tcl),spare spare_c000_nand2_0 is already used)
+	$(call must_fail,patch_not_spare,PATCH_BASE=$(PLACE_DB) PATCH_DIR=$(VIEWS_TESTS)/patch PATCH_CHECK_ONLY=1 \
+	    PATCH_TABLES=tests/cases/patch_not_spare.tsv $(call LAYOUT,flow/patch.tcl),is not a spare cell)
+	$(call must_fail,patch_open_input,PATCH_BASE=$(PLACE_DB) PATCH_DIR=$(VIEWS_TESTS)/patch PATCH_CHECK_ONLY=1 \
+	    PATCH_TABLES=tests/cases/patch_open_input.tsv $(call LAYOUT,flow/patch.tcl),is left on no net)
+	PATCH_BASE=$(PLACE_DB) PATCH_DIR=$(VIEWS_TESTS)/patch PATCH_CHECK_ONLY=1 PATCH_TABLES=tests/cases/patch_good.tsv \
+	    $(call LAYOUT,flow/patch.tcl) > $(VIEWS_TESTS)/patch_good.log 2>&1 || { tail -20 $(VIEWS_TESTS)/patch_good.log; exit 1; }
+	@echo "patch-fails: the good table passed"
+
+# ---------------------------------------------------------------------------
+# Layout under judgement
+# ---------------------------------------------------------------------------
+# LAYOUT_STAGE names the layout that the own checks and the views read:
+# patch for release 1.3, final for the release 1.2 base. ECO_PATCH then names
+# the patch table, and the checks hold the spares that it uses to its nets,
+# as design cells, and every other spare to its ties.
+LAYOUT_STAGE ?= patch
+LAYOUT_DIR   := $(FLOW_DIR)/$(LAYOUT_STAGE)
+LAYOUT_DB    := $(LAYOUT_DIR)/$(TOP).odb
+export LAYOUT_DIR
+
+ifeq ($(LAYOUT_STAGE),patch)
+CHECK_RTL_FILES  := $(ECO_RTL_FILES)
+CHECK_SYNTH_DIR  := $(FLOW_DIR)/synth
+CHECK_RTL_TARGET := $(ECO_SYNTH)
+ECO_PATCH        := $(PATCH_TABLES)
+SIGNOFF_CONFIG   := signoff/$(TOP)_patch.toml
+SIGNOFF_OUT      := build/signoff/patch
+else
+CHECK_RTL_FILES  := $(RTL_FILES)
+CHECK_SYNTH_DIR  := $(FLOW_DIR)/synth
+CHECK_RTL_TARGET := $(SYNTH_NETLIST)
+ECO_PATCH        :=
+SIGNOFF_CONFIG   := signoff/$(TOP).toml
+SIGNOFF_OUT      := build/signoff/full
+endif
+
+# The four-state check reads the RTL of the layout under judgement.
+xcheck: $(CHECK_RTL_TARGET)
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # Every view comes from the final stage. The kit has one set of extraction
@@ -199,10 +329,10 @@ VIEW_MODES   := func shift
 
 .PHONY: views-timing check-gds-notch-fails
 
-views: $(FINAL_DB)
+views: $(LAYOUT_DB)
 	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_WORK)
-	cp $(FLOW_DIR)/final/$(TOP).spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(LAYOUT_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).spef
 	@for mode in $(VIEW_MODES); do \
 	    echo "views: $$mode SDC"; \
 	    VIEW_MODE=$$mode VIEW_CORNER="$(VIEW_CORNERS)" VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views_sdc.tcl) \
@@ -217,7 +347,7 @@ views: $(FINAL_DB)
 	@echo "views: abstract and netlists"
 	@VIEW_CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT,flow/views_abstract.tcl) > $(VIEWS_WORK)/views_abstract.log 2>&1 \
 	    || { tail -30 $(VIEWS_WORK)/views_abstract.log; exit 1; }
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
 	$(MAKE) --no-print-directory vt-report
 	cp $(VT_REPORT) $(VIEWS_DIR)/$(TOP)_vt_mix.rpt
 	cd $(VIEWS_DIR) && sha256sum $(TOP).* $(TOP)_* > $(TOP)_views.sha256
@@ -248,7 +378,7 @@ views-timing:
 	        $(call LAYOUT,flow/views_timing.tcl) > $(VIEWS_TIMING_DIR)/timing_$$session.log 2>&1 \
 	        || { tail -30 $(VIEWS_TIMING_DIR)/timing_$$session.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/views_timing.py --signoff $(SIGNOFF_REPORT) --def $(FLOW_DIR)/final/$(TOP).def --optional-corners tt \
+	$(PYTHON) scripts/views_timing.py --signoff $(SIGNOFF_REPORT) --def $(LAYOUT_DIR)/$(TOP).def --optional-corners tt \
 	    $(foreach session,$(TIMING_SESSIONS),$(VIEWS_TIMING_DIR)/timing_$(session).tsv) > $(VIEWS_TIMING_DIR)/views_timing.rpt \
 	    || { cat $(VIEWS_TIMING_DIR)/views_timing.rpt; exit 1; }; cat $(VIEWS_TIMING_DIR)/views_timing.rpt
 
@@ -301,14 +431,15 @@ check-gds-notch-fails:
 # lists the windows that the runs drew, their union and those left out.
 DRC_SEEDS ?= 2 3 4
 DRC_CORES ?= 4
-DRC_RUNS  ?= build/signoff/full $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed_$(seed))
+DRC_SEED  := build/signoff/drc_$(LAYOUT_STAGE)_seed
+DRC_RUNS  ?= $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),$(DRC_SEED)_$(seed))
 
 .PHONY: drc-seeds drc-windows drc-windows-fails
 
-drc-seeds: $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed_$(seed)/report.json)
+drc-seeds: $(foreach seed,$(DRC_SEEDS),$(DRC_SEED)_$(seed)/report.json)
 
-build/signoff/drc_seed_%/report.json: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml --only drc --seed $* -j $(DRC_CORES) --out $(@D) > $(@D).log 2>&1 \
+$(DRC_SEED)_%/report.json: $(LAYOUT_DB)
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_CORES) --out $(@D) > $(@D).log 2>&1 \
 	    || { tail -20 $(@D).log; exit 1; }
 	tail -3 $(@D).log
 
@@ -316,7 +447,7 @@ build/signoff/drc_seed_%/report.json: $(FINAL_GDS)
 DRC_PRUNE ?=
 
 drc-windows:
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(FLOW_DIR)/final/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(LAYOUT_DIR)/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	    $(if $(DRC_PRUNE),--prune) $(DRC_RUNS)
 
 # The union must fail on a draw whose drc check failed, and on a clip that
@@ -334,10 +465,10 @@ drc-windows-fails:
 # ---------------------------------------------------------------------------
 # One session for each mode and corner. The skew limit is the tree's own
 # bound (30 ps) and as much again for routing.
-CLOCK_DIR      := $(FLOW_DIR)/final/clocks
+CLOCK_DIR      := $(LAYOUT_DIR)/clocks
 CLOCK_MAX_SKEW := 60
 
-clock-report: $(FINAL_DB)
+clock-report: $(LAYOUT_DB)
 	@mkdir -p $(CLOCK_DIR)
 	@for mode in func shift; do for corner in ss ff; do \
 	    echo "clock-report: $$mode $$corner"; \
@@ -345,27 +476,51 @@ clock-report: $(FINAL_DB)
 	        > $(CLOCK_DIR)/clock_report_$${mode}_$$corner.log 2>&1 \
 	        || { tail -30 $(CLOCK_DIR)/clock_report_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	$(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) $(CLOCK_DIR)/clocks_*.tsv > $(CLOCK_DIR)/clock_report.rpt \
-	    || { cat $(CLOCK_DIR)/clock_report.rpt; exit 1; }; cat $(CLOCK_DIR)/clock_report.rpt
+	$(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) $(if $(ECO_PATCH),--patch $(ECO_PATCH)) \
+	    $(CLOCK_DIR)/clocks_*.tsv > $(CLOCK_DIR)/clock_report.rpt || { cat $(CLOCK_DIR)/clock_report.rpt; exit 1; }
+	cat $(CLOCK_DIR)/clock_report.rpt
 
-# The report must fail on a table with an unclocked sink and a wide skew.
+# The report must fail on a table with an unclocked sink, a wide skew and a
+# clocked spare. With the test patch table it must fail on used spare
+# flip-flops without a clock, on another leaf, on another clock or missing.
+# A used spare on its leaf passes with its table and fails without it.
+CLOCK_CASE = $(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) --modes func --corners ss
+
 clock-report-fails:
-	@if $(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) --modes func --corners ss \
-	    tests/cases/clocks_bad.tsv; then \
-	    echo "clock-report-fails: the bad table passed"; exit 1; \
-	else echo "clock-report-fails: the bad table failed, as it must"; fi
+	$(call must_fail,clocks_bad,$(CLOCK_CASE) tests/cases/clocks_bad.tsv,\
+	    u_c/CLK has no clock|spare spare_c000_flop_0/CLK is clocked by clk|skew 80.0 ps over|5 faults)
+	$(call must_fail,clocks_bad_patch,$(CLOCK_CASE) --patch tests/cases/clocks_patch.tsv tests/cases/clocks_bad.tsv,\
+	    spare_c001_flop_0/CLK has no clock|spare_c002_flop_0/CLK is on clknet_leaf_2_clk|\
+	    spare_c003_flop_0/CLK is clocked by reg_clk|spare_c004_flop_0/CLK is in the patch but is no sink|7 faults)
+	$(CLOCK_CASE) --patch tests/cases/clocks_good_patch.tsv tests/cases/clocks_good.tsv
+	$(call must_fail,clocks_good_unpatched,$(CLOCK_CASE) tests/cases/clocks_good.tsv,\
+	    spare spare_c001_flop_0/CLK is clocked by clk|1 faults)
 
 # ---------------------------------------------------------------------------
 # Clock insertion delay for the chip's tree
 # ---------------------------------------------------------------------------
 # One session for each corner, since a session with both mixes them.
-insertion-report: $(FINAL_DB)
+insertion-report: $(LAYOUT_DB)
 	@for corner in ss ff; do \
 	    echo "insertion-report: $$corner"; \
-	    VIEW_CORNER=$$corner $(call LAYOUT,flow/insertion.tcl) > $(FLOW_DIR)/final/insertion_$$corner.log 2>&1 \
-	        || { tail -30 $(FLOW_DIR)/final/insertion_$$corner.log; exit 1; }; \
+	    VIEW_CORNER=$$corner ECO_PATCH=$(ECO_PATCH) $(call LAYOUT,flow/insertion.tcl) > $(LAYOUT_DIR)/insertion_$$corner.log 2>&1 \
+	        || { tail -30 $(LAYOUT_DIR)/insertion_$$corner.log; exit 1; }; \
 	done
-	cat $(FLOW_DIR)/final/insertion_ss.rpt $(FLOW_DIR)/final/insertion_ff.rpt
+	cat $(LAYOUT_DIR)/insertion_ss.rpt $(LAYOUT_DIR)/insertion_ff.rpt
+
+# The session must fail when the patch table uses a spare flip-flop that the
+# layout leaves tied (spare_c000_flop_1, added to ECO_PATCH's rows), and, on
+# a patched layout, when no table is given.
+INSERTION_CASE := $(VIEWS_TESTS)/insertion_patch.tsv
+
+insertion-report-fails: $(LAYOUT_DB)
+	@mkdir -p $(VIEWS_TESTS)
+	@{ if [ -n "$(ECO_PATCH)" ]; then cat $(ECO_PATCH); else printf 'instance\tcell\tpin\tnet\tpart\n'; fi; \
+	   printf 'spare_c000_flop_1\tSDFHx1_ASAP7_75t_R\tCLK\tclknet_leaf_0_clk\tsink that the layout leaves tied\n'; } > $(INSERTION_CASE)
+	$(call must_fail,insertion_tied,VIEW_CORNER=ss ECO_PATCH=$(INSERTION_CASE) $(call LAYOUT,flow/insertion.tcl),\
+	    spare_c000_flop_1 is used by the patch but has no clock)
+	$(if $(ECO_PATCH),$(call must_fail,insertion_no_table,VIEW_CORNER=ss ECO_PATCH= $(call LAYOUT,flow/insertion.tcl),\
+	    is clocked))
 
 # ---------------------------------------------------------------------------
 # Pictures, drawn by OpenROAD from the DEF of a stage
@@ -385,23 +540,30 @@ spare-picture: $(PLACE_DB)
 	$(PYTHON) scripts/spare_picture.py --def $(FLOW_DIR)/place/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	    --out $(FLOW_DIR)/pictures/place/spares.png
 
+# The patched layout with the used spares and the touched nets marked
+patch-picture: $(PATCH_DB)
+	@mkdir -p $(FLOW_DIR)/pictures/patch
+	$(PYTHON) scripts/patch_picture.py --def $(PATCH_DIR)/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	    $(addprefix --patch ,$(PATCH_TABLES)) --nets $(PATCH_DIR)/touched_nets.txt --out $(FLOW_DIR)/pictures/patch/patch.png
+
 # ---------------------------------------------------------------------------
 # Checks of the placed design
 # ---------------------------------------------------------------------------
 EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 
 equivalence: $(PLACE_DB)
-	$(call EQUIVALENCE_JOB,$(FLOW_DIR)/place/$(TOP).v,$(EQUIVALENCE_DIR))
+	$(call EQUIVALENCE_JOB,$(FLOW_DIR)/place/$(TOP).v,$(EQUIVALENCE_DIR),$(FLOW_DIR)/synth/stages,$(RTL_FILES))
 	$(call EQUIVALENCE,$(EQUIVALENCE_DIR))
 	$(call EQUIVALENCE_SUMMARY,$(EQUIVALENCE_DIR),$(FLOW_DIR)/place/$(TOP).v)
 
-# The final netlist against the RTL, with the same settings as the placed one
-EQUIVALENCE_FINAL_DIR := $(FLOW_DIR)/equivalence_final
+# The netlist of the layout under judgement against its RTL, with the same
+# settings as the placed one
+EQUIVALENCE_FINAL_DIR := $(FLOW_DIR)/equivalence_$(LAYOUT_STAGE)
 
-equivalence-final: $(FINAL_DB)
-	$(call EQUIVALENCE_JOB,$(FLOW_DIR)/final/$(TOP).v,$(EQUIVALENCE_FINAL_DIR))
+equivalence-final: $(LAYOUT_DB) $(CHECK_RTL_TARGET)
+	$(call EQUIVALENCE_JOB,$(LAYOUT_DIR)/$(TOP).v,$(EQUIVALENCE_FINAL_DIR),$(CHECK_SYNTH_DIR)/stages,$(CHECK_RTL_FILES))
 	$(call EQUIVALENCE,$(EQUIVALENCE_FINAL_DIR))
-	$(call EQUIVALENCE_SUMMARY,$(EQUIVALENCE_FINAL_DIR),$(FLOW_DIR)/final/$(TOP).v)
+	$(call EQUIVALENCE_SUMMARY,$(EQUIVALENCE_FINAL_DIR),$(LAYOUT_DIR)/$(TOP).v,$(ECO_PATCH))
 
 early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place/$(TOP).def
@@ -414,16 +576,29 @@ check-floorplan: $(PLACE_DB)
 	    > $(FLOW_DIR)/place/floorplan_check.rpt || { cat $(FLOW_DIR)/place/floorplan_check.rpt; exit 1; }
 	cat $(FLOW_DIR)/place/floorplan_check.rpt
 
-# The final layout keeps the floorplan, and every spare where the placement
-# stage put it.
-check-floorplan-final: $(FINAL_DB)
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/final/$(TOP).def --settings flow/settings.tcl \
-	    --outline $(FLOW_DIR)/floorplan/outline.tcl --chains 8 --spares $(SPARE_PLAN) \
-	    > $(FLOW_DIR)/final/floorplan_check.rpt || { cat $(FLOW_DIR)/final/floorplan_check.rpt; exit 1; }
-	cat $(FLOW_DIR)/final/floorplan_check.rpt
+# The layout under judgement keeps the floorplan, and every spare where the
+# placement stage put it, used as the patch tables say or tied.
+check-floorplan-final: $(LAYOUT_DB)
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/$(TOP).def --settings flow/settings.tcl \
+	    --outline $(FLOW_DIR)/floorplan/outline.tcl --chains 8 --spares $(SPARE_PLAN) $(if $(ECO_PATCH),--patch $(ECO_PATCH)) \
+	    > $(LAYOUT_DIR)/floorplan_check.rpt || { cat $(LAYOUT_DIR)/floorplan_check.rpt; exit 1; }
+	cat $(LAYOUT_DIR)/floorplan_check.rpt
 
 # The spare check must fail on a missing cell, a moved spare, a driven
 # output and a logic cell beyond the reach.
+#
+# A small scanned layout and its copy patched by the test table check the
+# spares and chains of a metal-only change. The base must pass without a
+# table and the copy with it. The copy must fail without its table, and the
+# base with it. Each bad variant of the copy must fail on its own fault: a
+# spare input left on its tie, a connected pin that the table lacks, a design
+# flop left on its old scan input, the used flop on no chain or on the
+# reg_clk chain, and an unused spare flop stitched into a chain.
+ECO_TESTS := $(VIEWS_TESTS)/eco
+ECO_CHECK  = $(PYTHON) scripts/check_floorplan.py --def $(ECO_TESTS)/$(1)/$(TOP).def --settings flow/settings.tcl \
+             --outline tests/cases/floorplan_bad_outline.tcl --spares $(ECO_TESTS)/base/spares.tsv \
+             --spares-only --chains-only $(if $(2),--patch $(ECO_TESTS)/$(2)/patch.tsv)
+
 check-spares-fails:
 	@mkdir -p $(VIEWS_TESTS)/spares
 	$(PYTHON) tests/spares_bad.py --out $(VIEWS_TESTS)/spares
@@ -431,6 +606,29 @@ check-spares-fails:
 	    --settings flow/settings.tcl --outline tests/cases/floorplan_bad_outline.tcl \
 	    --spares $(VIEWS_TESTS)/spares/spares.tsv --spares-only,\
 	    lacks 1 of its 14 cells|spare_c000_buf_0 moved|output Y drives|over the reach|4 faults)
+	@rm -rf $(ECO_TESTS)
+	$(PYTHON) tests/eco_base.py --out $(ECO_TESTS)/base
+	$(PYTHON) tests/eco_patch.py --def $(ECO_TESTS)/base/$(TOP).def --netlist $(ECO_TESTS)/base/$(TOP).v \
+	    --patch $(ECO_TESTS)/base/patch.tsv --out $(ECO_TESTS)/patched --variant all --reg-flop 'u_regs.chain7_bit[0]$$_DFF_P_'
+	$(call ECO_CHECK,base) > $(ECO_TESTS)/base.log || { cat $(ECO_TESTS)/base.log; exit 1; }
+	$(call ECO_CHECK,patched,patched) > $(ECO_TESTS)/patched.log || { cat $(ECO_TESTS)/patched.log; exit 1; }
+	@grep "chain 2:     4 flops" $(ECO_TESTS)/patched.log
+	$(call must_fail,eco_no_table,$(call ECO_CHECK,patched),\
+	    spare spare_c000_flop_0 pin CLK is on clknet_leaf_0_clk|chain 2 holds the unused spare flop spare_c000_flop_0)
+	$(call must_fail,eco_unpatched,$(call ECO_CHECK,base,base),\
+	    spare_c000_nand2_0 pin Y is on no net|used spare flop spare_c000_flop_0 is on no chain)
+	$(call must_fail,eco_pin_astray,$(call ECO_CHECK,patched/pin-astray,patched/pin-astray),\
+	    spare_c000_nand2_0 pin A is on spare_c000_tielo_1|1 faults)
+	$(call must_fail,eco_pin_unlisted,$(call ECO_CHECK,patched/pin-unlisted,patched/pin-unlisted),\
+	    used spare spare_c000_flop_0 pin SE is on scan_en|1 faults)
+	$(call must_fail,eco_moved_astray,$(call ECO_CHECK,patched/moved-astray,patched/moved-astray),\
+	    pin SI is on _120_|chain 2 forks)
+	$(call must_fail,eco_flop_off_chain,$(call ECO_CHECK,patched/flop-off-chain,patched/flop-off-chain),\
+	    used spare flop spare_c000_flop_0 is on no chain|1 faults)
+	$(call must_fail,eco_flop_reg_chain,$(call ECO_CHECK,patched/flop-reg-chain,patched/flop-reg-chain),\
+	    chain 7 holds clocks|not reg_clk alone|1 faults)
+	$(call must_fail,eco_unused_on_chain,$(call ECO_CHECK,patched/unused-on-chain,patched/unused-on-chain),\
+	    chain 2 holds the unused spare flop spare_c000_flop_1)
 
 # The check must fail on a placement that breaks the floorplan rules.
 check-floorplan-fails:
@@ -446,21 +644,21 @@ vt-mix:
 # Vt mix of the final layout by class and region, with the leakage of each
 # flavour at TT, as the sign-off's power analysis uses, and at SS. The
 # leakage session loads its corners through VIEW_CORNER.
-VT_REPORT       := $(FLOW_DIR)/final/vt_mix_report.rpt
-VT_LEAKAGE      := $(FLOW_DIR)/final/vt_leakage.tsv
+VT_REPORT       := $(LAYOUT_DIR)/vt_mix_report.rpt
+VT_LEAKAGE      := $(LAYOUT_DIR)/vt_leakage.tsv
 LEAKAGE_CORNERS := tt ss
 
-vt-report: $(FINAL_DB)
+vt-report: $(LAYOUT_DB)
 	rm -f $(VT_LEAKAGE) $(VT_REPORT)
 	VIEW_CORNER="$(LEAKAGE_CORNERS)" LEAKAGE_TABLE=$(VT_LEAKAGE) $(call LAYOUT,flow/leakage.tcl) \
-	    > $(FLOW_DIR)/final/leakage.log 2>&1 || { tail -30 $(FLOW_DIR)/final/leakage.log; exit 1; }
+	    > $(LAYOUT_DIR)/leakage.log 2>&1 || { tail -30 $(LAYOUT_DIR)/leakage.log; exit 1; }
 	$(PYTHON) scripts/vt_mix.py --check --report $(VT_REPORT) --leakage $(VT_LEAKAGE) \
-	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(FLOW_DIR)/final/$(TOP).def
+	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(LAYOUT_DIR)/$(TOP).def
 
 # Leakage of the final layout by unit and cell class, and the cells of each
 # flavour binned by their worst setup slack in each mode at SS. The slack
 # sessions take one mode and one corner each.
-LEAKAGE_DIR    := $(FLOW_DIR)/final/leakage
+LEAKAGE_DIR    := $(LAYOUT_DIR)/leakage
 LEAKAGE_REPORT := $(LEAKAGE_DIR)/leakage_report.rpt
 SLACK_MODES    := func shift
 
@@ -468,11 +666,11 @@ leakage-report: vt-report
 	@mkdir -p $(LEAKAGE_DIR)
 	@for mode in $(SLACK_MODES); do \
 	    echo "leakage-report: $$mode slack at SS"; \
-	    SLACK_MODE=$$mode VIEW_CORNER=ss SLACK_DB=$(FINAL_DB) SLACK_SPEF=$(FLOW_DIR)/final/$(TOP).spef \
+	    SLACK_MODE=$$mode VIEW_CORNER=ss SLACK_DB=$(LAYOUT_DB) SLACK_SPEF=$(LAYOUT_DIR)/$(TOP).spef \
 	        SLACK_TABLE=$(LEAKAGE_DIR)/slack_$${mode}_ss.tsv $(call LAYOUT,flow/cell_slack.tcl) \
 	        > $(LEAKAGE_DIR)/slack_$$mode.log 2>&1 || { tail -30 $(LEAKAGE_DIR)/slack_$$mode.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/leakage_report.py $(FLOW_DIR)/final/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	$(PYTHON) scripts/leakage_report.py $(LAYOUT_DIR)/$(TOP).def $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	    --leakage $(VT_LEAKAGE) $(foreach mode,$(SLACK_MODES),--slack $(LEAKAGE_DIR)/slack_$(mode)_ss.tsv) \
 	    --report $(LEAKAGE_REPORT) --cells $(LEAKAGE_DIR)/cells.tsv > /dev/null
 	cat $(LEAKAGE_REPORT)
@@ -500,7 +698,8 @@ vt-mix-fails:
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
 CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
-            check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails
+            check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
+            equivalence-summary-fails patch-fails
 
 ci:
 	@passed=0; \
@@ -525,28 +724,38 @@ ci-scan-shift-fails: scan-shift-fails
 ci-xcheck-fails: xcheck-fails
 ci-vt-mix-fails: vt-mix-fails
 ci-drc-windows-fails: drc-windows-fails
+ci-equivalence-summary-fails: equivalence-summary-fails
+ci-patch-fails: patch-fails
 
-# The project's own checks of the final layout run first, since they take
-# minutes and the sign-off run most of an hour. SIGNOFF_ARGS passes more
+# One pass judges one layout. The project's own checks run first, since they
+# take minutes and the sign-off run most of an hour. SIGNOFF_ARGS passes more
 # options to the run, such as --record.
-FINAL_NETLIST := $(FLOW_DIR)/final/$(TOP).v
-SIGNOFF_CORES ?= 4
-SIGNOFF_ARGS  ?=
+LAYOUT_NETLIST := $(LAYOUT_DIR)/$(TOP).v
+SIGNOFF_CORES  ?= 4
+SIGNOFF_ARGS   ?=
 
-signoff: final
-	$(PYTHON) scripts/vt_mix.py --check --stage final $(FLOW_DIR)/final/$(TOP).def
+signoff-layout: $(LAYOUT_DB)
+	$(PYTHON) scripts/vt_mix.py --check --stage $(LAYOUT_STAGE) $(LAYOUT_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-final
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory leakage-report
 	$(MAKE) --no-print-directory equivalence-final
-	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) CHECK_LOG=$(FLOW_DIR)/place/place.log
+	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory xcheck-netlist CHECK_NETLIST=$(FINAL_NETLIST)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory views-timing SIGNOFF_REPORT=build/signoff/full/report.json
+	$(MAKE) --no-print-directory xcheck-netlist CHECK_NETLIST=$(LAYOUT_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory views-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory insertion-report
+	$(MAKE) --no-print-directory insertion-report-fails
+
+# Release 1.2's base is signed off as before, then the change on it, so the
+# views and reports left at the end are those of release 1.3.
+signoff:
+	$(MAKE) --no-print-directory signoff-layout LAYOUT_STAGE=final
+	$(MAKE) --no-print-directory base-digest-fails
+	$(MAKE) --no-print-directory signoff-layout LAYOUT_STAGE=patch
 
 # ---------------------------------------------------------------------------
 # Documents and model

@@ -8,7 +8,7 @@ set mode      $::env(CLOCK_MODE)
 set corner    [lindex $corners 0]
 set clock_dir $::env(CLOCK_DIR)
 
-read_db $::env(FLOW_DIR)/final/pimc.odb
+read_db $::env(LAYOUT_DIR)/pimc.odb
 set ::clock_tree_built 1
 read_sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
 
@@ -17,18 +17,22 @@ read_sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
-read_spef $::env(FLOW_DIR)/final/pimc.spef
+read_spef $::env(LAYOUT_DIR)/pimc.spef
 
 # ---------------------------------------------------------------------------
 # Sinks
 # ---------------------------------------------------------------------------
+# The net column lets the report hold a spare flip-flop that a metal-only
+# change uses to the leaf that its patch table gives.
 set table [open $clock_dir/clocks_${mode}_${corner}.tsv w]
-puts $table "mode\tcorner\tclock\tpin\tearly_ps\tlate_ps\tslew_ps"
+puts $table "mode\tcorner\tclock\tpin\tearly_ps\tlate_ps\tslew_ps\tnet"
 set count 0
 foreach pin [all_registers -clock_pins] {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set net    [get_property $pin net]
     puts $table [join [list $mode $corner [join $clocks ,] [get_full_name $pin] \
-        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max]] \t]
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max] \
+        [expr {$net eq "" ? "" : [get_full_name $net]}]] \t]
     incr count
 }
 close $table

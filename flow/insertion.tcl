@@ -11,10 +11,10 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
-read_db $::env(FLOW_DIR)/final/pimc.odb
+read_db $::env(LAYOUT_DIR)/pimc.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
-read_spef $::env(FLOW_DIR)/final/pimc.spef
+read_spef $::env(LAYOUT_DIR)/pimc.spef
 
 # ---------------------------------------------------------------------------
 # Gated branches
@@ -92,11 +92,46 @@ foreach clock {clk reg_clk} {
     incr sinks [llength [dict get $groups $clock,all]]
 }
 
-# Spare flip-flops have their clock input tied, so they are no sinks.
+# Spare flip-flops have their clock input tied, so they are no sinks. Those
+# whose clock pin the patch table of a metal-only change (ECO_PATCH) moves
+# are registers like any other.
+set used_spares {}
+if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
+    set patch [open $::env(ECO_PATCH)]
+    if {[gets $patch] ne "instance\tcell\tpin\tnet\tpart"} {
+        error "insertion: $::env(ECO_PATCH) is not a patch table"
+    }
+    while {[gets $patch line] >= 0} {
+        lassign [split $line \t] instance cell pin
+        if {$pin eq "CLK" && [string match spare_* $instance]} {
+            lappend used_spares $instance
+        }
+    }
+    close $patch
+}
+
 set registers 0
 set spares    0
+set used      0
 foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_full_name $pin]]} { incr spares } else { incr registers }
+    set instance [get_full_name [get_property $pin instance]]
+    if {![string match spare_* $instance]} {
+        incr registers
+    } elseif {$instance in $used_spares} {
+        if {[llength [get_property $pin clocks]] == 0} {
+            error "insertion: $instance is used by the patch but has no clock"
+        }
+        incr registers
+        incr used
+    } else {
+        if {[llength [get_property $pin clocks]] != 0} {
+            error "insertion: unused spare $instance is clocked"
+        }
+        incr spares
+    }
+}
+if {$used != [llength $used_spares]} {
+    error "insertion: the patch uses [llength $used_spares] spare flip-flops, $used of them are registers"
 }
 if {$sinks != $registers} {
     error "insertion: $sinks sinks on the two clocks, but $registers register clock pins"
@@ -107,9 +142,9 @@ if {$sinks != $registers} {
 # ---------------------------------------------------------------------------
 set labels {ungated "flip-flops, ungated" gated "flip-flops, gated" sram "SRAM clock pins" all "all sinks"}
 
-set table [open $::env(FLOW_DIR)/final/insertion_$corner.rpt w]
+set table [open $::env(LAYOUT_DIR)/insertion_$corner.rpt w]
 puts $table "insertion: clock arrival at the sinks in ps, rising edge, midway between early and late"
-puts $table "insertion: final layout, func mode, propagated clocks, corner $corner"
+puts $table "insertion: layout $::env(LAYOUT_DIR), func mode, propagated clocks, corner $corner"
 puts $table [format "%-6s %-8s %-20s %6s %8s %8s %8s" corner clock sinks count min mean max]
 foreach clock {clk reg_clk} {
     foreach {kind label} $labels {
@@ -121,5 +156,8 @@ foreach clock {clk reg_clk} {
     }
 }
 puts $table "insertion: $spares spare flip-flops with the clock input tied are not sinks"
+if {$used} {
+    puts $table "insertion: $used spare flip-flops that the patch uses are counted as sinks"
+}
 close $table
 puts "insertion: $corner written"

@@ -4,8 +4,8 @@
 
 source flow/setup.tcl
 
-set database   $::env(FLOW_DIR)/final/pimc.odb
-set parasitics $::env(FLOW_DIR)/final/pimc.spef
+set database   $::env(LAYOUT_DIR)/pimc.odb
+set parasitics $::env(LAYOUT_DIR)/pimc.spef
 
 read_db $database
 set ::clock_tree_built 1

@@ -9,7 +9,7 @@ set views_dir $::env(VIEWS_DIR)
 set corner    [lindex $corners 0]
 if {[llength $corners] != 1} { error "views: one corner a session, not $corners" }
 
-read_db $::env(FLOW_DIR)/final/pimc.odb
+read_db $::env(LAYOUT_DIR)/pimc.odb
 read_sdc $views_dir/work/pimc_model.sdc
 read_spef $views_dir/pimc.spef
 

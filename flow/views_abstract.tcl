@@ -6,7 +6,7 @@ source flow/setup.tcl
 
 set views_dir $::env(VIEWS_DIR)
 
-read_db $::env(FLOW_DIR)/final/pimc.odb
+read_db $::env(LAYOUT_DIR)/pimc.odb
 
 # ---------------------------------------------------------------------------
 # Abstract

@@ -10,7 +10,7 @@ set source    [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
 
 # Every sign-off corner is loaded, so that the helper picks the register
 # nearest the mean arrival at all of them at once. The one SPEF serves each.
-read_db $::env(FLOW_DIR)/final/pimc.odb
+read_db $::env(LAYOUT_DIR)/pimc.odb
 foreach corner $corners {
     read_spef -corner $corner $views_dir/pimc.spef
 }
