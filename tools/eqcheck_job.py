@@ -39,6 +39,35 @@ def strip_scan_outputs(source, target):
         handle.write(header + body)
 
 
+def move_registers(stages, table):
+    """Point the synthesis ladder's registers at the cells that a metal
+    change made them from, so that it serves the patched netlist."""
+    with open(table) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    if not rows or rows[0] != ["synthesized", "layout"]:
+        sys.exit(f"eqcheck_job: {table} has no header 'synthesized layout'")
+    moves = {}
+    for row in rows[1:]:
+        if len(row) != 2:
+            sys.exit(f"eqcheck_job: {table}: line not understood: {row}")
+        moves[row[0]] = row[1]
+    ladder_path = os.path.join(stages, "ladder.txt")
+    with open(ladder_path) as handle:
+        lines = handle.read().splitlines()
+    found = set()
+    for number, line in enumerate(lines):
+        fields = line.split("\t")
+        if line.startswith("#") or fields[0] == "stage" or len(fields) < 3 or fields[2] not in moves:
+            continue
+        found.add(fields[2])
+        fields[2] = moves[fields[2]]
+        lines[number] = "\t".join(fields)
+    if found != set(moves):
+        sys.exit(f"eqcheck_job: not in {ladder_path}: {' '.join(sorted(set(moves) - found))}")
+    with open(ladder_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -48,6 +77,7 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--reference-tool", default="gatesyn")
+    parser.add_argument("--register-moves", help="table of synthesized registers and the layout cells that hold them")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -73,6 +103,8 @@ def main():
 
     strip_scan_outputs(args.netlist, os.path.join(inputs, "net.v"))
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+    if args.register_moves:
+        move_registers(os.path.join(inputs, "stages"), args.register_moves)
 
     # An x of the RTL (an undriven net, a case without default) may be any value.
     with open(os.path.join(inputs, "ref.found")) as handle:

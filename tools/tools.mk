@@ -30,7 +30,7 @@ EQUIVALENCE_TOOL  := eqcheck
 EQUIVALENCE_WALL  := 1200
 EQUIVALENCE_JOB    = python3 tools/eqcheck_job.py --top $(TOP) --netlist $(1) --folder $(2) \
                      --stages $(3) --threads $(THREADS) --wall $(EQUIVALENCE_WALL) \
-                     --reference-tool $(SYNTHESIS_TOOL) $(4)
+                     --reference-tool $(SYNTHESIS_TOOL) $(if $(5),--register-moves $(5)) $(4)
 EQUIVALENCE        = cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml
 EQUIVALENCE_SUMMARY = python3 tools/eqcheck_summary.py --report $(1)/report.json --netlist $(2) $(if $(3),--patch $(3))
 
