@@ -25,7 +25,7 @@ include tools/checks.mk
 .PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails signoff clean FORCE
+        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-bench-patch signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -296,7 +296,8 @@ export LAYOUT_DIR
 
 ifeq ($(LAYOUT_STAGE),patch)
 CHECK_RTL_FILES  := $(ECO_RTL_FILES)
-CHECK_SYNTH_DIR  := $(FLOW_DIR)/synth
+CHECK_SYNTH_DIR  := $(ECO_SYNTH_DIR)
+CHECK_REGISTERS  := eco/registers.tsv
 CHECK_RTL_TARGET := $(ECO_SYNTH)
 ECO_PATCH        := $(PATCH_TABLES)
 SIGNOFF_CONFIG   := signoff/$(TOP)_patch.toml
@@ -304,6 +305,7 @@ SIGNOFF_OUT      := build/signoff/patch
 else
 CHECK_RTL_FILES  := $(RTL_FILES)
 CHECK_SYNTH_DIR  := $(FLOW_DIR)/synth
+CHECK_REGISTERS  :=
 CHECK_RTL_TARGET := $(SYNTH_NETLIST)
 ECO_PATCH        :=
 SIGNOFF_CONFIG   := signoff/$(TOP).toml
@@ -561,7 +563,7 @@ equivalence: $(PLACE_DB)
 EQUIVALENCE_FINAL_DIR := $(FLOW_DIR)/equivalence_$(LAYOUT_STAGE)
 
 equivalence-final: $(LAYOUT_DB) $(CHECK_RTL_TARGET)
-	$(call EQUIVALENCE_JOB,$(LAYOUT_DIR)/$(TOP).v,$(EQUIVALENCE_FINAL_DIR),$(CHECK_SYNTH_DIR)/stages,$(CHECK_RTL_FILES))
+	$(call EQUIVALENCE_JOB,$(LAYOUT_DIR)/$(TOP).v,$(EQUIVALENCE_FINAL_DIR),$(CHECK_SYNTH_DIR)/stages,$(CHECK_RTL_FILES),$(CHECK_REGISTERS))
 	$(call EQUIVALENCE,$(EQUIVALENCE_FINAL_DIR))
 	$(call EQUIVALENCE_SUMMARY,$(EQUIVALENCE_FINAL_DIR),$(LAYOUT_DIR)/$(TOP).v,$(ECO_PATCH))
 
@@ -697,7 +699,7 @@ vt-mix-fails:
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
-CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
+CI_STEPS := bench bench-patch place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
             check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
             equivalence-summary-fails patch-fails
 
@@ -712,6 +714,10 @@ ci:
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# Release 1.3's RTL and bench, the patches of eco/ on a copy
+ci-bench-patch: eco-src
+	signoff run signoff/$(TOP)_patch.toml --only design,bench,coverage,mutants --out build/signoff/ci_patch
 
 ci-place: place
 ci-equivalence: equivalence
