@@ -14,7 +14,7 @@ reviewers who had no part in it, working concrete cases through it. A second
 reading of the plan and the requirements added cases P1 to P6. Every fault is
 fixed in the specification and the model. The table below gives each case,
 its severity, the fix and the test or run that covers it. Runs are those of
-the test plan (doc/verification.rst).
+the test plan.
 
 2 Findings
 ==========
@@ -173,3 +173,82 @@ the test plan (doc/verification.rst).
        only for a new access. ``reg_rst_n`` is held longer than the longest
        access.
      - ``resets`` (a reset in each cycle of a register transfer)
+
+3 Release 1.3 plan
+==================
+
+The plan for the first metal-only change (a sticky, write-1-to-clear
+saturation flag per branch in ``BR_STATUS``, made from spare cells on the
+release 1.2 base layers) was reviewed once, by reading, against the
+requirements, the released project and the sign-off's help. The table below
+gives each finding with its fix and what covers it. Make targets are those of
+the project's Makefile, and runs are those of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The floorplan and spares check fails on any correct patch: a used
+       spare's pins leave its tie net, and chains are traced only through
+       flip-flops not named as spares, so a chain stitched through a spare
+       ends early. The scan check takes its chain lengths from the placement
+       log, which a metal change never rewrites.
+     - serious
+     - The own checks learn used spares. A used spare is held to the patch
+       table's nets and an unused one to its ties. Chains are traced through
+       used spare flip-flops, their lengths are read from the netlist that is
+       simulated, and a ``clk`` spare flip-flop may join a ``clk`` chain only.
+       The clock, insertion and equivalence reports count used spare
+       flip-flops as sinks and registers.
+     - ``check-spares-fails``, ``scan-shift-fails``, ``clock-report-fails``,
+       ``insertion-report-fails``, ``equivalence-summary-fails``, and the own
+       checks of ``make signoff`` on the patched layout
+   * - E2
+     - The bench has ten runs and the sign-off allows twelve, so one run per
+       new scenario gives about eighteen and fails the design check.
+     - serious
+     - One new run (``sticky``) and the reset scenarios in the ``resets``
+       run, mapped in the test plan, Section 2.
+     - The sign-off's design and bench checks on the patched copy (eleven
+       runs)
+   * - E3
+     - Every own check and the views read the base flow's final folder, so
+       ``make views`` would hand off release 1.2 as 1.3, and writing the
+       patch over that folder would lose the frozen start and the digest's
+       subject.
+     - serious
+     - The patched layout has its own stage folder (``patch``). The make
+       variable ``LAYOUT_STAGE`` gives the layout, RTL and netlist that the
+       own checks and the views read, ``patch`` by default. The change's
+       sign-off writes to its own output folder.
+     - The release 1.3 view list, and the frozen check against the base's
+       final DEF
+   * - E4
+     - The placement step set dont_touch on spare gates and tie nets, which
+       the layout tool refuses to reconnect. Spare outputs lie on M1 and the
+       via to them carries M1, so M1 cannot stay as released, and a
+       ``layers`` list that names M1 fails.
+     - serious
+     - The patch script clears dont_touch only on the spares and nets that it
+       uses. ``layers`` lists only the layers that the change is seen to leave
+       untouched. The specification (Section 13.4) and the integration notes
+       (Section 7.2) are corrected from the patch.
+     - The frozen check's figures and the list of changed masks in the ECO
+       record
+   * - E5
+     - No digest of release 1.2's final DEF was committed, so a digest taken
+       now could lock in a base that differs from the layout that went to
+       mask if tools or settings have moved.
+     - serious
+     - The digest comes from a clean rebuild of the release commit at eight
+       threads, accepted only where the recorded sign-off figures, the view
+       sizes and the tool versions match. Release records keep the final
+       DEF's digest from now on.
+     - ``base-digest`` before the patch stage, ``base-digest-fails`` in
+       ``make signoff``, and the ECO record

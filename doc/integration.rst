@@ -409,25 +409,51 @@ timing arc reaches, since their clocks are constant.
 ----------------------
 
 A metal-only change starts from the released database and keeps every
-cell, tap and filler in place. The fix is made by reconnecting spares:
+cell, tap and filler in place. It is written as a patch table (``eco/`` in
+the repository) and applied by the patch stage (``make patch``), which
+writes its own stage folder so that the released database stays the start
+of the frozen check. The table has one row for every pin of every spare
+that the change uses, with the net that the pin goes to and the part of
+the RTL change that it serves. Pins of design cells may only move onto nets
+that a used spare drives: the scan input after a new flip-flop, or the data
+input of a register that takes the new logic. An input of a used spare that
+the fix leaves idle is listed on its tie net.
 
 * A spare gate's inputs leave the tie net for the nets of the fix, and its
-  output is taken to the new loads. An unused input stays on the tie net.
+  output is taken to the new loads.
 * A spare flip-flop's clock input leaves the tie net for the nearest leaf
   net of its clock (a ``clknet_leaf`` net of ``clk``, or the output net of
-  the clock gate whose enable the new register shares). Its ``SE`` pin
-  joins the nearest ``scan_en`` buffer net, and it is stitched into the
-  nearest chain between two neighbouring flip-flops (scan input from the
-  first one's ``QN``, its ``QN`` to the second one's scan input), so that
-  chain grows by one and the scan check takes the new length.
-* The touched nets are rerouted incrementally on M2 to M7 with vias V1 to
-  V6. M1, the rails, the grid on M8 and M9 and the cells' own layers stay
-  as released.
+  the clock gate whose enable the new register shares). It is stitched into
+  the nearest chain in front of a flip-flop on the same leaf: its scan
+  input takes the net that fed that flip-flop's scan input, its ``QN``
+  feeds that scan input, and its ``SE`` pin joins that flip-flop's
+  ``scan_en`` buffer net. The chain grows by one, and the scan check reads
+  the new length from the patched netlist.
+* The stage first holds the released final DEF to its digest and stops on
+  any difference. It stops on a spare that is already used, on an output of
+  a cell that is not a spare, and on a spare input left on no net. It
+  clears dont_touch on the spares and tie nets that it uses and on nothing
+  else, since the layout tool refuses to reconnect them otherwise.
+* A net that lost a pin is routed anew on M2 to M4, because its old wire
+  still reaches that pin. A new net is routed on M2 to M4 as well. A net
+  that only gained a pin keeps its wire and gets a branch. Every other net
+  is held while the router works, because the router moves neighbours to
+  make way otherwise.
+
+Release 1.3, the first such change, showed that M1 and V1 change with every
+patch: a spare's pins lie on M1, and each via that reaches them adds an M1
+enclosure. It also changed M5 to M7 on seven nets whose branches found M2 to
+M4 full near the spares. Holding those nets to M2 to M4 made the router
+route them anew and remove their upper wires, and blockages on M5 to M7
+over the die made it reroute about 28,000 held nets, so neither is used.
+The grid on M8 and M9 and the vias V7 and V8 stayed as released.
 
 The change is judged by the sign-off's frozen check against the released
-database, with ``base_layers``, ``placement``, ``pins``, ``pin_order`` and
-``outline`` kept, and with ``clock_tree`` kept except for a spare
-flip-flop that joins a leaf, listed under ``except`` with that reason. The
-netlist is compared with the changed RTL by the equivalence checks, and
-timing, DRC and LVS are signed off again. Each such change is a release of
-its own.
+final DEF, with ``base_layers``, ``placement``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree`` kept and the layers that the
+change leaves untouched listed, and with each new flip-flop under
+``except`` for ``clock_tree``, since it adds a sink. The netlist is compared
+with the changed RTL by the equivalence checks, and timing, DRC and LVS are
+signed off again. Each such change is a release of its own. A further
+change adds a table behind the first in ``PATCH_TABLES``, and the stage
+refuses any spare that an earlier table used.

@@ -829,18 +829,24 @@ plan that the insertion step writes.
 
 A metal-only change keeps every cell, tap and filler in place (the
 sign-off's frozen check with ``base_layers``, ``placement``, ``pins``,
-``pin_order`` and ``outline`` kept). Only the signal wires on M2 to M7 and
-their vias V1 to V6 change. The cells' own layers, M1 with the rails, and
-the grid above M7 stay as released. A spare gate is used by moving its
+``pin_order`` and ``outline`` kept). Only signal wires and their vias
+change. A used spare's pins lie on M1, and each via that reaches them adds
+an M1 enclosure, so the M1 and V1 masks change with every patch, while the
+cells' own shapes and the rails on M1 stay. Release 1.3 also changed M5 to
+M7 on a few nets, where a branch to an existing net found M2 to M4 full. The
+grid on M8 and M9 stays as released. A spare gate is used by moving its
 inputs from the tie net to the nets of the fix and taking its output to the
-new loads. A spare flip-flop takes its clock from the nearest leaf net of
-its clock tree (a ``clknet_leaf`` net of ``clk``, or the output net of the
-clock gate whose enable the new register shares), and the leaf's other
-sinks give its insertion delay. It joins the nearest scan chain between two
-neighbouring flip-flops (scan input from the first one's ``QN``, its ``QN``
-to the second one's scan input, ``SE`` from the nearest ``scan_en`` buffer),
-so that chain is one flip-flop longer and the scan check takes the new
-length. The frozen check then lists the used flip-flop under ``except`` for
+new loads. The patch clears dont_touch on the spares and tie nets that it
+uses, and on no other cell or net, because the layout tool refuses to
+reconnect them otherwise. A spare flip-flop takes its clock from the
+nearest leaf net of its clock tree (a ``clknet_leaf`` net of ``clk``, or the
+output net of the clock gate whose enable the new register shares), and the
+leaf's other sinks give its insertion delay. It joins the nearest scan chain
+in front of a flip-flop on the same leaf: its scan input takes the net that
+fed that flip-flop's scan input, its ``QN`` feeds that scan input, and
+``SE`` comes from that flip-flop's ``scan_en`` buffer. That chain is one
+flip-flop longer, and the scan check reads the new length from the patched
+netlist. The frozen check then lists the used flip-flop under ``except`` for
 ``clock_tree`` with that reason, since it adds a sink. Its ``netlist`` and
 ``logic`` items are not kept, because the change is functional, and the
 equivalence checks compare the new netlist with the changed RTL.
