@@ -53,7 +53,11 @@ Run                       Shows
                           accept (review R1)
 ``+case=swap``            Window ends that admit, keep and drop groups
                           during adaptation, priority takeover and the
-                          release threshold (R2, R7)
+                          release threshold (R2, R7). A result held by
+                          the host freeze of both branches through eight
+                          slots with the swap engine idle and no
+                          checkpoint, and taken at the first slot after
+                          the freeze (``BR_STATUS`` and ``SELECTION``)
 ``+case=restore``         Slow divergence tripping the window ratio,
                           a bound crossing before the first checkpoint,
                           a crossing during a checkpoint write, a trip
@@ -129,9 +133,9 @@ Run                       Shows
 ========================  =============================================
 
 Release 1.3 regenerates every case with the model that holds bit 6. The
-cases ``workload``, ``stalls``, ``swap``, ``restore``, ``spectrum``,
-``delay``, ``regs`` and ``groups`` are unchanged, because none of their
-``BR_STATUS`` reads follows a saturated residual, so bit 6 reads 0 there.
+cases ``workload``, ``stalls``, ``restore``, ``spectrum``, ``delay``,
+``regs`` and ``groups`` are unchanged, because none of their ``BR_STATUS``
+reads follows a saturated residual, so bit 6 reads 0 there.
 The table below lists the cases whose files changed.
 
 ============  ==========================================  =========================================
@@ -143,6 +147,9 @@ Case          Change                                      Reason
 ``resets``    Eight program lines and one residual        New scenario on fixed words, placed
               before the core reset at minimum length,    before a core reset so that no later
               two reads after it                          line changes
+``swap``      57 program lines and 24 residuals added     Held result (Section 4, mutant 113 of
+              at the end                                  seed 1), placed last so that no
+                                                          earlier line changes
 ``sticky``    New case                                    New run
 ============  ==========================================  =========================================
 
@@ -389,13 +396,20 @@ Draw     All         Control     Survivors
 =======  ==========  ==========  ====================================
 default  29 of 30    20 of 20    10
 seed 2   28 of 30    20 of 20    8, 17
-seed 1   30 of 30    19 of 20    113 (control)
+seed 1   30 of 30    20 of 20    none
 =======  ==========  ==========  ====================================
 
 In the seed 1 draw the sign-off proved mutant 90 equivalent. Mutant 113
-(``pimc_monitor.sv:285``, ``decision_hold`` of RX0 stuck at 0) survived
-there with its proof undecided. It lies outside the logic of release 1.3,
-and no run yet settles it, so it stands as a known weakness.
+(``pimc_monitor.sv:285``, ``decision_hold`` of RX0 stuck at 0) lies outside
+the logic of release 1.3. It survived the first testbench of release 1.3
+with its proof undecided, because the one result that waited under the host
+freeze in ``+case=swap`` met no slot start before the freeze was cleared.
+Only the host freeze needs the hold, since the restore of a trip already
+blocks a decision in every slot that a trip freeze covers. The held result
+of ``+case=swap`` now catches it: the read of RX0 ``BR_STATUS`` during the
+freeze returns 0x00070211, swap engine busy, in place of 0x00070209, result
+waiting. The default draw on the same testbench still gives 29 of 30 and 20
+of 20, with mutant 10 the only survivor.
 
 5 Figures
 =========

@@ -747,3 +747,101 @@ index 0000000..f28dcb4
 +013900bfffe70013 00
 +00b6002600010029 40
 +005effcd000d001c 00
+diff --git a/tests/cases/swap.prog b/tests/cases/swap.prog
+index 400b170..e5a9391 100644
+--- a/tests/cases/swap.prog
++++ b/tests/cases/swap.prog
+@@ -392,4 +392,61 @@ rd 093 0000010b ffffffff
+ rd 094 00000100 ffffffff
+ rd 095 00000101 ffffffff
+ rd c10 00071af5 ffffffff
++# a result held through frozen slots, taken after the freeze
++wr 040 00000001
++wr 080 00000001
++par
++    smp fe80fe4a06cc1803 01e4d600255d0cee
++    fft 000 0 0060ffe30020ffa1
++    smp f5f2f25dfffa02bc 29442a483191f391
++    fft 001 0 ffa1002200650000
++    smp fe61fcaa04e5fb93 f3a2569e0b6ff0f7
++    fft 002 0 0024ffa2005dffd9
++    smp 00fc031c0eedf4e1 e67e275acbccf928
++    fft 003 0 00530039004a0044
++    fft 004 0 001e0060ffea0062
++    fft 005 0 00550035ffc1ffb2
++    fft 006 0 ff9c000effe1ffa0
++    fft 007 0 ffa1ffe0ffcaffab
++end
++drain
++wr 00a 00000001
++fft 0c8 1 0000000000000000
++drain
++par
++    smp fb970c97fea2fcbd 00630917b5c5de14
++    smp ff450b28f1b4f2bc ec5d1464c1f0cb0f
++    smp fea80aecf370ef29 de76fbffcf41e536
++    smp 0037053af92dfad8 1ca9cc02d8d8f0a8
++    smp ffcd019ef7ddff83 4f2ac090ec3cd614
++    smp 0156ffb9e4acf9df 130fe3361655cd47
++    smp 0cbefb7c02a6fc02 c08314cb2af5f078
++    smp feaffe4d09e1027a dfe31e0004851662
++end
++drain
++rd 044 00070209 ffffffff
++rd 046 00001015 ffffffff
++rd 084 00070209 ffffffff
++rd 086 00001015 ffffffff
++wr 040 00000000
++wr 080 00000000
++par
++    smp fb36ff6902b9ffe8 44e206dbdddc0791
++    smp ff570144f93ff90c 5b341792e56edaa1
++    smp 03e80476f43aea8b 0d5d3636faa0e75e
++    smp 0ac3087601bafb46 cf3a1e4703682427
++    smp 007e02390427027a e41c0d7af8eb2449
++    smp fe0d002fffe901da 06c63ccde1a9e8db
++    smp ff5b0149030cfa2d f5dd529fdd81e4bd
++    smp feb9057f0a26f42f d10f0c1df0362676
++    smp fd100838002302ca b8e1bd8f06f9420e
++    smp 031efc56fdcf21c7 b139c83023e01c52
++    smp fa0fef9d06551bd6 c9770b8928bb0e58
++    smp f7aaf1b2064e048b e4002046fc132c1a
++end
++drain
++rd 044 000f0300 ffffffff
++rd 046 00000115 ffffffff
++rd 084 000f0300 ffffffff
++rd 086 00000115 ffffffff
+ drain
+diff --git a/tests/cases/swap.res b/tests/cases/swap.res
+index 00c7ac5..67c8cbc 100644
+--- a/tests/cases/swap.res
++++ b/tests/cases/swap.res
+@@ -239,3 +239,27 @@ ffee010001a9feb7 00
+ ffc20020ff1dff98 00
+ 00d70030fcd0fe9e 40
+ 023fffe3014d02fa 00
++fe7afe6406b317df 43
++f61ef323fed101ff 03
++ffbffe1a0159fb6b 43
++0145035b0e40f4bc 03
++fab50ab00231fe12 43
++fdeb001202ec00e3 03
++ffe4fe2f024b0375 43
++005400a7fe57013b 03
++ffb30076f9530106 43
++01fffe7be527fc3b 03
++0f61faf7ffbb001e 43
++0023ff0f06ea033a 03
++fb3effb0024dff86 40
++feee00e6fa31f8f4 00
++045b0330f54becbf 40
++0b00082401b7fc02 00
++000f029604380186 40
++fd610075007100af 00
++ff50009a0401faf5 40
++fee104450b74f5f2 00
++fc340833012001d3 40
++ff16ff50ff611861 00
++f939f17805791894 40
++f7d1f2de04a90331 00
