@@ -380,7 +380,8 @@ views-timing:
 	        $(call LAYOUT,flow/views_timing.tcl) > $(VIEWS_TIMING_DIR)/timing_$$session.log 2>&1 \
 	        || { tail -30 $(VIEWS_TIMING_DIR)/timing_$$session.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/views_timing.py --signoff $(SIGNOFF_REPORT) --def $(LAYOUT_DIR)/$(TOP).def --optional-corners tt \
+	$(PYTHON) scripts/views_timing.py --signoff $(SIGNOFF_REPORT) --def $(LAYOUT_DIR)/$(TOP).def --def-key $(LAYOUT_DIR)/$(TOP).def \
+	    --optional-corners tt \
 	    $(foreach session,$(TIMING_SESSIONS),$(VIEWS_TIMING_DIR)/timing_$(session).tsv) > $(VIEWS_TIMING_DIR)/views_timing.rpt \
 	    || { cat $(VIEWS_TIMING_DIR)/views_timing.rpt; exit 1; }; cat $(VIEWS_TIMING_DIR)/views_timing.rpt
 
