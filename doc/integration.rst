@@ -206,7 +206,18 @@ resets may rise in either order.
 Full scan has eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Chains 0
 to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``. In shift mode both
 clocks run at 100 MHz from the tester and ``scan_en`` is 1. The chains
-invert, because the kit's scan flip-flop has only an inverted output.
+invert, because the kit's scan flip-flop has only an inverted output. The
+table below gives the chain lengths in flip-flops. Release 1.3 stitched its
+two new flip-flops into chain 4 (Section 7.3).
+
+=======  ===========  ===========  =========
+Chain    Release 1.2  Release 1.3  Clock
+=======  ===========  ===========  =========
+0 to 3   1,813 each   1,813 each   ``clk``
+4        1,813        1,815        ``clk``
+5, 6     1,813 each   1,813 each   ``clk``
+7        83           83           ``reg_clk``
+=======  ===========  ===========  =========
 
 5.2 Scan enable
 ---------------
@@ -399,7 +410,8 @@ Every spare input, the flip-flops' clock included, is on the tie net of its
 row (``spare_cNNN_tielo_0`` or ``_1``), and every output is open. The spare
 flip-flops are on no scan chain and off the clock tree, so the chains of
 Section 5.1 and the insertion delays of Section 4.2 are those of the
-design. The placement step writes the plan (``build/flow/place/spares.tsv``:
+design. This holds for every spare that no change has used; Section 7.3
+lists those that release 1.3 uses. The placement step writes the plan (``build/flow/place/spares.tsv``:
 cluster, instance, cell, place and orientation), and the floorplan check of
 the final layout holds every spare to it. The spares appear in the views as
 ordinary instances. They add 200 sequential cells to the netlist that no
@@ -457,3 +469,31 @@ with the changed RTL by the equivalence checks, and timing, DRC and LVS are
 signed off again. Each such change is a release of its own. A further
 change adds a table behind the first in ``PATCH_TABLES``, and the stage
 refuses any spare that an earlier table used.
+
+7.3 Spares used and left
+------------------------
+
+Release 1.3 made the residual saturation flag (specification, Section 8.5)
+from 20 spares of six clusters, by the patch table ``eco/patch.tsv``. The
+table below counts them by cell.
+
+==============  ====  ======
+Cell            Used  Left
+==============  ====  ======
+``SDFHx1``      2     198
+``BUFx2``       1     99
+``INVx1``       4     196
+``NAND2x1``     6     194
+``NOR2x1``      4     196
+``AOI22x1``     0     100
+``OAI22x1``     3     97
+``XOR2x2``      0     100
+``TIELOx1``     0     200
+==============  ====  ======
+
+The two flip-flops, ``spare_c072_flop_0`` (RX0) and ``spare_c073_flop_0``
+(RX1), are clocked from ``clknet_leaf_278_clk`` and ``clknet_leaf_271_clk``
+and stand in chain 4 in front of ``trip_count[4]`` of RX0's monitor and
+``last_complete[1]`` of RX1's monitor. The gates stand in clusters c023,
+c036, c072, c073, c078 and c083, each near the nets that it reads. A later
+change must not use these 20 cells, and the patch stage refuses them.
