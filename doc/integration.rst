@@ -126,7 +126,7 @@ The chip's clock tree must treat each clock pin of the macro as one sink
 whose insertion delay is the mean given below, so that the edge reaches the
 macro's registers together with the chip's own. The table gives the arrival
 of the rising edge at the sinks in ps, counted from the macro's clock pin.
-It was measured on the final layout of release 1.2 (run 013) with the
+It was measured on the layout of release 1.3 (run 014) with the
 extraction that the sign-off reads, the functional constraints and
 propagated clocks, one corner to a session. Each arrival is taken midway
 between the early and the late arrival, as the port budgets take it.
@@ -134,21 +134,24 @@ between the early and the late arrival, as the port budgets take it.
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 Clock        Sinks                     Count   SS min   SS mean  SS max   FF min   FF mean  FF max
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
-``clk``      flip-flops, ungated       5,295   372.6    384.8    394.6    202.2    208.9    213.9
+``clk``      flip-flops, ungated       5,297   372.6    384.8    394.6    202.2    209.0    213.9
 ``clk``      flip-flops behind a gate  7,396   375.6    386.6    398.4    201.7    209.3    216.4
 ``clk``      SRAM clock pins           6       397.4    403.0    409.0    211.6    217.4    220.2
-``clk``      all sinks                 12,697  372.6    385.8    409.0    201.7    209.2    220.2
+``clk``      all sinks                 12,699  372.6    385.8    409.0    201.7    209.2    220.2
 ``reg_clk``  flip-flops, ungated       83      83.9     85.1     86.0     44.1     44.9     45.6
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 
 The tree was built anew for release 1.2, whose placement holds the spare
-cells. Release 1.1's means were 379.2 ps at SS and 206.7 ps at FF for
+cells. Release 1.3 adds its two flag flip-flops as ungated sinks on two
+existing leaves, which moved the FF mean of the ungated flip-flops by 0.1 ps
+and no other figure of the table. Release 1.1's means were 379.2 ps at SS and 206.7 ps at FF for
 ``clk``, so the chip's tree must take the new figures.
 
 The sinks are the clock pins of every flip-flop, on ungated branches and
 behind the 42 clock gates, and of the six SRAMs. The clock gates pass the
 clock on and are part of the tree, so they are not sinks. The 200 spare
-flip-flops have their clock input tied and are not sinks (Section 7). No
+flip-flops that no change uses have their clock input tied and are not
+sinks (Section 7); release 1.3 leaves 198 of them. No
 ``reg_clk`` branch is gated. The spread from minimum to maximum is the
 macro's own skew, 36.4 ps for ``clk`` at SS. The port budgets count from
 the mean over the flip-flops alone, which differs from the mean over all
