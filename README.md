@@ -11,20 +11,24 @@ one flat ASAP7 hard macro (top module `pimc`) with six SRAM macros, for a
 
 ![Routed layout](runs/012_route.png)
 
-The picture is the released layout (release 1.2, the layout of runs 012
-and 013): an L-shaped outline of 221.40 um whose northeast quarter is left
-to the neighbouring DPD block's SRAMs, with the six SRAMs at the outer
-edges and at the notch corner. It carries 100 clusters of spare cells for
-metal-only changes (`runs/012_spares_placement.png` marks them).
+The picture is the base layout of the released block (release 1.2, the
+layout of runs 012 and 013, whose base layers release 1.3 keeps): an
+L-shaped outline of 221.40 um whose northeast quarter is left to the
+neighbouring DPD block's SRAMs, with the six SRAMs at the outer edges and
+at the notch corner. It carries 100 clusters of spare cells for metal-only
+changes (`runs/012_spares_placement.png` marks them). Release 1.3 made its
+saturation flag from 20 of them (`runs/014_patch.png` marks those and the
+nets that the change touched).
 
 ## Targets and measured results
 
-Every figure below comes from run 013, the release run of version 1.2
-(record `runs/013_release_1_2.rst`), made by `make signoff` under the
-release bars in one go from a clean checkout of commit 91e8113. Bench
-figures come from the sign-off's bench check in the same run. The layout is
-byte for byte that of run 012 (`runs/012_spares.rst`, commit 3153969), the
-closure run that recorded `runs/signoff.csv`.
+Every figure below comes from run 014, the closure run of version 1.3
+(record `runs/014_eco.rst`), made by `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit 28579b5, from the sign-off of the change
+(`signoff/pimc_patch.toml`) unless the row says otherwise. Bench figures
+come from the sign-off's bench check in the same run. Release 1.3's release
+run is still to be made (see Status); release 1.2's figures are those of
+run 013, which run 014's sign-off of the base repeated exactly.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -45,12 +49,14 @@ closure run that recorded `runs/signoff.csv`.
 | Power, workload at TT | no higher than release 1.0 (72.07 mW) | 71.82 mW, an estimate |
 | Clock slew at the typical corner | <= 60 ps | 22.7 ps |
 | Notch | nothing of the block in it | GDS and LEF checks pass |
-| Scan | full scan | 8 chains: 7 x 1,813 clk flops, 83 reg_clk flops; shift simulation passes |
+| Scan | full scan | 8 chains: 6 x 1,813 and 1 x 1,815 clk flops, 83 reg_clk flops; shift simulation passes |
 | Reset | no control output unknown after reset | four-state check passes on RTL and final netlist |
-| Spare cells | gates and flip-flops within 15 um of any logic cell, at most 2% of the cell area | 100 clusters, 1,400 cells (200 SDFHx1), 177.9 um2 (1.2%); farthest logic cell 12.78 um |
+| Spare cells | gates and flip-flops within 15 um of any logic cell, at most 2% of the cell area | 100 clusters, 1,400 cells (200 SDFHx1), 177.9 um2 (1.2%); farthest logic cell 12.78 um; 1,380 left after release 1.3 |
+| Metal-only change (release 1.3) | spares only, base layers kept, frozen check passing | 20 spares used (2 SDFHx1, 1 BUFx2, 4 INVx1, 6 NAND2x1, 4 NOR2x1, 3 OAI22x1); masks M1 to M7 and V1 to V6 changed, M8, M9 and V7 to V9 kept; frozen check: 0 cells added, removed, resized or moved, 51 nets rerouted |
+| Residual saturation flag | sticky, write 1 to clear, tested in the bench, proved in the netlist | `sticky`, `resets` and `swap` runs; patched netlist EQUIVALENT to the patched RTL (own check) and the sign-off's equiv and rtl checks pass |
 | Size | about 50,000 placed cells (estimate) | 103,074 placed at K = 6 (1,400 of them spares), about twice the estimate |
-| Bench coverage and mutants | sign-off bars | 100% lines, 99.8% branches; mutants 29 of 30, 20 of 20 in control logic |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Bench coverage and mutants | sign-off bars | 100% lines, 99.8% branches; mutants 29 of 30, 20 of 20 in control logic (11 runs) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS of the base (release 1.2, as before) and of the change in run 014; release run of 1.3 pending |
 
 The leakage is read as the Vt-mix report reads it (`make vt-report`),
 without an activity file; the sign-off's own leakage at TT with the
@@ -59,29 +65,39 @@ workload's activity (`leakage_power_mw`) is 0.810 mW, SRAMs included
 
 ## Status
 
-**Release 1.2**, commit 91e8113 (release notes: `doc/release_notes.rst`)
+**Release 1.2**, commit 91e8113, is the released version (release notes:
+`doc/release_notes.rst`; run 013, record `runs/013_release_1_2.rst`).
+**Release 1.3** is closed but not yet released.
 
-Signed off by run 013 (commit 91e8113): SIGNOFF PASS under the release
-bars, with 29 checks passed, the rest not applicable with the command's reasons, nothing open, the record within 2% of run 012's
-figures, and every own check of `make signoff` passing in the same run
-(scan shift, four-state reset, Vt mix, floorplan with the spare cells on
-the placed and the final layout, clock report, abstract and GDS notch,
-leakage report, equivalence of the final netlist). Release 1.2 keeps the
-RTL and constraints of 1.0 and adds spare cells for metal-only changes:
-100 clusters placed by a flow step after the first global placement
-(specification, Section 13.4; `runs/012_spares.rst`), which the
-integration notes (Section 7) tell how to use. The bench now also
-saturates an update on the staging register of an outgoing coefficient.
-The RTL is frozen at commit 2fbe6c8, with one change after the freeze
-(commit 719fb78, registering the FFT beat) that run 003's timing report
-called for.
+Closure run 014 (commit 28579b5) rebuilt release 1.2's base, whose final DEF
+matched the digest in `eco/base.sha256`, and signed it off as before
+(SIGNOFF PASS, 28 passed, every recorded figure unchanged), then applied the
+release 1.3 patch and signed off the change (SIGNOFF PASS, 29 passed, the
+frozen check passing against the base with no cell added, removed, resized
+or moved). Every own check of `make signoff` passed on both layouts. The
+run stopped after the change's verdict at the views timing report, whose
+lookup of the sign-off's DEF was wrong for the change; it was fixed (commit
+0b394ee) and the remaining steps passed on run 014's layout
+(`runs/014_eco.rst`, Section 8). Release 1.3 adds one sticky,
+write-1-to-clear flag per branch, `BR_STATUS` bit 6, residual saturated
+(specification, Section 8.5), made from 20 spare cells in metal alone on
+release 1.2's base layers. The RTL of release 1.2 stays in `rtl/`; the RTL,
+model and bench of release 1.3 are the patches in `eco/`, which `make
+eco-src` applies to a copy under `build/eco/src`. The integration notes
+(Section 7) tell how the change was made and how a further one is added.
+The release run of 1.3 (`make signoff SIGNOFF_ARGS=--release` and `make
+views` from a clean checkout) has not been completed: one was stopped with
+its tools when the disk filled, and a second had not finished when this
+status was written.
 
-Earlier releases are rebuilt by checking out their commit into a clean
-folder beside the locked limits, linking `build/` to an empty folder, and
-running `THREADS=8 make signoff SIGNOFF_ARGS=--release` and then
-`THREADS=8 make views`: release 1.1 is commit 9c6457b (run 010, record
+Releases are rebuilt by checking out their commit into a clean folder
+beside the locked limits, linking `build/` to an empty folder, and running
+`THREADS=8 make signoff SIGNOFF_ARGS=--release` and then `THREADS=8 make
+views`: release 1.2 is commit 91e8113 (run 013, final DEF digest in
+`eco/base.sha256`), release 1.1 commit 9c6457b (run 010, record
 `runs/010_release_1_1.rst`), release 1.0 commit e5d4ef3 (run 007, record
-`runs/007_release_1_0.rst`).
+`runs/007_release_1_0.rst`). At the current commit, `make signoff-layout
+LAYOUT_STAGE=final` rebuilds and signs off release 1.2's base alone.
 
 Open and known limits:
 
@@ -91,25 +107,26 @@ Open and known limits:
 - The size is about twice the requirements' estimate of 50,000 placed
   cells, at K = 6, the smallest value that the architecture accepts
   (`runs/001_sizing.rst`).
-- The sign-off's DRC deck runs on a draw of the die's windows. The release
-  draw and 23 further seeds, all passing, cover 330 of the 529 windows; the
-  121 windows of the empty notch and 78 along the die's edges and beside
-  the SRAMs (33 of them with logic cells, 18 with spare cells) were drawn
-  by none and stay unchecked by the deck (`runs/013_release_1_2.rst`,
-  Section 5).
+- The change moved M5 to M7 on seven existing nets whose branches found M2
+  to M4 full near the spares; three ways of keeping those masks were tried
+  and none is used (`runs/014_eco.rst`, Section 4).
+- The sign-off's DRC deck runs on a draw of the die's windows; the further
+  seeds on the patched layout are recorded in `runs/014_eco.rst`,
+  Section 10, with the windows that none drew.
 - The placement that the spares perturbed left 999 SLVT cells (147 in
   release 1.1), 32.5 uW more leakage at SS, and 25.8 ps of clock skew
   (17.6 ps), all within their limits (`runs/012_spares.rst`, Section 3).
-- No metal-only change has been made yet, so its procedure and the
-  sign-off's frozen check of it are not exercised.
-- Two mutants of the draws examined are known weaknesses, listed in the
-  test plan (`doc/verification.rst`, Section 4): both are believed
-  equivalent, but their proofs ended undecided (an update clock gate moved
-  to the falling edge, an extra delta load).
+- No mutant of the examined draws lands in the new flag's logic; its lines
+  and branches are covered in full, and mutants planted there by hand were
+  caught. Two mutants of the draws examined are known weaknesses, listed in
+  the test plan (`doc/verification.rst`, Section 4): both are believed
+  equivalent, but their proofs ended undecided.
 
 ## Hand-off views
 
-`make views` writes every view into `build/views/` from the final layout:
+`make views` writes every view into `build/views/` from the layout that
+`LAYOUT_STAGE` names, by default the patched one of release 1.3
+(`build/flow/patch/`):
 the GDS, the LEF abstract, Liberty timing models at SS, TT and FF, the final
 netlist with scan and a simulation netlist without physical-only cells, one
 SPEF that serves every sign-off corner (the kit has one set of extraction
@@ -119,13 +136,13 @@ with its source, and give the pins, supply straps, insertion delays, port
 budgets, resets and scan rules. `make views` empties `build/views/` first,
 but not `build/views_timing/`, where `make views-timing` writes its report.
 
-The Vt-mix report of the released layout (run 013) begins:
+The Vt-mix report of the release 1.3 layout (run 014) begins; it differs from release 1.2's by at most 0.02 uW a row:
 
     flavour      cells   share   area um2   share    leak TT uW   share    leak SS uW   share
-    RVT          87795   85.2%    12805.2   87.6%         10.02   32.4%        136.88   44.5%
+    RVT          87795   85.2%    12805.2   87.6%         10.02   32.4%        136.89   44.5%
     LVT          14280   13.9%     1704.5   11.7%         11.65   37.7%        113.99   37.1%
-    SLVT           999    1.0%      107.2    0.7%          9.26   29.9%         56.44   18.4%
-    total       103074  100.0%    14616.8  100.0%         30.92  100.0%        307.32  100.0%
+    SLVT           999    1.0%      107.2    0.7%          9.25   29.9%         56.42   18.4%
+    total       103074  100.0%    14616.8  100.0%         30.92  100.0%        307.30  100.0%
 
 Flip-flops, clock gates, the clock tree and the 1,400 spare cells are all
 RVT (15,267 cells). The leakage is read at TT (0.70 V, 25 C) and SS
@@ -146,24 +163,27 @@ the cells by slack.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | the Tcl flow by stage and the project's own checks |
 | `tools/` | everything tied to the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configuration and locked limits |
+| `eco/` | release 1.3 as a change on release 1.2: RTL, model and bench patches, the spare patch table, the register moves for the equivalence check and the base DEF's digest |
+| `signoff/` | sign-off configurations of the base and the change, and locked limits |
 | `runs/` | run table, run records, pictures and the recorded sign-off figures |
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks |
-| `make signoff` | rebuilds from a clean checkout to GDS and the hand-off views, runs the project's own checks and the whole sign-off, then times the views alone and writes the insertion report |
-| `make views` | every hand-off view into `build/views/` |
-| `make views-timing` | times the final layout from the views alone, beside the sign-off's slacks |
-| `make vt-report` | the Vt-mix report of the final layout |
+| `make ci` | the test command: bench, coverage and mutants of release 1.2's and release 1.3's sources, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
+| `make signoff` | rebuilds release 1.2 from a clean checkout to GDS and signs it off as before, shows the base digest check failing on a moved DEF, applies the release 1.3 patch and signs off the change; each pass runs the project's own checks, the whole sign-off, the views, the timing from the views and the insertion report |
+| `make patch` | the release 1.3 layout in `build/flow/patch/`: base digest check, spare rewiring by `eco/patch.tsv`, routing of the touched nets, timing, GDS and the list of masks changed |
+| `make eco-src`, `make eco-synth` | the patched copy of RTL, model and bench under `build/eco/src`, and its synthesis |
+| `make views` | every hand-off view into `build/views/`, from the layout that `LAYOUT_STAGE` names (`patch` by default, `final` for release 1.2's base) |
+| `make views-timing` | times that layout from the views alone, beside the sign-off's slacks |
+| `make vt-report` | the Vt-mix report of that layout |
 | `make leakage-report` | leakage by flavour, unit and cell class, and the cells binned by setup slack in each mode |
-| `make equivalence-final` | proves the final netlist equal to the RTL (scan enable held at 0) |
-| `make check-floorplan-final` | holds the final layout to the floorplan and every spare cell to its plan |
-| `make spare-picture` | the placed layout with the spare clusters marked |
+| `make equivalence-final` | proves that layout's netlist equal to its RTL (scan enable held at 0) |
+| `make check-floorplan-final` | holds that layout to the floorplan, every used spare to the patch table and every other spare to its plan and ties |
+| `make spare-picture`, `make patch-picture` | the placed layout with the spare clusters marked, and the patched layout with the used spares and touched nets |
 | `make drc-seeds`, `make drc-windows` | the sign-off's drc check over further draws of windows, and the union of the windows drawn |
-| `python3 model/gen_cases.py` | regenerates the bench programs and expected results |
+| `python3 model/gen_cases.py` | regenerates the bench programs and expected results (in the patched copy for release 1.3) |
 
 The flow runs at a fixed thread count (`THREADS`, 8 by default), at which it
 repeats exactly. CI runs `.ci/run`, which calls the test command:
