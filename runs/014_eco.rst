@@ -297,8 +297,34 @@ layout and passed. The run's bench was that of commit 28579b5; the held
 result added to ``+case=swap`` for seed-1 mutant 113 (commit eaaba6a) came
 after it, and the release run carries it.
 
-9 Picture
----------
+9 DRC draws
+-----------
+
+The sign-off's drc check draws 106 of the die's 529 windows. On the patched
+layout it was run again with the seeds of release 1.2 (2 to 23 and 31), two
+at a time in the main checkout, whose patched DEF is byte for byte run
+014's (its merged GDS differs in header dates), while the closure and
+release runs went on (22:29 to 02:04). Seeds 21 and 22 stopped on a full
+disk and were run again. ``make drc-windows`` gave the union with run 014's
+own draw, and ``DRC_PRUNE=1`` deleted the clips afterwards.
+
+=====================================  =====  =======  ====  =====
+Runs                                   drc    Windows  New   Union
+=====================================  =====  =======  ====  =====
+run 014, the change's own draw         pass   106      106   106
+seeds 2 to 9                           pass   104-106  200   306
+seeds 10 to 23 and 31                  pass   104-106  24    330
+=====================================  =====  =======  ====  =====
+
+Every draw passed. The 24 draws cover 330 of the 529 windows, as on release
+1.2: 121 undrawn windows lie in the empty notch, 39 hold an SRAM and fill
+or taps at most, 6 fill and taps only, and 33 hold logic cells. Of the 59
+windows through which the touched nets run, 56 were drawn. The three left,
+(5,7) to (5,9), hold touched wiring beside the middle SRAMs and stay
+unchecked by the deck.
+
+10 Picture
+----------
 
 ``014_patch.png`` shows the patched layout: cells grey, SRAMs green, unused
 spare clusters dark red, the 20 used spares yellow and the whole wiring of
@@ -306,7 +332,7 @@ the 49 touched nets cyan, drawn larger than it is.
 
 .. image:: 014_patch.png
 
-10 Not checked
+11 Not checked
 --------------
 
 * No mutant of the three draws lands in the new logic; its lines and
@@ -318,4 +344,3 @@ the 49 touched nets cyan, drawn larger than it is.
 * The M5 to M7 changes of seven nets (Section 4) stand; a change that must
   keep those masks would need its gates within a few microns of its
   sources.
-* The DRC draws of the patched layout are in the release record.

@@ -111,8 +111,9 @@ Open and known limits:
   to M4 full near the spares; three ways of keeping those masks were tried
   and none is used (`runs/014_eco.rst`, Section 4).
 - The sign-off's DRC deck runs on a draw of the die's windows; the further
-  seeds on the patched layout are recorded in `runs/014_eco.rst`,
-  Section 10, with the windows that none drew.
+  seeds on the patched layout cover 330 of 529 windows; 33 undrawn windows
+  hold logic cells, 3 of them wiring of the change (`runs/014_eco.rst`,
+  Section 9).
 - The placement that the spares perturbed left 999 SLVT cells (147 in
   release 1.1), 32.5 uW more leakage at SS, and 25.8 ps of clock skew
   (17.6 ps), all within their limits (`runs/012_spares.rst`, Section 3).
