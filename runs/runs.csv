@@ -84,3 +84,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 014,final,10.0,0.0,18.0,0,0,14757,103074
 014,patch,10.0,0.0,18.0,0,0,14757,103074
 014,signoff,10.3,0.0,18.0,,0,14617,103074
+017,final,10.0,0.0,18.0,0,0,14757,103074
+017,patch,10.0,0.0,18.0,0,0,14757,103074
+017,signoff,10.3,0.0,18.0,,0,14617,103074
