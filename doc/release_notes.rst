@@ -6,7 +6,156 @@
 PIMC Uplink PIM Canceller: Releases
 ======================================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 adds a sticky residual-saturation flag to each branch's status
+register, made in the metal layers alone on release 1.2's base layers. It
+holds the RTL patches, bench, constraints and flow of commit 2a7a648. The
+RTL, bench and scripts of release 1.2 stay in the tree as they were, so
+``make`` rebuilds release 1.2's database first; release 1.3 is the change
+on it. The final DEF of the rebuilt base has the digest of
+``eco/base.sha256``
+(1af6549ab85ab16c211ed1f7f3c4a17e9ae97c0f598ea963e2eebf9526cfb317), and the
+patched DEF of release 1.3 has the digest
+4dfee1a7540b47ed18dbf275793fb8ff9a0da3c68190f5c600c841f96b844892, both the
+same as in closure run 014.
+
+What changed
+------------
+
+* ``BR_STATUS`` bit 6 of each branch is "residual saturated" (RO/W1C,
+  specification, Section 8.5). It is set at the end of the cycle that forms
+  a residual of that branch saturated in I or Q (the condition that sets
+  bit 2 or 3 of ``m_res_tuser``), and stays set until the host writes
+  ``BR_STATUS`` of that branch with bit 6 at 1, or a core reset. A register
+  reset leaves it, and a saturation in the clearing write's access cycle
+  wins, so no clip is lost. The reset value of ``BR_STATUS`` stays 0x10000.
+  Bit 6 of releases 1.0 to 1.2 read 0.
+* The RTL change is one register per branch in the monitor, its clear
+  decoded beside the refused flag's clear, and bit 6 of the status word.
+  It stands as ``eco/rtl.patch`` on release 1.2's RTL; the model and bench
+  changes stand as ``eco/model.patch`` and ``eco/bench.patch``. ``make
+  eco-src`` applies them to a copy under ``build/eco/src``.
+* The bench gains the ``sticky`` run (11 of the 12 runs that the sign-off
+  allows), with an exact-cycle sweep of reads and clearing writes around a
+  saturating residual on each branch, and scenarios in the ``resets`` and
+  ``swap`` runs. Of the expected results of earlier cases only one
+  ``BR_STATUS`` read of the ``saturate`` run changed, since it now reads
+  bit 6 at 1 (test plan).
+* The layout is release 1.2's, changed by the patch stage (``make patch``,
+  stage folder ``build/flow/patch/``) from the table ``eco/patch.tsv``:
+  20 spare cells of six clusters (2 SDFHx1, 1 BUFx2, 4 INVx1, 6 NAND2x1,
+  4 NOR2x1, 3 OAI22x1), rewired in metal, with no cell added, removed,
+  moved, resized or swapped. The two new flip-flops take their clocks from
+  the nearest ``clk`` leaves and join scan chain 4, which grows from 1,813
+  to 1,815 flip-flops. 1,380 spares are left (198 flip-flops, 982 gates
+  and buffers, and the 200 tie cells), and the patch stage refuses the 20
+  used (integration notes, Section 7.3).
+* The masks M1 to M7 and V1 to V6 change; M8, M9, V7, V8, V9 and Pad, the
+  grid and every cell, tap and filler stay as released. The specification
+  (Section 13.4) and the integration notes (Section 7.2), which said that
+  M1 stays, are corrected: a used spare's pins lie on M1 and each via to
+  them carries an M1 enclosure.
+* The own checks learn used spares: the floorplan check holds each used
+  spare to the patch table's nets and each unused one to its ties, the scan
+  shift reads chain lengths from the patched netlist, and a new ``clk``
+  flip-flop may join only a ``clk`` chain, each with a fail case in CI. The
+  patch script stops on a bad patch (a used spare, a cell that is no spare,
+  an input left on no net), and the base digest check stops on an altered
+  DEF. The patch script's fail case runs in CI, and the digest check's in
+  ``make signoff``.
+* The change's sign-off configuration (``signoff/pimc_patch.toml``)
+  includes the locked limits unchanged and adds the frozen check against
+  release 1.2's final database, the patched RTL, netlist and bench, and
+  the patched RTL synthesized by the project's synthesis for ``equiv``.
+
+The record of the change is ``runs/014_eco.rst``.
+
+What was run
+------------
+
+The release run (run 017, record ``runs/017_release_1_3.rst``) cloned
+commit 2a7a648 into a clean folder beside the locked limits and ran, in one
+go:
+
+.. code-block:: text
+
+   THREADS=8 make signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--release
+   THREADS=8 make views
+
+The first command rebuilt release 1.2's base, signed it off as before
+(SIGNOFF PASS, 29 checks passed, the frozen check not applicable, nothing
+open), showed the base digest check failing on a moved DEF, applied the
+patch and signed off the change under the release bars (SIGNOFF PASS, 30
+checks passed, the frozen check among them with 0 cells added, removed,
+resized or moved and 51 nets rerouted, nothing open). The record
+check of each found every figure of ``runs/signoff.csv`` (run 014) equal.
+Every own check of ``make signoff`` passed on both layouts. The second
+command wrote every hand-off view from the patched layout. The two commands
+took 107 minutes. The DRC check had been run again with further seeds on
+the same patched DEF (run 014).
+
+=====================================  =====================  =====================
+Figure                                 Release 1.2 (run 013)  Release 1.3 (run 017)
+=====================================  =====================  =====================
+Setup at SS, functional mode           +10.3 ps               +10.3 ps
+Setup at SS, shift mode                +7,478.2 ps            +7,478.2 ps
+Hold at FF, at SS                      +18.0 ps, +47.1 ps     +18.0 ps, +47.1 ps
+Clock slew at TT, skew                 22.7 ps, 25.8 ps       22.7 ps, 25.8 ps
+Static IR drop                         1.45% (10.2 mV)        1.45% (10.2 mV)
+Power (workload, TT)                   71.82 mW               71.82 mW
+Standard-cell leakage at SS            307.3 uW               307.3 uW
+Vt mix by cell count                   SLVT 1.0%, RVT 85.2%   SLVT 1.0%, RVT 85.2%
+Placed cells                           103,074                103,074
+Spare cells used, left                 0, 1,400               20, 1,380
+Scan chains                            7 x 1,813, 83          6 x 1,813, 1,815, 83
+Wire length                            720,096 um             720,665 um
+Die area (L of 36,763 um2)             49,018 um2             49,018 um2
+Throughput, latency, freeze            9, 16 and 2 cycles     9, 16 and 2 cycles
+Bench runs                             10                     11
+Mutants (all modules, control logic)   29 of 30, 20 of 20     29 of 30, 20 of 20
+=====================================  =====================  =====================
+
+Every path through the new logic has at least +52.6 ps of setup slack at SS
+and +40.0 ps of hold slack at FF (run 014, Section 6); the five worst paths
+of each check are release 1.2's, with the same slacks.
+
+What was not run
+----------------
+
+* No DRC draw was made on the release run's own layout beyond the
+  sign-off's default draw; the further draws of run 014 ran on the same
+  patched DEF, byte for byte, and with the release draw cover 330 of the
+  529 windows, as on release 1.2.
+* As in 1.2: no silicon or chip-level timing, no LVS against
+  transistor-level cell netlists, no antenna check, no dynamic IR drop or
+  electromigration analysis and no ATPG.
+
+Known limits
+------------
+
+* The change moved M5 to M7 on seven existing nets whose branches found M2
+  to M4 full near the spares. Three ways of keeping those masks were tried
+  and none is used (run 014, Section 4). A change that must keep M5 to M7
+  needs its gates within a few microns of its sources.
+* Of the 59 windows through which the touched nets run, 56 were drawn by
+  the DRC deck; the three left, (5,7) to (5,9), hold wiring of the change
+  beside the middle SRAMs and are not checked by the deck.
+* No mutant of the draws examined lands in the new flag's logic. Its lines
+  and branches are covered in full, and mutants planted there by hand were
+  each caught by the bench (run 014, Section 11).
+* The bench's exact-cycle sweep avoids ``reg_clk`` edges that coincide
+  with ``clk`` edges, so the specification's clause on such an edge is not
+  exercised.
+* The limits of releases 1.0 to 1.2 (Sections 2 to 4) stand.
+* One helper brief of the release 1.3 work, the first for the bench,
+  went out with an unexpanded placeholder in place of the requirements'
+  Style and Tools paragraphs and the registry rules. The helper stopped
+  before it changed any file, and the work was briefed again with those
+  paragraphs and rules in full.
+
+2 Release 1.2
 =============
 
 Release 1.2 adds spare cells for metal-only changes. It holds the RTL,
@@ -94,7 +243,7 @@ What was not run
 Known limits
 ------------
 
-* The limits of releases 1.0 and 1.1 (Sections 2 and 3) stand, except that
+* The limits of releases 1.0 and 1.1 (Sections 3 and 4) stand, except that
   the saturation mutant is now caught: two mutants stay known weaknesses of
   the testbench (test plan, Section 4).
 * The placement that the spares perturbed left more SLVT after the clock
@@ -105,8 +254,11 @@ Known limits
   0.4 ps in 1.1. The difference is on port paths, whose budgets count from
   a reference register that the standalone SDC chooses over all three
   corners and the sign-off for each corner alone (run 012, Section 7).
+* One helper brief of the release 1.2 work went out with a placeholder in
+  place of the requirements' Style and Tools paragraphs and the registry
+  rules, instead of their full text.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 cuts the hot leakage of the macro. It holds the RTL, bench,
@@ -184,13 +336,13 @@ What was not run
 Known limits
 ------------
 
-* The limits of release 1.0 (Section 3) stand.
+* The limits of release 1.0 (Section 4) stand.
 * The recovery leaves the critical paths with about 10 ps of setup slack at
   SS, against 21.8 ps in release 1.0.
 * The recovery is greedy and moves back more cells than it must; 5,859 LVT
   cells with over 50 ps of slack stay LVT (run 008, Section 4).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the ``pimc`` hard macro. It holds the
