@@ -227,8 +227,8 @@ the project's Makefile, and runs are those of the run records.
        variable ``LAYOUT_STAGE`` gives the layout, RTL and netlist that the
        own checks and the views read, ``patch`` by default. The change's
        sign-off writes to its own output folder.
-     - The release 1.3 view list, and the frozen check against the base's
-       final DEF
+     - The release 1.3 view list of release run 017, made from the patched
+       layout, and the frozen check against the base's final DEF
    * - E4
      - The placement step set dont_touch on spare gates and tie nets, which
        the layout tool refuses to reconnect. Spare outputs lie on M1 and the
@@ -251,4 +251,5 @@ the project's Makefile, and runs are those of the run records.
        sizes and the tool versions match. Release records keep the final
        DEF's digest from now on.
      - ``base-digest`` before the patch stage, ``base-digest-fails`` in
-       ``make signoff``, and the ECO record
+       ``make signoff``, the ECO record, and the digests of both final DEFs
+       in the record of release run 017

@@ -126,7 +126,8 @@ The chip's clock tree must treat each clock pin of the macro as one sink
 whose insertion delay is the mean given below, so that the edge reaches the
 macro's registers together with the chip's own. The table gives the arrival
 of the rising edge at the sinks in ps, counted from the macro's clock pin.
-It was measured on the layout of release 1.3 (run 014) with the
+It was measured on the layout of release 1.3 (run 014, and again in release
+run 017 with the same figures) with the
 extraction that the sign-off reads, the functional constraints and
 propagated clocks, one corner to a session. Each arrival is taken midway
 between the early and the late arrival, as the port budgets take it.
@@ -255,33 +256,35 @@ less the flip-flop's setup time.
 6 Hand-off views
 ================
 
-The hand-off views of release 1.2 (run 013) are written by ``make views`` into
-``build/views/``, from the final stage of the layout (``build/flow/final/``).
-The table below lists each file with its source. The final database is
-``pimc.odb`` of that stage, and ``pimc_views.sha256`` holds a checksum of
-every view.
+The hand-off views of release 1.3 (run 017) are written by ``make views`` into
+``build/views/``, from the patched layout of the patch stage
+(``build/flow/patch/``), which the make variable ``LAYOUT_STAGE`` names
+(``patch`` by default; ``final`` writes the views of release 1.2's base from
+``build/flow/final/``). The table below lists each file with its source. The
+patched database is ``pimc.odb`` of that stage, and ``pimc_views.sha256``
+holds a checksum of every view.
 
 =============================  ==============================================  ==========================================
 File                           Contents                                        Made from
 =============================  ==============================================  ==========================================
-``pimc.gds``                   merged layout, notch empty                      final stage's merged GDS
-``pimc.lef``                   abstract                                        final database
-``pimc_ss.lib``                timing model at SS (0.63 V, 100 C)              final database, ``pimc.spef``, SS Liberty
-``pimc_tt.lib``                timing model at TT (0.70 V, 25 C)               final database, ``pimc.spef``, TT Liberty
-``pimc_ff.lib``                timing model at FF (0.77 V, 0 C)                final database, ``pimc.spef``, FF Liberty
-``pimc.v``                     final netlist with scan, every instance,        final database
+``pimc.gds``                   merged layout, notch empty                      patch stage's merged GDS
+``pimc.lef``                   abstract                                        patched database
+``pimc_ss.lib``                timing model at SS (0.63 V, 100 C)              patched database, ``pimc.spef``, SS Liberty
+``pimc_tt.lib``                timing model at TT (0.70 V, 25 C)               patched database, ``pimc.spef``, TT Liberty
+``pimc_ff.lib``                timing model at FF (0.77 V, 0 C)                patched database, ``pimc.spef``, FF Liberty
+``pimc.v``                     patched netlist with scan, every instance,      patched database
                                supply connections included
-``pimc_sim.v``                 netlist for simulation and timing, without      final database
+``pimc_sim.v``                 netlist for simulation and timing, without      patched database
                                the fill and tap cells
-``pimc.spef``                  parasitics of the routed layout, one            open extractor on the final layout
+``pimc.spef``                  parasitics of the routed layout, one            open extractor on the patched layout
                                extraction with the kit's rules; serves SS,
                                TT and FF
 ``pimc_func.sdc``              standalone constraints of the functional mode   ``constraints/pimc.sdc``, resolved on the
-                                                                               final database at SS, TT and FF
+                                                                               patched database at SS, TT and FF
 ``pimc_shift.sdc``             standalone constraints of the shift mode        ``constraints/pimc_shift.sdc``, resolved
-                                                                               on the final database at SS, TT and FF
-``pimc_vt_mix.rpt``            threshold-voltage mix and leakage of the final  final stage, by ``make vt-report``
-                               layout
+                                                                               on the patched database at SS, TT and FF
+``pimc_vt_mix.rpt``            threshold-voltage mix and leakage of the        patch stage, by ``make vt-report``
+                               patched layout
 =============================  ==============================================  ==========================================
 
 Every file is made by ``make views``, which then runs ``make check-abstract``.
@@ -313,7 +316,7 @@ a GDS shape leaves the box. A shape that only touches the notch's edges
 passes. It also fails on a signal pin off M4 and M5, a supply pin off M9, or
 a blockage on M8 or M9 wider than a strap. Streamed from the DEF, the
 layout has two markers over the notch, the square die area and the notch's
-placement blockage, so the merge of the final stage draws the die area as
+placement blockage, so the merge of the final and patch stages draws the die area as
 the L and leaves the blockage marker out.
 
 6.2 Timing models
@@ -351,37 +354,40 @@ read port paths up to 10 ps better than the sign-off.
 6.4 Timing from the views
 -------------------------
 
-``make views-timing`` times the final layout from the views alone, once for
+``make views-timing`` times the layout of the views from the views alone, once for
 each mode at SS, TT and FF, in a session that reads ``pimc_sim.v``,
 ``pimc.spef``, the standalone SDC of the mode and the kit's Liberty of the
 corner, and no LEF or database of the flow. It writes the worst setup and
 hold slack of each session to ``build/views_timing/views_timing.rpt``, beside
 the slack of the sign-off run named by ``SIGNOFF_REPORT``, which must have
-read the same final DEF. ``make views`` leaves that folder alone. A missing
+read the same DEF. ``make views`` leaves that folder alone. A missing
 view, session table or SS or FF sign-off figure fails. Where the sign-off
 report has no TT slack, the TT rows are printed without it and the report
 says that they are not compared. The table below gives the figures of the
-release 1.2 layout, timed in run 013 against that run's sign-off report.
+release 1.3 layout, timed in release run 017 against that run's sign-off
+report of the change.
 
 =====  ======  ======  ==========  =============
 Mode   Corner  Check   Views (ps)  Sign-off (ps)
 =====  ======  ======  ==========  =============
 func   SS      setup   10.0        10.3
 func   SS      hold    50.4        47.1
-func   TT      setup   135.4       133.1
+func   TT      setup   135.4       134.3
 func   TT      hold    30.4        31.4
 func   FF      hold    18.0        18.0
 shift  SS      setup   7,481.8     7,478.2
-shift  TT      setup   7,643.6     7,641.5
+shift  TT      setup   7,643.6     7,642.7
 shift  FF      hold    18.0        18.0
 =====  ======  ======  ==========  =============
 
 Both read the same extraction. The rows that differ by more than 1 ps are
 port paths, whose budgets count from a reference register at the mean clock
 arrival. The standalone SDC names one such register for all three corners
-(Section 6.3), and the sign-off chooses one for each corner alone. On this
-layout the two choices lie 3.4 ps apart in late arrival at SS. On release
-1.1 they agreed, and every row was within 0.4 ps.
+(Section 6.3), and the sign-off chooses one for each corner alone. On
+release 1.2's layout the two choices lay 3.4 ps apart in late arrival at SS,
+and the SS rows of release 1.3 differ from the sign-off by the same amounts
+as release 1.2's; the choices were not measured again on the patched
+layout. On release 1.1 they agreed, and every row was within 0.4 ps.
 
 7 Spare cells
 =============

@@ -22,13 +22,13 @@ nets that the change touched).
 
 ## Targets and measured results
 
-Every figure below comes from run 014, the closure run of version 1.3
-(record `runs/014_eco.rst`), made by `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit 28579b5, from the sign-off of the change
-(`signoff/pimc_patch.toml`) unless the row says otherwise. Bench figures
-come from the sign-off's bench check in the same run. Release 1.3's release
-run is still to be made (see Status); release 1.2's figures are those of
-run 013, which run 014's sign-off of the base repeated exactly.
+Every figure below comes from run 017, the release run of version 1.3
+(record `runs/017_release_1_3.rst`), made by `make signoff
+SIGNOFF_ARGS=--release` and `make views` from a clean checkout of commit
+2a7a648, from the sign-off of the change (`signoff/pimc_patch.toml`) unless
+the row says otherwise. Bench figures come from the sign-off's bench check
+in the same run. Closure run 014 (`runs/014_eco.rst`) gave the same figures,
+and the sign-off of the base in run 017 repeated release 1.2's (run 013).
 
 | Target | Required | Measured |
 |---|---|---|
@@ -56,7 +56,7 @@ run 013, which run 014's sign-off of the base repeated exactly.
 | Residual saturation flag | sticky, write 1 to clear, tested in the bench, proved in the netlist | `sticky`, `resets` and `swap` runs; patched netlist EQUIVALENT to the patched RTL (own check) and the sign-off's equiv and rtl checks pass |
 | Size | about 50,000 placed cells (estimate) | 103,074 placed at K = 6 (1,400 of them spares), about twice the estimate |
 | Bench coverage and mutants | sign-off bars | 100% lines, 99.8% branches; mutants 29 of 30, 20 of 20 in control logic (11 runs) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS of the base (release 1.2, as before) and of the change in run 014; release run of 1.3 pending |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars of the base (release 1.2, 29 passed, as before) and of the change (30 passed, frozen check included) in run 017 |
 
 The leakage is read as the Vt-mix report reads it (`make vt-report`),
 without an activity file; the sign-off's own leakage at TT with the
@@ -65,39 +65,36 @@ workload's activity (`leakage_power_mw`) is 0.810 mW, SRAMs included
 
 ## Status
 
-**Release 1.2**, commit 91e8113, is the released version (release notes:
-`doc/release_notes.rst`; run 013, record `runs/013_release_1_2.rst`).
-**Release 1.3** is closed but not yet released.
+**Release 1.3**, commit 2a7a648, is the released version (release notes:
+`doc/release_notes.rst`; run 017, record `runs/017_release_1_3.rst`). It
+adds one sticky, write-1-to-clear flag per branch, `BR_STATUS` bit 6,
+residual saturated (specification, Section 8.5), made from 20 spare cells
+in metal alone on release 1.2's base layers.
 
-Closure run 014 (commit 28579b5) rebuilt release 1.2's base, whose final DEF
-matched the digest in `eco/base.sha256`, and signed it off as before
-(SIGNOFF PASS, 28 passed, every recorded figure unchanged), then applied the
-release 1.3 patch and signed off the change (SIGNOFF PASS, 29 passed, the
-frozen check passing against the base with no cell added, removed, resized
-or moved). Every own check of `make signoff` passed on both layouts. The
-run stopped after the change's verdict at the views timing report, whose
-lookup of the sign-off's DEF was wrong for the change; it was fixed (commit
-0b394ee) and the remaining steps passed on run 014's layout
-(`runs/014_eco.rst`, Section 8). Release 1.3 adds one sticky,
-write-1-to-clear flag per branch, `BR_STATUS` bit 6, residual saturated
-(specification, Section 8.5), made from 20 spare cells in metal alone on
-release 1.2's base layers. The RTL of release 1.2 stays in `rtl/`; the RTL,
-model and bench of release 1.3 are the patches in `eco/`, which `make
-eco-src` applies to a copy under `build/eco/src`. The integration notes
-(Section 7) tell how the change was made and how a further one is added.
-The release run of 1.3 (`make signoff SIGNOFF_ARGS=--release` and `make
-views` from a clean checkout) has not been completed: one was stopped with
-its tools when the disk filled, and a second had not finished when this
-status was written.
+Release run 017 rebuilt release 1.2's base, whose final DEF matched the
+digest in `eco/base.sha256`, and signed it off as before (SIGNOFF PASS, 29
+passed, every recorded figure unchanged), saw the digest check fail on a
+moved DEF, applied the release 1.3 patch and signed off the change under
+the release bars (SIGNOFF PASS, 30 passed, the frozen check passing against
+the base with no cell added, removed, resized or moved). Every own check of
+`make signoff` passed on both layouts, and `make views` wrote the views of
+the patched layout. The RTL of release 1.2 stays in `rtl/`; the RTL, model
+and bench of release 1.3 are the patches in `eco/`, which `make eco-src`
+applies to a copy under `build/eco/src`. The integration notes (Section 7)
+tell how the change was made and how a further one is added; the change's
+closure record is `runs/014_eco.rst`.
 
 Releases are rebuilt by checking out their commit into a clean folder
 beside the locked limits, linking `build/` to an empty folder, and running
 `THREADS=8 make signoff SIGNOFF_ARGS=--release` and then `THREADS=8 make
-views`: release 1.2 is commit 91e8113 (run 013, final DEF digest in
+views`: release 1.3 is commit 2a7a648 (run 017; the views are those of the
+patched layout, and `make views LAYOUT_STAGE=final` writes those of the
+base), release 1.2 commit 91e8113 (run 013, final DEF digest in
 `eco/base.sha256`), release 1.1 commit 9c6457b (run 010, record
 `runs/010_release_1_1.rst`), release 1.0 commit e5d4ef3 (run 007, record
-`runs/007_release_1_0.rst`). At the current commit, `make signoff-layout
-LAYOUT_STAGE=final` rebuilds and signs off release 1.2's base alone.
+`runs/007_release_1_0.rst`). At commit 2a7a648 and later, `make
+signoff-layout LAYOUT_STAGE=final` rebuilds and signs off release 1.2's
+base alone.
 
 Open and known limits:
 
@@ -137,7 +134,7 @@ with its source, and give the pins, supply straps, insertion delays, port
 budgets, resets and scan rules. `make views` empties `build/views/` first,
 but not `build/views_timing/`, where `make views-timing` writes its report.
 
-The Vt-mix report of the release 1.3 layout (run 014) begins; it differs from release 1.2's by at most 0.02 uW a row:
+The Vt-mix report of the release 1.3 layout (run 017) begins; it differs from release 1.2's by at most 0.02 uW a row:
 
     flavour      cells   share   area um2   share    leak TT uW   share    leak SS uW   share
     RVT          87795   85.2%    12805.2   87.6%         10.02   32.4%        136.89   44.5%
