@@ -25,7 +25,7 @@ include tools/checks.mk
 .PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-bench-patch signoff clean FORCE
+        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,13 +184,15 @@ recover: $(RECOVER_DB)
 final: $(FINAL_DB)
 
 # ---------------------------------------------------------------------------
-# Release 1.3: metal-only change on the release 1.2 base
+# Metal-only change on the released base layers
 # ---------------------------------------------------------------------------
-# The base flow above rebuilds release 1.2, whose final DEF must match the
-# digest in eco/. The RTL, model and bench of release 1.3 are the tree with
-# the patches of eco/ applied, in a copy whose paths are moved under
-# build/eco/src. The patch stage rewires spare cells of the base database as
-# the patch tables say, and routes only the nets that it touched.
+# A change in metal needs a patch table in eco/ (patch.tsv) and runs only
+# when one is there. The base flow above then rebuilds the released layout,
+# whose final DEF must match the digest in eco/. The change's RTL, model and
+# bench are the tree with the patches of eco/ applied, in a copy whose paths
+# are moved under build/eco/src. The patch stage rewires spare cells of the
+# base database as the patch tables say, and routes only the nets that it
+# touched.
 ECO_SRC       := build/eco/src
 ECO_DIFFS   := $(sort $(wildcard eco/*.patch))
 ECO_TREE      := rtl tb tests model sim design.json
@@ -199,7 +201,7 @@ ECO_DESIGN    := $(ECO_SRC)/design.json
 ECO_SYNTH_DIR := build/eco/synth
 ECO_SYNTH     := $(ECO_SYNTH_DIR)/$(TOP).v
 BASE_DIGEST   := eco/base.sha256
-PATCH_TABLES  := eco/patch.tsv
+PATCH_TABLES  := $(wildcard eco/patch.tsv)
 PATCH_DIR     := $(FLOW_DIR)/patch
 PATCH_DB      := $(PATCH_DIR)/$(TOP).odb
 PATCH_GDS     := $(PATCH_DIR)/$(TOP).gds
@@ -243,6 +245,7 @@ $(STAMPS)/patch: $(FINAL_DB) FORCE
 	$(call stamp,$(FLOW_DIR)/final/$(TOP).def $(LATE_COMMON) $(BASE_DIGEST) $(PATCH_TABLES) flow/patch.tcl flow/extract.tcl flow/patch_report.tcl flow/gds_merge.py,)
 
 $(PATCH_DB): $(STAMPS)/patch
+	@test -n "$(PATCH_TABLES)" || { echo "patch: eco/ holds no patch table"; exit 1; }
 	$(MAKE) --no-print-directory base-digest
 	@mkdir -p $(@D)
 	PATCH_BASE=$(FINAL_DB) PATCH_DIR=$(@D) PATCH_TABLES="$(PATCH_TABLES)" $(call LAYOUT,flow/patch.tcl) > $(@D)/patch.log 2>&1 \
@@ -286,10 +289,10 @@ patch-fails: $(PLACE_DB)
 # Layout under judgement
 # ---------------------------------------------------------------------------
 # LAYOUT_STAGE names the layout that the own checks and the views read:
-# patch for release 1.3, final for the release 1.2 base. ECO_PATCH then names
+# final, or patch where eco/ holds a metal-only change. ECO_PATCH then names
 # the patch table, and the checks hold the spares that it uses to its nets,
 # as design cells, and every other spare to its ties.
-LAYOUT_STAGE ?= patch
+LAYOUT_STAGE ?= $(if $(PATCH_TABLES),patch,final)
 LAYOUT_DIR   := $(FLOW_DIR)/$(LAYOUT_STAGE)
 LAYOUT_DB    := $(LAYOUT_DIR)/$(TOP).odb
 export LAYOUT_DIR
@@ -297,7 +300,7 @@ export LAYOUT_DIR
 ifeq ($(LAYOUT_STAGE),patch)
 CHECK_RTL_FILES  := $(ECO_RTL_FILES)
 CHECK_SYNTH_DIR  := $(ECO_SYNTH_DIR)
-CHECK_REGISTERS  := eco/registers.tsv
+CHECK_REGISTERS  := $(wildcard eco/registers.tsv)
 CHECK_RTL_TARGET := $(ECO_SYNTH)
 ECO_PATCH        := $(PATCH_TABLES)
 SIGNOFF_CONFIG   := signoff/$(TOP)_patch.toml
@@ -700,7 +703,7 @@ vt-mix-fails:
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
-CI_STEPS := bench bench-patch place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
+CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
             check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
             equivalence-summary-fails patch-fails
 
@@ -715,10 +718,6 @@ ci:
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-
-# Release 1.3's RTL and bench, the patches of eco/ on a copy
-ci-bench-patch: eco-src
-	signoff run signoff/$(TOP)_patch.toml --only design,bench,coverage,mutants --out build/signoff/ci_patch
 
 ci-place: place
 ci-equivalence: equivalence
@@ -757,12 +756,13 @@ signoff-layout: $(LAYOUT_DB)
 	$(MAKE) --no-print-directory insertion-report
 	$(MAKE) --no-print-directory insertion-report-fails
 
-# Release 1.2's base is signed off as before, then the change on it, so the
-# views and reports left at the end are those of release 1.3.
+# One pass signs off the final layout. Where eco/ holds a metal-only change,
+# the change is signed off after it, on the base whose digest eco/ gives, so
+# the views and reports left at the end are those of the change.
 signoff:
 	$(MAKE) --no-print-directory signoff-layout LAYOUT_STAGE=final
 	$(MAKE) --no-print-directory base-digest-fails
-	$(MAKE) --no-print-directory signoff-layout LAYOUT_STAGE=patch
+	$(if $(PATCH_TABLES),$(MAKE) --no-print-directory signoff-layout LAYOUT_STAGE=patch)
 
 # ---------------------------------------------------------------------------
 # Documents and model

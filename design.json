@@ -46,7 +46,8 @@
       "+case=regs",
       "+case=resets +seed=2",
       "+case=saturate",
-      "+case=groups +seed=3"
+      "+case=groups +seed=3",
+      "+case=sticky"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,6 +56,7 @@ SP_SPAN             = 0x400
 CK_SPAN             = 0x200
 
 STATUS_REFUSED      = 1 << 2
+STATUS_SATURATED    = 1 << 6
 
 
 class ModelError(Exception):
@@ -243,6 +244,7 @@ class Branch:
         self.ck = [(0, 0)] * CK_CLEARED + [None] * (CK_WORDS - CK_CLEARED)
         self.held_i = 0
         self.refused = False
+        self.saturated = False
 
         self.swap = None
         self.checkpoint = None
@@ -337,6 +339,8 @@ class Branch:
         raw_q = r[1] - rnd(est_q, 20)
         e = (sat_s(raw_i, 16), sat_s(raw_q, 16))
         saturated = e != (raw_i, raw_q)
+        if saturated:
+            self.saturated = True
 
         # trips
         kinds = []
@@ -625,6 +629,8 @@ class Branch:
             value |= 1 << 4
         if self.checkpoint is not None:
             value |= 1 << 5
+        if self.saturated:
+            value |= STATUS_SATURATED
         value |= self.newest_good << 8
         for entry in range(CKPT_ENTRIES):
             if self.entry_state[entry] == "good":
@@ -770,8 +776,12 @@ class PimcModel:
             own.ratio = data & 0xFF
         elif offset == BR_COEF_LIMIT:
             own.coef_limit = data & 0xFFFFF
-        elif offset == BR_STATUS and data & STATUS_REFUSED:
-            self.branches[index].refused = False
+        elif offset == BR_STATUS:
+            branch = self.branches[index]
+            if data & STATUS_REFUSED:
+                branch.refused = False
+            if data & STATUS_SATURATED:
+                branch.saturated = False
 
     def write_sp(self, addr, data):
         index = (addr - SP_WINDOW[0]) // SP_SPAN

@@ -296,5 +296,84 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.read(CK_WINDOW[0] + 3), 0xFFF80000)
 
 
+# ---------------------------------------------------------------------------
+# Residual saturated flag
+# ---------------------------------------------------------------------------
+FULL_SCALE_TX0 = pack_pair((32767, 0), (0, 0))
+
+
+def weighted_model(k):
+    """Candidate 0 at 0.5 on both branches, frozen, so a full-scale TX0 gives an estimate of 0.5."""
+    model = PimcModel(k)
+    model.write(REG_GROUP_FORCE, 0x01)
+    end_window(model)
+    for _ in range(10):
+        model.sample(0, 0)
+    for branch in range(2):
+        model.write(BRANCH_BASE[branch] + BR_CONTROL, 1)
+        model.write(CK_WINDOW[branch], 0x40000)
+        model.write(CK_WINDOW[branch] + 1, 0)
+    model.sample(0, FULL_SCALE_TX0)
+    return model
+
+
+def clip(model, branches):
+    parts = [(-32768, 0) if branch in branches else (0, 0) for branch in range(2)]
+    return model.sample(pack_pair(*parts), FULL_SCALE_TX0)[1]
+
+
+def flags(model):
+    return [model.read(BRANCH_BASE[branch] + BR_STATUS) >> 6 & 1 for branch in range(2)]
+
+
+class SaturatedFlag(unittest.TestCase):
+    def test_set_per_branch_and_sticky(self):
+        for k in SIZES:
+            with self.subTest(k=k):
+                model = weighted_model(k)
+                self.assertEqual(clip(model, ()) & 0x0C, 0)
+                self.assertEqual(flags(model), [0, 0])
+                self.assertEqual(clip(model, (0,)) & 0x0C, 0x04)
+                self.assertEqual(flags(model), [1, 0])
+                for _ in range(3):
+                    clip(model, ())
+                self.assertEqual(flags(model), [1, 0])
+                model.write(BRANCH_BASE[0] + BR_STATUS, 0x40)
+                self.assertEqual(clip(model, (1,)) & 0x0C, 0x08)
+                self.assertEqual(flags(model), [0, 1])
+
+    def test_clearing_writes(self):
+        model = weighted_model(6)
+        status = BRANCH_BASE[0] + BR_STATUS
+        model.write(BRANCH_BASE[0] + BR_CONTROL, 0)
+        model.write(CK_WINDOW[0] + 3, 0x1234)
+        clip(model, (0,))
+        self.assertEqual(model.read(status) & 0x44, 0x44)
+        for data in (0x0, 0xFFFFFFBB):
+            model.write(status, data)
+            self.assertEqual(model.read(status) & 0x44, 0x44, hex(data))
+        model.write(BRANCH_BASE[1] + BR_STATUS, 0x44)
+        self.assertEqual(model.read(status) & 0x44, 0x44)
+        model.write(status, 0x40)
+        self.assertEqual(model.read(status) & 0x44, 0x04)
+        clip(model, (0,))
+        model.write(status, 0x04)
+        self.assertEqual(model.read(status) & 0x44, 0x40)
+        model.write(CK_WINDOW[0] + 3, 0x1234)
+        model.write(status, 0x44)
+        self.assertEqual(model.read(status) & 0x44, 0)
+
+    def test_resets(self):
+        for k in SIZES:
+            with self.subTest(k=k):
+                model = weighted_model(k)
+                clip(model, (0, 1))
+                model.reg_reset()
+                self.assertEqual(flags(model), [1, 1])
+                model.core_reset()
+                self.assertEqual(flags(model), [0, 0])
+                self.assertEqual(model.read(BRANCH_BASE[0] + BR_STATUS), 0x10000)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -109,6 +109,7 @@ module pimc
   logic [1:0][K-1:0][4:0]             lane_cand;
   logic [1:0][K-1:0]                  lane_active;
   logic [1:0]                         refused_clear;
+  logic [1:0]                         saturated_clear;
 
   logic [1:0]                         spectrum_request;
   logic                               spectrum_write;
@@ -193,6 +194,7 @@ module pimc
     .lane_cand           (lane_cand),
     .lane_active         (lane_active),
     .refused_clear       (refused_clear),
+    .saturated_clear     (saturated_clear),
     .spectrum_request    (spectrum_request),
     .spectrum_write      (spectrum_write),
     .spectrum_rb         (spectrum_rb),
@@ -526,6 +528,8 @@ module pimc
       .coef_done           (coef_done[b]),
       .coef_read_data      (coef_read_data[b]),
       .refused_clear       (refused_clear[b]),
+      .res_sat             (res_sat[b]),
+      .saturated_clear     (saturated_clear[b]),
       .monitor_status      (monitor_status[b]),
       .trip_count          (trip_count[b]),
       .last_trip           (last_trip[b]),

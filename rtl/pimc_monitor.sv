@@ -67,6 +67,8 @@ module pimc_monitor
   output logic                                coef_done,
   output logic [31:0]                         coef_read_data,
   input  logic                                refused_clear,
+  input  logic                                res_sat,
+  input  logic                                saturated_clear,
 
   // status
   output logic [23:0]                         monitor_status,
@@ -769,6 +771,7 @@ module pimc_monitor
   logic [1:0]   host_read_pipe;
   logic         host_part_latched;
   logic         refused;
+  logic         saturated;
 
   assign host_start    = coef_request & ~host_busy & host_slot & monitor_clear_done;
   assign host_live     = coef_word < 8'd24;
@@ -829,6 +832,17 @@ module pimc_monitor
       end else if (refused_clear) begin
         refused <= 1'b0;
       end
+    end
+  end
+
+  // A residual that saturates in the clearing cycle keeps the flag set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturated <= 1'b0;
+    end else if (res_valid && res_sat) begin
+      saturated <= 1'b1;
+    end else if (saturated_clear) begin
+      saturated <= 1'b0;
     end
   end
 
@@ -968,6 +982,6 @@ module pimc_monitor
 
   assign restoring = (trip_age >= 4'd2) & (trip_age <= 4'd7);
 
-  assign monitor_status = {good, 5'd0, newest_good, 2'd0, ckpt_active, 2'd0, refused, restoring, frozen_now};
+  assign monitor_status = {good, 5'd0, newest_good, 1'b0, saturated, ckpt_active, 2'd0, refused, restoring, frozen_now};
 
 endmodule

@@ -51,6 +51,7 @@ module pimc_regs
   input  logic [1:0][K-1:0][4:0]              lane_cand,
   input  logic [1:0][K-1:0]                   lane_active,
   output logic [1:0]                          refused_clear,
+  output logic [1:0]                          saturated_clear,
 
   // spectrum windows
   output logic [1:0]                          spectrum_request,
@@ -208,6 +209,10 @@ module pimc_regs
       end
     end
   end
+
+  // The saturation flag clears in the access cycle itself.
+  assign saturated_clear[0] = branch_write & (branch_offset == 6'h04) & access_data[6] & ~branch;
+  assign saturated_clear[1] = branch_write & (branch_offset == 6'h04) & access_data[6] & branch;
 
   // ---------------------------------------------------------------------------
   // Memory windows

@@ -109,7 +109,8 @@ max = 21.0
 figure = "bench_freeze_latency_cycles"    # crossing residual to adaptation frozen
 max = 8.0
 
-# Outline fixed at RTL freeze: 221.40 um bounding box, L of 36,763 um2
+# Outline of release 2.0: at most 85% of the 49,018 um2 bounding box of
+# releases 1.0 to 1.3, for the same function
 [[goal]]
 figure = "die_area_um2"
-max = 49018.0
+max = 41665.0

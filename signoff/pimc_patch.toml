@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------
-# pimc_patch.toml : sign-off of release 1.3, a metal-only change
+# pimc_patch.toml : sign-off of a metal-only change
 # ---------------------------------------------------------------------------
 
 include = "signoff/pimc.limits.toml"
 design  = "build/eco/src/design.json"
 
-# The RTL and bench are release 1.2's with the patches of eco/ applied, and
-# the synthesized netlist is that RTL through the project's synthesis.
+# The RTL and bench are the released tree with the patches of eco/ applied,
+# and the synthesized netlist is that RTL through the project's synthesis.
 [files]
 synth = "build/eco/synth/pimc.v"
 def   = "build/flow/patch/pimc.def"
@@ -19,8 +19,6 @@ gds   = "build/flow/patch/pimc.gds"
 start  = "build/flow/final/pimc.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8", "V9", "Pad"]
-except = ["spare_c072_flop_0", "spare_c073_flop_0"]
-reason = "the two spare flip-flops that hold the saturation flags join the clock tree as new sinks"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -29,9 +29,14 @@ module pimc_tb;
   localparam logic [11:0] ADDR_MU          = 12'h005;
   localparam logic [31:0] RESET_MU         = 32'h8;
   localparam logic [11:0] ADDR_GROUP_FORCE = 12'h00A;
+  localparam logic [11:0] ADDR_BR_CONTROL  = 12'h040;
+  localparam logic [11:0] ADDR_BR_STATUS   = 12'h044;
   localparam logic [11:0] ADDR_SELECTION   = 12'h046;
+  localparam logic [11:0] ADDR_LANE0       = 12'h050;
   localparam logic [11:0] BRANCH_STRIDE    = 12'h040;
   localparam logic [11:0] ADDR_SP0         = 12'h400;
+  localparam logic [11:0] ADDR_CK0         = 12'hC00;
+  localparam logic [11:0] CK_STRIDE        = 12'h200;
 
   // ===========================================================================
   // Ports
@@ -1684,6 +1689,155 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Residual saturated flag at the access cycle
+  // ===========================================================================
+  // A request taken by the reg_clk edge after clk edge c is performed in the
+  // cycle that ends at clk edge c + 5, and the residual of a sample accepted
+  // at edge A is formed in the cycle that ends at A + 14, so the two meet at
+  // c - A = 9. Each trial starts at a reg_clk edge near the middle of a clk
+  // cycle and presents the access to the sixth reg_clk edge after it, close
+  // to 27 clk cycles later, so one more cycle of delay before the samples
+  // lowers c - A by exactly one.
+  localparam int          FLAG_SAME   = 9;
+  localparam int          FLAG_SPREAD = 2;
+  localparam int          FLAG_EDGES  = 6;
+  localparam int          FLAG_DELAY  = 5;
+  localparam logic [63:0] TX0_FULL    = 64'h0000_0000_0000_7FFF;
+
+  task automatic read_flags(string context_text);
+    logic [31:0] value;
+    for (int branch = 0; branch < 2; branch++) begin
+      register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+      reads_checked++;
+      if (value[6] !== 1'b0)
+        fail($sformatf("%s: RX%0d BR_STATUS reads %08x, residual saturated set", context_text, branch, value));
+    end
+  endtask
+
+  // Candidate 0 at 0.5 on both branches, which are frozen, so a full-scale TX0
+  // sample followed by a receive word of -1 saturates.
+  task automatic flag_setup();
+    longint beat_cycle;
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_GROUP_FORCE, 32'h1);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_idle_samples(12);
+    for (int branch = 0; branch < 2; branch++) begin
+      expect_register(ADDR_LANE0 + BRANCH_STRIDE * 12'(branch), 32'h100, "flag test: candidate 0 in lane 0");
+      register_write(ADDR_BR_CONTROL + BRANCH_STRIDE * 12'(branch), 32'h1);
+      register_write(ADDR_CK0 + CK_STRIDE * 12'(branch), 32'h4_0000);
+      register_write(ADDR_CK0 + CK_STRIDE * 12'(branch) + 12'h1, 32'h0);
+    end
+    read_flags("flag test: before the first saturation");
+  endtask
+
+  task automatic clipping_samples(int branch, output longint accepted);
+    block_check = 1'b0;
+    s_rx_tdata  = '0;
+    s_tx_tdata  = TX0_FULL;
+    s_rx_tvalid = 1'b1;
+    s_tx_tvalid = 1'b1;
+    waiting_on  = "flag test: reference sample";
+    do
+      @(negedge clk);
+    while (!sample_taken && !failed);
+    s_rx_tdata = branch == 0 ? 64'h0000_0000_0000_8000 : 64'h0000_8000_0000_0000;
+    s_tx_tdata = '0;
+    waiting_on = "flag test: saturating sample";
+    do
+      @(negedge clk);
+    while (!sample_taken && !failed);
+    accepted    = cycle;
+    s_rx_tvalid = 1'b0;
+    s_tx_tvalid = 1'b0;
+    s_rx_tdata  = '0;
+  endtask
+
+  task automatic flag_trial(int branch, bit read_kind, int delay, output int turn, output bit judged);
+    logic [11:0] status;
+    logic [31:0] value;
+    longint      start;
+    longint      accepted;
+    bit          aborted;
+    bit          expected;
+    real         phase;
+    string       kind;
+    string       place;
+
+    status = ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch);
+    kind   = read_kind ? "read" : "clearing write";
+    for (int other = 0; other < 2; other++)
+      register_write(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(other), 32'h40);
+    read_flags($sformatf("flag test: before a trial on RX%0d", branch));
+    idle_register_port();
+
+    waiting_on = "flag test: reg_clk edge between clk edges";
+    do begin
+      @(posedge reg_clk);
+      phase = ($realtime - clk_rise_time) / clk_step;
+    end while (phase < 0.25 || phase >= 0.75);
+    start = cycle;
+    fork
+      begin
+        @(negedge clk);
+        repeat (delay - int'(cycle - start))
+          @(negedge clk);
+        clipping_samples(branch, accepted);
+      end
+      begin
+        repeat (FLAG_EDGES - 1)
+          @(posedge reg_clk);
+        @(negedge reg_clk);
+        host_raise(!read_kind, status, 32'h40);
+      end
+    join
+    host_wait_ack(aborted);
+    if (aborted)
+      fail("flag test: access cut by a register reset");
+    value = reg_rdata_seen;
+    host_finish();
+    turn   = int'(request_cycle - accepted);
+    judged = !request_on_edge;
+    place  = judged ? "" : " on a clk edge, not judged";
+    settle();
+    if (!read_kind)
+      register_read(status, value);
+    reads_checked++;
+
+    expected = read_kind ? turn > FLAG_SAME : turn <= FLAG_SAME;
+    if (judged && value[6] !== expected)
+      fail($sformatf("flag test: RX%0d %s taken %0d clk cycles after the saturating sample, residual saturated reads %0d, expected %0d",
+                     branch, kind, turn, value[6], expected));
+    note($sformatf("flag test: RX%0d %s taken %0d clk cycles after the saturating sample%s, flag %0d",
+                   branch, kind, turn, place, value[6]));
+  endtask
+
+  task automatic flag_edge_test();
+    note("flag test: residual saturated flag against reads and clearing writes at the access cycle");
+    flag_setup();
+    for (int branch = 0; branch < 2 && !failed; branch++)
+      for (int read_kind = 0; read_kind < 2 && !failed; read_kind++) begin
+        bit    seen[int];
+        string kind;
+        kind = read_kind ? "read" : "clearing write";
+        for (int delay = FLAG_DELAY; delay <= FLAG_DELAY + 2 * FLAG_SPREAD && !failed; delay++) begin
+          int turn;
+          bit judged;
+          flag_trial(branch, read_kind[0], delay, turn, judged);
+          if (judged)
+            seen[turn] = 1'b1;
+        end
+        for (int turn = FLAG_SAME - FLAG_SPREAD; turn <= FLAG_SAME + FLAG_SPREAD && !failed; turn++)
+          if (!seen.exists(turn))
+            fail($sformatf("flag test: no RX%0d %s judged %0d clk cycles after the saturating sample",
+                           branch, kind, turn));
+      end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -1759,6 +1913,8 @@ module pimc_tb;
     end
     if (!failed && case_name == "regs")
       stream_read_test();
+    if (!failed && case_name == "sticky")
+      flag_edge_test();
 
     if (!failed) begin
       if (case_name == "workload") begin
