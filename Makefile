@@ -69,13 +69,17 @@ CELL_LEFS    := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7s
 MACRO_LEFS   := $(foreach macro,fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 CELL_GDS     := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+# OUTLINE_SIDE fixes the box side in um; left empty, the side is sized
+# from the netlist at the starting utilization.
+OUTLINE_SIDE ?=
+
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl scripts/outline.py,)
+	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl scripts/outline.py,$(OUTLINE_SIDE))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/outline.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
-	    --utilization 0.53 --tcl $(@D)/outline.tcl | tee $(@D)/outline.rpt
+	    --utilization 0.53 $(if $(OUTLINE_SIDE),--side $(OUTLINE_SIDE)) --tcl $(@D)/outline.tcl | tee $(@D)/outline.rpt
 	$(call LAYOUT,flow/floorplan.tcl) > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
 	$(PYTHON) tools/check_log.py $(@D)/floorplan.log
 

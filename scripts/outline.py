@@ -60,6 +60,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=0.53)
+    parser.add_argument("--side", type=float, help="fixed box side, um, a whole number of row steps")
+    parser.add_argument("--max-utilization", type=float, default=0.70,
+                        help="highest utilization of the core that a fixed side may give")
     parser.add_argument("--margin", type=float, default=1.08)
     parser.add_argument("--halo", type=float, default=2.0, help="macro halo, um")
     parser.add_argument("--tcl", required=True, help="file that receives 'set box_side'")
@@ -94,12 +97,23 @@ def main():
     tallest = max(sizes[master][1] for master in counts if classes.get(master) == "BLOCK")
     floor = ROW_STEP * math.ceil(2 * (tallest + args.margin + args.halo) / ROW_STEP)
     side = max(side, floor)
+    if args.side:
+        steps = args.side / ROW_STEP
+        if abs(steps - round(steps)) > 1e-6:
+            sys.exit(f"outline: a side of {args.side:.2f} um is not a whole number of {ROW_STEP} um steps")
+        if args.side < floor - 1e-6:
+            sys.exit(f"outline: a side of {args.side:.2f} um is under the {floor:.2f} um that the tallest macro needs")
+        side = args.side
+    utilization = (cell_area + scan_area + macro_area) / core_area(side, args.margin)
+    if utilization > args.max_utilization:
+        sys.exit(f"outline: a side of {side:.2f} um fills {100 * utilization:.1f}% of the core, "
+                 f"over {100 * args.max_utilization:.0f}%")
 
     rows = [
         ("standard cells", f"{sum(c for m, c in counts.items() if classes.get(m) != 'BLOCK')}", f"{cell_area:.0f} um2"),
         ("flip-flops", f"{flops}", f"{scan_area:.0f} um2 of scan ({100 * scan_area / cell_area:.1f}%)"),
         ("macros", f"{macros}", f"{macro_area:.0f} um2"),
-        ("core of the L", f"{100 * args.utilization:.0f}%", f"{core_area(side, args.margin):.0f} um2"),
+        ("core of the L", f"{100 * utilization:.1f}%", f"{core_area(side, args.margin):.0f} um2"),
         ("tallest macro", "", f"{tallest:.2f} um, so the box is at least {floor:.2f} um"),
         ("box side", "", f"{side:.2f} um"),
     ]
