@@ -78,16 +78,25 @@ moved DEF, applied the release 1.3 patch and signed off the change under
 the release bars (SIGNOFF PASS, 30 passed, the frozen check passing against
 the base with no cell added, removed, resized or moved). Every own check of
 `make signoff` passed on both layouts, and `make views` wrote the views of
-the patched layout. The RTL of release 1.2 stays in `rtl/`; the RTL, model
-and bench of release 1.3 are the patches in `eco/`, which `make eco-src`
-applies to a copy under `build/eco/src`. The integration notes (Section 7)
-tell how the change was made and how a further one is added; the change's
-closure record is `runs/014_eco.rst`.
+the patched layout. The integration notes (Section 7) tell how the change
+was made and how a further one is added; the change's closure record is
+`runs/014_eco.rst`.
 
-Releases are rebuilt by checking out their commit into a clean folder
-beside the locked limits, linking `build/` to an empty folder, and running
-`THREADS=8 make signoff SIGNOFF_ARGS=--release` and then `THREADS=8 make
-views`: release 1.3 is commit 2a7a648 (run 017; the views are those of the
+Release 2.0, the same function in an outline of at most 85% of release
+1.3's, is in work. Its first step folded release 1.3's change into the RTL
+(commit c6adb65): the RTL, model and bench patches of `eco/` are applied to
+the tree and have left `eco/`, the testbench, its case programs and the
+limits with the outline goal (`die_area_um2` at most 41,665 um2) are locked,
+and `make signoff` is one pass on the final layout. The patch stage and the
+checks that learned used spares stay for a metal change on the next base,
+and run only when `eco/` holds a patch table.
+
+Releases are rebuilt by checking out their commit into a clean folder,
+linking `build/` to an empty folder, and running `THREADS=8 make signoff
+SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. The lock of
+releases 1.0 to 1.3 held only their limits file, so a 1.x release is
+rebuilt beside a lock folder (`../shared/lock`) that holds only its own
+commit's `signoff/pimc.limits.toml`. Release 1.3 is commit 2a7a648 (run 017; the views are those of the
 patched layout, and `make views LAYOUT_STAGE=final` writes those of the
 base), release 1.2 commit 91e8113 (run 013, final DEF digest in
 `eco/base.sha256`), release 1.1 commit 9c6457b (run 010, record
@@ -161,7 +170,7 @@ the cells by slack.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | the Tcl flow by stage and the project's own checks |
 | `tools/` | everything tied to the synthesis, layout, simulation and equivalence tools, with their versions |
-| `eco/` | release 1.3 as a change on release 1.2: RTL, model and bench patches, the spare patch table, the register moves for the equivalence check and the base DEF's digest |
+| `eco/` | the digest of the base DEF, and the patch tables of a metal-only change when one is made (release 1.3's stay in commit 2a7a648) |
 | `signoff/` | sign-off configurations of the base and the change, and locked limits |
 | `runs/` | run table, run records, pictures and the recorded sign-off figures |
 
@@ -169,11 +178,11 @@ the cells by slack.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of release 1.2's and release 1.3's sources, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
-| `make signoff` | rebuilds release 1.2 from a clean checkout to GDS and signs it off as before, shows the base digest check failing on a moved DEF, applies the release 1.3 patch and signs off the change; each pass runs the project's own checks, the whole sign-off, the views, the timing from the views and the insertion report |
-| `make patch` | the release 1.3 layout in `build/flow/patch/`: base digest check, spare rewiring by `eco/patch.tsv`, routing of the touched nets, timing, GDS and the list of masks changed |
-| `make eco-src`, `make eco-synth` | the patched copy of RTL, model and bench under `build/eco/src`, and its synthesis |
-| `make views` | every hand-off view into `build/views/`, from the layout that `LAYOUT_STAGE` names (`patch` by default, `final` for release 1.2's base) |
+| `make ci` | the test command: lock, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
+| `make signoff` | rebuilds the design from a clean checkout to GDS and signs off its final layout with the project's own checks, the whole sign-off, the views, the timing from the views and the insertion report; shows the base digest check failing on a moved DEF; where `eco/` holds a patch table, signs off the change as a second pass |
+| `make patch` | a metal-only change's layout in `build/flow/patch/` (only with a patch table in `eco/`): base digest check, spare rewiring, routing of the touched nets, timing, GDS and the list of masks changed |
+| `make eco-src`, `make eco-synth` | the copy of RTL, model and bench under `build/eco/src` with the patches of `eco/` applied, and its synthesis |
+| `make views` | every hand-off view into `build/views/`, from the layout that `LAYOUT_STAGE` names (`final` by default, `patch` where `eco/` holds a patch table) |
 | `make views-timing` | times that layout from the views alone, beside the sign-off's slacks |
 | `make vt-report` | the Vt-mix report of that layout |
 | `make leakage-report` | leakage by flavour, unit and cell class, and the cells binned by setup slack in each mode |
@@ -181,7 +190,7 @@ the cells by slack.
 | `make check-floorplan-final` | holds that layout to the floorplan, every used spare to the patch table and every other spare to its plan and ties |
 | `make spare-picture`, `make patch-picture` | the placed layout with the spare clusters marked, and the patched layout with the used spares and touched nets |
 | `make drc-seeds`, `make drc-windows` | the sign-off's drc check over further draws of windows, and the union of the windows drawn |
-| `python3 model/gen_cases.py` | regenerates the bench programs and expected results (in the patched copy for release 1.3) |
+| `python3 model/gen_cases.py` | regenerates the bench programs and expected results; those of the locked bench must come out unchanged |
 
 The flow runs at a fixed thread count (`THREADS`, 8 by default), at which it
 repeats exactly. CI runs `.ci/run`, which calls the test command:
