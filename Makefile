@@ -22,7 +22,7 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
+.PHONY: all synth area-report floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
         ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails signoff clean FORCE
@@ -60,6 +60,24 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	$(PYTHON) scripts/vt_mix.py --stage synth $@ | tee $(@D)/vt_mix.rpt
 
 synth: $(SYNTH_NETLIST)
+
+# Area of each unit by kind of logic. A copy of the unit report with one
+# unit renamed must then fail, which reuses the split of the first run.
+AREA_REPORT     := $(FLOW_DIR)/synth/area_report.rpt
+AREA_WORK       := $(FLOW_DIR)/synth/area_split
+AREA_BAD_UNIT   := pimc_nlms
+AREA_BAD_REPORT := $(AREA_WORK)/units_renamed.rpt
+
+area-report: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/area_split.py --units $(FLOW_DIR)/synth/units.rpt --cells $(FLOW_DIR)/synth/units/units.rpt \
+	    --work $(AREA_WORK) --out $(AREA_REPORT)
+	@sed 's/^$(AREA_BAD_UNIT) /$(AREA_BAD_UNIT)_renamed /' $(FLOW_DIR)/synth/units.rpt > $(AREA_BAD_REPORT)
+	@if $(PYTHON) scripts/area_split.py --units $(AREA_BAD_REPORT) --cells $(FLOW_DIR)/synth/units/units.rpt \
+	    --work $(AREA_WORK) --out $(AREA_WORK)/renamed.rpt > $(AREA_WORK)/renamed.log 2>&1; then \
+	    echo "area-report: the renamed unit $(AREA_BAD_UNIT)_renamed passed"; exit 1; fi
+	@grep "$(AREA_BAD_UNIT)_renamed .*no area split" $(AREA_WORK)/renamed.log \
+	    || { cat $(AREA_WORK)/renamed.log; echo "area-report: no fault on the renamed unit"; exit 1; }
+	@echo "area-report: the renamed unit failed, as it must"
 
 # ---------------------------------------------------------------------------
 # Floorplan: outline, macros, pins, taps, grid and scan flops
