@@ -17,7 +17,7 @@ SRAM_MODELS   := sim/fakeram_256x64.sv sim/fakeram_256x128.sv
 
 CHECK_NETLIST ?= $(FLOW_DIR)/place/$(TOP).v
 
-.PHONY: xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails equivalence-summary-fails
+.PHONY: xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails equivalence-summary-fails unit-equivalence
 
 $(CELL_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --out $@
@@ -133,3 +133,19 @@ equivalence-summary-fails:
 	@grep "spare_c000_flop_0 is used by the patch, but its clock input is tied" $(SUMMARY_DIR)/unpatched.log \
 	    || { cat $(SUMMARY_DIR)/unpatched.log; echo "equivalence-summary-fails: no fault on the tied spare"; exit 1; }
 	@echo "equivalence-summary-fails: both bad netlists failed, as they must"
+
+# ---------------------------------------------------------------------------
+# Equivalence of one unit with an earlier version
+# ---------------------------------------------------------------------------
+# make unit-equivalence UNIT=pimc_nlms [BASE=commit] [UNIT_RTL=folder]
+# UNIT_RTL holds changed copies of RTL files, taken by file name in place of
+# the work tree's, so that a bad case needs no edit of a tracked file.
+BASE        ?= c6adb65
+UNIT_RTL    ?=
+UNIT_EQ_DIR := $(FLOW_DIR)/unit_equivalence
+
+unit-equivalence:
+	@test -n "$(UNIT)" || { echo "unit-equivalence: name the unit, for example UNIT=pimc_nlms"; exit 1; }
+	$(PYTHON) tools/unit_equivalence.py --unit $(UNIT) --base $(BASE) --folder $(UNIT_EQ_DIR)/$(UNIT) \
+	    --threads $(THREADS) --wall $(EQUIVALENCE_WALL) $(if $(UNIT_RTL),--rtl-dir $(UNIT_RTL)) \
+	    --synthesis-tool $(SYNTHESIS_TOOL) --synthesis-script $(SYNTHESIS_SCRIPT) --equivalence-tool $(EQUIVALENCE_TOOL)
