@@ -87,3 +87,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 017,final,10.0,0.0,18.0,0,0,14757,103074
 017,patch,10.0,0.0,18.0,0,0,14757,103074
 017,signoff,10.3,0.0,18.0,,0,14617,103074
+018,synth,,,,,,12465,90659
