@@ -318,7 +318,7 @@ module pimc
   // Receive branches
   // ---------------------------------------------------------------------------
   for (genvar b = 0; b < 2; b++) begin : gen_branch
-    logic [NUM_CAND-1:0][35:0]    bank;
+    logic [NUM_CAND-1:0][17:0]    bank_half;
     logic [K-1:0]                 estimate_active;
     logic signed [K-1:0][37:0]    product;
     logic [K-1:0][39:0]           lane_coef;
@@ -354,7 +354,7 @@ module pimc
       .slot_phase (slot_phase),
       .clearing   (clearing),
       .basis      (basis),
-      .bank       (bank)
+      .bank_half  (bank_half)
     );
 
     for (genvar k = 0; k < K; k++) begin : gen_lane
@@ -363,7 +363,7 @@ module pimc
         .rst             (rst),
         .scan_en         (scan_en),
         .slot_phase      (slot_phase),
-        .bank            (bank),
+        .bank_half       (bank_half),
         .lane_cand       (lane_cand[b][k]),
         .lane_active     (lane_active[b][k]),
         .update_capture  (update_capture[k]),

@@ -10,7 +10,7 @@ module pimc_lane
   input  logic                          scan_en,
 
   input  logic [3:0]                    slot_phase,
-  input  logic [NUM_CAND-1:0][35:0]     bank,
+  input  logic [NUM_CAND-1:0][17:0]     bank_half,
 
   input  logic [4:0]                    lane_cand,
   input  logic                          lane_active,
@@ -40,6 +40,7 @@ module pimc_lane
   // ---------------------------------------------------------------------------
   logic swapped;
   logic land_on_staging;
+  logic capture_pending;
 
   // The sum masks the products of a lane that was idle when the slot took
   // its basis, so an idle lane needs no flush.
@@ -96,6 +97,18 @@ module pimc_lane
     end
   end
 
+  // The capture takes Q in phase 4 and I in phase 6, when the bank offers
+  // each half.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_pending <= 1'b0;
+    end else if (update_capture) begin
+      capture_pending <= 1'b1;
+    end else if (slot_phase == 4'd6) begin
+      capture_pending <= 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Clock gates
   // ---------------------------------------------------------------------------
@@ -107,7 +120,7 @@ module pimc_lane
   logic coef_clk;
 
   assign datapath_enable = rst | lane_active | estimate_active | update_run;
-  assign update_enable   = rst | update_capture | update_run;
+  assign update_enable   = rst | update_capture | capture_pending | update_run;
   assign coef_enable     = rst | lane_host_we | lane_restore | lane_swap | lane_stage_we | land_strobe;
 
   pimc_clock_gate u_datapath_gate (
@@ -134,26 +147,24 @@ module pimc_lane
   // ---------------------------------------------------------------------------
   // Candidate select and basis registers
   // ---------------------------------------------------------------------------
-  logic [35:0] selected;
-  logic [35:0] estimate_basis;
+  // The bank holds its words and the lane its candidate from phase 3 to
+  // phase 6, so the estimate operands are taken from the bank directly.
+  logic [17:0] selected;
   logic [35:0] update_basis;
 
   always_comb begin
     selected = '0;
     for (int c = 0; c < NUM_CAND; c++) begin
-      selected = selected | (bank[c] & {36{lane_cand == 5'(c)}});
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    if (slot_phase == 4'd3) begin
-      estimate_basis <= selected;
+      selected = selected | (bank_half[c] & {18{lane_cand == 5'(c)}});
     end
   end
 
   always_ff @(posedge update_clk) begin
     if (update_capture) begin
-      update_basis <= estimate_basis;
+      update_basis[35:18] <= selected;
+    end
+    if (capture_pending && slot_phase == 4'd6) begin
+      update_basis[17:0] <= selected;
     end
   end
 
@@ -181,19 +192,19 @@ module pimc_lane
         operand_factor <= 20'(signed'(update_error[15:0]));
       end
       4'd3: begin
-        operand_basis  <= selected[17:0];
+        operand_basis  <= selected;
         operand_factor <= lane_coef[19:0];
       end
       4'd4: begin
-        operand_basis  <= estimate_basis[35:18];
+        operand_basis  <= selected;
         operand_factor <= lane_coef[39:20];
       end
       4'd5: begin
-        operand_basis  <= estimate_basis[35:18];
+        operand_basis  <= selected;
         operand_factor <= lane_coef[19:0];
       end
       4'd6: begin
-        operand_basis  <= estimate_basis[17:0];
+        operand_basis  <= selected;
         operand_factor <= lane_coef[39:20];
       end
       default: begin
