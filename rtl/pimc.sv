@@ -317,8 +317,21 @@ module pimc
   // ---------------------------------------------------------------------------
   // Receive branches
   // ---------------------------------------------------------------------------
+  // Both branches take their bases from one bank, since two banks with the
+  // same inputs would hold the same words.
+  logic [NUM_CAND-1:0][17:0] bank_half;
+
+  pimc_basis_bank u_bank (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .slot_phase (slot_phase),
+    .clearing   (clearing),
+    .basis      (basis),
+    .bank_half  (bank_half)
+  );
+
   for (genvar b = 0; b < 2; b++) begin : gen_branch
-    logic [NUM_CAND-1:0][17:0]    bank_half;
     logic [K-1:0]                 estimate_active;
     logic signed [K-1:0][37:0]    product;
     logic [K-1:0][39:0]           lane_coef;
@@ -346,16 +359,6 @@ module pimc
     logic                         restore_now;
     logic                         decision_hold;
     logic                         ckpt_active;
-
-    pimc_basis_bank u_bank (
-      .clk        (clk),
-      .rst        (rst),
-      .scan_en    (scan_en),
-      .slot_phase (slot_phase),
-      .clearing   (clearing),
-      .basis      (basis),
-      .bank_half  (bank_half)
-    );
 
     for (genvar k = 0; k < K; k++) begin : gen_lane
       pimc_lane u_lane (
