@@ -190,9 +190,11 @@ candidate ``c`` for sample ``n`` is
    b_c(n) = B_g(x_t(n - D - m))
 
 where ``B_g`` is the group's basis function and ``x_t(n - D - m)`` is the
-transmit sample that was the tap-0 sample of sample ``n - m``. Each receive
-branch keeps its own bank, a shift register of taps 0 to 3 of the six groups,
-which shifts once per slot. After reset the bank holds zeros.
+transmit sample that was the tap-0 sample of sample ``n - m``. One bank, a
+shift register of taps 0 to 3 of the six groups, serves the lanes of both
+receive branches, since both take the same candidates. It shifts once per
+slot and offers one 18-bit half of every candidate at a time: Q in phases 4
+and 5 and I in every other phase. After reset the bank holds zeros.
 
 4.4 Basis power
 ---------------
@@ -621,9 +623,10 @@ Module                 Instance                        Function
                        ``u_dl1``)
 ``pimc_basis_gen``     ``u_basis_gen``                 Section 4.2
 ``pimc_basis_power``   ``u_basis_power``               Section 4.4
-``pimc_basis_bank``    ``gen_branch[b].u_bank``        taps 0 to 3, 24 candidates
-``pimc_lane``          ``gen_branch[b].gen_lane[k].    candidate select, estimate and update
-                       u_lane``                        basis registers, one shared 18 x 20
+``pimc_basis_bank``    ``u_bank``                      taps 0 to 3, 24 candidates, half offered
+                                                       by phase
+``pimc_lane``          ``gen_branch[b].gen_lane[k].    half-width candidate select, update
+                       u_lane``                        basis register, one shared 18 x 20
                                                        two-stage multiplier, coefficient and
                                                        staging registers
 ``pimc_sum``           ``gen_branch[b].u_sum``         adder tree, round, subtract, saturate
@@ -668,8 +671,8 @@ variation and a 10% derate on the SRAMs, whose Liberty is typical only.
 Clock gates are the kit's ICG cells inside ``pimc_clock_gate``, with the test
 enable tied to ``scan_en``. They gate idle lanes, the update registers of
 every lane (enabled from the update pipeline's own valid bits), the basis
-banks (which shift once a slot), the spectrum accumulators and the checkpoint
-logic. The banks have no reset: they shift in zero bases during the
+bank (which shifts once a slot), the spectrum accumulators and the checkpoint
+logic. The bank has no reset: it shifts in zero bases during the
 post-reset clearing, which ends before the first slot. The synchronized reset is ORed into
 every gate's enable, so the synchronous reset reaches every register behind
 a gate. Ring pointers and checkpoint valid bits are on ungated clocks.
@@ -754,7 +757,8 @@ The two receive branches are mirror images across the diagonal from the
 southwest corner to the notch corner. RX0 owns the northwest quadrant and
 the half of the southwest quadrant above the diagonal, RX1 the southeast
 quadrant and the half below it, and the shared logic sits along the
-diagonal. Each branch's bank and lanes are placed nearest the elbow, and the
+diagonal. The basis bank sits on the diagonal at the elbow, since it serves
+both branches, each branch's lanes are placed nearest it, and the
 outer parts of the quadrants take the SRAMs and the slower logic: DL0 and
 DL1 at the notch corner facing the basis generator, CK0 and SP0 at the west
 and north edges, CK1 and SP1 at the east and south edges. Every SRAM is

@@ -36,7 +36,7 @@ UNITS = (
     (r"u_delay\.", "delay"),
     (r"u_basis_gen\.", "basis generator"),
     (r"u_basis_power\.", "basis power"),
-    (r"gen_branch\[\d+\]\.u_bank\.", "basis bank"),
+    (r"u_bank\.", "basis bank"),
     (r"gen_branch\[\d+\]\.gen_lane\[\d+\]\.", "lanes"),
     (r"gen_branch\[\d+\]\.u_sum\.", "sum"),
     (r"gen_branch\[\d+\]\.u_nlms\.", "NLMS"),
