@@ -46,10 +46,11 @@ module pimc_basis_gen
   // Schedule
   // ---------------------------------------------------------------------------
   // The word read in phase 1 is valid from phase 3 to phase 0 of the next
-  // slot. Two squarers take transmit branch 0 in phase 3 and branch 1 in
-  // phase 4, and three multipliers issue the 14 products in phases 5 to 0.
+  // slot. Three multipliers issue the 18 products in phases 3 to 0.
   //
   //   phase   multiplier 0    multiplier 1    multiplier 2
+  //   3                       x.i0 * x.i0     x.q0 * x.q0
+  //   4                       x.i1 * x.i1     x.q1 * x.q1
   //   5       a2.0 * a2.0     x.i0 * a2.0     x.q0 * a2.0
   //   6       a2.1 * a2.1     x.i1 * a2.1     x.q1 * a2.1
   //   7       b3.i0 * a4.0    x.i0 * a4.0     x.q0 * a4.0
@@ -95,91 +96,69 @@ module pimc_basis_gen
   logic [1:0][18:0] b3_q;
   logic [1:0][17:0] a2;
   logic [1:0][17:0] a4;
+  logic [1:0][18:0] a2_factor;
+  logic [1:0][18:0] a4_factor;
 
-  // Signed operands extended to the 19-bit multiplicand
+  // Operands extended to 19 bits
   for (genvar t = 0; t < 2; t++) begin : gen_tx
-    assign x_i[t]  = 19'($signed(tx_delayed[32*t +: 16]));
-    assign x_q[t]  = 19'($signed(tx_delayed[32*t + 16 +: 16]));
-    assign b3_i[t] = 19'($signed(basis[t][17:0]));
-    assign b3_q[t] = 19'($signed(basis[t][35:18]));
-  end
-
-  // ---------------------------------------------------------------------------
-  // Magnitude a2
-  // ---------------------------------------------------------------------------
-  logic signed [15:0] square_i_operand;
-  logic signed [15:0] square_q_operand;
-  logic signed [31:0] square_i;
-  logic signed [31:0] square_q;
-  logic signed [32:0] magnitude_sum;
-  logic        [17:0] magnitude;
-
-  assign square_i_operand = at_phase[3] ? x_i[0][15:0] : x_i[1][15:0];
-  assign square_q_operand = at_phase[3] ? x_q[0][15:0] : x_q[1][15:0];
-
-  always_ff @(posedge clk) begin
-    if (at_phase[3] || at_phase[4]) begin
-      square_i <= square_i_operand * square_i_operand;
-      square_q <= square_q_operand * square_q_operand;
-    end
-  end
-
-  assign magnitude_sum = 33'(square_i) + 33'(square_q);
-  assign magnitude     = round_sat_unsigned(38'(magnitude_sum), 14);
-
-  always_ff @(posedge clk) begin
-    if (at_phase[4]) begin
-      a2[0] <= magnitude;
-    end
-    if (at_phase[5]) begin
-      a2[1] <= magnitude;
-    end
+    assign x_i[t]       = 19'($signed(tx_delayed[32*t +: 16]));
+    assign x_q[t]       = 19'($signed(tx_delayed[32*t + 16 +: 16]));
+    assign b3_i[t]      = 19'($signed(basis[t][17:0]));
+    assign b3_q[t]      = 19'($signed(basis[t][35:18]));
+    assign a2_factor[t] = {1'b0, a2[t]};
+    assign a4_factor[t] = {1'b0, a4[t]};
   end
 
   // ---------------------------------------------------------------------------
   // Shared multipliers
   // ---------------------------------------------------------------------------
-  // Each product is taken as two 9-bit halves of the unsigned multiplier and
-  // summed in the rounding phase.
+  // Each product is taken as an unsigned low half and a signed high half of
+  // the multiplier and summed in the rounding phase. The high half is signed
+  // so that a transmit part can square itself.
   logic [2:0][18:0]        multiplicand;
-  logic [2:0][17:0]        multiplier;
+  logic [2:0][18:0]        multiplier;
   logic [2:0][28:0]        product_low;
   logic [2:0][28:0]        product_high;
   logic signed [2:0][37:0] product;
   logic                    issue_any;
 
-  assign issue_any = at_phase[5] | at_phase[6] | at_phase[7] | at_phase[8] | issue_last;
+  assign issue_any = at_phase[3] | at_phase[4] | at_phase[5] | at_phase[6] | at_phase[7] | at_phase[8] |
+                     issue_last;
 
   // The phase flags are one-hot, so the operands are AND-OR selects.
-  assign multiplicand[0] = ({19{at_phase[5]}} & {1'b0, a2[0]}) |
-                           ({19{at_phase[6]}} & {1'b0, a2[1]}) |
+  assign multiplicand[0] = ({19{at_phase[5]}} & a2_factor[0]) |
+                           ({19{at_phase[6]}} & a2_factor[1]) |
                            ({19{at_phase[7]}} & b3_i[0]) |
                            ({19{at_phase[8]}} & b3_q[0]) |
                            ({19{issue_last}} & b3_i[1]);
-  assign multiplicand[1] = ({19{at_phase[5] | at_phase[7]}} & x_i[0]) |
-                           ({19{at_phase[6] | at_phase[8]}} & x_i[1]) |
+  assign multiplicand[1] = ({19{at_phase[3] | at_phase[5] | at_phase[7]}} & x_i[0]) |
+                           ({19{at_phase[4] | at_phase[6] | at_phase[8]}} & x_i[1]) |
                            ({19{issue_last}} & b3_q[1]);
-  assign multiplicand[2] = ({19{at_phase[5] | at_phase[7]}} & x_q[0]) |
-                           ({19{at_phase[6] | at_phase[8]}} & x_q[1]);
+  assign multiplicand[2] = ({19{at_phase[3] | at_phase[5] | at_phase[7]}} & x_q[0]) |
+                           ({19{at_phase[4] | at_phase[6] | at_phase[8]}} & x_q[1]);
 
-  assign multiplier[0] = ({18{at_phase[5]}} & a2[0]) |
-                         ({18{at_phase[6]}} & a2[1]) |
-                         ({18{at_phase[7] | at_phase[8]}} & a4[0]) |
-                         ({18{issue_last}} & a4[1]);
-  assign multiplier[1] = ({18{at_phase[5]}} & a2[0]) |
-                         ({18{at_phase[6]}} & a2[1]) |
-                         ({18{at_phase[7]}} & a4[0]) |
-                         ({18{at_phase[8] | issue_last}} & a4[1]);
-  assign multiplier[2] = ({18{at_phase[5]}} & a2[0]) |
-                         ({18{at_phase[6]}} & a2[1]) |
-                         ({18{at_phase[7]}} & a4[0]) |
-                         ({18{at_phase[8]}} & a4[1]);
+  assign multiplier[0] = ({19{at_phase[5]}} & a2_factor[0]) |
+                         ({19{at_phase[6]}} & a2_factor[1]) |
+                         ({19{at_phase[7] | at_phase[8]}} & a4_factor[0]) |
+                         ({19{issue_last}} & a4_factor[1]);
+  assign multiplier[1] = ({19{at_phase[3]}} & x_i[0]) |
+                         ({19{at_phase[4]}} & x_i[1]) |
+                         ({19{at_phase[5]}} & a2_factor[0]) |
+                         ({19{at_phase[6]}} & a2_factor[1]) |
+                         ({19{at_phase[7]}} & a4_factor[0]) |
+                         ({19{at_phase[8] | issue_last}} & a4_factor[1]);
+  assign multiplier[2] = ({19{at_phase[3]}} & x_q[0]) |
+                         ({19{at_phase[4]}} & x_q[1]) |
+                         ({19{at_phase[5]}} & a2_factor[0]) |
+                         ({19{at_phase[6]}} & a2_factor[1]) |
+                         ({19{at_phase[7]}} & a4_factor[0]) |
+                         ({19{at_phase[8]}} & a4_factor[1]);
 
   always_ff @(posedge clk) begin
     if (issue_any) begin
       for (int m = 0; m < 3; m++) begin
         product_low[m]  <= $signed(multiplicand[m]) * $signed({1'b0, multiplier[m][8:0]});
-        product_high[m] <= $signed(multiplicand[m]) * $signed({1'b0, multiplier[m][17:9]});
+        product_high[m] <= $signed(multiplicand[m]) * $signed(multiplier[m][18:9]);
       end
     end
   end
@@ -187,6 +166,24 @@ module pimc_basis_gen
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       product[m] = 38'($signed(product_low[m])) + (38'($signed(product_high[m])) <<< 9);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Magnitude a2
+  // ---------------------------------------------------------------------------
+  logic signed [37:0] magnitude_sum;
+  logic        [17:0] magnitude;
+
+  assign magnitude_sum = product[1] + product[2];
+  assign magnitude     = round_sat_unsigned(magnitude_sum, 14);
+
+  always_ff @(posedge clk) begin
+    if (at_phase[4]) begin
+      a2[0] <= magnitude;
+    end
+    if (at_phase[5]) begin
+      a2[1] <= magnitude;
     end
   end
 

@@ -82,7 +82,9 @@ module pimc_delay (
     end
   end
 
-  pimc_sram_256x64 u_dl0 (
+  pimc_sram_256x64 #(
+    .HOLD (1'b0)
+  ) u_dl0 (
     .clk   (clk),
     .rst   (rst),
     .ce    (ram_ce[0]),
@@ -92,7 +94,9 @@ module pimc_delay (
     .rdata (ram_rdata[0])
   );
 
-  pimc_sram_256x64 u_dl1 (
+  pimc_sram_256x64 #(
+    .HOLD (1'b0)
+  ) u_dl1 (
     .clk   (clk),
     .rst   (rst),
     .ce    (ram_ce[1]),
@@ -102,6 +106,24 @@ module pimc_delay (
     .rdata (ram_rdata[1])
   );
 
-  assign tx_delayed = read_address[0] ? ram_rdata[1] : ram_rdata[0];
+  // Read capture
+  // The word is taken from the half that was read, in the cycle after the
+  // read, and held until the next read. The generator reads it in phases 3
+  // to 8 only.
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_phase & ~clearing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      tx_delayed <= read_address[0] ? ram_rdata[1] : ram_rdata[0];
+    end
+  end
 
 endmodule

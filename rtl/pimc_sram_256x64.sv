@@ -2,7 +2,9 @@
 // pimc_sram_256x64.sv : single-port 256x64 SRAM with read capture
 // ---------------------------------------------------------------------------
 
-module pimc_sram_256x64 (
+module pimc_sram_256x64 #(
+  parameter bit HOLD = 1'b1
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         ce,
@@ -13,7 +15,6 @@ module pimc_sram_256x64 (
 );
 
   logic [63:0]  macro_rdata;
-  logic         read_pending;
 
   fakeram_256x64 u_macro (
     .clk     (clk),
@@ -26,18 +27,26 @@ module pimc_sram_256x64 (
 
   // The macro drives unknown data after a cycle without a read, so the word
   // is taken only in the cycle after a read and held until the next one.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= ce & ~we;
-    end
-  end
+  // Without HOLD the word passes straight through, for a reader that takes
+  // it in the cycle after the read.
+  if (HOLD) begin : gen_hold
+    logic read_pending;
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_rdata;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_pending <= 1'b0;
+      end else begin
+        read_pending <= ce & ~we;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (read_pending) begin
+        rdata <= macro_rdata;
+      end
+    end
+  end else begin : gen_through
+    assign rdata = macro_rdata;
   end
 
 endmodule
