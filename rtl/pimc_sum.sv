@@ -28,9 +28,10 @@ module pimc_sum
   // ---------------------------------------------------------------------------
   // The lanes deliver w.i*b.i, w.q*b.q, w.i*b.q and w.q*b.i in phases 6, 7,
   // 8 and the cycle after phase 8. Each is summed over the lanes in that
-  // cycle and accumulated in the next. The estimate is complete two cycles
-  // after phase 8, and the residual register keeps its old place one cycle
-  // later.
+  // cycle and accumulated in the next. One accumulator serves both parts.
+  // The real part is final after phase 8 and leaves it as a saturated error
+  // in the next cycle, while the imaginary part accumulates. The residual
+  // register keeps its old place two cycles after the imaginary part.
   logic       part_enable;
   logic       real_load;
   logic       real_subtract;
@@ -60,12 +61,10 @@ module pimc_sum
   end
 
   // ---------------------------------------------------------------------------
-  // Lane sum and accumulators
+  // Lane sum and accumulator
   // ---------------------------------------------------------------------------
   logic signed [NUM_PARTS-1:0][39:0] part;
-  logic signed [43:0]                part_total;
-  logic signed [43:0]                estimate_i;
-  logic signed [43:0]                estimate_q;
+  logic signed [43:0]                estimate;
 
   always_ff @(posedge clk) begin
     if (part_enable) begin
@@ -80,45 +79,61 @@ module pimc_sum
     end
   end
 
+  // The rounding half of rnd(est, 20) is the start value of both sums. A
+  // subtraction inverts every part and adds one for each, and the start
+  // value is chosen behind the adders, where its select is not late.
+  logic signed [43:0] estimate_start;
+  logic signed [43:0] estimate_step;
+
   always_comb begin
-    part_total = '0;
+    estimate_start = 44'sd524288;
+    estimate_step  = estimate;
+    if (real_subtract) begin
+      estimate_step = estimate_step + 44'(NUM_PARTS);
+    end
     for (int p = 0; p < NUM_PARTS; p++) begin
-      part_total = part_total + 44'(signed'(part[p]));
+      estimate_start = estimate_start + 44'(signed'(part[p]));
+      estimate_step  = estimate_step + 44'(signed'(part[p] ^ {40{real_subtract}}));
     end
   end
 
-  // The rounding half of rnd(est, 20) is the start value of both sums.
   always_ff @(posedge clk) begin
-    if (real_load) begin
-      estimate_i <= 44'sd524288 + part_total;
-    end else if (real_subtract) begin
-      estimate_i <= estimate_i - part_total;
-    end
-    if (stage[0]) begin
-      estimate_q <= 44'sd524288 + part_total;
-    end else if (stage[1]) begin
-      estimate_q <= estimate_q + part_total;
+    if (real_load || stage[0]) begin
+      estimate <= estimate_start;
+    end else if (real_subtract || stage[1]) begin
+      estimate <= estimate_step;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Subtract and saturate
   // ---------------------------------------------------------------------------
-  logic signed [23:0] error_i;
-  logic signed [23:0] error_q;
+  // The real part is taken in the cycle after phase 8 and held until the
+  // imaginary part joins it.
+  logic signed [15:0] error_receive;
+  logic signed [23:0] error;
+  logic               clip;
+  logic        [15:0] error_saturated;
+  logic        [15:0] error_i;
   logic               clip_i;
-  logic               clip_q;
 
-  assign error_i = 24'(signed'(res_r[15:0]))  - 24'(signed'(estimate_i[42:20]));
-  assign error_q = 24'(signed'(res_r[31:16])) - 24'(signed'(estimate_q[42:20]));
-  assign clip_i  = (error_i > 24'sd32767) | (error_i < -24'sd32768);
-  assign clip_q  = (error_q > 24'sd32767) | (error_q < -24'sd32768);
+  assign error_receive   = stage[0] ? res_r[15:0] : res_r[31:16];
+  assign error           = 24'(error_receive) - 24'(signed'(estimate[42:20]));
+  assign clip            = (error > 24'sd32767) | (error < -24'sd32768);
+  assign error_saturated = clip ? {error[23], {15{~error[23]}}} : error[15:0];
+
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      error_i <= error_saturated;
+      clip_i  <= clip;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage[3]) begin
-      res_e[15:0]  <= clip_i ? {error_i[23], {15{~error_i[23]}}} : error_i[15:0];
-      res_e[31:16] <= clip_q ? {error_q[23], {15{~error_q[23]}}} : error_q[15:0];
-      res_sat      <= clip_q | clip_i;
+      res_e[15:0]  <= error_i;
+      res_e[31:16] <= error_saturated;
+      res_sat      <= clip | clip_i;
     end
   end
 
