@@ -32,9 +32,10 @@ module pimc_nlms
   // ---------------------------------------------------------------------------
   // Update sample n
   // ---------------------------------------------------------------------------
-  // Lanes, groups and MU are taken in slot n, the exponents p_g(n) at the
-  // start of slot n+1, and the update runs in slot n+2. The run flag rises
-  // in phase 8 of slot n+1, where the lanes load their first operands.
+  // Lanes, groups and MU are taken in slot n, the exponents p_g(n) in
+  // phases 0 to 2 of slot n+1, and the update runs in slot n+2. The run
+  // flag rises in phase 8 of slot n+1, where the lanes load their first
+  // operands.
   logic [4:0]                mu;
   logic [K-1:0]              enable;
   logic [K-1:0][2:0]         group;
@@ -60,15 +61,36 @@ module pimc_nlms
     end
   end
 
+  // Step shifts of an odd slot, a few lanes per phase. P_0 moves at the end
+  // of phase 3, so every shift is formed by then.
+  localparam int SHIFT_UNITS = (K + 3) / 4;
+
+  logic [SHIFT_UNITS-1:0][5:0] step_shift;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       update_shift <= '0;
-    end else if (slot_phase == 4'd0 && !slot_even) begin
+    end else if (!slot_even) begin
       for (int k = 0; k < K; k++) begin
-        logic [5:0] shift;
-        shift = 6'(mu) + 6'(power_exp[group[k]]);
-        update_shift[k] <= (shift > 6'd35) ? 6'd35 : shift;
+        if (slot_phase == 4'(k / SHIFT_UNITS)) begin
+          update_shift[k] <= step_shift[k % SHIFT_UNITS];
+        end
       end
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < SHIFT_UNITS; u++) begin
+      logic [2:0] unit_group;
+      logic [5:0] shift;
+      unit_group = '0;
+      for (int k = u; k < K; k += SHIFT_UNITS) begin
+        if (slot_phase == 4'(k / SHIFT_UNITS)) begin
+          unit_group = group[k];
+        end
+      end
+      shift         = 6'(mu) + 6'(power_exp[unit_group]);
+      step_shift[u] = (shift > 6'd35) ? 6'd35 : shift;
     end
   end
 
