@@ -59,6 +59,10 @@ module pimc_selector
   // free and gives the decision pipeline more time.
   localparam int LANE_OFFSET = 12 - K;
 
+  // Lane 0 and rank 0 have nothing before them, so their counts are not
+  // stored, and a lane's free rank is below K.
+  localparam int RANK_BITS = $clog2(K);
+
   // ---------------------------------------------------------------------------
   // Phase decode
   // ---------------------------------------------------------------------------
@@ -141,10 +145,10 @@ module pimc_selector
   logic [NUM_CAND-1:0]          selected;
   logic [NUM_CAND-1:0]          in_lane;
   logic [K-1:0]                 stay;
-  logic [K-1:0][3:0]            free_rank;
+  logic [K-1:1][RANK_BITS-1:0]  lane_rank;
   logic [5:0]                   rank_valid;
   logic [5:0][3:0]              rank_entering;
-  logic [5:0][3:0]              rank_before;
+  logic [5:1][3:0]              rank_base;
   logic [K-1:0][4:0]            new_cand;
   logic [K-1:0]                 new_active;
   logic [K-1:0]                 new_update;
@@ -283,35 +287,53 @@ module pimc_selector
     end
   end
 
-  // stage 6: entering candidates into freed and idle lanes
+  // stage 6: entering candidates into freed and idle lanes. A free lane
+  // takes the entering tap of a rank whose count before it leaves the
+  // lane's free rank; the last rank that has one wins.
   logic [K-1:0][4:0] new_cand_next;
   logic [K-1:0]      new_fill_next;
+  logic [K-1:0][3:0] free_rank;
+  logic [5:0][3:0]   rank_before;
+
+  always_comb begin
+    free_rank[0] = '0;
+    for (int k = 1; k < K; k++) begin
+      free_rank[k] = 4'(lane_rank[k]);
+    end
+    rank_before[0] = '0;
+    for (int r = 1; r < 6; r++) begin
+      rank_before[r] = rank_base[r];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < K; k++) begin
       new_cand_next[k] = lane_cand[k];
       new_fill_next[k] = 1'b0;
       for (int r = 0; r < 6; r++) begin
-        for (int m = 0; m < 4; m++) begin
-          if (!stay[k] && rank_entering[r][m] &&
-              rank_before[r] + 4'(within_rank(rank_entering[r], m)) == free_rank[k]) begin
-            new_cand_next[k] = 5'(4 * rank_group[r] + m);
-            new_fill_next[k] = 1'b1;
-          end
+        logic [2:0] pick;
+        pick = nth_tap(rank_entering[r], free_rank[k] - rank_before[r]);
+        if (!stay[k] && pick[2]) begin
+          new_cand_next[k] = {rank_group[r], pick[1:0]};
+          new_fill_next[k] = 1'b1;
         end
       end
     end
   end
 
-  function automatic logic [2:0] within_rank(input logic [3:0] taps, input int m);
-    logic [2:0] count;
+  // Found flag and tap of the set bit that has index set bits below it
+  function automatic logic [2:0] nth_tap(input logic [3:0] taps, input logic [3:0] index);
+    logic [2:0] found;
+    logic [3:0] count;
+    found = '0;
     count = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (j < m) begin
-        count = count + 3'(taps[j]);
+    for (int m = 0; m < 4; m++) begin
+      if (taps[m] && count == index) begin
+        found = {1'b1, 2'(m)};
       end
+      count = count + 4'(taps[m]);
     end
-    return count;
+    return found;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -323,9 +345,9 @@ module pimc_selector
       rank_valid     <= '0;
       selected       <= '0;
       stay           <= '0;
-      free_rank      <= '0;
+      lane_rank      <= '0;
       rank_entering  <= '0;
-      rank_before    <= '0;
+      rank_base      <= '0;
       new_cand       <= '0;
       new_active     <= '0;
       new_update     <= '0;
@@ -346,9 +368,13 @@ module pimc_selector
       end
       if (deciding && phase_7) begin
         stay          <= stay_next;
-        free_rank     <= free_rank_next;
+        for (int k = 1; k < K; k++) begin
+          lane_rank[k] <= free_rank_next[k][RANK_BITS-1:0];
+        end
         rank_entering <= rank_entering_next;
-        rank_before   <= rank_before_next;
+        for (int r = 1; r < 6; r++) begin
+          rank_base[r] <= rank_before_next[r];
+        end
       end
       if (deciding && phase_8) begin
         new_cand   <= new_cand_next;
