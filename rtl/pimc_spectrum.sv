@@ -147,8 +147,8 @@ module pimc_spectrum
   logic        op_rb_valid;
   logic        op_field;
   logic        op_write;
-  logic [47:0] square_parts_i;
-  logic [47:0] square_parts_q;
+  logic [43:0] square_terms_i;
+  logic [43:0] square_terms_q;
   logic [23:0] beat_power;
   logic [31:0] field_next;
 
@@ -187,8 +187,8 @@ module pimc_spectrum
       op_rb_valid    <= 1'b0;
       op_field       <= 1'b0;
       op_write       <= 1'b0;
-      square_parts_i <= '0;
-      square_parts_q <= '0;
+      square_terms_i <= '0;
+      square_terms_q <= '0;
       beat_power     <= '0;
       field_next     <= '0;
     end else begin
@@ -206,11 +206,11 @@ module pimc_spectrum
         op_write    <= spectrum_write;
       end
       if (op == OP_BEAT && op_step == 2'd0) begin
-        square_parts_i <= square_parts(beat_i);
-        square_parts_q <= square_parts(beat_q);
+        square_terms_i <= square_parts(beat_i);
+        square_terms_q <= square_parts(beat_q);
       end
       if (op == OP_BEAT && op_step == 2'd1) begin
-        beat_power <= 24'(({1'b0, square_sum(square_parts_i)} + {1'b0, square_sum(square_parts_q)} + 33'd128) >> 8);
+        beat_power <= 24'(({1'b0, square_sum(square_terms_i)} + {1'b0, square_sum(square_terms_q)} + 33'd128) >> 8);
       end
       if (op_step == 2'd2) begin
         if (op == OP_BEAT) begin
@@ -224,8 +224,12 @@ module pimc_spectrum
     end
   end
 
-  // A 16-bit square as three byte products, summed in the next cycle
-  function automatic logic [47:0] square_parts(input logic [15:0] value);
+  // A 16-bit square as three byte products, summed in the next cycle. Bit 1
+  // of a square is always zero and the cross product fits in 16 bits, so
+  // those bits are not stored. Bit 0 of the low product is dropped as well,
+  // because with bit 1 at zero in both squares it never carries into the
+  // rounded power.
+  function automatic logic [43:0] square_parts(input logic [15:0] value);
     logic signed [7:0]  high;
     logic        [7:0]  low;
     logic        [14:0] high_high;
@@ -236,11 +240,17 @@ module pimc_spectrum
     high_high = high * high;
     high_low  = high * $signed({1'b0, low});
     low_low   = low * low;
-    return {high_high, high_low, low_low};
+    return {high_high[14:2], high_high[0], high_low[15:0], low_low[15:2]};
   endfunction
 
-  function automatic logic [31:0] square_sum(input logic [47:0] parts);
-    return {1'b0, parts[47:33], 16'd0} + {{6{parts[32]}}, parts[32:16], 9'd0} + {16'd0, parts[15:0]};
+  function automatic logic [31:0] square_sum(input logic [43:0] terms);
+    logic [14:0] high_high;
+    logic [16:0] high_low;
+    logic [15:0] low_low;
+    high_high = {terms[43:31], 1'b0, terms[30]};
+    high_low  = {terms[29], terms[29:14]};
+    low_low   = {terms[13:0], 2'b00};
+    return {1'b0, high_high, 16'd0} + {{6{high_low[16]}}, high_low, 9'd0} + {16'd0, low_low};
   endfunction
 
   function automatic logic [31:0] field_of(input logic [127:0] word, input logic odd, input logic baseline);
