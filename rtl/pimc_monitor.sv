@@ -223,12 +223,18 @@ module pimc_monitor
   logic        frozen_now;
   logic        restore_begin;
 
-  function automatic logic [16:0] magnitude16(input logic [15:0] value);
-    return value[15] ? 17'(-{1'b1, value}) : {1'b0, value};
+  // |e| > B is v + s > B, as for the coefficient limit
+  function automatic logic bound_exceeded(input logic [15:0] value, input logic [15:0] bound);
+    logic [15:0] folded;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    folded = value[15] ? ~value : value;
+    total  = {1'b0, folded} + {1'b0, ~bound} + 17'(value[15]);
+    return total[16];
   endfunction
 
-  assign bound_hit = (magnitude16(res_e[15:0]) > {1'b0, cfg_bound}) |
-                     (magnitude16(res_e[31:16]) > {1'b0, cfg_bound});
+  assign bound_hit = bound_exceeded(res_e[15:0], cfg_bound) | bound_exceeded(res_e[31:16], cfg_bound);
 
   assign trip_hit      = bound_hit | ratio_pending | coef_trip_slot[res_index[0]];
   assign frozen_before = host_freeze_slot[res_index[0]] | (freeze_left != 3'd0);
@@ -772,6 +778,7 @@ module pimc_monitor
   logic         host_part_latched;
   logic         refused;
   logic         saturated;
+  logic [19:0]  read_part;
 
   assign host_start    = coef_request & ~host_busy & host_slot & monitor_clear_done;
   assign host_live     = coef_word < 8'd24;
@@ -789,11 +796,11 @@ module pimc_monitor
     end
   end
 
-  function automatic logic [31:0] part_extend(input logic [39:0] word, input logic part);
-    logic [19:0] value;
-    value = part ? word[39:20] : word[19:0];
-    return {{12{value[19]}}, value};
+  function automatic logic [19:0] part_select(input logic [39:0] word, input logic part);
+    return part ? word[39:20] : word[19:0];
   endfunction
+
+  assign coef_read_data = {{12{read_part[19]}}, read_part};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -802,7 +809,7 @@ module pimc_monitor
       host_read_pipe    <= '0;
       host_part_latched <= 1'b0;
       coef_done         <= 1'b0;
-      coef_read_data    <= '0;
+      read_part         <= '0;
       refused           <= 1'b0;
     end else begin
       coef_done      <= 1'b0;
@@ -813,7 +820,7 @@ module pimc_monitor
         if (!host_sram_read) begin
           coef_done <= 1'b1;
           if (!coef_write) begin
-            coef_read_data <= part_extend(select_coef, coef_part);
+            read_part <= part_select(select_coef, coef_part);
           end
           if (coef_write && !coef_part) begin
             host_hold_i <= coef_write_data[19:0];
@@ -822,7 +829,7 @@ module pimc_monitor
       end
       if (host_read_pipe[1]) begin
         coef_done      <= 1'b1;
-        coef_read_data <= part_extend(ck_rdata[39:0], host_part_latched);
+        read_part      <= part_select(ck_rdata[39:0], host_part_latched);
       end
       if (coef_done) begin
         host_busy <= 1'b0;
