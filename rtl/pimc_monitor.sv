@@ -122,7 +122,7 @@ module pimc_monitor
   logic [1:0]  coef_trip_slot;
   logic        window_id;
   logic [1:0]  end_history;
-  logic        last_slot_parity;
+  logic [31:0] upcoming_index;
   logic        limit_on;
   logic [19:0] limit_less;
 
@@ -133,7 +133,6 @@ module pimc_monitor
       window_id_slot   <= '0;
       window_id        <= 1'b0;
       end_history      <= '0;
-      last_slot_parity <= 1'b1;
       limit_on         <= 1'b0;
       limit_less       <= '0;
     end else if (slot_start) begin
@@ -142,7 +141,6 @@ module pimc_monitor
       window_id_slot[slot_index[0]]   <= window_id ^ window_end_now;
       window_id                       <= window_id ^ window_end_now;
       end_history                     <= {end_history[0], window_end_now};
-      last_slot_parity                <= slot_index[0];
       limit_on                        <= cfg_coef_limit != 20'd0;
       limit_less                      <= cfg_coef_limit - 20'd1;
     end
@@ -239,7 +237,8 @@ module pimc_monitor
   assign trip_hit      = bound_hit | ratio_pending | coef_trip_slot[res_index[0]];
   assign frozen_before = host_freeze_slot[res_index[0]] | (freeze_left != 3'd0);
   assign trip_taken    = res_valid & trip_hit & ~frozen_before;
-  assign latest_parity = slot_start ? slot_index[0] : last_slot_parity;
+  // The last slot's index is one below upcoming_index.
+  assign latest_parity = slot_start ? slot_index[0] : ~upcoming_index[0];
 
   // trip_age counts slots from the trip sample to the latest slot, and
   // stops at 8. A trip at N - 1 or N is not yet known at slot N.
@@ -300,7 +299,6 @@ module pimc_monitor
   // so P_rx is final three cycles after it and P_res five.
   logic [2:0]  power_step;
   logic        power_first;
-  logic        power_parity;
   logic        summed_parity;
   logic [15:0] square_operand;
   logic [47:0] square_parts_q;
@@ -348,7 +346,6 @@ module pimc_monitor
     if (rst) begin
       power_step     <= '0;
       power_first    <= 1'b0;
-      power_parity   <= 1'b0;
       summed_parity  <= 1'b0;
       square_parts_q <= '0;
       square         <= '0;
@@ -358,7 +355,6 @@ module pimc_monitor
       if (res_valid) begin
         power_step   <= 3'd1;
         power_first  <= window_end_slot[res_index[0]];
-        power_parity <= res_index[0];
       end else if (power_step != 3'd0) begin
         power_step <= (power_step == 3'd5) ? 3'd0 : power_step + 3'd1;
       end
@@ -375,7 +371,7 @@ module pimc_monitor
         residual_power <= power_next;
       end
       if (power_step == 3'd3) begin
-        summed_parity <= power_parity;
+        summed_parity <= tag_parity;
       end
     end
   end
@@ -393,9 +389,11 @@ module pimc_monitor
   logic        compare_go;
   logic [2:0]  compare_step;
   logic [61:0] compare_sum;
-  logic [61:0] compare_carry;
+  logic [61:2] compare_carry;
   logic [61:0] step_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [61:0] step_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [61:0] final_sum;
   logic [61:0] final_carry;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -417,7 +415,7 @@ module pimc_monitor
     logic [61:0] first_carry;
     logic [61:0] residual_term;
     shifted_sum   = compare_go ? 62'd0 : compare_sum << 2;
-    shifted_carry = compare_go ? 62'd0 : compare_carry << 2;
+    shifted_carry = compare_go ? 62'd0 : {compare_carry, 2'd0} << 2;
     term_high     = compare_ratio[7] ? 62'(receive_power) << 1 : 62'd0;
     term_low      = compare_ratio[6] ? 62'(receive_power) : 62'd0;
     first_sum     = shifted_sum ^ shifted_carry ^ term_high;
@@ -425,8 +423,8 @@ module pimc_monitor
     step_sum      = first_sum ^ first_carry ^ term_low;
     step_carry    = majority(first_sum, first_carry, term_low) << 1;
     residual_term = ~(62'(residual_power) << 4);
-    final_sum     = compare_sum ^ compare_carry ^ residual_term;
-    final_carry   = (majority(compare_sum, compare_carry, residual_term) << 1) | 62'd1;
+    final_sum     = compare_sum ^ {compare_carry, 2'd0} ^ residual_term;
+    final_carry   = (majority(compare_sum, {compare_carry, 2'd0}, residual_term) << 1) | 62'd1;
   end
 
   assign final_total = final_sum + final_carry;
@@ -450,7 +448,7 @@ module pimc_monitor
       end
       if (compare_go || (compare_step >= 3'd1 && compare_step <= 3'd3)) begin
         compare_sum   <= step_sum;
-        compare_carry <= step_carry;
+        compare_carry <= step_carry[61:2];
         compare_ratio <= compare_ratio << 2;
       end
       if (compare_go) begin
@@ -491,7 +489,6 @@ module pimc_monitor
   // division, two bits a cycle. Slot starts are counted meanwhile and
   // added afterwards, one a cycle.
   logic [15:0] interval_used;
-  logic [31:0] upcoming_index;
   logic        divide_busy;
   logic [3:0]  divide_step;
   logic [31:0] divide_bits;
