@@ -125,8 +125,10 @@ def instance_counts(modules, top):
 
 
 def base_name(module):
-    """Unit of a module: the flow numbers copies ($1), Yosys names instances."""
-    return module.split("$")[0]
+    """Unit of a module: the flow numbers copies ($1) and marks a module
+    built with other parameters by a hash (__b54acb9a), Yosys names
+    instances."""
+    return re.sub(r"__[0-9a-f]{8}$", "", module.split("$")[0])
 
 
 # ---------------------------------------------------------------------------
@@ -278,6 +280,7 @@ def read_stat(path, parents):
     if not os.path.exists(path):
         fail(f"no statistics {path}")
     areas = {}
+    seen = set()
     module = None
     number = r"(-|[\d.]+(E[+-]\d+)?)"
     known = [
@@ -299,6 +302,7 @@ def read_stat(path, parents):
                 module = header.group(1)
                 if module == "design hierarchy":
                     break
+                seen.add(module)
                 continue
             area = re.match(r"^\s*Chip area for (?:module|top module) '\\?(.+)': ([\d.]+)$", text)
             if area and module is not None:
@@ -317,6 +321,10 @@ def read_stat(path, parents):
                 split[name]["rest"] += area
             else:
                 fail(f"{path}: module {name} is neither a unit nor a kind of one")
+    # A wrapper that holds only its macro gets no area line.
+    for name in seen - set(areas):
+        if name in split:
+            areas[name] = 0.0
     missing = [parent for parent in parents if parent not in areas]
     if missing:
         fail(f"{path}: no area for {', '.join(sorted(missing)[:5])}")
