@@ -88,8 +88,9 @@ MACRO_LEFS   := $(foreach macro,fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/plat
 CELL_GDS     := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # OUTLINE_SIDE fixes the box side in um; left empty, the side is sized
-# from the netlist at the starting utilization.
-OUTLINE_SIDE ?=
+# from the netlist at the starting utilization. Release 2.0's side was fixed
+# at RTL freeze by the trial placement of run 019.
+OUTLINE_SIDE ?= 204.12
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl scripts/outline.py,$(OUTLINE_SIDE))
