@@ -253,3 +253,82 @@ the project's Makefile, and runs are those of the run records.
      - ``base-digest`` before the patch stage, ``base-digest-fails`` in
        ``make signoff``, the ECO record, and the digests of both final DEFs
        in the record of release run 017
+
+4 Release 2.0 plan
+==================
+
+The plan for the area recovery (release 1.3's change folded into the RTL,
+the testbench of release 1.3 locked, area recovered in the RTL where a report
+by unit shows it, and an L outline of at most 41,665 um2, 85% of 49,018 um2)
+was reviewed once, by reading, against the requirements, the released
+project, its Makefile, bench and run table, and the sign-off's help. The
+table below gives each finding with its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The fold commit applies the three patches of ``eco/`` to the tree and
+       leaves them there, so the CI step that copies the tree and applies
+       them again meets hunks that are already in, ``patch`` declines them,
+       and CI fails on the commit that should pass.
+     - serious
+     - The fold commit also takes the patches, the patch table and the
+       register moves out of the tree (they stay in commit 2a7a648), drops
+       the CI step and the ``make signoff`` pass that apply them, and copies
+       the locked files in.
+     - ``make ci`` on the fold commit c6adb65 (14 passed, 0 failed); the
+       lock check failing on commit 92d1c2d and passing on c6adb65
+   * - A2
+     - ``make signoff`` still makes a second pass on the patched layout and
+       ``make views`` defaults to it, so the release run checks release 1.2's
+       digest against 2.0's final DEF and stops, and the patch table would
+       rewire spares onto nets that 2.0 does not have.
+     - serious
+     - ``make signoff`` is one pass on the final layout with
+       ``signoff/pimc.toml``, the checks and views read it by default, the
+       patch stage runs only where ``eco/`` holds a patch table, and 2.0's
+       final DEF digest goes into ``eco/base.sha256`` after the release run.
+     - Closure run 020 from a fresh clone; ``patch-fails`` in CI;
+       ``base-digest-fails`` in ``make signoff``
+   * - A3
+     - A trial at the target side that places at -30 ps with no overflow
+       would pass a bar of about 5% of the period, and the RTL is frozen with
+       the outline. Every closed pass started at +9 to +14 ps after placement
+       and lost 11 to 13 ps through the clock tree, and the utilization rises
+       from 56.1% to about 66% without recovered area.
+     - serious
+     - The outline is taken only where the trial's placement slack at SS
+       (scan, clock gates, OCV and uncertainty in) is at least +10 ps with no
+       global-route overflow, else the next larger step. The RTL recovery is
+       what makes the target closable.
+     - Run 019: release 1.3's RTL placed at -2.6 ps at the target side, the
+       frozen RTL at +10.5 ps with no overflow
+   * - A4
+     - The area target stood only in the project's own configuration, which a
+       later commit could raise and still pass ``--release``, and a missed
+       goal listed as pending can never give SIGNOFF PASS under the release
+       bars, so the fallback could not reach its own end.
+     - serious
+     - The locked limits hold ``die_area_um2`` at most 41,665. Releases 1.0 to
+       1.3 are rebuilt beside a lock of their own commit's limits file. A miss
+       after three attempts is released from the best routed database with
+       that item open, and the README says that 2.0 is not signed off.
+     - The lock and goals checks of the closure and release runs
+   * - A5
+     - Removing a register between receive accept and the residual keeps the
+       latency within 21 but fails the locked bench, which expects exactly 16
+       cycles with the output queue empty and forms the residual at A(n) +
+       14, on which the freeze and flag checks depend.
+     - serious
+     - The cycle budget of the specification (Section 3.3) stays exact. A
+       register on that path can be narrowed or moved, not removed (the sum
+       kept its output cycle and narrowed its held error).
+     - The locked bench's latency, freeze and flag checks, unedited (latency
+       16, freeze 2 on the frozen RTL)

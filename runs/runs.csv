@@ -88,3 +88,13 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 017,patch,10.0,0.0,18.0,0,0,14757,103074
 017,signoff,10.3,0.0,18.0,,0,14617,103074
 018,synth,,,,,,12465,90659
+019,place_a,-2.6,-2.6,6.3,,,14082,
+019,cts_a,4.4,0.0,14.9,,,,
+019,route_a,16.1,0.0,18.1,0,0,,
+019,signoff_a,10.1,0.0,18.1,,,,
+019,synth_b,,,,,,11545,84664
+019,place_b,8.3,0.0,3.4,,,,
+019,synth,,,,,,11199,81862
+019,place,10.5,0.0,4.1,,,12639,
+019,cts,5.9,0.0,15.0,,,13072,
+019,route,13.8,0.0,17.5,0,0,13184,
