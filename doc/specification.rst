@@ -710,45 +710,54 @@ The first synthesis measured one lane at about 4,000 cells and the part that
 does not scale with ``K`` at about 58,000, so one lane pair (a lane in each
 branch) places about 8,800 cells on a fixed part of about 63,000. ``K = 6``,
 the smallest value that the architecture accepts, is therefore the value
-nearest the planned 50,000 placed cells. After the control units were
-serialized and the lane and basis generator reworked, the synthesized design
-at RTL freeze has the figures below (SS, RVT and LVT, every register kept).
+nearest the planned 50,000 placed cells. Release 2.0 recovered area in the
+RTL with the function unchanged: the lanes select half-width bases, one
+basis bank serves both branches, the basis generator forms its squares on
+its shared multipliers, and the sum, NLMS control, selector, spectrum and
+monitor hold fewer or narrower registers. The table below gives the
+synthesized design at the RTL freeze of release 2.0 beside release 1.3 (SS,
+RVT and LVT, every register kept).
 
-=============================  ============
-Figure                         Value
-=============================  ============
-Cells                          89,956
-Flip-flops                     12,774
-Standard-cell area             12,420 um2
-Scan overhead (SDFH swap)      931 um2
-SRAM area (six macros)         5,618 um2
-=============================  ============
+=============================  ============  ============
+Figure                         Release 1.3   Release 2.0
+=============================  ============  ============
+Cells                          90,659        81,862
+Flip-flops                     12,776        11,258
+Standard-cell area             12,465 um2    11,199 um2
+Scan overhead (SDFH swap)      931 um2       821 um2
+SRAM area (six macros)         5,618 um2     5,618 um2
+=============================  ============  ============
 
 13.2 Outline
 ------------
 
 The outline is an L: a square bounding box of side ``a`` whose northeast
-quarter is notched out, so the L has three quarters of the box's area. At the
-53% starting utilization the core of the L must hold the cells, the scan
-overhead and the SRAMs:
+quarter is notched out, so the L has three quarters of the box's area.
+Releases 1.0 to 1.3 sized the L at the 53% starting utilization, which gave
+``a`` = 221.40 um (49,018 um2). Release 2.0 takes at most 85% of that box,
+a side of at most 204.12 um on the 1.08 um step of four rows. The side is
+fixed where a trial placement of the frozen RTL keeps at least +10 ps of
+setup slack at SS and global routing has no overflow, and at the largest
+side that the area allows the trial gave +10.5 ps, so that side is taken.
+The core of the L then holds the frozen figures at 57.7%:
 
 .. code-block:: text
 
-   core of the L = (12,420 + 931 + 5,618) / 0.53   = 36,050 um2
-   a             = sqrt(core of the L / 0.75) + edge margins   = 221.40 um
+   core of the L = (201.96 um)^2 - (100.98 um)^2                 = 30,591 um2
+   utilization   = (11,199 + 821 + 5,618) um2 / 30,591 um2       = 57.7%
 
 The side is never below 175 um, which the tallest SRAM (84 um) and its
 halos need in one quadrant. The table below gives the outline fixed at RTL
 freeze.
 
-=============================  ============
-Figure                         Value
-=============================  ============
-Bounding box                   221.40 x 221.40 um
-Bounding box area              49,018 um2
-Area of the L                  36,763 um2
-Core area of the L             36,050 um2
-=============================  ============
+=============================  ====================  ====================
+Figure                         Release 1.3           Release 2.0
+=============================  ====================  ====================
+Bounding box                   221.40 x 221.40 um    204.12 x 204.12 um
+Bounding box area              49,018 um2            41,665 um2
+Area of the L                  36,763 um2            31,249 um2
+Core area of the L             36,050 um2            30,591 um2
+=============================  ====================  ====================
 
 13.3 Regions
 ------------
