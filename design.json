@@ -47,7 +47,8 @@
       "+case=resets +seed=2",
       "+case=saturate",
       "+case=groups +seed=3",
-      "+case=sticky"
+      "+case=sticky",
+      "+case=extremes"
     ]
   },
   "spec": "doc/specification.rst",
