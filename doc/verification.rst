@@ -130,6 +130,16 @@ Run                       Shows
                           from 2 cycles before to 2 cycles after the
                           cycle that forms a saturated residual
                           (Section 3)
+``+case=extremes``        Coefficient saturation on every lane of both
+                          branches, I and Q. Real transmit words make
+                          each update take the sign of the residual,
+                          which the receive words hold fixed. One
+                          update a lane lands one step inside -2^19
+                          and 2^19 - 1, and three more cross the
+                          bounds. The live word of every lane is read
+                          back while frozen after each stage
+                          (0xFFF80001 and 0x0007FFFE, then 0xFFF80000
+                          and 0x0007FFFF)
 ========================  =============================================
 
 Release 1.3 regenerates every case with the model that holds bit 6. The
@@ -410,6 +420,17 @@ of ``+case=swap`` now catches it: the read of RX0 ``BR_STATUS`` during the
 freeze returns 0x00070211, swap engine busy, in place of 0x00070209, result
 waiting. The default draw on the same testbench still gives 29 of 30 and 20
 of 20, with mutant 10 the only survivor.
+
+The run ``+case=extremes`` takes every lane of both branches through both
+coefficient bounds, after mutant 10 of the default draw (11 in the present
+numbering of the sign-off) pointed at lane 5 of RX1. It cannot catch that
+mutant, which is equivalent, and a copy of the RTL with bit 16 of the sum
+inverted in the lower compare passes all twelve runs. It does catch either
+bound moved by 2 on every lane (0xFFF80000 read for 0xFFF80001, or 0x0007FFFF
+for 0x0007FFFE), which the other eleven runs pass. The default draw on this
+testbench gives 28 of 30 and 20 of 20 with survivors 11 and 18
+(``pimc_sram_256x64.sv:35``, ``read_pending`` of the RX0 checkpoint SRAM
+stuck at 1), as it did before the run was added.
 
 5 Figures
 =========
