@@ -384,7 +384,7 @@ def check_chains(layout, expected, used=()):
             name = master(inst)
             if name.startswith("ICG") and through_gates:
                 net = pins_of[inst].get("CLK")
-            elif re.match(r"^(BUF|INV|HB)", name):
+            elif re.match(r"^(BUF|INV|HB|CKINVDC)", name):
                 net = pins_of[inst].get("A")
             else:
                 return ("inst", inst)
@@ -407,7 +407,7 @@ def check_chains(layout, expected, used=()):
             for inst, pin in readers.get(current, []):
                 if pin == "SI" and inst in scan_flops:
                     found.append(inst)
-                elif pin == "A" and re.match(r"^(BUF|INV|HB)", master(inst)):
+                elif pin == "A" and re.match(r"^(BUF|INV|HB|CKINVDC)", master(inst)):
                     waiting.append(pins_of[inst].get("Y"))
         return found
     domain = {}
