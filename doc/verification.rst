@@ -432,7 +432,50 @@ testbench gives 28 of 30 and 20 of 20 with survivors 11 and 18
 (``pimc_sram_256x64.sv:35``, ``read_pending`` of the RX0 checkpoint SRAM
 stuck at 1), as it did before the run was added.
 
-5 Figures
+Survivor 18 was checked at the monitor's ports (``make unit-equivalence
+UNIT=pimc_monitor BASE=HEAD`` with a copy of the wrapper whose
+``read_pending`` is held at 1). With the monitor's inputs free, the
+equivalence checker found a difference on ``lane_stage_data``, so the
+mutant is not equivalent in every context. The monitor takes the checkpoint
+word in the cycle after each read, and no run reaches a later use of it.
+Whether the design's own inputs can reach one was not settled, so the
+mutant stays a known weakness.
+
+5 Release 2.0 changes and their cover
+=====================================
+
+Release 2.0 recovered area inside the units with every port and register
+of the block unchanged. The table below gives, for each changed unit, what
+shows that it keeps release 1.3's behaviour. Proofs compare the unit with
+its release 1.3 version (commit c6adb65) in the equivalence checker, and
+only exit status 0 counts. Every change is also covered by the locked
+testbench, which passes unedited with lines 100% and branches 99.8%
+covered, and by the mutant check.
+
+=====================  ==========================================  ===============================================
+Unit                   Change                                      Cover
+=====================  ==========================================  ===============================================
+Lane and basis bank    Half-width candidate select, one bank for   Testbench, coverage and mutants. The unit ports
+                       both branches                               change; a whole-design proof ended undecided.
+Basis generator,       Squares on the shared multipliers, one      Testbench, coverage and mutants. Internal
+delay line             read capture in the delay line              cycles move; proofs with the slot engine ended
+                                                                   undecided.
+Sum                    One accumulator for both parts              Testbench, coverage and mutants
+NLMS control           Two step-shift adders over three phases     Testbench, coverage and mutants
+Selector               Lane fill by rank offset                    Proved equal, mode reset (reset two cycles)
+Spectrum               Only the live bits of the byte products     Proved equal, mode reset (reset two cycles)
+Monitor                Narrower read part, folded bound check,     Proved equal, mode reset, through release 1.3's
+                       dropped constant and duplicate registers    netlist in three steps
+=====================  ==========================================  ===============================================
+
+A proof in mode settled, where registers may power up to any value, ended
+undecided for the selector and spectrum, because release 1.3's dropped
+registers may power up non-zero. Mode reset starts both designs from the
+reset, which the block always receives before it accepts traffic, so those
+proofs cover what the ports can show after a reset; states that no reset
+reaches are not compared.
+
+6 Figures
 =========
 
 The workload run prints the figures that the sign-off compares with the
@@ -466,7 +509,7 @@ while a branch is frozen is shown by the comparison of every residual, and
 of the coefficient and checkpoint reads of the ``regs`` and ``restore``
 runs, with the model, which discards those updates.
 
-6 Checks on bad inputs
+7 Checks on bad inputs
 ======================
 
 Each of the project's own checks also runs on an input with one known
