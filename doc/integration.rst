@@ -39,6 +39,30 @@ M5, each on the layer's track grid and wholly inside the outline. Signals
 route on M1 to M7 inside the macro, and M8 and M9 carry only its supply grid
 (Section 3).
 
+Release 2.0 keeps the sides and the order of release 1.3's pins on its
+smaller outline (204.12 um box, notch corner at 102.06 um). The table below
+gives the stretch of each group, read from the floorplan of run 020, in um
+from the southwest corner of the bounding box. Within a group the pins are
+spread evenly in the order of their bits.
+
+================================  ====  =====  ==================  ==================
+Group                             Pins  Layer  x (um)              y (um)
+================================  ====  =====  ==================  ==================
+Receive in (``s_rx_``)            66    M4     0.042               41.676 to 60.396
+FFT return (``s_fft_``)           76    M5     20.556 to 42.156    0.042
+Residual out (``m_res_``)         74    M5     44.460 to 65.484    0.042
+TX0 valid and ready               2     M4     101.860             104.220 to 104.508
+TX0 data (``s_tx_tdata[31:0]``)   32    M4     101.860             104.796 to 113.724
+TX1 data (``s_tx_tdata[63:32]``)  32    M5     104.220 to 113.148  101.860
+Register port, clocks, resets     85    M5     20.076 to 89.436    204.078
+Scan (``scan_``)                  17    M5     90.060 to 99.564    204.078
+================================  ====  =====  ==================  ==================
+
+On the north edge the register port's request, write flag, address and write
+data come first, then ``reg_clk``, ``reg_rst_n``, ``clk`` and ``rst_n``
+(x = 68.028 to 69.804 um), then the acknowledge and read data, with the
+stretch above CK0 left clear of pins.
+
 3 Power
 =======
 

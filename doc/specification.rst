@@ -807,20 +807,24 @@ the taps may move it by up to 2 um, which the pitch leaves room for:
 .. code-block:: text
 
    pitch limit     = sqrt(2) x (15 um reach - 2 um snapping)     = 18.38 um
-   grid            = 219.24 um core side / 18.38 um -> 12 steps (even)
-   pitch           = 219.24 um / 12                              = 18.27 um
-   farthest point  = pitch / sqrt(2)                             = 12.92 um
+   grid            = 201.96 um core side / 18.38 um -> 11 -> 12 steps (even)
+   pitch           = 201.96 um / 12                              = 16.83 um
+   farthest point  = pitch / sqrt(2)                             = 11.90 um
    grid points     = 12 x 12 - 36 in the notch                   = 108
-   clusters        = 108 - 8 dropped beside an SRAM              = 100
-   spare cells     = 100 x 12 = 1,200, with 200 tie cells        = 1,400 cells
-   spare area      = 100 x 1.78 um2                              = 178 um2
-                   = 1.2% of the 14,412 um2 of cells of release 1.1 (at most 2%)
+   clusters        = 108 - 14 dropped beside an SRAM             = 94
+   spare cells     = 94 x 12 = 1,128, with 188 tie cells         = 1,316 cells
+   spare area      = 94 x 1.78 um2                               = 167 um2
+                   = 1.3% of the 12,512 um2 of placed cells (at most 2%)
 
 Each grid point is a cluster centre. A point in the notch is dropped. A
 point within 5 um of an SRAM moves to the nearest edge of that keep-out,
 because each SRAM input needs room for its hold buffers at the pin edge.
-Of the 34 points so moved, 8 land within half a pitch of a point that did
-not move, which serves their area, and are dropped. The cluster then takes the pair of rows nearest its centre and slides one
+Of the 34 points so moved, 14 land within half a pitch of a point that did
+not move, which serves their area, and are dropped. Releases 1.1 to 1.3, on
+the 219.24 um core side of their larger outline, had a pitch of 18.27 um
+and 100 clusters (1,400 cells).
+
+The cluster then takes the pair of rows nearest its centre and slides one
 site at a time, and on to the next pair, until no tap, macro or other spare
 lies under it. The places are found from the rows, the SRAMs and the notch
 of the floorplan, after the first global placement and the scan stitching,
