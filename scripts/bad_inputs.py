@@ -168,7 +168,7 @@ SCAN_DEFAULTS = {
     "scan_pin":      "SI",
     "flop_output":   "QN",
     "buffer":        re.compile(r"^(BUF|HB)"),
-    "inverter":      re.compile(r"^INV"),
+    "inverter":      re.compile(r"^(INV|CKINVDC)"),
     "buffer_input":  "A",
     "buffer_output": "Y",
 }
