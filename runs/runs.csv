@@ -98,3 +98,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 019,place,10.5,0.0,4.1,,,12639,
 019,cts,5.9,0.0,15.0,,,13072,
 019,route,13.8,0.0,17.5,0,0,13184,
+020,synth,,,,,,11199,81862
+020,place,10.5,0.0,4.1,,,12639,
+020,cts,5.9,0.0,15.0,,,13072,
+020,route,13.8,0.0,17.5,0,0,13184,
+020,final,10.0,0.0,17.5,0,0,13142,93350
+020,signoff,10.0,0.0,17.5,,0,13142,93350
