@@ -71,15 +71,15 @@ stretch above CK0 left clear of pins.
 
 The macro's supply pins are its M9 straps, which alternate between ``VSS``
 and ``VDD`` across the L. The table below gives them as read from the special
-nets of the final layout of run 006, with centre lines in um from the
-southwest corner of the bounding box.
+nets of the final layout of release 2.0 (run 020), with centre lines in um
+from the southwest corner of the bounding box.
 
-=======  =====  =========  ======  =======  =============================  =====
-Net      Layer  Direction  Width   Pitch    Centre lines (x)               Count
-=======  =====  =========  ======  =======  =============================  =====
-``VSS``  M9     vertical   1.6 um  21.6 um  3.08 + 21.6 k um, k = 0 to 10  11
-``VDD``  M9     vertical   1.6 um  21.6 um  5.68 + 21.6 k um, k = 0 to 9   10
-=======  =====  =========  ======  =======  =============================  =====
+=======  =====  =========  ======  =======  ============================  =====
+Net      Layer  Direction  Width   Pitch    Centre lines (x)              Count
+=======  =====  =========  ======  =======  ============================  =====
+``VSS``  M9     vertical   1.6 um  21.6 um  3.08 + 21.6 k um, k = 0 to 9  10
+``VDD``  M9     vertical   1.6 um  21.6 um  5.68 + 21.6 k um, k = 0 to 9  10
+=======  =====  =========  ======  =======  ============================  =====
 
 The grid places the first strap's centre 2.0 um from the core boundary, which
 is 1.08 um inside the outline, and each ``VDD`` strap 1.0 um beyond the edge
@@ -89,13 +89,15 @@ the notch, so the straps have the two lengths below.
 ==================  ===========  ===========  ===================  ===================
 Straps              ``VSS`` k    ``VDD`` k    Centre lines (x)     Extent (y)
 ==================  ===========  ===========  ===================  ===================
-West half           0 to 4       0 to 4       3.08 to 92.08 um     1.071 to 220.329 um
-Southeast quadrant  5 to 10      5 to 9       111.08 to 219.08 um  1.071 to 109.700 um
+West half           0 to 4       0 to 4       3.08 to 92.08 um     1.071 to 203.049 um
+Southeast quadrant  5 to 9       5 to 9       111.08 to 200.08 um  1.071 to 101.060 um
 ==================  ===========  ===========  ===================  ===================
 
-Inside the macro the grid goes on down through horizontal M8 straps of the
-same width and pitch, M7, M6 and M5 straps and the M1 and M2 rails, and the
-M8 straps join the M9 straps of each net.
+Release 1.3's box of 221.40 um held 11 ``VSS`` and 10 ``VDD`` straps on the
+same pitch, the west ones up to 220.329 um and the southeast ones up to
+109.700 um. Inside the macro the grid goes on down through horizontal M8
+straps of the same width and pitch, M7, M6 and M5 straps and the M1 and M2
+rails, and the M8 straps join the M9 straps of each net.
 
 3.2 Connection to the chip's grid
 ---------------------------------
@@ -103,8 +105,8 @@ M8 straps join the M9 straps of each net.
 The kit has one routing layer above M9, Pad, which runs horizontally. The
 chip's grid feeds the macro through Pad straps of both nets that cross the M9
 straps, with V9 cuts wherever the nets agree. A Pad strap between y = 1.071
-and 109.700 um crosses all 21 straps, and one above the notch's lower edge
-(y = 110.7 um) crosses only the ten straps of the west half.
+and 101.060 um crosses all 20 straps, and one above the notch's lower edge
+(y = 102.06 um) crosses only the ten straps of the west half.
 
 The sign-off computes the drop inside the macro with every strap held at the
 supply along its whole length, so the drop along a strap between two of the
@@ -113,13 +115,13 @@ over the ``VDD`` straps, that drop is
 
 .. code-block:: text
 
-   supply current             72.1 mW / 0.7 V                       = 103 mA
-   VDD strap length           5 x 219.3 um + 5 x 108.6 um           = 1,640 um
-   current per um of strap    103 mA / 1,640 um                     = 63 uA/um
+   supply current             70.3 mW / 0.7 V                       = 100 mA
+   VDD strap length           5 x 202.0 um + 5 x 100.0 um           = 1,510 um
+   current per um of strap    100 mA / 1,510 um                     = 66 uA/um
    strap resistance           8.9 mOhm/sq / 1.6 um                  = 5.6 mOhm/um
-   drop midway between feeds s apart = 63 uA/um x 5.6 mOhm/um x s^2 / 8
+   drop midway between feeds s apart = 66 uA/um x 5.6 mOhm/um x s^2 / 8
 
-which is 20 uV for s = 21.6 um, and 2.1 mV (0.30% of the supply) for a west
+which is 22 uV for s = 21.6 um, and 1.9 mV (0.27% of the supply) for a west
 strap fed only at its two ends. The chip's Pad straps of each net must
 therefore cross the L at most 21.6 um apart, the macro's own M8 pitch, from
 y = 1.071 um to the top of the west straps, so that every M9 strap is fed at
@@ -130,9 +132,10 @@ least every 21.6 um along its length.
 
 The static drop inside the macro is held to the specification's 2% per rail,
 with 3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM (estimates from
-the typical-only SRAM views). The sign-off of run 006 gives 1.45% (10.2 mV)
-at 72.1 mW. The chip's own drop to the macro's straps adds to it, so the
-chip's budget must leave room for the macro's share.
+the typical-only SRAM views). The sign-off of release 2.0 (run 020) gives
+1.25% (8.8 mV) at 70.3 mW, against 1.45% (10.2 mV) at 71.8 mW in release
+1.3. The chip's own drop to the macro's straps adds to it, so the chip's
+budget must leave room for the macro's share.
 
 4 Clocks and timing
 ===================
@@ -150,40 +153,37 @@ The chip's clock tree must treat each clock pin of the macro as one sink
 whose insertion delay is the mean given below, so that the edge reaches the
 macro's registers together with the chip's own. The table gives the arrival
 of the rising edge at the sinks in ps, counted from the macro's clock pin.
-It was measured on the layout of release 1.3 (run 014, and again in release
-run 017 with the same figures) with the
-extraction that the sign-off reads, the functional constraints and
-propagated clocks, one corner to a session. Each arrival is taken midway
-between the early and the late arrival, as the port budgets take it.
+It was measured on the layout of release 2.0 (run 020) with the extraction
+that the sign-off reads, the functional constraints and propagated clocks,
+one corner to a session. Each arrival is taken midway between the early and
+the late arrival, as the port budgets take it.
 
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 Clock        Sinks                     Count   SS min   SS mean  SS max   FF min   FF mean  FF max
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
-``clk``      flip-flops, ungated       5,297   372.6    384.8    394.6    202.2    209.0    213.9
-``clk``      flip-flops behind a gate  7,396   375.6    386.6    398.4    201.7    209.3    216.4
-``clk``      SRAM clock pins           6       397.4    403.0    409.0    211.6    217.4    220.2
-``clk``      all sinks                 12,699  372.6    385.8    409.0    201.7    209.2    220.2
-``reg_clk``  flip-flops, ungated       83      83.9     85.1     86.0     44.1     44.9     45.6
+``clk``      flip-flops, ungated       5,091   366.8    375.3    382.9    196.2    204.0    210.0
+``clk``      flip-flops behind a gate  6,084   371.8    379.5    389.2    199.9    205.2    212.0
+``clk``      SRAM clock pins           6       390.9    394.1    398.1    210.4    213.9    216.5
+``clk``      all sinks                 11,181  366.8    377.6    398.1    196.2    204.7    216.5
+``reg_clk``  flip-flops, ungated       83      82.0     82.5     83.0     42.9     43.5     43.9
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 
-The tree was built anew for release 1.2, whose placement holds the spare
-cells. Release 1.3 adds its two flag flip-flops as ungated sinks on two
-existing leaves, which moved the FF mean of the ungated flip-flops by 0.1 ps
-and no other figure of the table. Release 1.1's means were 379.2 ps at SS and 206.7 ps at FF for
-``clk``, so the chip's tree must take the new figures.
+The tree was built anew for release 2.0's outline and netlist. Release 1.3's
+means for ``clk`` were 385.8 ps at SS and 209.2 ps at FF over 12,699 sinks,
+so the chip's tree must take the new figures.
 
 The sinks are the clock pins of every flip-flop, on ungated branches and
-behind the 42 clock gates, and of the six SRAMs. The clock gates pass the
-clock on and are part of the tree, so they are not sinks. The 200 spare
-flip-flops that no change uses have their clock input tied and are not
-sinks (Section 7); release 1.3 leaves 198 of them. No
+behind the 41 clock gates, and of the six SRAMs. The clock gates pass the
+clock on and are part of the tree, so they are not sinks. The 188 spare
+flip-flops have their clock input tied and are not sinks (Section 7). No
 ``reg_clk`` branch is gated. The spread from minimum to maximum is the
-macro's own skew, 36.4 ps for ``clk`` at SS. The port budgets count from
+macro's own skew, 31.3 ps for ``clk`` at SS. The port budgets count from
 the mean over the flip-flops alone, which differs from the mean over all
 sinks by less than 0.1 ps. The shift mode has the same tree and the same
 arrivals. The flow's clock report gives the late arrival, with the 5% late
-derate, and so reads higher (413.0 ps mean for ``clk`` at SS). ``make
-insertion-report`` repeats the measurement and writes one table a corner beside the final layout.
+derate, and so reads higher (404.5 ps mean for ``clk`` at SS). ``make
+insertion-report`` repeats the measurement and writes one table a corner
+beside the final layout.
 
 4.3 Port budgets
 ----------------
@@ -236,16 +236,18 @@ to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``. In shift mode both
 clocks run at 100 MHz from the tester and ``scan_en`` is 1. The chains
 invert, because the kit's scan flip-flop has only an inverted output. The
 table below gives the chain lengths in flip-flops. Release 1.3 stitched its
-two new flip-flops into chain 4 (Section 7.3).
+two new flip-flops into chain 4 (Section 7.3), and release 2.0, with 1,518
+fewer flip-flops, stitches its chains anew.
 
-=======  ===========  ===========  =========
-Chain    Release 1.2  Release 1.3  Clock
-=======  ===========  ===========  =========
-0 to 3   1,813 each   1,813 each   ``clk``
-4        1,813        1,815        ``clk``
-5, 6     1,813 each   1,813 each   ``clk``
-7        83           83           ``reg_clk``
-=======  ===========  ===========  =========
+=======  ===========  ===========  ===========  ===========
+Chain    Release 1.2  Release 1.3  Release 2.0  Clock
+=======  ===========  ===========  ===========  ===========
+0 to 3   1,813 each   1,813 each   1,597 each   ``clk``
+4        1,813        1,815        1,597        ``clk``
+5        1,813        1,813        1,597        ``clk``
+6        1,813        1,813        1,593        ``clk``
+7        83           83           83           ``reg_clk``
+=======  ===========  ===========  ===========  ===========
 
 5.2 Scan enable
 ---------------
@@ -280,35 +282,34 @@ less the flip-flop's setup time.
 6 Hand-off views
 ================
 
-The hand-off views of release 1.3 (run 017) are written by ``make views`` into
-``build/views/``, from the patched layout of the patch stage
-(``build/flow/patch/``), which the make variable ``LAYOUT_STAGE`` names
-(``patch`` by default; ``final`` writes the views of release 1.2's base from
-``build/flow/final/``). The table below lists each file with its source. The
-patched database is ``pimc.odb`` of that stage, and ``pimc_views.sha256``
-holds a checksum of every view.
+The hand-off views of release 2.0 are written by ``make views`` into
+``build/views/``, from the final layout (``build/flow/final/``), which the
+make variable ``LAYOUT_STAGE`` names (``final`` by default, ``patch`` where
+``eco/`` holds a metal-only change). The table below lists each file with
+its source. The final database is ``pimc.odb`` of that stage, and
+``pimc_views.sha256`` holds a checksum of every view.
 
 =============================  ==============================================  ==========================================
 File                           Contents                                        Made from
 =============================  ==============================================  ==========================================
-``pimc.gds``                   merged layout, notch empty                      patch stage's merged GDS
-``pimc.lef``                   abstract                                        patched database
-``pimc_ss.lib``                timing model at SS (0.63 V, 100 C)              patched database, ``pimc.spef``, SS Liberty
-``pimc_tt.lib``                timing model at TT (0.70 V, 25 C)               patched database, ``pimc.spef``, TT Liberty
-``pimc_ff.lib``                timing model at FF (0.77 V, 0 C)                patched database, ``pimc.spef``, FF Liberty
-``pimc.v``                     patched netlist with scan, every instance,      patched database
+``pimc.gds``                   merged layout, notch empty                      final stage's merged GDS
+``pimc.lef``                   abstract                                        final database
+``pimc_ss.lib``                timing model at SS (0.63 V, 100 C)              final database, ``pimc.spef``, SS Liberty
+``pimc_tt.lib``                timing model at TT (0.70 V, 25 C)               final database, ``pimc.spef``, TT Liberty
+``pimc_ff.lib``                timing model at FF (0.77 V, 0 C)                final database, ``pimc.spef``, FF Liberty
+``pimc.v``                     final netlist with scan, every instance,        final database
                                supply connections included
-``pimc_sim.v``                 netlist for simulation and timing, without      patched database
+``pimc_sim.v``                 netlist for simulation and timing, without      final database
                                the fill and tap cells
-``pimc.spef``                  parasitics of the routed layout, one            open extractor on the patched layout
+``pimc.spef``                  parasitics of the routed layout, one            open extractor on the final layout
                                extraction with the kit's rules; serves SS,
                                TT and FF
 ``pimc_func.sdc``              standalone constraints of the functional mode   ``constraints/pimc.sdc``, resolved on the
-                                                                               patched database at SS, TT and FF
+                                                                               final database at SS, TT and FF
 ``pimc_shift.sdc``             standalone constraints of the shift mode        ``constraints/pimc_shift.sdc``, resolved
-                                                                               on the patched database at SS, TT and FF
-``pimc_vt_mix.rpt``            threshold-voltage mix and leakage of the        patch stage, by ``make vt-report``
-                               patched layout
+                                                                               on the final database at SS, TT and FF
+``pimc_vt_mix.rpt``            threshold-voltage mix and leakage of the        final stage, by ``make vt-report``
+                               final layout
 =============================  ==============================================  ==========================================
 
 Every file is made by ``make views``, which then runs ``make check-abstract``.
@@ -388,30 +389,29 @@ read the same DEF. ``make views`` leaves that folder alone. A missing
 view, session table or SS or FF sign-off figure fails. Where the sign-off
 report has no TT slack, the TT rows are printed without it and the report
 says that they are not compared. The table below gives the figures of the
-release 1.3 layout, timed in release run 017 against that run's sign-off
-report of the change.
+release 2.0 layout, timed in closure run 020 against that run's sign-off
+report.
 
 =====  ======  ======  ==========  =============
 Mode   Corner  Check   Views (ps)  Sign-off (ps)
 =====  ======  ======  ==========  =============
-func   SS      setup   10.0        10.3
-func   SS      hold    50.4        47.1
-func   TT      setup   135.4       134.3
-func   TT      hold    30.4        31.4
-func   FF      hold    18.0        18.0
-shift  SS      setup   7,481.8     7,478.2
-shift  TT      setup   7,643.6     7,642.7
-shift  FF      hold    18.0        18.0
+func   SS      setup   10.0        10.0
+func   SS      hold    49.3        49.7
+func   TT      setup   133.3       135.2
+func   TT      hold    28.8        29.2
+func   FF      setup   197.7       199.7
+func   FF      hold    17.5        17.5
+shift  SS      setup   7,537.3     7,537.9
+shift  TT      setup   7,679.0     7,679.1
+shift  FF      hold    17.5        17.5
 =====  ======  ======  ==========  =============
 
-Both read the same extraction. The rows that differ by more than 1 ps are
-port paths, whose budgets count from a reference register at the mean clock
-arrival. The standalone SDC names one such register for all three corners
-(Section 6.3), and the sign-off chooses one for each corner alone. On
-release 1.2's layout the two choices lay 3.4 ps apart in late arrival at SS,
-and the SS rows of release 1.3 differ from the sign-off by the same amounts
-as release 1.2's; the choices were not measured again on the patched
-layout. On release 1.1 they agreed, and every row was within 0.4 ps.
+Both read the same extraction, and every row is within 2.0 ps. The rows
+that differ by more than 1 ps are TT and FF setup paths into the spectrum's
+accumulators, whose budgets count from a reference register at the mean
+clock arrival. The standalone SDC names one such register for all three
+corners (Section 6.3), and the sign-off chooses one for each corner alone.
+Release 1.3's rows (release run 017) were within 3.6 ps.
 
 7 Spare cells
 =============
@@ -419,8 +419,9 @@ layout. On release 1.1 they agreed, and every row was within 0.4 ps.
 7.1 Placement
 -------------
 
-The layout carries 100 clusters of spare cells for metal-only changes, on a
-grid of 18.27 um over the rows of the L (specification, Section 13.4).
+The layout of release 2.0 carries 94 clusters of spare cells for metal-only
+changes, on a grid of 16.83 um over the rows of the L (specification,
+Section 13.4); releases 1.1 to 1.3 carried 100 on a grid of 18.27 um.
 Every logic cell lies within 15 um of a whole cluster. Each cluster holds
 the cells below in two abutting rows, all RVT.
 
@@ -444,10 +445,10 @@ row (``spare_cNNN_tielo_0`` or ``_1``), and every output is open. The spare
 flip-flops are on no scan chain and off the clock tree, so the chains of
 Section 5.1 and the insertion delays of Section 4.2 are those of the
 design. This holds for every spare that no change has used; Section 7.3
-lists those that release 1.3 uses. The placement step writes the plan (``build/flow/place/spares.tsv``:
+lists those that release 1.3 used on its base. The placement step writes the plan (``build/flow/place/spares.tsv``:
 cluster, instance, cell, place and orientation), and the floorplan check of
 the final layout holds every spare to it. The spares appear in the views as
-ordinary instances. They add 200 sequential cells to the netlist that no
+ordinary instances. They add 188 sequential cells to the netlist that no
 timing arc reaches, since their clocks are constant.
 
 7.2 Metal-only changes
@@ -506,8 +507,14 @@ refuses any spare that an earlier table used.
 7.3 Spares used and left
 ------------------------
 
+Release 2.0 folded release 1.3's change into the RTL and placed its spares
+anew, so none of its 1,316 spare cells (188 flip-flops, 940 gates and
+buffers, 188 tie cells) is used. The rest of this section records release
+1.3's change on the base of release 1.2.
+
 Release 1.3 made the residual saturation flag (specification, Section 8.5)
-from 20 spares of six clusters, by the patch table ``eco/patch.tsv``. The
+from 20 spares of six clusters, by the patch table ``eco/patch.tsv`` of
+commit 2a7a648. The
 table below counts them by cell.
 
 ==============  ====  ======
@@ -529,4 +536,4 @@ The two flip-flops, ``spare_c072_flop_0`` (RX0) and ``spare_c073_flop_0``
 and stand in chain 4 in front of ``trip_count[4]`` of RX0's monitor and
 ``last_complete[1]`` of RX1's monitor. The gates stand in clusters c023,
 c036, c072, c073, c078 and c083, each near the nets that it reads. A later
-change must not use these 20 cells, and the patch stage refuses them.
+change on release 1.3's layers must not use these 20 cells.
