@@ -275,7 +275,7 @@ Next active edge of either clock, at the earliest      1808.4 ps
 A shift period of 10 ns leaves more than 8 ns beyond the bound. One ``clk``
 period, the bound of the crossings, would count the input delay and the
 tree's mean latency against 904.2 ps and leave less than 100 ps for the
-buffer tree that reaches some 12,800 enable pins. At SS the latest enable
+buffer tree that reaches some 11,300 enable pins (12,800 in release 1.3). At SS the latest enable
 pin of run 006 settles 1505.6 ps after the edge, 248.5 ps inside the bound
 less the flip-flop's setup time.
 

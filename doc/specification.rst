@@ -575,7 +575,10 @@ CK0, CK1  ``fakeram_256x64``   words 0 to 23: live bank, candidate ``c`` in word
 ----------
 
 The macro drives unknown read data after a cycle in which its chip enable was
-low, so each wrapper captures read data only in the cycle after a read. No
+low, so read data is captured only in the cycle after a read: by the wrapper
+for the SP and CK macros, and by the delay line for the DL macros, whose
+wrappers pass the word through and whose reader takes only the half that was
+read. No
 unit reads and writes one address in the same cycle, and no result depends on
 read-during-write behaviour, following the discussion of read and write
 enables and transparency in *Memory port enables and transparency* (chat
