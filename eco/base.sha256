@@ -1,1 +1,1 @@
-1af6549ab85ab16c211ed1f7f3c4a17e9ae97c0f598ea963e2eebf9526cfb317  build/flow/final/pimc.def
+e5952b2c0a5326ba35d9ccb87bd126a8bb3a3317e98b1fccd8b451f421f7a63b  build/flow/final/pimc.def
