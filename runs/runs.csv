@@ -104,3 +104,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020,route,13.8,0.0,17.5,0,0,13184,
 020,final,10.0,0.0,17.5,0,0,13142,93350
 020,signoff,10.0,0.0,17.5,,0,13142,93350
+021,final,10.0,0.0,17.5,0,0,13142,93350
+021,signoff,10.0,0.0,17.5,,0,13142,93350
