@@ -295,7 +295,7 @@ table below gives each finding with its fix and what covers it.
        ``signoff/pimc.toml``, the checks and views read it by default, the
        patch stage runs only where ``eco/`` holds a patch table, and 2.0's
        final DEF digest goes into ``eco/base.sha256`` after the release run.
-     - Closure run 020 from a fresh clone; ``patch-fails`` in CI;
+     - Closure run 020 and release run 021 from fresh clones; ``patch-fails`` in CI;
        ``base-digest-fails`` in ``make signoff``
    * - A3
      - A trial at the target side that places at -30 ps with no overflow
@@ -320,7 +320,7 @@ table below gives each finding with its fix and what covers it.
        1.3 are rebuilt beside a lock of their own commit's limits file. A miss
        after three attempts is released from the best routed database with
        that item open, and the README says that 2.0 is not signed off.
-     - The lock and goals checks of the closure and release runs
+     - The lock and goals checks of closure run 020 and release run 021
    * - A5
      - Removing a register between receive accept and the residual keeps the
        latency within 21 but fails the locked bench, which expects exactly 16

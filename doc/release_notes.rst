@@ -6,7 +6,125 @@
 PIMC Uplink PIM Canceller: Releases
 ======================================
 
-1 Release 1.3
+1 Release 2.0
+=============
+
+Release 2.0 keeps the function of release 1.3, bit-exact and with the same
+behaviour at every port and register, in an L of 85% of release 1.3's area
+(a box of 204.12 um, 41,665 um2, against 221.40 um and 49,018 um2). The
+abstract changes, so 2.0 is not a drop-in for 1.x; the pin sides and the pin
+order stay. It holds the RTL, bench, constraints and flow of commit
+437d019. Its final DEF has the digest of ``eco/base.sha256``
+(e5952b2c0a5326ba35d9ccb87bd126a8bb3a3317e98b1fccd8b451f421f7a63b), the same
+as in closure run 020.
+
+What changed
+------------
+
+* Release 1.3's metal change is folded into the RTL (commit c6adb65): the
+  RTL, model and bench patches are applied to the tree, and the patches,
+  patch table and register moves have left ``eco/`` (they stay in commit
+  2a7a648). The testbench of release 1.3, its case programs and expected
+  results are locked, and the limits hold the outline goal (``die_area_um2``
+  at most 41,665). ``make signoff`` is one pass on the final layout; the
+  patch stage and the checks that learned used spares run only where
+  ``eco/`` holds a patch table.
+* The RTL holds 10.2% less cell area at synthesis (11,199 against 12,465
+  um2, 81,862 against 90,659 cells, 11,258 against 12,776 flip-flops), with
+  K = 6, every SRAM, every register and field of the map, every format and
+  the one-cycle coefficient loop kept (run 018 gives where the area was,
+  run 019 the changes). The lanes select half-width bases that one shared
+  bank offers by phase, so their 36-bit estimate basis register and one of
+  the two identical banks go. The basis generator forms its squares on its
+  shared multipliers, the delay line captures its SRAM word once, the sum
+  uses one accumulator for both parts, the NLMS control forms its step
+  shifts over three phases, and the selector, spectrum and monitor hold
+  fewer or narrower registers. Latency (16 cycles), freeze (2) and
+  throughput (9) are unchanged, as the locked bench checks to the cycle.
+* The outline was fixed at RTL freeze from a trial placement of the frozen
+  RTL at the largest side that the goal allows (+10.5 ps of setup after
+  placement, no global-route overflow; release 1.3's RTL placed at -2.6 ps
+  there). The floorplan, regions, pin sides and order are release 1.3's on
+  the smaller box; the spare grid (94 clusters on a 16.83 um grid) and the
+  power grid (the same straps on M8 and M9) are laid out again for it.
+* The bench gains its twelfth run, ``extremes``, which takes every lane of
+  both branches through both coefficient bounds. The floorplan check and
+  the scan chain tracer follow chains through clock inverters, which repair
+  put on one chain.
+
+What was run
+------------
+
+The release run (run 021, record ``runs/021_release_2_0.rst``) cloned
+commit 437d019 into a clean folder beside the locked files and ran, in one
+go:
+
+.. code-block:: text
+
+   THREADS=8 make signoff SIGNOFF_CORES=4 SIGNOFF_ARGS=--release
+   THREADS=8 make views
+
+The first command built the design to GDS and signed it off under the
+release bars (SIGNOFF PASS, 29 checks passed, nothing open), with the record
+check finding every figure of ``runs/signoff.csv`` (closure run 020) within
+its bound and the goals check holding the die at 41,665 um2. Every own check
+of ``make signoff`` passed, and the base digest check failed on a moved DEF,
+as it must. The second command wrote every hand-off view from the final
+layout. The two commands took 69 minutes.
+
+=====================================  =====================  =====================
+Figure                                 Release 1.3 (run 017)  Release 2.0 (run 021)
+=====================================  =====================  =====================
+Die area                               49,018 um2             41,665 um2
+Setup at SS, functional mode           +10.3 ps               +10.0 ps
+Setup at SS, shift mode                +7,478.2 ps            +7,537.9 ps
+Hold at FF, at SS                      +18.0 ps, +47.1 ps     +17.5 ps, +49.7 ps
+Clock slew at SS and TT, skew at SS    54.5, 22.7, 38.2 ps    56.0, 22.1, 32.6 ps
+Static IR drop                         1.45% (10.2 mV)        1.25% (8.8 mV)
+Power (workload, TT)                   71.82 mW               70.26 mW
+Standard-cell leakage at SS            307.3 uW               240.2 uW
+Vt mix by cell count                   SLVT 1.0%, RVT 85.2%   SLVT 0.4%, RVT 86.3%
+Synthesized, placed cells              90,659, 103,074        81,862, 93,350
+Cell area, utilization of the L        14,617 um2, 56.1%      13,142 um2, 61.3%
+Spare cells                            1,400 (20 used)        1,316 (none used)
+Scan chains                            6 x 1,813, 1,815, 83   6 x 1,597, 1,593, 83
+Wire length                            720,665 um             629,691 um
+Throughput, latency, freeze            9, 16 and 2 cycles     9, 16 and 2 cycles
+Bench runs                             11                     12
+Mutants (all modules, control logic)   29 of 30, 20 of 20     28 of 30, 20 of 20
+=====================================  =====================  =====================
+
+What was not run
+----------------
+
+* The DRC deck ran on the sign-off's draw of 89 of the 441 windows, and one
+  further draw (seed 2) on the same final DEF; together they cover 143
+  windows, and 145 undrawn windows hold logic cells. Release 1.3's other
+  seeds (3 to 23 and 31) were not run on this layout.
+* No smaller outline was placed; the trial at the chosen side held +10.5
+  ps after placement, 0.5 ps above the bar.
+* As in 1.3: no silicon or chip-level timing, no LVS against
+  transistor-level cell netlists, no antenna check, no dynamic IR drop or
+  electromigration analysis and no ATPG.
+
+Known limits
+------------
+
+* The lane and bank, basis generator, sum and NLMS changes move unit ports
+  or internal cycles, so no unit proof covers them; a whole-design proof
+  against release 1.3 ended undecided. The locked bench, coverage and
+  mutants cover them. The selector, spectrum and monitor changes are proved
+  equal to release 1.3 from reset (test plan, Section 5).
+* Of the default mutant draw, the coefficient add's saturation compare is an
+  equivalent mutant, and ``read_pending`` of a checkpoint SRAM wrapper held
+  at 1 is not equivalent with the monitor's inputs free; whether the
+  design's own inputs reach that difference was not settled (test plan,
+  Section 4).
+* Power and IR drop remain estimates on the SRAMs' typical-only views.
+* The size is still about twice the requirements' estimate of 50,000 placed
+  cells.
+
+2 Release 1.3
 =============
 
 Release 1.3 adds a sticky residual-saturation flag to each branch's status
@@ -155,7 +273,7 @@ Known limits
   before it changed any file, and the work was briefed again with those
   paragraphs and rules in full.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 adds spare cells for metal-only changes. It holds the RTL,
@@ -258,7 +376,7 @@ Known limits
   place of the requirements' Style and Tools paragraphs and the registry
   rules, instead of their full text.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 cuts the hot leakage of the macro. It holds the RTL, bench,
@@ -342,7 +460,7 @@ Known limits
 * The recovery is greedy and moves back more cells than it must; 5,859 LVT
   cells with over 50 ps of slack stay LVT (run 008, Section 4).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the ``pimc`` hard macro. It holds the

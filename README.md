@@ -18,13 +18,15 @@ corner. It carries 94 clusters of spare cells for metal-only changes.
 
 ## Targets and measured results
 
-Every figure below comes from closure run 020 (record
-`runs/020_closure.rst`), made by `make signoff SIGNOFF_ARGS=--record` from
-a clean checkout of commit f5eefbc, whose recorded figures commit 437d019
-holds. Bench figures come from the sign-off's bench check in the same run.
-The release 1.3 column is run 017's (`runs/017_release_1_3.rst`).
+Every figure below comes from run 021, the release run of version 2.0
+(record `runs/021_release_2_0.rst`), made by `make signoff
+SIGNOFF_ARGS=--release` and `make views` from a clean checkout of commit
+437d019. Closure run 020 (`runs/020_closure.rst`) gave the same figures and
+the same final DEF. Bench figures come from the sign-off's bench check in
+the same run. The release 1.3 column is run 017's
+(`runs/017_release_1_3.rst`).
 
-| Target | Required | Release 2.0 (run 020) | Release 1.3 (run 017) |
+| Target | Required | Release 2.0 (run 021) | Release 1.3 (run 017) |
 |---|---|---|---|
 | Core clock, setup at SS | 904.224 ps, WNS >= 0 in every mode | +10.0 ps (func), +7,537.9 ps (shift) | +10.3 ps, +7,478.2 ps |
 | Hold at SS and FF | >= 0 in every mode | +17.5 ps (FF), +49.7 ps (SS) | +18.0 ps, +47.1 ps |
@@ -49,7 +51,7 @@ The release 1.3 column is run 017's (`runs/017_release_1_3.rst`).
 | Reset | no control output unknown after reset | four-state check passes on RTL and final netlist | passes |
 | Spare cells | within 15 um of any logic cell, at most 2% of the cell area | 94 clusters, 1,316 cells, 167.2 um2 (1.3%); farthest logic cell 12.61 um | 100, 1,400, 12.78 um |
 | Bench coverage and mutants | sign-off bars | 100% lines, 99.8% branches; mutants 28 of 30, 20 of 20 in control logic (12 runs) | 29 of 30, 20 of 20 (11 runs) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, every own check passing | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 passed (record check included), every own check passing | SIGNOFF PASS |
 
 The leakage is read as the Vt-mix report reads it (`make vt-report`),
 without an activity file. Power and IR drop rest on the SRAMs' typical-only
@@ -57,16 +59,18 @@ views and on the requirements' SRAM power estimates, so both are estimates.
 
 ## Status
 
-**Release 1.3**, commit 2a7a648, is the released version (release notes:
-`doc/release_notes.rst`; run 017). **Release 2.0**, the function of release
-1.3 bit-exact in an outline of 85% of its area, is closed by run 020
-(SIGNOFF PASS at a die of 41,665 um2); its release run (run 021, from a
-fresh clone of commit 437d019) is in progress.
+**Release 2.0**, commit 437d019, is the released version (release notes:
+`doc/release_notes.rst`; run 021, record `runs/021_release_2_0.rst`). It
+keeps release 1.3's function, bit-exact at every port and register, in an
+L of 85% of release 1.3's area (41,665 um2), with every figure that release
+1.3 met held. Its abstract changes, so it is not a drop-in for 1.x; the pin
+sides and order stay. Its final DEF's digest is in `eco/base.sha256`.
 
 Release 2.0 folded release 1.3's metal change into the RTL (commit c6adb65),
 locked the testbench, recovered 10.2% of the cell area in the RTL (run 018
 gives the breakdown, run 019 the changes and the trials that fixed the
-outline) and closed at the smaller outline. The patch stage and the checks
+outline), closed at the smaller outline in run 020 and was released by run
+021 from a fresh clone. The patch stage and the checks
 that learned used spares stay for a metal change on 2.0's base, and run only
 when `eco/` holds a patch table.
 
@@ -75,7 +79,8 @@ linking `build/` to an empty folder, and running `THREADS=8 make signoff
 SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. The lock of
 releases 1.0 to 1.3 held only their limits file, so a 1.x release is
 rebuilt beside a lock folder (`../shared/lock`) that holds only its own
-commit's `signoff/pimc.limits.toml`. Release 1.3 is commit 2a7a648 (run
+commit's `signoff/pimc.limits.toml`. Release 2.0 is commit 437d019 (run
+021), release 1.3 commit 2a7a648 (run
 017; its views are those of the patched layout, and `make views
 LAYOUT_STAGE=final` writes those of the base), release 1.2 commit 91e8113
 (run 013), release 1.1 commit 9c6457b (run 010), release 1.0 commit e5d4ef3
@@ -84,8 +89,10 @@ LAYOUT_STAGE=final` writes those of the base), release 1.2 commit 91e8113
 Open and known limits:
 
 - No row is pending in `signoff/pending`.
-- The sign-off's DRC deck runs on a draw of the die's windows (89 of 441 in
-  run 020); further draws on release 2.0's layout are in progress.
+- The sign-off's DRC deck runs on a draw of the die's windows: the release
+  draw and seed 2 cover 143 of release 2.0's 441 windows, and 145 undrawn
+  windows hold logic cells; release 1.3's seeds 3 to 23 and 31 were not run
+  on this layout (`runs/021_release_2_0.rst`, Section 5).
 - The size is about twice the requirements' estimate of 50,000 placed
   cells, at K = 6, the smallest value that the architecture accepts
   (`runs/001_sizing.rst`), also after release 2.0's recovery.
