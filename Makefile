@@ -25,7 +25,7 @@ include tools/checks.mk
 .PHONY: all synth area-report floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails signoff clean FORCE
+        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -383,6 +383,21 @@ views: $(LAYOUT_DB)
 	$(MAKE) --no-print-directory check-abstract
 
 # ---------------------------------------------------------------------------
+# Proofs of the monitor's SRAM read word
+# ---------------------------------------------------------------------------
+# The monitor uses the word of its coefficient SRAM only in the cycle after
+# the wrapper captured it (a property, by k-induction), and the wrapper with
+# its read flag held at 1 equals the wrapper as written at every output of
+# the slot engine and monitor and at the macro's pins (a miter, by ABC's
+# dprove). Each proof has a bad input that must fail; see the test plan,
+# Section 4.
+FORMAL_DIR  := build/formal
+FORMAL_JOBS ?= 4
+
+formal:
+	$(PYTHON) scripts/formal_read_hold.py --folder $(FORMAL_DIR) --jobs $(FORMAL_JOBS)
+
+# ---------------------------------------------------------------------------
 # Timing from the views alone
 # ---------------------------------------------------------------------------
 # Each session reads the simulation netlist, the SPEF and the standalone SDC
@@ -726,7 +741,7 @@ vt-mix-fails:
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
-CI_STEPS := bench place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
+CI_STEPS := bench formal place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
             check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
             equivalence-summary-fails patch-fails
 
@@ -742,6 +757,7 @@ ci:
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+ci-formal: formal
 ci-place: place
 ci-equivalence: equivalence
 ci-early: early
