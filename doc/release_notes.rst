@@ -117,9 +117,10 @@ Known limits
   equal to release 1.3 from reset (test plan, Section 5).
 * Of the default mutant draw, the coefficient add's saturation compare is an
   equivalent mutant, and ``read_pending`` of a checkpoint SRAM wrapper held
-  at 1 is not equivalent with the monitor's inputs free; whether the
-  design's own inputs reach that difference was not settled (test plan,
-  Section 4).
+  at 1 is not equivalent with the monitor's inputs free. After the release,
+  on the same RTL, ``make formal`` proved that mutant equivalent in the
+  context of the slot engine and monitor (test plan, Section 4); the
+  sign-off's own count stays 28 of 30.
 * Power and IR drop remain estimates on the SRAMs' typical-only views.
 * The size is still about twice the requirements' estimate of 50,000 placed
   cells.

@@ -432,14 +432,42 @@ testbench gives 28 of 30 and 20 of 20 with survivors 11 and 18
 (``pimc_sram_256x64.sv:35``, ``read_pending`` of the RX0 checkpoint SRAM
 stuck at 1), as it did before the run was added.
 
-Survivor 18 was checked at the monitor's ports (``make unit-equivalence
-UNIT=pimc_monitor BASE=HEAD`` with a copy of the wrapper whose
-``read_pending`` is held at 1). With the monitor's inputs free, the
+Survivor 18 was first checked at the monitor's ports (``make
+unit-equivalence UNIT=pimc_monitor BASE=HEAD`` with a copy of the wrapper
+whose ``read_pending`` is held at 1). With the monitor's inputs free, the
 equivalence checker found a difference on ``lane_stage_data``, so the
-mutant is not equivalent in every context. The monitor takes the checkpoint
-word in the cycle after each read, and no run reaches a later use of it.
-Whether the design's own inputs can reach one was not settled, so the
-mutant stays a known weakness.
+mutant is not equivalent in every context.
+
+It is now settled as equivalent in the design's context by ``make formal``
+(``scripts/formal_read_hold.py``, proof unit ``formal/monitor_read_hold.sv``).
+The unit is the slot engine and one monitor wired as in the top level, with
+the block's clear done formed as there and every other input of the two
+free, the macro's read data included. The lanes take ``lane_stage_data``
+only under ``lane_stage_we`` (``pimc_lane``, the staging load), so the unit
+passes that word on only while a lane takes it. Two proofs run, each with a
+bad input that must fail:
+
+- Property (SymbiYosys, k-induction at depth 24, from any state after a
+  reset cycle): every cycle in which the monitor uses the checkpoint word
+  (restore copy, checkpoint copy, staging load, host read result) follows a
+  read two cycles earlier outside reset, which is when the wrapper captured
+  it. With invariants of the slot engine (phase 0 to 8 while busy, idle code
+  otherwise, ring pointers within the ring) and of the clear (no slot before
+  this monitor's clear has ended), all proved with it. Bad input: a monitor
+  that takes a host read's word a cycle early fails at step 50.
+- Miter (Yosys to AIGER, ABC's ``dprove``, from a start of zeros with the
+  reset in the first cycle, as the sign-off's own mutant proofs start from
+  zeros): the unit as written against the unit with ``read_pending`` held at
+  1, every output of the unit and the macro's four input pins compared, one
+  macro answer for both. ABC reports the networks equivalent. Bad inputs:
+  ``read_pending`` held at 0 (every read lost) and the macro's write enable
+  held at 0 (seen only at the macro's pins) both end not equivalent.
+
+The property's use conditions restate the monitor's own conditions, taken
+wider where that is simpler; the miter needs no such statement. The proofs
+cover one monitor; both branches' monitors are the same module. The default
+draw of the sign-off still counts mutant 18 as a survivor, since its own
+analysis does not finish on this design.
 
 5 Release 2.0 changes and their cover
 =====================================

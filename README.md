@@ -101,10 +101,13 @@ Open and known limits:
   locked testbench, coverage and mutants do. The selector, spectrum and
   monitor changes are proved equal to release 1.3 in reset mode (test plan,
   Section 5).
-- Two mutants of the default draw survive: one proved equivalent (the
-  coefficient add's saturation compare), and one (`read_pending` of a
-  checkpoint SRAM wrapper held at 1) whose reachability from the design's
-  own inputs is not settled (test plan, Section 4).
+- Two mutants of the default draw survive the sign-off's count: one proved
+  equivalent (the coefficient add's saturation compare), and one
+  (`read_pending` of a checkpoint SRAM wrapper held at 1) proved equivalent
+  in the context of the slot engine and monitor by `make formal` (a property
+  by k-induction and a miter by ABC's dprove, test plan, Section 4). The
+  sign-off's own analysis of it does not finish, so its count stays 28 of
+  30.
 
 ## Hand-off views
 
@@ -143,6 +146,7 @@ class and bins the cells by slack.
 | `tb/` | the top-level testbench, the four-state reset check and the scan shift check |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | the Tcl flow by stage and the project's own checks |
+| `formal/` | the proof unit of `make formal` |
 | `tools/` | everything tied to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `eco/` | the digest of the base DEF, and the patch tables of a metal-only change when one is made (release 1.3's stay in commit 2a7a648) |
 | `signoff/` | sign-off configurations of the design and of a metal-only change, and the locked limits |
@@ -152,7 +156,7 @@ class and bins the cells by slack.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
+| `make ci` | the test command: lock, bench, coverage and mutants, the proofs of `make formal`, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
 | `make signoff` | rebuilds the design from a clean checkout to GDS and signs off its final layout with the project's own checks, the whole sign-off, the views, the timing from the views and the insertion report; shows the base digest check failing on a moved DEF; where `eco/` holds a patch table, signs off the change as a second pass |
 | `make patch` | a metal-only change's layout in `build/flow/patch/` (only with a patch table in `eco/`): base digest check, spare rewiring, routing of the touched nets, timing, GDS and the list of masks changed |
 | `make eco-src`, `make eco-synth` | the copy of RTL, model and bench under `build/eco/src` with the patches of `eco/` applied, and its synthesis |
@@ -165,6 +169,7 @@ class and bins the cells by slack.
 | `make spare-picture`, `make patch-picture` | the placed layout with the spare clusters marked, and the patched layout with the used spares and touched nets |
 | `make drc-seeds`, `make drc-windows` | the sign-off's drc check over further draws of windows, and the union of the windows drawn |
 | `make area-report` | the synthesized area of every unit, split into flip-flops, adders, multipliers, multiplexers and the rest |
+| `make formal` | the proofs on the monitor's SRAM read word (property and mutant miter) and their bad inputs, in `build/formal/` |
 | `make unit-equivalence UNIT=name [BASE=commit]` | proves one unit's RTL equal to its version at a base commit (release 1.3's fold, c6adb65, by default) |
 | `python3 model/gen_cases.py` | regenerates the bench programs and expected results; those of the locked bench must come out unchanged |
 
@@ -179,6 +184,8 @@ repeats exactly. CI runs `.ci/run`, which calls the test command:
   every check of the block. Only its SIGNOFF PASS signs the block off.
 - The synthesis, place-and-route, simulation and equivalence tools that
   `tools/README.rst` names, with their versions and the step each runs.
+- Yosys (0.69, with its built-in read_slang), SymbiYosys (0.68) with Yices 2.7 and
+  Yosys's ABC for `make formal`.
 - OpenROAD, KLayout, Verilator and Python 3.11 for pictures, the GDS merge,
   the extraction that the recovery and final stages time on, the bench and
   the project's own checks.
