@@ -99,8 +99,9 @@ What was not run
 
 * The DRC deck ran on the sign-off's draw of 89 of the 441 windows, and one
   further draw (seed 2) on the same final DEF; together they cover 143
-  windows, and 145 undrawn windows hold logic cells. Release 1.3's other
-  seeds (3 to 23 and 31) were not run on this layout.
+  windows. After the release, release 1.3's other seeds (3 to 23 and 31)
+  ran on run 021's layout and passed: the 24 draws cover 285 windows, and
+  16 undrawn windows hold logic cells (run 021's record, Section 6).
 * No smaller outline was placed; the trial at the chosen side held +10.5
   ps after placement, 0.5 ps above the bar.
 * As in 1.3: no silicon or chip-level timing, no LVS against

@@ -141,6 +141,44 @@ The DRC deck ran on the sign-off's own draw of 89 windows. One further
 draw, seed 2, ran on closure run 020's layout, whose final DEF has the same
 digest, and passed: the two draws together cover 143 of the 441 windows, and
 145 undrawn windows hold logic cells. Release 1.3's other seeds (3 to 23 and
-31) were not run on release 2.0's layout. No silicon or chip-level timing,
+31) ran after the release, on this run's layout (Section 6). No silicon or chip-level timing,
 no LVS against transistor-level cell netlists, no antenna check, no dynamic
 IR drop or electromigration analysis and no ATPG were run.
+
+6 Further DRC draws
+-------------------
+
+After the release, the sign-off's drc check ran again on this run's final
+layout (the build folder of run 021, final DEF e5952b2c...f7a63b) with the
+other seeds of release 1.3, 3 to 23 and 31, seven at a time with two cores
+each:
+
+.. code-block:: text
+
+   signoff run signoff/pimc.toml --only drc --seed N -j 2 --out build/signoff/drc_final_seed_N
+
+They took 35 to 46 minutes each, 11:10 to 13:53 for the 22 (seed 31 ran
+alone at the end). The union of the release draw, seed 2 of run 020's
+layout and these 22 draws came from ``scripts/drc_windows.py`` with
+``--prune``, which deleted each passed draw's clips once its windows were
+recorded (the command that ``make drc-windows`` runs, called directly in
+the release clone).
+
+=====================================  =====  =======  ====  =====
+Runs                                   drc    Windows  New   Union
+=====================================  =====  =======  ====  =====
+run 021, the release draw              pass   89       89    89
+seed 2 (run 020's layout, same DEF)    pass   88       54    143
+seeds 3 to 9                           pass   87-89    114   257
+seeds 10 to 23 and 31                  pass   87-89    28    285
+=====================================  =====  =======  ====  =====
+
+Every draw passed. The 24 draws cover 285 of the 441 windows. Of the 156
+windows that no draw reached, 100 lie in the notch, which holds nothing of
+the block, 38 hold an SRAM and fill or taps at most, 2 fill and taps only,
+and 16 hold logic cells: (0,0) (1,12) (2,20) (4,7) (4,8) (6,19) (6,20)
+(7,20) (9,0) (9,19) (10,19) (10,20) (17,0) (18,1) (19,10) (20,9), counted
+from the southwest corner in 9.72 um windows. Those 16 stay unchecked by
+the deck; they lie along the die's edges and beside the SRAMs, where the
+later seeds added one or two windows each.
+

@@ -90,9 +90,9 @@ Open and known limits:
 
 - No row is pending in `signoff/pending`.
 - The sign-off's DRC deck runs on a draw of the die's windows: the release
-  draw and seed 2 cover 143 of release 2.0's 441 windows, and 145 undrawn
-  windows hold logic cells; release 1.3's seeds 3 to 23 and 31 were not run
-  on this layout (`runs/021_release_2_0.rst`, Section 5).
+  draw and the seeds of release 1.3 (2 to 23 and 31), all passing, cover 285
+  of release 2.0's 441 windows, and 16 undrawn windows hold logic cells
+  (`runs/021_release_2_0.rst`, Section 6).
 - The size is about twice the requirements' estimate of 50,000 placed
   cells, at K = 6, the smallest value that the architecture accepts
   (`runs/001_sizing.rst`), also after release 2.0's recovery.
