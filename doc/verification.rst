@@ -464,7 +464,12 @@ bad input that must fail:
   held at 0 (seen only at the macro's pins) both end not equivalent.
 
 The property's use conditions restate the monitor's own conditions, taken
-wider where that is simpler; the miter needs no such statement. The proofs
+wider where that is simpler; the miter needs no such statement. Both proofs
+model the kit's clock gate as passing the clock: in the monitor it clocks
+only the checkpoint's lane word and hit flag, which feed checkpoint write
+data alone, read nothing that the mutant changes, and are loaded in every
+cycle while a checkpoint runs, so at each checkpoint write they hold what the
+gated registers hold. The proofs
 cover one monitor; both branches' monitors are the same module. The default
 draw of the sign-off still counts mutant 18 as a survivor, since its own
 analysis does not finish on this design.

@@ -272,8 +272,12 @@ endmodule
 
 // ---------------------------------------------------------------------------
 // The kit's clock gate. Its only use in the monitor clocks the checkpoint's
-// lane word, which feeds write data alone and none of the property's
-// signals, so the model passes the clock through.
+// lane word and its hit flag, which feed the checkpoint's write data alone
+// and none of the property's signals, so the model passes the clock
+// through. Those registers read nothing that the mutant of the miter
+// changes, and the gate opens in every cycle while a checkpoint runs, so
+// at every checkpoint write they hold what the gated registers hold, in
+// both copies.
 // ---------------------------------------------------------------------------
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
