@@ -114,3 +114,9 @@ max = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 41665.0
+
+# Workload power of release 2.1: at most 65.0 mW against release 2.0's
+# 70.26 mW, in the same outline, on the same locked workload
+[[goal]]
+figure = "power_mw"
+max = 65.0
