@@ -137,15 +137,16 @@ equivalence-summary-fails:
 # ---------------------------------------------------------------------------
 # Equivalence of one unit with an earlier version
 # ---------------------------------------------------------------------------
-# make unit-equivalence UNIT=pimc_nlms [BASE=commit] [UNIT_RTL=folder]
+# make unit-equivalence UNIT=pimc_nlms [BASE=commit] [UNIT_RTL=folder] [UNIT_MODE=reset]
 # UNIT_RTL holds changed copies of RTL files, taken by file name in place of
 # the work tree's, so that a bad case needs no edit of a tracked file.
-BASE        ?= c6adb65
+BASE        ?= 437d019
 UNIT_RTL    ?=
+UNIT_MODE   ?= settled
 UNIT_EQ_DIR := $(FLOW_DIR)/unit_equivalence
 
 unit-equivalence:
 	@test -n "$(UNIT)" || { echo "unit-equivalence: name the unit, for example UNIT=pimc_nlms"; exit 1; }
 	$(PYTHON) tools/unit_equivalence.py --unit $(UNIT) --base $(BASE) --folder $(UNIT_EQ_DIR)/$(UNIT) \
-	    --threads $(THREADS) --wall $(EQUIVALENCE_WALL) $(if $(UNIT_RTL),--rtl-dir $(UNIT_RTL)) \
+	    --threads $(THREADS) --wall $(EQUIVALENCE_WALL) $(if $(UNIT_RTL),--rtl-dir $(UNIT_RTL)) --mode $(UNIT_MODE) \
 	    --synthesis-tool $(SYNTHESIS_TOOL) --synthesis-script $(SYNTHESIS_SCRIPT) --equivalence-tool $(EQUIVALENCE_TOOL)

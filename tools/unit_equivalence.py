@@ -132,6 +132,10 @@ def main():
     parser.add_argument("--synthesis-tool", default="gatesyn")
     parser.add_argument("--synthesis-script", default="tools/synth.tcl")
     parser.add_argument("--equivalence-tool", default="eqcheck")
+    parser.add_argument("--mode", choices=("settled", "reset"), default="settled",
+                        help="settled: alike after a few ticks; reset: both from the end of a reset")
+    parser.add_argument("--reset", default="rst=1", help="reset input and its active level, for mode reset")
+    parser.add_argument("--reset-cycles", type=int, default=2, help="ticks the reset is held, for mode reset")
     args = parser.parse_args()
 
     for tool in (args.synthesis_tool, args.equivalence_tool):
@@ -192,7 +196,7 @@ def main():
         f"verilog_design1_top: '{args.unit}'",
         f"verilog_design2_top: '{args.unit}'",
         f"liberty_files: [{quoted}]",
-        "mode: settled",
+        f"mode: {args.mode}",
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: [{', '.join(clocks)}]",
@@ -202,6 +206,12 @@ def main():
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    if args.mode == "reset":
+        name, _, level = args.reset.partition("=")
+        if name not in ports or level not in ("0", "1"):
+            fail(f"the reset {args.reset} is not an input of {args.unit} with level 0 or 1")
+        lines.insert(-5, f"reset: {{{name}: {level}}}")
+        lines.insert(-5, f"reset_cycles: {args.reset_cycles}")
     if len(clocks) > 1:
         lines.insert(-5, "control_rule: off")
     if "scan_en" in ports:
