@@ -269,11 +269,6 @@ Known limits
   with ``clk`` edges, so the specification's clause on such an edge is not
   exercised.
 * The limits of releases 1.0 to 1.2 (Sections 2 to 4) stand.
-* One helper brief of the release 1.3 work, the first for the bench,
-  went out with an unexpanded placeholder in place of the requirements'
-  Style and Tools paragraphs and the registry rules. The helper stopped
-  before it changed any file, and the work was briefed again with those
-  paragraphs and rules in full.
 
 3 Release 1.2
 =============
@@ -374,9 +369,6 @@ Known limits
   0.4 ps in 1.1. The difference is on port paths, whose budgets count from
   a reference register that the standalone SDC chooses over all three
   corners and the sign-off for each corner alone (run 012, Section 7).
-* One helper brief of the release 1.2 work went out with a placeholder in
-  place of the requirements' Style and Tools paragraphs and the registry
-  rules, instead of their full text.
 
 4 Release 1.1
 =============

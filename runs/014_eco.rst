@@ -47,8 +47,7 @@ accepted because all of the following agree:
   the 17 figures of ``runs/signoff.csv`` equal to run 013's, to the last
   digit of the report (only the run time of the RTL simulation differed).
 * The twelve views have the sizes that run 013's record lists, to the byte.
-* The tool versions are those of the tools README (gatesyn 0.19.0,
-  laypnr 0.25.0, eqcheck 0.14.0, Poppy of 2026-12-14).
+* The tool versions are those that the tools README lists.
 
 The digest is committed in ``eco/base.sha256``. ``make patch`` checks it
 before it touches the database and stops on any difference.

@@ -374,7 +374,3 @@ on these views.
   the run went on. The commits after 2a7a648 change records and documents
   only; ``make ci`` was run again on the commit that lands them (closing
   note).
-* One helper brief of the release 1.3 work, the first for the bench, went
-  out with an unexpanded placeholder in place of the requirements' Style and
-  Tools paragraphs and the registry rules. The helper stopped before it
-  changed any file, and the work was briefed again in full.

@@ -148,8 +148,8 @@ Trial C gave the same slack at 4 and 8 threads.
 3 Outline
 ---------
 
-Trial C meets both bars of the work order (at least +10 ps after
-placement, no overflow in global routing) at the largest side that the area
+Trial C meets both conditions of the outline rule of Specification 13.2
+(at least +10 ps after placement, no overflow in global routing) at the largest side that the area
 goal allows, so the outline is fixed there. A smaller side was not tried,
 because C is 0.5 ps above the placement bar.
 

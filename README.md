@@ -78,8 +78,8 @@ Releases are rebuilt by checking out their commit into a clean folder,
 linking `build/` to an empty folder, and running `THREADS=8 make signoff
 SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. The lock of
 releases 1.0 to 1.3 held only their limits file, so a 1.x release is
-rebuilt beside a lock folder (`../shared/lock`) that holds only its own
-commit's `signoff/pimc.limits.toml`. Release 2.0 is commit 437d019 (run
+rebuilt beside the sign-off's lock folder holding only its own commit's
+`signoff/pimc.limits.toml`. Release 2.0 is commit 437d019 (run
 021), release 1.3 commit 2a7a648 (run
 017; its views are those of the patched layout, and `make views
 LAYOUT_STAGE=final` writes those of the base), release 1.2 commit 91e8113
