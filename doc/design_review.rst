@@ -332,3 +332,81 @@ table below gives each finding with its fix and what covers it.
        kept its output cycle and narrowed its held error).
      - The locked bench's latency, freeze and flag checks, unedited (latency
        16, freeze 2 on the frozen RTL)
+
+5 Release 2.1 plan
+==================
+
+The plan for the power recovery (release 2.0's testbench locked, a power
+report by unit and kind, clock gating and operand isolation in the RTL, the
+clock tree rebuilt for them, release 2.0's outline, pins and straps kept, and
+a locked goal of at most 65.0 mW on the workload) was reviewed once, by
+reading, against the requirements, the released project, the kit's SRAM
+Liberty and the sign-off's help. The table below gives each finding with its
+fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A budget that takes the SRAMs as their 22 mW of estimates leaves
+       48.3 mW to the cells and tree. The sign-off also charges each macro's
+       Liberty energy of 1.345 pJ on every clock edge (2.97 mW per macro,
+       17.85 mW for six), so the cells and tree draw about 30 mW. Gating the
+       macros' clock would then meet the goal in the model alone, since a real
+       macro gates its clock internally by its chip enable.
+     - serious
+     - The budget starts from release 2.0's ``macro_power_mw``. The SRAM
+       clock pins stay on the free ``clk``, and ``macro_power_mw`` is reported
+       before and after and must not fall. The goal (65.0 mW) is about 17% of
+       the cells' and tree's share.
+     - The power report of release 2.0 (run 022) and the macro figure of the
+       2.1 release record beside it
+   * - B2
+     - Where the goal is still missed after three attempts, ``--release``
+       ends SIGNOFF FAIL with exit 1, ``make signoff`` stops there, and the
+       views timing, insertion report and base digest fail case never run.
+     - serious
+     - Such a release is made by ``make signoff`` without ``--release``
+       (SIGNOFF OPEN, exit 0, every own check run), then a ``--release`` run
+       with its own output folder, recorded with ``goals`` as its only
+       failure.
+     - The release record of 2.1
+   * - B3
+     - The chip's tree balances each clock pin of the macro at its mean
+       insertion delay (377.6 ps at SS, 204.7 ps at FF in release 2.0). More
+       gates move it, and a drop-in that shifts it moves the interfaces of all
+       four instances.
+     - serious
+     - The mean ``clk`` insertion stays within 10 ps of release 2.0's at SS
+       and FF. ``make insertion-report`` fails otherwise, against a committed
+       table of release 2.0's figures.
+     - ``make insertion-report`` in ``make signoff``, and its fail case
+   * - B4
+     - The twelve bench runs fill the sign-off's limit and are locked. New
+       power-saving enables can draw mutants that change no output and that
+       the sign-off's proof may not settle, and three such survivors take the
+       count to 25 of 30, below the bar, in CI.
+     - serious
+     - Gate enables are written so that a stuck enable shows at the ports or
+       only reloads a value that nothing uses before its next load. The
+       mutant bars hold on every landing. A survivor is answered by a proof
+       of the project's own and listed.
+     - The mutant step of CI on every landing, and the sign-off's mutant
+       check in the release run
+   * - B5
+     - The locked four-state check reads only valid, ready, acknowledge and
+       valid payloads, so a newly gated register whose enable lacks the
+       synchronized reset stays unknown after reset and passes it, against
+       Specification 12.2.
+     - serious
+     - An own check on the synthesized netlist proves that every clock gate's
+       enable includes the synchronized reset (the basis bank's gate is the
+       one listed exception), with a fail case.
+     - ``make check-gate-reset`` and its fail case, in CI and in
+       ``make signoff``
