@@ -21,6 +21,7 @@ export FLOW_HOME THREADS
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/power.mk
 
 .PHONY: all synth area-report floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
@@ -381,6 +382,107 @@ views: $(LAYOUT_DB)
 	cd $(VIEWS_DIR) && sha256sum $(TOP).* $(TOP)_* > $(TOP)_views.sha256
 	ls -l $(VIEWS_DIR)
 	$(MAKE) --no-print-directory check-abstract
+
+# ---------------------------------------------------------------------------
+# Workload power
+# ---------------------------------------------------------------------------
+# The locked bench runs the workload inside a wrapper that dumps a VCD. The
+# RTL run gives the load rate of every register bank and the idle toggles of
+# the operators in scripts/power_operators.tsv. The power report splits a
+# sign-off power run by unit and kind and adds those rates to it.
+# POWER_SIGNOFF names the run folder (report.json and power/) and
+# POWER_LAYOUT_DIR the layout that it judged.
+POWER_DIR        := build/power
+POWER_SIGNOFF    ?= $(SIGNOFF_OUT)
+POWER_LAYOUT_DIR ?= $(LAYOUT_DIR)
+POWER_GOAL       ?= 65.0
+POWER_OPERATORS  := scripts/power_operators.tsv
+POWER_SCOPE      := pimc_activity_tb.bench.dut
+POWER_BENCH      := $(SRAM_MODELS) tb/pimc_tb.sv tb/pimc_activity_tb.sv "-v $(CELL_MODELS)"
+POWER_LEFS       := $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+POWER_BANKS      := $(POWER_DIR)/banks.tsv
+POWER_TOGGLES    := $(POWER_DIR)/operators.tsv
+POWER_GATES      := $(POWER_DIR)/gates.tsv
+
+.PHONY: power-activity power-report power-report-fails power-place
+
+power-activity: $(CELL_MODELS)
+	@mkdir -p $(POWER_DIR)
+	@test -f $(POWER_LAYOUT_DIR)/$(TOP).v || { echo "power-activity: no netlist $(POWER_LAYOUT_DIR)/$(TOP).v"; exit 1; }
+	@rm -f $(POWER_DIR)/rtl.vcd $(POWER_BANKS) $(POWER_TOGGLES) $(POWER_GATES)
+	@printf '%s\n' $(RTL_FILES) $(POWER_BENCH) > $(POWER_DIR)/rtl.f
+	$(ACTIVITY_SIMULATE_RTL) -f $(POWER_DIR)/rtl.f --top pimc_activity_tb +case=workload +vcd=$(POWER_DIR)/rtl.vcd \
+	    > $(POWER_DIR)/rtl_run.log 2>&1 || { tail -20 $(POWER_DIR)/rtl_run.log; exit 1; }
+	@grep -q "^BENCH PASS" $(POWER_DIR)/rtl_run.log || { tail -20 $(POWER_DIR)/rtl_run.log; echo "power-activity: the workload run failed"; exit 1; }
+	$(PYTHON) scripts/activity.py --vcd $(POWER_DIR)/rtl.vcd --scope $(POWER_SCOPE) --netlist $(POWER_LAYOUT_DIR)/$(TOP).v \
+	    --operators $(POWER_OPERATORS) --banks-out $(POWER_BANKS) --operators-out $(POWER_TOGGLES) --gates-out $(POWER_GATES)
+	@rm -f $(POWER_DIR)/rtl.vcd
+
+power-report: power-activity
+	@test -f $(POWER_SIGNOFF)/report.json || { echo "power-report: no sign-off report $(POWER_SIGNOFF)/report.json"; exit 1; }
+	$(PYTHON) scripts/power_report.py signoff --def $(POWER_LAYOUT_DIR)/$(TOP).def $(POWER_LEFS) \
+	    --figures $(POWER_SIGNOFF)/report.json --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	    --banks $(POWER_BANKS) --toggles $(POWER_TOGGLES) --gates $(POWER_GATES) --operators $(POWER_OPERATORS) \
+	    --goal $(POWER_GOAL) \
+	    --title "Workload power at TT" --source "Sign-off run  $(POWER_SIGNOFF)" \
+	    --source "Layout        $(POWER_LAYOUT_DIR)/$(TOP).def" --source "Activity      RTL, bench run +case=workload" \
+	    --out $(POWER_DIR)/power_report.rpt --cells-out $(POWER_DIR)/cells.tsv > /dev/null
+	cat $(POWER_DIR)/power_report.rpt
+
+# The report must stop on a report.json without its macro figure and on an
+# instance table without its total column, before it reads any layout.
+POWER_BAD := $(POWER_DIR)/bad
+
+power-report-fails:
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	@printf '%s\n' '{"figures": {"power_mw": 70.0, "internal_power_mw": 36.0, "switching_power_mw": 10.0,' \
+	    '"leakage_power_mw": 0.8, "clock_power_mw": 6.8, "sequential_power_mw": 13.4,' \
+	    '"combinational_power_mw": 9.4}, "checks": {"power": {"status": "pass"}}}' > $(POWER_BAD)/no_macro.json
+	@sed 's/"combinational_power_mw": 9.4}/"combinational_power_mw": 9.4, "macro_power_mw": 40.6}/' \
+	    $(POWER_BAD)/no_macro.json > $(POWER_BAD)/report.json
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n_1_\tINVx1_ASAP7_75t_R\t1e-6\t1e-6\t1e-9\t2e-6\n' \
+	    > $(POWER_BAD)/instances.tsv
+	@cut -f 1-5 $(POWER_BAD)/instances.tsv > $(POWER_BAD)/no_total.tsv
+	$(call must_fail,power_no_macro,$(PYTHON) scripts/power_report.py signoff --def $(POWER_BAD)/none.def \
+	    --figures $(POWER_BAD)/no_macro.json --instances $(POWER_BAD)/instances.tsv --banks $(POWER_BAD)/none.tsv \
+	    --toggles $(POWER_BAD)/none.tsv --gates $(POWER_BAD)/none.tsv --operators $(POWER_OPERATORS) --title bad --out $(POWER_BAD)/out.rpt,\
+	    has no figure macro_power_mw)
+	$(call must_fail,power_no_total,$(PYTHON) scripts/power_report.py signoff --def $(POWER_BAD)/none.def \
+	    --figures $(POWER_BAD)/report.json --instances $(POWER_BAD)/no_total.tsv --banks $(POWER_BAD)/none.tsv \
+	    --toggles $(POWER_BAD)/none.tsv --gates $(POWER_BAD)/none.tsv --operators $(POWER_OPERATORS) --title bad --out $(POWER_BAD)/out.rpt,\
+	    has no column total_w)
+
+# Placement estimate: the workload on the placed netlist, its net activity
+# moved onto the cell pins, and report_power on parasitics estimated from
+# the placement. The tree is not built yet, so the clock is ideal and its
+# buffers are missing. POWER_PLACE_FROM may name another placement folder.
+POWER_PLACE_FROM ?= $(FLOW_DIR)/place
+POWER_PLACE_DIR  := $(POWER_DIR)/place
+
+power-place: $(CELL_MODELS) $(if $(filter $(FLOW_DIR)/place,$(POWER_PLACE_FROM)),$(PLACE_DB))
+	@mkdir -p $(POWER_PLACE_DIR)
+	@test -f $(POWER_PLACE_FROM)/$(TOP).def || { echo "power-place: no layout $(POWER_PLACE_FROM)/$(TOP).def"; exit 1; }
+	@rm -f $(POWER_PLACE_DIR)/*.vcd $(POWER_PLACE_DIR)/power_place.rpt $(POWER_PLACE_DIR)/instances_place.tsv
+	@printf '%s\n' $(POWER_PLACE_FROM)/$(TOP).v $(POWER_BENCH) > $(POWER_PLACE_DIR)/netlist.f
+	$(ACTIVITY_SIMULATE_NETLIST) -f $(POWER_PLACE_DIR)/netlist.f --top pimc_activity_tb +case=workload \
+	    +vcd=$(POWER_PLACE_DIR)/nets.vcd +vcd_depth=1 > $(POWER_PLACE_DIR)/netlist_run.log 2>&1 \
+	    || { tail -20 $(POWER_PLACE_DIR)/netlist_run.log; exit 1; }
+	@grep -q "^BENCH PASS" $(POWER_PLACE_DIR)/netlist_run.log \
+	    || { tail -20 $(POWER_PLACE_DIR)/netlist_run.log; echo "power-place: the workload run failed"; exit 1; }
+	$(PYTHON) scripts/vcd_pins.py --vcd $(POWER_PLACE_DIR)/nets.vcd --def $(POWER_PLACE_FROM)/$(TOP).def \
+	    --scope $(POWER_SCOPE) --out $(POWER_PLACE_DIR)/pins.vcd
+	@rm -f $(POWER_PLACE_DIR)/nets.vcd
+	POWER_DEF=$(POWER_PLACE_FROM)/$(TOP).def POWER_VCD=$(POWER_PLACE_DIR)/pins.vcd POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	    POWER_OUT=$(POWER_PLACE_DIR) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS) flow/power_place.tcl \
+	    > $(POWER_PLACE_DIR)/power_place.log 2>&1 || { tail -30 $(POWER_PLACE_DIR)/power_place.log; exit 1; }
+	@rm -f $(POWER_PLACE_DIR)/pins.vcd
+	grep '^power_place:' $(POWER_PLACE_DIR)/power_place.log
+	$(PYTHON) scripts/power_report.py place --def $(POWER_PLACE_FROM)/$(TOP).def $(POWER_LEFS) \
+	    --power-text $(POWER_PLACE_DIR)/power_place.rpt --instances $(POWER_PLACE_DIR)/instances_place.tsv \
+	    --operators $(POWER_OPERATORS) --title "Workload power estimate of the placed layout at TT" \
+	    --source "Layout        $(POWER_PLACE_FROM)/$(TOP).def" --source "Activity      placed netlist, bench run +case=workload" \
+	    --out $(POWER_PLACE_DIR)/power_place_table.rpt > /dev/null
+	cat $(POWER_PLACE_DIR)/power_place_table.rpt
 
 # ---------------------------------------------------------------------------
 # Proofs of the monitor's SRAM read word
