@@ -845,7 +845,7 @@ vt-mix-fails:
 # Each step must pass; the last line counts them.
 CI_STEPS := bench formal place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
             check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
-            equivalence-summary-fails patch-fails
+            equivalence-summary-fails patch-fails power-report-fails
 
 ci:
 	@passed=0; \
@@ -873,6 +873,7 @@ ci-vt-mix-fails: vt-mix-fails
 ci-drc-windows-fails: drc-windows-fails
 ci-equivalence-summary-fails: equivalence-summary-fails
 ci-patch-fails: patch-fails
+ci-power-report-fails: power-report-fails
 
 # One pass judges one layout. The project's own checks run first, since they
 # take minutes and the sign-off run most of an hour. SIGNOFF_ARGS passes more

@@ -143,7 +143,7 @@ class and bins the cells by slack.
 | `doc/` | specification, interface, test plan, plan review, integration notes (reStructuredText) |
 | `rtl/`, `sim/` | the RTL, one module per file, and the SRAM simulation models |
 | `model/` | the bit-exact Python model, its tests and the generator of `tests/cases/` |
-| `tb/` | the top-level testbench, the four-state reset check and the scan shift check |
+| `tb/` | the top-level testbench, the four-state reset check, the scan shift check and the activity wrapper of the power report |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | the Tcl flow by stage and the project's own checks |
 | `formal/` | the proof unit of `make formal` |
@@ -168,6 +168,8 @@ class and bins the cells by slack.
 | `make check-floorplan-final` | holds that layout to the floorplan, every used spare to the patch table and every other spare to its plan and ties |
 | `make spare-picture`, `make patch-picture` | the placed layout with the spare clusters marked, and the patched layout with the used spares and touched nets |
 | `make drc-seeds`, `make drc-windows` | the sign-off's drc check over further draws of windows, and the union of the windows drawn |
+| `make power-report` | the workload power of a sign-off run (`POWER_SIGNOFF`, the sign-off output folder by default) on its layout, by unit and kind, with the load rate of every unit's registers, the open rate of its clock gates and the operators' idle toggles from the RTL workload run, and the gap to the 65.0 mW goal (`build/power/power_report.rpt`) |
+| `make power-place` | the workload power estimate of the placed layout at TT, from the workload run on the placed netlist and parasitics estimated from placement, by group, unit and kind (`build/power/place/power_place_table.rpt`) |
 | `make area-report` | the synthesized area of every unit, split into flip-flops, adders, multipliers, multiplexers and the rest |
 | `make formal` | the proofs on the monitor's SRAM read word (property and mutant miter) and their bad inputs, in `build/formal/` |
 | `make unit-equivalence UNIT=name [BASE=commit]` | proves one unit's RTL equal to its version at a base commit (release 1.3's fold, c6adb65, by default) |
