@@ -377,6 +377,14 @@ def power_tables(out, cells, power, section):
 
     table(f"{section} Power by unit", UNIT_ORDER, by_unit, count_unit, "unit")
     table(f"{section + 1} Power by kind", KINDS, by_kind, count_kind, "kind")
+    buffers = sum(1 for cell in cells.values() if cell["kind"] == "rest" and BUFFER.match(cell["master"]))
+    out("The clock is traced from the clk and reg_clk ports through buffers, inverters and each")
+    out("ICG's GCLK: the buffers and inverters met are the clock tree, and a flop is behind a gate")
+    out("when an ICG lies between its CLK pin and the port. Every other cell takes the kind of the")
+    out("first operator of the operator table whose result registers its output reaches through")
+    out("logic alone. The rest are the cells in no such cone: control, compares, decode, and the")
+    out(f"repair buffers outside the cones ({buffers} of its {count_kind['rest']} cells are buffers and inverters).")
+    out()
 
     out.title(f"{section + 2} Power by unit and kind, mW")
     short = ("tree", "gates", "gated", "clk", "reg_clk", "mult", "add", "mux", "rest", "spares", "macros")
