@@ -163,6 +163,10 @@ Spares                      1,316     0.000      0.000    0.000     0.000   0.0%
 SRAM instances                  6    17.868      0.033    0.773    18.675  38.7%
 =========================  ======  ========  =========  =======  ========  =====
 
+Of the clock tree, 522 cells (2.757 mW) lie behind a clock gate and 425
+cells (4.027 mW) on the free clocks, where they drive the ungated flops,
+the gates and the SRAMs in every edge.
+
 The tree and the gates add up to the sign-off's clock figure (6.831 mW),
 the flops to its sequential figure (13.395 mW) and the four logic kinds to
 its combinational figure (9.360 mW), so the split loses nothing. The rest
@@ -333,7 +337,7 @@ Source                                          mW
 Idle edges of the 5,091 ungated clk flops          5.924
 Edges passed to gated banks without a load         2.455
 Operator inputs in idle cycles                     2.606
-Clock tree today (also scales with the above)      6.783
+Clock tree on the free clocks today                4.027
 ==============================================  ========
 
 In this reading, the gap can be closed by three changes, in this order:
@@ -343,7 +347,8 @@ In this reading, the gap can be closed by three changes, in this order:
   the selector (528 flops, 0.717 mW, no load), the monitor's 1,476 ungated
   flops (8.8% load rate, 2.032 mW), the slot engine's sample and ring
   registers (9.6%) and the spectrum's read words. The bound is 5.9 mW, and
-  the tree's leaves behind the new gates save more.
+  the leaf buffers that move behind the new gates save part of the 4.0 mW
+  of free-clock tree on top.
 * Narrowing the spectrum's data gate to the cycles in which its registers
   load (2.1% against 99.3% open), up to about 1.3 mW of flops and part of
   the spectrum's 1.0 mW of tree, and the lane gates (34.8% load against
@@ -351,8 +356,12 @@ In this reading, the gap can be closed by three changes, in this order:
 * Holding the lane multiplier's operands and the gradient adder's inputs in
   the cycles whose products nobody uses, up to 1.7 mW.
 
-None of these changes the function at a port or register: a gate or an
-operand hold only stops edges and toggles that load nothing.
+A gate whose enable covers every load of its registers, and an operand
+hold in cycles whose result no register takes, keep every port and register
+bit-exact. The workload shows only which loads happen in it, so each enable
+must be derived from the RTL's own load conditions, not from these rates,
+and each change still needs the bench, the equivalence check and the
+sign-off.
 
 9 What was run and what was not
 -------------------------------

@@ -244,7 +244,7 @@ def trace_clocks(layout, masters, sinks, pins_of):
                 elif not CELL.match(master):
                     roles[instance] = "macro"
                 elif BUFFER.match(master):
-                    roles[instance] = "clock tree"
+                    roles[instance] = "clock tree behind a gate" if gate else "clock tree"
                     for output in masters[master]["outputs"]:
                         if output in pins_of[instance]:
                             stack.append((pins_of[instance][output], gate))
@@ -317,12 +317,13 @@ def classify(layout, masters, rows):
             kind = "flops on reg_clk" if root == "reg_clk" else ("flops behind a gate" if gate else "flops on clk")
         elif roles.get(name) == "clock gate" or CLOCK_GATE.match(master):
             kind = "clock gates"
-        elif roles.get(name) == "clock tree":
+        elif roles.get(name, "").startswith("clock tree"):
             kind = "clock tree"
         else:
             kind = cone_kind.get(name, "rest")
         cells[plain(name)] = {"master": master, "unit": unit, "kind": kind, "flop": flops.get(name),
-                              "operator": operator.get(name)}
+                              "operator": operator.get(name),
+                              "gated": roles.get(name) == "clock tree behind a gate"}
     return cells, odd
 
 
@@ -377,6 +378,13 @@ def power_tables(out, cells, power, section):
 
     table(f"{section} Power by unit", UNIT_ORDER, by_unit, count_unit, "unit")
     table(f"{section + 1} Power by kind", KINDS, by_kind, count_kind, "kind")
+    behind = [name for name, cell in cells.items() if cell["gated"]]
+    if count_kind["clock tree"]:
+        behind_mw = sum(power[name][3] for name in behind) * 1e3
+        out(f"Of the clock tree, {len(behind)} cells ({behind_mw:.3f} mW) lie behind a clock gate and "
+            f"{count_kind['clock tree'] - len(behind)} cells")
+        out(f"({by_kind['clock tree'][3] - behind_mw:.3f} mW) on the free clocks.")
+        out()
     buffers = sum(1 for cell in cells.values() if cell["kind"] == "rest" and BUFFER.match(cell["master"]))
     out("The clock is traced from the clk and reg_clk ports through buffers, inverters and each")
     out("ICG's GCLK: the buffers and inverters met are the clock tree, and a flop is behind a gate")
