@@ -22,10 +22,10 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth area-report floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
+.PHONY: all synth area-report check-gate-reset check-gate-reset-fails floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
+        ci-check-gate-reset ci-check-gate-reset-fails ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -78,6 +78,49 @@ area-report: $(SYNTH_NETLIST)
 	@grep "$(AREA_BAD_UNIT)_renamed .*no area split" $(AREA_WORK)/renamed.log \
 	    || { cat $(AREA_WORK)/renamed.log; echo "area-report: no fault on the renamed unit"; exit 1; }
 	@echo "area-report: the renamed unit failed, as it must"
+
+# ---------------------------------------------------------------------------
+# Clock gates in reset
+# ---------------------------------------------------------------------------
+# Every clock gate of the netlist must be enabled whenever the clk domain's
+# synchronized reset is asserted, or the reset misses the registers behind
+# it. Each gate's enable cone is proved by SAT with the reset register's
+# output asserted and every other register, macro and port free. The basis
+# bank has no reset, so its gate is excepted.
+GATE_NETLIST    ?= $(SYNTH_NETLIST)
+GATE_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+GATE_LOGIC_LIBS := $(foreach flavour,RVT LVT SLVT,\
+                   $(foreach group,SIMPLE_$(flavour)_SS_nldm_211120 INVBUF_$(flavour)_SS_nldm_220122 \
+                                   AO_$(flavour)_SS_nldm_211120 OA_$(flavour)_SS_nldm_211120,\
+                   $(GATE_LIB_DIR)/asap7sc7p5t_$(group).lib.gz))
+GATE_STATE_LIBS := $(foreach flavour,RVT LVT SLVT,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+                   $(foreach macro,fakeram_256x64 fakeram_256x128,$(GATE_LIB_DIR)/$(macro).lib)
+GATE_EXCEPTIONS := u_bank.u_shift_gate
+GATE_CHECK      := $(PYTHON) scripts/check_gate_reset.py --reset-register u_rst_sync.stage2 \
+                   $(addprefix --logic-liberty ,$(GATE_LOGIC_LIBS)) $(addprefix --state-liberty ,$(GATE_STATE_LIBS))
+GATE_WORK        = $(dir $(GATE_NETLIST))gate_reset
+
+check-gate-reset: $(filter $(SYNTH_NETLIST),$(GATE_NETLIST))
+	@test -f $(GATE_NETLIST) || { echo "check-gate-reset: no netlist $(GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(GATE_WORK)
+	$(GATE_CHECK) $(addprefix --except ,$(GATE_EXCEPTIONS)) --work $(GATE_WORK) $(GATE_NETLIST) > $(GATE_WORK)/gate_reset.rpt \
+	    || { cat $(GATE_WORK)/gate_reset.rpt; exit 1; }
+	cat $(GATE_WORK)/gate_reset.rpt
+
+# A copy of the netlist with one gate's enable driven by a register output
+# must fail on that gate, and an exception that names no gate must fail.
+GATE_CUT      := gen_branch[1].u_monitor.u_ckpt_gate.u_icg
+GATE_CUT_FROM := gen_branch[1].u_monitor.
+GATE_BAD_DIR  := $(FLOW_DIR)/synth/gate_reset_bad
+
+check-gate-reset-fails: $(SYNTH_NETLIST)
+	@rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)
+	$(PYTHON) scripts/bad_inputs.py gate-cut --gate '$(GATE_CUT)' --register '$(GATE_CUT_FROM)' \
+	    --out $(GATE_BAD_DIR)/$(TOP)_gate_cut.v $(SYNTH_NETLIST)
+	$(call must_fail,gate_cut,$(GATE_CHECK) $(addprefix --except ,$(GATE_EXCEPTIONS)) --work $(GATE_BAD_DIR)/cut \
+	    $(GATE_BAD_DIR)/$(TOP)_gate_cut.v,$(GATE_CUT) is not proved enabled in reset (failed)|FAIL 1 of)
+	$(call must_fail,gate_no_exception,$(GATE_CHECK) --except u_bank.u_no_gate --work $(GATE_BAD_DIR)/exception \
+	    $(SYNTH_NETLIST),the exception u_bank.u_no_gate matches no clock gate)
 
 # ---------------------------------------------------------------------------
 # Floorplan: outline, macros, pins, taps, grid and scan flops
@@ -741,8 +784,8 @@ vt-mix-fails:
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
-CI_STEPS := bench formal place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
-            check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
+CI_STEPS := bench formal place check-gate-reset check-gate-reset-fails equivalence early check-floorplan \
+            check-floorplan-fails check-spares-fails check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
             equivalence-summary-fails patch-fails
 
 ci:
@@ -759,6 +802,8 @@ ci-bench:
 
 ci-formal: formal
 ci-place: place
+ci-check-gate-reset: check-gate-reset
+ci-check-gate-reset-fails: check-gate-reset-fails
 ci-equivalence: equivalence
 ci-early: early
 ci-check-floorplan: check-floorplan
@@ -783,6 +828,7 @@ signoff-layout: $(LAYOUT_DB)
 	$(PYTHON) scripts/vt_mix.py --check --stage $(LAYOUT_STAGE) $(LAYOUT_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-final
+	$(MAKE) --no-print-directory check-gate-reset GATE_NETLIST=$(LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory leakage-report

@@ -564,4 +564,8 @@ Target                      Bad input and the failure it must give
                             the notch included
 ``clock-report-fails``      Clock table over the skew bound, with a sink
                             that has no arrival
+``check-gate-reset-fails``  Synthesized netlist with the enable of the RX1
+                            checkpoint gate driven by a monitor register
+                            alone; that gate, and only it, fails its proof.
+                            An exception that names no gate also fails
 ==========================  ==================================================

@@ -8,6 +8,8 @@ chain-cut  ties the scan input of the middle flop of one chain to a constant
            in a copy of a stitched netlist.
 reset-cut  removes one register's assignment from its reset branch in a copy
            of an RTL file.
+gate-cut   drives the enable of one clock gate from a register output in a
+           copy of a netlist, so the enable no longer holds the reset term.
 
 Nothing is written unless exactly the asked-for connection or assignment is
 found and changed.
@@ -292,6 +294,42 @@ def reset_cut(options):
 
 
 # ---------------------------------------------------------------------------
+# Clock gate enable
+# ---------------------------------------------------------------------------
+def bare(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def gate_cut(options):
+    text = open(options.netlist).read()
+    netlist = Netlist(text)
+    gates = [name for name in netlist.cells if bare(name) == options.gate]
+    if len(gates) != 1:
+        fail(f"{len(gates)} instances named {options.gate}, expected one")
+    gate = gates[0]
+    if options.enable_pin not in netlist.pins[gate]:
+        fail(f"clock gate {options.gate} has no pin {options.enable_pin}")
+
+    registers = sorted(name for name, cell in netlist.cells.items()
+                       if bare(name).startswith(options.register) and options.flop.search(cell)
+                       and options.flop_output in netlist.pins[name])
+    if not registers:
+        fail(f"no register named {options.register}* with an output {options.flop_output}")
+    register = registers[0]
+    _, source_start, source_end = netlist.pins[register][options.flop_output]
+    source = text[source_start:source_end]
+
+    old_net, start, end = netlist.pins[gate][options.enable_pin]
+    changed = text[:start] + source + text[end:]
+    if changed == text:
+        fail("the cut left the netlist unchanged")
+    write_copy(options.out, changed)
+    print(f"{options.gate}: {options.enable_pin} moved from {old_net} to {source}, "
+          f"the {options.flop_output} output of {bare(register)}")
+    print(f"written {options.out}")
+
+
+# ---------------------------------------------------------------------------
 # Command line
 # ---------------------------------------------------------------------------
 def main():
@@ -314,6 +352,16 @@ def main():
     reset.add_argument("--reset", default="rst")
     reset.add_argument("--out", required=True)
     reset.set_defaults(run=reset_cut)
+
+    gate = commands.add_parser("gate-cut", help="drive one clock gate's enable from a register")
+    gate.add_argument("netlist")
+    gate.add_argument("--gate", required=True, help="instance name of the clock gate")
+    gate.add_argument("--register", required=True, help="start of the driving register's instance name")
+    gate.add_argument("--out", required=True)
+    gate.add_argument("--enable-pin", default="ENA")
+    gate.add_argument("--flop", default=re.compile(r"^(DFF|SDF)"), type=re.compile)
+    gate.add_argument("--flop-output", default="QN")
+    gate.set_defaults(run=gate_cut)
 
     options = parser.parse_args()
     if os.path.abspath(getattr(options, "netlist", getattr(options, "source", ""))) == os.path.abspath(options.out):

@@ -156,7 +156,7 @@ class and bins the cells by slack.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants, the proofs of `make formal`, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
+| `make ci` | the test command: lock, bench, coverage and mutants, the proofs of `make formal`, the flow through placement, the clock gates' reset proof, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
 | `make signoff` | rebuilds the design from a clean checkout to GDS and signs off its final layout with the project's own checks, the whole sign-off, the views, the timing from the views and the insertion report; shows the base digest check failing on a moved DEF; where `eco/` holds a patch table, signs off the change as a second pass |
 | `make patch` | a metal-only change's layout in `build/flow/patch/` (only with a patch table in `eco/`): base digest check, spare rewiring, routing of the touched nets, timing, GDS and the list of masks changed |
 | `make eco-src`, `make eco-synth` | the copy of RTL, model and bench under `build/eco/src` with the patches of `eco/` applied, and its synthesis |
@@ -168,6 +168,7 @@ class and bins the cells by slack.
 | `make check-floorplan-final` | holds that layout to the floorplan, every used spare to the patch table and every other spare to its plan and ties |
 | `make spare-picture`, `make patch-picture` | the placed layout with the spare clusters marked, and the patched layout with the used spares and touched nets |
 | `make drc-seeds`, `make drc-windows` | the sign-off's drc check over further draws of windows, and the union of the windows drawn |
+| `make check-gate-reset` | proves every clock gate of the synthesized netlist (`GATE_NETLIST`) enabled while the core reset is asserted, the basis bank's gate excepted (specification, Section 12.2) |
 | `make area-report` | the synthesized area of every unit, split into flip-flops, adders, multipliers, multiplexers and the rest |
 | `make formal` | the proofs on the monitor's SRAM read word (property and mutant miter) and their bad inputs, in `build/formal/` |
 | `make unit-equivalence UNIT=name [BASE=commit]` | proves one unit's RTL equal to its version at a base commit (release 1.3's fold, c6adb65, by default) |
