@@ -25,7 +25,7 @@ include tools/checks.mk
 .PHONY: all synth area-report check-gate-reset check-gate-reset-fails floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-check-gate-reset ci-check-gate-reset-fails ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
+        ci-check-gate-reset ci-check-gate-reset-fails ci-check-abstract-match-fails ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -511,6 +511,36 @@ check-gds-notch-fails:
 	    40/0 shape|40/2 label|FILLER_ASAP7_75t_R lies in the notch|50/0 reaches|4 faults)
 
 # ---------------------------------------------------------------------------
+# Abstract of release 2.0
+# ---------------------------------------------------------------------------
+# Release 2.1 must drop in where release 2.0 was: the same size and outline,
+# every pin on its layer and place, and the same supply straps and
+# obstructions. The table was written by scripts/abstract_table.py from
+# release 2.0's abstract.
+ABSTRACT_REFERENCE := tests/cases/abstract_2_0.tsv
+ABSTRACT_MATCH     := $(PYTHON) scripts/check_abstract_match.py --table $(ABSTRACT_REFERENCE)
+ABSTRACT_CASES     := $(VIEWS_TESTS)/abstract_match
+
+.PHONY: check-abstract-match check-abstract-match-fails
+
+check-abstract-match:
+	$(ABSTRACT_MATCH) $(VIEWS_DIR)/$(TOP).lef
+
+# Abstracts written back from the table must pass as they are and fail with
+# a pin moved by one track, a pin on another layer, a pin renamed, a strap
+# moved and the notch made smaller.
+check-abstract-match-fails:
+	@rm -rf $(ABSTRACT_CASES)
+	$(PYTHON) tests/abstract_match_bad.py --table $(ABSTRACT_REFERENCE) --out $(ABSTRACT_CASES)
+	$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_same.lef > $(ABSTRACT_CASES)/same.log \
+	    || { cat $(ABSTRACT_CASES)/same.log; echo "check-abstract-match-fails: the table's own abstract failed"; exit 1; }
+	$(call must_fail,abstract_moved,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_moved.lef,pin clk moved|: 1 faults)
+	$(call must_fail,abstract_layer,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_layer.lef,pin clk changed layer|: 1 faults)
+	$(call must_fail,abstract_pins,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_pins.lef,is missing|_renamed is extra|: 2 faults)
+	$(call must_fail,abstract_strap,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_strap.lef,supply pin VDD strap moved|: 1 faults)
+	$(call must_fail,abstract_outline,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_outline.lef,outline changed)
+
+# ---------------------------------------------------------------------------
 # DRC over further draws of windows
 # ---------------------------------------------------------------------------
 # The sign-off's drc check runs the deck on a draw of the die's windows, and
@@ -785,7 +815,7 @@ vt-mix-fails:
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
 CI_STEPS := bench formal place check-gate-reset check-gate-reset-fails equivalence early check-floorplan \
-            check-floorplan-fails check-spares-fails check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
+            check-floorplan-fails check-spares-fails check-abstract-fails check-abstract-match-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
             equivalence-summary-fails patch-fails
 
 ci:
@@ -810,6 +840,7 @@ ci-check-floorplan: check-floorplan
 ci-check-floorplan-fails: check-floorplan-fails
 ci-check-spares-fails: check-spares-fails
 ci-check-abstract-fails: check-abstract-fails
+ci-check-abstract-match-fails: check-abstract-match-fails
 ci-scan-shift-fails: scan-shift-fails
 ci-xcheck-fails: xcheck-fails
 ci-vt-mix-fails: vt-mix-fails
@@ -831,6 +862,7 @@ signoff-layout: $(LAYOUT_DB)
 	$(MAKE) --no-print-directory check-gate-reset GATE_NETLIST=$(LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-abstract-match
 	$(MAKE) --no-print-directory leakage-report
 	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(LAYOUT_NETLIST)

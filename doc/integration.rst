@@ -315,6 +315,13 @@ File                           Contents                                        M
 Every file is made by ``make views``, which then runs ``make check-abstract``.
 ``make views-timing`` times the views afterwards (Section 6.4).
 
+Release 2.1 is a drop-in for release 2.0, so its abstract must equal release
+2.0's in size, outline, every pin's direction, layer and rectangle, the
+supply straps and the obstructions. ``make signoff`` compares the abstract
+with a table of release 2.0's (``make check-abstract-match``), which
+``scripts/abstract_table.py`` wrote from that release's LEF, and fails on
+any difference.
+
 6.1 Abstract and GDS
 --------------------
 

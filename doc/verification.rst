@@ -550,22 +550,28 @@ fault, and its make target passes only when the check fails there. The
 faulty copies are written into the build folder by committed scripts, or
 kept small in ``tests/cases/``.
 
-==========================  ==================================================
-Target                      Bad input and the failure it must give
-==========================  ==================================================
-``scan-shift-fails``        Stitched netlist with the scan input of the middle
-                            flop of chain 3 tied low; chain 3, and no other,
-                            is reported broken
-``xcheck-fails``            RTL with the reset of the residual valid register
-                            removed; ``m_res_tvalid`` is reported unknown
-``check-floorplan-fails``   Small placement that breaks the floorplan rules,
-                            among them a cell in the notch and a turned SRAM
-``check-abstract-fails``    Small abstract with a blockage over the whole box,
-                            the notch included
-``clock-report-fails``      Clock table over the skew bound, with a sink
-                            that has no arrival
-``check-gate-reset-fails``  Synthesized netlist with the enable of the RX1
-                            checkpoint gate driven by a monitor register
-                            alone; that gate, and only it, fails its proof.
-                            An exception that names no gate also fails
-==========================  ==================================================
+================================  ==================================================
+Target                            Bad input and the failure it must give
+================================  ==================================================
+``scan-shift-fails``              Stitched netlist with the scan input of the middle
+                                  flop of chain 3 tied low; chain 3, and no other,
+                                  is reported broken
+``xcheck-fails``                  RTL with the reset of the residual valid register
+                                  removed; ``m_res_tvalid`` is reported unknown
+``check-floorplan-fails``         Small placement that breaks the floorplan rules,
+                                  among them a cell in the notch and a turned SRAM
+``check-abstract-fails``          Small abstract with a blockage over the whole box,
+                                  the notch included
+``clock-report-fails``            Clock table over the skew bound, with a sink
+                                  that has no arrival
+``check-gate-reset-fails``        Synthesized netlist with the enable of the RX1
+                                  checkpoint gate driven by a monitor register
+                                  alone; that gate, and only it, fails its proof.
+                                  An exception that names no gate also fails
+``check-abstract-match-fails``    Abstracts written back from release 2.0's table:
+                                  the unchanged one passes, and one with the
+                                  ``clk`` pin moved by one track, one with it on
+                                  M4, one with a pin renamed, one with a VDD strap
+                                  moved and one with a smaller notch each fail on
+                                  that difference
+================================  ==================================================

@@ -161,6 +161,7 @@ class and bins the cells by slack.
 | `make patch` | a metal-only change's layout in `build/flow/patch/` (only with a patch table in `eco/`): base digest check, spare rewiring, routing of the touched nets, timing, GDS and the list of masks changed |
 | `make eco-src`, `make eco-synth` | the copy of RTL, model and bench under `build/eco/src` with the patches of `eco/` applied, and its synthesis |
 | `make views` | every hand-off view into `build/views/`, from the layout that `LAYOUT_STAGE` names (`final` by default, `patch` where `eco/` holds a patch table) |
+| `make check-abstract-match` | compares the abstract in `build/views/` with release 2.0's table (`tests/cases/abstract_2_0.tsv`): size, outline, pins, supply straps and obstructions |
 | `make views-timing` | times that layout from the views alone, beside the sign-off's slacks |
 | `make vt-report` | the Vt-mix report of that layout |
 | `make leakage-report` | leakage by flavour, unit and cell class, and the cells binned by setup slack in each mode |
