@@ -22,10 +22,10 @@ export FLOW_HOME THREADS
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth area-report check-gate-reset check-gate-reset-fails floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
+.PHONY: all synth area-report check-gate-reset check-gate-reset-fails floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails insertion-compare-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-check-gate-reset ci-check-gate-reset-fails ci-check-abstract-match-fails ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
+        ci-check-gate-reset ci-check-gate-reset-fails ci-check-abstract-match-fails ci-insertion-compare-fails ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -616,7 +616,14 @@ clock-report-fails:
 # ---------------------------------------------------------------------------
 # Clock insertion delay for the chip's tree
 # ---------------------------------------------------------------------------
-# One session for each corner, since a session with both mixes them.
+# One session for each corner, since a session with both mixes them. The
+# chip's tree takes the macro's clk pin as one sink at the mean insertion
+# delay, so the mean over all sinks may move by at most 10 ps from release
+# 2.0's at SS and FF. The reference table was written by
+# scripts/insertion_table.py from release 2.0's reports.
+INSERTION_REFERENCE := tests/cases/insertion_2_0.tsv
+INSERTION_COMPARE   := $(PYTHON) scripts/insertion_compare.py --reference $(INSERTION_REFERENCE) --clock clk --limit 10
+
 insertion-report: $(LAYOUT_DB)
 	@for corner in ss ff; do \
 	    echo "insertion-report: $$corner"; \
@@ -624,13 +631,33 @@ insertion-report: $(LAYOUT_DB)
 	        || { tail -30 $(LAYOUT_DIR)/insertion_$$corner.log; exit 1; }; \
 	done
 	cat $(LAYOUT_DIR)/insertion_ss.rpt $(LAYOUT_DIR)/insertion_ff.rpt
+	$(INSERTION_COMPARE) $(LAYOUT_DIR)/insertion_ss.rpt $(LAYOUT_DIR)/insertion_ff.rpt
+
+# Reports written back from the reference table must pass as they are and
+# with the SS mean 10.0 ps later, and fail with it 11.0 ps later, with the
+# FF mean 11.0 ps earlier and with the FF row missing.
+INSERTION_CASES := $(VIEWS_TESTS)/insertion_compare
+
+insertion-compare-fails:
+	@rm -rf $(INSERTION_CASES)
+	$(PYTHON) tests/insertion_bad.py --table $(INSERTION_REFERENCE) --out $(INSERTION_CASES)
+	@for case in same edge; do \
+	    $(INSERTION_COMPARE) $(INSERTION_CASES)/$$case/insertion_ss.rpt $(INSERTION_CASES)/$$case/insertion_ff.rpt \
+	        > $(INSERTION_CASES)/$$case.log || { cat $(INSERTION_CASES)/$$case.log; echo "$@: $$case failed"; exit 1; }; \
+	done
+	$(call must_fail,insertion_ss_late,$(INSERTION_COMPARE) $(INSERTION_CASES)/ss_late/insertion_ss.rpt \
+	    $(INSERTION_CASES)/ss_late/insertion_ff.rpt,clk mean at ss moved by +11.0 ps|: 1 faults)
+	$(call must_fail,insertion_ff_early,$(INSERTION_COMPARE) $(INSERTION_CASES)/ff_early/insertion_ss.rpt \
+	    $(INSERTION_CASES)/ff_early/insertion_ff.rpt,clk mean at ff moved by -11.0 ps|: 1 faults)
+	$(call must_fail,insertion_missing,$(INSERTION_COMPARE) $(INSERTION_CASES)/missing/insertion_ss.rpt \
+	    $(INSERTION_CASES)/missing/insertion_ff.rpt,row for clk at corner ff in the reports|: 1 faults)
 
 # The session must fail when the patch table uses a spare flip-flop that the
 # layout leaves tied (spare_c000_flop_1, added to ECO_PATCH's rows), and, on
 # a patched layout, when no table is given.
 INSERTION_CASE := $(VIEWS_TESTS)/insertion_patch.tsv
 
-insertion-report-fails: $(LAYOUT_DB)
+insertion-report-fails: insertion-compare-fails $(LAYOUT_DB)
 	@mkdir -p $(VIEWS_TESTS)
 	@{ if [ -n "$(ECO_PATCH)" ]; then cat $(ECO_PATCH); else printf 'instance\tcell\tpin\tnet\tpart\n'; fi; \
 	   printf 'spare_c000_flop_1\tSDFHx1_ASAP7_75t_R\tCLK\tclknet_leaf_0_clk\tsink that the layout leaves tied\n'; } > $(INSERTION_CASE)
@@ -815,7 +842,8 @@ vt-mix-fails:
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
 CI_STEPS := bench formal place check-gate-reset check-gate-reset-fails equivalence early check-floorplan \
-            check-floorplan-fails check-spares-fails check-abstract-fails check-abstract-match-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
+            check-floorplan-fails check-spares-fails check-abstract-fails check-abstract-match-fails \
+            insertion-compare-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
             equivalence-summary-fails patch-fails
 
 ci:
@@ -841,6 +869,7 @@ ci-check-floorplan-fails: check-floorplan-fails
 ci-check-spares-fails: check-spares-fails
 ci-check-abstract-fails: check-abstract-fails
 ci-check-abstract-match-fails: check-abstract-match-fails
+ci-insertion-compare-fails: insertion-compare-fails
 ci-scan-shift-fails: scan-shift-fails
 ci-xcheck-fails: xcheck-fails
 ci-vt-mix-fails: vt-mix-fails

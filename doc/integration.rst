@@ -185,6 +185,13 @@ derate, and so reads higher (404.5 ps mean for ``clk`` at SS). ``make
 insertion-report`` repeats the measurement and writes one table a corner
 beside the final layout.
 
+Release 2.1 must keep the mean ``clk`` insertion delay over all sinks
+within 10 ps of release 2.0's at SS and at FF, so that the chip's tree needs
+no change. ``make insertion-report`` fails where either mean moves further
+from the figures of a table of release 2.0's reports
+(``tests/cases/insertion_2_0.tsv``, written by
+``scripts/insertion_table.py``).
+
 4.3 Port budgets
 ----------------
 

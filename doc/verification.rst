@@ -574,4 +574,9 @@ Target                            Bad input and the failure it must give
                                   M4, one with a pin renamed, one with a VDD strap
                                   moved and one with a smaller notch each fail on
                                   that difference
+``insertion-compare-fails``       Insertion reports written back from release
+                                  2.0's table: unchanged and with the SS mean
+                                  10.0 ps later they pass, with the SS mean
+                                  11.0 ps later, the FF mean 11.0 ps earlier or
+                                  the FF row missing they fail
 ================================  ==================================================
