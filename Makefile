@@ -429,16 +429,17 @@ views: $(LAYOUT_DB)
 # Proofs of the monitor's SRAM read word
 # ---------------------------------------------------------------------------
 # The monitor uses the word of its coefficient SRAM only in the cycle after
-# the wrapper captured it (a property, by k-induction), and the wrapper with
+# the wrapper captured it (a property, by ABC's PDR), and the wrapper with
 # its read flag held at 1 equals the wrapper as written at every output of
 # the slot engine and monitor and at the macro's pins (a miter, by ABC's
 # dprove). Each proof has a bad input that must fail; see the test plan,
 # Section 4.
-FORMAL_DIR  := build/formal
-FORMAL_JOBS ?= 4
+FORMAL_DIR     := build/formal
+FORMAL_JOBS    ?= 4
+FORMAL_TIMEOUT ?= 600
 
 formal:
-	$(PYTHON) scripts/formal_read_hold.py --folder $(FORMAL_DIR) --jobs $(FORMAL_JOBS)
+	$(PYTHON) scripts/formal_read_hold.py --folder $(FORMAL_DIR) --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT)
 
 # ---------------------------------------------------------------------------
 # Timing from the views alone

@@ -447,14 +447,15 @@ only under ``lane_stage_we`` (``pimc_lane``, the staging load), so the unit
 passes that word on only while a lane takes it. Two proofs run, each with a
 bad input that must fail:
 
-- Property (SymbiYosys, k-induction at depth 24, from any state after a
-  reset cycle): every cycle in which the monitor uses the checkpoint word
+- Property (SymbiYosys on ABC's PDR, from any state after a reset cycle):
+  every cycle in which the monitor uses the checkpoint word
   (restore copy, checkpoint copy, staging load, host read result) follows a
   read two cycles earlier outside reset, which is when the wrapper captured
   it. With invariants of the slot engine (phase 0 to 8 while busy, idle code
   otherwise, ring pointers within the ring) and of the clear (no slot before
   this monitor's clear has ended), all proved with it. Bad input: a monitor
-  that takes a host read's word a cycle early fails at step 50.
+  that takes a host read's word a cycle early fails at step 50, a
+  counterexample that Z3 replays on the word-level model.
 - Miter (Yosys to AIGER, ABC's ``dprove``, from a start of zeros with the
   reset in the first cycle, as the sign-off's own mutant proofs start from
   zeros): the unit as written against the unit with ``read_pending`` held at
@@ -462,6 +463,16 @@ bad input that must fail:
   macro answer for both. ABC reports the networks equivalent. Bad inputs:
   ``read_pending`` held at 0 (every read lost) and the macro's write enable
   held at 0 (seen only at the macro's pins) both end not equivalent.
+
+The monitor holds sums of 52 to 62 bits (``receive_power``,
+``compare_sum``), on which the installed Yices can pass a false property,
+so the property is proved by PDR on the bit-level model, and no proof of
+``make formal`` runs on Yices. Each property case takes under 10 seconds
+and the longest miter 4.0 minutes, so the miters set the run time: 4.4
+minutes at ``FORMAL_JOBS=2``, and the longest miter's time at CI's
+``FORMAL_JOBS=4`` (not timed there). A case that passes 10 minutes fails.
+The same property on Z3's k-induction proved the induction step at once,
+but its base case had reached only step 21 of 24 after 8 minutes.
 
 The property's use conditions restate the monitor's own conditions, taken
 wider where that is simpler; the miter needs no such statement. Both proofs

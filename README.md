@@ -105,7 +105,7 @@ Open and known limits:
   equivalent (the coefficient add's saturation compare), and one
   (`read_pending` of a checkpoint SRAM wrapper held at 1) proved equivalent
   in the context of the slot engine and monitor by `make formal` (a property
-  by k-induction and a miter by ABC's dprove, test plan, Section 4). The
+  by ABC's PDR and a miter by ABC's dprove, test plan, Section 4). The
   sign-off's own analysis of it does not finish, so its count stays 28 of
   30.
 
@@ -186,8 +186,9 @@ repeats exactly. CI runs `.ci/run`, which calls the test command:
   every check of the block. Only its SIGNOFF PASS signs the block off.
 - The synthesis, place-and-route, simulation and equivalence tools that
   `tools/README.rst` names, with their versions and the step each runs.
-- Yosys (0.69, with its built-in read_slang), SymbiYosys (0.68) with Yices 2.7 and
-  Yosys's ABC for `make formal`.
+- Yosys (0.69, with its built-in read_slang), SymbiYosys (0.68) with ABC's PDR
+  and Z3 (4.13), and Yosys's ABC for `make formal`. Yosys's SAT solver proves
+  the clock gates' enables in `make check-gate-reset`.
 - OpenROAD, KLayout, Verilator and Python 3.11 for pictures, the GDS merge,
   the extraction that the recovery and final stages time on, the bench and
   the project's own checks.
