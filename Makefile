@@ -98,7 +98,7 @@ GATE_STATE_LIBS := $(foreach flavour,RVT LVT SLVT,$(GATE_LIB_DIR)/asap7sc7p5t_SE
 GATE_EXCEPTIONS := u_bank.u_shift_gate
 GATE_CHECK      := $(PYTHON) scripts/check_gate_reset.py --reset-register u_rst_sync.stage2 \
                    $(addprefix --logic-liberty ,$(GATE_LOGIC_LIBS)) $(addprefix --state-liberty ,$(GATE_STATE_LIBS))
-GATE_WORK        = $(dir $(GATE_NETLIST))gate_reset
+GATE_WORK        = $(FLOW_DIR)/gate_reset/$(notdir $(patsubst %/,%,$(dir $(GATE_NETLIST))))
 
 check-gate-reset: $(filter $(SYNTH_NETLIST),$(GATE_NETLIST))
 	@test -f $(GATE_NETLIST) || { echo "check-gate-reset: no netlist $(GATE_NETLIST)"; exit 1; }
