@@ -249,9 +249,14 @@ def main():
         path = os.path.join(options.work, f"proof_{index}.log")
         if os.path.exists(path):
             os.remove(path)
-    with open(os.path.join(options.work, "proofs.log"), "w") as log:
-        status = subprocess.run(["yosys", "-s", "proofs.ys"], cwd=options.work, stdout=log,
-                                stderr=subprocess.STDOUT).returncode
+    try:
+        with open(os.path.join(options.work, "proofs.log"), "w") as log:
+            status = subprocess.run(["yosys", "-s", "proofs.ys"], cwd=options.work, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=options.timeout * len(gates) + 300).returncode
+    except subprocess.TimeoutExpired:
+        fail(f"Yosys did not finish the proofs in time, see {options.work}/proofs.log")
+    except OSError as error:
+        fail(f"Yosys could not be started: {error.strerror}")
     if status:
         fail(f"Yosys stopped with status {status}, see {options.work}/proofs.log")
 
