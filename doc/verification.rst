@@ -469,8 +469,8 @@ The monitor holds sums of 52 to 62 bits (``receive_power``,
 so the property is proved by PDR on the bit-level model, and no proof of
 ``make formal`` runs on Yices. Each property case takes under 10 seconds
 and the longest miter 4.0 minutes, so the miters set the run time: 4.4
-minutes at ``FORMAL_JOBS=2``, and the longest miter's time at CI's
-``FORMAL_JOBS=4`` (not timed there). A case that passes 10 minutes fails.
+and 4.5 minutes in two runs at ``FORMAL_JOBS=2``, and the longest miter's
+time at CI's ``FORMAL_JOBS=4`` (not timed there). A case that passes 10 minutes fails.
 The same property on Z3's k-induction proved the induction step at once,
 but its base case had reached only step 21 of 24 after 8 minutes.
 
