@@ -23,10 +23,10 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/power.mk
 
-.PHONY: all synth area-report floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails pictures spare-picture equivalence early \
+.PHONY: all synth area-report check-gate-reset check-gate-reset-fails floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails insertion-compare-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
+        ci-check-gate-reset ci-check-gate-reset-fails ci-check-abstract-match-fails ci-insertion-compare-fails ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -79,6 +79,49 @@ area-report: $(SYNTH_NETLIST)
 	@grep "$(AREA_BAD_UNIT)_renamed .*no area split" $(AREA_WORK)/renamed.log \
 	    || { cat $(AREA_WORK)/renamed.log; echo "area-report: no fault on the renamed unit"; exit 1; }
 	@echo "area-report: the renamed unit failed, as it must"
+
+# ---------------------------------------------------------------------------
+# Clock gates in reset
+# ---------------------------------------------------------------------------
+# Every clock gate of the netlist must be enabled whenever the clk domain's
+# synchronized reset is asserted, or the reset misses the registers behind
+# it. Each gate's enable cone is proved by SAT with the reset register's
+# output asserted and every other register, macro and port free. The basis
+# bank has no reset, so its gate is excepted.
+GATE_NETLIST    ?= $(SYNTH_NETLIST)
+GATE_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+GATE_LOGIC_LIBS := $(foreach flavour,RVT LVT SLVT,\
+                   $(foreach group,SIMPLE_$(flavour)_SS_nldm_211120 INVBUF_$(flavour)_SS_nldm_220122 \
+                                   AO_$(flavour)_SS_nldm_211120 OA_$(flavour)_SS_nldm_211120,\
+                   $(GATE_LIB_DIR)/asap7sc7p5t_$(group).lib.gz))
+GATE_STATE_LIBS := $(foreach flavour,RVT LVT SLVT,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+                   $(foreach macro,fakeram_256x64 fakeram_256x128,$(GATE_LIB_DIR)/$(macro).lib)
+GATE_EXCEPTIONS := u_bank.u_shift_gate
+GATE_CHECK      := $(PYTHON) scripts/check_gate_reset.py --reset-register u_rst_sync.stage2 \
+                   $(addprefix --logic-liberty ,$(GATE_LOGIC_LIBS)) $(addprefix --state-liberty ,$(GATE_STATE_LIBS))
+GATE_WORK        = $(FLOW_DIR)/gate_reset/$(notdir $(patsubst %/,%,$(dir $(GATE_NETLIST))))
+
+check-gate-reset: $(filter $(SYNTH_NETLIST),$(GATE_NETLIST))
+	@test -f $(GATE_NETLIST) || { echo "check-gate-reset: no netlist $(GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(GATE_WORK)
+	$(GATE_CHECK) $(addprefix --except ,$(GATE_EXCEPTIONS)) --work $(GATE_WORK) $(GATE_NETLIST) > $(GATE_WORK)/gate_reset.rpt \
+	    || { cat $(GATE_WORK)/gate_reset.rpt; exit 1; }
+	cat $(GATE_WORK)/gate_reset.rpt
+
+# A copy of the netlist with one gate's enable driven by a register output
+# must fail on that gate, and an exception that names no gate must fail.
+GATE_CUT      := gen_branch[1].u_monitor.u_ckpt_gate.u_icg
+GATE_CUT_FROM := gen_branch[1].u_monitor.
+GATE_BAD_DIR  := $(FLOW_DIR)/synth/gate_reset_bad
+
+check-gate-reset-fails: $(SYNTH_NETLIST)
+	@rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)
+	$(PYTHON) scripts/bad_inputs.py gate-cut --gate '$(GATE_CUT)' --register '$(GATE_CUT_FROM)' \
+	    --out $(GATE_BAD_DIR)/$(TOP)_gate_cut.v $(SYNTH_NETLIST)
+	$(call must_fail,gate_cut,$(GATE_CHECK) $(addprefix --except ,$(GATE_EXCEPTIONS)) --work $(GATE_BAD_DIR)/cut \
+	    $(GATE_BAD_DIR)/$(TOP)_gate_cut.v,$(GATE_CUT) is not proved enabled in reset (failed)|FAIL 1 of)
+	$(call must_fail,gate_no_exception,$(GATE_CHECK) --except u_bank.u_no_gate --work $(GATE_BAD_DIR)/exception \
+	    $(SYNTH_NETLIST),the exception u_bank.u_no_gate matches no clock gate)
 
 # ---------------------------------------------------------------------------
 # Floorplan: outline, macros, pins, taps, grid and scan flops
@@ -488,16 +531,17 @@ power-place: $(CELL_MODELS) $(if $(filter $(FLOW_DIR)/place,$(POWER_PLACE_FROM))
 # Proofs of the monitor's SRAM read word
 # ---------------------------------------------------------------------------
 # The monitor uses the word of its coefficient SRAM only in the cycle after
-# the wrapper captured it (a property, by k-induction), and the wrapper with
+# the wrapper captured it (a property, by ABC's PDR), and the wrapper with
 # its read flag held at 1 equals the wrapper as written at every output of
 # the slot engine and monitor and at the macro's pins (a miter, by ABC's
 # dprove). Each proof has a bad input that must fail; see the test plan,
 # Section 4.
-FORMAL_DIR  := build/formal
-FORMAL_JOBS ?= 4
+FORMAL_DIR     := build/formal
+FORMAL_JOBS    ?= 4
+FORMAL_TIMEOUT ?= 600
 
 formal:
-	$(PYTHON) scripts/formal_read_hold.py --folder $(FORMAL_DIR) --jobs $(FORMAL_JOBS)
+	$(PYTHON) scripts/formal_read_hold.py --folder $(FORMAL_DIR) --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT)
 
 # ---------------------------------------------------------------------------
 # Timing from the views alone
@@ -568,6 +612,36 @@ check-gds-notch-fails:
 	$(KLAYOUT_PYTHON) tests/notch_bad_gds.py --out $(VIEWS_TESTS)/notch_bad.gds
 	$(call must_fail,notch_bad,$(NOTCH_CHECK) --lef tests/cases/abstract_bad.lef $(VIEWS_TESTS)/notch_bad.gds,\
 	    40/0 shape|40/2 label|FILLER_ASAP7_75t_R lies in the notch|50/0 reaches|4 faults)
+
+# ---------------------------------------------------------------------------
+# Abstract of release 2.0
+# ---------------------------------------------------------------------------
+# Release 2.1 must drop in where release 2.0 was: the same size and outline,
+# every pin on its layer and place, and the same supply straps and
+# obstructions. The table was written by scripts/abstract_table.py from
+# release 2.0's abstract.
+ABSTRACT_REFERENCE := tests/cases/abstract_2_0.tsv
+ABSTRACT_MATCH     := $(PYTHON) scripts/check_abstract_match.py --table $(ABSTRACT_REFERENCE)
+ABSTRACT_CASES     := $(VIEWS_TESTS)/abstract_match
+
+.PHONY: check-abstract-match check-abstract-match-fails
+
+check-abstract-match:
+	$(ABSTRACT_MATCH) $(VIEWS_DIR)/$(TOP).lef
+
+# Abstracts written back from the table must pass as they are and fail with
+# a pin moved by one track, a pin on another layer, a pin renamed, a strap
+# moved and the notch made smaller.
+check-abstract-match-fails:
+	@rm -rf $(ABSTRACT_CASES)
+	$(PYTHON) tests/abstract_match_bad.py --table $(ABSTRACT_REFERENCE) --out $(ABSTRACT_CASES)
+	$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_same.lef > $(ABSTRACT_CASES)/same.log \
+	    || { cat $(ABSTRACT_CASES)/same.log; echo "check-abstract-match-fails: the table's own abstract failed"; exit 1; }
+	$(call must_fail,abstract_moved,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_moved.lef,pin clk moved|: 1 faults)
+	$(call must_fail,abstract_layer,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_layer.lef,pin clk changed layer|: 1 faults)
+	$(call must_fail,abstract_pins,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_pins.lef,is missing|_renamed is extra|: 2 faults)
+	$(call must_fail,abstract_strap,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_strap.lef,supply pin VDD strap moved|: 1 faults)
+	$(call must_fail,abstract_outline,$(ABSTRACT_MATCH) $(ABSTRACT_CASES)/abstract_outline.lef,outline changed)
 
 # ---------------------------------------------------------------------------
 # DRC over further draws of windows
@@ -645,7 +719,14 @@ clock-report-fails:
 # ---------------------------------------------------------------------------
 # Clock insertion delay for the chip's tree
 # ---------------------------------------------------------------------------
-# One session for each corner, since a session with both mixes them.
+# One session for each corner, since a session with both mixes them. The
+# chip's tree takes the macro's clk pin as one sink at the mean insertion
+# delay, so the mean over all sinks may move by at most 10 ps from release
+# 2.0's at SS and FF. The reference table was written by
+# scripts/insertion_table.py from release 2.0's reports.
+INSERTION_REFERENCE := tests/cases/insertion_2_0.tsv
+INSERTION_COMPARE   := $(PYTHON) scripts/insertion_compare.py --reference $(INSERTION_REFERENCE) --clock clk --limit 10
+
 insertion-report: $(LAYOUT_DB)
 	@for corner in ss ff; do \
 	    echo "insertion-report: $$corner"; \
@@ -653,13 +734,33 @@ insertion-report: $(LAYOUT_DB)
 	        || { tail -30 $(LAYOUT_DIR)/insertion_$$corner.log; exit 1; }; \
 	done
 	cat $(LAYOUT_DIR)/insertion_ss.rpt $(LAYOUT_DIR)/insertion_ff.rpt
+	$(INSERTION_COMPARE) $(LAYOUT_DIR)/insertion_ss.rpt $(LAYOUT_DIR)/insertion_ff.rpt
+
+# Reports written back from the reference table must pass as they are and
+# with the SS mean 10.0 ps later, and fail with it 11.0 ps later, with the
+# FF mean 11.0 ps earlier and with the FF row missing.
+INSERTION_CASES := $(VIEWS_TESTS)/insertion_compare
+
+insertion-compare-fails:
+	@rm -rf $(INSERTION_CASES)
+	$(PYTHON) tests/insertion_bad.py --table $(INSERTION_REFERENCE) --out $(INSERTION_CASES)
+	@for case in same edge; do \
+	    $(INSERTION_COMPARE) $(INSERTION_CASES)/$$case/insertion_ss.rpt $(INSERTION_CASES)/$$case/insertion_ff.rpt \
+	        > $(INSERTION_CASES)/$$case.log || { cat $(INSERTION_CASES)/$$case.log; echo "$@: $$case failed"; exit 1; }; \
+	done
+	$(call must_fail,insertion_ss_late,$(INSERTION_COMPARE) $(INSERTION_CASES)/ss_late/insertion_ss.rpt \
+	    $(INSERTION_CASES)/ss_late/insertion_ff.rpt,clk mean at ss moved by +11.0 ps|: 1 faults)
+	$(call must_fail,insertion_ff_early,$(INSERTION_COMPARE) $(INSERTION_CASES)/ff_early/insertion_ss.rpt \
+	    $(INSERTION_CASES)/ff_early/insertion_ff.rpt,clk mean at ff moved by -11.0 ps|: 1 faults)
+	$(call must_fail,insertion_missing,$(INSERTION_COMPARE) $(INSERTION_CASES)/missing/insertion_ss.rpt \
+	    $(INSERTION_CASES)/missing/insertion_ff.rpt,row for clk at corner ff in the reports|: 1 faults)
 
 # The session must fail when the patch table uses a spare flip-flop that the
 # layout leaves tied (spare_c000_flop_1, added to ECO_PATCH's rows), and, on
 # a patched layout, when no table is given.
 INSERTION_CASE := $(VIEWS_TESTS)/insertion_patch.tsv
 
-insertion-report-fails: $(LAYOUT_DB)
+insertion-report-fails: insertion-compare-fails $(LAYOUT_DB)
 	@mkdir -p $(VIEWS_TESTS)
 	@{ if [ -n "$(ECO_PATCH)" ]; then cat $(ECO_PATCH); else printf 'instance\tcell\tpin\tnet\tpart\n'; fi; \
 	   printf 'spare_c000_flop_1\tSDFHx1_ASAP7_75t_R\tCLK\tclknet_leaf_0_clk\tsink that the layout leaves tied\n'; } > $(INSERTION_CASE)
@@ -843,8 +944,9 @@ vt-mix-fails:
 # Continuous integration and sign-off
 # ---------------------------------------------------------------------------
 # Each step must pass; the last line counts them.
-CI_STEPS := bench formal place equivalence early check-floorplan check-floorplan-fails check-spares-fails \
-            check-abstract-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
+CI_STEPS := bench formal place check-gate-reset check-gate-reset-fails equivalence early check-floorplan \
+            check-floorplan-fails check-spares-fails check-abstract-fails check-abstract-match-fails \
+            insertion-compare-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
             equivalence-summary-fails patch-fails power-report-fails
 
 ci:
@@ -861,12 +963,16 @@ ci-bench:
 
 ci-formal: formal
 ci-place: place
+ci-check-gate-reset: check-gate-reset
+ci-check-gate-reset-fails: check-gate-reset-fails
 ci-equivalence: equivalence
 ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-floorplan-fails: check-floorplan-fails
 ci-check-spares-fails: check-spares-fails
 ci-check-abstract-fails: check-abstract-fails
+ci-check-abstract-match-fails: check-abstract-match-fails
+ci-insertion-compare-fails: insertion-compare-fails
 ci-scan-shift-fails: scan-shift-fails
 ci-xcheck-fails: xcheck-fails
 ci-vt-mix-fails: vt-mix-fails
@@ -886,8 +992,10 @@ signoff-layout: $(LAYOUT_DB)
 	$(PYTHON) scripts/vt_mix.py --check --stage $(LAYOUT_STAGE) $(LAYOUT_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-final
+	$(MAKE) --no-print-directory check-gate-reset GATE_NETLIST=$(LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-abstract-match
 	$(MAKE) --no-print-directory leakage-report
 	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(LAYOUT_NETLIST)

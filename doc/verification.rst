@@ -447,14 +447,15 @@ only under ``lane_stage_we`` (``pimc_lane``, the staging load), so the unit
 passes that word on only while a lane takes it. Two proofs run, each with a
 bad input that must fail:
 
-- Property (SymbiYosys, k-induction at depth 24, from any state after a
-  reset cycle): every cycle in which the monitor uses the checkpoint word
+- Property (SymbiYosys on ABC's PDR, from any state after a reset cycle):
+  every cycle in which the monitor uses the checkpoint word
   (restore copy, checkpoint copy, staging load, host read result) follows a
   read two cycles earlier outside reset, which is when the wrapper captured
   it. With invariants of the slot engine (phase 0 to 8 while busy, idle code
   otherwise, ring pointers within the ring) and of the clear (no slot before
   this monitor's clear has ended), all proved with it. Bad input: a monitor
-  that takes a host read's word a cycle early fails at step 50.
+  that takes a host read's word a cycle early fails at step 50, a
+  counterexample that Z3 replays on the word-level model.
 - Miter (Yosys to AIGER, ABC's ``dprove``, from a start of zeros with the
   reset in the first cycle, as the sign-off's own mutant proofs start from
   zeros): the unit as written against the unit with ``read_pending`` held at
@@ -462,6 +463,16 @@ bad input that must fail:
   macro answer for both. ABC reports the networks equivalent. Bad inputs:
   ``read_pending`` held at 0 (every read lost) and the macro's write enable
   held at 0 (seen only at the macro's pins) both end not equivalent.
+
+The monitor holds sums of 52 to 62 bits (``receive_power``,
+``compare_sum``), on which the installed Yices can pass a false property,
+so the property is proved by PDR on the bit-level model, and no proof of
+``make formal`` runs on Yices. Each property case takes under 10 seconds
+and the longest miter 4.0 minutes, so the miters set the run time: 4.4
+and 4.5 minutes in two runs at ``FORMAL_JOBS=2``, and the longest miter's
+time at CI's ``FORMAL_JOBS=4`` (not timed there). A case that passes 10 minutes fails.
+The same property on Z3's k-induction proved the induction step at once,
+but its base case had reached only step 21 of 24 after 8 minutes.
 
 The property's use conditions restate the monitor's own conditions, taken
 wider where that is simpler; the miter needs no such statement. Both proofs
@@ -550,18 +561,33 @@ fault, and its make target passes only when the check fails there. The
 faulty copies are written into the build folder by committed scripts, or
 kept small in ``tests/cases/``.
 
-==========================  ==================================================
-Target                      Bad input and the failure it must give
-==========================  ==================================================
-``scan-shift-fails``        Stitched netlist with the scan input of the middle
-                            flop of chain 3 tied low; chain 3, and no other,
-                            is reported broken
-``xcheck-fails``            RTL with the reset of the residual valid register
-                            removed; ``m_res_tvalid`` is reported unknown
-``check-floorplan-fails``   Small placement that breaks the floorplan rules,
-                            among them a cell in the notch and a turned SRAM
-``check-abstract-fails``    Small abstract with a blockage over the whole box,
-                            the notch included
-``clock-report-fails``      Clock table over the skew bound, with a sink
-                            that has no arrival
-==========================  ==================================================
+================================  ==================================================
+Target                            Bad input and the failure it must give
+================================  ==================================================
+``scan-shift-fails``              Stitched netlist with the scan input of the middle
+                                  flop of chain 3 tied low; chain 3, and no other,
+                                  is reported broken
+``xcheck-fails``                  RTL with the reset of the residual valid register
+                                  removed; ``m_res_tvalid`` is reported unknown
+``check-floorplan-fails``         Small placement that breaks the floorplan rules,
+                                  among them a cell in the notch and a turned SRAM
+``check-abstract-fails``          Small abstract with a blockage over the whole box,
+                                  the notch included
+``clock-report-fails``            Clock table over the skew bound, with a sink
+                                  that has no arrival
+``check-gate-reset-fails``        Synthesized netlist with the enable of the RX1
+                                  checkpoint gate driven by a monitor register
+                                  alone; that gate, and only it, fails its proof.
+                                  An exception that names no gate also fails
+``check-abstract-match-fails``    Abstracts written back from release 2.0's table:
+                                  the unchanged one passes, and one with the
+                                  ``clk`` pin moved by one track, one with it on
+                                  M4, one with a pin renamed, one with a VDD strap
+                                  moved and one with a smaller notch each fail on
+                                  that difference
+``insertion-compare-fails``       Insertion reports written back from release
+                                  2.0's table: unchanged and with the SS mean
+                                  10.0 ps later they pass, with the SS mean
+                                  11.0 ps later, the FF mean 11.0 ps earlier or
+                                  the FF row missing they fail
+================================  ==================================================

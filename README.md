@@ -105,7 +105,7 @@ Open and known limits:
   equivalent (the coefficient add's saturation compare), and one
   (`read_pending` of a checkpoint SRAM wrapper held at 1) proved equivalent
   in the context of the slot engine and monitor by `make formal` (a property
-  by k-induction and a miter by ABC's dprove, test plan, Section 4). The
+  by ABC's PDR and a miter by ABC's dprove, test plan, Section 4). The
   sign-off's own analysis of it does not finish, so its count stays 28 of
   30.
 
@@ -156,11 +156,12 @@ class and bins the cells by slack.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants, the proofs of `make formal`, the flow through placement, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
+| `make ci` | the test command: lock, bench, coverage and mutants, the proofs of `make formal`, the flow through placement, the clock gates' reset proof, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
 | `make signoff` | rebuilds the design from a clean checkout to GDS and signs off its final layout with the project's own checks, the whole sign-off, the views, the timing from the views and the insertion report; shows the base digest check failing on a moved DEF; where `eco/` holds a patch table, signs off the change as a second pass |
 | `make patch` | a metal-only change's layout in `build/flow/patch/` (only with a patch table in `eco/`): base digest check, spare rewiring, routing of the touched nets, timing, GDS and the list of masks changed |
 | `make eco-src`, `make eco-synth` | the copy of RTL, model and bench under `build/eco/src` with the patches of `eco/` applied, and its synthesis |
 | `make views` | every hand-off view into `build/views/`, from the layout that `LAYOUT_STAGE` names (`final` by default, `patch` where `eco/` holds a patch table) |
+| `make check-abstract-match` | compares the abstract in `build/views/` with release 2.0's table (`tests/cases/abstract_2_0.tsv`): size, outline, pins, supply straps and obstructions |
 | `make views-timing` | times that layout from the views alone, beside the sign-off's slacks |
 | `make vt-report` | the Vt-mix report of that layout |
 | `make leakage-report` | leakage by flavour, unit and cell class, and the cells binned by setup slack in each mode |
@@ -170,9 +171,10 @@ class and bins the cells by slack.
 | `make drc-seeds`, `make drc-windows` | the sign-off's drc check over further draws of windows, and the union of the windows drawn |
 | `make power-report` | the workload power of a sign-off run (`POWER_SIGNOFF`, the sign-off output folder by default) on its layout, by unit and kind, with the load rate of every unit's registers, the open rate of its clock gates and the operators' idle toggles from the RTL workload run, and the gap to the 65.0 mW goal (`build/power/power_report.rpt`) |
 | `make power-place` | the workload power estimate of the placed layout at TT, from the workload run on the placed netlist and parasitics estimated from placement, by group, unit and kind (`build/power/place/power_place_table.rpt`) |
+| `make check-gate-reset` | proves every clock gate of the synthesized netlist (`GATE_NETLIST`) enabled while the core reset is asserted, the basis bank's gate excepted (specification, Section 12.2) |
 | `make area-report` | the synthesized area of every unit, split into flip-flops, adders, multipliers, multiplexers and the rest |
 | `make formal` | the proofs on the monitor's SRAM read word (property and mutant miter) and their bad inputs, in `build/formal/` |
-| `make unit-equivalence UNIT=name [BASE=commit]` | proves one unit's RTL equal to its version at a base commit (release 1.3's fold, c6adb65, by default) |
+| `make unit-equivalence UNIT=name [BASE=commit] [UNIT_MODE=reset]` | proves one unit's RTL equal to its version at a base commit (release 2.0, 437d019, by default), from a few ticks on or from the end of a reset |
 | `python3 model/gen_cases.py` | regenerates the bench programs and expected results; those of the locked bench must come out unchanged |
 
 The flow runs at a fixed thread count (`THREADS`, 8 by default), at which it
@@ -186,8 +188,9 @@ repeats exactly. CI runs `.ci/run`, which calls the test command:
   every check of the block. Only its SIGNOFF PASS signs the block off.
 - The synthesis, place-and-route, simulation and equivalence tools that
   `tools/README.rst` names, with their versions and the step each runs.
-- Yosys (0.69, with its built-in read_slang), SymbiYosys (0.68) with Yices 2.7 and
-  Yosys's ABC for `make formal`.
+- Yosys (0.69, with its built-in read_slang), SymbiYosys (0.68) with ABC's PDR
+  and Z3 (4.13), and Yosys's ABC for `make formal`. Yosys's SAT solver proves
+  the clock gates' enables in `make check-gate-reset`.
 - OpenROAD, KLayout, Verilator and Python 3.11 for pictures, the GDS merge,
   the extraction that the recovery and final stages time on, the bench and
   the project's own checks.
