@@ -391,6 +391,7 @@ module pimc
     pimc_sum u_sum (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .slot_phase      (slot_phase),
       .slot_index      (slot_index),
       .rx_sample       (rx_sample[32*b +: 32]),

@@ -7,6 +7,7 @@ module pimc_sum
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic [3:0]                    slot_phase,
   input  logic [31:0]                   slot_index,
   input  logic [31:0]                   rx_sample,
@@ -53,7 +54,64 @@ module pimc_sum
     end
   end
 
-  always_ff @(posedge clk) begin
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+  // The reset opens every gate, and the banks behind them have no reset
+  // value, so each keeps its load condition and takes nothing during reset.
+  logic sample_enable;
+  logic part_gate_enable;
+  logic estimate_enable;
+  logic error_enable;
+  logic result_enable;
+  logic sample_clk;
+  logic part_clk;
+  logic estimate_clk;
+  logic error_clk;
+  logic result_clk;
+
+  assign sample_enable    = rst | (slot_phase == 4'd8);
+  assign part_gate_enable = rst | part_enable;
+  assign estimate_enable  = rst | real_load | stage[0] | real_subtract | stage[1];
+  assign error_enable     = rst | stage[0];
+  assign result_enable    = rst | stage[3];
+
+  pimc_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (sample_enable),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  pimc_clock_gate u_part_gate (
+    .clk     (clk),
+    .enable  (part_gate_enable),
+    .scan_en (scan_en),
+    .gclk    (part_clk)
+  );
+
+  pimc_clock_gate u_estimate_gate (
+    .clk     (clk),
+    .enable  (estimate_enable),
+    .scan_en (scan_en),
+    .gclk    (estimate_clk)
+  );
+
+  pimc_clock_gate u_error_gate (
+    .clk     (clk),
+    .enable  (error_enable),
+    .scan_en (scan_en),
+    .gclk    (error_clk)
+  );
+
+  pimc_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (result_enable),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (slot_phase == 4'd8) begin
       res_r     <= rx_sample;
       res_index <= slot_index;
@@ -66,7 +124,7 @@ module pimc_sum
   logic signed [NUM_PARTS-1:0][39:0] part;
   logic signed [43:0]                estimate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge part_clk) begin
     if (part_enable) begin
       for (int p = 0; p < NUM_PARTS; p++) begin
         logic signed [39:0] sum;
@@ -97,7 +155,7 @@ module pimc_sum
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     if (real_load || stage[0]) begin
       estimate <= estimate_start;
     end else if (real_subtract || stage[1]) begin
@@ -122,14 +180,14 @@ module pimc_sum
   assign clip            = (error > 24'sd32767) | (error < -24'sd32768);
   assign error_saturated = clip ? {error[23], {15{~error[23]}}} : error[15:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge error_clk) begin
     if (stage[0]) begin
       error_i <= error_saturated;
       clip_i  <= clip;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (stage[3]) begin
       res_e[15:0]  <= error_i;
       res_e[31:16] <= error_saturated;
