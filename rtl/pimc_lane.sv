@@ -112,16 +112,35 @@ module pimc_lane
   // ---------------------------------------------------------------------------
   // Clock gates
   // ---------------------------------------------------------------------------
+  // The update banks are split by the phases in which they load. Each gate
+  // opens in its bank's load cycles and in reset, and the banks keep their
+  // load conditions because they have no reset value to take. The strobes
+  // stay qualified by the flags of the former shared update gate, which
+  // keeps every load as it was for any order of the inputs.
+  logic update_open;
   logic datapath_enable;
-  logic update_enable;
+  logic basis_high_enable;
+  logic basis_low_enable;
+  logic gradient_enable;
+  logic delta_i_enable;
+  logic delta_q_enable;
   logic coef_enable;
   logic datapath_clk;
-  logic update_clk;
+  logic basis_high_clk;
+  logic basis_low_clk;
+  logic gradient_clk;
+  logic delta_i_clk;
+  logic delta_q_clk;
   logic coef_clk;
 
-  assign datapath_enable = rst | lane_active | estimate_active | update_run;
-  assign update_enable   = rst | update_capture | capture_pending | update_run;
-  assign coef_enable     = rst | lane_host_we | lane_restore | lane_swap | lane_stage_we | land_strobe;
+  assign datapath_enable   = rst | lane_active | estimate_active | update_run;
+  assign basis_high_enable = rst | update_capture;
+  assign basis_low_enable  = rst | capture_pending;
+  assign update_open       = update_capture | capture_pending | update_run;
+  assign gradient_enable   = rst | (update_open & (gradient_load | gradient_add | gradient_subtract));
+  assign delta_i_enable    = rst | (update_open & delta_i_load);
+  assign delta_q_enable    = rst | (update_open & delta_q_load);
+  assign coef_enable       = rst | lane_host_we | lane_restore | lane_swap | lane_stage_we | land_strobe;
 
   pimc_clock_gate u_datapath_gate (
     .clk     (clk),
@@ -130,11 +149,39 @@ module pimc_lane
     .gclk    (datapath_clk)
   );
 
-  pimc_clock_gate u_update_gate (
+  pimc_clock_gate u_basis_high_gate (
     .clk     (clk),
-    .enable  (update_enable),
+    .enable  (basis_high_enable),
     .scan_en (scan_en),
-    .gclk    (update_clk)
+    .gclk    (basis_high_clk)
+  );
+
+  pimc_clock_gate u_basis_low_gate (
+    .clk     (clk),
+    .enable  (basis_low_enable),
+    .scan_en (scan_en),
+    .gclk    (basis_low_clk)
+  );
+
+  pimc_clock_gate u_gradient_gate (
+    .clk     (clk),
+    .enable  (gradient_enable),
+    .scan_en (scan_en),
+    .gclk    (gradient_clk)
+  );
+
+  pimc_clock_gate u_delta_i_gate (
+    .clk     (clk),
+    .enable  (delta_i_enable),
+    .scan_en (scan_en),
+    .gclk    (delta_i_clk)
+  );
+
+  pimc_clock_gate u_delta_q_gate (
+    .clk     (clk),
+    .enable  (delta_q_enable),
+    .scan_en (scan_en),
+    .gclk    (delta_q_clk)
   );
 
   pimc_clock_gate u_coef_gate (
@@ -159,10 +206,13 @@ module pimc_lane
     end
   end
 
-  always_ff @(posedge update_clk) begin
+  always_ff @(posedge basis_high_clk) begin
     if (update_capture) begin
       update_basis[35:18] <= selected;
     end
+  end
+
+  always_ff @(posedge basis_low_clk) begin
     if (capture_pending && slot_phase == 4'd6) begin
       update_basis[17:0] <= selected;
     end
@@ -289,7 +339,7 @@ module pimc_lane
   logic signed [21:0] delta_i;
   logic signed [21:0] delta_q;
 
-  always_ff @(posedge update_clk) begin
+  always_ff @(posedge gradient_clk) begin
     if (gradient_load) begin
       gradient <= product[34:0];
     end else if (gradient_add) begin
@@ -305,10 +355,13 @@ module pimc_lane
   assign gradient_rounded = (gradient_shifted + 36'sd1) >>> 1;
   assign delta_next       = pimc_sat_s22(gradient_rounded);
 
-  always_ff @(posedge update_clk) begin
+  always_ff @(posedge delta_i_clk) begin
     if (delta_i_load) begin
       delta_i <= delta_next;
     end
+  end
+
+  always_ff @(posedge delta_q_clk) begin
     if (delta_q_load) begin
       delta_q <= delta_next;
     end
