@@ -79,6 +79,24 @@ module pimc_lane
     end
   end
 
+  // Multiplier windows of the next cycle: estimate operands load in phases 3
+  // to 6, update operands in phases 8 to 2 and in idle cycles. Nothing takes
+  // the product of a phase-7 load, so the operands hold in phase 7.
+  logic estimate_window;
+  logic update_window;
+  logic stage_load;
+  logic product_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      estimate_window <= 1'b0;
+      update_window   <= 1'b0;
+    end else begin
+      estimate_window <= (slot_phase >= 4'd2) & (slot_phase <= 4'd5);
+      update_window   <= (slot_phase < 4'd2) | (slot_phase > 4'd6);
+    end
+  end
+
   // An update lands on the staging register when the lane swapped after
   // its update sample, because staging then holds the outgoing coefficient.
   always_ff @(posedge clk) begin
@@ -118,14 +136,18 @@ module pimc_lane
   // stay qualified by the flags of the former shared update gate, which
   // keeps every load as it was for any order of the inputs.
   logic update_open;
-  logic datapath_enable;
+  logic operand_enable;
+  logic stage_enable;
+  logic product_enable;
   logic basis_high_enable;
   logic basis_low_enable;
   logic gradient_enable;
   logic delta_i_enable;
   logic delta_q_enable;
   logic coef_enable;
-  logic datapath_clk;
+  logic operand_clk;
+  logic stage_clk;
+  logic product_clk;
   logic basis_high_clk;
   logic basis_low_clk;
   logic gradient_clk;
@@ -133,7 +155,9 @@ module pimc_lane
   logic delta_q_clk;
   logic coef_clk;
 
-  assign datapath_enable   = rst | lane_active | estimate_active | update_run;
+  assign operand_enable    = rst | (estimate_window & (lane_active | estimate_active)) | (update_window & update_run);
+  assign stage_enable      = rst | stage_load;
+  assign product_enable    = rst | product_load;
   assign basis_high_enable = rst | update_capture;
   assign basis_low_enable  = rst | capture_pending;
   assign update_open       = update_capture | capture_pending | update_run;
@@ -142,11 +166,25 @@ module pimc_lane
   assign delta_q_enable    = rst | (update_open & delta_q_load);
   assign coef_enable       = rst | lane_host_we | lane_restore | lane_swap | lane_stage_we | land_strobe;
 
-  pimc_clock_gate u_datapath_gate (
+  pimc_clock_gate u_operand_gate (
     .clk     (clk),
-    .enable  (datapath_enable),
+    .enable  (operand_enable),
     .scan_en (scan_en),
-    .gclk    (datapath_clk)
+    .gclk    (operand_clk)
+  );
+
+  pimc_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (stage_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  pimc_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (product_enable),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
   );
 
   pimc_clock_gate u_basis_high_gate (
@@ -223,11 +261,24 @@ module pimc_lane
   // ---------------------------------------------------------------------------
   // Update products issue in phases 0 to 3 and estimate products in phases
   // 4 to 7. The operand registers are loaded one cycle ahead, so the phase-0
-  // operands are loaded in phase 8 and in every idle cycle.
+  // operands are loaded in phase 8 and in every idle cycle. They load only
+  // for a product that the gradient or the sum takes, which keeps the
+  // multiplier still in the other cycles. The two stages follow the operand
+  // loads one and two cycles later.
   logic signed [17:0] operand_basis;
   logic signed [19:0] operand_factor;
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_load   <= 1'b0;
+      product_load <= 1'b0;
+    end else begin
+      stage_load   <= operand_enable;
+      product_load <= stage_load;
+    end
+  end
+
+  always_ff @(posedge operand_clk) begin
     case (slot_phase)
       4'd0: begin
         operand_basis  <= update_basis[35:18];
@@ -323,10 +374,13 @@ module pimc_lane
   assign {level_carry[7], level_sum[7]} = compress(level_sum[5], level_carry[5], level_sum[6]);
   assign {level_carry[8], level_sum[8]} = compress(level_sum[7], level_carry[7], level_carry[6]);
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge stage_clk) begin
     product_sum   <= level_sum[8];
     product_carry <= level_carry[8];
-    product       <= product_sum + product_carry;
+  end
+
+  always_ff @(posedge product_clk) begin
+    product <= product_sum + product_carry;
   end
 
   // ---------------------------------------------------------------------------
