@@ -125,8 +125,18 @@ module pimc_monitor
   logic [31:0] upcoming_index;
   logic        limit_on;
   logic [19:0] limit_less;
+  logic        first_slot;
+  logic        frozen_known;
+  logic        slot_clock;
 
-  always_ff @(posedge clk) begin
+  pimc_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (rst | slot_start),
+    .scan_en (scan_en),
+    .gclk    (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
     if (rst) begin
       host_freeze_slot <= '0;
       window_end_slot  <= '0;
@@ -135,7 +145,10 @@ module pimc_monitor
       end_history      <= '0;
       limit_on         <= 1'b0;
       limit_less       <= '0;
-    end else if (slot_start) begin
+      upcoming_index   <= '0;
+      first_slot       <= 1'b1;
+      decision_hold    <= 1'b0;
+    end else begin
       host_freeze_slot[slot_index[0]] <= cfg_host_freeze;
       window_end_slot[slot_index[0]]  <= window_end_now;
       window_id_slot[slot_index[0]]   <= window_id ^ window_end_now;
@@ -143,6 +156,9 @@ module pimc_monitor
       end_history                     <= {end_history[0], window_end_now};
       limit_on                        <= cfg_coef_limit != 20'd0;
       limit_less                      <= cfg_coef_limit - 20'd1;
+      upcoming_index                  <= slot_index + 32'd1;
+      first_slot                      <= 1'b0;
+      decision_hold                   <= frozen_known;
     end
   end
 
@@ -217,7 +233,6 @@ module pimc_monitor
   logic [1:0]  trip_kind;
   logic [3:0]  trip_age;
   logic        latest_parity;
-  logic        frozen_known;
   logic        frozen_now;
   logic        restore_begin;
 
@@ -258,36 +273,48 @@ module pimc_monitor
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_valid     <= 1'b0;
-      tag_frozen    <= 1'b0;
-      tag_trip      <= 1'b0;
-      tag_parity    <= 1'b0;
-      freeze_left   <= '0;
-      trip_count    <= '0;
-      last_trip     <= '0;
-      trip_age      <= 4'd8;
-      decision_hold <= 1'b0;
+      tag_valid <= 1'b0;
+      trip_age  <= 4'd8;
     end else begin
       tag_valid <= res_valid;
-      if (res_valid) begin
-        tag_frozen <= frozen_before | trip_hit;
-        tag_trip   <= trip_taken;
-        tag_parity <= res_index[0];
-        if (trip_taken) begin
-          freeze_left <= 3'd7;
-        end else if (freeze_left != 3'd0) begin
-          freeze_left <= freeze_left - 3'd1;
-        end
+      if (trip_taken) begin
+        trip_age <= (latest_parity == res_index[0]) ? 4'd0 : 4'd1;
+      end else if (slot_start && trip_age != 4'd8) begin
+        trip_age <= trip_age + 4'd1;
+      end
+    end
+  end
+
+  // Residual tags and trip record
+  logic trip_clock;
+
+  pimc_clock_gate u_trip_gate (
+    .clk     (clk),
+    .enable  (rst | res_valid),
+    .scan_en (scan_en),
+    .gclk    (trip_clock)
+  );
+
+  always_ff @(posedge trip_clock) begin
+    if (rst) begin
+      tag_frozen  <= 1'b0;
+      tag_trip    <= 1'b0;
+      tag_parity  <= 1'b0;
+      freeze_left <= '0;
+      trip_count  <= '0;
+      last_trip   <= '0;
+    end else begin
+      tag_frozen <= frozen_before | trip_hit;
+      tag_trip   <= trip_taken;
+      tag_parity <= res_index[0];
+      if (trip_taken) begin
+        freeze_left <= 3'd7;
+      end else if (freeze_left != 3'd0) begin
+        freeze_left <= freeze_left - 3'd1;
       end
       if (trip_taken) begin
         trip_count <= trip_count + 16'd1;
         last_trip  <= trip_kind;
-        trip_age   <= (latest_parity == res_index[0]) ? 4'd0 : 4'd1;
-      end else if (slot_start && trip_age != 4'd8) begin
-        trip_age <= trip_age + 4'd1;
-      end
-      if (slot_start) begin
-        decision_hold <= frozen_known;
       end
     end
   end
@@ -296,7 +323,9 @@ module pimc_monitor
   // Window power sums
   // ---------------------------------------------------------------------------
   // One squarer takes r.i, r.q, e.i and e.q in turn from the residual cycle,
-  // so P_rx is final three cycles after it and P_res five.
+  // so P_rx is final three cycles after it and P_res five. Its operand stays
+  // on e.q until the next residual, so the squarer is idle while no product
+  // is taken.
   logic [2:0]  power_step;
   logic        power_first;
   logic        summed_parity;
@@ -308,6 +337,9 @@ module pimc_monitor
   logic [51:0] power_base;
   logic [51:0] power_next;
   logic        power_to_receive;
+  logic        parts_load;
+  logic        square_load;
+  logic        residual_load;
 
   // A 16-bit square as three byte products, summed in the next cycle
   function automatic logic [47:0] square_parts(input logic [15:0] value);
@@ -333,24 +365,23 @@ module pimc_monitor
       3'd1:    square_operand = res_r[31:16];
       3'd2:    square_operand = res_e[15:0];
       3'd3:    square_operand = res_e[31:16];
-      default: square_operand = res_r[15:0];
+      default: square_operand = res_valid ? res_r[15:0] : res_e[31:16];
     endcase
   end
 
+  assign parts_load       = res_valid | ((power_step >= 3'd1) & (power_step <= 3'd3));
+  assign square_load      = (power_step >= 3'd1) & (power_step <= 3'd4);
   assign power_to_receive = (power_step == 3'd2) | (power_step == 3'd3);
+  assign residual_load    = (power_step == 3'd4) | (power_step == 3'd5);
   assign power_base       = power_to_receive ? receive_power : residual_power;
   assign power_next       = ((power_first && (power_step == 3'd2 || power_step == 3'd4)) ? 52'd0 : power_base) +
                             52'(square);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      power_step     <= '0;
-      power_first    <= 1'b0;
-      summed_parity  <= 1'b0;
-      square_parts_q <= '0;
-      square         <= '0;
-      receive_power  <= '0;
-      residual_power <= '0;
+      power_step    <= '0;
+      power_first   <= 1'b0;
+      summed_parity <= 1'b0;
     end else begin
       if (res_valid) begin
         power_step   <= 3'd1;
@@ -358,21 +389,75 @@ module pimc_monitor
       end else if (power_step != 3'd0) begin
         power_step <= (power_step == 3'd5) ? 3'd0 : power_step + 3'd1;
       end
-      if (res_valid || (power_step >= 3'd1 && power_step <= 3'd3)) begin
-        square_parts_q <= square_parts(square_operand);
-      end
-      if (power_step >= 3'd1 && power_step <= 3'd4) begin
-        square <= square_sum(square_parts_q);
-      end
-      if (power_to_receive) begin
-        receive_power <= power_next;
-      end
-      if (power_step == 3'd4 || power_step == 3'd5) begin
-        residual_power <= power_next;
-      end
       if (power_step == 3'd3) begin
         summed_parity <= tag_parity;
       end
+    end
+  end
+
+  // Square and sum registers, each on its own steps
+  logic parts_clock;
+  logic square_clock;
+  logic receive_clock;
+  logic residual_clock;
+
+  pimc_clock_gate u_parts_gate (
+    .clk     (clk),
+    .enable  (rst | parts_load),
+    .scan_en (scan_en),
+    .gclk    (parts_clock)
+  );
+
+  pimc_clock_gate u_square_gate (
+    .clk     (clk),
+    .enable  (rst | square_load),
+    .scan_en (scan_en),
+    .gclk    (square_clock)
+  );
+
+  pimc_clock_gate u_receive_gate (
+    .clk     (clk),
+    .enable  (rst | power_to_receive),
+    .scan_en (scan_en),
+    .gclk    (receive_clock)
+  );
+
+  pimc_clock_gate u_residual_gate (
+    .clk     (clk),
+    .enable  (rst | residual_load),
+    .scan_en (scan_en),
+    .gclk    (residual_clock)
+  );
+
+  always_ff @(posedge parts_clock) begin
+    if (rst) begin
+      square_parts_q <= '0;
+    end else begin
+      square_parts_q <= square_parts(square_operand);
+    end
+  end
+
+  always_ff @(posedge square_clock) begin
+    if (rst) begin
+      square <= '0;
+    end else begin
+      square <= square_sum(square_parts_q);
+    end
+  end
+
+  always_ff @(posedge receive_clock) begin
+    if (rst) begin
+      receive_power <= '0;
+    end else begin
+      receive_power <= power_next;
+    end
+  end
+
+  always_ff @(posedge residual_clock) begin
+    if (rst) begin
+      residual_power <= '0;
+    end else begin
+      residual_power <= power_next;
     end
   end
 
@@ -382,11 +467,15 @@ module pimc_monitor
   // RATIO * P_rx is formed two ratio bits a cycle, most significant first, in
   // carry-save form, and 16 * P_res is subtracted in the last step. The
   // comparison for window end m starts once slot m has started and P_rx holds
-  // sample m - 1, and ends by the residual of sample m.
+  // sample m - 1, and ends by the residual of sample m. P_res reaches the
+  // final adder only in the last step, so the adder rests while the sums
+  // move.
   logic        compare_request;
   logic        compare_parity;
   logic [7:0]  compare_ratio;
   logic        compare_go;
+  logic        compare_load;
+  logic        compare_final;
   logic [2:0]  compare_step;
   logic [61:0] compare_sum;
   logic [61:2] compare_carry;
@@ -400,7 +489,9 @@ module pimc_monitor
   logic [61:0] final_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign compare_go = compare_request & (summed_parity != compare_parity) & (compare_step == 3'd0);
+  assign compare_go    = compare_request & (summed_parity != compare_parity) & (compare_step == 3'd0);
+  assign compare_load  = compare_go | ((compare_step >= 3'd1) & (compare_step <= 3'd3));
+  assign compare_final = compare_step == 3'd4;
 
   function automatic logic [61:0] majority(input logic [61:0] a, input logic [61:0] b, input logic [61:0] c);
     return (a & b) | (a & c) | (b & c);
@@ -422,7 +513,7 @@ module pimc_monitor
     first_carry   = majority(shifted_sum, shifted_carry, term_high) << 1;
     step_sum      = first_sum ^ first_carry ^ term_low;
     step_carry    = majority(first_sum, first_carry, term_low) << 1;
-    residual_term = ~(62'(residual_power) << 4);
+    residual_term = ~(62'(residual_power & {52{compare_final}}) << 4);
     final_sum     = compare_sum ^ {compare_carry, 2'd0} ^ residual_term;
     final_carry   = (majority(compare_sum, {compare_carry, 2'd0}, residual_term) << 1) | 62'd1;
   end
@@ -435,8 +526,6 @@ module pimc_monitor
       compare_parity  <= 1'b0;
       compare_ratio   <= '0;
       compare_step    <= '0;
-      compare_sum     <= '0;
-      compare_carry   <= '0;
       ratio_pending   <= 1'b0;
     end else begin
       if (slot_start && window_end_now && cfg_ratio != 8'd0) begin
@@ -446,39 +535,48 @@ module pimc_monitor
       end else if (compare_go) begin
         compare_request <= 1'b0;
       end
-      if (compare_go || (compare_step >= 3'd1 && compare_step <= 3'd3)) begin
-        compare_sum   <= step_sum;
-        compare_carry <= step_carry[61:2];
+      if (compare_load) begin
         compare_ratio <= compare_ratio << 2;
       end
       if (compare_go) begin
         compare_step <= 3'd1;
       end else if (compare_step != 3'd0) begin
-        compare_step <= (compare_step == 3'd4) ? 3'd0 : compare_step + 3'd1;
+        compare_step <= compare_final ? 3'd0 : compare_step + 3'd1;
       end
       if (res_valid) begin
         ratio_pending <= 1'b0;
       end
-      if (compare_step == 3'd4) begin
+      if (compare_final) begin
         ratio_pending <= final_total[61];
       end
+    end
+  end
+
+  // Carry-save sum
+  logic compare_clock;
+
+  pimc_clock_gate u_compare_gate (
+    .clk     (clk),
+    .enable  (rst | compare_load),
+    .scan_en (scan_en),
+    .gclk    (compare_clock)
+  );
+
+  always_ff @(posedge compare_clock) begin
+    if (rst) begin
+      compare_sum   <= '0;
+      compare_carry <= '0;
+    end else begin
+      compare_sum   <= step_sum;
+      compare_carry <= step_carry[61:2];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Checkpoint due
   // ---------------------------------------------------------------------------
-  logic        first_slot;
   logic [15:0] ckpt_count;
   logic        ckpt_due;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_slot <= 1'b1;
-    end else if (slot_start) begin
-      first_slot <= 1'b0;
-    end
-  end
 
   assign ckpt_due = (ckpt_count == 16'd0) & ~first_slot & (cfg_ckpt_interval != 16'd0);
 
@@ -498,8 +596,10 @@ module pimc_monitor
   logic [2:0]  catch_up;
   logic        catch_step;
   logic        divide_start;
+  logic        divide_last;
 
   assign divide_start = ~divide_busy & (cfg_ckpt_interval != interval_used);
+  assign divide_last  = divide_busy & (divide_step == 4'd15);
   assign catch_step   = ~divide_busy & ~divide_start & (catch_up != 3'd0);
   assign rest_first   = divide_bit(divide_rest, divide_bits[31], cfg_ckpt_interval);
   assign rest_second  = divide_bit(rest_first, divide_bits[30], cfg_ckpt_interval);
@@ -515,40 +615,67 @@ module pimc_monitor
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      interval_used  <= '0;
-      upcoming_index <= '0;
-      divide_busy    <= 1'b0;
-      divide_step    <= '0;
-      divide_bits    <= '0;
-      divide_rest    <= '0;
-      catch_up       <= '0;
-      ckpt_count     <= '0;
+      divide_busy <= 1'b0;
+      catch_up    <= '0;
     end else begin
-      if (slot_start) begin
-        upcoming_index <= slot_index + 32'd1;
-      end
       if (divide_start) begin
-        interval_used <= cfg_ckpt_interval;
-        divide_busy   <= 1'b1;
-        divide_step   <= '0;
-        divide_bits   <= upcoming_index;
-        divide_rest   <= '0;
-        catch_up      <= {2'd0, slot_start};
+        divide_busy <= 1'b1;
+        catch_up    <= {2'd0, slot_start};
       end else begin
-        if (divide_busy) begin
-          divide_step <= divide_step + 4'd1;
-          divide_bits <= {divide_bits[29:0], 2'd0};
-          divide_rest <= rest_second;
-          if (divide_step == 4'd15) begin
-            divide_busy <= 1'b0;
-            ckpt_count  <= rest_second;
-          end
-        end
-        if (catch_step) begin
-          ckpt_count <= (ckpt_count + 16'd1 >= cfg_ckpt_interval) ? 16'd0 : ckpt_count + 16'd1;
+        if (divide_last) begin
+          divide_busy <= 1'b0;
         end
         catch_up <= catch_up + {2'd0, slot_start} - {2'd0, catch_step};
       end
+    end
+  end
+
+  // Divider registers, idle between interval changes. Outside a division
+  // the gate is shut, so the steps below run only while divide_busy is set.
+  logic divide_clock;
+
+  pimc_clock_gate u_divide_gate (
+    .clk     (clk),
+    .enable  (rst | divide_start | divide_busy),
+    .scan_en (scan_en),
+    .gclk    (divide_clock)
+  );
+
+  always_ff @(posedge divide_clock) begin
+    if (rst) begin
+      interval_used <= '0;
+      divide_step   <= '0;
+      divide_bits   <= '0;
+      divide_rest   <= '0;
+    end else if (divide_start) begin
+      interval_used <= cfg_ckpt_interval;
+      divide_step   <= '0;
+      divide_bits   <= upcoming_index;
+      divide_rest   <= '0;
+    end else begin
+      divide_step <= divide_step + 4'd1;
+      divide_bits <= {divide_bits[29:0], 2'd0};
+      divide_rest <= rest_second;
+    end
+  end
+
+  // Count within the interval
+  logic count_clock;
+
+  pimc_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (rst | divide_last | (catch_up != 3'd0)),
+    .scan_en (scan_en),
+    .gclk    (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (rst) begin
+      ckpt_count <= '0;
+    end else if (divide_last) begin
+      ckpt_count <= rest_second;
+    end else if (catch_step) begin
+      ckpt_count <= (ckpt_count + 16'd1 >= cfg_ckpt_interval) ? 16'd0 : ckpt_count + 16'd1;
     end
   end
 
@@ -776,6 +903,8 @@ module pimc_monitor
   logic         refused;
   logic         saturated;
   logic [19:0]  read_part;
+  logic         hold_load;
+  logic         read_load;
 
   assign host_start    = coef_request & ~host_busy & host_slot & monitor_clear_done;
   assign host_live     = coef_word < 8'd24;
@@ -786,6 +915,8 @@ module pimc_monitor
   assign host_sram_write = host_start & coef_write & coef_part & ~host_refuse;
   assign host_sram_read  = host_start & ~coef_write & ~host_in_lane;
   assign lane_host_data  = {coef_write_data[19:0], host_hold_i};
+  assign hold_load       = host_start & coef_write & ~coef_part;
+  assign read_load       = (host_start & ~coef_write) | host_read_pipe[1];
 
   always_comb begin
     for (int k = 0; k < K; k++) begin
@@ -802,11 +933,9 @@ module pimc_monitor
   always_ff @(posedge clk) begin
     if (rst) begin
       host_busy         <= 1'b0;
-      host_hold_i       <= '0;
       host_read_pipe    <= '0;
       host_part_latched <= 1'b0;
       coef_done         <= 1'b0;
-      read_part         <= '0;
       refused           <= 1'b0;
     end else begin
       coef_done      <= 1'b0;
@@ -816,17 +945,10 @@ module pimc_monitor
         host_busy         <= 1'b1;
         if (!host_sram_read) begin
           coef_done <= 1'b1;
-          if (!coef_write) begin
-            read_part <= part_select(select_coef, coef_part);
-          end
-          if (coef_write && !coef_part) begin
-            host_hold_i <= coef_write_data[19:0];
-          end
         end
       end
       if (host_read_pipe[1]) begin
-        coef_done      <= 1'b1;
-        read_part      <= part_select(ck_rdata[39:0], host_part_latched);
+        coef_done <= 1'b1;
       end
       if (coef_done) begin
         host_busy <= 1'b0;
@@ -836,6 +958,42 @@ module pimc_monitor
       end else if (refused_clear) begin
         refused <= 1'b0;
       end
+    end
+  end
+
+  // Host words
+  logic hold_clock;
+  logic read_clock;
+
+  pimc_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (rst | hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clock)
+  );
+
+  pimc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (rst | read_load),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    if (rst) begin
+      host_hold_i <= '0;
+    end else begin
+      host_hold_i <= coef_write_data[19:0];
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (rst) begin
+      read_part <= '0;
+    end else if (host_read_pipe[1]) begin
+      read_part <= part_select(ck_rdata[39:0], host_part_latched);
+    end else if (host_start && !coef_write && !host_sram_read) begin
+      read_part <= part_select(select_coef, coef_part);
     end
   end
 
