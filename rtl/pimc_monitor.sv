@@ -309,12 +309,10 @@ module pimc_monitor
       tag_parity <= res_index[0];
       if (trip_taken) begin
         freeze_left <= 3'd7;
+        trip_count  <= trip_count + 16'd1;
+        last_trip   <= trip_kind;
       end else if (freeze_left != 3'd0) begin
         freeze_left <= freeze_left - 3'd1;
-      end
-      if (trip_taken) begin
-        trip_count <= trip_count + 16'd1;
-        last_trip  <= trip_kind;
       end
     end
   end
@@ -1115,6 +1113,8 @@ module pimc_monitor
   logic [1:0] swap_read_pipe;
   logic [3:0] swap_lane_pipe [2];
   logic       restore_load;
+  logic [1:0] word_pipe;
+  logic       stage_clock;
 
   assign restore_load = restore_now & (phase_low | phase_high) & slot_phase[1];
 
@@ -1124,16 +1124,40 @@ module pimc_monitor
       swap_lane_pipe[0] <= '0;
       swap_lane_pipe[1] <= '0;
       lane_stage_we     <= '0;
-      lane_stage_data   <= '0;
     end else begin
       swap_read_pipe    <= {swap_read_pipe[0], phase_low & ~restore_now & swap_command_valid & ~swap_command_write};
       swap_lane_pipe[0] <= swap_command_lane;
       swap_lane_pipe[1] <= swap_lane_pipe[0];
-      lane_stage_data   <= ck_rdata[39:0];
       for (int k = 0; k < K; k++) begin
         lane_stage_we[k] <= (swap_read_pipe[1] & (swap_lane_pipe[1] == 4'(k))) |
                             (restore_load & lane_active[k] & (lane_cand[k] == restore_word));
       end
+    end
+  end
+
+  // Staging word. The SRAM word changes only in the cycle after a read, so
+  // the copy is taken one cycle later, and once after reset, when the word
+  // may still be the one from before it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_pipe <= 2'b10;
+    end else begin
+      word_pipe <= {word_pipe[0], ck_ce & ~ck_we};
+    end
+  end
+
+  pimc_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (rst | word_pipe[1]),
+    .scan_en (scan_en),
+    .gclk    (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    if (rst) begin
+      lane_stage_data <= '0;
+    end else begin
+      lane_stage_data <= ck_rdata[39:0];
     end
   end
 
