@@ -465,11 +465,18 @@ bad input that must fail:
 
 The property's use conditions restate the monitor's own conditions, taken
 wider where that is simpler; the miter needs no such statement. Both proofs
-model the kit's clock gate as passing the clock: in the monitor it clocks
-only the checkpoint's lane word and hit flag, which feed checkpoint write
-data alone, read nothing that the mutant changes, and are loaded in every
-cycle while a checkpoint runs, so at each checkpoint write they hold what the
-gated registers hold. The proofs
+model the kit's clock gate as passing the clock, so every gated register of
+the monitor loads in every cycle. The checkpoint lane word and hit flag, the
+checkpoint count and the host read word keep their load conditions in the
+RTL and behave as gated. The monitor's other gated banks (per-slot records,
+residual tags, power and compare sums, interval divider, host hold word and
+staging word) take extra loads in the proofs, which can move the slot starts
+at which trips, restores and checkpoints begin. For those banks the proofs
+cover the monitor with its gates open, not the gated monitor. The gated
+monitor is proved equal to release 2.0's at its ports and the macro's pins
+by the unit equivalence in mode reset. The read path's own registers (the
+wrapper, the read pipes and the restore and checkpoint sequencers) are on
+the free clock. The proofs
 cover one monitor; both branches' monitors are the same module. The default
 draw of the sign-off still counts mutant 18 as a survivor, since its own
 analysis does not finish on this design.

@@ -271,13 +271,16 @@ module fakeram_256x64 (
 endmodule
 
 // ---------------------------------------------------------------------------
-// The kit's clock gate. Its only use in the monitor clocks the checkpoint's
-// lane word and its hit flag, which feed the checkpoint's write data alone
-// and none of the property's signals, so the model passes the clock
-// through. Those registers read nothing that the mutant of the miter
-// changes, and the gate opens in every cycle while a checkpoint runs, so
-// at every checkpoint write they hold what the gated registers hold, in
-// both copies.
+// The kit's clock gate. The model passes the clock, so in both proofs every
+// gated register of the monitor loads in every cycle, as if its gate were
+// held open. The checkpoint lane word and hit flag, the checkpoint count
+// and the host read word keep their load conditions in the RTL, so they
+// behave as in the gated monitor. The other gated banks take extra loads
+// here, which can move the slot starts at which a trip, a restore or a
+// checkpoint begins, so for them the proofs cover the monitor with its
+// gates open. The staging word then loads in every cycle, as in release
+// 2.0. The read path's own registers (the wrapper, the swap and host read
+// pipes, the restore and checkpoint sequencers) are on the free clock.
 // ---------------------------------------------------------------------------
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
