@@ -118,6 +118,23 @@ def unit_ports(unit, sources):
     fail(f"no port list of {unit}")
 
 
+def add_test_enable(unit, sources):
+    """Give the reference the scan_en input that the unit gained with its
+    clock gates. The job holds it at 0 and the reference leaves it unread."""
+    for path, text in sources.items():
+        header = re.search(rf"^\s*module\s+{unit}\b[^(;]*(?:;[^(;]*)*?\(", text, re.MULTILINE)
+        if header:
+            if "#" in header.group(0):
+                fail(f"the header of {unit} at the base has parameters, so scan_en can't be added")
+            text = text[:header.end()] + "\n  input logic scan_en," + text[header.end():]
+            with open(path, "w") as handle:
+                handle.write(text)
+            sources[path] = text
+            print(f"unit_equivalence: scan_en added to the reference's {unit}, held at 0")
+            return
+    fail(f"no header of {unit} at the base")
+
+
 # ---------------------------------------------------------------------------
 # Job
 # ---------------------------------------------------------------------------
@@ -153,7 +170,11 @@ def main():
     os.makedirs(inputs)
 
     # Reference from the base commit
-    reference_files = unit_files(args.unit, base_sources(args.base, os.path.join(folder, "base")))
+    base = base_sources(args.base, os.path.join(folder, "base"))
+    reference_files = unit_files(args.unit, base)
+    current_ports = unit_ports(args.unit, current_sources(args.rtl_dir)[0])
+    if "scan_en" in current_ports and "scan_en" not in unit_ports(args.unit, base):
+        add_test_enable(args.unit, base)
     command = [args.synthesis_tool, "ref", "--top", args.unit, "-o", os.path.join(inputs, "ref.v"),
                "--findings", os.path.join(inputs, "ref.found")]
     for path in libraries:
