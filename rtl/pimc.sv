@@ -160,6 +160,7 @@ module pimc
   pimc_regs u_regs (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .host_valid          (host_valid),
     .host_write          (host_write),
     .host_address        (host_address),

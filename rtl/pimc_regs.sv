@@ -7,6 +7,7 @@ module pimc_regs
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   // host access from the crossing
   input  logic                                host_valid,
@@ -113,13 +114,29 @@ module pimc_regs
   // ---------------------------------------------------------------------------
   // Settings
   // ---------------------------------------------------------------------------
+  // Settings load only on a host write to their own address, so each bank
+  // sits behind a clock gate whose enable is the write decode. A group
+  // register has a gate of its own and needs no hold path.
   logic shared_write;
   logic branch_write;
 
   assign shared_write = access & access_write & shared_space;
   assign branch_write = access & access_write & branch_space;
 
-  always_ff @(posedge clk) begin
+  // Shared settings
+  logic shared_enable;
+  logic shared_clk;
+
+  assign shared_enable = rst | shared_write;
+
+  pimc_clock_gate u_shared_gate (
+    .clk     (clk),
+    .enable  (shared_enable),
+    .scan_en (scan_en),
+    .gclk    (shared_clk)
+  );
+
+  always_ff @(posedge shared_clk) begin
     if (rst) begin
       cfg_delay           <= 10'd1;
       cfg_mu              <= 5'd8;
@@ -129,54 +146,130 @@ module pimc_regs
       cfg_group_enable    <= 6'h3F;
       cfg_group_force     <= 6'h00;
       cfg_priority        <= 18'h2C688;
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        cfg_rb_lo[g]     <= 9'd0;
-        cfg_rb_hi[g]     <= 9'd272;
-        cfg_threshold[g] <= 32'hFFFF_FFFF;
-        cfg_release[g]   <= 20'd0;
-      end
-      cfg_host_freeze <= '0;
-      cfg_bound       <= {16'hFFFF, 16'hFFFF};
-      cfg_ratio       <= '0;
-      cfg_coef_limit  <= '0;
     end else begin
-      if (shared_write) begin
-        case (access_address[5:0])
-          6'h04: cfg_delay           <= clamp_delay(access_data[9:0]);
-          6'h05: cfg_mu              <= access_data[4:0];
-          6'h06: cfg_window_symbols  <= (access_data[7:0] == 8'd0) ? 8'd1 : access_data[7:0];
-          6'h07: cfg_mon_window_log2 <= clamp_window(access_data[4:0]);
-          6'h08: cfg_ckpt_interval   <= access_data[15:0];
-          6'h09: cfg_group_enable    <= access_data[5:0];
-          6'h0A: cfg_group_force     <= access_data[5:0];
-          6'h0B: cfg_priority        <= access_data[17:0];
-          default: begin
-          end
-        endcase
-        for (int g = 0; g < NUM_GROUPS; g++) begin
-          if (access_address[5:0] == 6'(16 + 4 * g)) begin
-            cfg_rb_lo[g] <= access_data[8:0];
-            cfg_rb_hi[g] <= access_data[24:16];
-          end
-          if (access_address[5:0] == 6'(17 + 4 * g)) begin
-            cfg_threshold[g] <= access_data;
-          end
-          if (access_address[5:0] == 6'(18 + 4 * g)) begin
-            cfg_release[g] <= access_data[19:0];
-          end
+      case (access_address[5:0])
+        6'h04: cfg_delay           <= clamp_delay(access_data[9:0]);
+        6'h05: cfg_mu              <= access_data[4:0];
+        6'h06: cfg_window_symbols  <= (access_data[7:0] == 8'd0) ? 8'd1 : access_data[7:0];
+        6'h07: cfg_mon_window_log2 <= clamp_window(access_data[4:0]);
+        6'h08: cfg_ckpt_interval   <= access_data[15:0];
+        6'h09: cfg_group_enable    <= access_data[5:0];
+        6'h0A: cfg_group_force     <= access_data[5:0];
+        6'h0B: cfg_priority        <= access_data[17:0];
+        default: begin
         end
+      endcase
+    end
+  end
+
+  // Group settings
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_group
+    logic        range_enable;
+    logic        threshold_enable;
+    logic        release_enable;
+    logic        range_clk;
+    logic        threshold_clk;
+    logic        release_clk;
+    logic [8:0]  rb_lo;
+    logic [8:0]  rb_hi;
+    logic [31:0] threshold;
+    logic [19:0] release_level;
+
+    assign range_enable     = rst | (shared_write & (access_address[5:0] == 6'(16 + 4 * g)));
+    assign threshold_enable = rst | (shared_write & (access_address[5:0] == 6'(17 + 4 * g)));
+    assign release_enable   = rst | (shared_write & (access_address[5:0] == 6'(18 + 4 * g)));
+
+    pimc_clock_gate u_range_gate (
+      .clk     (clk),
+      .enable  (range_enable),
+      .scan_en (scan_en),
+      .gclk    (range_clk)
+    );
+
+    pimc_clock_gate u_threshold_gate (
+      .clk     (clk),
+      .enable  (threshold_enable),
+      .scan_en (scan_en),
+      .gclk    (threshold_clk)
+    );
+
+    pimc_clock_gate u_release_gate (
+      .clk     (clk),
+      .enable  (release_enable),
+      .scan_en (scan_en),
+      .gclk    (release_clk)
+    );
+
+    always_ff @(posedge range_clk) begin
+      if (rst) begin
+        rb_lo <= 9'd0;
+        rb_hi <= 9'd272;
+      end else begin
+        rb_lo <= access_data[8:0];
+        rb_hi <= access_data[24:16];
       end
-      if (branch_write) begin
-        case (branch_offset)
-          6'h00: cfg_host_freeze[branch] <= access_data[0];
-          6'h01: cfg_bound[branch]       <= access_data[15:0];
-          6'h02: cfg_ratio[branch]       <= access_data[7:0];
-          6'h03: cfg_coef_limit[branch]  <= access_data[19:0];
-          default: begin
-          end
+    end
+
+    always_ff @(posedge threshold_clk) begin
+      if (rst) begin
+        threshold <= 32'hFFFF_FFFF;
+      end else begin
+        threshold <= access_data;
+      end
+    end
+
+    always_ff @(posedge release_clk) begin
+      if (rst) begin
+        release_level <= 20'd0;
+      end else begin
+        release_level <= access_data[19:0];
+      end
+    end
+
+    assign cfg_rb_lo[g]     = rb_lo;
+    assign cfg_rb_hi[g]     = rb_hi;
+    assign cfg_threshold[g] = threshold;
+    assign cfg_release[g]   = release_level;
+  end
+
+  // Branch settings
+  for (genvar b = 0; b < 2; b++) begin : gen_branch
+    logic        branch_enable;
+    logic        branch_clk;
+    logic        host_freeze;
+    logic [15:0] bound;
+    logic [7:0]  ratio;
+    logic [19:0] coef_limit;
+
+    assign branch_enable = rst | (branch_write & (branch == 1'(b)) & (branch_offset[5:2] == 4'd0));
+
+    pimc_clock_gate u_branch_gate (
+      .clk     (clk),
+      .enable  (branch_enable),
+      .scan_en (scan_en),
+      .gclk    (branch_clk)
+    );
+
+    always_ff @(posedge branch_clk) begin
+      if (rst) begin
+        host_freeze <= 1'b0;
+        bound       <= 16'hFFFF;
+        ratio       <= 8'd0;
+        coef_limit  <= 20'd0;
+      end else begin
+        case (branch_offset[1:0])
+          2'd0: host_freeze <= access_data[0];
+          2'd1: bound       <= access_data[15:0];
+          2'd2: ratio       <= access_data[7:0];
+          2'd3: coef_limit  <= access_data[19:0];
         endcase
       end
     end
+
+    assign cfg_host_freeze[b] = host_freeze;
+    assign cfg_bound[b]       = bound;
+    assign cfg_ratio[b]       = ratio;
+    assign cfg_coef_limit[b]  = coef_limit;
   end
 
   function automatic logic [9:0] clamp_delay(input logic [9:0] value);
@@ -317,21 +410,48 @@ module pimc_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      host_done      <= 1'b0;
-      host_read_data <= '0;
+      host_done <= 1'b0;
     end else begin
       host_done <= 1'b0;
       if (access && !window_start) begin
-        host_done      <= 1'b1;
+        host_done <= 1'b1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (spectrum_done[b] && spectrum_request[b]) begin
+          host_done <= 1'b1;
+        end
+        if (coef_done[b] && coef_request[b]) begin
+          host_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The read data loads only when an access or a window completes.
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = rst | access | (|(spectrum_done & spectrum_request)) | (|(coef_done & coef_request));
+
+  pimc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      host_read_data <= '0;
+    end else begin
+      if (access && !window_start) begin
         host_read_data <= access_write ? 32'd0 : register_data;
       end
       for (int b = 0; b < 2; b++) begin
         if (spectrum_done[b] && spectrum_request[b]) begin
-          host_done      <= 1'b1;
           host_read_data <= spectrum_write ? 32'd0 : spectrum_read_data[b];
         end
         if (coef_done[b] && coef_request[b]) begin
-          host_done      <= 1'b1;
           host_read_data <= coef_write ? 32'd0 : coef_read_data[b];
         end
       end
