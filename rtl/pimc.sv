@@ -407,6 +407,7 @@ module pimc
     pimc_nlms u_nlms (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .slot_phase     (slot_phase),
       .slot_even      (~slot_index[0]),
       .cfg_mu         (cfg_mu),

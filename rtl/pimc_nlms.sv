@@ -7,6 +7,7 @@ module pimc_nlms
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic [3:0]                    slot_phase,
   input  logic                          slot_even,
   input  logic [4:0]                    cfg_mu,
@@ -40,11 +41,21 @@ module pimc_nlms
   logic [K-1:0]              enable;
   logic [K-1:0][2:0]         group;
 
+  logic select_enable;
+  logic select_clk;
+
+  assign select_enable = rst | ((slot_phase == 4'd3) & slot_even);
+
+  pimc_clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (select_enable),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mu             <= '0;
-      enable         <= '0;
-      group          <= '0;
       update_capture <= '0;
     end else begin
       if (slot_phase == 4'd0 && slot_even) begin
@@ -53,10 +64,20 @@ module pimc_nlms
       update_capture <= '0;
       if (slot_phase == 4'd3 && slot_even) begin
         for (int k = 0; k < K; k++) begin
-          enable[k]         <= lane_active[k] & lane_upd_en[k];
-          group[k]          <= lane_cand[k][4:2];
           update_capture[k] <= lane_active[k] & lane_upd_en[k];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    if (rst) begin
+      enable <= '0;
+      group  <= '0;
+    end else begin
+      for (int k = 0; k < K; k++) begin
+        enable[k] <= lane_active[k] & lane_upd_en[k];
+        group[k]  <= lane_cand[k][4:2];
       end
     end
   end
@@ -67,10 +88,24 @@ module pimc_nlms
 
   logic [SHIFT_UNITS-1:0][5:0] step_shift;
 
-  always_ff @(posedge clk) begin
+  // The shifts load in phases 0 to 2 of an odd slot. The gate opens in
+  // phases 0 to 3 of it, which needs no more than a two-bit decode.
+  logic shift_enable;
+  logic shift_clk;
+
+  assign shift_enable = rst | ((slot_phase[3:2] == 2'd0) & ~slot_even);
+
+  pimc_clock_gate u_shift_gate (
+    .clk     (clk),
+    .enable  (shift_enable),
+    .scan_en (scan_en),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
     if (rst) begin
       update_shift <= '0;
-    end else if (!slot_even) begin
+    end else begin
       for (int k = 0; k < K; k++) begin
         if (slot_phase == 4'(k / SHIFT_UNITS)) begin
           update_shift[k] <= step_shift[k % SHIFT_UNITS];
@@ -121,7 +156,19 @@ module pimc_nlms
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic error_enable;
+  logic error_clk;
+
+  assign error_enable = rst | (res_valid & res_even);
+
+  pimc_clock_gate u_error_gate (
+    .clk     (clk),
+    .enable  (error_enable),
+    .scan_en (scan_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (res_valid && res_even) begin
       update_error <= res_e;
     end
