@@ -130,7 +130,7 @@ module pimc_monitor_read_proof
   end
 
   pimc_slot u_slot (
-    .clk (clk), .rst (rst), .clear_done (clear_done),
+    .clk (clk), .rst (rst), .scan_en (scan_en), .clear_done (clear_done),
     .s_rx_tdata (s_rx_tdata), .s_rx_tvalid (s_rx_tvalid),
     .s_tx_tdata (s_tx_tdata), .s_tx_tvalid (s_tx_tvalid), .stream_ready (stream_ready),
     .slot_start (slot_start), .slot_phase (slot_phase), .slot_index (slot_index),
@@ -277,7 +277,8 @@ endmodule
 // through. Those registers read nothing that the mutant of the miter
 // changes, and the gate opens in every cycle while a checkpoint runs, so
 // at every checkpoint write they hold what the gated registers hold, in
-// both copies.
+// both copies. Every register behind the slot engine's gates keeps its own
+// load condition, so the open clock changes nothing there.
 // ---------------------------------------------------------------------------
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,

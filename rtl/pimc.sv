@@ -237,6 +237,7 @@ module pimc
   pimc_slot u_slot (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .clear_done   (clear_done),
     .s_rx_tdata   (s_rx_tdata),
     .s_rx_tvalid  (s_rx_tvalid),

@@ -5,6 +5,7 @@
 module pimc_slot (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear_done,
 
   input  logic [63:0] s_rx_tdata,
@@ -82,7 +83,21 @@ module pimc_slot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Sample words and the slot index load only in an accept cycle, so they
+  // share a gate that opens with the ready register.
+  logic accept_enable;
+  logic accept_clk;
+
+  assign accept_enable = rst | stream_ready;
+
+  pimc_clock_gate u_accept_gate (
+    .clk     (clk),
+    .enable  (accept_enable),
+    .scan_en (scan_en),
+    .gclk    (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
     if (stream_ready) begin
       rx_sample <= s_rx_tdata;
       tx_sample <= s_tx_tdata;
@@ -111,18 +126,32 @@ module pimc_slot (
     end
   end
 
-  // The count moves in phase 0, well before the next accept copies it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accept_clk) begin
     if (rst) begin
-      slot_index   <= '0;
+      slot_index <= '0;
+    end else if (accept) begin
+      slot_index <= sample_count;
+    end
+  end
+
+  // The count moves in phase 0, well before the next accept copies it.
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = rst | slot_start;
+
+  pimc_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_enable),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
       sample_count <= '0;
-    end else begin
-      if (accept) begin
-        slot_index <= sample_count;
-      end
-      if (slot_start) begin
-        sample_count <= sample_count + 32'd1;
-      end
+    end else if (slot_start) begin
+      sample_count <= sample_count + 32'd1;
     end
   end
 
@@ -157,11 +186,26 @@ module pimc_slot (
   assign output_fill = output_load & ~ring_empty;
 
   // Ring writes
-  always_ff @(posedge clk) begin
+  logic ring_enable;
+  logic ring_clk;
+
+  assign ring_enable = rst | res_valid;
+
+  pimc_clock_gate u_ring_gate (
+    .clk     (clk),
+    .enable  (ring_enable),
+    .scan_en (scan_en),
+    .gclk    (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
     if (res_valid) begin
       ring_data[write_pointer]   <= {res_e1, res_e0};
       ring_status[write_pointer] <= {res_even, res_sat1, res_sat0};
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (tag_pending) begin
       ring_tags[tag_pointer] <= {tag_trip, tag_frozen};
     end
@@ -214,7 +258,20 @@ module pimc_slot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The output word can load only while the ring holds a beat.
+  logic output_enable;
+  logic output_clk;
+
+  assign output_enable = rst | ~ring_empty;
+
+  pimc_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (output_enable),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (output_fill) begin
       output_entry <= {1'b0, read_status[2], read_tags[3:2], read_status[1:0], read_tags[1:0],
                        ring_data[read_pointer]};
