@@ -131,7 +131,7 @@ WRAPPERS = {
 );
 
   pimc_slot u_slot (
-    .clk (clk), .rst (rst), .clear_done (clear_done),
+    .clk (clk), .rst (rst), .scan_en (1'b0), .clear_done (clear_done),
     .s_rx_tdata (s_rx_tdata), .s_rx_tvalid (s_rx_tvalid),
     .s_tx_tdata (s_tx_tdata), .s_tx_tvalid (s_tx_tvalid), .stream_ready (stream_ready),
     .slot_start (slot_start), .slot_phase (slot_phase), .slot_index (slot_index),
@@ -207,7 +207,7 @@ endmodule
 );
 
   pimc_slot u_slot (
-    .clk (clk), .rst (rst), .clear_done (clear_done),
+    .clk (clk), .rst (rst), .scan_en (scan_en), .clear_done (clear_done),
     .s_rx_tdata (s_rx_tdata), .s_rx_tvalid (s_rx_tvalid),
     .s_tx_tdata (s_tx_tdata), .s_tx_tvalid (s_tx_tvalid), .stream_ready (stream_ready),
     .slot_start (slot_start), .slot_phase (slot_phase), .slot_index (slot_index),
@@ -219,7 +219,7 @@ endmodule
   );
 
   pimc_nlms u_nlms (
-    .clk (clk), .rst (rst), .slot_phase (slot_phase), .slot_even (~slot_index[0]),
+    .clk (clk), .rst (rst), .scan_en (scan_en), .slot_phase (slot_phase), .slot_even (~slot_index[0]),
     .cfg_mu (cfg_mu), .power_exp (power_exp), .lane_cand (lane_cand),
     .lane_active (lane_active), .lane_upd_en (lane_upd_en), .res_valid (res_valid),
     .res_e (res_e0), .res_even (res_even), .tag_valid (tag_valid), .tag_frozen (tag_frozen[0]),
