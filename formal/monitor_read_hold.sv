@@ -130,7 +130,7 @@ module pimc_monitor_read_proof
   end
 
   pimc_slot u_slot (
-    .clk (clk), .rst (rst), .clear_done (clear_done),
+    .clk (clk), .rst (rst), .scan_en (scan_en), .clear_done (clear_done),
     .s_rx_tdata (s_rx_tdata), .s_rx_tvalid (s_rx_tvalid),
     .s_tx_tdata (s_tx_tdata), .s_tx_tvalid (s_tx_tvalid), .stream_ready (stream_ready),
     .slot_start (slot_start), .slot_phase (slot_phase), .slot_index (slot_index),
@@ -281,6 +281,8 @@ endmodule
 // gates open. The staging word then loads in every cycle, as in release
 // 2.0. The read path's own registers (the wrapper, the swap and host read
 // pipes, the restore and checkpoint sequencers) are on the free clock.
+// Every register behind the slot engine's gates keeps its own load
+// condition, so the open clock changes nothing there.
 // ---------------------------------------------------------------------------
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,

@@ -160,6 +160,7 @@ module pimc
   pimc_regs u_regs (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .host_valid          (host_valid),
     .host_write          (host_write),
     .host_address        (host_address),
@@ -236,6 +237,7 @@ module pimc
   pimc_slot u_slot (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .clear_done   (clear_done),
     .s_rx_tdata   (s_rx_tdata),
     .s_rx_tvalid  (s_rx_tvalid),
@@ -407,6 +409,7 @@ module pimc
     pimc_nlms u_nlms (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .slot_phase     (slot_phase),
       .slot_even      (~slot_index[0]),
       .cfg_mu         (cfg_mu),
