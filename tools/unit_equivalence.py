@@ -118,6 +118,18 @@ def unit_ports(unit, sources):
     fail(f"no port list of {unit}")
 
 
+def add_input(netlist, unit, name):
+    with open(netlist) as handle:
+        text = handle.read()
+    header = re.compile(rf"^(module\s+{re.escape(unit)}\s*\()(.*?)(\);\n)", re.MULTILINE | re.DOTALL)
+    if not header.search(text):
+        fail(f"no header of {unit} in {netlist}")
+    text = header.sub(lambda match: f"{match.group(1)}{match.group(2)}, {name}{match.group(3)}"
+                                    f"  input {name};\n  wire {name};\n", text, count=1)
+    with open(netlist, "w") as handle:
+        handle.write(text)
+
+
 # ---------------------------------------------------------------------------
 # Job
 # ---------------------------------------------------------------------------
@@ -161,6 +173,7 @@ def main():
     command += reference_files
     if run(command, os.path.join(folder, "ref.log")):
         fail(f"the reference of {args.unit} at {args.base} failed, see {folder}/ref.log")
+    reference_ports = unit_ports(args.unit, {path: open(path).read() for path in reference_files})
 
     # Current RTL of the unit alone, as the flow synthesizes
     sources, design = current_sources(args.rtl_dir)
@@ -181,6 +194,13 @@ def main():
     if run([args.synthesis_tool, args.synthesis_script], os.path.join(synth, "synth.log"), env=environment):
         fail(f"synthesis of {args.unit} failed, see {synth}/synth.log")
     shutil.copy(os.path.join(synth, f"{args.unit}.v"), os.path.join(inputs, "net.v"))
+
+    # A unit that gained its scan enable since the base gets it in the
+    # reference as an input that nothing reads, since eqcheck pairs the
+    # ports, and the proof holds it at 0 in both.
+    if "scan_en" in ports - reference_ports:
+        add_input(os.path.join(inputs, "ref.v"), args.unit, "scan_en")
+        print(f"unit_equivalence: scan_en is new in {args.unit}, and an unread input of the reference")
     shutil.copytree(os.path.join(synth, "stages"), os.path.join(inputs, "stages"))
 
     # An x of the RTL (an undriven net, a case without default) may be any value.
