@@ -155,6 +155,8 @@ module pimc_spectrum
   // The gate opens in every cycle in which a beat may arrive, so that its
   // enable comes from registers only: the gate is clocked ahead of the
   // registers behind it, and an enable from the stream port missed setup.
+  // Only the operands are behind it now, but the enable keeps its operation
+  // and scan terms, so that a beat in any cycle loads as it did before.
   logic beat_may_arrive;
 
   always_ff @(posedge clk) begin
@@ -172,55 +174,110 @@ module pimc_spectrum
     .gclk    (data_clock)
   );
 
+  // Squares, power and field each load in one step of an operation, so
+  // each bank has its own gate and its step as the enable.
+  logic square_step;
+  logic power_step;
+  logic field_step;
+  logic square_clock;
+  logic power_clock;
+  logic field_clock;
+
+  assign square_step = (op == OP_BEAT) & (op_step == 2'd0);
+  assign power_step  = (op == OP_BEAT) & (op_step == 2'd1);
+  assign field_step  = op_step == 2'd2;
+
+  pimc_clock_gate u_square_gate (
+    .clk     (clk),
+    .enable  (rst | square_step),
+    .scan_en (scan_en),
+    .gclk    (square_clock)
+  );
+
+  pimc_clock_gate u_power_gate (
+    .clk     (clk),
+    .enable  (rst | power_step),
+    .scan_en (scan_en),
+    .gclk    (power_clock)
+  );
+
+  pimc_clock_gate u_field_gate (
+    .clk     (clk),
+    .enable  (rst | field_step),
+    .scan_en (scan_en),
+    .gclk    (field_clock)
+  );
+
   logic [127:0] sp_rdata;
   logic [31:0]  old_field;
+  logic [31:0]  beat_field;
   logic [32:0]  power_sum;
 
-  assign old_field = field_of(sp_rdata, op_rb[0], op_field);
-  assign power_sum = {1'b0, old_field} + {9'd0, beat_power};
+  // The power adder sees the read word only in a beat, so that scan and
+  // host reads leave it still.
+  assign old_field  = field_of(sp_rdata, op_rb[0], op_field);
+  assign beat_field = old_field & {32{op == OP_BEAT}};
+  assign power_sum  = {1'b0, beat_field} + {9'd0, beat_power};
 
   always_ff @(posedge data_clock) begin
     if (rst) begin
-      beat_i         <= '0;
-      beat_q         <= '0;
-      op_rb          <= '0;
-      op_rb_valid    <= 1'b0;
-      op_field       <= 1'b0;
-      op_write       <= 1'b0;
+      beat_i      <= '0;
+      beat_q      <= '0;
+      op_rb       <= '0;
+      op_rb_valid <= 1'b0;
+      op_field    <= 1'b0;
+      op_write    <= 1'b0;
+    end else if (start_beat) begin
+      beat_i      <= fft_data[15:0];
+      beat_q      <= fft_data[31:16];
+      op_rb       <= fft_rb;
+      op_rb_valid <= fft_rb < 9'(NUM_RB);
+      op_field    <= 1'b0;
+      op_write    <= 1'b1;
+    end else if (start_host) begin
+      op_rb       <= spectrum_rb;
+      op_rb_valid <= 1'b1;
+      op_field    <= spectrum_field;
+      op_write    <= spectrum_write;
+    end
+  end
+
+  // The squares are formed apart from the register. With the call inside
+  // the register's assignment, the simulator dropped the high byte of the
+  // signed cross product.
+  logic [43:0] square_next_i;
+  logic [43:0] square_next_q;
+
+  assign square_next_i = square_parts(beat_i);
+  assign square_next_q = square_parts(beat_q);
+
+  always_ff @(posedge square_clock) begin
+    if (rst) begin
       square_terms_i <= '0;
       square_terms_q <= '0;
-      beat_power     <= '0;
-      field_next     <= '0;
     end else begin
-      if (start_beat) begin
-        beat_i         <= fft_data[15:0];
-        beat_q         <= fft_data[31:16];
-        op_rb          <= fft_rb;
-        op_rb_valid    <= fft_rb < 9'(NUM_RB);
-        op_field       <= 1'b0;
-        op_write       <= 1'b1;
-      end else if (start_host) begin
-        op_rb       <= spectrum_rb;
-        op_rb_valid <= 1'b1;
-        op_field    <= spectrum_field;
-        op_write    <= spectrum_write;
-      end
-      if (op == OP_BEAT && op_step == 2'd0) begin
-        square_terms_i <= square_parts(beat_i);
-        square_terms_q <= square_parts(beat_q);
-      end
-      if (op == OP_BEAT && op_step == 2'd1) begin
-        beat_power <= 24'(({1'b0, square_sum(square_terms_i)} + {1'b0, square_sum(square_terms_q)} + 33'd128) >> 8);
-      end
-      if (op_step == 2'd2) begin
-        if (op == OP_BEAT) begin
-          field_next <= power_sum[32] ? 32'hFFFF_FFFF : power_sum[31:0];
-        end else if (op_write) begin
-          field_next <= spectrum_write_data;
-        end else begin
-          field_next <= old_field;
-        end
-      end
+      square_terms_i <= square_next_i;
+      square_terms_q <= square_next_q;
+    end
+  end
+
+  always_ff @(posedge power_clock) begin
+    if (rst) begin
+      beat_power <= '0;
+    end else begin
+      beat_power <= 24'(({1'b0, square_sum(square_terms_i)} + {1'b0, square_sum(square_terms_q)} + 33'd128) >> 8);
+    end
+  end
+
+  always_ff @(posedge field_clock) begin
+    if (rst) begin
+      field_next <= '0;
+    end else if (op == OP_BEAT) begin
+      field_next <= power_sum[32] ? 32'hFFFF_FFFF : power_sum[31:0];
+    end else if (op_write) begin
+      field_next <= spectrum_write_data;
+    end else begin
+      field_next <= old_field;
     end
   end
 
@@ -290,10 +347,22 @@ module pimc_spectrum
   assign scan_add    = scan_active & (scan_step >= 9'd3) & (scan_step <= 9'(2 * LAST_WORD + 4));
   assign scan_word   = scan_write ? 8'((scan_step - 9'd3) >> 1) : 8'(scan_step >> 1);
 
-  assign excess_power    = scan_step[0] ? sp_rdata[95:64] : sp_rdata[31:0];
-  assign excess_baseline = scan_step[0] ? sp_rdata[127:96] : sp_rdata[63:32];
+  // The excess compare and subtract see the read word only in a scan.
+  logic scan_clock;
 
-  always_ff @(posedge data_clock) begin
+  assign excess_power    = (scan_step[0] ? sp_rdata[95:64] : sp_rdata[31:0]) & {32{scan_active}};
+  assign excess_baseline = (scan_step[0] ? sp_rdata[127:96] : sp_rdata[63:32]) & {32{scan_active}};
+
+  // The scan registers load only from the scan's start to its end, so
+  // their gate opens while a scan is due or running.
+  pimc_clock_gate u_scan_gate (
+    .clk     (clk),
+    .enable  (rst | scan_pending | scan_active),
+    .scan_en (scan_en),
+    .gclk    (scan_clock)
+  );
+
+  always_ff @(posedge scan_clock) begin
     if (rst) begin
       excess_rb <= '0;
       excess    <= '0;
@@ -317,7 +386,7 @@ module pimc_spectrum
     end
   end
 
-  always_ff @(posedge data_clock) begin
+  always_ff @(posedge scan_clock) begin
     if (rst) begin
       total_low   <= '0;
       total_high  <= '0;
@@ -406,13 +475,14 @@ module pimc_spectrum
   end
 
   pimc_sram_256x128 u_sp (
-    .clk   (clk),
-    .rst   (rst),
-    .ce    (sp_ce),
-    .we    (sp_we),
-    .addr  (sp_addr),
-    .wdata (sp_wdata),
-    .rdata (sp_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (sp_ce),
+    .we      (sp_we),
+    .addr    (sp_addr),
+    .wdata   (sp_wdata),
+    .rdata   (sp_rdata)
   );
 
 endmodule

@@ -5,6 +5,7 @@
 module pimc_sram_256x128 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -34,7 +35,18 @@ module pimc_sram_256x128 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word has no reset, so the load condition stays inside: the gate
+  // also opens in reset, and the word must then hold.
+  logic capture_clock;
+
+  pimc_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (rst | read_pending),
+    .scan_en (scan_en),
+    .gclk    (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     if (read_pending) begin
       rdata <= macro_rdata;
     end
