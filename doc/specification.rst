@@ -674,10 +674,12 @@ variation and a 10% derate on the SRAMs, whose Liberty is typical only.
 Clock gates are the kit's ICG cells inside ``pimc_clock_gate``, with the test
 enable tied to ``scan_en``. They gate idle lanes, the update registers of
 every lane (enabled from the update pipeline's own valid bits), the basis
-bank (which shifts once a slot), the spectrum accumulators and the checkpoint
-logic. The bank has no reset: it shifts in zero bases during the
-post-reset clearing, which ends before the first slot. The synchronized reset is ORed into
-every gate's enable, so the synchronous reset reaches every register behind
+bank (which shifts once a slot), the spectrum's registers by operation step
+(operands, squares, beat power, field register, and the scan's excess and
+group sums), the spectrum SRAM's read capture and the checkpoint logic.
+The bank has no reset: it shifts in zero bases during the post-reset
+clearing, which ends before the first slot. The synchronized reset is ORed
+into every gate's enable, so the synchronous reset reaches every register behind
 a gate. Ring pointers and checkpoint valid bits are on ungated clocks.
 
 12.3 Scan
