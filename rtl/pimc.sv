@@ -272,6 +272,7 @@ module pimc
   pimc_delay u_delay (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .slot_index (slot_index[8:0]),
     .cfg_delay  (cfg_delay),
@@ -284,6 +285,7 @@ module pimc
   pimc_basis_gen u_basis_gen (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .slot_start (slot_start),
     .tx_delayed (tx_delayed),
@@ -293,6 +295,7 @@ module pimc
   pimc_basis_power u_basis_power (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .slot_phase (slot_phase),
     .basis      (basis),
     .power_exp  (power_exp)

@@ -7,6 +7,7 @@ module pimc_basis_gen
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic [3:0]                    slot_phase,
   input  logic                          slot_start,
   input  logic [63:0]                   tx_delayed,
@@ -88,6 +89,81 @@ module pimc_basis_gen
   end
 
   // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+  // Each bank is clocked only in its load phase. Registers without a reset
+  // keep their load condition as well, so the clock of the reset cycles
+  // leaves them unchanged.
+  logic issue_any;
+  logic product_clk;
+  logic a2_clk_0;
+  logic a2_clk_1;
+  logic phase6_clk;
+  logic phase7_clk;
+  logic phase8_clk;
+  logic last_clk;
+  logic finish_clk;
+
+  assign issue_any = at_phase[3] | at_phase[4] | at_phase[5] | at_phase[6] | at_phase[7] | at_phase[8] |
+                     issue_last;
+
+  pimc_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (rst | issue_any),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  pimc_clock_gate u_a2_gate_0 (
+    .clk     (clk),
+    .enable  (rst | at_phase[4]),
+    .scan_en (scan_en),
+    .gclk    (a2_clk_0)
+  );
+
+  pimc_clock_gate u_a2_gate_1 (
+    .clk     (clk),
+    .enable  (rst | at_phase[5]),
+    .scan_en (scan_en),
+    .gclk    (a2_clk_1)
+  );
+
+  pimc_clock_gate u_phase6_gate (
+    .clk     (clk),
+    .enable  (rst | at_phase[6]),
+    .scan_en (scan_en),
+    .gclk    (phase6_clk)
+  );
+
+  pimc_clock_gate u_phase7_gate (
+    .clk     (clk),
+    .enable  (rst | at_phase[7]),
+    .scan_en (scan_en),
+    .gclk    (phase7_clk)
+  );
+
+  pimc_clock_gate u_phase8_gate (
+    .clk     (clk),
+    .enable  (rst | at_phase[8]),
+    .scan_en (scan_en),
+    .gclk    (phase8_clk)
+  );
+
+  pimc_clock_gate u_last_gate (
+    .clk     (clk),
+    .enable  (rst | issue_last),
+    .scan_en (scan_en),
+    .gclk    (last_clk)
+  );
+
+  pimc_clock_gate u_finish_gate (
+    .clk     (clk),
+    .enable  (rst | finish_last),
+    .scan_en (scan_en),
+    .gclk    (finish_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Operands
   // ---------------------------------------------------------------------------
   logic [1:0][18:0] x_i;
@@ -120,10 +196,6 @@ module pimc_basis_gen
   logic [2:0][28:0]        product_low;
   logic [2:0][28:0]        product_high;
   logic signed [2:0][37:0] product;
-  logic                    issue_any;
-
-  assign issue_any = at_phase[3] | at_phase[4] | at_phase[5] | at_phase[6] | at_phase[7] | at_phase[8] |
-                     issue_last;
 
   // The phase flags are one-hot, so the operands are AND-OR selects.
   assign multiplicand[0] = ({19{at_phase[5]}} & a2_factor[0]) |
@@ -154,7 +226,7 @@ module pimc_basis_gen
                          ({19{at_phase[7]}} & a4_factor[0]) |
                          ({19{at_phase[8]}} & a4_factor[1]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (issue_any) begin
       for (int m = 0; m < 3; m++) begin
         product_low[m]  <= $signed(multiplicand[m]) * $signed({1'b0, multiplier[m][8:0]});
@@ -172,16 +244,23 @@ module pimc_basis_gen
   // ---------------------------------------------------------------------------
   // Magnitude a2
   // ---------------------------------------------------------------------------
+  // The sum is taken in phases 4 and 5 alone, so its operands are held at
+  // zero in the other phases to keep the adder and rounding still.
+  logic               magnitude_taken;
   logic signed [37:0] magnitude_sum;
   logic        [17:0] magnitude;
 
-  assign magnitude_sum = product[1] + product[2];
-  assign magnitude     = round_sat_unsigned(magnitude_sum, 14);
+  assign magnitude_taken = at_phase[4] | at_phase[5];
+  assign magnitude_sum   = (product[1] & {38{magnitude_taken}}) + (product[2] & {38{magnitude_taken}});
+  assign magnitude       = round_sat_unsigned(magnitude_sum, 14);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge a2_clk_0) begin
     if (at_phase[4]) begin
       a2[0] <= magnitude;
     end
+  end
+
+  always_ff @(posedge a2_clk_1) begin
     if (at_phase[5]) begin
       a2[1] <= magnitude;
     end
@@ -190,37 +269,76 @@ module pimc_basis_gen
   // ---------------------------------------------------------------------------
   // Results
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase6_clk) begin
     if (at_phase[6]) begin
       a4[0] <= round_sat_unsigned(product[0], 16);
     end
+  end
+
+  always_ff @(posedge phase7_clk) begin
     if (at_phase[7]) begin
       a4[1] <= round_sat_unsigned(product[0], 16);
     end
   end
 
   // Group g = 2*o + t holds order o of transmit branch t, as {Q, I}.
-  always_ff @(posedge clk) begin
+  logic [35:0] group0;
+  logic [35:0] group1;
+  logic [35:0] group2;
+  logic [35:0] group3;
+  logic [17:0] group4_i;
+  logic [17:0] group4_q;
+  logic [35:0] group5;
+
+  assign basis = {group5, group4_q, group4_i, group3, group2, group1, group0};
+
+  always_ff @(posedge phase6_clk) begin
     if (rst) begin
-      basis <= '0;
+      group0 <= '0;
     end else begin
-      if (at_phase[6]) begin
-        basis[0] <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
-      end
-      if (at_phase[7]) begin
-        basis[1] <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
-      end
-      if (at_phase[8]) begin
-        basis[2]       <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
-        basis[4][17:0] <= round_sat_signed(product[0], 16);
-      end
-      if (issue_last) begin
-        basis[3]        <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
-        basis[4][35:18] <= round_sat_signed(product[0], 16);
-      end
-      if (finish_last) begin
-        basis[5] <= {round_sat_signed(product[1], 16), round_sat_signed(product[0], 16)};
-      end
+      group0 <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
+    end
+  end
+
+  always_ff @(posedge phase7_clk) begin
+    if (rst) begin
+      group1 <= '0;
+    end else begin
+      group1 <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
+    end
+  end
+
+  always_ff @(posedge phase8_clk) begin
+    if (rst) begin
+      group2   <= '0;
+      group4_i <= '0;
+    end else begin
+      group2   <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
+      group4_i <= round_sat_signed(product[0], 16);
+    end
+  end
+
+  always_ff @(posedge last_clk) begin
+    if (rst) begin
+      group3   <= '0;
+      group4_q <= '0;
+    end else begin
+      group3   <= {round_sat_signed(product[2], 15), round_sat_signed(product[1], 15)};
+      group4_q <= round_sat_signed(product[0], 16);
+    end
+  end
+
+  // Product 1 is rounded at 16 bits only for the Q part of b7 on the second
+  // branch, taken in phase 1, so that rounding sees it only then.
+  logic [37:0] finish_product;
+
+  assign finish_product = product[1] & {38{finish_last}};
+
+  always_ff @(posedge finish_clk) begin
+    if (rst) begin
+      group5 <= '0;
+    end else begin
+      group5 <= {round_sat_signed(finish_product, 16), round_sat_signed(product[0], 16)};
     end
   end
 

@@ -7,6 +7,7 @@ module pimc_basis_power
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic [3:0]                    slot_phase,
   input  logic [NUM_GROUPS-1:0][35:0]   basis,
   output logic [NUM_GROUPS-1:0][4:0]    power_exp
@@ -20,13 +21,11 @@ module pimc_basis_power
   // final at the end of phase 8.
   logic                  square_phase;
   logic                  power_phase;
-  logic                  average_phase;
   logic [NUM_GROUPS-1:0] square_select;
   logic [NUM_GROUPS-1:0] average_select;
 
-  assign square_phase  = |square_select;
-  assign power_phase   = (slot_phase >= 4'd2) & (slot_phase <= 4'd7);
-  assign average_phase = |average_select;
+  assign square_phase = |square_select;
+  assign power_phase  = (slot_phase >= 4'd2) & (slot_phase <= 4'd7);
 
   // One-hot group selects, decoded a phase ahead. A running slot steps
   // through phases 0 to 8 without a gap.
@@ -62,7 +61,18 @@ module pimc_basis_power
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The squares have no reset, so they keep their load condition behind
+  // the gate and hold through the reset cycles.
+  logic square_clk;
+
+  pimc_clock_gate u_square_gate (
+    .clk     (clk),
+    .enable  (rst | square_phase),
+    .scan_en (scan_en),
+    .gclk    (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     if (square_phase) begin
       square_i <= basis_i * basis_i;
       square_q <= basis_q * basis_q;
@@ -98,16 +108,27 @@ module pimc_basis_power
   assign difference = $signed({1'b0, power}) - $signed({1'b0, average_old});
   assign step       = 20'((difference + 21'sd32) >>> 6);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      average <= '0;
-    end else if (average_phase) begin
-      for (int g = 0; g < NUM_GROUPS; g++) begin
-        if (average_select[g]) begin
-          average[g] <= average_old + step;
-        end
+  // Each average has its own gate, open in the phase of its group.
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_average
+    logic        average_clk;
+    logic [19:0] value;
+
+    pimc_clock_gate u_average_gate (
+      .clk     (clk),
+      .enable  (rst | average_select[g]),
+      .scan_en (scan_en),
+      .gclk    (average_clk)
+    );
+
+    always_ff @(posedge average_clk) begin
+      if (rst) begin
+        value <= '0;
+      end else begin
+        value <= average_old + step;
       end
     end
+
+    assign average[g] = value;
   end
 
   // ---------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module pimc_delay (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic [3:0]  slot_phase,
   input  logic [8:0]  slot_index,
@@ -109,8 +110,10 @@ module pimc_delay (
   // Read capture
   // The word is taken from the half that was read, in the cycle after the
   // read, and held until the next read. The generator reads it in phases 3
-  // to 8 only.
+  // to 8 only. The capture register has no reset, so it keeps its load
+  // condition behind the gate and holds through the reset cycles.
   logic read_pending;
+  logic capture_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,7 +123,14 @@ module pimc_delay (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pimc_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (rst | read_pending),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (read_pending) begin
       tx_delayed <= read_address[0] ? ram_rdata[1] : ram_rdata[0];
     end
