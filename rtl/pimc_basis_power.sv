@@ -110,8 +110,7 @@ module pimc_basis_power
 
   // Each average has its own gate, open in the phase of its group.
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_average
-    logic        average_clk;
-    logic [19:0] value;
+    logic average_clk;
 
     pimc_clock_gate u_average_gate (
       .clk     (clk),
@@ -122,13 +121,11 @@ module pimc_basis_power
 
     always_ff @(posedge average_clk) begin
       if (rst) begin
-        value <= '0;
+        average[g] <= '0;
       end else begin
-        value <= average_old + step;
+        average[g] <= average_old + step;
       end
     end
-
-    assign average[g] = value;
   end
 
   // ---------------------------------------------------------------------------
