@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# formal_read_hold.py : proofs on the monitor's use of its SRAM read word
+# formal_read_hold.py : proofs of the monitor and NLMS control
 # ---------------------------------------------------------------------------
-"""Run the read-hold proofs of the monitor in SymbiYosys.
+"""Run the proofs of make formal in SymbiYosys and ABC.
 
 Each case runs in a folder of its own below --folder, with copies of the RTL
-beside the proof unit (formal/monitor_read_hold.sv). Copies that a case edits
-carry one edit each, which must match its line exactly once; rtl/ is never
-written.
+beside its proof unit (formal/). Copies that a case edits carry one edit
+each, which must match its line exactly once; rtl/ is never written. The
+NLMS unit takes the kit's clock gate as a clock enable
+(formal/clock_gate_enable.sv and scripts/formal_gate_model.py); the
+monitor's unit passes the clock.
 
   read-hold          the monitor uses the word of its coefficient SRAM only
                      in the cycle after the wrapper captured it (property,
@@ -23,6 +25,15 @@ written.
                      read; must fail
   mutant-hold-pins   the same with the macro's write enable held at 0, which
                      shows only at the macro's pins; must fail
+  nlms-release       release 2.0's NLMS control against the present one from
+                     reset, every output compared (miter, ABC's dprove);
+                     must pass
+  nlms-release-control
+                     the same with the select gate open in odd slots too;
+                     must fail
+  nlms-release-gate  the same with the step shift gate open in phase 0
+                     only, so that lanes 2 to 5 keep their old shifts; must
+                     fail
 
 Only SymbiYosys's DONE (PASS, rc=0) is a pass, and only DONE (FAIL, rc=2)
 with a failed assertion is a fail. An error, an undecided proof or a time-out
@@ -39,44 +50,84 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
-RTL = ["rtl/pimc_pkg.sv", "rtl/pimc_clock_gate.sv", "rtl/pimc_slot.sv",
-       "rtl/pimc_sram_256x64.sv", "rtl/pimc_monitor.sv"]
-UNIT = "formal/monitor_read_hold.sv"
-UNIT_TOP = "pimc_monitor_read_proof"
-MITER_TOP = "pimc_read_hold_miter"
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
-# Copies of the wrapper and monitor under other names, one of them the
-# monitor that the unit takes with MUTANT = 1.
-MUTANT_RENAMES = [
-    ("rtl/pimc_monitor.sv", "pimc_monitor_mutant.sv",
-     [("module pimc_monitor\n", "module pimc_monitor_mutant\n"),
-      ("  pimc_sram_256x64 u_ck (", "  pimc_sram_256x64_mutant u_ck (")]),
-    ("rtl/pimc_sram_256x64.sv", "pimc_sram_256x64_mutant.sv",
-     [("module pimc_sram_256x64 #(", "module pimc_sram_256x64_mutant #(")]),
-]
+MONITOR_RTL = ["rtl/pimc_pkg.sv", "rtl/pimc_clock_gate.sv", "rtl/pimc_slot.sv",
+               "rtl/pimc_sram_256x64.sv", "rtl/pimc_monitor.sv"]
+MACRO = "gen_unit.u_mon.u_ck.u_macro"
+MACRO_INPUTS = ("ce_in", "we_in", "addr_in", "wd_in")
+RELEASE_2_0 = "437d019"
+
+# Proof units. Each copy is (source, file, renames, changed by the case's
+# hold); a source of the form COMMIT:PATH is read from the repository.
+UNITS = {
+    "monitor": {
+        "rtl": MONITOR_RTL,
+        "files": ["formal/monitor_read_hold.sv"],
+        "top": "pimc_monitor_read_proof",
+        "parameter": "MUTANT",
+        "copies": [
+            ("rtl/pimc_sram_256x64.sv", "pimc_sram_256x64_mutant.sv",
+             [("module pimc_sram_256x64 #(", "module pimc_sram_256x64_mutant #(")], True),
+            ("rtl/pimc_monitor.sv", "pimc_monitor_mutant.sv",
+             [("module pimc_monitor\n", "module pimc_monitor_mutant\n"),
+              ("  pimc_sram_256x64 u_ck (", "  pimc_sram_256x64_mutant u_ck (")], False),
+        ],
+        # Both copies see one macro answer, and the macro's pins are compared.
+        "shared": [(f"u_mutant.{MACRO}.rd_out", f"u_design.{MACRO}.rd_out")],
+        "compares": [(f"u_design.{MACRO}.{pin}", f"u_mutant.{MACRO}.{pin}") for pin in MACRO_INPUTS],
+        "gates": "pass",
+    },
+    "nlms": {
+        "rtl": ["rtl/pimc_pkg.sv", "rtl/pimc_clock_gate.sv", "rtl/pimc_nlms.sv"],
+        "files": ["formal/clock_gate_enable.sv", "formal/nlms_release.sv"],
+        "top": "pimc_nlms_release_proof",
+        "parameter": "RELEASE",
+        "copies": [
+            (f"{RELEASE_2_0}:rtl/pimc_nlms.sv", "pimc_nlms_release.sv",
+             [("module pimc_nlms\n", "module pimc_nlms_release\n")], False),
+        ],
+        "shared": [],
+        "compares": [],
+        "gates": "enable",
+    },
+}
+MITER_TOP = "pimc_proof_miter"
+
 
 CASES = {
-    "read-hold": {"kind": "property", "expect": "pass", "edits": {}, "hold": None},
+    "read-hold": {"unit": "monitor", "kind": "property", "expect": "pass", "edits": {}, "hold": None},
     "read-hold-bad": {
-        "kind": "property", "expect": "fail", "hold": None,
+        "unit": "monitor", "kind": "property", "expect": "fail", "hold": None,
         "edits": {"rtl/pimc_monitor.sv": [
             ("      host_read_pipe <= {host_read_pipe[0], host_sram_read};",
              "      host_read_pipe <= {host_sram_read, host_sram_read};")]},
     },
-    "mutant-hold": {"kind": "miter", "expect": "pass", "edits": {},
+    "mutant-hold": {"unit": "monitor", "kind": "miter", "expect": "pass", "edits": {},
                     "hold": ("      if (read_pending) begin", "      if (1'b1) begin")},
-    "mutant-hold-control": {"kind": "miter", "expect": "fail", "edits": {},
+    "mutant-hold-control": {"unit": "monitor", "kind": "miter", "expect": "fail", "edits": {},
                             "hold": ("      if (read_pending) begin", "      if (1'b0) begin")},
-    "mutant-hold-pins": {"kind": "miter", "expect": "fail", "edits": {},
+    "mutant-hold-pins": {"unit": "monitor", "kind": "miter", "expect": "fail", "edits": {},
                          "hold": ("    .we_in   (we),", "    .we_in   (1'b0),")},
+    "nlms-release": {"unit": "nlms", "kind": "miter", "expect": "pass", "edits": {}, "hold": None},
+    "nlms-release-control": {
+        "unit": "nlms", "kind": "miter", "expect": "fail", "hold": None,
+        "edits": {"rtl/pimc_nlms.sv": [
+            ("  assign select_enable = rst | ((slot_phase == 4'd3) & slot_even);",
+             "  assign select_enable = rst | (slot_phase == 4'd3);")]},
+    },
+    "nlms-release-gate": {
+        "unit": "nlms", "kind": "miter", "expect": "fail", "hold": None,
+        "edits": {"rtl/pimc_nlms.sv": [
+            ("  assign shift_enable = rst | ((slot_phase[3:2] == 2'd0) & ~slot_even);",
+             "  assign shift_enable = rst | ((slot_phase == 4'd0) & ~slot_even);")]},
+    },
 }
 
 # Yosys's ABC can hang where TMPDIR is long and TERM unset, as under CI.
 ENVIRONMENT = dict(os.environ, TMPDIR="/tmp")
-
-MACRO = "gen_unit.u_mon.u_ck.u_macro"
-MACRO_INPUTS = ("ce_in", "we_in", "addr_in", "wd_in")
 
 
 def edit_text(text, old, new, where):
@@ -86,26 +137,36 @@ def edit_text(text, old, new, where):
     return text.replace(old, new)
 
 
+def read_source(source):
+    """Text of a file of the worktree, or of COMMIT:PATH from the repository."""
+    if ":" in source:
+        result = subprocess.run(["git", "show", source], capture_output=True, text=True)
+        if result.returncode:
+            sys.exit(f"formal_read_hold: git show {source} failed: {result.stderr.strip()}")
+        return result.stdout
+    if not os.path.exists(source):
+        sys.exit(f"formal_read_hold: missing {source}")
+    with open(source) as handle:
+        return handle.read()
+
+
 def prepare(name, case, folder):
     """Copy the RTL and the unit into the case's folder, with its edits."""
+    unit = UNITS[case["unit"]]
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    for path in RTL + [UNIT]:
-        if not os.path.exists(path):
-            sys.exit(f"formal_read_hold: missing {path}")
-        with open(path) as handle:
-            text = handle.read()
+    for path in unit["rtl"] + unit["files"]:
+        text = read_source(path)
         for old, new in case["edits"].get(path, []):
             text = edit_text(text, old, new, path)
             print(f"  {name}: {path}\n    - {old.strip()}\n    + {new.strip()}")
         with open(os.path.join(folder, os.path.basename(path)), "w") as handle:
             handle.write(text)
-    for source, target, renames in MUTANT_RENAMES:
-        with open(source) as handle:
-            text = handle.read()
+    for source, target, renames, held in unit["copies"]:
+        text = read_source(source)
         for old, new in renames:
             text = edit_text(text, old, new, source)
-        if target == "pimc_sram_256x64_mutant.sv" and case["hold"]:
+        if held and case["hold"]:
             old, new = case["hold"]
             text = edit_text(text, old, new, source)
             print(f"  {name}: copy of {source}\n    - {old.strip()}\n    + {new.strip()}")
@@ -113,15 +174,17 @@ def prepare(name, case, folder):
             handle.write(text)
 
 
-def sources():
-    return [os.path.basename(path) for path in RTL] + \
-           ["pimc_sram_256x64_mutant.sv", "pimc_monitor_mutant.sv", os.path.basename(UNIT)]
+def sources(unit):
+    return [os.path.basename(path) for path in unit["rtl"]] + \
+           [target for _, target, _, _ in unit["copies"]] + \
+           [os.path.basename(path) for path in unit["files"]]
 
 
-def unit_ports(folder):
+def unit_ports(folder, unit):
     """Ports of the unit as written, read by Yosys."""
-    script = [f"read_slang -G MUTANT=0 --top {UNIT_TOP} {' '.join(sources())}",
-              f"hierarchy -top {UNIT_TOP}", "write_json unit.json"]
+    top = unit["top"]
+    script = [f"read_slang -G {unit['parameter']}=0 --top {top} {' '.join(sources(unit))}",
+              f"hierarchy -top {top}", "write_json unit.json"]
     with open(os.path.join(folder, "unit.ys"), "w") as handle:
         handle.write("\n".join(script) + "\n")
     with open(os.path.join(folder, "unit.log"), "w") as log:
@@ -130,21 +193,22 @@ def unit_ports(folder):
     if status:
         sys.exit(f"formal_read_hold: Yosys could not read the unit, see {folder}/unit.log")
     with open(os.path.join(folder, "unit.json")) as handle:
-        module = json.load(handle)["modules"][UNIT_TOP]
+        module = json.load(handle)["modules"][top]
     ports = [(port, value["direction"], len(value["bits"])) for port, value in module["ports"].items()]
     if not any(direction == "output" for _, direction, _ in ports):
         sys.exit("formal_read_hold: no outputs read from the unit")
     return ports
 
 
-def write_miter(folder, ports):
+def write_miter(folder, unit, ports):
     """The two units side by side on the same inputs, with one output that
-    rises when any output or macro pin of the two differs."""
+    rises when any output of the two, or a compared inner net, differs."""
+    top = unit["top"]
     inputs = [(port, width) for port, direction, width in ports if direction == "input"]
     outputs = [(port, width) for port, direction, width in ports if direction == "output"]
     lines = [
         "// Generated by scripts/formal_read_hold.py from the ports of",
-        f"// {UNIT_TOP}; not edited by hand.",
+        f"// {top}; not edited by hand.",
         f"module {MITER_TOP} (",
         "  output logic differ,",
         ",\n".join(f"  input logic [{width - 1}:0] {'rst_in' if port == 'rst' else port}"
@@ -164,18 +228,18 @@ def write_miter(folder, ports):
     ]
     for port, width in outputs:
         lines.append(f"  logic [{width - 1}:0] design_{port}, mutant_{port};")
-    for unit, mutant in (("u_design", "1'b0"), ("u_mutant", "1'b1")):
-        prefix = "design" if unit == "u_design" else "mutant"
+    for instance, value in (("u_design", "1'b0"), ("u_mutant", "1'b1")):
+        prefix = "design" if instance == "u_design" else "mutant"
         connections = [f".{port} ({port})" for port, _ in inputs]
         connections += [f".{port} ({prefix}_{port})" for port, _ in outputs]
-        lines.append(f"  {UNIT_TOP} #(.MUTANT ({mutant})) {unit} (")
+        lines.append(f"  {top} #(.{unit['parameter']} ({value})) {instance} (")
         lines.append(",\n".join(f"    {connection}" for connection in connections))
         lines.append("  );")
     compares = [f"(design_{port} != mutant_{port})" for port, _ in outputs]
-    compares += [f"(u_design.{MACRO}.{pin} != u_mutant.{MACRO}.{pin})" for pin in MACRO_INPUTS]
+    compares += [f"({design} != {mutant})" for design, mutant in unit["compares"]]
     lines += [
         "",
-        "  // Every output of the unit, and the macro's inputs",
+        "  // Every output of the unit, and the compared inner nets",
         "  assign differ = started & (" + "\n                      | ".join(compares) + ");",
         "",
         "endmodule",
@@ -184,18 +248,21 @@ def write_miter(folder, ports):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_aiger_script(folder):
-    """Yosys script that reduces the miter to an AIGER file for ABC. The
-    mutant's macro read data is driven from the design's, which stays free,
-    so both copies see one macro answer. Formal cells of the unit (the
-    property and its invariants) are removed: the miter is its own check."""
-    script = [
-        f"read_slang --top {MITER_TOP} {' '.join(sources() + ['miter.sv'])}",
-        f"hierarchy -top {MITER_TOP}",
-        f"cd {MITER_TOP}",
-        f"connect -set u_mutant.{MACRO}.rd_out u_design.{MACRO}.rd_out",
-        "cd ..",
-        "chformal -remove",
+def write_aiger_scripts(folder, unit):
+    """Yosys scripts that reduce the miter to an AIGER file for ABC. Shared
+    nets of the mutant are driven from the design's, which stay free. Formal
+    cells of the unit (properties and invariants) are removed, since the
+    miter is its own check. Where the unit models the clock gates as clock
+    enables, the first script writes the flattened miter, which the gate
+    model rewrites before the second script reads it."""
+    read = [f"read_slang --top {MITER_TOP} {' '.join(sources(unit) + ['miter.sv'])}",
+            f"hierarchy -top {MITER_TOP}"]
+    if unit["shared"]:
+        read.append(f"cd {MITER_TOP}")
+        read += [f"connect -set {mutant} {design}" for mutant, design in unit["shared"]]
+        read.append("cd ..")
+    read.append("chformal -remove")
+    finish = [
         "setundef -undriven -expose",
         f"prep -top {MITER_TOP}",
         "memory_map",
@@ -211,17 +278,76 @@ def write_aiger_script(folder):
         "stat",
         "write_aiger -zinit -map miter.map miter.aig",
     ]
-    with open(os.path.join(folder, "miter.ys"), "w") as handle:
+    if unit["gates"] == "enable":
+        scripts = [read + ["proc", "flatten", "opt_clean", "write_json flat.json"],
+                   ["read_json gated.json"] + finish]
+    else:
+        scripts = [read + finish]
+    for number, script in enumerate(scripts):
+        with open(os.path.join(folder, f"miter{number}.ys"), "w") as handle:
+            handle.write("\n".join(script) + "\n")
+    return len(scripts)
+
+
+def build_miter(name, folder, unit):
+    """Run the Yosys scripts, and the gate model between them; False on an
+    error."""
+    count = write_aiger_scripts(folder, unit)
+    for number in range(count):
+        with open(os.path.join(folder, f"miter{number}.log"), "w") as log:
+            status = subprocess.run(["yosys", "-q", "-s", f"miter{number}.ys"], cwd=folder, stdout=log,
+                                    stderr=subprocess.STDOUT, env=ENVIRONMENT).returncode
+        if status:
+            print(f"formal_read_hold: {name}: Yosys failed, see {folder}/miter{number}.log")
+            return False
+        if number == 0 and count == 2 and not gate_model(name, folder, MITER_TOP):
+            return False
+    if not os.path.exists(os.path.join(folder, "miter.aig")):
+        print(f"formal_read_hold: {name}: no miter written, see {folder}")
+        return False
+    return True
+
+
+def gate_model(name, folder, top):
+    """Rewrite flat.json into gated.json; False on an error."""
+    with open(os.path.join(folder, "gates.log"), "w") as log:
+        status = subprocess.run([sys.executable, os.path.join(SCRIPTS, "formal_gate_model.py"),
+                                 "flat.json", "gated.json", top, "clk"],
+                                cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode
+    if status:
+        print(f"formal_read_hold: {name}: the gate model failed, see {folder}/gates.log")
+        return False
+    return True
+
+
+def flatten_unit(name, folder, unit):
+    """The unit as written, flattened for the gate model; False on an error."""
+    top = unit["top"]
+    script = [f"read_slang -G {unit['parameter']}=0 --top {top} {' '.join(sources(unit))}",
+              f"hierarchy -top {top}", "proc", "flatten", "opt_clean", "write_json flat.json"]
+    with open(os.path.join(folder, "flat.ys"), "w") as handle:
         handle.write("\n".join(script) + "\n")
+    with open(os.path.join(folder, "flat.log"), "w") as log:
+        status = subprocess.run(["yosys", "-q", "-s", "flat.ys"], cwd=folder, stdout=log,
+                                stderr=subprocess.STDOUT, env=ENVIRONMENT).returncode
+    if status:
+        print(f"formal_read_hold: {name}: Yosys failed, see {folder}/flat.log")
+        return False
+    return gate_model(name, folder, top)
 
 
-def write_sby(folder):
+def write_sby(folder, unit):
     # The unit holds sums of 52 to 62 bits, on which the installed Yices can
     # pass a false property, so the proof runs on ABC's PDR, which works on
     # the bit-level model, and Z3 replays any counterexample.
-    files = sources()
-    script = [f"read_slang -G MUTANT=0 --top {UNIT_TOP} {' '.join(files)}",
-              f"prep -top {UNIT_TOP}", "setundef -undriven -anyseq", f"prep -top {UNIT_TOP}"]
+    top = unit["top"]
+    if unit["gates"] == "enable":
+        files = ["gated.json"]
+        script = ["read_json gated.json"]
+    else:
+        files = sources(unit)
+        script = [f"read_slang -G {unit['parameter']}=0 --top {top} {' '.join(files)}"]
+    script += [f"prep -top {top}", "setundef -undriven -anyseq", f"prep -top {top}"]
     text = [
         "# Generated by scripts/formal_read_hold.py; not edited by hand.",
         "[options]", "mode prove", "aigsmt z3", "",
@@ -276,16 +402,13 @@ def run(command, folder, log_path, timeout):
 
 def run_case(name, case, root, timeout):
     folder = os.path.realpath(os.path.join(root, name))
+    unit = UNITS[case["unit"]]
     print(f"formal_read_hold: {name} ({case['kind']}, expected {case['expect']})", flush=True)
+    started = time.monotonic()
     prepare(name, case, folder)
     if case["kind"] == "miter":
-        write_miter(folder, unit_ports(folder))
-        write_aiger_script(folder)
-        with open(os.path.join(folder, "miter.log"), "w") as log:
-            status = subprocess.run(["yosys", "-q", "-s", "miter.ys"], cwd=folder, stdout=log,
-                                    stderr=subprocess.STDOUT, env=ENVIRONMENT).returncode
-        if status or not os.path.exists(os.path.join(folder, "miter.aig")):
-            print(f"formal_read_hold: {name}: Yosys did not write the miter, see {folder}/miter.log")
+        write_miter(folder, unit, unit_ports(folder, unit))
+        if not build_miter(name, folder, unit):
             return False
         log_path = os.path.join(folder, "abc.log")
         if not run(["yosys-abc", "-c", "read_aiger miter.aig; print_stats; dprove -v"], folder, log_path, timeout):
@@ -293,14 +416,16 @@ def run_case(name, case, root, timeout):
             return False
         result = abc_verdict(log_path)
     else:
-        write_sby(folder)
+        if unit["gates"] == "enable" and not flatten_unit(name, folder, unit):
+            return False
+        write_sby(folder, unit)
         log_path = os.path.join(folder, "sby.log")
         if not run(["sby", "-f", "proof.sby"], folder, log_path, timeout):
             print(f"formal_read_hold: {name}: timed out after {timeout} s")
             return False
         result = verdict(log_path)
     wanted = "PASS" if case["expect"] == "pass" else "FAIL"
-    print(f"formal_read_hold: {name}: {result} (expected {wanted})")
+    print(f"formal_read_hold: {name}: {result} (expected {wanted}), {time.monotonic() - started:.0f} s")
     if result not in ("PASS", "FAIL"):
         print(f"formal_read_hold: {name}: no verdict, see {log_path}")
         return False
