@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# formal_read_hold.py : proofs of the monitor and NLMS control
+# formal_read_hold.py : proofs of the monitor, lane and NLMS control
 # ---------------------------------------------------------------------------
 """Run the proofs of make formal in SymbiYosys and ABC.
 
 Each case runs in a folder of its own below --folder, with copies of the RTL
 beside its proof unit (formal/). Copies that a case edits carry one edit
 each, which must match its line exactly once; rtl/ is never written. The
-NLMS unit takes the kit's clock gate as a clock enable
+lane and NLMS units take the kit's clock gate as a clock enable
 (formal/clock_gate_enable.sv and scripts/formal_gate_model.py); the
 monitor's unit passes the clock.
 
@@ -25,6 +25,14 @@ monitor's unit passes the clock.
                      read; must fail
   mutant-hold-pins   the same with the macro's write enable held at 0, which
                      shows only at the macro's pins; must fail
+  update-window      no product in which a lane with update_window held at 1
+                     differs from the lane as written is taken by its
+                     gradient or by the sum (property, ABC's PDR); must pass
+  update-window-control
+                     the same with update_window held at 0; must fail
+  update-window-unmasked
+                     the same property with the sum's mask of idle lanes
+                     left out; must fail
   nlms-release       release 2.0's NLMS control against the present one from
                      reset, every output compared (miter, ABC's dprove);
                      must pass
@@ -80,6 +88,17 @@ UNITS = {
         "compares": [(f"u_design.{MACRO}.{pin}", f"u_mutant.{MACRO}.{pin}") for pin in MACRO_INPUTS],
         "gates": "pass",
     },
+    "lane": {
+        "rtl": ["rtl/pimc_pkg.sv", "rtl/pimc_clock_gate.sv", "rtl/pimc_lane.sv", "rtl/pimc_sum.sv",
+                "rtl/pimc_nlms.sv"],
+        "files": ["formal/clock_gate_enable.sv", "formal/lane_update_window.sv"],
+        "top": "pimc_lane_window_proof",
+        "parameter": None,
+        "copies": [],
+        "shared": [],
+        "compares": [],
+        "gates": "enable",
+    },
     "nlms": {
         "rtl": ["rtl/pimc_pkg.sv", "rtl/pimc_clock_gate.sv", "rtl/pimc_nlms.sv"],
         "files": ["formal/clock_gate_enable.sv", "formal/nlms_release.sv"],
@@ -111,6 +130,18 @@ CASES = {
                             "hold": ("      if (read_pending) begin", "      if (1'b0) begin")},
     "mutant-hold-pins": {"unit": "monitor", "kind": "miter", "expect": "fail", "edits": {},
                          "hold": ("    .we_in   (we),", "    .we_in   (1'b0),")},
+    "update-window": {"unit": "lane", "kind": "property", "expect": "pass", "edits": {}, "hold": None},
+    "update-window-control": {
+        "unit": "lane", "kind": "property", "expect": "fail", "hold": None,
+        "edits": {"formal/lane_update_window.sv": [
+            ("      window_changed  <= 1'b1;", "      window_changed  <= 1'b0;")]},
+    },
+    "update-window-unmasked": {
+        "unit": "lane", "kind": "property", "expect": "fail", "hold": None,
+        "edits": {"formal/lane_update_window.sv": [
+            ("    if ((part_gate_enable | scan_en) & part_enable & estimate_active) begin",
+             "    if ((part_gate_enable | scan_en) & part_enable) begin")]},
+    },
     "nlms-release": {"unit": "nlms", "kind": "miter", "expect": "pass", "edits": {}, "hold": None},
     "nlms-release-control": {
         "unit": "nlms", "kind": "miter", "expect": "fail", "hold": None,
@@ -178,6 +209,11 @@ def sources(unit):
     return [os.path.basename(path) for path in unit["rtl"]] + \
            [target for _, target, _, _ in unit["copies"]] + \
            [os.path.basename(path) for path in unit["files"]]
+
+
+def value_of(unit):
+    """The read option that picks the unit as written, if it has a choice."""
+    return f"-G {unit['parameter']}=0 " if unit["parameter"] else ""
 
 
 def unit_ports(folder, unit):
@@ -323,7 +359,7 @@ def gate_model(name, folder, top):
 def flatten_unit(name, folder, unit):
     """The unit as written, flattened for the gate model; False on an error."""
     top = unit["top"]
-    script = [f"read_slang -G {unit['parameter']}=0 --top {top} {' '.join(sources(unit))}",
+    script = [f"read_slang {value_of(unit)}--top {top} {' '.join(sources(unit))}",
               f"hierarchy -top {top}", "proc", "flatten", "opt_clean", "write_json flat.json"]
     with open(os.path.join(folder, "flat.ys"), "w") as handle:
         handle.write("\n".join(script) + "\n")
@@ -346,7 +382,7 @@ def write_sby(folder, unit):
         script = ["read_json gated.json"]
     else:
         files = sources(unit)
-        script = [f"read_slang -G {unit['parameter']}=0 --top {top} {' '.join(files)}"]
+        script = [f"read_slang {value_of(unit)}--top {top} {' '.join(files)}"]
     script += [f"prep -top {top}", "setundef -undriven -anyseq", f"prep -top {top}"]
     text = [
         "# Generated by scripts/formal_read_hold.py; not edited by hand.",
