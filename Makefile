@@ -528,14 +528,17 @@ power-place: $(CELL_MODELS) $(if $(filter $(FLOW_DIR)/place,$(POWER_PLACE_FROM))
 	cat $(POWER_PLACE_DIR)/power_place_table.rpt
 
 # ---------------------------------------------------------------------------
-# Proofs of the monitor's SRAM read word
+# Proofs of the monitor, lane and NLMS control
 # ---------------------------------------------------------------------------
 # The monitor uses the word of its coefficient SRAM only in the cycle after
 # the wrapper captured it (a property, by ABC's PDR), and the wrapper with
 # its read flag held at 1 equals the wrapper as written at every output of
 # the slot engine and monitor and at the macro's pins (a miter, by ABC's
-# dprove). Each proof has a bad input that must fail; see the test plan,
-# Section 4.
+# dprove). No product that a lane with update_window held at 1 loads apart
+# from the lane as written reaches its gradient or the sum (a property), and
+# the NLMS control equals release 2.0's from reset (a miter). The kit's
+# clock gate is a clock enable in every proof. Each proof has a bad input
+# that must fail; see the test plan, Section 4.
 FORMAL_DIR     := build/formal
 FORMAL_JOBS    ?= 4
 FORMAL_TIMEOUT ?= 600

@@ -467,30 +467,124 @@ bad input that must fail:
 The monitor holds sums of 52 to 62 bits (``receive_power``,
 ``compare_sum``), on which the installed Yices can pass a false property,
 so the property is proved by PDR on the bit-level model, and no proof of
-``make formal`` runs on Yices. Each property case takes under 10 seconds
-and the longest miter 4.0 minutes, so the miters set the run time: 4.4
-and 4.5 minutes in two runs at ``FORMAL_JOBS=2``, and the longest miter's
-time at CI's ``FORMAL_JOBS=4`` (not timed there). A case that passes 10 minutes fails.
+``make formal`` runs on Yices. The run times of
+every case are in the table at the end of this section. A case that passes
+10 minutes fails.
 The same property on Z3's k-induction proved the induction step at once,
 but its base case had reached only step 21 of 24 after 8 minutes.
 
 The property's use conditions restate the monitor's own conditions, taken
-wider where that is simpler; the miter needs no such statement. Both proofs
-model the kit's clock gate as passing the clock, so every gated register of
-the monitor loads in every cycle. The checkpoint lane word and hit flag, the
-checkpoint count and the host read word keep their load conditions in the
-RTL and behave as gated. The monitor's other gated banks (per-slot records,
-residual tags, power and compare sums, interval divider, host hold word and
-staging word) take extra loads in the proofs, which can move the slot starts
-at which trips, restores and checkpoints begin. For those banks the proofs
-cover the monitor with its gates open, not the gated monitor. The gated
-monitor is proved equal to release 2.0's at its ports and the macro's pins
-by the unit equivalence in mode reset. The read path's own registers (the
-wrapper, the read pipes and the restore and checkpoint sequencers) are on
-the free clock. The proofs
+wider where that is simpler; the miter needs no such statement. The proofs
 cover one monitor; both branches' monitors are the same module. The default
 draw of the sign-off still counts mutant 18 as a survivor, since its own
 analysis does not finish on this design.
+
+Every proof of ``make formal`` takes the kit's clock gate (``ICGx1``) as a
+clock enable. The gate cell is a black box in the proof units
+(``formal/clock_gate_enable.sv``), and ``scripts/formal_gate_model.py``
+turns every register on its ``GCLK`` into a register on ``clk`` that loads
+only where ``ENA | SE`` is high. That is the cell's behaviour, because its
+latch is transparent while ``CLK`` is low and passes the value of the end
+of the cycle to the rising edge, provided the enable settles within the low
+phase, which the timing of the gate enables covers. The rewrite stops where
+a ``GCLK`` reaches anything but a register clock or a gate is not on
+``clk``. Each gated bank of the slot engine and monitor therefore loads
+only when its gate opens, so the monitor proofs cover the gated monitor,
+including the banks that dropped their inner load conditions (per-slot
+records, residual tags, power and compare sums, interval divider, host hold
+word and staging word). Before release 2.1 the proofs took a model that
+passed the clock, which covered those banks with their gates open.
+
+Survivor 102 of the default draw on the release 2.1 RTL holds the next
+value of ``update_window`` in ``pimc_lane.sv`` (line 96,
+``(slot_phase < 4'd2) | (slot_phase > 4'd6)``) at 1. The multiplier
+operands of a lane then also load in phase 7, and in phases 3 to 6 of an
+idle lane, when the lane runs an update. The case ``update-window`` of
+``make formal`` (proof unit ``formal/lane_update_window.sv``) shows in the
+design's context that no output changes, because the sign-off's own proof
+did not finish. The unit is one lane with the sum and NLMS control of its
+branch, wired as in the top level, the sum's residual included, because the
+update run flag changes only at the end of phase 7 and the argument relies
+on it. The other five lanes' products and estimate flags are free inputs of
+the sum. The slot phase comes from a generator that follows the
+specification (Section 3.2) and the slot engine's own transitions: idle code
+after reset, phase 0 in the cycle after an accept, phases 0 to 8 in turn,
+and an accept only in phase 8 or in an idle cycle. It replaces the slot
+engine because only the phase matters to these units, and the sample word
+and slot index, the engine's other outputs here, are free. Every other
+input, ``scan_en`` included, is free.
+
+The proof is a property (SymbiYosys on ABC's PDR) on the lane as written,
+with a check beside it that rebuilds the changed lane's three pipeline
+enables (operand, stage and product gates). ``update_window`` reaches only
+the operand gate's enable, and through ``stage_load`` and ``product_load``
+the two later gates. Each of the three registers loads a value fixed by the
+phase and by registers outside the pipeline, and nothing else reads them. The
+check keeps one flag per register, set where exactly one of the two lanes
+loads and passed down the pipeline where both load, and asserts that no
+flagged product is taken by the gradient (its load, add and subtract
+strobes) or by the sum (its part register in phases 6 to 8 and the cycle
+after, for a lane whose estimate flag is set). Where no flagged product is
+taken, the gradient, deltas, coefficients, staging word and sum of the two
+lanes agree in every cycle, and so does every output. The property holds in
+2 seconds. Bad inputs: the check with the window held at 0 fails at step
+13 on the gradient, and the check without the sum's estimate mask fails at
+step 18 on the sum, where an idle lane's product reaches the part register.
+
+The direct miter of the two units (ABC's ``dprove``, every output of the
+unit compared) did not finish. Its register correspondence cannot pair the
+two lanes' gradients or sums, which agree only because of the phases in
+which the pipelines differ. A first unit with the update strobes free ended
+undecided when PDR reached its 60-second limit, and that unit is too loose,
+since a run flag that changes in phase 8 could let the gradient take a product
+of phase 7. With the NLMS control in the unit, neither ``dprove`` nor ABC's
+PDR alone had finished when stopped after about two minutes. The property
+is therefore not a comparison of the outputs. It rests on the structure
+stated above, that the mutation changes only the three pipeline enables,
+which can be checked in the RTL. The proof covers one lane; all twelve are
+the same module, and the sum takes each lane's product in the same phases.
+
+Release 2.1's NLMS control is proved equal to release 2.0's (commit 437d019)
+by the case ``nlms-release``, because the unit equivalence in mode reset
+ended inconclusive on it (no partner for the registers behind the new
+gates). The proof unit ``formal/nlms_release.sv`` takes the present unit,
+with ``scan_en`` held at 0, or release 2.0's, which the script reads from
+the repository and renames. Every input is free, the slot phase and parity
+included, and the miter (ABC's ``dprove``, from a start of zeros with the
+reset in the first cycle) compares every output. ABC reports the networks
+equivalent in about a second. Bad inputs: the select gate open in odd slots
+too (``nlms-release-control``) and the step shift gate open in phase 0 only
+(``nlms-release-gate``) both end not equivalent. States that no reset
+reaches are not compared, and scan shift is not covered. The pair of six
+lanes and the sum of one branch was not tried against release 2.0. Its
+lanes' products differ in unused cycles, as in the direct miter of survivor
+102, which did not finish for one lane.
+
+The table below lists the cases of ``make formal`` with their engines and
+the run times of one run at ``FORMAL_JOBS=3``.
+
+==========================  ======================  ========  =======  ==========
+Case                        Engine                  Expected  Result   Time (s)
+==========================  ======================  ========  =======  ==========
+``read-hold``               PDR, property           pass      pass     5
+``read-hold-bad``           PDR, property           fail      fail     7
+``mutant-hold``             ``dprove``, miter       pass      pass     193
+``mutant-hold-control``     ``dprove``, miter       fail      fail     266
+``mutant-hold-pins``        ``dprove``, miter       fail      fail     18
+``update-window``           PDR, property           pass      pass     2
+``update-window-control``   PDR, property           fail      fail     8
+``update-window-unmasked``  PDR, property           fail      fail     22
+``nlms-release``            ``dprove``, miter       pass      pass     1
+``nlms-release-control``    ``dprove``, miter       fail      fail     1
+``nlms-release-gate``       ``dprove``, miter       fail      fail     1
+==========================  ======================  ========  =======  ==========
+
+The whole run took 4.5 minutes, set by ``mutant-hold-control``, whose
+counterexample ABC's PDR finds at frame 52 after the bounded search of
+``dprove`` has passed. An earlier run on a busier machine took 5.7 minutes,
+with 5.6 minutes for that case. CI's ``FORMAL_JOBS=4`` was not timed, and
+cannot be shorter than that case. The longest miter took 4.0 minutes when
+the proofs passed the clock through the gates.
 
 5 Release 2.0 changes and their cover
 =====================================

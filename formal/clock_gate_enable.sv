@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 // The cell latches ENA | SE while CLK is low and passes CLK while the latch
 // holds a one, so a register on GCLK sees a rising edge exactly at those
-// rising edges of CLK at which ENA | SE was high in the cycle before. The
+// rising edges of CLK that end a cycle in which ENA | SE was high. The
 // proofs keep the cell as a black box and scripts/formal_read_hold.py then
 // turns every register clocked by its GCLK into a register on CLK that loads
 // only when ENA | SE is high. That is the cell's behaviour for an enable

@@ -21,7 +21,9 @@
 // The unit is the slot engine and one monitor, wired as in the top level,
 // with the block's clear done formed as there: it rises a cycle after every
 // clear, this monitor's included, has ended. Every other input is free, and
-// so is the macro's read data; the first cycle is a reset cycle.
+// so is the macro's read data; the first cycle is a reset cycle. The kit's
+// clock gate is a clock enable here (formal/clock_gate_enable.sv), so every
+// gated bank of the slot engine and monitor loads only when its gate opens.
 
 module pimc_monitor_read_proof
   import pimc_pkg::*;
@@ -268,27 +270,4 @@ module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in
 );
-endmodule
-
-// ---------------------------------------------------------------------------
-// The kit's clock gate. The model passes the clock, so in both proofs every
-// gated register of the monitor loads in every cycle, as if its gate were
-// held open. The checkpoint lane word and hit flag, the checkpoint count
-// and the host read word keep their load conditions in the RTL, so they
-// behave as in the gated monitor. The other gated banks take extra loads
-// here, which can move the slot starts at which a trip, a restore or a
-// checkpoint begins, so for them the proofs cover the monitor with its
-// gates open. The staging word then loads in every cycle, as in release
-// 2.0. The read path's own registers (the wrapper, the swap and host read
-// pipes, the restore and checkpoint sequencers) are on the free clock.
-// Every register behind the slot engine's gates keeps its own load
-// condition, so the open clock changes nothing there.
-// ---------------------------------------------------------------------------
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-  assign GCLK = CLK;
 endmodule

@@ -108,6 +108,12 @@ Open and known limits:
   by ABC's PDR and a miter by ABC's dprove, test plan, Section 4). The
   sign-off's own analysis of it does not finish, so its count stays 28 of
   30.
+- On the release 2.1 RTL, `make formal` shows that survivor 102 of the
+  default draw (`update_window` of a lane held at 1) changes no output of
+  the lane, sum and NLMS control, by a property on the lane's multiplier
+  pipeline rather than an output miter, and proves the NLMS control equal
+  to release 2.0's from reset (test plan, Section 4). The proofs take the
+  kit's clock gate as a clock enable.
 
 ## Hand-off views
 
@@ -146,7 +152,7 @@ class and bins the cells by slack.
 | `tb/` | the top-level testbench, the four-state reset check, the scan shift check and the activity wrapper of the power report |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/`, `scripts/` | the Tcl flow by stage and the project's own checks |
-| `formal/` | the proof unit of `make formal` |
+| `formal/` | the proof units of `make formal` and its clock gate model |
 | `tools/` | everything tied to the synthesis, layout, simulation and equivalence tools, with their versions |
 | `eco/` | the digest of the base DEF, and the patch tables of a metal-only change when one is made (release 1.3's stay in commit 2a7a648) |
 | `signoff/` | sign-off configurations of the design and of a metal-only change, and the locked limits |
@@ -173,7 +179,7 @@ class and bins the cells by slack.
 | `make power-place` | the workload power estimate of the placed layout at TT, from the workload run on the placed netlist and parasitics estimated from placement, by group, unit and kind (`build/power/place/power_place_table.rpt`) |
 | `make check-gate-reset` | proves every clock gate of the synthesized netlist (`GATE_NETLIST`) enabled while the core reset is asserted, the basis bank's gate excepted (specification, Section 12.2) |
 | `make area-report` | the synthesized area of every unit, split into flip-flops, adders, multipliers, multiplexers and the rest |
-| `make formal` | the proofs on the monitor's SRAM read word (property and mutant miter) and their bad inputs, in `build/formal/` |
+| `make formal` | the proofs on the monitor's SRAM read word (property and mutant miter), the lane's update window (property) and the NLMS control against release 2.0 (miter), with their bad inputs, in `build/formal/` |
 | `make unit-equivalence UNIT=name [BASE=commit] [UNIT_MODE=reset]` | proves one unit's RTL equal to its version at a base commit (release 2.0, 437d019, by default), from a few ticks on or from the end of a reset |
 | `python3 model/gen_cases.py` | regenerates the bench programs and expected results; those of the locked bench must come out unchanged |
 
