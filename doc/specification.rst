@@ -672,15 +672,52 @@ variation and a 10% derate on the SRAMs, whose Liberty is typical only.
 -----------------
 
 Clock gates are the kit's ICG cells inside ``pimc_clock_gate``, with the test
-enable tied to ``scan_en``. They gate idle lanes, the update registers of
-every lane (enabled from the update pipeline's own valid bits), the basis
-bank (which shifts once a slot), the spectrum's registers by operation step
-(operands, squares, beat power, field register, and the scan's excess and
-group sums), the spectrum SRAM's read capture and the checkpoint logic.
-The bank has no reset: it shifts in zero bases during the post-reset
-clearing, which ends before the first slot. The synchronized reset is ORed
-into every gate's enable, so the synchronous reset reaches every register behind
-a gate. Ring pointers and checkpoint valid bits are on ungated clocks.
+enable tied to ``scan_en``. A register bank that loads in a minority of the
+slot's cycles sits behind a gate whose enable is the bank's own load
+condition, or a condition that holds in every cycle in which the bank loads.
+Enables come from registers or from one or two gates after them, because the
+gate samples its enable ahead of the clock edge at its registers. The SRAM
+clock pins stay on the free ``clk``. The table below lists the gates of each
+unit in release 2.1.
+
+=====================  =====  ============================================
+Unit                   Gates  Banks behind the gates
+=====================  =====  ============================================
+``pimc_lane`` (12)     9      multiplier operands and their two stages,
+                              update basis halves, gradient, both deltas,
+                              coefficient and staging words
+``pimc_sum`` (2)       5      lane parts, estimate, held error, residual,
+                              receive sample and index
+``pimc_monitor`` (2)   13     slot records, trip tags, power parts and
+                              squares, receive and residual power, compare
+                              sums, divider, checkpoint count, host hold
+                              and read words, staging word, checkpoint
+                              logic
+``pimc_spectrum`` (2)  5      operands, squares, beat power, field
+                              register, scan excess and group sums
+``pimc_sram_256x128``  1      read capture
+``pimc_basis_gen``     8      products, squares of phases 4 and 5, the
+                              groups by the phase that forms them
+``pimc_basis_power``   7      squares and the six group averages
+``pimc_basis_bank``    1      candidate bank, shifted once a slot
+``pimc_delay``         1      delay line read capture
+``pimc_slot``          4      accepted samples, sample count, residual
+                              ring, output word
+``pimc_nlms`` (2)      3      group selection, step shifts, error
+``pimc_regs``          6      settings of the register map, host read data
+=====================  =====  ============================================
+
+The selector, the 256x64 wrappers' read capture, the slot phases, the
+resets and synchronizers, every valid bit and the status and sticky bits
+that hardware sets in any cycle stay on the free clock.
+
+The synchronized reset is ORed into every gate's enable, so the synchronous
+reset reaches every register behind a gate, and registers without a reset
+value keep their load condition behind the gate so that they hold through
+the reset. The basis bank is the one exception: it has no reset and shifts
+in zero bases during the post-reset clearing, which ends before the first
+slot. An own check proves on the synthesized netlist that every other gate
+is enabled while the reset is asserted.
 
 12.3 Scan
 ---------
