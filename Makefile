@@ -1008,6 +1008,7 @@ signoff-layout: $(LAYOUT_DB)
 	$(MAKE) --no-print-directory views-timing SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory insertion-report
 	$(MAKE) --no-print-directory insertion-report-fails
+	$(MAKE) --no-print-directory power-report
 
 # One pass signs off the final layout. Where eco/ holds a metal-only change,
 # the change is signed off after it, on the base whose digest eco/ gives, so
