@@ -26,7 +26,7 @@ include tools/power.mk
 .PHONY: all synth area-report check-gate-reset check-gate-reset-fails floorplan place cts route eco recover final views leakage-report equivalence-final clock-report clock-report-fails insertion-report insertion-report-fails insertion-compare-fails pictures spare-picture equivalence early \
         check-floorplan check-floorplan-final check-floorplan-fails check-spares-fails check-abstract check-abstract-fails vt-mix vt-report vt-mix-fails ci ci-bench ci-place \
         ci-equivalence ci-early ci-check-floorplan ci-check-floorplan-fails ci-check-spares-fails ci-check-abstract-fails ci-scan-shift-fails \
-        ci-check-gate-reset ci-check-gate-reset-fails ci-check-abstract-match-fails ci-insertion-compare-fails ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
+        ci-check-gate-reset ci-check-gate-reset-fails ci-clock-report-fails ci-check-abstract-match-fails ci-insertion-compare-fails ci-xcheck-fails ci-vt-mix-fails ci-drc-windows-fails ci-equivalence-summary-fails ci-patch-fails ci-formal formal signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -687,9 +687,11 @@ drc-windows-fails:
 # Clock tree figures of the final layout
 # ---------------------------------------------------------------------------
 # One session for each mode and corner. The skew limit is the tree's own
-# bound (30 ps) and as much again for routing.
+# bound (30 ps) and as much again for routing. The slew limit at the sinks is
+# the sign-off's clock-pin limit at TT, held here at every corner.
 CLOCK_DIR      := $(LAYOUT_DIR)/clocks
 CLOCK_MAX_SKEW := 60
+CLOCK_MAX_SLEW := 60
 
 clock-report: $(LAYOUT_DB)
 	@mkdir -p $(CLOCK_DIR)
@@ -699,22 +701,22 @@ clock-report: $(LAYOUT_DB)
 	        > $(CLOCK_DIR)/clock_report_$${mode}_$$corner.log 2>&1 \
 	        || { tail -30 $(CLOCK_DIR)/clock_report_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	$(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) $(if $(ECO_PATCH),--patch $(ECO_PATCH)) \
+	$(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) --max-slew $(CLOCK_MAX_SLEW) $(if $(ECO_PATCH),--patch $(ECO_PATCH)) \
 	    $(CLOCK_DIR)/clocks_*.tsv > $(CLOCK_DIR)/clock_report.rpt || { cat $(CLOCK_DIR)/clock_report.rpt; exit 1; }
 	cat $(CLOCK_DIR)/clock_report.rpt
 
-# The report must fail on a table with an unclocked sink, a wide skew and a
-# clocked spare. With the test patch table it must fail on used spare
+# The report must fail on a table with an unclocked sink, a wide skew, a
+# slow clock edge and a clocked spare. With the test patch table it must fail on used spare
 # flip-flops without a clock, on another leaf, on another clock or missing.
 # A used spare on its leaf passes with its table and fails without it.
-CLOCK_CASE = $(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) --modes func --corners ss
+CLOCK_CASE = $(PYTHON) scripts/clock_report.py --max-skew $(CLOCK_MAX_SKEW) --max-slew $(CLOCK_MAX_SLEW) --modes func --corners ss
 
 clock-report-fails:
 	$(call must_fail,clocks_bad,$(CLOCK_CASE) tests/cases/clocks_bad.tsv,\
-	    u_c/CLK has no clock|spare spare_c000_flop_0/CLK is clocked by clk|skew 80.0 ps over|5 faults)
+	    u_c/CLK has no clock|spare spare_c000_flop_0/CLK is clocked by clk|skew 80.0 ps over|slew 65.0 ps at u_d/CLK|6 faults)
 	$(call must_fail,clocks_bad_patch,$(CLOCK_CASE) --patch tests/cases/clocks_patch.tsv tests/cases/clocks_bad.tsv,\
 	    spare_c001_flop_0/CLK has no clock|spare_c002_flop_0/CLK is on clknet_leaf_2_clk|\
-	    spare_c003_flop_0/CLK is clocked by reg_clk|spare_c004_flop_0/CLK is in the patch but is no sink|7 faults)
+	    spare_c003_flop_0/CLK is clocked by reg_clk|spare_c004_flop_0/CLK is in the patch but is no sink|8 faults)
 	$(CLOCK_CASE) --patch tests/cases/clocks_good_patch.tsv tests/cases/clocks_good.tsv
 	$(call must_fail,clocks_good_unpatched,$(CLOCK_CASE) tests/cases/clocks_good.tsv,\
 	    spare spare_c001_flop_0/CLK is clocked by clk|1 faults)
@@ -950,7 +952,7 @@ vt-mix-fails:
 CI_STEPS := bench formal place check-gate-reset check-gate-reset-fails equivalence early check-floorplan \
             check-floorplan-fails check-spares-fails check-abstract-fails check-abstract-match-fails \
             insertion-compare-fails scan-shift-fails xcheck-fails vt-mix-fails drc-windows-fails \
-            equivalence-summary-fails patch-fails power-report-fails
+            equivalence-summary-fails patch-fails power-report-fails clock-report-fails
 
 ci:
 	@passed=0; \
@@ -983,6 +985,7 @@ ci-drc-windows-fails: drc-windows-fails
 ci-equivalence-summary-fails: equivalence-summary-fails
 ci-patch-fails: patch-fails
 ci-power-report-fails: power-report-fails
+ci-clock-report-fails: clock-report-fails
 
 # One pass judges one layout. The project's own checks run first, since they
 # take minutes and the sign-off run most of an hour. SIGNOFF_ARGS passes more

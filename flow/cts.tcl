@@ -78,8 +78,10 @@ proc clock_leaves {net x y} {
 # every register on its leaf to 89 ps at SS, so each SRAM gets a buffer of
 # its own beside the leaf's driver. The buffer hangs on the net above that
 # driver, so it takes the driver's place in the SRAM's clock path and the
-# SRAM stays level with the registers of the leaf.
-set sram_clock_buffer BUFx8_ASAP7_75t_R
+# SRAM stays level with the registers of the leaf. With most registers
+# behind gates the nearest free leaf can lie 50 um from an SRAM, where a
+# BUFx8 gave the clock pin 70 ps of slew at SS, so the buffer is a BUFx16f.
+set sram_clock_buffer BUFx16f_ASAP7_75t_R
 set sram_index 0
 
 foreach {inst net} $sram_clocks {

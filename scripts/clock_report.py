@@ -8,7 +8,8 @@ Reads the tables that flow/clock_report.tcl writes, one per mode and corner.
 Insertion delay is the late rising arrival at a sink; skew is the spread of
 those arrivals over the sinks of one clock. The script fails when a table
 is missing or empty, when a mode and corner has no table, when a sink has no
-clock or no arrival, or when the skew of a clock is over --max-skew. Spare
+clock or no arrival, when the skew of a clock is over --max-skew, or when
+the slew at a sink is over --max-slew. Spare
 flip-flops (spare_*) have their clock input tied, so they must have no
 clock; they are counted apart, and one with a clock fails.
 
@@ -31,6 +32,7 @@ def main():
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--corners", default="ss,ff")
     parser.add_argument("--max-skew", type=float, required=True, help="ps, per clock")
+    parser.add_argument("--max-slew", type=float, required=True, help="ps, at every sink")
     parser.add_argument("--patch", help="patch table of a metal-only change")
     args = parser.parse_args()
 
@@ -123,6 +125,10 @@ def main():
         if skew > args.max_skew:
             faults.append(f"{mode} {corner} {clock}: skew {skew:.1f} ps over {args.max_skew:.1f} ps, "
                           f"from {sinks[0][3]} to {sinks[-1][3]}")
+        for sink in sinks:
+            if sink[2] > args.max_slew:
+                faults.append(f"{mode} {corner} {clock}: slew {sink[2]:.1f} ps at {sink[3]}, "
+                              f"over {args.max_slew:.1f} ps")
 
     for (mode, corner), count in sorted(spares.items()):
         print(f"{mode:<6} {corner:<6} spare flip-flops with the clock input tied, not counted above: {count}")
@@ -133,7 +139,8 @@ def main():
         print(f"clock_report: {fault}")
     if faults:
         sys.exit(f"clock_report: {len(faults)} faults")
-    print(f"clock_report: every clock within {args.max_skew:.1f} ps of skew")
+    print(f"clock_report: every clock within {args.max_skew:.1f} ps of skew and "
+          f"{args.max_slew:.1f} ps of slew at its sinks")
 
 
 if __name__ == "__main__":
