@@ -579,6 +579,37 @@ Case                        Engine                  Expected  Result   Time (s)
 ``nlms-release-gate``       ``dprove``, miter       fail      fail     1
 ==========================  ======================  ========  =======  ==========
 
+The default draw on the release 2.1 RTL (run 023) gives 27 of 30 and 18 of
+20 in control logic, with three others proved equivalent and one set aside
+by the sign-off, and one other in control logic proved equivalent. Gate
+enables are drawn where the text of a load condition moved into them, so
+the numbers are new. The table below lists its survivors.
+
+=======  ============================  ==============================  ================================
+No.      Change                        Survived because                Settled by
+=======  ============================  ==============================  ================================
+3        ``pimc_sram_256x128.sv:49``,  Bit 19 of an even RB's          Known weakness of the locked
+         ``rdata[51]`` of the RX1      baseline, which no run writes   runs.
+         spectrum SRAM stuck at 0      that large.
+13       ``pimc_pkg.sv:34``, bit 16    Equivalent, as default 10       Proof ``default-10``.
+         of the sum inverted in the    above (11 in release 2.0).
+         lower saturation compare
+31       ``pimc_monitor.sv:187``, bit  The coefficient magnitude       Known weakness of the locked
+         1 of the folded magnitude     check then differs only for a   runs. The line is that of
+         stuck at 0 in the RX0         coefficient within 2 of the     release 2.0 moved by 16.
+         coefficient limit check       limit, which no run sets.
+102      ``pimc_lane.sv:96``,          Extra operand loads in phase 7  ``make formal``, case
+         ``update_window`` held at 1   and in idle lanes, whose        ``update-window`` (above).
+                                       products nothing takes.
+103      ``pimc_monitor.sv:916``,      The held I part then loads in   Known weakness of the locked
+         ``host_start & coef_write``   every cycle with part 0         runs.
+         stuck at 1 in the hold load   selected, not only at an I
+         of RX1                        write. A Q write then differs
+                                       only where other write data
+                                       came after the last I write,
+                                       with part 0 selected.
+=======  ============================  ==============================  ================================
+
 The whole run took 4.5 minutes, set by ``mutant-hold-control``, whose
 counterexample ABC's PDR finds at frame 52 after the bounded search of
 ``dprove`` has passed. An earlier run on a busier machine took 5.7 minutes,
