@@ -777,7 +777,9 @@ insertion-report-fails: insertion-compare-fails $(LAYOUT_DB)
 # ---------------------------------------------------------------------------
 # Pictures, drawn by OpenROAD from the DEF of a stage
 # ---------------------------------------------------------------------------
-PICTURE_STAGE ?= place
+PICTURE_STAGE  ?= place
+PICTURE_PIXELS ?= 1200
+export PICTURE_PIXELS
 
 pictures: $(FLOW_DIR)/$(PICTURE_STAGE)/$(TOP).odb
 	@mkdir -p $(FLOW_DIR)/pictures/$(PICTURE_STAGE)

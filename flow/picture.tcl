@@ -17,7 +17,8 @@ read_def $::env(PICTURE_DEF)
 
 set block      [ord::get_db_block]
 set die_width  [[$block getDieArea] dx]
-set resolution [expr {$die_width / double([$block getDefUnits]) / 1200.0}]
+set pixels     [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 1200}]
+set resolution [expr {$die_width / double([$block getDefUnits]) / double($pixels)}]
 
 # Power grid over the placement
 save_image -resolution $resolution $::env(PICTURE_OUT)/grid.png
