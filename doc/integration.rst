@@ -153,7 +153,7 @@ The chip's clock tree must treat each clock pin of the macro as one sink
 whose insertion delay is the mean given below, so that the edge reaches the
 macro's registers together with the chip's own. The table gives the arrival
 of the rising edge at the sinks in ps, counted from the macro's clock pin.
-It was measured on the layout of release 2.0 (run 020) with the extraction
+It was measured on the layout of release 2.1 (run 024) with the extraction
 that the sign-off reads, the functional constraints and propagated clocks,
 one corner to a session. Each arrival is taken midway between the early and
 the late arrival, as the port budgets take it.
@@ -161,36 +161,34 @@ the late arrival, as the port budgets take it.
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 Clock        Sinks                     Count   SS min   SS mean  SS max   FF min   FF mean  FF max
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
-``clk``      flip-flops, ungated       5,091   366.8    375.3    382.9    196.2    204.0    210.0
-``clk``      flip-flops behind a gate  6,084   371.8    379.5    389.2    199.9    205.2    212.0
-``clk``      SRAM clock pins           6       390.9    394.1    398.1    210.4    213.9    216.5
-``clk``      all sinks                 11,181  366.8    377.6    398.1    196.2    204.7    216.5
-``reg_clk``  flip-flops, ungated       83      82.0     82.5     83.0     42.9     43.5     43.9
+``clk``      flip-flops, ungated       1,385   367.1    375.4    383.6    203.2    210.2    217.8
+``clk``      flip-flops behind a gate  9,842   364.8    372.8    384.6    202.4    208.7    223.2
+``clk``      SRAM clock pins           6       385.1    389.9    396.0    213.9    219.9    228.5
+``clk``      all sinks                 11,233  364.8    373.1    396.0    202.4    208.9    228.5
+``reg_clk``  flip-flops, ungated       83      80.2     81.4     82.0     42.7     44.0     45.0
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 
-The tree was built anew for release 2.0's outline and netlist. Release 1.3's
-means for ``clk`` were 385.8 ps at SS and 209.2 ps at FF over 12,699 sinks,
-so the chip's tree must take the new figures.
+Release 2.1 is a drop-in for release 2.0, so the chip's tree needs no
+change: its mean ``clk`` insertion over all sinks is within 10 ps of release
+2.0's (377.6 ps at SS and 204.7 ps at FF over 11,181 sinks), at -4.5 ps at
+SS and +4.2 ps at FF. ``make insertion-report`` fails where either mean
+moves further than 10 ps from the figures of a table of release 2.0's
+reports (``tests/cases/insertion_2_0.tsv``, written by
+``scripts/insertion_table.py``). The ``reg_clk`` mean moved from 82.5 to
+81.4 ps at SS and from 43.5 to 44.0 ps at FF.
 
 The sinks are the clock pins of every flip-flop, on ungated branches and
-behind the 41 clock gates, and of the six SRAMs. The clock gates pass the
+behind the 205 clock gates, and of the six SRAMs. The clock gates pass the
 clock on and are part of the tree, so they are not sinks. The 188 spare
 flip-flops have their clock input tied and are not sinks (Section 7). No
 ``reg_clk`` branch is gated. The spread from minimum to maximum is the
-macro's own skew, 31.3 ps for ``clk`` at SS. The port budgets count from
+macro's own skew, 31.2 ps for ``clk`` at SS. The port budgets count from
 the mean over the flip-flops alone, which differs from the mean over all
 sinks by less than 0.1 ps. The shift mode has the same tree and the same
 arrivals. The flow's clock report gives the late arrival, with the 5% late
-derate, and so reads higher (404.5 ps mean for ``clk`` at SS). ``make
+derate, and so reads higher (401.5 ps mean for ``clk`` at SS). ``make
 insertion-report`` repeats the measurement and writes one table a corner
 beside the final layout.
-
-Release 2.1 must keep the mean ``clk`` insertion delay over all sinks
-within 10 ps of release 2.0's at SS and at FF, so that the chip's tree needs
-no change. ``make insertion-report`` fails where either mean moves further
-from the figures of a table of release 2.0's reports
-(``tests/cases/insertion_2_0.tsv``, written by
-``scripts/insertion_table.py``).
 
 4.3 Port budgets
 ----------------
@@ -244,17 +242,19 @@ clocks run at 100 MHz from the tester and ``scan_en`` is 1. The chains
 invert, because the kit's scan flip-flop has only an inverted output. The
 table below gives the chain lengths in flip-flops. Release 1.3 stitched its
 two new flip-flops into chain 4 (Section 7.3), and release 2.0, with 1,518
-fewer flip-flops, stitches its chains anew.
+fewer flip-flops, stitches its chains anew. Release 2.1 adds 52 flip-flops
+(the strobes of its gates) and stitches its chains anew; a gated register
+shifts because every gate's test enable is ``scan_en``.
 
-=======  ===========  ===========  ===========  ===========
-Chain    Release 1.2  Release 1.3  Release 2.0  Clock
-=======  ===========  ===========  ===========  ===========
-0 to 3   1,813 each   1,813 each   1,597 each   ``clk``
-4        1,813        1,815        1,597        ``clk``
-5        1,813        1,813        1,597        ``clk``
-6        1,813        1,813        1,593        ``clk``
-7        83           83           83           ``reg_clk``
-=======  ===========  ===========  ===========  ===========
+=======  ===========  ===========  ===========  ===========  ===========
+Chain    Release 1.2  Release 1.3  Release 2.0  Release 2.1  Clock
+=======  ===========  ===========  ===========  ===========  ===========
+0 to 3   1,813 each   1,813 each   1,597 each   1,604 each   ``clk``
+4        1,813        1,815        1,597        1,604        ``clk``
+5        1,813        1,813        1,597        1,604        ``clk``
+6        1,813        1,813        1,593        1,603        ``clk``
+7        83           83           83           83           ``reg_clk``
+=======  ===========  ===========  ===========  ===========  ===========
 
 5.2 Scan enable
 ---------------

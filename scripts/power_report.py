@@ -477,7 +477,7 @@ def main():
         cells_mw = figures["power_mw"] - figures["macro_power_mw"]
         out(f"{'standard cells and tree':<28} {cells_mw:>9.3f}   (power_mw less macro_power_mw)")
         out(f"{'goal':<28} {args.goal:>9.3f}")
-        out(f"{'above the goal':<28} {figures['power_mw'] - args.goal:>9.3f}")
+        out(f"{'above the goal (below if negative)':<28} {figures['power_mw'] - args.goal:>9.3f}")
         out()
         by_unit, by_kind, total = power_tables(out, cells, power, 2)
         # The sign-off adds a fixed estimate to each SRAM outside the instance table.
@@ -673,10 +673,16 @@ def activity_sections(out, cells, power, args, figures, by_kind, activity):
 
     gap = figures["power_mw"] - args.goal
     out.title("8 Gap to the goal")
-    out(f"The run is {gap:.3f} mW above the goal of {args.goal:.3f} mW. The macros stay at "
-        f"{figures['macro_power_mw']:.3f} mW,")
-    out(f"so the gap must come from the {figures['power_mw'] - figures['macro_power_mw']:.3f} mW of standard "
-        "cells and clock tree.")
+    if gap > 0:
+        out(f"The run is {gap:.3f} mW above the goal of {args.goal:.3f} mW. The macros stay at "
+            f"{figures['macro_power_mw']:.3f} mW,")
+        out(f"so the gap must come from the {figures['power_mw'] - figures['macro_power_mw']:.3f} mW of standard "
+            "cells and clock tree.")
+    else:
+        out(f"The run is {-gap:.3f} mW below the goal of {args.goal:.3f} mW, with the macros at "
+            f"{figures['macro_power_mw']:.3f} mW")
+        out(f"and {figures['power_mw'] - figures['macro_power_mw']:.3f} mW of standard cells and clock tree. "
+            "What is left to recover is listed below.")
     out()
     out(f"{'source':<52} {'mW':>7}")
     out(f"{'clock tree now (clock tree buffers and inverters)':<52} {by_kind['clock tree'][3]:>7.3f}")
