@@ -96,7 +96,10 @@ puts [format "recover: before, standard-cell leakage %.1f uW at SS" [leakage_uw 
 # target, the cells that the pass moved on the failing paths go back. The
 # margins fall from pass to pass, so later passes see what earlier ones
 # spent. Cells and pins keep their shapes, so no wire changes.
-set setup_target $recover_setup_target
+# A layout that reaches this stage under the target keeps the slack that it
+# has, since with the target alone every pass would end undone.
+set setup_target [expr {min($recover_setup_target, [worst_slack -max])}]
+puts [format "recover: setup target %.1f ps" $setup_target]
 set passes 0
 foreach margin $recover_margins {
     incr passes
