@@ -106,3 +106,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020,signoff,10.0,0.0,17.5,,0,13142,93350
 021,final,10.0,0.0,17.5,0,0,13142,93350
 021,signoff,10.0,0.0,17.5,,0,13142,93350
+023,place,-0.9,,8.6,,,12531,85338
+023,final,8.4,0.0,17.5,0,0,,
+024,cts,0.7,,15.0,,,13118,
+024,route,13.9,0.0,17.2,0,0,13275,
+024,final,6.9,0.0,16.8,0,0,13261,93863
+024,signoff,6.6,0.0,17.0,,0,13261,93863
