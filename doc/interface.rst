@@ -191,14 +191,15 @@ status bits mean the following, for the last sample whose slot has started:
 frozen is the host bit or a trip freeze (``T`` to ``T + 7``), restoring is
 slots ``T + 2`` to ``T + 7``, swap engine busy is slots ``N`` to ``S + 3``,
 and checkpoint in progress is slots ``n`` to ``n + 11`` of a checkpoint
-started at ``n``. Residual saturated (release 1.3 and 2.0) is sticky: it is set by a
+started at ``n``. Residual saturated (release 1.3 and later) is sticky: it is set by a
 residual of the branch formed saturated, the condition of the branch's
 ``m_res_tuser`` saturation bit, and cleared by a write of 1 to bit 6 or a
 core reset, but not by a register reset. A read whose access cycle is
 ``A(n) + 15`` or later shows the residual of sample ``n``, and a residual
 formed saturated in the access cycle of a clearing write keeps the flag set
 (specification, Section 8.5). Releases 1.0 to 1.2 read 0 in bit 6.
-Release 2.0 keeps every port, register, field and cycle of release 1.3.
+Release 2.0 keeps every port, register, field and cycle of release 1.3,
+and release 2.1 those of release 2.0.
 A setting's field bits are taken first and then clamped,
 so ``DELAY`` written as 0x400 gives 1.
 

@@ -651,7 +651,52 @@ reset, which the block always receives before it accepts traffic, so those
 proofs cover what the ports can show after a reset; states that no reset
 reaches are not compared.
 
-6 Figures
+6 Release 2.1 changes and their cover
+=====================================
+
+Release 2.1 gates clocks and holds operands with every port and register of
+the block unchanged. The table below gives, for each changed unit, what
+shows that it keeps release 2.0's behaviour. Proofs compare the unit with
+its release 2.0 version (commit 437d019) in mode reset, and only exit
+status 0 counts. A unit that gained ``scan_en`` is compared with the input
+held at 0 and added, unread, to the reference. Every change is also covered
+by the locked testbench, which passes unedited with lines 100% and branches
+99.4% covered, and by the mutant check (run 023).
+
+=====================  ==========================================  ===============================================
+Unit                   Change                                      Cover
+=====================  ==========================================  ===============================================
+Lane                   Update banks gated by load phase            Proved equal, mode reset
+Lane                   Multiplier operands loaded only for a       Testbench, coverage and mutants. The unit's
+                       product that the gradient or the sum takes  ``product`` port differs in cycles that nothing
+                                                                   reads, so the unit proof ends not equivalent
+                                                                   there; survivor 102 is settled by a property
+                                                                   (Section 4).
+Sum                    Five gates on its banks                     Proved equal, mode reset
+Monitor                Twelve gates, squarer and final compare     Proved equal, mode reset; ``make formal`` on
+                       held outside their steps                    the gated monitor
+Spectrum and its       Gates by operation step, read capture       Proved equal, mode reset
+256x128 wrapper        gated
+Basis generator,       Gates by phase, magnitude sum and one       Proved equal, mode reset
+basis power, delay     rounding held outside their phases,
+line                   read capture gated
+Slot engine            Accepted samples, count, ring and output    Proved equal, mode reset
+                       word gated
+Register file          Settings and read data gated                Proved equal, mode reset
+NLMS control           Selection, step shifts and error gated      ``make formal``: miter against release 2.0 from
+                                                                   reset, equivalent; the unit proof gave no
+                                                                   answer
+=====================  ==========================================  ===============================================
+
+The four-state reset check reads only the ports' valid, ready,
+acknowledge and valid payloads, so it would pass a gated register that
+stays unknown until its first load. ``make check-gate-reset`` closes that:
+it proves on the synthesized netlist, and in ``make signoff`` on the final
+one, that every clock gate is enabled while the synchronized core reset is
+asserted (204 gates; the basis bank's gate is the listed exception), and
+it fails on a netlist with one gate's enable cut from the reset.
+
+7 Figures
 =========
 
 The workload run prints the figures that the sign-off compares with the
@@ -685,7 +730,7 @@ while a branch is frozen is shown by the comparison of every residual, and
 of the coefficient and checkpoint reads of the ``regs`` and ``restore``
 runs, with the model, which discards those updates.
 
-7 Checks on bad inputs
+8 Checks on bad inputs
 ======================
 
 Each of the project's own checks also runs on an input with one known
