@@ -132,10 +132,44 @@ least every 21.6 um along its length.
 
 The static drop inside the macro is held to the specification's 2% per rail,
 with 3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM (estimates from
-the typical-only SRAM views). The sign-off of release 2.0 (run 020) gives
-1.25% (8.8 mV) at 70.3 mW, against 1.45% (10.2 mV) at 71.8 mW in release
-1.3. The chip's own drop to the macro's straps adds to it, so the chip's
-budget must leave room for the macro's share.
+the typical-only SRAM views). The sign-off of release 2.1 (run 025) gives
+1.22% (8.5 mV) on ``VDD`` and 1.20% (8.4 mV) on ``VSS`` at 60.3 mW, against
+1.25% (8.8 mV) at 70.3 mW in release 2.0 and 1.45% (10.2 mV) at 71.8 mW in
+release 1.3. The chip's own drop to the macro's straps adds to it, so the
+chip's budget must leave room for the macro's share.
+
+3.4 Power
+---------
+
+The macro has one supply pair, so all of its power is drawn on ``VDD`` and
+returned on ``VSS``. On the workload at TT it draws 60.29 mW (run 025), an
+estimate, because it rests on the SRAMs' typical-only views and the fixed
+SRAM estimates of the specification (Section 12.5). The table below gives
+the share of each unit, in mW, from the power report of that run.
+
+=========================  ======
+Unit                       mW
+=========================  ======
+SRAMs (Liberty)            18.673
+SRAM estimates             22.000
+Lanes (12)                 9.516
+Clock tree of several      2.461
+units
+Basis generator            1.665
+Monitor (2)                1.446
+Sum (2)                    1.241
+Selector (2)               0.935
+Spectrum (2)               0.646
+Basis power                0.612
+Slot and residual queue    0.306
+Basis bank                 0.270
+NLMS control (2)           0.171
+Crossing and resets        0.169
+Delay line                 0.144
+Register file              0.023
+Ports                      0.013
+Total                      60.291
+=========================  ======
 
 4 Clocks and timing
 ===================
@@ -358,6 +392,15 @@ layout has two markers over the notch, the square die area and the notch's
 placement blockage, so the merge of the final and patch stages draws the die area as
 the L and leaves the blockage marker out.
 
+The abstract of release 2.1 equals release 2.0's: the same size and
+outline, every pin with its direction, layer and rectangles, the 20 M9
+strap rectangles and the 46 obstructions. ``make check-abstract-match``
+compares the LEF of ``make views`` with a table of release 2.0's abstract
+(``tests/cases/abstract_2_0.tsv``, written by ``scripts/abstract_table.py``
+from release 2.0's rebuilt LEF) and fails on any difference, and ``make
+signoff`` runs it. Run 025 found no difference, so the chip's floorplan
+takes release 2.1 in place of release 2.0 unchanged.
+
 6.2 Timing models
 -----------------
 
@@ -433,9 +476,10 @@ Release 1.3's rows (release run 017) were within 3.6 ps.
 7.1 Placement
 -------------
 
-The layout of release 2.0 carries 94 clusters of spare cells for metal-only
-changes, on a grid of 16.83 um over the rows of the L (specification,
-Section 13.4); releases 1.1 to 1.3 carried 100 on a grid of 18.27 um.
+The layouts of releases 2.0 and 2.1 carry 94 clusters of spare cells for
+metal-only changes, on a grid of 16.83 um over the rows of the L
+(specification, Section 13.4); releases 1.1 to 1.3 carried 100 on a grid of
+18.27 um. Release 2.1 keeps the grid and the cluster contents of 2.0.
 Every logic cell lies within 15 um of a whole cluster. Each cluster holds
 the cells below in two abutting rows, all RVT.
 

@@ -6,7 +6,122 @@
 PIMC Uplink PIM Canceller: Releases
 ======================================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 keeps the function of release 2.0, bit-exact at every port and
+register, in release 2.0's outline, pins and supply straps, and draws
+60.29 mW on the workload at TT against 70.26 mW. It is a drop-in for
+release 2.0: the abstract is the same, the interface is unchanged, and the
+mean ``clk`` insertion delay is within 10 ps of release 2.0's at SS and FF.
+It holds the RTL, bench, constraints and flow of commit 9feb77c. Its final DEF
+has the digest of ``eco/base.sha256`` (caaee106d65610bf3c92a1f8dcce722f2f0072e133aa3d9302a8bb726314f540).
+
+What changed
+------------
+
+* The testbench of release 2.0 and its twelve runs are locked, and the
+  limits hold the power goal (``power_mw`` at most 65.0) beside the outline
+  goal. A power report (``make power-report``, run 022) split release 2.0's
+  70.26 mW by unit and kind, with each unit's register load rates and the
+  operators' toggles in cycles whose result is not taken. The macros are
+  40.68 mW of it and stay, so the 5.26 mW had to come from the 29.59 mW of
+  cells and tree (specification, Section 12.5).
+* The RTL gates every register bank that loads in a minority of the slot's
+  cycles through ``pimc_clock_gate``, with the test enable on ``scan_en``
+  and the synchronized reset in every enable: 205 gates against 41, and
+  9,842 of the 11,227 ``clk`` flip-flops behind a gate against 6,084. The
+  lanes load their multiplier operands only for a product that the gradient
+  or the sum takes, and the monitor, spectrum and basis generator hold
+  several adders' operands outside their steps. The selector and the 256x64
+  wrappers' read capture stay on the free clock. Every gated unit but the
+  lanes' operand loads is proved equal to release 2.0 from reset (test
+  plan, Section 6).
+* The clock tree may use BUFx16f and BUFx24, which reach the gates in fewer
+  levels, so the mean insertion delay stays that of release 2.0, and each
+  SRAM's clock buffer is a BUFx16f, which holds its clock pin under 60 ps of
+  slew where the nearest free leaf now lies farther away. The leakage
+  recovery keeps the slack that a layout brings below its target, where it
+  had undone every pass (run 024).
+* New own checks: every clock gate's enable is proved to hold the reset
+  (``make check-gate-reset``, on the synthesized and the final netlist), the
+  abstract is compared with release 2.0's (``make check-abstract-match``),
+  the insertion report fails where the mean ``clk`` insertion moves more
+  than 10 ps from release 2.0's, and the clock report fails on a sink slew
+  over 60 ps. ``make formal`` models the clock gate as a clock enable, runs
+  on ABC's PDR and ``dprove`` (no longer on Yices), proves NLMS control
+  equal to release 2.0 and settles mutant survivor 102 by a property.
+
+What was run
+------------
+
+The release run (run 025, record ``runs/025_release_2_1.rst``) cloned
+commit 9feb77c into a clean folder beside the sign-off's lock folder and
+ran, in one go:
+
+.. code-block:: text
+
+   THREADS=8 make signoff SIGNOFF_ARGS=--release
+   THREADS=8 make views
+
+The first command built the design to GDS and signed it off under the
+release bars (SIGNOFF PASS, 29 checks passed, nothing open), with the record
+check finding every figure of ``runs/signoff.csv`` (closure run 024) within
+its bound and the goals check holding the power at 60.291 mW and the die at
+41,665 um2. Every own check of ``make signoff`` passed, the new ones among
+them, and the base digest check failed on a moved DEF, as it must. The
+second command wrote every hand-off view. The two commands took 75 minutes.
+
+=====================================  =====================  =====================
+Figure                                 Release 2.0 (run 021)  Release 2.1 (run 025)
+=====================================  =====================  =====================
+Power (workload, TT)                   70.26 mW               60.29 mW
+Macro power                            40.675 mW              40.673 mW
+Die area                               41,665 um2             41,665 um2
+Setup at SS, functional mode           +10.0 ps               +6.8 ps
+Setup at SS, shift mode                +7,537.9 ps            +7,517.6 ps
+Hold at FF, at SS                      +17.5 ps, +49.7 ps     +17.0 ps, +46.8 ps
+Mean clk insertion at SS and FF        377.6, 204.7 ps        373.1, 208.9 ps
+Clock slew at SS and TT, skew at SS    56.0, 22.1, 32.6 ps    54.1, 26.4, 31.5 ps
+Static IR drop                         1.25% (8.8 mV)         1.22% (8.5 mV)
+Standard-cell leakage at SS            240.2 uW               266.9 uW
+Vt mix by cell count                   SLVT 0.4%, RVT 86.3%   SLVT 0.5%, RVT 84.7%
+Synthesized, placed cells              81,862, 93,350         79,788, 93,863
+Cell area, utilization of the L        13,142 um2, 61.3%      13,261 um2, 61.7%
+Clock gates, gated clk flip-flops      41, 6,084              205, 9,842
+Scan chains                            6 x 1,597, 1,593, 83   6 x 1,604, 1,603, 83
+Throughput, latency, freeze            9, 16 and 2 cycles     9, 16 and 2 cycles
+Mutants (all modules, control logic)   28 of 30, 20 of 20     27 of 30, 18 of 20
+=====================================  =====================  =====================
+
+What was not run
+----------------
+
+* The DRC deck ran on the sign-off's draw and on seeds 2 to 5 of the same
+  final DEF, which cover 230 of the 441 windows; 59 undrawn windows hold
+  logic cells, and seeds 6 to 23 and 31 were not run (run 025, Section 4).
+* No mutant draw other than the default one ran on release 2.1.
+* As in 2.0: no silicon or chip-level timing, no LVS against
+  transistor-level cell netlists, no antenna check, no dynamic IR drop or
+  electromigration analysis and no ATPG.
+
+Known limits
+------------
+
+* The lanes' operand loads change the lane's ``product`` port in cycles
+  that nothing reads, so no unit proof covers them; the locked bench,
+  coverage, mutants and the property of survivor 102 do.
+* Survivors 3, 31 and 103 of the default mutant draw are real differences
+  that the locked runs do not reach (test plan, Section 4).
+* The selector and the 256x64 wrappers' read capture are not gated.
+* The macro figure is 0.002 mW below release 2.0's, in the switching of the
+  SRAMs' read-data nets; their clock-edge power is unchanged.
+* Setup at SS is +6.8 ps against +10.0 ps, and the leakage at SS 266.9 uW
+  against 240.2 uW.
+* Power and IR drop rest on typical-only SRAM views and fixed SRAM
+  estimates, so both are estimates.
+
+2 Release 2.0
 =============
 
 Release 2.0 keeps the function of release 1.3, bit-exact and with the same
@@ -126,7 +241,7 @@ Known limits
 * The size is still about twice the requirements' estimate of 50,000 placed
   cells.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 adds a sticky residual-saturation flag to each branch's status
@@ -268,9 +383,9 @@ Known limits
 * The bench's exact-cycle sweep avoids ``reg_clk`` edges that coincide
   with ``clk`` edges, so the specification's clause on such an edge is not
   exercised.
-* The limits of releases 1.0 to 1.2 (Sections 2 to 4) stand.
+* The limits of releases 1.0 to 1.2 (Sections 4 to 6) stand.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 adds spare cells for metal-only changes. It holds the RTL,
@@ -358,7 +473,7 @@ What was not run
 Known limits
 ------------
 
-* The limits of releases 1.0 and 1.1 (Sections 3 and 4) stand, except that
+* The limits of releases 1.0 and 1.1 (Sections 5 and 6) stand, except that
   the saturation mutant is now caught: two mutants stay known weaknesses of
   the testbench (test plan, Section 4).
 * The placement that the spares perturbed left more SLVT after the clock
@@ -370,7 +485,7 @@ Known limits
   a reference register that the standalone SDC chooses over all three
   corners and the sign-off for each corner alone (run 012, Section 7).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 cuts the hot leakage of the macro. It holds the RTL, bench,
@@ -448,13 +563,13 @@ What was not run
 Known limits
 ------------
 
-* The limits of release 1.0 (Section 4) stand.
+* The limits of release 1.0 (Section 6) stand.
 * The recovery leaves the critical paths with about 10 ps of setup slack at
   SS, against 21.8 ps in release 1.0.
 * The recovery is greedy and moves back more cells than it must; 5,859 LVT
   cells with over 50 ps of slack stay LVT (run 008, Section 4).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the ``pimc`` hard macro. It holds the

@@ -742,6 +742,47 @@ final layout (``make vt-report``) gives the cells, area and leakage of each
 flavour by cell class and by region, with the leakage at TT (0.70 V, 25 C)
 and SS (0.63 V, 100 C).
 
+12.5 Power
+----------
+
+The block's power is judged on the workload run of the testbench at TT
+(0.70 V, 25 C), with the activity of the final netlist and extracted
+parasitics, and must be at most 65.0 mW. The SRAMs take a fixed share. The
+kit's SRAM Liberty charges 1.345 pJ on every clock edge, about 2.97 mW per
+macro at 1.10592 GHz, and the requirements' estimates of 3 mW per 256x64 and
+5 mW per 256x128 macro come on top, whatever the access rate. The SRAM clock
+pins stay on the free ``clk``, so that share cannot move, and the goal
+falls on the standard cells and the clock tree alone:
+
+.. code-block:: text
+
+   macros (release 2.0)            = 18.675 + 22.000 mW             = 40.675 mW
+   cells and tree, budget          = 65.000 - 40.675 mW             = 24.325 mW
+   cells and tree, release 2.0     = 70.261 - 40.675 mW             = 29.586 mW
+   cut needed                      = 29.586 - 24.325 mW             =  5.261 mW
+
+The power report of release 2.0 (run 022) bounds what gating and isolation
+can take: 5.9 mW of idle edges of the flip-flops on the free clock, 2.5 mW
+of edges that open gates pass to banks that do not load, and 2.6 mW of
+operator inputs in cycles whose result is not taken. The budget below
+spends the cut where those bounds lie, with the clock tree's share falling
+with the flip-flops that leave the free clock.
+
+============================  ===========  ===========  ===========
+Share                         Release 2.0  Budget       Release 2.1
+============================  ===========  ===========  ===========
+Macros                        40.675       40.675       40.673
+Clock tree and gates          6.831        6.000        4.763
+Flip-flops                    13.395       9.500        6.532
+Logic                         9.360        8.800        8.323
+Total                         70.261       64.975       60.291
+============================  ===========  ===========  ===========
+
+The figures of release 2.1 are those of its release run (run 025), in mW.
+They rest on the SRAMs' typical-only views and on the estimates above, so
+they are estimates. The leakage at SS (0.63 V, 100 C) is judged apart,
+against at most 511 uW for the standard cells (Section 12.4).
+
 13 Size and floorplan
 =====================
 

@@ -1,1 +1,1 @@
-e5952b2c0a5326ba35d9ccb87bd126a8bb3a3317e98b1fccd8b451f421f7a63b  build/flow/final/pimc.def
+caaee106d65610bf3c92a1f8dcce722f2f0072e133aa3d9302a8bb726314f540  build/flow/final/pimc.def

@@ -21,36 +21,30 @@ The table gives the gates that each unit gained, the flip-flops behind a
 gate in the synthesized netlist (counted by tracing each flop's clock pin
 to an ICG's output) and what proves the unit.
 
-=====================  =====  ==============  ============  =================================
-Unit                   Gates  Gated flops     Isolation     Cover
-                       added  2.0 to 2.1
-=====================  =====  ==============  ============  =================================
-Lanes (12)             96     4,164 to 4,164  multiplier    sum and update split: eqcheck,
-                       (8     (finer gates)   operands      mode reset, EQUIVALENT; operand
-                       each,                  loaded only   loads: NOT EQUIVALENT at the
-                       2 gone                 for a used    ``product`` port in unused
-                       each)                  product       cycles, so bench, coverage,
-                                                            mutants and a property
-                                                            (survivor 102)
-Sum (2)                10     0 to 412                      eqcheck, mode reset, EQUIVALENT
-Monitor (2)            24     82 to 1,198     squarer,      eqcheck, mode reset, EQUIVALENT;
-                                              final         make formal on the gated monitor
-                                              compare
-Spectrum (2)           8      974 to 1,230    power and     eqcheck, mode reset, EQUIVALENT
-                                              excess        (wrapper too)
-                                              adders
-Basis generator        8      0 to 453        magnitude     eqcheck, mode reset, EQUIVALENT
-                                              sum, one
-                                              rounding
-Basis power            7      0 to 192                      eqcheck, mode reset, EQUIVALENT
-Delay line             1      0 to 64                       eqcheck, mode reset, EQUIVALENT
-Slot engine            4      0 to 465                      eqcheck, mode reset, EQUIVALENT
-NLMS control (2)       6      0 to 184                      eqcheck: no answer; make formal:
-                                                            miter against release 2.0 from
-                                                            reset, equivalent
-Register file          22     0 to 616                      eqcheck, mode reset, EQUIVALENT
-Selector (2)           0      0 to 0                        unchanged
-=====================  =====  ==============  ============  =================================
+==================  ========  ==============  ==============  ============================================
+Unit                Gates     Gated flops,    Isolation       Cover
+                    added     2.0 to 2.1
+==================  ========  ==============  ==============  ============================================
+Lanes (12)          96 (24    4,164 to 4,164  multiplier      update split: eqcheck, mode reset,
+                    gone)                     operands        EQUIVALENT. Operand loads: NOT EQUIVALENT at
+                                                              the product port in unused cycles, so bench,
+                                                              coverage, mutants and a property (survivor
+                                                              102)
+Sum (2)             10        0 to 412                        eqcheck, mode reset, EQUIVALENT
+Monitor (2)         24        82 to 1,198     squarer, final  eqcheck, mode reset, EQUIVALENT; make formal
+                                              compare         on the gated monitor
+Spectrum (2)        8         974 to 1,230    power and       eqcheck, mode reset, EQUIVALENT (wrapper
+                                              excess adders   too)
+Basis generator     8         0 to 453        magnitude sum,  eqcheck, mode reset, EQUIVALENT
+                                              one rounding
+Basis power         7         0 to 192                        eqcheck, mode reset, EQUIVALENT
+Delay line          1         0 to 64                         eqcheck, mode reset, EQUIVALENT
+Slot engine         4         0 to 465                        eqcheck, mode reset, EQUIVALENT
+NLMS control (2)    6         0 to 184                        eqcheck: no answer; make formal: miter
+                                                              against release 2.0 from reset, equivalent
+Register file       22        0 to 616                        eqcheck, mode reset, EQUIVALENT
+Selector (2)        0         0 to 0                          unchanged
+==================  ========  ==============  ==============  ============================================
 
 The gated flip-flops of the clk domain rose from 6,084 to 9,842 of 11,225
 (11,308 with the 83 of reg_clk). Every gate's enable holds the synchronized
@@ -82,8 +76,8 @@ Flip-flops behind a gate         6,084            9,842
 Clock gates                      41               205
 Placed cells                     87,062           85,338
 Sequential, placement            12.872 mW        6.735 mW
-Combinational, placement         9.577 mW        8.310 mW
-Clock nets, placement            0.763 mW        0.675 mW
+Combinational, placement         9.577 mW         8.310 mW
+Clock nets, placement            0.763 mW         0.675 mW
 Without macros, placement        23.212 mW        15.720 mW
 ===============================  ===============  ===============
 

@@ -112,3 +112,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024,route,13.9,0.0,17.2,0,0,13275,
 024,final,6.9,0.0,16.8,0,0,13261,93863
 024,signoff,6.6,0.0,17.0,,0,13261,93863
+025,final,7.0,0.0,16.8,0,0,13261,93863
+025,signoff,6.8,0.0,17.0,,0,13261,93863

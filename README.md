@@ -9,79 +9,86 @@ divergence monitor that freezes adaptation and restores a checkpoint. It is
 one flat ASAP7 hard macro (top module `pimc`) with six SRAM macros, for a
 1.10592 GHz core clock at SS and a 245.76 MHz register port.
 
-![Routed layout](runs/020_route.png)
+![Routed layout](runs/025_route.png)
 
-The picture is the routed layout of release 2.0 (run 020): an L-shaped
+The picture is the routed layout of release 2.1 (run 025): an L-shaped
 outline of 204.12 um whose northeast quarter is left to the neighbouring
 DPD block's SRAMs, with the six SRAMs at the outer edges and at the notch
 corner. It carries 94 clusters of spare cells for metal-only changes.
+Release 2.1 keeps release 2.0's function, outline, pins and supply straps,
+and draws about 14% less power on the workload, mostly by clock gates on the
+register banks that load in few of the slot's cycles.
 
 ## Targets and measured results
 
-Every figure below comes from run 021, the release run of version 2.0
-(record `runs/021_release_2_0.rst`), made by `make signoff
+Every figure of the release 2.1 column comes from run 025, the release run
+of version 2.1 (record `runs/025_release_2_1.rst`), made by `make signoff
 SIGNOFF_ARGS=--release` and `make views` from a clean checkout of commit
-437d019. Closure run 020 (`runs/020_closure.rst`) gave the same figures and
-the same final DEF. Bench figures come from the sign-off's bench check in
-the same run. The release 1.3 column is run 017's
-(`runs/017_release_1_3.rst`).
+9feb77c. Bench figures come from the sign-off's bench check in the same run.
+The release 2.0 column is run 021's (`runs/021_release_2_0.rst`).
 
-| Target | Required | Release 2.0 (run 021) | Release 1.3 (run 017) |
+| Target | Required | Release 2.1 (run 025) | Release 2.0 (run 021) |
 |---|---|---|---|
-| Core clock, setup at SS | 904.224 ps, WNS >= 0 in every mode | +10.0 ps (func), +7,537.9 ps (shift) | +10.3 ps, +7,478.2 ps |
-| Hold at SS and FF | >= 0 in every mode | +17.5 ps (FF), +49.7 ps (SS) | +18.0 ps, +47.1 ps |
+| Core clock, setup at SS | 904.224 ps, WNS >= 0 in every mode | +6.8 ps (func), +7,517.6 ps (shift) | +10.0 ps, +7,537.9 ps |
+| Hold at SS and FF | >= 0 in every mode | +17.0 ps (FF), +46.8 ps (SS) | +17.5 ps, +49.7 ps |
 | Register port clock | 245.76 MHz, asynchronous | met; crossings check passes | met |
 | Scan shift mode | 100 MHz | met in the sign-off's shift mode | met |
 | Throughput | one sample per branch every 9 cycles | 9 cycles | 9 cycles |
 | Latency, receive accept to residual | <= 21 cycles | 16 cycles | 16 cycles |
 | Divergence freeze | <= 8 cycles after the crossing residual | 2 cycles (to the frozen flag at the port) | 2 cycles |
 | Coefficient loop | add, saturate and freeze select in one cycle | one cycle, met in the sign-off's timing | one cycle |
-| Die area | <= 41,665 um2 (release 2.0) | 41,665 um2, box 204.12 um, L of 31,249 um2 | 49,018 um2, box 221.40 um |
-| Utilization | 53% starting figure | 57.7% of the L's core at synthesis, 59.3% placed, 61.3% final | 54.2% placed, 56.1% final |
-| Cells | about 50,000 placed (estimate) | 81,862 synthesized, 93,350 placed (1,316 spares), 13,142 um2 | 90,659, 103,074, 14,617 um2 |
-| Vt mix by cell count | SLVT <= 28%, RVT >= 30% | SLVT 0.4%, RVT 86.3% | SLVT 1.0%, RVT 85.2% |
-| Standard-cell leakage at SS, 100 C | <= 511 uW | 240.2 uW | 307.3 uW |
+| Power, workload at TT | <= 65.0 mW (release 2.1) | 60.29 mW, an estimate | 70.26 mW |
+| Macro power in that figure | not below release 2.0's | 40.673 mW (SRAM clock-edge power 17.868 mW in both) | 40.675 mW |
+| Die area | <= 41,665 um2 | 41,665 um2, release 2.0's outline, pins and straps (abstract check passes) | 41,665 um2 |
+| Utilization | 53% starting figure | 59.3% of the L's core placed, 61.7% final | 59.3% placed, 61.3% final |
+| Cells | about 50,000 placed (estimate) | 79,788 synthesized, 93,863 placed (1,316 spares), 13,261 um2 | 81,862, 93,350, 13,142 um2 |
+| Clock gating | clock gates by enable | 205 gates, 9,842 of 11,227 clk flip-flops behind a gate; every gate's enable holds the reset (204 proved, 1 listed exception) | 41 gates, 6,084 |
+| Vt mix by cell count | SLVT <= 28%, RVT >= 30% | SLVT 0.5%, RVT 84.7% | SLVT 0.4%, RVT 86.3% |
+| Standard-cell leakage at SS, 100 C | <= 511 uW | 266.9 uW | 240.2 uW |
 | Signal layers | M1 to M7; M8, M9 power | routed on M1 to M7, grid to M9 | same |
-| Static IR drop | <= 2% per rail | 1.25% (8.8 mV), an estimate (typical-only SRAM views) | 1.45% |
-| Power, workload at TT | no higher than 72.07 mW | 70.26 mW, an estimate | 71.82 mW |
-| Clock slew | <= 60 ps at each corner | 56.0 ps at SS, 22.1 ps at TT | 54.5 ps, 22.7 ps |
-| Clock skew, clk at SS | reported | 32.6 ps | 38.2 ps |
+| Static IR drop | <= 2% per rail | 1.22% (8.5 mV) on VDD, 1.20% on VSS, an estimate (typical-only SRAM views) | 1.25% |
+| Clock slew | <= 60 ps at each corner | 54.1 ps at SS (the clock report fails over 60), 26.4 ps at TT | 56.0 ps, 22.1 ps |
+| Clock skew, clk at SS | reported | 31.5 ps | 32.6 ps |
+| Mean clk insertion, SS and FF | within 10 ps of release 2.0's | 373.1 ps (-4.5), 208.9 ps (+4.2) | 377.6 ps, 204.7 ps |
 | Notch | nothing of the block in it | GDS and LEF checks pass | pass |
-| Scan | full scan | 8 chains: 6 x 1,597 and 1 x 1,593 clk flops, 83 reg_clk flops; shift simulation passes | 6 x 1,813, 1,815, 83 |
+| Scan | full scan | 8 chains: 6 x 1,604 and 1 x 1,603 clk flops, 83 reg_clk flops; shift simulation passes | 6 x 1,597, 1,593, 83 |
 | Reset | no control output unknown after reset | four-state check passes on RTL and final netlist | passes |
-| Spare cells | within 15 um of any logic cell, at most 2% of the cell area | 94 clusters, 1,316 cells, 167.2 um2 (1.3%); farthest logic cell 12.61 um | 100, 1,400, 12.78 um |
-| Bench coverage and mutants | sign-off bars | 100% lines, 99.8% branches; mutants 28 of 30, 20 of 20 in control logic (12 runs) | 29 of 30, 20 of 20 (11 runs) |
+| Spare cells | within 15 um of any logic cell, at most 2% of the cell area | 94 clusters, 1,316 cells, 167.2 um2 (1.3%); floorplan check passes | 94, 1,316, 1.3% |
+| Bench coverage and mutants | sign-off bars | 100% lines, 99.4% branches; mutants 27 of 30, 18 of 20 in control logic (12 runs) | 100%, 99.8%; 28 of 30, 20 of 20 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 passed (record check included), every own check passing | SIGNOFF PASS |
 
-The leakage is read as the Vt-mix report reads it (`make vt-report`),
-without an activity file. Power and IR drop rest on the SRAMs' typical-only
-views and on the requirements' SRAM power estimates, so both are estimates.
+Power and IR drop rest on the SRAMs' typical-only views and on the
+requirements' SRAM power estimates, so both are estimates. The leakage is
+read as the Vt-mix report reads it (`make vt-report`), without an activity
+file.
 
 ## Status
 
-**Release 2.0**, commit 437d019, is the released version (release notes:
-`doc/release_notes.rst`; run 021, record `runs/021_release_2_0.rst`). It
-keeps release 1.3's function, bit-exact at every port and register, in an
-L of 85% of release 1.3's area (41,665 um2), with every figure that release
-1.3 met held. Its abstract changes, so it is not a drop-in for 1.x; the pin
-sides and order stay. Its final DEF's digest is in `eco/base.sha256`.
+**Release 2.1**, commit 9feb77c, is the released version (release notes:
+`doc/release_notes.rst`; run 025, record `runs/025_release_2_1.rst`). It is
+a drop-in for release 2.0: the same function, bit-exact at every port and
+register (the interface is unchanged), the same outline, pin layers and
+positions and M9 supply straps, and the mean `clk` insertion delay within
+10 ps of release 2.0's, so the chip's floorplan and tree take it unchanged.
+Its final DEF's digest is in `eco/base.sha256`.
 
-Release 2.0 folded release 1.3's metal change into the RTL (commit c6adb65),
-locked the testbench, recovered 10.2% of the cell area in the RTL (run 018
-gives the breakdown, run 019 the changes and the trials that fixed the
-outline), closed at the smaller outline in run 020 and was released by run
-021 from a fresh clone. The patch stage and the checks
-that learned used spares stay for a metal change on 2.0's base, and run only
-when `eco/` holds a patch table.
+Release 2.1 gates the register banks that load in a minority of the slot's
+cycles (205 clock gates, against 41), holds the lane multipliers' operands
+and several adders' inputs in the cycles whose result is not taken, and
+builds the clock tree for the gated structure with larger buffers, which
+keeps the insertion delay of release 2.0. The power report of release 2.0
+(run 022, `make power-report`) gave where the power went; run 023 is the
+RTL freeze with its trials, run 024 the closure with the recorded figures,
+and run 025 the release from a fresh clone.
 
 Releases are rebuilt by checking out their commit into a clean folder,
 linking `build/` to an empty folder, and running `THREADS=8 make signoff
-SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. The lock of
-releases 1.0 to 1.3 held only their limits file, so a 1.x release is
-rebuilt beside the sign-off's lock folder holding only its own commit's
-`signoff/pimc.limits.toml`. Release 2.0 is commit 437d019 (run
-021), release 1.3 commit 2a7a648 (run
-017; its views are those of the patched layout, and `make views
+SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. Release 2.0 and
+the 1.x releases are rebuilt beside the sign-off's lock folder holding that
+release's own locked files: for 2.0 (commit 437d019, run 021) its limits
+file, `tb/` and the eleven runs of release 1.3 in `tests/cases/`; for 1.x
+only its commit's `signoff/pimc.limits.toml`. Release 1.3 is commit 2a7a648
+(run 017; its views are those of the patched layout, and `make views
 LAYOUT_STAGE=final` writes those of the base), release 1.2 commit 91e8113
 (run 013), release 1.1 commit 9c6457b (run 010), release 1.0 commit e5d4ef3
 (run 007).
@@ -90,30 +97,34 @@ Open and known limits:
 
 - No row is pending in `signoff/pending`.
 - The sign-off's DRC deck runs on a draw of the die's windows: the release
-  draw and the seeds of release 1.3 (2 to 23 and 31), all passing, cover 285
-  of release 2.0's 441 windows, and 16 undrawn windows hold logic cells
-  (`runs/021_release_2_0.rst`, Section 6).
+  draw and seeds 2 to 5, all passing, cover 230 of the 441 windows, and 59
+  undrawn windows hold logic cells. Seeds 6 to 23 and 31 were not run on
+  release 2.1's layout (`runs/025_release_2_1.rst`, Section 4).
+- The lanes' operand loads change the lane's `product` port in cycles that
+  nothing reads, so no unit proof covers them; the locked bench, coverage,
+  mutants and a property of `make formal` do. NLMS control is proved equal
+  to release 2.0 by `make formal`, every other gated unit by the unit
+  equivalence in mode reset (test plan, Section 6).
+- The selector and the 256x64 wrappers' read capture stay on the free
+  clock: the selector's gated versions ended without an answer in the unit
+  proof, and the wrapper's gate would change its ports.
+- Of the default mutant draw, survivors 3, 31 and 103 are real differences
+  that the locked runs do not reach (a large baseline bit, a coefficient
+  within 2 of the limit, a host access order), 13 is equivalent and 102 is
+  settled by a property of `make formal` (test plan, Section 4). The
+  sign-off's count is 27 of 30 and 18 of 20.
+- The macro figure is 0.002 mW below release 2.0's, in the switching of the
+  SRAMs' read-data nets; their clock-edge power is the same to the last
+  digit.
+- Setup at SS is +6.8 ps (+10.0 ps in release 2.0), so the leakage
+  recovery kept more LVT cells: 266.9 uW at SS against 240.2 uW, within
+  the 511 uW limit.
+- The clock report holds the slew at the register and SRAM clock pins; the
+  pins of the gates and tree buffers are held by the tree builder's own
+  slew limits and by the sign-off's clocks check at TT.
 - The size is about twice the requirements' estimate of 50,000 placed
   cells, at K = 6, the smallest value that the architecture accepts
-  (`runs/001_sizing.rst`), also after release 2.0's recovery.
-- The lane and bank, basis generator, sum and NLMS changes of release 2.0
-  change unit ports or internal cycles, so no unit proof covers them; the
-  locked testbench, coverage and mutants do. The selector, spectrum and
-  monitor changes are proved equal to release 1.3 in reset mode (test plan,
-  Section 5).
-- Two mutants of the default draw survive the sign-off's count: one proved
-  equivalent (the coefficient add's saturation compare), and one
-  (`read_pending` of a checkpoint SRAM wrapper held at 1) proved equivalent
-  in the context of the slot engine and monitor by `make formal` (a property
-  by ABC's PDR and a miter by ABC's dprove, test plan, Section 4). The
-  sign-off's own analysis of it does not finish, so its count stays 28 of
-  30.
-- On the release 2.1 RTL, `make formal` shows that survivor 102 of the
-  default draw (`update_window` of a lane held at 1) changes no output of
-  the lane, sum and NLMS control, by a property on the lane's multiplier
-  pipeline rather than an output miter, and proves the NLMS control equal
-  to release 2.0's from reset (test plan, Section 4). The proofs take the
-  kit's clock gate as a clock enable.
+  (`runs/001_sizing.rst`).
 
 ## Hand-off views
 
@@ -128,19 +139,19 @@ with its source, and give the pins, supply straps, insertion delays, port
 budgets, resets and scan rules. `make views` empties `build/views/` first,
 but not `build/views_timing/`, where `make views-timing` writes its report.
 
-The Vt-mix report of the release 2.0 layout (run 020) begins:
+The Vt-mix report of the release 2.1 layout (run 025) begins:
 
     flavour      cells   share   area um2   share    leak TT uW   share    leak SS uW   share
-    RVT          80527   86.3%    11640.4   88.6%          8.96   39.9%        121.06   50.4%
-    LVT          12427   13.3%     1463.1   11.1%          9.87   43.9%         96.72   40.3%
-    SLVT           396    0.4%       38.9    0.3%          3.65   16.2%         22.45    9.3%
-    total        93350  100.0%    13142.4  100.0%         22.49  100.0%        240.23  100.0%
+    RVT          79462   84.7%    11523.2   86.9%          9.19   36.1%        125.21   46.9%
+    LVT          13915   14.8%     1681.7   12.7%         11.51   45.2%        112.76   42.3%
+    SLVT           486    0.5%       56.2    0.4%          4.75   18.7%         28.90   10.8%
+    total        93863  100.0%    13261.0  100.0%         25.45  100.0%        266.87  100.0%
 
 Flip-flops, clock gates, the clock tree and the 1,316 spare cells are all
-RVT (13,562 cells). The leakage is read at TT (0.70 V, 25 C) and SS
-(0.63 V, 100 C) without an activity file; the six SRAMs add 773 uW by their
-typical view. `make leakage-report` splits the leakage by unit and cell
-class and bins the cells by slack.
+RVT. The leakage is read at TT (0.70 V, 25 C) and SS (0.63 V, 100 C)
+without an activity file; the six SRAMs add 773 uW by their typical view.
+`make leakage-report` splits the leakage by unit and cell class and bins
+the cells by slack.
 
 ## Repository
 
@@ -163,12 +174,13 @@ class and bins the cells by slack.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, bench, coverage and mutants, the proofs of `make formal`, the flow through placement, the clock gates' reset proof, equivalence, the early sign-off, the floorplan check and the fail targets of the own checks, the patch script's among them |
-| `make signoff` | rebuilds the design from a clean checkout to GDS and signs off its final layout with the project's own checks, the whole sign-off, the views, the timing from the views and the insertion report; shows the base digest check failing on a moved DEF; where `eco/` holds a patch table, signs off the change as a second pass |
+| `make signoff` | rebuilds the design from a clean checkout to GDS and signs off its final layout with the project's own checks (among them the clock gates' reset term on the final netlist, the clock report's skew and slew, and the abstract against release 2.0's), the whole sign-off, the views, the timing from the views, the insertion report against release 2.0's and the power report; shows the base digest check failing on a moved DEF; where `eco/` holds a patch table, signs off the change as a second pass |
 | `make patch` | a metal-only change's layout in `build/flow/patch/` (only with a patch table in `eco/`): base digest check, spare rewiring, routing of the touched nets, timing, GDS and the list of masks changed |
 | `make eco-src`, `make eco-synth` | the copy of RTL, model and bench under `build/eco/src` with the patches of `eco/` applied, and its synthesis |
 | `make views` | every hand-off view into `build/views/`, from the layout that `LAYOUT_STAGE` names (`final` by default, `patch` where `eco/` holds a patch table) |
 | `make check-abstract-match` | compares the abstract in `build/views/` with release 2.0's table (`tests/cases/abstract_2_0.tsv`): size, outline, pins, supply straps and obstructions |
 | `make views-timing` | times that layout from the views alone, beside the sign-off's slacks |
+| `make insertion-report`, `make clock-report` | the mean clock insertion delay at SS and FF, which must stay within 10 ps of release 2.0's (`tests/cases/insertion_2_0.tsv`), and the skew and sink slew in every mode and corner, each at most 60 ps |
 | `make vt-report` | the Vt-mix report of that layout |
 | `make leakage-report` | leakage by flavour, unit and cell class, and the cells binned by setup slack in each mode |
 | `make equivalence-final` | proves that layout's netlist equal to its RTL (scan enable held at 0) |
