@@ -132,6 +132,11 @@ gate 4.502 (6.171), flops on the free clk 2.004 (7.198), multipliers 4.125
 (4.752), adders 2.545 (3.090), multiplexers 0.822 (0.809), rest 0.830
 (0.710).
 
+The hold repair added 7,499 buffers (``hold*``), which draw 0.248 mW on
+the workload, against 5,475 and 0.208 mW in release 2.0. The cause of the
+2,024 more was not analysed; the clock skew at SS is 31.5 ps against
+32.6 ps.
+
 Every own check of ``make signoff`` passed:
 
 .. code-block:: text
