@@ -101,10 +101,11 @@ Bit  Meaning
 Each beat carries the same subcarrier of both branches. ``s_fft_tuser``
 gives its RB. Beats of one symbol may come in any RB order and any number per
 RB, and ``s_fft_tlast`` marks the symbol's last beat. A beat with an RB above
-272 is accepted and has no effect. The block takes one beat in at most four
-cycles. ``s_fft_tready`` is low from the beat that ends a window until the
-scan has ended, at most 400 cycles later, and while a host spectrum access
-is in progress.
+272 is accepted and has no effect. ``s_fft_tready`` rises again four cycles
+after a beat unless a scan or a host spectrum access is due, so the block
+takes at most one beat every four cycles. ``s_fft_tready`` is low from the
+beat that ends a window until the scan has ended, at most 400 cycles later,
+and while a host spectrum access is in progress.
 
 3 Register port
 ===============
@@ -132,7 +133,8 @@ Coefficient SRAM window (CK0, CK1)  10
 Spectrum SRAM window (SP0, SP1)     100
 ==================================  ==========================
 
-A register write takes effect from the first slot that starts after
+A register write takes effect at the end of its access cycle (Specification,
+Section 9), so at the latest from the first slot that starts after
 ``reg_ack`` rises. Accesses to unmapped addresses are acknowledged, read as
 zero and write nothing.
 
@@ -183,15 +185,22 @@ Offset  Name            Access  Reset    Fields
 0x05    ``TRIP_COUNT``  RO      0        15:0 trips taken, wrapping
 0x06    ``SELECTION``   RO      0        5:0 admitted, 13:8 update
 0x07    ``LAST_TRIP``   RO      0        1:0 kind: 1 bound, 2 ratio, 3 coefficient
-0x10+k  ``LANE_k``      RO      0        4:0 candidate, 8 active; k below K
+0x10+k  ``LANE_k``      RO      0        4:0 candidate (while bit 8 is clear,
+                                         the last one held, 0 after clearing),
+                                         8 active; k below K
 ======  ==============  ======  =======  =========================================
 
 ``BR_STATUS`` reads 0x10000 after clearing (entry 0 good and newest). Its
 status bits mean the following, for the last sample whose slot has started:
-frozen is the host bit or a trip freeze (``T`` to ``T + 7``), restoring is
-slots ``T + 2`` to ``T + 7``, swap engine busy is slots ``N`` to ``S + 3``,
-and checkpoint in progress is slots ``n`` to ``n + 11`` of a checkpoint
-started at ``n``. Residual saturated (release 1.3 and later) is sticky: it is set by a
+frozen is the host freeze bit as it stands or a trip freeze (``T`` to
+``T + 7``), restoring is slots ``T + 2`` to ``T + 7``, swap engine busy is
+slots ``N`` to ``S + 4``, and checkpoint in progress is slots ``n`` to
+``n + 12``, up to phase 7 of slot ``n + 12``, of a checkpoint started at
+``n``. A read shows slot ``n`` from access cycle ``A(n) + 2``, and the
+decision of slot ``N`` (bits 3 and 4) from ``A(N) + 3``. This applies to
+``SAMPLE_COUNT``, ``BR_STATUS``, ``SELECTION`` and ``LANE_k``.
+
+Residual saturated (release 1.3 and later) is sticky: it is set by a
 residual of the branch formed saturated, the condition of the branch's
 ``m_res_tuser`` saturation bit, and cleared by a write of 1 to bit 6 or a
 core reset, but not by a register reset. A read whose access cycle is
@@ -219,13 +228,16 @@ Addresses    Contents
 
 A spectrum write changes only the addressed field, by a whole
 read-modify-write in the spectrum controller. A coefficient read returns the
-part sign-extended to 32 bits. A write of an I part only loads the branch's
-write holding register, and a write of a Q part writes ``{Q, held I}`` to the
-word. Window addresses beyond RB 272 or word 215 read zero and write nothing.
+part sign-extended to 32 bits. A write takes the part from bits 19:0 of
+``reg_wdata``. A write of an I part only loads the branch's write holding
+register, and a write of a Q part writes ``{Q, held I}`` to the word. Window
+addresses beyond RB 272 or word 215 read zero and write nothing. A core reset
+clears the holding register, and an I write beyond word 215 leaves it.
 
 Words 0 to 23 are the live bank. A read of the word of a candidate that is in
 a lane returns the lane's coefficient. A Q write to the live bank is
-performed only while the branch is frozen; otherwise it is acknowledged at
+performed only if the host freeze bit or a trip freeze holds in the cycle in
+which the window access is performed; otherwise it is acknowledged at
 once, discarded, and sets the refused flag in ``BR_STATUS``. A performed
 write to the word of a candidate in a lane also sets the lane's coefficient
 at once, so an update from an earlier sample that lands later adds to the
@@ -255,6 +267,15 @@ Decision and checkpoint                    A decision waits for the checkpoint,
                                            and a checkpoint is skipped while the
                                            swap engine is busy
 Trip and a pending switch or write-back    Cancelled from slot ``T + 2``
+Host live-bank write and a restore         The restore's copy of a word and the
+(slots ``T`` to ``T + 7``)                 lanes' reload at ``T + 8`` replace an
+                                           earlier host write; write from slot
+                                           ``T + 8`` on
+Write of ``RB_RANGE_g``, ``THRESHOLD_g``,  Each branch's scan takes
+``GROUP_ENABLE`` or ``GROUP_FORCE``        ``THRESHOLD_g`` at its start,
+during a scan                              ``RB_RANGE_g`` as it adds each RB,
+                                           and ``GROUP_ENABLE`` and
+                                           ``GROUP_FORCE`` in its last cycle
 Register write and a slot in progress      Takes effect from the next slot
 ``rst_n`` and a register access in flight  The access is performed after the
                                            reset if the request is still held
@@ -280,9 +301,13 @@ restarts the sample index. A transfer accepted in the cycles before the reset
 takes effect is lost. After ``rst_n`` rises the memories are cleared in 256
 cycles, and ``s_rx_tready``, ``s_tx_tready`` and ``s_fft_tready`` stay low
 until then. They can first be high between the 258th and the 270th
-``clk`` cycle after ``rst_n`` rises. A register access that is requested
-during a core reset waits and is performed once the clearing has ended. The
-``reg_clk`` domain keeps running.
+``clk`` cycle after ``rst_n`` rises. The ``reg_clk`` domain keeps running.
+
+A register access that is requested during a core reset or before the
+clearing has ended waits and is performed once the clearing has ended, so
+``STATUS`` reads 1. Its access cycle begins at the 261st rising edge of
+``clk`` after ``rst_n`` rises, or at the edge that Specification, Section 9
+gives if that is later (exact in simulation).
 
 5.2 Register reset
 ------------------

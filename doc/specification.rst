@@ -386,8 +386,10 @@ Slots                          Action
                                staging register to its live-bank word
 =============================  =============================================
 
-Entering words are read in the order of the list, and outgoing words are
-written back in ascending lane order, four a slot. A lane that becomes idle
+Lane ``k`` uses position ``p = k + 12 - K`` of the twelve cycles in phases 0
+to 3 of three slots. It reads its entering word in phase ``p mod 4`` of slot
+``N + 1 + floor(p/4)``, and writes back its outgoing word in phase ``p mod 4``
+of slot ``S + 2 + floor(p/4)``. A lane that becomes idle
 exchanges its registers like any changed lane. An outgoing coefficient's last
 in-flight update lands by slot ``S + 1`` (Section 6.2), so the write-back
 carries it. The engine is idle again after
@@ -433,9 +435,10 @@ is *taken* only if the branch is not frozen at ``T``. Several trips with one
 
 A branch is frozen at sample ``m`` when the host freeze bit was set at the
 start of slot ``m``, or ``T <= m < T + 8`` for the last trip taken. While
-frozen, updates are discarded (Section 6.2), no trip is taken, no checkpoint
-starts and no scan result is taken. The ``m_res_tuser`` frozen flag of sample
-``m`` shows it.
+frozen, updates are discarded (Section 6.2) and no trip is taken. While the
+branch is frozen as known at ``n`` (Section 7.3), no checkpoint starts at
+``n`` and no scan result is taken at ``n``. The ``m_res_tuser`` frozen flag
+of sample ``m`` shows the freeze.
 
 The bound trip of residual ``e(T)`` is formed at ``A(T) + 14`` and the freeze
 is in effect in the next cycle, well within the 8 cycles that the
@@ -468,7 +471,7 @@ value, so sample ``T + 8`` uses the restored coefficients.
 
 A checkpoint of all 24 candidates starts at every sample ``n`` that is a
 nonzero multiple of ``CKPT_INTERVAL`` (0 disables checkpoints) when the
-branch is not frozen at ``n``, no checkpoint is being written and the swap
+branch is not frozen as known at ``n`` (Section 7.3), no checkpoint is being written and the swap
 engine is idle. Otherwise that checkpoint is skipped. Because a decision is
 never taken while a checkpoint is written, no candidate changes lane during a
 checkpoint. It uses
@@ -537,9 +540,10 @@ The access cycle begins at the fourth rising edge of ``clk`` after the rising
 edge of ``reg_clk`` that accepts the request: two synchronizer stages, the
 start register and the access register. A ``clk`` edge that coincides with the
 accepting ``reg_clk`` edge does not count. A write takes effect at the end of
-the access cycle, and a read returns the state of that cycle. The count is
-exact in simulation, where the synchronizer has no metastability; in silicon
-the access may come one cycle later.
+the access cycle, and a read returns the state of that cycle. A memory window
+access is performed later, in the cycles that Section 10.3 gives its SRAM.
+The count is exact in simulation, where the synchronizer has no
+metastability; in silicon the access may come one cycle later.
 
 The held request fields and the held read data have no reset and are loaded
 only for a new access, so a reset of one domain never changes data that the
@@ -603,7 +607,9 @@ SP        spectrum controller, in priority order: scan, host access, FFT beat.
           write). A host access waits at most for one beat and one scan.
 CK        phases 0 to 3: restore or swap engine; phases 4 to 7: restore or
           checkpoint engine; phase 8 and every cycle with the slot engine
-          idle: host access. A host access waits at most 9 cycles.
+          idle: host access. A host access is performed in the first phase-8
+          or idle cycle after its access cycle, so an access cycle in phase
+          8 waits for the next slot's phase 8. It waits at most 9 cycles.
 ========  ======================================================================
 
 After reset each controller clears its SRAM: DL words 0 to 255 of both
