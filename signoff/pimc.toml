@@ -44,8 +44,8 @@ reason = "register port request, reg_clk to clk, two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_cdc.held_write", "u_reg_cdc.held_address", "u_reg_cdc.held_write_data"]
-reason = "address, write flag and data held in reg_clk while the synchronized request qualifies them"
+from   = ["u_reg_cdc.held_write", "u_reg_cdc.held_address", "u_reg_cdc.held_write_data", "u_reg_cdc.held_sequence"]
+reason = "address, write flag, data and sequence bit held in reg_clk while the synchronized request qualifies them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -56,6 +56,11 @@ reason = "register port acknowledge, clk to reg_clk, two-flop synchronizer"
 scheme = "qualified"
 from   = ["u_reg_cdc.held_read_data"]
 reason = "read data held in clk while the synchronized acknowledge qualifies it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_cdc.done_sequence"]
+reason = "sequence bit of the last access performed, clk to reg_clk, two-flop synchronizer, settled before the next request is accepted"
 
 # Shift mode only shifts the chains and is not searched for crossings, so
 # the resets need no entry of their own there.
