@@ -26,17 +26,24 @@ module pimc_tb;
   localparam int  WATCHDOG_CYCLES  = 20000;
   localparam real REG_PERIOD_NS    = 4.069010;
 
-  localparam logic [11:0] ADDR_MU          = 12'h005;
-  localparam logic [31:0] RESET_MU         = 32'h8;
-  localparam logic [11:0] ADDR_GROUP_FORCE = 12'h00A;
-  localparam logic [11:0] ADDR_BR_CONTROL  = 12'h040;
-  localparam logic [11:0] ADDR_BR_STATUS   = 12'h044;
-  localparam logic [11:0] ADDR_SELECTION   = 12'h046;
-  localparam logic [11:0] ADDR_LANE0       = 12'h050;
-  localparam logic [11:0] BRANCH_STRIDE    = 12'h040;
-  localparam logic [11:0] ADDR_SP0         = 12'h400;
-  localparam logic [11:0] ADDR_CK0         = 12'hC00;
-  localparam logic [11:0] CK_STRIDE        = 12'h200;
+  localparam logic [11:0] ADDR_MU            = 12'h005;
+  localparam logic [31:0] RESET_MU           = 32'h8;
+  localparam logic [11:0] ADDR_MON_WINDOW    = 12'h007;
+  localparam logic [11:0] ADDR_CKPT_INTERVAL = 12'h008;
+  localparam logic [11:0] ADDR_GROUP_ENABLE  = 12'h009;
+  localparam logic [11:0] ADDR_GROUP_FORCE   = 12'h00A;
+  localparam logic [11:0] ADDR_PRIORITY      = 12'h00B;
+  localparam logic [11:0] ADDR_RELEASE0      = 12'h012;
+  localparam logic [11:0] GROUP_STRIDE       = 12'h004;
+  localparam logic [11:0] ADDR_BR_CONTROL    = 12'h040;
+  localparam logic [11:0] ADDR_BOUND         = 12'h041;
+  localparam logic [11:0] ADDR_BR_STATUS     = 12'h044;
+  localparam logic [11:0] ADDR_SELECTION     = 12'h046;
+  localparam logic [11:0] ADDR_LANE0         = 12'h050;
+  localparam logic [11:0] BRANCH_STRIDE      = 12'h040;
+  localparam logic [11:0] ADDR_SP0           = 12'h400;
+  localparam logic [11:0] ADDR_CK0           = 12'hC00;
+  localparam logic [11:0] CK_STRIDE          = 12'h200;
 
   // ===========================================================================
   // Ports
@@ -402,6 +409,10 @@ module pimc_tb;
 
   int     block_id         = 0;
   bit     block_check      = 1'b1;
+  bit     keep_residuals   = 1'b0;
+  logic [7:0] kept_user[int];
+  bit     watch_fft        = 1'b0;
+  longint fft_falls[$];
   longint block_first[int];
   longint block_last[int];
   int     block_beats[int];
@@ -498,6 +509,8 @@ module pimc_tb;
 
   function automatic void residual_taken();
     int index = accept_index[0];
+    if (keep_residuals)
+      kept_user[index] = m_res_tuser;
     if (accept_check[0]) begin
       if (expect_next >= expect_data.size())
         fail($sformatf("sample %0d: residual %016x %02x beyond the %0d lines of the expected file",
@@ -548,8 +561,11 @@ module pimc_tb;
       fft_ready_run = fft_ready_run + 1;
     if (s_fft_tready === 1'b1 && !fft_ready_before)
       fft_rise_cycle = cycle;
-    if (s_fft_tready !== 1'b1 && fft_ready_before)
+    if (s_fft_tready !== 1'b1 && fft_ready_before) begin
       fft_fall_cycle = cycle;
+      if (watch_fft)
+        fft_falls.push_back(cycle);
+    end
     fft_ready_before = s_fft_tready === 1'b1;
     clk_step         = $realtime - clk_rise_time;
     clk_rise_time    = $realtime;
@@ -669,6 +685,7 @@ module pimc_tb;
   bit          rdata_cleared   = 1'b0;
   longint      request_cycle   = 0;
   bit          request_on_edge = 1'b0;
+  int          requests_seen   = 0;
 
   function automatic int access_class(logic [11:0] address);
     if (address >= 12'hc00)
@@ -721,6 +738,7 @@ module pimc_tb;
           req_in_clearing = !rst_n || core_high_edges < CLEAR_CYCLES;
           ack_wait        = 0;
           request_cycle   = cycle;
+          requests_seen   = requests_seen + 1;
           request_on_edge = $realtime - clk_rise_time < 0.001 ||
                             clk_rise_time + clk_step - $realtime < 0.001;
         end
@@ -1838,6 +1856,174 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Settings written around a slot start
+  // ===========================================================================
+  // A trial starts at a reg_clk edge near the middle of a clk cycle. It raises
+  // one sample's valids DELAY cycles later, which is accepted two cycles after
+  // that on an idle slot engine, and presents the write to the sixth reg_clk
+  // edge, 27 clk cycles after the start. The access cycle then falls
+  // TIMED_TURN - DELAY cycles after the accept. A write whose access cycle is
+  // A(n) or earlier is used by slot n.
+  localparam int ACCESS_OFFSET = 5;
+  localparam int TIMED_EDGES   = 6;
+  localparam int TIMED_TURN    = 30;
+
+  task automatic send_sample(logic [63:0] rx, logic [63:0] tx);
+    @(negedge clk);
+    block_check = 1'b0;
+    s_rx_tdata  = rx;
+    s_tx_tdata  = tx;
+    s_rx_tvalid = 1'b1;
+    s_tx_tvalid = 1'b1;
+    waiting_on  = "single sample";
+    do
+      @(negedge clk);
+    while (!sample_taken && !failed);
+    s_rx_tvalid = 1'b0;
+    s_tx_tvalid = 1'b0;
+  endtask
+
+  task automatic run_samples(logic [63:0] rx, int count);
+    @(negedge clk);
+    clear_streams();
+    for (int i = 0; i < count; i++) begin
+      stream_rx.push_back(rx);
+      stream_tx.push_back(64'h0);
+    end
+    block_check = 1'b0;
+    withdraw    = 1'b0;
+    drive_samples();
+    settle();
+  endtask
+
+  task automatic timed_write(logic [11:0] address, logic [31:0] data, int turn_wanted,
+                             logic [63:0] rx, output longint accepted, output longint access);
+    longint start;
+    real    phase;
+    bit     aborted;
+    int     delay = TIMED_TURN - turn_wanted;
+
+    idle_register_port();
+    waiting_on = "reg_clk edge between clk edges";
+    do begin
+      @(posedge reg_clk);
+      phase = ($realtime - clk_rise_time) / clk_step;
+    end while (phase < 0.25 || phase >= 0.75);
+    start       = cycle;
+    block_check = 1'b0;
+    fork
+      begin
+        @(negedge clk);
+        repeat (delay - int'(cycle - start))
+          @(negedge clk);
+        s_rx_tdata  = rx;
+        s_tx_tdata  = 64'h0;
+        s_rx_tvalid = 1'b1;
+        s_tx_tvalid = 1'b1;
+        waiting_on  = "sample against a timed write";
+        do
+          @(negedge clk);
+        while (!sample_taken && !failed);
+        accepted    = cycle;
+        s_rx_tvalid = 1'b0;
+        s_tx_tvalid = 1'b0;
+      end
+      begin
+        repeat (TIMED_EDGES - 1)
+          @(posedge reg_clk);
+        @(negedge reg_clk);
+        host_raise(1'b1, address, data);
+        host_wait_ack(aborted);
+        if (aborted)
+          fail($sformatf("timed write to 0x%03x cut by a register reset", address));
+        host_finish();
+      end
+    join
+    access = request_cycle + ACCESS_OFFSET;
+    if (request_on_edge)
+      fail($sformatf("timed write to 0x%03x requested on a clk edge", address));
+  endtask
+
+  function automatic string turn_text(int turn);
+    return turn < 0 ? $sformatf("%0d", turn) : $sformatf("+%0d", turn);
+  endfunction
+
+  // A ?: between literals of unequal length comes out space-padded inside
+  // $sformatf arguments in Verilator, so messages pick words through this.
+  function automatic string choose(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  function automatic string slot_side(int turn);
+    return choose(turn <= 0, "used by its slot", "not used by its slot");
+  endfunction
+
+  // ===========================================================================
+  // Bound at the slot start
+  // ===========================================================================
+  // BOUND is cleared around the accept of a sample whose residual is 1 + 1j
+  // on idle lanes, so that sample or the next one trips.
+  localparam int BOUND_FIRST = -2;
+  localparam int BOUND_LAST  = 14;
+
+  task automatic bound_trial(int branch, int turn_wanted, output int turn);
+    logic [11:0] base;
+    logic [63:0] rx;
+    logic [7:0]  expected[2];
+    longint      accepted;
+    longint      access;
+    int          index;
+    bit          used;
+
+    base = BRANCH_STRIDE * 12'(branch);
+    rx   = branch == 0 ? 64'h0000_0000_0001_0001 : 64'h0001_0001_0000_0000;
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    index = int'(random_word() % 16);
+    run_samples(64'h0, index);
+
+    kept_user.delete();
+    keep_residuals = 1'b1;
+    timed_write(ADDR_BOUND + base, 32'h0, turn_wanted, rx, accepted, access);
+    send_sample(rx, 64'h0);
+    settle();
+    keep_residuals = 1'b0;
+
+    turn = int'(access - accepted);
+    used = turn <= 0;
+    for (int step = 0; step < 2; step++) begin
+      bit trip;
+      trip = step == 0 ? used : !used;
+      expected[step] = {1'b0, !(index[0] ^ step[0]), 6'h0};
+      expected[step][branch] = 1'b1;
+      expected[step][4 + branch] = trip;
+      if (step == 0 && !used)
+        expected[step][branch] = 1'b0;
+      if (!kept_user.exists(index + step))
+        fail($sformatf("bound edge: no residual kept for sample %0d", index + step));
+      else if (kept_user[index + step] !== expected[step])
+        fail($sformatf("bound edge: RX%0d BOUND cleared in access cycle A(%0d)%s (%s), sample %0d m_res_tuser %02x, expected %02x",
+                       branch, index, turn_text(turn), slot_side(turn), index + step,
+                       kept_user[index + step], expected[step]));
+    end
+  endtask
+
+  task automatic bound_edge_test();
+    note("bound edge test: BOUND cleared in each cycle around the start of a slot");
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
+      bit seen[int];
+      for (int wanted = BOUND_FIRST; wanted <= BOUND_LAST && !failed; wanted++) begin
+        int turn;
+        bound_trial(branch, wanted, turn);
+        seen[turn] = 1'b1;
+      end
+      for (int turn = BOUND_FIRST; turn <= BOUND_LAST && !failed; turn++)
+        if (!seen.exists(turn))
+          fail($sformatf("bound edge: no RX%0d write landed in A(n)%s", branch, turn_text(turn)));
+    end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -1904,6 +2090,9 @@ module pimc_tb;
     if (!failed && expect_next != expect_data.size())
       fail($sformatf("%0d of %0d expected residuals arrived", expect_next, expect_data.size()));
 
+    if (!failed && case_name == "stalls") begin
+      bound_edge_test();
+    end
     if (!failed && case_name == "resets")
       reset_tests();
     if (!failed && case_name == "spectrum") begin
