@@ -2024,6 +2024,101 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Decision settings at the slot start
+  // ===========================================================================
+  // Every group is admitted and a result with group 4 alone over waits. The
+  // sample that takes it meets a write of RELEASE_5, GROUP_ENABLE or PRIORITY.
+  // Group 5 holds no lane, so a nonzero RELEASE_5 releases it, and PRIORITY
+  // with group 5 first moves candidates 20 to 23 into lanes 2 to 5.
+  localparam int          DECISION_FIRST  = -3;
+  localparam int          DECISION_LAST   = 10;
+  localparam logic [31:0] PRIORITY_FIVE   = 32'h23445;
+  localparam logic [31:0] KEPT_SELECTION  = 32'h103F;
+  localparam logic [31:0] FREED_SELECTION = 32'h101F;
+
+  task automatic decision_trial(int setting, int turn_wanted, output int turn);
+    logic [11:0] address;
+    logic [31:0] data;
+    longint      beat_cycle;
+    longint      accepted;
+    longint      access;
+    bit          used;
+    string       name;
+
+    case (setting)
+      0: begin
+        address = ADDR_RELEASE0 + GROUP_STRIDE * 12'd5;
+        data    = 32'h7FFFF;
+        name    = "RELEASE_5";
+      end
+      1: begin
+        address = ADDR_GROUP_ENABLE;
+        data    = 32'h1F;
+        name    = "GROUP_ENABLE";
+      end
+      default: begin
+        address = ADDR_PRIORITY;
+        data    = PRIORITY_FIVE;
+        name    = "PRIORITY";
+      end
+    endcase
+
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_GROUP_FORCE, 32'h3F);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_samples(64'h0, 12 + int'(random_word() % 8));
+    register_write(ADDR_GROUP_FORCE, 32'h10);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+
+    timed_write(address, data, turn_wanted, 64'h0, accepted, access);
+    run_samples(64'h0, 10);
+
+    turn = int'(access - accepted);
+    used = turn <= 0;
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
+      logic [11:0] base;
+      logic [31:0] value;
+      logic [31:0] expected;
+      base     = BRANCH_STRIDE * 12'(branch);
+      expected = used && setting != 2 ? FREED_SELECTION : KEPT_SELECTION;
+      register_read(ADDR_SELECTION + base, value);
+      reads_checked++;
+      if (value !== expected)
+        fail($sformatf("decision edge: %s written in access cycle A(N)%s (%s), RX%0d SELECTION reads %08x, expected %08x",
+                       name, turn_text(turn), slot_side(turn), branch, value, expected));
+      if (setting == 2)
+        for (int lane = 2; lane < 6; lane += 3) begin
+          expected = used ? 32'h112 + 32'(lane) : 32'h100 + 32'(lane);
+          register_read(ADDR_LANE0 + base + 12'(lane), value);
+          reads_checked++;
+          if (value !== expected)
+            fail($sformatf("decision edge: %s written in access cycle A(N)%s (%s), RX%0d LANE_%0d reads %08x, expected %08x",
+                           name, turn_text(turn), slot_side(turn), branch, lane, value, expected));
+        end
+    end
+  endtask
+
+  task automatic decision_edge_test();
+    note("decision edge test: RELEASE_5, GROUP_ENABLE and PRIORITY written around the slot that takes a result");
+    for (int setting = 0; setting < 3 && !failed; setting++) begin
+      bit seen[int];
+      for (int wanted = DECISION_FIRST; wanted <= DECISION_LAST && !failed; wanted++) begin
+        int turn;
+        decision_trial(setting, wanted, turn);
+        seen[turn] = 1'b1;
+      end
+      for (int turn = DECISION_FIRST; turn <= DECISION_LAST && !failed; turn++)
+        if (!seen.exists(turn))
+          fail($sformatf("decision edge: no write of setting %0d landed in A(N)%s", setting, turn_text(turn)));
+    end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -2095,6 +2190,9 @@ module pimc_tb;
     end
     if (!failed && case_name == "resets")
       reset_tests();
+    if (!failed && case_name == "groups") begin
+      decision_edge_test();
+    end
     if (!failed && case_name == "spectrum") begin
       scan_edge_test();
       result_edge_test();
