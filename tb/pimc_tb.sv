@@ -2119,6 +2119,96 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Checkpoint interval at the slot start
+  // ===========================================================================
+  // CKPT_INTERVAL goes from 0 to 2 around the accept of an odd sample n, and
+  // from 40 to 2 around an even n with n mod 40 = 14, one after the last
+  // checkpoint has ended. BR_STATUS bit 5 after samples n, n + 1 and n + 2
+  // shows where the first checkpoint started. Any accept may be pushed back by
+  // the ready hold that follows the write, so the rule is judged on the
+  // accept that results.
+  localparam int CKPT_WRITE_HOLD = 1;
+  localparam int CKPT_EDGE_FIRST = -20;
+  localparam int CKPT_EDGE_LAST  = 4;
+  localparam int CKPT_NEW        = 2;
+  localparam int CKPT_WRITING    = 12;
+  localparam int CKPT_SHOWN      = 11;
+
+  task automatic ckpt_trial(int old_interval, int turn_wanted, output bit used);
+    longint accepted;
+    longint access;
+    int     index;
+    int     last_start;
+    int     first_start;
+    int     turn;
+
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_CKPT_INTERVAL, 32'(old_interval));
+    if (old_interval == 0)
+      index = 1 + 2 * int'(random_word() % 16);
+    else
+      index = 14 + old_interval * int'(random_word() % 3);
+    last_start = old_interval == 0 ? 0 : (index / old_interval) * old_interval;
+    run_samples(64'h0, index);
+
+    timed_write(ADDR_CKPT_INTERVAL, CKPT_NEW, turn_wanted, 64'h0, accepted, access);
+    turn = int'(access - accepted);
+    used = turn <= 0;
+    if (accepted >= access && accepted < access + longint'(CKPT_WRITE_HOLD))
+      fail($sformatf("checkpoint edge: sample %0d accepted %0d cycles after the access cycle of a CKPT_INTERVAL write",
+                     index, accepted - access));
+
+    first_start = -1;
+    for (int step = 0; step < 3 && !failed; step++) begin
+      int sample;
+      int interval;
+      sample   = index + step;
+      interval = step == 0 && !used ? old_interval : CKPT_NEW;
+      if (step > 0)
+        send_sample(64'h0, 64'h0);
+      settle();
+      if (first_start < 0 && interval != 0 && sample % interval == 0 &&
+          (last_start == 0 || sample > last_start + CKPT_WRITING))
+        first_start = sample;
+      for (int branch = 0; branch < 2 && !failed; branch++) begin
+        logic [31:0] value;
+        bit          expected;
+        expected = first_start >= 0 && sample - first_start <= CKPT_SHOWN;
+        register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+        reads_checked++;
+        if (value[5] !== expected)
+          fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d in access cycle A(%0d)%s (%s), RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
+                         old_interval, CKPT_NEW, index, turn_text(turn), slot_side(turn), branch, value[5],
+                         sample, expected));
+      end
+    end
+  endtask
+
+  task automatic ckpt_edge_test();
+    note("checkpoint edge test: CKPT_INTERVAL written in each cycle around the start of a slot");
+    for (int from = 0; from < 2 && !failed; from++) begin
+      int old_interval;
+      bit used_seen;
+      bit kept_seen;
+      old_interval = from == 0 ? 0 : 40;
+      used_seen    = 1'b0;
+      kept_seen    = 1'b0;
+      for (int wanted = CKPT_EDGE_FIRST; wanted <= CKPT_EDGE_LAST && !failed; wanted++) begin
+        bit used;
+        ckpt_trial(old_interval, wanted, used);
+        if (used)
+          used_seen = 1'b1;
+        else
+          kept_seen = 1'b1;
+      end
+      if (!failed && !(used_seen && kept_seen))
+        fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no write landed on %s side of the slot start",
+                       old_interval, choose(used_seen, "the late", "the early")));
+    end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -2187,6 +2277,7 @@ module pimc_tb;
 
     if (!failed && case_name == "stalls") begin
       bound_edge_test();
+      ckpt_edge_test();
     end
     if (!failed && case_name == "resets")
       reset_tests();
