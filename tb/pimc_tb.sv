@@ -2209,6 +2209,97 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Short checkpoint interval
+  // ===========================================================================
+  // Lanes hold group 0, every RELEASE_g is at its largest value and a result
+  // asking for group 5 waits while the checkpoint of sample 14 is written. A
+  // write of 1 to 13 gives 14, so slot 27 is free and the result is taken
+  // there. Its switch at slot 31 keeps the engine busy through slot 35, so
+  // the checkpoint of sample 28 is skipped and the next one starts at 42.
+  localparam int          INTERVAL_FLOOR  = 14;
+  localparam logic [31:0] RELEASE_LARGEST = 32'h7FFFF;
+  localparam logic [31:0] GROUP5_SELECTION = 32'h2020;
+
+  task automatic interval_status(int sample, bit expected, int written, ref string problem);
+    for (int branch = 0; branch < 2; branch++) begin
+      logic [31:0] value;
+      register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+      reads_checked++;
+      if (value[5] !== expected && problem == "")
+        problem = $sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
+                            written, branch, value[5], sample, expected);
+    end
+  endtask
+
+  task automatic interval_trial(int written);
+    longint beat_cycle;
+    string  problem;
+    logic [31:0] value;
+
+    problem = "";
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_GROUP_FORCE, 32'h1);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_samples(64'h0, 12);
+
+    for (int group = 0; group < 6; group++)
+      register_write(ADDR_RELEASE0 + GROUP_STRIDE * 12'(group), RELEASE_LARGEST);
+    register_write(ADDR_GROUP_FORCE, 32'h20);
+    register_write(ADDR_CKPT_INTERVAL, 32'(written));
+    run_samples(64'h0, 2);
+    interval_status(13, 1'b0, written, problem);
+    run_samples(64'h0, 1);
+    interval_status(14, 1'b1, written, problem);
+
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_samples(64'h0, 27);
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
+      logic [11:0] base;
+      base = BRANCH_STRIDE * 12'(branch);
+      register_read(ADDR_SELECTION + base, value);
+      reads_checked++;
+      if (value !== GROUP5_SELECTION)
+        fail($sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d SELECTION reads %08x after sample 41, expected %08x",
+                       written, branch, value, GROUP5_SELECTION));
+      register_read(ADDR_LANE0 + base, value);
+      reads_checked++;
+      if (value !== 32'h114)
+        fail($sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d LANE_0 reads %08x after sample 41, expected 00000114",
+                       written, branch, value));
+    end
+    interval_status(41, 1'b0, written, problem);
+    run_samples(64'h0, 1);
+    interval_status(42, 1'b1, written, problem);
+    if (problem != "")
+      fail(problem);
+    expect_register(ADDR_CKPT_INTERVAL, INTERVAL_FLOOR, $sformatf("short interval: CKPT_INTERVAL written %0d", written));
+  endtask
+
+  task automatic interval_field_test();
+    logic [31:0] written[6] = '{32'h0, 32'h1, 32'h1_000D, 32'h1_0000, 32'hE, 32'hFFFF};
+    logic [31:0] expected[6] = '{32'h0, 32'hE, 32'hE, 32'h0, 32'hE, 32'hFFFF};
+    foreach (written[i]) begin
+      register_write(ADDR_CKPT_INTERVAL, written[i]);
+      expect_register(ADDR_CKPT_INTERVAL, expected[i],
+                      $sformatf("short interval: CKPT_INTERVAL written %08x", written[i]));
+    end
+  endtask
+
+  task automatic interval_floor_test();
+    note("short interval test: CKPT_INTERVAL 1 to 13 with a result waiting behind checkpoints");
+    interval_trial(13);
+    for (int written = 1; written < 13 && !failed; written++)
+      interval_trial(written);
+    if (!failed)
+      interval_field_test();
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -2283,6 +2374,7 @@ module pimc_tb;
       reset_tests();
     if (!failed && case_name == "groups") begin
       decision_edge_test();
+      interval_floor_test();
     end
     if (!failed && case_name == "spectrum") begin
       scan_edge_test();
