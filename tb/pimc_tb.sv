@@ -2300,6 +2300,233 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Checkpoint ring
+  // ===========================================================================
+  // At MON_WINDOW_LOG2 7 and an interval of 14 to 20 the ring returns to an
+  // entry sooner than any checkpoint is rated. A reference of the ring follows
+  // the samples, and before each checkpoint the RX0 live word of candidate 0,
+  // which is in no lane, is set to a tag under the host freeze with the stream
+  // idle, so that the entries and the restore can be told apart.
+  localparam int RING_ENTRIES = 8;
+  localparam int RING_LOG2    = 7;
+  localparam int RING_WINDOWS = 5;
+  localparam int RING_TAG     = 32'h100;
+  localparam int RING_TRIP    = 3;
+  localparam logic [63:0] RING_TRIP_RX = 64'h0000_0000_B1E0_4E20;
+
+  localparam int ENTRY_EMPTY     = 0;
+  localparam int ENTRY_WRITING   = 1;
+  localparam int ENTRY_COMPLETE  = 2;
+  localparam int ENTRY_GOOD      = 3;
+  localparam int ENTRY_REJECTED  = 4;
+  localparam int ENTRY_ABANDONED = 5;
+
+  int ring_state[RING_ENTRIES];
+  int ring_start[RING_ENTRIES];
+  int ring_done[RING_ENTRIES];
+  int ring_tag[RING_ENTRIES];
+  int ring_log2;
+  int ring_interval;
+  int ring_newest_good;
+  int ring_last;
+  int ring_writing;
+  int ring_writing_start;
+  int ring_window_start;
+  int ring_waiting;
+  int ring_ended_first[$];
+  int ring_ended_last[$];
+  int ring_ended_waiting[$];
+  int ring_trips[$];
+  int ring_trip;
+  int ring_restored;
+
+  function automatic void ring_clear(int log2, int interval);
+    for (int entry = 0; entry < RING_ENTRIES; entry++) begin
+      ring_state[entry] = ENTRY_EMPTY;
+      ring_start[entry] = -1;
+      ring_done[entry]  = -1;
+      ring_tag[entry]   = 0;
+    end
+    ring_state[0]      = ENTRY_GOOD;
+    ring_log2          = log2;
+    ring_interval      = interval;
+    ring_newest_good   = 0;
+    ring_last          = 0;
+    ring_writing       = -1;
+    ring_writing_start = 0;
+    ring_window_start  = 0;
+    ring_waiting       = 0;
+    ring_ended_first.delete();
+    ring_ended_last.delete();
+    ring_ended_waiting.delete();
+    ring_trips.delete();
+    ring_trip     = -1;
+    ring_restored = -1;
+  endfunction
+
+  function automatic int ring_newest_complete();
+    int newest = -1;
+    for (int entry = 0; entry < RING_ENTRIES; entry++)
+      if ((ring_state[entry] == ENTRY_COMPLETE || ring_state[entry] == ENTRY_GOOD ||
+           ring_state[entry] == ENTRY_REJECTED) &&
+          (newest < 0 || ring_start[entry] > ring_start[newest]))
+        newest = entry;
+    return newest;
+  endfunction
+
+  function automatic bit ring_skipped(int entry);
+    if (entry == ring_newest_good || entry == ring_waiting)
+      return 1'b1;
+    foreach (ring_ended_waiting[i])
+      if (entry == ring_ended_waiting[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Slot n of the reference, in the order of a slot: ratings, window end,
+  // restore, checkpoint start, trip, completion.
+  function automatic void ring_slot(int n, int tag, bit trip);
+    int size = 1 << ring_log2;
+    bit frozen;
+
+    for (int i = ring_ended_last.size() - 1; i >= 0; i--)
+      if (ring_ended_last[i] + 2 == n) begin
+        bit clean;
+        int newest;
+        clean  = 1'b1;
+        newest = -1;
+        foreach (ring_trips[t])
+          if (ring_trips[t] >= ring_ended_first[i] && ring_trips[t] <= ring_ended_last[i])
+            clean = 1'b0;
+        for (int entry = 0; entry < RING_ENTRIES; entry++)
+          if (ring_state[entry] == ENTRY_COMPLETE && ring_done[entry] + 1 <= ring_ended_first[i]) begin
+            ring_state[entry] = clean ? ENTRY_GOOD : ENTRY_REJECTED;
+            if (clean && (newest < 0 || ring_start[entry] > ring_start[newest]))
+              newest = entry;
+          end
+        if (newest >= 0 && ring_start[newest] > ring_start[ring_newest_good])
+          ring_newest_good = newest;
+        ring_ended_first.delete(i);
+        ring_ended_last.delete(i);
+        ring_ended_waiting.delete(i);
+      end
+
+    if (n != 0 && n % size == 0) begin
+      ring_ended_first.push_back(ring_window_start);
+      ring_ended_last.push_back(n);
+      ring_ended_waiting.push_back(ring_waiting);
+      ring_window_start = n;
+      ring_waiting      = ring_newest_complete();
+    end
+
+    if (ring_trip >= 0 && n == ring_trip + 2) begin
+      ring_restored = ring_newest_good;
+      if (ring_writing >= 0) begin
+        ring_state[ring_writing] = ENTRY_ABANDONED;
+        ring_writing = -1;
+      end
+    end
+
+    frozen = ring_trip >= 0 && ring_trip <= n - 2 && n < ring_trip + FREEZE_SAMPLES;
+    if (ring_interval != 0 && n != 0 && n % ring_interval == 0 && ring_writing < 0 && !frozen) begin
+      int entry;
+      entry = (ring_last + 1) % RING_ENTRIES;
+      while (ring_skipped(entry))
+        entry = (entry + 1) % RING_ENTRIES;
+      ring_state[entry]  = ENTRY_WRITING;
+      ring_start[entry]  = n;
+      ring_tag[entry]    = tag;
+      ring_last          = entry;
+      ring_writing       = entry;
+      ring_writing_start = n;
+    end
+
+    if (trip) begin
+      ring_trips.push_back(n);
+      ring_trip = n;
+    end
+
+    if (ring_writing >= 0 && n == ring_writing_start + CKPT_WRITING) begin
+      ring_state[ring_writing] = ENTRY_COMPLETE;
+      ring_done[ring_writing]  = n;
+      ring_writing = -1;
+    end
+  endfunction
+
+  function automatic logic [7:0] ring_good();
+    logic [7:0] good = '0;
+    for (int entry = 0; entry < RING_ENTRIES; entry++)
+      good[entry] = ring_state[entry] == ENTRY_GOOD;
+    return good;
+  endfunction
+
+  task automatic ring_tag_word(int tag);
+    register_write(ADDR_BR_CONTROL, 32'h1);
+    register_write(ADDR_CK0, 32'(tag));
+    register_write(ADDR_CK0 + 12'h1, 32'h0);
+    register_write(ADDR_BR_CONTROL, 32'h0);
+  endtask
+
+  task automatic ring_samples(logic [63:0] rx, int first, int count, int tag, bit trip);
+    run_samples(rx, count);
+    for (int n = first; n < first + count; n++)
+      ring_slot(n, tag, trip);
+  endtask
+
+  task automatic ring_status(int sample);
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
+      logic [31:0] value;
+      register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+      reads_checked++;
+      if (value[23:16] !== ring_good() || value[10:8] !== 3'(ring_newest_good))
+        fail($sformatf("ring: CKPT_INTERVAL %0d at MON_WINDOW_LOG2 %0d, RX%0d BR_STATUS reads good entries %02x and newest %0d after sample %0d, expected %02x and %0d",
+                       ring_interval, ring_log2, branch, value[23:16], value[10:8], sample,
+                       ring_good(), ring_newest_good));
+    end
+  endtask
+
+  task automatic ring_test();
+    int interval;
+    int total;
+    int n;
+
+    interval = INTERVAL_FLOOR + int'(random_word() % 7);
+    total    = RING_WINDOWS << RING_LOG2;
+    note($sformatf("ring test: CKPT_INTERVAL %0d at MON_WINDOW_LOG2 %0d over %0d samples, then a bound trip on RX0",
+                   interval, RING_LOG2, total));
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_MON_WINDOW, RING_LOG2);
+    register_write(ADDR_CKPT_INTERVAL, 32'(interval));
+    ring_clear(RING_LOG2, interval);
+
+    n = 0;
+    while (n < total && !failed) begin
+      ring_tag_word(RING_TAG + n);
+      ring_samples(64'h0, n, interval, RING_TAG + n, 1'b0);
+      n += interval;
+      ring_status(n - 1);
+    end
+
+    // Bound trip while the checkpoint of sample n is written
+    register_write(ADDR_BOUND, 32'd100);
+    ring_tag_word(RING_TAG + n);
+    ring_samples(64'h0, n, RING_TRIP, RING_TAG + n, 1'b0);
+    ring_samples(RING_TRIP_RX, n + RING_TRIP, 1, RING_TAG + n, 1'b1);
+    ring_samples(64'h0, n + RING_TRIP + 1, FREEZE_SAMPLES, RING_TAG + n, 1'b0);
+    if (!failed && ring_restored < 0)
+      fail("ring: the reference took no restore");
+    if (!failed)
+      expect_register(ADDR_CK0, 32'(ring_tag[ring_restored]),
+                      $sformatf("ring: RX0 live word 0 after the trip at sample %0d, restored from entry %0d",
+                                n + RING_TRIP, ring_restored));
+    for (int entry = 0; entry < RING_ENTRIES && !failed; entry++)
+      if (ring_state[entry] != ENTRY_EMPTY)
+        expect_register(ADDR_CK0 + 12'(2 * 24 * (entry + 1)), 32'(ring_tag[entry]),
+                        $sformatf("ring: RX0 entry %0d, word 0", entry));
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -2370,6 +2597,8 @@ module pimc_tb;
       bound_edge_test();
       ckpt_edge_test();
     end
+    if (!failed && case_name == "restore")
+      ring_test();
     if (!failed && case_name == "resets")
       reset_tests();
     if (!failed && case_name == "groups") begin
