@@ -2527,6 +2527,202 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Requests held through a register reset
+  // ===========================================================================
+  // The host raises a request and keeps it up while reg_rst_n falls in a given
+  // reg_clk cycle of the transfer and for the whole reset, and drops it only
+  // after reg_ack. Something changes the state inside the reset, so that the
+  // result shows on which side of it the access was performed.
+  localparam int HELD_EVENT_NONE   = 0;
+  localparam int HELD_EVENT_CLIP   = 1;
+  localparam int HELD_EVENT_BEAT   = 2;
+  localparam int HELD_EVENT_DELAY  = 200;
+  localparam int HELD_ACK_LIMIT    = REG_ACCEPT_LAST + LIMIT_SP + 2;
+  localparam int BEAT_SHADOW       = 8;
+  localparam int BEAT_POWER        = 256;
+  localparam logic [63:0] BEAT_DATA = 64'h0000_0000_0000_0100;
+
+  longint held_beat_cycle = 0;
+
+  task automatic held_beat(int rb);
+    @(negedge clk);
+    s_fft_tdata  = BEAT_DATA;
+    s_fft_tuser  = 9'(rb);
+    s_fft_tlast  = 1'b0;
+    s_fft_tvalid = 1'b1;
+    waiting_on = "FFT beat inside a register reset";
+    do
+      @(negedge clk);
+    while (!fft_taken && !failed);
+    held_beat_cycle = cycle;
+    s_fft_tvalid = 1'b0;
+  endtask
+
+  task automatic transfer_edges(bit write, logic [11:0] address, logic [31:0] data, output int edges);
+    @(negedge reg_clk);
+    host_raise(write, address, data);
+    edges = 0;
+    waiting_on = $sformatf("reg_ack for 0x%03x", address);
+    do begin
+      @(negedge reg_clk);
+      edges++;
+    end while (!reg_ack_seen && !failed);
+    host_finish();
+  endtask
+
+  task automatic held_request(bit write, logic [11:0] address, logic [31:0] data, int edges,
+                              int length, int event_kind, int rb,
+                              output logic [31:0] value, output longint fall, output bit accepted);
+    int requests_before;
+    int waited;
+
+    @(negedge reg_clk);
+    requests_before = requests_seen;
+    host_raise(write, address, data);
+    repeat (edges)
+      @(negedge reg_clk);
+    if (reg_ack_seen)
+      fail($sformatf("held request: 0x%03x acknowledged before reg_clk cycle %0d of its transfer", address, edges));
+    fall     = cycle;
+    accepted = requests_seen != requests_before;
+    fork
+      reg_reset_pulse(length);
+      begin
+        repeat (HELD_EVENT_DELAY)
+          @(negedge clk);
+        if (event_kind == HELD_EVENT_CLIP) begin
+          longint clipped;
+          clipping_samples(0, clipped);
+        end else if (event_kind == HELD_EVENT_BEAT)
+          held_beat(rb);
+      end
+    join
+
+    waited = 0;
+    waiting_on = $sformatf("reg_ack for 0x%03x held through reg_rst_n", address);
+    while (!reg_ack_seen && !failed) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > HELD_ACK_LIMIT)
+        fail($sformatf("held request: 0x%03x held through reg_rst_n from cycle %0d of its transfer not acknowledged %0d reg_clk cycles after the reset",
+                       address, edges, HELD_ACK_LIMIT));
+    end
+    value = reg_rdata_seen;
+    host_finish();
+    settle();
+  endtask
+
+  // Report scenario: a clearing write of the RX0 residual saturated flag, and a
+  // read of it, with a saturated residual inside the reset. Only a reset that
+  // falls after the access cycle has a known outcome here.
+  task automatic held_flag_trial(bit read_kind, int edges, int length);
+    logic [31:0] value;
+    longint      fall;
+    longint      accepted_at;
+    bit          accepted;
+    bit          performed;
+    bit          expected;
+    string       kind;
+
+    kind = choose(read_kind, "read", "clearing write");
+    register_write(ADDR_BR_STATUS, 32'h40);
+    if (!read_kind) begin
+      clipping_samples(0, accepted_at);
+      settle();
+    end
+    held_request(!read_kind, ADDR_BR_STATUS, 32'h40, edges, length, HELD_EVENT_CLIP, 0,
+                 value, fall, accepted);
+    performed = accepted && fall >= request_cycle + ACCESS_OFFSET + (request_on_edge ? 1 : 0);
+    if (!read_kind) begin
+      register_read(ADDR_BR_STATUS, value);
+      reads_checked++;
+    end
+    expected = !read_kind;
+    if (performed && value[6] !== expected)
+      fail($sformatf("held request: reg_rst_n in reg_clk cycle %0d of a %s of RX0 BR_STATUS, after its access cycle, residual saturated reads %0d, expected %0d",
+                     edges, kind, value[6], expected));
+    note($sformatf("held request: RX0 BR_STATUS %s, reg_rst_n in reg_clk cycle %0d%s, flag %0d",
+                   kind, edges, choose(performed, " after the access cycle", ""), value[6]));
+  endtask
+
+  // Spectrum power field of one RB, with an FFT beat inside the reset that
+  // adds BEAT_POWER to it. s_fft_tready is low while a host spectrum access is
+  // performed, so its falls away from the beat count the performances.
+  task automatic held_spectrum_trial(bit read_kind, int edges, int length, int rb);
+    logic [11:0] address;
+    logic [31:0] preset;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint      fall;
+    longint      performed_at;
+    bit          accepted;
+    int          performed;
+    string       kind;
+    string       side;
+
+    kind    = choose(read_kind, "read", "write");
+    address = ADDR_SP0 + 12'(2 * rb);
+    preset  = 32'h1000 + (random_word() & 32'hFFF);
+    data    = preset + 32'h3000;
+    register_write(address, preset);
+    idle_register_port();
+
+    fft_falls.delete();
+    watch_fft = 1'b1;
+    held_request(!read_kind, address, data, edges, length, HELD_EVENT_BEAT, rb,
+                 value, fall, accepted);
+    watch_fft = 1'b0;
+
+    performed    = 0;
+    performed_at = 0;
+    foreach (fft_falls[i])
+      if (!(fft_falls[i] >= held_beat_cycle && fft_falls[i] <= held_beat_cycle + BEAT_SHADOW)) begin
+        performed++;
+        performed_at = fft_falls[i];
+      end
+    if (performed != 1)
+      fail($sformatf("held request: reg_rst_n in reg_clk cycle %0d of a spectrum %s, the access was performed %0d times",
+                     edges, kind, performed));
+
+    if (read_kind)
+      expected = performed_at < held_beat_cycle ? preset : preset + BEAT_POWER;
+    else begin
+      register_read(address, value);
+      expected = performed_at < held_beat_cycle ? data + BEAT_POWER : data;
+    end
+    reads_checked++;
+    side = choose(performed_at < held_beat_cycle, "before", "after");
+    if (value !== expected)
+      fail($sformatf("held request: reg_rst_n in reg_clk cycle %0d of a spectrum %s performed %s the reset, RB %0d power reads %08x, expected %08x",
+                     edges, kind, side, rb, value, expected));
+    note($sformatf("held request: spectrum %s, reg_rst_n in reg_clk cycle %0d, performed %s the reset",
+                   kind, edges, side));
+  endtask
+
+  task automatic held_reset_test();
+    int length;
+    int edges;
+    int rb;
+
+    length = REG_RESET_MIN + int'(random_word() % 16);
+    note($sformatf("held request test: reg_req held through a reg_rst_n of %0d reg_clk cycles", length));
+    flag_setup();
+    for (int read_kind = 0; read_kind < 2 && !failed; read_kind++) begin
+      transfer_edges(!read_kind[0], ADDR_BR_STATUS, 32'h0, edges);
+      for (int cut = 0; cut < edges && !failed; cut++)
+        held_flag_trial(read_kind[0], cut, length);
+    end
+
+    rb = int'(random_word() % 273);
+    for (int read_kind = 0; read_kind < 2 && !failed; read_kind++) begin
+      transfer_edges(1'b0, ADDR_SP0 + 12'(2 * rb), 32'h0, edges);
+      for (int cut = 0; cut < edges && !failed; cut++)
+        held_spectrum_trial(read_kind[0], cut, length, rb);
+    end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -2599,8 +2795,10 @@ module pimc_tb;
     end
     if (!failed && case_name == "restore")
       ring_test();
-    if (!failed && case_name == "resets")
+    if (!failed && case_name == "resets") begin
       reset_tests();
+      held_reset_test();
+    end
     if (!failed && case_name == "groups") begin
       decision_edge_test();
       interval_floor_test();
