@@ -50,7 +50,13 @@ Run                       Shows
 ``+case=stalls +seed=1``  Random gaps on receive and transmit valid
                           apart from each other, transmit late, random
                           output backpressure; latency measured from
-                          accept (review R1)
+                          accept (review R1). Then ``BOUND`` of each
+                          branch cleared with its access cycle from
+                          ``A(n) - 2`` to ``A(n) + 14``, and
+                          ``CKPT_INTERVAL`` written from 0 and from 40
+                          to 2 from ``A(n) - 20`` to ``A(n) + 4``, each
+                          judged by the setting at the start of slot
+                          ``n`` (Section 3)
 ``+case=swap``            Window ends that admit, keep and drop groups
                           during adaptation, priority takeover and the
                           release threshold (R2, R7). A result held by
@@ -65,7 +71,11 @@ Run                       Shows
                           itself, refused and frozen live-bank writes
                           (R3, R11), the last two words of a checkpoint
                           read back from an entry preset to other
-                          values
+                          values. Then a ring of 640 clean samples at
+                          ``MON_WINDOW_LOG2`` 7 and an interval of 14
+                          to 20, checked against a reference that skips
+                          the newest good entry and the entries waiting
+                          for a rating, and a restore after a bound trip
 ``+case=spectrum``        Subcarriers in descending and random RB order
                           right after TLAST, host baseline writes to
                           the word being accumulated (R4), baseline
@@ -92,7 +102,11 @@ Run                       Shows
                           a reset in each cycle of a register transfer
                           (R9). The residual saturated flag of both
                           branches kept by a register reset and cleared
-                          by a core reset
+                          by a core reset. Then ``reg_req`` held through
+                          ``reg_rst_n`` falling in each ``reg_clk`` cycle
+                          of a transfer: a flag write or read, and a
+                          spectrum write or read performed exactly once
+                          and acknowledged with its own data
 ``+case=saturate``        Window ratio at its edge with idle lanes
                           (``RATIO`` = 16 never trips, 15 trips),
                           full-scale receive burst with saturation
@@ -114,7 +128,12 @@ Run                       Shows
                           Group 5 kept on RX0 by lane 5 alone. Exact
                           threshold edges of all six groups on both
                           branches. The RX1 coefficient limit 0x800
-                          above two negative coefficients.
+                          above two negative coefficients. Then
+                          ``RELEASE_5``, ``GROUP_ENABLE`` and
+                          ``PRIORITY`` written from ``A(N) - 3`` to
+                          ``A(N) + 10`` against the slot that takes a
+                          result, and ``CKPT_INTERVAL`` written 1 to 13
+                          with a result waiting behind checkpoints
 ``+case=sticky``          Residual saturated flag (``BR_STATUS`` bit
                           6), release 1.3. It reads 0 from reset and
                           while both branches adapt without
@@ -246,6 +265,27 @@ cycle                       ends it, as the testbench numbers the accept
                             it from 10. A read must return 0 up to 9 and
                             1 from 10. Every value from 7 to 11 must occur
                             for both kinds of access on both branches.
+Setting at the slot start   The trial of the saturation edge, with one
+                            sample raised ``DELAY`` cycles after the start
+                            and the write to the sixth ``reg_clk`` edge,
+                            puts the access cycle ``30 - DELAY`` cycles
+                            after the accept ``A(n)``. A write with its
+                            access cycle at ``A(n)`` or earlier is used by
+                            slot ``n``. After a ``CKPT_INTERVAL`` write no
+                            sample may be accepted in the first
+                            ``CKPT_WRITE_HOLD`` cycles from its access
+                            cycle (1 until the release states the hold),
+                            and the checkpoint rule is judged on the
+                            accept that results.
+Request held through a      ``reg_rst_n`` falls at each falling ``reg_clk``
+register reset              edge from the one that raises ``reg_req`` to
+                            the last before ``reg_ack``. A flag access has
+                            a known outcome only when the reset falls
+                            after its access cycle. A spectrum access drops
+                            ``s_fft_tready`` once each time it is
+                            performed, and an FFT beat 200 cycles into the
+                            reset adds 256 to the field, so the count and
+                            the data are judged at every edge.
 ==========================  ================================================
 
 4 Mutant survivors
