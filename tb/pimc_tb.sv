@@ -26,17 +26,24 @@ module pimc_tb;
   localparam int  WATCHDOG_CYCLES  = 20000;
   localparam real REG_PERIOD_NS    = 4.069010;
 
-  localparam logic [11:0] ADDR_MU          = 12'h005;
-  localparam logic [31:0] RESET_MU         = 32'h8;
-  localparam logic [11:0] ADDR_GROUP_FORCE = 12'h00A;
-  localparam logic [11:0] ADDR_BR_CONTROL  = 12'h040;
-  localparam logic [11:0] ADDR_BR_STATUS   = 12'h044;
-  localparam logic [11:0] ADDR_SELECTION   = 12'h046;
-  localparam logic [11:0] ADDR_LANE0       = 12'h050;
-  localparam logic [11:0] BRANCH_STRIDE    = 12'h040;
-  localparam logic [11:0] ADDR_SP0         = 12'h400;
-  localparam logic [11:0] ADDR_CK0         = 12'hC00;
-  localparam logic [11:0] CK_STRIDE        = 12'h200;
+  localparam logic [11:0] ADDR_MU            = 12'h005;
+  localparam logic [31:0] RESET_MU           = 32'h8;
+  localparam logic [11:0] ADDR_MON_WINDOW    = 12'h007;
+  localparam logic [11:0] ADDR_CKPT_INTERVAL = 12'h008;
+  localparam logic [11:0] ADDR_GROUP_ENABLE  = 12'h009;
+  localparam logic [11:0] ADDR_GROUP_FORCE   = 12'h00A;
+  localparam logic [11:0] ADDR_PRIORITY      = 12'h00B;
+  localparam logic [11:0] ADDR_RELEASE0      = 12'h012;
+  localparam logic [11:0] GROUP_STRIDE       = 12'h004;
+  localparam logic [11:0] ADDR_BR_CONTROL    = 12'h040;
+  localparam logic [11:0] ADDR_BOUND         = 12'h041;
+  localparam logic [11:0] ADDR_BR_STATUS     = 12'h044;
+  localparam logic [11:0] ADDR_SELECTION     = 12'h046;
+  localparam logic [11:0] ADDR_LANE0         = 12'h050;
+  localparam logic [11:0] BRANCH_STRIDE      = 12'h040;
+  localparam logic [11:0] ADDR_SP0           = 12'h400;
+  localparam logic [11:0] ADDR_CK0           = 12'hC00;
+  localparam logic [11:0] CK_STRIDE          = 12'h200;
 
   // ===========================================================================
   // Ports
@@ -402,6 +409,10 @@ module pimc_tb;
 
   int     block_id         = 0;
   bit     block_check      = 1'b1;
+  bit     keep_residuals   = 1'b0;
+  logic [7:0] kept_user[int];
+  bit     watch_fft        = 1'b0;
+  longint fft_falls[$];
   longint block_first[int];
   longint block_last[int];
   int     block_beats[int];
@@ -498,6 +509,8 @@ module pimc_tb;
 
   function automatic void residual_taken();
     int index = accept_index[0];
+    if (keep_residuals)
+      kept_user[index] = m_res_tuser;
     if (accept_check[0]) begin
       if (expect_next >= expect_data.size())
         fail($sformatf("sample %0d: residual %016x %02x beyond the %0d lines of the expected file",
@@ -548,8 +561,11 @@ module pimc_tb;
       fft_ready_run = fft_ready_run + 1;
     if (s_fft_tready === 1'b1 && !fft_ready_before)
       fft_rise_cycle = cycle;
-    if (s_fft_tready !== 1'b1 && fft_ready_before)
+    if (s_fft_tready !== 1'b1 && fft_ready_before) begin
       fft_fall_cycle = cycle;
+      if (watch_fft)
+        fft_falls.push_back(cycle);
+    end
     fft_ready_before = s_fft_tready === 1'b1;
     clk_step         = $realtime - clk_rise_time;
     clk_rise_time    = $realtime;
@@ -669,6 +685,7 @@ module pimc_tb;
   bit          rdata_cleared   = 1'b0;
   longint      request_cycle   = 0;
   bit          request_on_edge = 1'b0;
+  int          requests_seen   = 0;
 
   function automatic int access_class(logic [11:0] address);
     if (address >= 12'hc00)
@@ -721,6 +738,7 @@ module pimc_tb;
           req_in_clearing = !rst_n || core_high_edges < CLEAR_CYCLES;
           ack_wait        = 0;
           request_cycle   = cycle;
+          requests_seen   = requests_seen + 1;
           request_on_edge = $realtime - clk_rise_time < 0.001 ||
                             clk_rise_time + clk_step - $realtime < 0.001;
         end
@@ -1838,6 +1856,873 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Settings written around a slot start
+  // ===========================================================================
+  // A trial starts at a reg_clk edge near the middle of a clk cycle. It raises
+  // one sample's valids DELAY cycles later, which is accepted two cycles after
+  // that on an idle slot engine, and presents the write to the sixth reg_clk
+  // edge, 27 clk cycles after the start. The access cycle then falls
+  // TIMED_TURN - DELAY cycles after the accept. A write whose access cycle is
+  // A(n) or earlier is used by slot n.
+  localparam int ACCESS_OFFSET = 5;
+  localparam int TIMED_EDGES   = 6;
+  localparam int TIMED_TURN    = 30;
+
+  task automatic send_sample(logic [63:0] rx, logic [63:0] tx);
+    @(negedge clk);
+    block_check = 1'b0;
+    s_rx_tdata  = rx;
+    s_tx_tdata  = tx;
+    s_rx_tvalid = 1'b1;
+    s_tx_tvalid = 1'b1;
+    waiting_on  = "single sample";
+    do
+      @(negedge clk);
+    while (!sample_taken && !failed);
+    s_rx_tvalid = 1'b0;
+    s_tx_tvalid = 1'b0;
+  endtask
+
+  task automatic run_samples(logic [63:0] rx, int count);
+    @(negedge clk);
+    clear_streams();
+    for (int i = 0; i < count; i++) begin
+      stream_rx.push_back(rx);
+      stream_tx.push_back(64'h0);
+    end
+    block_check = 1'b0;
+    withdraw    = 1'b0;
+    drive_samples();
+    settle();
+  endtask
+
+  task automatic timed_write(logic [11:0] address, logic [31:0] data, int turn_wanted,
+                             logic [63:0] rx, output longint accepted, output longint access);
+    longint start;
+    real    phase;
+    bit     aborted;
+    int     delay = TIMED_TURN - turn_wanted;
+
+    idle_register_port();
+    waiting_on = "reg_clk edge between clk edges";
+    do begin
+      @(posedge reg_clk);
+      phase = ($realtime - clk_rise_time) / clk_step;
+    end while (phase < 0.25 || phase >= 0.75);
+    start       = cycle;
+    block_check = 1'b0;
+    fork
+      begin
+        @(negedge clk);
+        repeat (delay - int'(cycle - start))
+          @(negedge clk);
+        s_rx_tdata  = rx;
+        s_tx_tdata  = 64'h0;
+        s_rx_tvalid = 1'b1;
+        s_tx_tvalid = 1'b1;
+        waiting_on  = "sample against a timed write";
+        do
+          @(negedge clk);
+        while (!sample_taken && !failed);
+        accepted    = cycle;
+        s_rx_tvalid = 1'b0;
+        s_tx_tvalid = 1'b0;
+      end
+      begin
+        repeat (TIMED_EDGES - 1)
+          @(posedge reg_clk);
+        @(negedge reg_clk);
+        host_raise(1'b1, address, data);
+        host_wait_ack(aborted);
+        if (aborted)
+          fail($sformatf("timed write to 0x%03x cut by a register reset", address));
+        host_finish();
+      end
+    join
+    access = request_cycle + ACCESS_OFFSET;
+    if (request_on_edge)
+      fail($sformatf("timed write to 0x%03x requested on a clk edge", address));
+  endtask
+
+  function automatic string turn_text(int turn);
+    return turn < 0 ? $sformatf("%0d", turn) : $sformatf("+%0d", turn);
+  endfunction
+
+  // A ?: between literals of unequal length comes out space-padded inside
+  // $sformatf arguments in Verilator, so messages pick words through this.
+  function automatic string choose(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  function automatic string slot_side(int turn);
+    return choose(turn <= 0, "used by its slot", "not used by its slot");
+  endfunction
+
+  // ===========================================================================
+  // Bound at the slot start
+  // ===========================================================================
+  // BOUND is cleared around the accept of a sample whose residual is 1 + 1j
+  // on idle lanes, so that sample or the next one trips.
+  localparam int BOUND_FIRST = -2;
+  localparam int BOUND_LAST  = 14;
+
+  task automatic bound_trial(int branch, int turn_wanted, output int turn);
+    logic [11:0] base;
+    logic [63:0] rx;
+    logic [7:0]  expected[2];
+    longint      accepted;
+    longint      access;
+    int          index;
+    bit          used;
+
+    base = BRANCH_STRIDE * 12'(branch);
+    rx   = branch == 0 ? 64'h0000_0000_0001_0001 : 64'h0001_0001_0000_0000;
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    index = int'(random_word() % 16);
+    run_samples(64'h0, index);
+
+    kept_user.delete();
+    keep_residuals = 1'b1;
+    timed_write(ADDR_BOUND + base, 32'h0, turn_wanted, rx, accepted, access);
+    send_sample(rx, 64'h0);
+    settle();
+    keep_residuals = 1'b0;
+
+    turn = int'(access - accepted);
+    used = turn <= 0;
+    for (int step = 0; step < 2; step++) begin
+      bit trip;
+      trip = step == 0 ? used : !used;
+      expected[step] = {1'b0, !(index[0] ^ step[0]), 6'h0};
+      expected[step][branch] = 1'b1;
+      expected[step][4 + branch] = trip;
+      if (step == 0 && !used)
+        expected[step][branch] = 1'b0;
+      if (!kept_user.exists(index + step))
+        fail($sformatf("bound edge: no residual kept for sample %0d", index + step));
+      else if (kept_user[index + step] !== expected[step])
+        fail($sformatf("bound edge: RX%0d BOUND cleared in access cycle A(%0d)%s (%s), sample %0d m_res_tuser %02x, expected %02x",
+                       branch, index, turn_text(turn), slot_side(turn), index + step,
+                       kept_user[index + step], expected[step]));
+    end
+  endtask
+
+  task automatic bound_edge_test();
+    note("bound edge test: BOUND cleared in each cycle around the start of a slot");
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
+      bit seen[int];
+      for (int wanted = BOUND_FIRST; wanted <= BOUND_LAST && !failed; wanted++) begin
+        int turn;
+        bound_trial(branch, wanted, turn);
+        seen[turn] = 1'b1;
+      end
+      for (int turn = BOUND_FIRST; turn <= BOUND_LAST && !failed; turn++)
+        if (!seen.exists(turn))
+          fail($sformatf("bound edge: no RX%0d write landed in A(n)%s", branch, turn_text(turn)));
+    end
+  endtask
+
+  // ===========================================================================
+  // Decision settings at the slot start
+  // ===========================================================================
+  // Every group is admitted and a result with group 4 alone over waits. The
+  // sample that takes it meets a write of RELEASE_5, GROUP_ENABLE or PRIORITY.
+  // Group 5 holds no lane, so a nonzero RELEASE_5 releases it, and PRIORITY
+  // with group 5 first moves candidates 20 to 23 into lanes 2 to 5.
+  localparam int          DECISION_FIRST  = -3;
+  localparam int          DECISION_LAST   = 10;
+  localparam logic [31:0] PRIORITY_FIVE   = 32'h23445;
+  localparam logic [31:0] KEPT_SELECTION  = 32'h103F;
+  localparam logic [31:0] FREED_SELECTION = 32'h101F;
+
+  task automatic decision_trial(int setting, int turn_wanted, output int turn);
+    logic [11:0] address;
+    logic [31:0] data;
+    longint      beat_cycle;
+    longint      accepted;
+    longint      access;
+    bit          used;
+    string       name;
+
+    case (setting)
+      0: begin
+        address = ADDR_RELEASE0 + GROUP_STRIDE * 12'd5;
+        data    = 32'h7FFFF;
+        name    = "RELEASE_5";
+      end
+      1: begin
+        address = ADDR_GROUP_ENABLE;
+        data    = 32'h1F;
+        name    = "GROUP_ENABLE";
+      end
+      default: begin
+        address = ADDR_PRIORITY;
+        data    = PRIORITY_FIVE;
+        name    = "PRIORITY";
+      end
+    endcase
+
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_GROUP_FORCE, 32'h3F);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_samples(64'h0, 12 + int'(random_word() % 8));
+    register_write(ADDR_GROUP_FORCE, 32'h10);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+
+    timed_write(address, data, turn_wanted, 64'h0, accepted, access);
+    run_samples(64'h0, 10);
+
+    turn = int'(access - accepted);
+    used = turn <= 0;
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
+      logic [11:0] base;
+      logic [31:0] value;
+      logic [31:0] expected;
+      base     = BRANCH_STRIDE * 12'(branch);
+      expected = used && setting != 2 ? FREED_SELECTION : KEPT_SELECTION;
+      register_read(ADDR_SELECTION + base, value);
+      reads_checked++;
+      if (value !== expected)
+        fail($sformatf("decision edge: %s written in access cycle A(N)%s (%s), RX%0d SELECTION reads %08x, expected %08x",
+                       name, turn_text(turn), slot_side(turn), branch, value, expected));
+      if (setting == 2)
+        for (int lane = 2; lane < 6; lane += 3) begin
+          expected = used ? 32'h112 + 32'(lane) : 32'h100 + 32'(lane);
+          register_read(ADDR_LANE0 + base + 12'(lane), value);
+          reads_checked++;
+          if (value !== expected)
+            fail($sformatf("decision edge: %s written in access cycle A(N)%s (%s), RX%0d LANE_%0d reads %08x, expected %08x",
+                           name, turn_text(turn), slot_side(turn), branch, lane, value, expected));
+        end
+    end
+  endtask
+
+  task automatic decision_edge_test();
+    note("decision edge test: RELEASE_5, GROUP_ENABLE and PRIORITY written around the slot that takes a result");
+    for (int setting = 0; setting < 3 && !failed; setting++) begin
+      bit seen[int];
+      for (int wanted = DECISION_FIRST; wanted <= DECISION_LAST && !failed; wanted++) begin
+        int turn;
+        decision_trial(setting, wanted, turn);
+        seen[turn] = 1'b1;
+      end
+      for (int turn = DECISION_FIRST; turn <= DECISION_LAST && !failed; turn++)
+        if (!seen.exists(turn))
+          fail($sformatf("decision edge: no write of setting %0d landed in A(N)%s", setting, turn_text(turn)));
+    end
+  endtask
+
+  // ===========================================================================
+  // Checkpoint interval at the slot start
+  // ===========================================================================
+  // CKPT_INTERVAL goes from 0 to 2 around the accept of an odd sample n, and
+  // from 40 to 2 around an even n with n mod 40 = 14, one after the last
+  // checkpoint has ended. BR_STATUS bit 5 after samples n, n + 1 and n + 2
+  // shows where the first checkpoint started. Any accept may be pushed back by
+  // the ready hold that follows the write, so the rule is judged on the
+  // accept that results.
+  localparam int CKPT_WRITE_HOLD = 1;
+  localparam int CKPT_EDGE_FIRST = -20;
+  localparam int CKPT_EDGE_LAST  = 4;
+  localparam int CKPT_NEW        = 2;
+  localparam int CKPT_WRITING    = 12;
+  localparam int CKPT_SHOWN      = 11;
+
+  task automatic ckpt_trial(int old_interval, int turn_wanted, output bit used);
+    longint accepted;
+    longint access;
+    int     index;
+    int     last_start;
+    int     first_start;
+    int     turn;
+
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_CKPT_INTERVAL, 32'(old_interval));
+    if (old_interval == 0)
+      index = 1 + 2 * int'(random_word() % 16);
+    else
+      index = 14 + old_interval * int'(random_word() % 3);
+    last_start = old_interval == 0 ? 0 : (index / old_interval) * old_interval;
+    run_samples(64'h0, index);
+
+    timed_write(ADDR_CKPT_INTERVAL, CKPT_NEW, turn_wanted, 64'h0, accepted, access);
+    turn = int'(access - accepted);
+    used = turn <= 0;
+    if (accepted >= access && accepted < access + longint'(CKPT_WRITE_HOLD))
+      fail($sformatf("checkpoint edge: sample %0d accepted %0d cycles after the access cycle of a CKPT_INTERVAL write",
+                     index, accepted - access));
+
+    first_start = -1;
+    for (int step = 0; step < 3 && !failed; step++) begin
+      int sample;
+      int interval;
+      sample   = index + step;
+      interval = step == 0 && !used ? old_interval : CKPT_NEW;
+      if (step > 0)
+        send_sample(64'h0, 64'h0);
+      settle();
+      if (first_start < 0 && interval != 0 && sample % interval == 0 &&
+          (last_start == 0 || sample > last_start + CKPT_WRITING))
+        first_start = sample;
+      for (int branch = 0; branch < 2 && !failed; branch++) begin
+        logic [31:0] value;
+        bit          expected;
+        expected = first_start >= 0 && sample - first_start <= CKPT_SHOWN;
+        register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+        reads_checked++;
+        if (value[5] !== expected)
+          fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d in access cycle A(%0d)%s (%s), RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
+                         old_interval, CKPT_NEW, index, turn_text(turn), slot_side(turn), branch, value[5],
+                         sample, expected));
+      end
+    end
+  endtask
+
+  task automatic ckpt_edge_test();
+    note("checkpoint edge test: CKPT_INTERVAL written in each cycle around the start of a slot");
+    for (int from = 0; from < 2 && !failed; from++) begin
+      int old_interval;
+      bit used_seen;
+      bit kept_seen;
+      old_interval = from == 0 ? 0 : 40;
+      used_seen    = 1'b0;
+      kept_seen    = 1'b0;
+      for (int wanted = CKPT_EDGE_FIRST; wanted <= CKPT_EDGE_LAST && !failed; wanted++) begin
+        bit used;
+        ckpt_trial(old_interval, wanted, used);
+        if (used)
+          used_seen = 1'b1;
+        else
+          kept_seen = 1'b1;
+      end
+      if (!failed && !(used_seen && kept_seen))
+        fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no write landed on %s side of the slot start",
+                       old_interval, choose(used_seen, "the late", "the early")));
+    end
+  endtask
+
+  // ===========================================================================
+  // Short checkpoint interval
+  // ===========================================================================
+  // Lanes hold group 0, every RELEASE_g is at its largest value and a result
+  // asking for group 5 waits while the checkpoint of sample 14 is written. A
+  // write of 1 to 13 gives 14, so slot 27 is free and the result is taken
+  // there. Its switch at slot 31 keeps the engine busy through slot 35, so
+  // the checkpoint of sample 28 is skipped and the next one starts at 42.
+  localparam int          INTERVAL_FLOOR  = 14;
+  localparam logic [31:0] RELEASE_LARGEST = 32'h7FFFF;
+  localparam logic [31:0] GROUP5_SELECTION = 32'h2020;
+
+  task automatic interval_status(int sample, bit expected, int written, ref string problem);
+    for (int branch = 0; branch < 2; branch++) begin
+      logic [31:0] value;
+      register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+      reads_checked++;
+      if (value[5] !== expected && problem == "")
+        problem = $sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
+                            written, branch, value[5], sample, expected);
+    end
+  endtask
+
+  task automatic interval_trial(int written);
+    longint beat_cycle;
+    string  problem;
+    logic [31:0] value;
+
+    problem = "";
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_GROUP_FORCE, 32'h1);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_samples(64'h0, 12);
+
+    for (int group = 0; group < 6; group++)
+      register_write(ADDR_RELEASE0 + GROUP_STRIDE * 12'(group), RELEASE_LARGEST);
+    register_write(ADDR_GROUP_FORCE, 32'h20);
+    register_write(ADDR_CKPT_INTERVAL, 32'(written));
+    run_samples(64'h0, 2);
+    interval_status(13, 1'b0, written, problem);
+    run_samples(64'h0, 1);
+    interval_status(14, 1'b1, written, problem);
+
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_samples(64'h0, 27);
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
+      logic [11:0] base;
+      base = BRANCH_STRIDE * 12'(branch);
+      register_read(ADDR_SELECTION + base, value);
+      reads_checked++;
+      if (value !== GROUP5_SELECTION)
+        fail($sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d SELECTION reads %08x after sample 41, expected %08x",
+                       written, branch, value, GROUP5_SELECTION));
+      register_read(ADDR_LANE0 + base, value);
+      reads_checked++;
+      if (value !== 32'h114)
+        fail($sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d LANE_0 reads %08x after sample 41, expected 00000114",
+                       written, branch, value));
+    end
+    interval_status(41, 1'b0, written, problem);
+    run_samples(64'h0, 1);
+    interval_status(42, 1'b1, written, problem);
+    if (problem != "")
+      fail(problem);
+    expect_register(ADDR_CKPT_INTERVAL, INTERVAL_FLOOR, $sformatf("short interval: CKPT_INTERVAL written %0d", written));
+  endtask
+
+  task automatic interval_field_test();
+    logic [31:0] written[6] = '{32'h0, 32'h1, 32'h1_000D, 32'h1_0000, 32'hE, 32'hFFFF};
+    logic [31:0] expected[6] = '{32'h0, 32'hE, 32'hE, 32'h0, 32'hE, 32'hFFFF};
+    foreach (written[i]) begin
+      register_write(ADDR_CKPT_INTERVAL, written[i]);
+      expect_register(ADDR_CKPT_INTERVAL, expected[i],
+                      $sformatf("short interval: CKPT_INTERVAL written %08x", written[i]));
+    end
+  endtask
+
+  task automatic interval_floor_test();
+    note("short interval test: CKPT_INTERVAL 1 to 13 with a result waiting behind checkpoints");
+    interval_trial(13);
+    for (int written = 1; written < 13 && !failed; written++)
+      interval_trial(written);
+    if (!failed)
+      interval_field_test();
+  endtask
+
+  // ===========================================================================
+  // Checkpoint ring
+  // ===========================================================================
+  // At MON_WINDOW_LOG2 7 and an interval of 14 to 20 the ring returns to an
+  // entry sooner than any checkpoint is rated. A reference of the ring follows
+  // the samples, and before each checkpoint the RX0 live word of candidate 0,
+  // which is in no lane, is set to a tag under the host freeze with the stream
+  // idle, so that the entries and the restore can be told apart.
+  localparam int RING_ENTRIES = 8;
+  localparam int RING_LOG2    = 7;
+  localparam int RING_WINDOWS = 5;
+  localparam int RING_TAG     = 32'h100;
+  localparam int RING_TRIP    = 3;
+  localparam logic [63:0] RING_TRIP_RX = 64'h0000_0000_B1E0_4E20;
+
+  localparam int ENTRY_EMPTY     = 0;
+  localparam int ENTRY_WRITING   = 1;
+  localparam int ENTRY_COMPLETE  = 2;
+  localparam int ENTRY_GOOD      = 3;
+  localparam int ENTRY_REJECTED  = 4;
+  localparam int ENTRY_ABANDONED = 5;
+
+  int ring_state[RING_ENTRIES];
+  int ring_start[RING_ENTRIES];
+  int ring_done[RING_ENTRIES];
+  int ring_tag[RING_ENTRIES];
+  int ring_log2;
+  int ring_interval;
+  int ring_newest_good;
+  int ring_last;
+  int ring_writing;
+  int ring_writing_start;
+  int ring_window_start;
+  int ring_waiting;
+  int ring_ended_first[$];
+  int ring_ended_last[$];
+  int ring_ended_waiting[$];
+  int ring_trips[$];
+  int ring_trip;
+  int ring_restored;
+
+  function automatic void ring_clear(int log2, int interval);
+    for (int entry = 0; entry < RING_ENTRIES; entry++) begin
+      ring_state[entry] = ENTRY_EMPTY;
+      ring_start[entry] = -1;
+      ring_done[entry]  = -1;
+      ring_tag[entry]   = 0;
+    end
+    ring_state[0]      = ENTRY_GOOD;
+    ring_log2          = log2;
+    ring_interval      = interval;
+    ring_newest_good   = 0;
+    ring_last          = 0;
+    ring_writing       = -1;
+    ring_writing_start = 0;
+    ring_window_start  = 0;
+    ring_waiting       = 0;
+    ring_ended_first.delete();
+    ring_ended_last.delete();
+    ring_ended_waiting.delete();
+    ring_trips.delete();
+    ring_trip     = -1;
+    ring_restored = -1;
+  endfunction
+
+  function automatic int ring_newest_complete();
+    int newest = -1;
+    for (int entry = 0; entry < RING_ENTRIES; entry++)
+      if ((ring_state[entry] == ENTRY_COMPLETE || ring_state[entry] == ENTRY_GOOD ||
+           ring_state[entry] == ENTRY_REJECTED) &&
+          (newest < 0 || ring_start[entry] > ring_start[newest]))
+        newest = entry;
+    return newest;
+  endfunction
+
+  function automatic bit ring_skipped(int entry);
+    if (entry == ring_newest_good || entry == ring_waiting)
+      return 1'b1;
+    foreach (ring_ended_waiting[i])
+      if (entry == ring_ended_waiting[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Slot n of the reference, in the order of a slot: ratings, window end,
+  // restore, checkpoint start, trip, completion.
+  function automatic void ring_slot(int n, int tag, bit trip);
+    int size = 1 << ring_log2;
+    bit frozen;
+
+    for (int i = ring_ended_last.size() - 1; i >= 0; i--)
+      if (ring_ended_last[i] + 2 == n) begin
+        bit clean;
+        int newest;
+        clean  = 1'b1;
+        newest = -1;
+        foreach (ring_trips[t])
+          if (ring_trips[t] >= ring_ended_first[i] && ring_trips[t] <= ring_ended_last[i])
+            clean = 1'b0;
+        for (int entry = 0; entry < RING_ENTRIES; entry++)
+          if (ring_state[entry] == ENTRY_COMPLETE && ring_done[entry] + 1 <= ring_ended_first[i]) begin
+            ring_state[entry] = clean ? ENTRY_GOOD : ENTRY_REJECTED;
+            if (clean && (newest < 0 || ring_start[entry] > ring_start[newest]))
+              newest = entry;
+          end
+        if (newest >= 0 && ring_start[newest] > ring_start[ring_newest_good])
+          ring_newest_good = newest;
+        ring_ended_first.delete(i);
+        ring_ended_last.delete(i);
+        ring_ended_waiting.delete(i);
+      end
+
+    if (n != 0 && n % size == 0) begin
+      ring_ended_first.push_back(ring_window_start);
+      ring_ended_last.push_back(n);
+      ring_ended_waiting.push_back(ring_waiting);
+      ring_window_start = n;
+      ring_waiting      = ring_newest_complete();
+    end
+
+    if (ring_trip >= 0 && n == ring_trip + 2) begin
+      ring_restored = ring_newest_good;
+      if (ring_writing >= 0) begin
+        ring_state[ring_writing] = ENTRY_ABANDONED;
+        ring_writing = -1;
+      end
+    end
+
+    frozen = ring_trip >= 0 && ring_trip <= n - 2 && n < ring_trip + FREEZE_SAMPLES;
+    if (ring_interval != 0 && n != 0 && n % ring_interval == 0 && ring_writing < 0 && !frozen) begin
+      int entry;
+      entry = (ring_last + 1) % RING_ENTRIES;
+      while (ring_skipped(entry))
+        entry = (entry + 1) % RING_ENTRIES;
+      ring_state[entry]  = ENTRY_WRITING;
+      ring_start[entry]  = n;
+      ring_tag[entry]    = tag;
+      ring_last          = entry;
+      ring_writing       = entry;
+      ring_writing_start = n;
+    end
+
+    if (trip) begin
+      ring_trips.push_back(n);
+      ring_trip = n;
+    end
+
+    if (ring_writing >= 0 && n == ring_writing_start + CKPT_WRITING) begin
+      ring_state[ring_writing] = ENTRY_COMPLETE;
+      ring_done[ring_writing]  = n;
+      ring_writing = -1;
+    end
+  endfunction
+
+  function automatic logic [7:0] ring_good();
+    logic [7:0] good = '0;
+    for (int entry = 0; entry < RING_ENTRIES; entry++)
+      good[entry] = ring_state[entry] == ENTRY_GOOD;
+    return good;
+  endfunction
+
+  task automatic ring_tag_word(int tag);
+    register_write(ADDR_BR_CONTROL, 32'h1);
+    register_write(ADDR_CK0, 32'(tag));
+    register_write(ADDR_CK0 + 12'h1, 32'h0);
+    register_write(ADDR_BR_CONTROL, 32'h0);
+  endtask
+
+  task automatic ring_samples(logic [63:0] rx, int first, int count, int tag, bit trip);
+    run_samples(rx, count);
+    for (int n = first; n < first + count; n++)
+      ring_slot(n, tag, trip);
+  endtask
+
+  task automatic ring_status(int sample);
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
+      logic [31:0] value;
+      register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+      reads_checked++;
+      if (value[23:16] !== ring_good() || value[10:8] !== 3'(ring_newest_good))
+        fail($sformatf("ring: CKPT_INTERVAL %0d at MON_WINDOW_LOG2 %0d, RX%0d BR_STATUS reads good entries %02x and newest %0d after sample %0d, expected %02x and %0d",
+                       ring_interval, ring_log2, branch, value[23:16], value[10:8], sample,
+                       ring_good(), ring_newest_good));
+    end
+  endtask
+
+  task automatic ring_test();
+    int interval;
+    int total;
+    int n;
+
+    interval = INTERVAL_FLOOR + int'(random_word() % 7);
+    total    = RING_WINDOWS << RING_LOG2;
+    note($sformatf("ring test: CKPT_INTERVAL %0d at MON_WINDOW_LOG2 %0d over %0d samples, then a bound trip on RX0",
+                   interval, RING_LOG2, total));
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_MON_WINDOW, RING_LOG2);
+    register_write(ADDR_CKPT_INTERVAL, 32'(interval));
+    ring_clear(RING_LOG2, interval);
+
+    n = 0;
+    while (n < total && !failed) begin
+      ring_tag_word(RING_TAG + n);
+      ring_samples(64'h0, n, interval, RING_TAG + n, 1'b0);
+      n += interval;
+      ring_status(n - 1);
+    end
+
+    // Bound trip while the checkpoint of sample n is written
+    register_write(ADDR_BOUND, 32'd100);
+    ring_tag_word(RING_TAG + n);
+    ring_samples(64'h0, n, RING_TRIP, RING_TAG + n, 1'b0);
+    ring_samples(RING_TRIP_RX, n + RING_TRIP, 1, RING_TAG + n, 1'b1);
+    ring_samples(64'h0, n + RING_TRIP + 1, FREEZE_SAMPLES, RING_TAG + n, 1'b0);
+    if (!failed && ring_restored < 0)
+      fail("ring: the reference took no restore");
+    if (!failed)
+      expect_register(ADDR_CK0, 32'(ring_tag[ring_restored]),
+                      $sformatf("ring: RX0 live word 0 after the trip at sample %0d, restored from entry %0d",
+                                n + RING_TRIP, ring_restored));
+    for (int entry = 0; entry < RING_ENTRIES && !failed; entry++)
+      if (ring_state[entry] != ENTRY_EMPTY)
+        expect_register(ADDR_CK0 + 12'(2 * 24 * (entry + 1)), 32'(ring_tag[entry]),
+                        $sformatf("ring: RX0 entry %0d, word 0", entry));
+  endtask
+
+  // ===========================================================================
+  // Requests held through a register reset
+  // ===========================================================================
+  // The host raises a request and keeps it up while reg_rst_n falls in a given
+  // reg_clk cycle of the transfer and for the whole reset, and drops it only
+  // after reg_ack. Something changes the state inside the reset, so that the
+  // result shows on which side of it the access was performed.
+  localparam int HELD_EVENT_NONE   = 0;
+  localparam int HELD_EVENT_CLIP   = 1;
+  localparam int HELD_EVENT_BEAT   = 2;
+  localparam int HELD_EVENT_DELAY  = 200;
+  localparam int HELD_ACK_LIMIT    = REG_ACCEPT_LAST + LIMIT_SP + 2;
+  localparam int BEAT_SHADOW       = 8;
+  localparam int BEAT_POWER        = 256;
+  localparam logic [63:0] BEAT_DATA = 64'h0000_0000_0000_0100;
+
+  longint held_beat_cycle = 0;
+
+  task automatic held_beat(int rb);
+    @(negedge clk);
+    s_fft_tdata  = BEAT_DATA;
+    s_fft_tuser  = 9'(rb);
+    s_fft_tlast  = 1'b0;
+    s_fft_tvalid = 1'b1;
+    waiting_on = "FFT beat inside a register reset";
+    do
+      @(negedge clk);
+    while (!fft_taken && !failed);
+    held_beat_cycle = cycle;
+    s_fft_tvalid = 1'b0;
+  endtask
+
+  task automatic transfer_edges(bit write, logic [11:0] address, logic [31:0] data, output int edges);
+    @(negedge reg_clk);
+    host_raise(write, address, data);
+    edges = 0;
+    waiting_on = $sformatf("reg_ack for 0x%03x", address);
+    do begin
+      @(negedge reg_clk);
+      edges++;
+    end while (!reg_ack_seen && !failed);
+    host_finish();
+  endtask
+
+  task automatic held_request(bit write, logic [11:0] address, logic [31:0] data, int edges,
+                              int length, int event_kind, int rb,
+                              output logic [31:0] value, output longint fall, output bit accepted);
+    int requests_before;
+    int waited;
+
+    @(negedge reg_clk);
+    requests_before = requests_seen;
+    host_raise(write, address, data);
+    repeat (edges)
+      @(negedge reg_clk);
+    if (reg_ack_seen)
+      fail($sformatf("held request: 0x%03x acknowledged before reg_clk cycle %0d of its transfer", address, edges));
+    fall     = cycle;
+    accepted = requests_seen != requests_before;
+    fork
+      reg_reset_pulse(length);
+      begin
+        repeat (HELD_EVENT_DELAY)
+          @(negedge clk);
+        if (event_kind == HELD_EVENT_CLIP) begin
+          longint clipped;
+          clipping_samples(0, clipped);
+        end else if (event_kind == HELD_EVENT_BEAT)
+          held_beat(rb);
+      end
+    join
+
+    waited = 0;
+    waiting_on = $sformatf("reg_ack for 0x%03x held through reg_rst_n", address);
+    while (!reg_ack_seen && !failed) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > HELD_ACK_LIMIT)
+        fail($sformatf("held request: 0x%03x held through reg_rst_n from cycle %0d of its transfer not acknowledged %0d reg_clk cycles after the reset",
+                       address, edges, HELD_ACK_LIMIT));
+    end
+    value = reg_rdata_seen;
+    host_finish();
+    settle();
+  endtask
+
+  // Report scenario: a clearing write of the RX0 residual saturated flag, and a
+  // read of it, with a saturated residual inside the reset. Only a reset that
+  // falls after the access cycle has a known outcome here.
+  task automatic held_flag_trial(bit read_kind, int edges, int length);
+    logic [31:0] value;
+    longint      fall;
+    longint      accepted_at;
+    bit          accepted;
+    bit          performed;
+    bit          expected;
+    string       kind;
+
+    kind = choose(read_kind, "read", "clearing write");
+    register_write(ADDR_BR_STATUS, 32'h40);
+    if (!read_kind) begin
+      clipping_samples(0, accepted_at);
+      settle();
+    end
+    held_request(!read_kind, ADDR_BR_STATUS, 32'h40, edges, length, HELD_EVENT_CLIP, 0,
+                 value, fall, accepted);
+    performed = accepted && fall >= request_cycle + ACCESS_OFFSET + (request_on_edge ? 1 : 0);
+    if (!read_kind) begin
+      register_read(ADDR_BR_STATUS, value);
+      reads_checked++;
+    end
+    expected = !read_kind;
+    if (performed && value[6] !== expected)
+      fail($sformatf("held request: reg_rst_n in reg_clk cycle %0d of a %s of RX0 BR_STATUS, after its access cycle, residual saturated reads %0d, expected %0d",
+                     edges, kind, value[6], expected));
+    note($sformatf("held request: RX0 BR_STATUS %s, reg_rst_n in reg_clk cycle %0d%s, flag %0d",
+                   kind, edges, choose(performed, " after the access cycle", ""), value[6]));
+  endtask
+
+  // Spectrum power field of one RB, with an FFT beat inside the reset that
+  // adds BEAT_POWER to it. s_fft_tready is low while a host spectrum access is
+  // performed, so its falls away from the beat count the performances.
+  task automatic held_spectrum_trial(bit read_kind, int edges, int length, int rb);
+    logic [11:0] address;
+    logic [31:0] preset;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint      fall;
+    longint      performed_at;
+    bit          accepted;
+    int          performed;
+    string       kind;
+    string       side;
+
+    kind    = choose(read_kind, "read", "write");
+    address = ADDR_SP0 + 12'(2 * rb);
+    preset  = 32'h1000 + (random_word() & 32'hFFF);
+    data    = preset + 32'h3000;
+    register_write(address, preset);
+    idle_register_port();
+
+    fft_falls.delete();
+    watch_fft = 1'b1;
+    held_request(!read_kind, address, data, edges, length, HELD_EVENT_BEAT, rb,
+                 value, fall, accepted);
+    watch_fft = 1'b0;
+
+    performed    = 0;
+    performed_at = 0;
+    foreach (fft_falls[i])
+      if (!(fft_falls[i] >= held_beat_cycle && fft_falls[i] <= held_beat_cycle + BEAT_SHADOW)) begin
+        performed++;
+        performed_at = fft_falls[i];
+      end
+    if (performed != 1)
+      fail($sformatf("held request: reg_rst_n in reg_clk cycle %0d of a spectrum %s, the access was performed %0d times",
+                     edges, kind, performed));
+
+    if (read_kind)
+      expected = performed_at < held_beat_cycle ? preset : preset + BEAT_POWER;
+    else begin
+      register_read(address, value);
+      expected = performed_at < held_beat_cycle ? data + BEAT_POWER : data;
+    end
+    reads_checked++;
+    side = choose(performed_at < held_beat_cycle, "before", "after");
+    if (value !== expected)
+      fail($sformatf("held request: reg_rst_n in reg_clk cycle %0d of a spectrum %s performed %s the reset, RB %0d power reads %08x, expected %08x",
+                     edges, kind, side, rb, value, expected));
+    note($sformatf("held request: spectrum %s, reg_rst_n in reg_clk cycle %0d, performed %s the reset",
+                   kind, edges, side));
+  endtask
+
+  task automatic held_reset_test();
+    int length;
+    int edges;
+    int rb;
+
+    length = REG_RESET_MIN + int'(random_word() % 16);
+    note($sformatf("held request test: reg_req held through a reg_rst_n of %0d reg_clk cycles", length));
+    flag_setup();
+    for (int read_kind = 0; read_kind < 2 && !failed; read_kind++) begin
+      transfer_edges(!read_kind[0], ADDR_BR_STATUS, 32'h0, edges);
+      for (int cut = 0; cut < edges && !failed; cut++)
+        held_flag_trial(read_kind[0], cut, length);
+    end
+
+    rb = int'(random_word() % 273);
+    for (int read_kind = 0; read_kind < 2 && !failed; read_kind++) begin
+      transfer_edges(1'b0, ADDR_SP0 + 12'(2 * rb), 32'h0, edges);
+      for (int cut = 0; cut < edges && !failed; cut++)
+        held_spectrum_trial(read_kind[0], cut, length, rb);
+    end
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -1904,8 +2789,20 @@ module pimc_tb;
     if (!failed && expect_next != expect_data.size())
       fail($sformatf("%0d of %0d expected residuals arrived", expect_next, expect_data.size()));
 
-    if (!failed && case_name == "resets")
+    if (!failed && case_name == "stalls") begin
+      bound_edge_test();
+      ckpt_edge_test();
+    end
+    if (!failed && case_name == "restore")
+      ring_test();
+    if (!failed && case_name == "resets") begin
       reset_tests();
+      held_reset_test();
+    end
+    if (!failed && case_name == "groups") begin
+      decision_edge_test();
+      interval_floor_test();
+    end
     if (!failed && case_name == "spectrum") begin
       scan_edge_test();
       result_edge_test();
