@@ -279,8 +279,10 @@ during a scan                              ``RB_RANGE_g`` as it adds each RB,
 Register write and a slot in progress      Takes effect from the next slot
 ``rst_n`` and a register access in flight  The access is performed after the
                                            reset if the request is still held
-``reg_rst_n`` and a register access in     May or may not be performed; never
-flight                                     performed twice
+``reg_rst_n`` and a register access in     Performed once and acknowledged if
+flight                                     the host still holds it (Section
+                                           5.2); a dropped request may or may
+                                           not be performed, never twice
 =========================================  ======================================
 
 5 Resets
@@ -321,6 +323,15 @@ the held request fields. Once the reset has taken effect, ``reg_rdata`` is
 0 until the first ``reg_ack`` after the reset. The ``clk`` domain, its
 settings and the streams are not affected. The front end accepts a request
 from the 8th ``reg_clk`` cycle after ``reg_rst_n`` rises at the latest.
+
+A request that the host holds through a register reset, and that the front
+end had accepted before it, is completed once. If the ``clk`` domain had
+performed the access, ``reg_ack`` rises after the reset with the read data of
+that access (at the 6th rising edge of ``reg_clk`` after ``reg_rst_n``
+rises). Otherwise the access is performed after the reset and acknowledged
+(at the 7th edge). A request raised after the reset is a new request. After
+power-up, ``reg_req`` must be low for at least one ``reg_clk`` cycle before
+the first request.
 
 5.3 Both resets
 ---------------

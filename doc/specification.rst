@@ -529,12 +529,11 @@ write's access cycle.
 The front end in the ``reg_clk`` domain captures ``reg_addr``, ``reg_we`` and
 ``reg_wdata`` when it accepts ``reg_req`` and holds them while the request
 crosses. The crossing request is a level of the front end's own, raised on
-accept and withdrawn as soon as the synchronized acknowledge is seen, so a
-request that the host still holds is never performed twice. It reaches the
-``clk`` domain through a two-flop synchronizer, and the held fields cross as
-qualified data. The ``clk`` domain performs the access, loads the held read
-data and raises its acknowledge level, which crosses back the same way. The
-acknowledge falls when the synchronized request is low.
+accept and withdrawn as soon as the synchronized acknowledge is seen. It
+reaches the ``clk`` domain through a two-flop synchronizer, and the held
+fields cross as qualified data. The ``clk`` domain performs the access, loads
+the held read data and raises its acknowledge level, which crosses back the
+same way. The acknowledge falls when the synchronized request is low.
 
 The access cycle begins at the fourth rising edge of ``clk`` after the rising
 edge of ``reg_clk`` that accepts the request: two synchronizer stages, the
@@ -550,8 +549,28 @@ only for a new access, so a reset of one domain never changes data that the
 other is still sampling. The acknowledge level in the ``clk`` domain has no
 reset either: it follows ``ack' = req_sync and (ack or done)``, so it clears
 itself whenever the request is low, and a reset of the ``clk`` domain alone
-neither repeats nor loses an acknowledge. The front end accepts a new request
-only when the synchronized acknowledge is low.
+neither repeats nor loses an acknowledge.
+
+A request that the host still holds is never performed twice, even when a
+register reset falls during its transfer. The front end keeps a pending flag
+without reset, which is set when it accepts a request and clears in every
+``reg_clk`` cycle with ``reg_req`` low. A request is accepted only when the
+flag is low, the register reset has ended and the synchronized acknowledge
+is low. A sequence bit crosses with the held fields. At each accept it is
+the inverse of the sequence bit of the last performed access, which the
+``clk`` domain keeps (cleared with a valid bit by a core reset) and sends
+back through a third two-flop synchronizer. After a register reset the front
+end raises the crossing request again for a request that is still pending,
+without loading the held fields. The ``clk`` domain performs a request whose
+sequence bit differs from that of its last performed access, and
+acknowledges one whose bit equals it without performing it again, so the
+held read data is that of the same access. ``reg_ack`` rises only while the
+request is held and pending. A request held through a register reset is
+acknowledged at the 6th rising edge of ``reg_clk`` after ``reg_rst_n`` rises
+when it had been performed, and at the 7th when it is performed after the
+reset (exact in simulation). After power-up the host holds ``reg_req`` low
+for at least one ``reg_clk`` cycle before its first request, which clears the
+pending flag.
 
 10 Memories
 ===========
