@@ -117,6 +117,7 @@ module pimc_monitor
   // Per-slot records, indexed by sample parity
   // ---------------------------------------------------------------------------
   logic [1:0]  host_freeze_slot;
+  logic [15:0] bound_slot [2];
   logic [1:0]  window_end_slot;
   logic [1:0]  window_id_slot;
   logic [1:0]  coef_trip_slot;
@@ -139,6 +140,8 @@ module pimc_monitor
   always_ff @(posedge slot_clock) begin
     if (rst) begin
       host_freeze_slot <= '0;
+      bound_slot[0]    <= 16'hFFFF;
+      bound_slot[1]    <= 16'hFFFF;
       window_end_slot  <= '0;
       window_id_slot   <= '0;
       window_id        <= 1'b0;
@@ -150,6 +153,7 @@ module pimc_monitor
       decision_hold    <= 1'b0;
     end else begin
       host_freeze_slot[slot_index[0]] <= cfg_host_freeze;
+      bound_slot[slot_index[0]]       <= cfg_bound;
       window_end_slot[slot_index[0]]  <= window_end_now;
       window_id_slot[slot_index[0]]   <= window_id ^ window_end_now;
       window_id                       <= window_id ^ window_end_now;
@@ -247,7 +251,8 @@ module pimc_monitor
     return total[16];
   endfunction
 
-  assign bound_hit = bound_exceeded(res_e[15:0], cfg_bound) | bound_exceeded(res_e[31:16], cfg_bound);
+  assign bound_hit = bound_exceeded(res_e[15:0], bound_slot[res_index[0]]) |
+                     bound_exceeded(res_e[31:16], bound_slot[res_index[0]]);
 
   assign trip_hit      = bound_hit | ratio_pending | coef_trip_slot[res_index[0]];
   assign frozen_before = host_freeze_slot[res_index[0]] | (freeze_left != 3'd0);
