@@ -89,15 +89,16 @@ module pimc
   logic [15:0]                        cfg_ckpt_interval;
   logic [NUM_GROUPS-1:0]              cfg_group_enable;
   logic [NUM_GROUPS-1:0]              cfg_group_force;
-  logic [17:0]                        cfg_priority;
   logic [NUM_GROUPS-1:0][8:0]         cfg_rb_lo;
   logic [NUM_GROUPS-1:0][8:0]         cfg_rb_hi;
   logic [NUM_GROUPS-1:0][31:0]        cfg_threshold;
-  logic [NUM_GROUPS-1:0][19:0]        cfg_release;
   logic [1:0]                         cfg_host_freeze;
   logic [1:0][15:0]                   cfg_bound;
   logic [1:0][7:0]                    cfg_ratio;
   logic [1:0][19:0]                   cfg_coef_limit;
+  logic [NUM_GROUPS-1:0]              group_enable_slot;
+  logic [17:0]                        priority_slot;
+  logic [NUM_GROUPS-1:0][19:0]        release_slot;
 
   logic [1:0][23:0]                   monitor_status;
   logic [1:0][15:0]                   trip_count;
@@ -168,6 +169,7 @@ module pimc
     .host_done           (host_done),
     .host_read_data      (host_read_data),
     .clear_done          (clear_done),
+    .slot_start          (slot_start),
     .sample_count        (sample_count),
     .cfg_delay           (cfg_delay),
     .cfg_mu              (cfg_mu),
@@ -176,11 +178,12 @@ module pimc
     .cfg_ckpt_interval   (cfg_ckpt_interval),
     .cfg_group_enable    (cfg_group_enable),
     .cfg_group_force     (cfg_group_force),
-    .cfg_priority        (cfg_priority),
     .cfg_rb_lo           (cfg_rb_lo),
     .cfg_rb_hi           (cfg_rb_hi),
     .cfg_threshold       (cfg_threshold),
-    .cfg_release         (cfg_release),
+    .group_enable_slot   (group_enable_slot),
+    .priority_slot       (priority_slot),
+    .release_slot        (release_slot),
     .cfg_host_freeze     (cfg_host_freeze),
     .cfg_bound           (cfg_bound),
     .cfg_ratio           (cfg_ratio),
@@ -465,9 +468,9 @@ module pimc
       .slot_start         (slot_start),
       .slot_phase         (slot_phase),
       .slot_index         (slot_index),
-      .cfg_group_enable   (cfg_group_enable),
-      .cfg_priority       (cfg_priority),
-      .cfg_release        (cfg_release),
+      .cfg_group_enable   (group_enable_slot),
+      .cfg_priority       (priority_slot),
+      .cfg_release        (release_slot),
       .scan_done          (scan_done),
       .scan_over          (scan_over),
       .lane_coef          (lane_coef),

@@ -19,6 +19,7 @@ module pimc_regs
 
   // datapath status
   input  logic                                clear_done,
+  input  logic                                slot_start,
   input  logic [31:0]                         sample_count,
 
   // shared settings
@@ -29,11 +30,14 @@ module pimc_regs
   output logic [15:0]                         cfg_ckpt_interval,
   output logic [NUM_GROUPS-1:0]               cfg_group_enable,
   output logic [NUM_GROUPS-1:0]               cfg_group_force,
-  output logic [17:0]                         cfg_priority,
   output logic [NUM_GROUPS-1:0][8:0]          cfg_rb_lo,
   output logic [NUM_GROUPS-1:0][8:0]          cfg_rb_hi,
   output logic [NUM_GROUPS-1:0][31:0]         cfg_threshold,
-  output logic [NUM_GROUPS-1:0][19:0]         cfg_release,
+
+  // decision settings, as at the start of the slot
+  output logic [NUM_GROUPS-1:0]               group_enable_slot,
+  output logic [17:0]                         priority_slot,
+  output logic [NUM_GROUPS-1:0][19:0]         release_slot,
 
   // branch settings
   output logic [1:0]                          cfg_host_freeze,
@@ -117,8 +121,10 @@ module pimc_regs
   // Settings load only on a host write to their own address, so each bank
   // sits behind a clock gate whose enable is the write decode. A group
   // register has a gate of its own and needs no hold path.
-  logic shared_write;
-  logic branch_write;
+  logic                        shared_write;
+  logic                        branch_write;
+  logic [17:0]                 cfg_priority;
+  logic [NUM_GROUPS-1:0][19:0] cfg_release;
 
   assign shared_write = access & access_write & shared_space;
   assign branch_write = access & access_write & branch_space;
@@ -291,6 +297,35 @@ module pimc_regs
       return value;
     end
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Decision settings
+  // ---------------------------------------------------------------------------
+  // A decision reads its settings in phases 3 to 8 of its slot, so they are
+  // taken at every slot start while a scan result waits in either branch.
+  logic decision_enable;
+  logic decision_clk;
+
+  assign decision_enable = rst | (slot_start & (|result_waiting));
+
+  pimc_clock_gate u_decision_gate (
+    .clk     (clk),
+    .enable  (decision_enable),
+    .scan_en (scan_en),
+    .gclk    (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    if (rst) begin
+      group_enable_slot <= 6'h3F;
+      priority_slot     <= 18'h2C688;
+      release_slot      <= '0;
+    end else begin
+      group_enable_slot <= cfg_group_enable;
+      priority_slot     <= cfg_priority;
+      release_slot      <= cfg_release;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
