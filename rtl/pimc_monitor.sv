@@ -21,6 +21,7 @@ module pimc_monitor
   input  logic [19:0]                         cfg_coef_limit,
   input  logic [4:0]                          cfg_mon_window_log2,
   input  logic [15:0]                         cfg_ckpt_interval,
+  output logic                                interval_pending,
 
   // residual and tags
   input  logic                                res_valid,
@@ -632,6 +633,11 @@ module pimc_monitor
       end
     end
   end
+
+  // The stream is held until the count for the next slot is in place. The
+  // ready is a register, so the hold ends two steps before divide_last, and
+  // the next slot starts in the cycle after it at the earliest.
+  assign interval_pending = (cfg_ckpt_interval != interval_used) | (divide_busy & (divide_step < 4'd14));
 
   // Divider registers, idle between interval changes. Outside a division
   // the gate is shut, so the steps below run only while divide_busy is set.
