@@ -707,7 +707,10 @@ module pimc_monitor
   logic       window_clean;
   logic [7:0] good_after;
   logic [2:0] newest_after;
-  logic [2:0] next_entry_step;
+  logic [7:0] keep;
+  logic       current_waits;
+  logic       previous_waits;
+  logic       starting_waits;
   logic [2:0] next_entry;
   logic       ckpt_start;
   logic       ckpt_finish;
@@ -726,8 +729,31 @@ module pimc_monitor
     end
   end
 
-  assign next_entry_step = last_written + 3'd1;
-  assign next_entry      = (next_entry_step == newest_after) ? next_entry_step + 3'd1 : next_entry_step;
+  // The next checkpoint skips the newest good entry and, for each window
+  // still to be rated, the newest entry complete at its start. A window
+  // that starts in this slot takes last_complete. assigned_previous is
+  // empty at every window end, because a window is at least 16 slots long.
+  assign current_waits  = assigned_current[newest_current];
+  assign previous_waits = assigned_previous[newest_previous] & ~rate_now;
+  assign starting_waits = window_end_now & complete[last_complete] & ~assigned_current[last_complete];
+
+  always_comb begin
+    keep                  = '0;
+    keep[newest_after]    = 1'b1;
+    keep[newest_current]  = keep[newest_current] | current_waits;
+    keep[newest_previous] = keep[newest_previous] | previous_waits;
+    keep[last_complete]   = keep[last_complete] | starting_waits;
+  end
+
+  // Three kept entries at most, so one of the next four is free.
+  always_comb begin
+    next_entry = last_written + 3'd4;
+    for (int step = 3; step >= 1; step--) begin
+      if (!keep[last_written + 3'(step)]) begin
+        next_entry = last_written + 3'(step);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
