@@ -11,6 +11,7 @@ CK_WORDS       = 216
 CK_CLEARED     = 48
 CKPT_ENTRIES   = 8
 FREEZE_SLOTS   = 8
+INTERVAL_MIN   = 14
 
 ID_VALUE       = 0x50494D43
 MASK32         = 0xFFFFFFFF
@@ -256,6 +257,7 @@ class Branch:
         self.entry_complete = [None] * CKPT_ENTRIES
         self.newest_good = 0
         self.last_written = 0
+        self.last_complete = 0
 
         # monitor
         self.last_trip = None
@@ -263,6 +265,7 @@ class Branch:
         self.trip_count = 0
         self.last_trip_kind = 0
         self.window_start = 0
+        self.window_wait = None
         self.sum_res = 0
         self.sum_rx = 0
         self.windows = []
@@ -350,8 +353,10 @@ class Branch:
         if n and n % size == 0:
             if own.ratio and 16 * self.sum_res > own.ratio * self.sum_rx:
                 kinds.append(TRIP_RATIO)
-            self.windows.append((self.window_start, n))
+            wait = self.starting_wait()
+            self.windows.append((self.window_start, n, self.window_wait))
             self.window_start = n
+            self.window_wait = wait
             self.sum_res = 0
             self.sum_rx = 0
         if own.coef_limit:
@@ -394,6 +399,7 @@ class Branch:
             entry = self.checkpoint.entry
             self.entry_state[entry] = "complete"
             self.entry_complete[entry] = n
+            self.last_complete = entry
             self.event("ckpt_complete", n=n, entry=entry)
             self.checkpoint = None
 
@@ -411,9 +417,9 @@ class Branch:
     # -----------------------------------------------------------------------
     def rate_windows(self, n):
         remaining = []
-        for start, end in self.windows:
+        for start, end, wait in self.windows:
             if end + 2 != n:
-                remaining.append((start, end))
+                remaining.append((start, end, wait))
                 continue
             clean = not any(start <= t <= end for t in self.trip_list)
             newly = []
@@ -432,7 +438,7 @@ class Branch:
                 self.event("good", n=n, entries=newly, window=(start, end))
         self.windows = remaining
         if self.trip_list:
-            oldest = min(start for start, _ in self.windows) if self.windows else self.window_start
+            oldest = min(start for start, _, _ in self.windows) if self.windows else self.window_start
             self.trip_list = [t for t in self.trip_list if t >= oldest]
 
     # -----------------------------------------------------------------------
@@ -547,9 +553,30 @@ class Branch:
     # -----------------------------------------------------------------------
     # Checkpoint engine
     # -----------------------------------------------------------------------
+    def starting_wait(self):
+        """Entry that a window starting now will rate and keeps, or None.
+
+        It is the newest complete checkpoint, provided that it completed after
+        the start of the window now ending, which would rate it otherwise."""
+        entry = self.last_complete
+        if self.entry_state[entry] == "complete" and self.entry_complete[entry] + 1 > self.window_start:
+            return entry
+        return None
+
     def start_checkpoint(self, n):
+        # The newest good entry and the newest entry of every window still to
+        # be rated are kept, so a ring that turns faster than the rating still
+        # yields good checkpoints. A window that starts at n counts already.
+        keep = {self.newest_good}
+        keep.update(wait for _, _, wait in self.windows if wait is not None)
+        if self.window_wait is not None:
+            keep.add(self.window_wait)
+        if n % (1 << self.model.settings.mon_window_log2) == 0:
+            wait = self.starting_wait()
+            if wait is not None:
+                keep.add(wait)
         entry = (self.last_written + 1) % CKPT_ENTRIES
-        if entry == self.newest_good:
+        while entry in keep:
             entry = (entry + 1) % CKPT_ENTRIES
         self.entry_state[entry] = "writing"
         self.entry_start[entry] = n
@@ -745,7 +772,8 @@ class PimcModel:
         elif addr == REG_MON_WINDOW_LOG2:
             cfg.mon_window_log2 = min(max(data & 0x1F, 4), 20)
         elif addr == REG_CKPT_INTERVAL:
-            cfg.ckpt_interval = data & 0xFFFF
+            interval = data & 0xFFFF
+            cfg.ckpt_interval = INTERVAL_MIN if 0 < interval < INTERVAL_MIN else interval
         elif addr == REG_GROUP_ENABLE:
             cfg.group_enable = data & 0x3F
         elif addr == REG_GROUP_FORCE:

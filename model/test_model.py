@@ -221,6 +221,24 @@ class Checkpoints(unittest.TestCase):
                 self.assertEqual(status >> 16 & 0xFF, 0x02)
 
 
+    def test_ring_keeps_entries_waiting_for_rating(self):
+        # The ring comes back to an entry after 7 intervals, sooner than the
+        # rating of a checkpoint at these settings.
+        for log2, interval, samples in ((10, 128, 4096), (7, 14, 1024)):
+            with self.subTest(log2=log2, interval=interval):
+                rng = random.Random(9)
+                model = PimcModel(6)
+                model.write(REG_MON_WINDOW_LOG2, log2)
+                model.write(REG_CKPT_INTERVAL, interval)
+                newest = set()
+                for _ in range(samples):
+                    model.sample(0, transmit(rng))
+                    status = model.read(BRANCH_BASE[0] + BR_STATUS)
+                    self.assertTrue(status >> (16 + (status >> 8 & 7)) & 1)
+                    newest.add(status >> 8 & 7)
+                self.assertGreater(len(newest), 2)
+
+
 class RestoreTiming(unittest.TestCase):
     def test_restore_lands_at_t_plus_8(self):
         for k in SIZES:
@@ -271,6 +289,10 @@ class Registers(unittest.TestCase):
                 for value, expected in ((0, 1), (0x100, 1), (0x1FF, 0xFF)):
                     model.write(REG_WINDOW_SYMBOLS, value)
                     self.assertEqual(model.read(REG_WINDOW_SYMBOLS), expected, hex(value))
+                for value, expected in ((0, 0), (1, 14), (13, 14), (14, 14), (0xFFFF, 0xFFFF),
+                                        (0x10000, 0), (0x1000D, 14)):
+                    model.write(REG_CKPT_INTERVAL, value)
+                    self.assertEqual(model.read(REG_CKPT_INTERVAL), expected, hex(value))
                 self.assertEqual(model.read(0x001), k)
                 self.assertEqual(model.read(BRANCH_BASE[1] + BR_LANE + k), 0)
 
