@@ -117,19 +117,19 @@ module pimc_monitor
   // ---------------------------------------------------------------------------
   // Per-slot records, indexed by sample parity
   // ---------------------------------------------------------------------------
-  logic [1:0]  host_freeze_slot;
-  logic [15:0] bound_slot [2];
-  logic [1:0]  window_end_slot;
-  logic [1:0]  window_id_slot;
-  logic [1:0]  coef_trip_slot;
-  logic        window_id;
-  logic [1:0]  end_history;
-  logic [31:0] upcoming_index;
-  logic        limit_on;
-  logic [19:0] limit_less;
-  logic        first_slot;
-  logic        frozen_known;
-  logic        slot_clock;
+  logic [1:0]       host_freeze_slot;
+  logic [1:0][15:0] bound_slot;
+  logic [1:0]       window_end_slot;
+  logic [1:0]       window_id_slot;
+  logic [1:0]       coef_trip_slot;
+  logic             window_id;
+  logic [1:0]       end_history;
+  logic [31:0]      upcoming_index;
+  logic             limit_on;
+  logic [19:0]      limit_less;
+  logic             first_slot;
+  logic             frozen_known;
+  logic             slot_clock;
 
   pimc_clock_gate u_slot_gate (
     .clk     (clk),
@@ -141,8 +141,7 @@ module pimc_monitor
   always_ff @(posedge slot_clock) begin
     if (rst) begin
       host_freeze_slot <= '0;
-      bound_slot[0]    <= 16'hFFFF;
-      bound_slot[1]    <= 16'hFFFF;
+      bound_slot       <= {2{16'hFFFF}};
       window_end_slot  <= '0;
       window_id_slot   <= '0;
       window_id        <= 1'b0;
