@@ -21,6 +21,7 @@ module pimc_monitor
   input  logic [19:0]                         cfg_coef_limit,
   input  logic [4:0]                          cfg_mon_window_log2,
   input  logic [15:0]                         cfg_ckpt_interval,
+  output logic                                interval_pending,
 
   // residual and tags
   input  logic                                res_valid,
@@ -116,18 +117,19 @@ module pimc_monitor
   // ---------------------------------------------------------------------------
   // Per-slot records, indexed by sample parity
   // ---------------------------------------------------------------------------
-  logic [1:0]  host_freeze_slot;
-  logic [1:0]  window_end_slot;
-  logic [1:0]  window_id_slot;
-  logic [1:0]  coef_trip_slot;
-  logic        window_id;
-  logic [1:0]  end_history;
-  logic [31:0] upcoming_index;
-  logic        limit_on;
-  logic [19:0] limit_less;
-  logic        first_slot;
-  logic        frozen_known;
-  logic        slot_clock;
+  logic [1:0]       host_freeze_slot;
+  logic [1:0][15:0] bound_slot;
+  logic [1:0]       window_end_slot;
+  logic [1:0]       window_id_slot;
+  logic [1:0]       coef_trip_slot;
+  logic             window_id;
+  logic [1:0]       end_history;
+  logic [31:0]      upcoming_index;
+  logic             limit_on;
+  logic [19:0]      limit_less;
+  logic             first_slot;
+  logic             frozen_known;
+  logic             slot_clock;
 
   pimc_clock_gate u_slot_gate (
     .clk     (clk),
@@ -139,6 +141,7 @@ module pimc_monitor
   always_ff @(posedge slot_clock) begin
     if (rst) begin
       host_freeze_slot <= '0;
+      bound_slot       <= {2{16'hFFFF}};
       window_end_slot  <= '0;
       window_id_slot   <= '0;
       window_id        <= 1'b0;
@@ -150,6 +153,7 @@ module pimc_monitor
       decision_hold    <= 1'b0;
     end else begin
       host_freeze_slot[slot_index[0]] <= cfg_host_freeze;
+      bound_slot[slot_index[0]]       <= cfg_bound;
       window_end_slot[slot_index[0]]  <= window_end_now;
       window_id_slot[slot_index[0]]   <= window_id ^ window_end_now;
       window_id                       <= window_id ^ window_end_now;
@@ -247,7 +251,8 @@ module pimc_monitor
     return total[16];
   endfunction
 
-  assign bound_hit = bound_exceeded(res_e[15:0], cfg_bound) | bound_exceeded(res_e[31:16], cfg_bound);
+  assign bound_hit = bound_exceeded(res_e[15:0], bound_slot[res_index[0]]) |
+                     bound_exceeded(res_e[31:16], bound_slot[res_index[0]]);
 
   assign trip_hit      = bound_hit | ratio_pending | coef_trip_slot[res_index[0]];
   assign frozen_before = host_freeze_slot[res_index[0]] | (freeze_left != 3'd0);
@@ -628,6 +633,11 @@ module pimc_monitor
     end
   end
 
+  // The stream is held until the count for the next slot is in place. The
+  // ready is a register, so the hold ends two steps before divide_last, and
+  // the next slot starts in the cycle after it at the earliest.
+  assign interval_pending = (cfg_ckpt_interval != interval_used) | (divide_busy & (divide_step < 4'd14));
+
   // Divider registers, idle between interval changes. Outside a division
   // the gate is shut, so the steps below run only while divide_busy is set.
   logic divide_clock;
@@ -696,7 +706,10 @@ module pimc_monitor
   logic       window_clean;
   logic [7:0] good_after;
   logic [2:0] newest_after;
-  logic [2:0] next_entry_step;
+  logic [7:0] keep;
+  logic       current_waits;
+  logic       previous_waits;
+  logic       starting_waits;
   logic [2:0] next_entry;
   logic       ckpt_start;
   logic       ckpt_finish;
@@ -715,8 +728,31 @@ module pimc_monitor
     end
   end
 
-  assign next_entry_step = last_written + 3'd1;
-  assign next_entry      = (next_entry_step == newest_after) ? next_entry_step + 3'd1 : next_entry_step;
+  // The next checkpoint skips the newest good entry and, for each window
+  // still to be rated, the newest entry complete at its start. A window
+  // that starts in this slot takes last_complete. assigned_previous is
+  // empty at every window end, because a window is at least 16 slots long.
+  assign current_waits  = assigned_current[newest_current];
+  assign previous_waits = assigned_previous[newest_previous] & ~rate_now;
+  assign starting_waits = window_end_now & complete[last_complete] & ~assigned_current[last_complete];
+
+  always_comb begin
+    keep                  = '0;
+    keep[newest_after]    = 1'b1;
+    keep[newest_current]  = keep[newest_current] | current_waits;
+    keep[newest_previous] = keep[newest_previous] | previous_waits;
+    keep[last_complete]   = keep[last_complete] | starting_waits;
+  end
+
+  // Three kept entries at most, so one of the next four is free.
+  always_comb begin
+    next_entry = last_written + 3'd4;
+    for (int step = 3; step >= 1; step--) begin
+      if (!keep[last_written + 3'(step)]) begin
+        next_entry = last_written + 3'(step);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
