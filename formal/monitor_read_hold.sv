@@ -65,6 +65,7 @@ module pimc_monitor_read_proof
   input  logic [K-1:0][4:0]          lane_cand,
   input  logic [K-1:0]               lane_active,
   input  logic                       swap_busy,
+  input  logic                       result_waiting,
   input  logic                       swap_command_valid,
   input  logic                       swap_command_write,
   input  logic [4:0]                 swap_command_word,

@@ -11,7 +11,6 @@ CK_WORDS       = 216
 CK_CLEARED     = 48
 CKPT_ENTRIES   = 8
 FREEZE_SLOTS   = 8
-INTERVAL_MIN   = 14
 
 ID_VALUE       = 0x50494D43
 MASK32         = 0xFFFFFFFF
@@ -258,6 +257,7 @@ class Branch:
         self.newest_good = 0
         self.last_written = 0
         self.last_complete = 0
+        self.last_end = None
 
         # monitor
         self.last_trip = None
@@ -314,12 +314,15 @@ class Branch:
         self.restore_actions(n)
         self.swap_actions(n)
 
-        # checkpoint start, ahead of a waiting decision
+        # checkpoint start, ahead of a waiting decision unless the last
+        # checkpoint ended in the slot before
         interval = cfg.ckpt_interval
         if interval and n and n % interval == 0:
-            if known_freeze or self.checkpoint is not None or self.swap is not None:
+            behind = self.result is not None and self.last_end == n - 1
+            if known_freeze or self.checkpoint is not None or self.swap is not None or behind:
                 self.event("ckpt_skip", n=n, frozen=known_freeze,
-                           writing=self.checkpoint is not None, swap=self.swap is not None)
+                           writing=self.checkpoint is not None, swap=self.swap is not None,
+                           result=behind)
             else:
                 self.start_checkpoint(n)
 
@@ -400,6 +403,7 @@ class Branch:
             self.entry_state[entry] = "complete"
             self.entry_complete[entry] = n
             self.last_complete = entry
+            self.last_end = n
             self.event("ckpt_complete", n=n, entry=entry)
             self.checkpoint = None
 
@@ -772,8 +776,7 @@ class PimcModel:
         elif addr == REG_MON_WINDOW_LOG2:
             cfg.mon_window_log2 = min(max(data & 0x1F, 4), 20)
         elif addr == REG_CKPT_INTERVAL:
-            interval = data & 0xFFFF
-            cfg.ckpt_interval = INTERVAL_MIN if 0 < interval < INTERVAL_MIN else interval
+            cfg.ckpt_interval = data & 0xFFFF
         elif addr == REG_GROUP_ENABLE:
             cfg.group_enable = data & 0x3F
         elif addr == REG_GROUP_FORCE:

@@ -239,6 +239,25 @@ class Checkpoints(unittest.TestCase):
                 self.assertGreater(len(newest), 2)
 
 
+    def test_result_taken_behind_back_to_back_checkpoints(self):
+        # At an interval of 1 or 13 a checkpoint is due in the slot after
+        # each one ends, and gives way there to the waiting result.
+        for interval, taken in ((1, 14), (13, 26), (2, 15), (12, 25)):
+            with self.subTest(interval=interval):
+                rng = random.Random(3)
+                model = PimcModel(6)
+                model.write(REG_CKPT_INTERVAL, interval)
+                model.write(REG_GROUP_FORCE, 0x20)
+                for _ in range(interval):
+                    model.sample(0, transmit(rng))
+                end_window(model)
+                for _ in range(40):
+                    model.sample(0, transmit(rng))
+                decisions = [info["n"] for branch, name, info in model.events
+                             if name == "decision" and branch == 0]
+                self.assertEqual(decisions[:1], [taken])
+
+
 class RestoreTiming(unittest.TestCase):
     def test_restore_lands_at_t_plus_8(self):
         for k in SIZES:
@@ -289,8 +308,8 @@ class Registers(unittest.TestCase):
                 for value, expected in ((0, 1), (0x100, 1), (0x1FF, 0xFF)):
                     model.write(REG_WINDOW_SYMBOLS, value)
                     self.assertEqual(model.read(REG_WINDOW_SYMBOLS), expected, hex(value))
-                for value, expected in ((0, 0), (1, 14), (13, 14), (14, 14), (0xFFFF, 0xFFFF),
-                                        (0x10000, 0), (0x1000D, 14)):
+                for value, expected in ((0, 0), (1, 1), (13, 13), (0xFFFF, 0xFFFF),
+                                        (0x10000, 0), (0x1000D, 13)):
                     model.write(REG_CKPT_INTERVAL, value)
                     self.assertEqual(model.read(REG_CKPT_INTERVAL), expected, hex(value))
                 self.assertEqual(model.read(0x001), k)

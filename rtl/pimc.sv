@@ -535,6 +535,7 @@ module pimc
       .lane_host_data      (lane_host_data),
       .drop_outgoing       (drop_outgoing),
       .swap_busy           (swap_busy[b]),
+      .result_waiting      (result_waiting[b]),
       .swap_command_valid  (swap_command_valid),
       .swap_command_write  (swap_command_write),
       .swap_command_word   (swap_command_word),

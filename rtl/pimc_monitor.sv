@@ -49,6 +49,7 @@ module pimc_monitor
 
   // selector
   input  logic                                swap_busy,
+  input  logic                                result_waiting,
   input  logic                                swap_command_valid,
   input  logic                                swap_command_write,
   input  logic [4:0]                          swap_command_word,
@@ -804,8 +805,13 @@ module pimc_monitor
   // Checkpoint engine
   // ---------------------------------------------------------------------------
   logic [7:0] ckpt_base;
+  logic       ckpt_ended;
 
-  assign ckpt_start  = slot_start & ckpt_due & ~ckpt_active & ~swap_busy & ~frozen_known;
+  // A checkpoint due in the slot after the last one ended gives way to a
+  // waiting scan result. At an interval of 1 or 13 a checkpoint would
+  // otherwise start in every slot that could take the result.
+  assign ckpt_start  = slot_start & ckpt_due & ~ckpt_active & ~swap_busy & ~frozen_known &
+                       ~(ckpt_ended & result_waiting);
   assign ckpt_finish = ckpt_active & (ckpt_offset == 4'd12) & phase_7;
 
   function automatic logic [7:0] entry_base(input logic [2:0] entry);
@@ -815,10 +821,16 @@ module pimc_monitor
   always_ff @(posedge clk) begin
     if (rst) begin
       ckpt_active <= 1'b0;
+      ckpt_ended  <= 1'b0;
       ckpt_offset <= '0;
       ckpt_entry  <= '0;
       ckpt_base   <= '0;
     end else begin
+      if (ckpt_finish) begin
+        ckpt_ended <= 1'b1;
+      end else if (slot_start) begin
+        ckpt_ended <= 1'b0;
+      end
       if (restore_begin || ckpt_finish) begin
         ckpt_active <= 1'b0;
       end else if (ckpt_start) begin

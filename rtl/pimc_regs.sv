@@ -161,7 +161,7 @@ module pimc_regs
         6'h05: cfg_mu              <= access_data[4:0];
         6'h06: cfg_window_symbols  <= (access_data[7:0] == 8'd0) ? 8'd1 : access_data[7:0];
         6'h07: cfg_mon_window_log2 <= clamp_window(access_data[4:0]);
-        6'h08: cfg_ckpt_interval   <= clamp_interval(access_data[15:0]);
+        6'h08: cfg_ckpt_interval   <= access_data[15:0];
         6'h09: cfg_group_enable    <= access_data[5:0];
         6'h0A: cfg_group_force     <= access_data[5:0];
         6'h0B: cfg_priority        <= access_data[17:0];
@@ -296,16 +296,6 @@ module pimc_regs
       return 5'd4;
     end else if (value > 5'd20) begin
       return 5'd20;
-    end else begin
-      return value;
-    end
-  endfunction
-
-  // An interval below 14 would leave no slot between checkpoints for a
-  // decision, so 1 to 13 give 14.
-  function automatic logic [15:0] clamp_interval(input logic [15:0] value);
-    if (value != 16'd0 && value < 16'd14) begin
-      return 16'd14;
     end else begin
       return value;
     end
