@@ -143,8 +143,11 @@ the test plan.
      - With a window of 7,000 samples and an interval of 1,000, the write at
        14,500 replaces the only good checkpoint.
      - serious
-     - The checkpoint writer skips the entry of the newest good checkpoint.
-     - ``restore``, model test of the ring
+     - The checkpoint writer skips the entry of the newest good checkpoint
+       and, for each window still to be rated, the newest checkpoint that it
+       rates, so a checkpoint becomes good however fast the ring turns.
+     - ``restore`` (ring test at ``MON_WINDOW_LOG2`` 7), model tests of the
+       ring
    * - P3
      - A core reset clears a transmit beat held one slot early, so receive
        ``n + 1`` is paired with transmit ``n + 2`` after it, by chance.
@@ -171,8 +174,10 @@ the test plan.
      - serious
      - Held request fields and held read data have no reset and are loaded
        only for a new access. ``reg_rst_n`` is held longer than the longest
-       access.
-     - ``resets`` (a reset in each cycle of a register transfer)
+       access. A request held through a register reset is raised again with
+       its sequence bit and performed once.
+     - ``resets`` (a reset in each cycle of a register transfer, with the
+       request held through it)
 
 3 Release 1.3 plan
 ==================

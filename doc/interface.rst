@@ -69,7 +69,8 @@ combinationally on a TVALID.
 cycle at a time, only after both TVALIDs were high in the previous cycle, so
 a receive beat and a transmit beat are always accepted together as one
 sample. In a sustained stream with ``m_res_tready`` held high, one sample is
-accepted every 9 cycles. The transmit beat of sample ``n`` enters the delay
+accepted every 9 cycles. A ``CKPT_INTERVAL`` write holds the stream for up to
+17 cycles (Section 4). The transmit beat of sample ``n`` enters the delay
 line, and the receive beat of sample ``n`` is cancelled with the bases of
 transmit samples ``n - D`` to ``n - D - 3``.
 
@@ -207,8 +208,8 @@ core reset, but not by a register reset. A read whose access cycle is
 ``A(n) + 15`` or later shows the residual of sample ``n``, and a residual
 formed saturated in the access cycle of a clearing write keeps the flag set
 (specification, Section 8.5). Releases 1.0 to 1.2 read 0 in bit 6.
-Release 2.0 keeps every port, register, field and cycle of release 1.3,
-and release 2.1 those of release 2.0.
+Release 2.2 keeps every port, register and field of release 2.1. The
+release notes list where its behaviour differs.
 A setting's field bits are taken first and then clamped,
 so ``DELAY`` written as 0x400 gives 1.
 
@@ -264,7 +265,9 @@ written by the checkpoint engine           either value
 Host live-bank write to a candidate whose  The write-back, which comes later,
 write-back is pending                      wins; wait for swap engine idle
 Decision and checkpoint                    A decision waits for the checkpoint,
-                                           and a checkpoint is skipped while the
+                                           but not for one due in the slot after
+                                           a checkpoint ended, which is skipped;
+                                           a checkpoint is skipped while the
                                            swap engine is busy
 Trip and a pending switch or write-back    Cancelled from slot ``T + 2``
 Host live-bank write and a restore         The restore's copy of a word and the
@@ -276,7 +279,13 @@ Write of ``RB_RANGE_g``, ``THRESHOLD_g``,  Each branch's scan takes
 during a scan                              ``RB_RANGE_g`` as it adds each RB,
                                            and ``GROUP_ENABLE`` and
                                            ``GROUP_FORCE`` in its last cycle
-Register write and a slot in progress      Takes effect from the next slot
+Register write and a slot in progress      Used from the first slot that
+                                           starts after its access cycle
+``CKPT_INTERVAL`` write and the sample     ``s_rx_tready`` and ``s_tx_tready``
+stream                                     low from the access cycle ``C`` to
+                                           ``C + 16`` for a new value, to
+                                           ``C + 1`` for the same value
+                                           (specification, Section 8.4)
 ``rst_n`` and a register access in flight  The access is performed after the
                                            reset if the request is still held
 ``reg_rst_n`` and a register access in     Performed once and acknowledged if

@@ -92,7 +92,8 @@ the following held in the cycle before:
 * ``s_rx_tvalid`` and ``s_tx_tvalid`` were both high,
 * the slot engine will be idle or in phase 8 in the cycle of the accept,
 * the output has credit for one more residual beat (Section 3.3),
-* the clock domain is out of reset and the memories are cleared.
+* the clock domain is out of reset and the memories are cleared,
+* no ``CKPT_INTERVAL`` write is being performed or applied (Section 8.4).
 
 Because AXI4-Stream keeps TVALID and TDATA stable until the transfer, the
 accept happens in that cycle. No TREADY depends combinationally on any
@@ -117,8 +118,9 @@ Every event of this specification is placed either in a slot (it happens at a
 fixed phase of that slot) or relative to the accept cycle ``A(n)`` of sample
 ``n``. Events placed in a slot depend only on sample indices, so input stalls
 never change a result. Every setting that sample ``n`` uses is its value at
-the start of slot ``n`` (slot ``N`` for a decision), and the scan uses the
-values at the time of the scan.
+the start of slot ``n`` (slot ``N`` for a decision), so a write whose access
+cycle (Section 9) is ``A(n)`` or earlier is used by sample ``n`` and a later
+one is not. The scan uses the values at the time of the scan.
 
 3.3 Latency and output
 ----------------------
@@ -471,21 +473,41 @@ value, so sample ``T + 8`` uses the restored coefficients.
 
 A checkpoint of all 24 candidates starts at every sample ``n`` that is a
 nonzero multiple of ``CKPT_INTERVAL`` (0 disables checkpoints) when the
-branch is not frozen as known at ``n`` (Section 7.3), no checkpoint is being written and the swap
-engine is idle. Otherwise that checkpoint is skipped. Because a decision is
-never taken while a checkpoint is written, no candidate changes lane during a
-checkpoint. It uses
-phases 4 to 7, two words a slot: word ``c`` is written in slot ``n + 1 +
-floor(c/2)``. Its value is the coefficient that the lane holding ``c`` uses
-for the sample of that slot, or the live-bank word if ``c`` is in no lane.
-The checkpoint is complete at the end of slot ``n + 12``.
+branch is not frozen as known at ``n`` (Section 7.3), no checkpoint is being
+written and the swap engine is idle. Otherwise that checkpoint is skipped. It
+uses phases 4 to 7, two words a slot: word ``c`` is written in slot
+``n + 1 + floor(c/2)``. Its value is the coefficient that the lane holding
+``c`` uses for the sample of that slot, or the live-bank word if ``c`` is in
+no lane. The checkpoint is complete at the end of slot ``n + 12``.
 
-The ring has eight entries (0 to 7). A checkpoint goes into the entry after
-the last one written (an abandoned one counts as written), skipping the entry
-of the newest good checkpoint, so a good checkpoint always remains. An entry
-is marked not good when a write into it starts. A checkpoint that is due in
-the slot in which a waiting scan result could be taken starts first, and the
-result waits.
+A checkpoint that is due in a slot in which a waiting scan result could be
+taken starts first, and the result waits, except in the slot after a
+checkpoint has ended (slot ``n + 13`` of a checkpoint started at ``n``).
+There the due checkpoint is skipped and the result is taken, so a result
+waits for at most one checkpoint. Without this rule a checkpoint would start
+in every slot that could take the result at ``CKPT_INTERVAL`` 1 and 13.
+Because a decision is never taken while a checkpoint is written, no candidate
+changes lane during a checkpoint.
+
+A new ``CKPT_INTERVAL`` is applied to the sample index by a serial division,
+and the stream is held meanwhile, so that every slot uses the interval as it
+stood at its start. With ``C`` the access cycle of the write,
+``s_rx_tready`` and ``s_tx_tready`` are low in cycles ``C`` to ``C + 16``
+when the write changes the value, and in ``C`` and ``C + 1`` when it writes
+the value that the register holds. The first sample after the write can
+therefore be accepted in ``C + 17`` or ``C + 2``.
+
+The ring has eight entries (0 to 7). A checkpoint goes into the first entry
+after the last one written (an abandoned one counts as written) that is not
+kept. The entry of the newest good checkpoint is kept, so a good checkpoint
+always remains. For each window whose rating is still to come, the newest
+checkpoint that it rates is kept from the window's start until the rating.
+The ring comes back to an entry after about ``7 * CKPT_INTERVAL`` samples,
+and a checkpoint is rated ``2^w + 15`` to ``2^(w+1) + 14`` samples after it
+starts, so without the second rule no checkpoint would become good where the
+ring turns faster. At most three entries are kept, and the next entry is one
+of the four after the last one written. An entry is marked not good when a
+write into it starts.
 
 A complete checkpoint is rated by the first monitor window that starts after
 it is complete. It becomes *good* at that window's end if no trip is taken in
