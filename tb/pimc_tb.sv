@@ -2307,12 +2307,14 @@ module pimc_tb;
   // the samples, and before each checkpoint the RX0 live word of candidate 0,
   // which is in no lane, is set to a tag under the host freeze with the stream
   // idle, so that the entries and the restore can be told apart.
-  localparam int RING_ENTRIES = 8;
-  localparam int RING_LOG2    = 7;
-  localparam int RING_WINDOWS = 5;
-  localparam int RING_TAG     = 32'h100;
-  localparam int RING_TRIP    = 3;
-  localparam logic [63:0] RING_TRIP_RX = 64'h0000_0000_B1E0_4E20;
+  localparam int          RING_ENTRIES      = 8;
+  localparam int          RING_REACH        = 4;
+  localparam int          RING_INTERVAL_MIN = 14;
+  localparam int          RING_LOG2         = 7;
+  localparam int          RING_WINDOWS      = 5;
+  localparam int          RING_TAG          = 32'h100;
+  localparam int          RING_TRIP         = 3;
+  localparam logic [63:0] RING_TRIP_RX      = 64'h0000_0000_B1E0_4E20;
 
   localparam int ENTRY_EMPTY     = 0;
   localparam int ENTRY_WRITING   = 1;
@@ -2355,7 +2357,7 @@ module pimc_tb;
     ring_writing       = -1;
     ring_writing_start = 0;
     ring_window_start  = 0;
-    ring_waiting       = 0;
+    ring_waiting       = -1;
     ring_ended_first.delete();
     ring_ended_last.delete();
     ring_ended_waiting.delete();
@@ -2374,13 +2376,25 @@ module pimc_tb;
     return newest;
   endfunction
 
-  function automatic bit ring_skipped(int entry);
+  // Kept entries: the newest good one, the one that the window in progress
+  // will rate, the one of a window that ended and is not rated yet, and in
+  // the first slot of a window the newest complete one.
+  function automatic bit ring_kept(int entry, bit window_first);
     if (entry == ring_newest_good || entry == ring_waiting)
       return 1'b1;
     foreach (ring_ended_waiting[i])
       if (entry == ring_ended_waiting[i])
         return 1'b1;
-    return 1'b0;
+    return window_first && entry == ring_newest_complete();
+  endfunction
+
+  // Only a checkpoint that completed during the window now ending is rated by
+  // the next one, so an older newest entry waits for no rating.
+  function automatic int ring_next_waiting();
+    int newest = ring_newest_complete();
+    if (newest >= 0 && ring_state[newest] == ENTRY_COMPLETE && ring_done[newest] + 1 > ring_window_start)
+      return newest;
+    return -1;
   endfunction
 
   // Slot n of the reference, in the order of a slot: ratings, window end,
@@ -2415,8 +2429,8 @@ module pimc_tb;
       ring_ended_first.push_back(ring_window_start);
       ring_ended_last.push_back(n);
       ring_ended_waiting.push_back(ring_waiting);
+      ring_waiting      = ring_next_waiting();
       ring_window_start = n;
-      ring_waiting      = ring_newest_complete();
     end
 
     if (ring_trip >= 0 && n == ring_trip + 2) begin
@@ -2430,9 +2444,15 @@ module pimc_tb;
     frozen = ring_trip >= 0 && ring_trip <= n - 2 && n < ring_trip + FREEZE_SAMPLES;
     if (ring_interval != 0 && n != 0 && n % ring_interval == 0 && ring_writing < 0 && !frozen) begin
       int entry;
-      entry = (ring_last + 1) % RING_ENTRIES;
-      while (ring_skipped(entry))
-        entry = (entry + 1) % RING_ENTRIES;
+      entry = -1;
+      for (int step = 1; step <= RING_REACH && entry < 0; step++)
+        if (!ring_kept((ring_last + step) % RING_ENTRIES, n % size == 0))
+          entry = (ring_last + step) % RING_ENTRIES;
+      if (entry < 0) begin
+        fail($sformatf("ring: reference keeps entries %0d to %0d at the checkpoint of sample %0d",
+                       (ring_last + 1) % RING_ENTRIES, (ring_last + RING_REACH) % RING_ENTRIES, n));
+        return;
+      end
       ring_state[entry]  = ENTRY_WRITING;
       ring_start[entry]  = n;
       ring_tag[entry]    = tag;
@@ -2490,7 +2510,7 @@ module pimc_tb;
     int total;
     int n;
 
-    interval = INTERVAL_FLOOR + int'(random_word() % 7);
+    interval = RING_INTERVAL_MIN + int'(random_word() % 7);
     total    = RING_WINDOWS << RING_LOG2;
     note($sformatf("ring test: CKPT_INTERVAL %0d at MON_WINDOW_LOG2 %0d over %0d samples, then a bound trip on RX0",
                    interval, RING_LOG2, total));
