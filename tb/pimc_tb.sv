@@ -413,6 +413,8 @@ module pimc_tb;
   logic [7:0] kept_user[int];
   bit     watch_fft        = 1'b0;
   longint fft_falls[$];
+  bit     watch_ready      = 1'b0;
+  longint ready_cycles[$];
   longint block_first[int];
   longint block_last[int];
   int     block_beats[int];
@@ -567,6 +569,8 @@ module pimc_tb;
         fft_falls.push_back(cycle);
     end
     fft_ready_before = s_fft_tready === 1'b1;
+    if (watch_ready && s_rx_tready === 1'b1)
+      ready_cycles.push_back(cycle);
     clk_step         = $realtime - clk_rise_time;
     clk_rise_time    = $realtime;
 
@@ -1868,6 +1872,8 @@ module pimc_tb;
   localparam int TIMED_EDGES   = 6;
   localparam int TIMED_TURN    = 30;
 
+  longint timed_raise = 0;
+
   task automatic send_sample(logic [63:0] rx, logic [63:0] tx);
     @(negedge clk);
     block_check = 1'b0;
@@ -1920,6 +1926,7 @@ module pimc_tb;
         s_tx_tdata  = 64'h0;
         s_rx_tvalid = 1'b1;
         s_tx_tvalid = 1'b1;
+        timed_raise = cycle;
         waiting_on  = "sample against a timed write";
         do
           @(negedge clk);
@@ -2124,19 +2131,24 @@ module pimc_tb;
   // CKPT_INTERVAL goes from 0 to 2 around the accept of an odd sample n, and
   // from 40 to 2 around an even n with n mod 40 = 14, one after the last
   // checkpoint has ended. BR_STATUS bit 5 after samples n, n + 1 and n + 2
-  // shows where the first checkpoint started. Any accept may be pushed back by
-  // the ready hold that follows the write, so the rule is judged on the
-  // accept that results.
-  localparam int CKPT_WRITE_HOLD = 1;
-  localparam int CKPT_EDGE_FIRST = -20;
-  localparam int CKPT_EDGE_LAST  = 4;
-  localparam int CKPT_NEW        = 2;
-  localparam int CKPT_WRITING    = 12;
-  localparam int CKPT_SHOWN      = 11;
+  // shows where the first checkpoint started. A write of 2 over 2 checks the
+  // shorter hold alone. The sample is raised two cycles ahead of the accept
+  // that an idle slot engine would give it, so an accept that falls in the
+  // hold moves to the first cycle after it, and the rule is judged on that.
+  localparam int CKPT_CHANGE_HOLD = 17;
+  localparam int CKPT_SAME_HOLD   = 2;
+  localparam int CKPT_EDGE_FIRST  = -20;
+  localparam int CKPT_EDGE_LAST   = 4;
+  localparam int CKPT_NEW         = 2;
+  localparam int CKPT_WRITING     = 12;
+  localparam int CKPT_SHOWN       = 11;
 
-  task automatic ckpt_trial(int old_interval, int turn_wanted, output bit used);
+  task automatic ckpt_trial(int old_interval, int turn_wanted, output bit used, output bit waited);
     longint accepted;
     longint access;
+    longint free;
+    longint expected;
+    int     hold;
     int     index;
     int     last_start;
     int     first_start;
@@ -2145,19 +2157,34 @@ module pimc_tb;
     core_reset_pulse(CORE_RESET_MIN);
     wait_core_ready();
     register_write(ADDR_CKPT_INTERVAL, 32'(old_interval));
-    if (old_interval == 0)
-      index = 1 + 2 * int'(random_word() % 16);
-    else
+    if (old_interval == 40)
       index = 14 + old_interval * int'(random_word() % 3);
+    else
+      index = 1 + 2 * int'(random_word() % 16);
     last_start = old_interval == 0 ? 0 : (index / old_interval) * old_interval;
     run_samples(64'h0, index);
 
+    // Ready hold from the access cycle
+    hold = old_interval == CKPT_NEW ? CKPT_SAME_HOLD : CKPT_CHANGE_HOLD;
+    ready_cycles.delete();
+    watch_ready = 1'b1;
     timed_write(ADDR_CKPT_INTERVAL, CKPT_NEW, turn_wanted, 64'h0, accepted, access);
-    turn = int'(access - accepted);
-    used = turn <= 0;
-    if (accepted >= access && accepted < access + longint'(CKPT_WRITE_HOLD))
-      fail($sformatf("checkpoint edge: sample %0d accepted %0d cycles after the access cycle of a CKPT_INTERVAL write",
-                     index, accepted - access));
+    watch_ready = 1'b0;
+    turn   = int'(access - accepted);
+    used   = turn <= 0;
+    free   = timed_raise + 2;
+    waited = free == access;
+    foreach (ready_cycles[i])
+      if (ready_cycles[i] >= access && ready_cycles[i] < access + longint'(hold))
+        fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d, s_rx_tready high in C+%0d of the write, held through C+%0d",
+                       old_interval, CKPT_NEW, ready_cycles[i] - access, hold - 1));
+    expected = free >= access && free < access + longint'(hold) ? access + longint'(hold) : free;
+    if (accepted != expected)
+      fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d, sample %0d free to go in C%s accepted in C%s, expected C%s",
+                     old_interval, CKPT_NEW, index, turn_text(int'(free - access)),
+                     turn_text(int'(accepted - access)), turn_text(int'(expected - access))));
+    if (old_interval == CKPT_NEW)
+      return;
 
     first_start = -1;
     for (int step = 0; step < 3 && !failed; step++) begin
@@ -2173,38 +2200,44 @@ module pimc_tb;
         first_start = sample;
       for (int branch = 0; branch < 2 && !failed; branch++) begin
         logic [31:0] value;
-        bit          expected;
-        expected = first_start >= 0 && sample - first_start <= CKPT_SHOWN;
+        bit          expected_bit;
+        expected_bit = first_start >= 0 && sample - first_start <= CKPT_SHOWN;
         register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
         reads_checked++;
-        if (value[5] !== expected)
+        if (value[5] !== expected_bit)
           fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d in access cycle A(%0d)%s (%s), RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
                          old_interval, CKPT_NEW, index, turn_text(turn), slot_side(turn), branch, value[5],
-                         sample, expected));
+                         sample, expected_bit));
       end
     end
   endtask
 
   task automatic ckpt_edge_test();
+    int from_values[3] = '{0, 40, CKPT_NEW};
     note("checkpoint edge test: CKPT_INTERVAL written in each cycle around the start of a slot");
-    for (int from = 0; from < 2 && !failed; from++) begin
-      int old_interval;
+    foreach (from_values[from]) begin
       bit used_seen;
       bit kept_seen;
-      old_interval = from == 0 ? 0 : 40;
-      used_seen    = 1'b0;
-      kept_seen    = 1'b0;
+      bit waited_seen;
+      used_seen   = 1'b0;
+      kept_seen   = 1'b0;
+      waited_seen = 1'b0;
       for (int wanted = CKPT_EDGE_FIRST; wanted <= CKPT_EDGE_LAST && !failed; wanted++) begin
         bit used;
-        ckpt_trial(old_interval, wanted, used);
-        if (used)
-          used_seen = 1'b1;
-        else
-          kept_seen = 1'b1;
+        bit waited;
+        ckpt_trial(from_values[from], wanted, used, waited);
+        used_seen   |= used;
+        kept_seen   |= !used;
+        waited_seen |= waited;
       end
-      if (!failed && !(used_seen && kept_seen))
+      if (failed)
+        break;
+      if (!(used_seen && kept_seen))
         fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no write landed on %s side of the slot start",
-                       old_interval, choose(used_seen, "the late", "the early")));
+                       from_values[from], choose(used_seen, "the late", "the early")));
+      if (!waited_seen)
+        fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no sample waited through the whole hold",
+                       from_values[from]));
     end
   endtask
 
