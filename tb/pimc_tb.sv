@@ -2244,78 +2244,83 @@ module pimc_tb;
   // ===========================================================================
   // Short checkpoint interval
   // ===========================================================================
-  // Lanes hold group 0, every RELEASE_g is at its largest value and a result
-  // asking for group 5 waits while the checkpoint of sample 14 is written. A
-  // write of 1 to 13 gives 14, so slot 27 is free and the result is taken
-  // there. Its switch at slot 31 keeps the engine busy through slot 35, so
-  // the checkpoint of sample 28 is skipped and the next one starts at 42.
-  localparam int          INTERVAL_FLOOR  = 14;
-  localparam logic [31:0] RELEASE_LARGEST = 32'h7FFFF;
+  // Lanes hold group 0 and every RELEASE_g is at its largest value. A result
+  // asking for group 5 is made to wait just before the first checkpoint
+  // start n0 >= 12, which goes ahead of it. The result is then taken at
+  // N = n0 + 13, where a checkpoint due at an interval of 1 or 13 gives way,
+  // and the swap engine holds off checkpoints up to N + 8.
+  localparam int          GROUP0_SAMPLES   = 12;
+  localparam int          INTERVAL_LAST    = 13;
+  localparam int          SWITCH_OFFSET    = 4;
+  localparam int          SWAP_LAST        = 8;
+  localparam logic [31:0] RELEASE_LARGEST  = 32'h7FFFF;
+  localparam logic [31:0] GROUP0_SELECTION = 32'h0101;
   localparam logic [31:0] GROUP5_SELECTION = 32'h2020;
 
-  task automatic interval_status(int sample, bit expected, int written, ref string problem);
-    for (int branch = 0; branch < 2; branch++) begin
+  task automatic interval_expect(int interval, int sample, logic [11:0] offset, logic [31:0] mask,
+                                 logic [31:0] expected, string name);
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
       logic [31:0] value;
-      register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+      register_read(offset + BRANCH_STRIDE * 12'(branch), value);
       reads_checked++;
-      if (value[5] !== expected && problem == "")
-        problem = $sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
-                            written, branch, value[5], sample, expected);
+      if ((value & mask) !== expected)
+        fail($sformatf("short interval: CKPT_INTERVAL %0d, RX%0d %s reads %08x after sample %0d, expected %08x",
+                       interval, branch, name, value & mask, sample, expected));
     end
   endtask
 
-  task automatic interval_trial(int written);
+  task automatic interval_trial(int interval);
     longint beat_cycle;
-    string  problem;
-    logic [31:0] value;
+    int     start;
+    int     taken;
+    int     next;
 
-    problem = "";
+    start = (GROUP0_SAMPLES + interval - 1) / interval * interval;
+    taken = start + CKPT_WRITING + 1;
+    next  = (taken + SWAP_LAST + interval) / interval * interval;
+
     core_reset_pulse(CORE_RESET_MIN);
     wait_core_ready();
     register_write(ADDR_GROUP_FORCE, 32'h1);
     idle_register_port();
     end_window_beat(beat_cycle);
     wait_scan_end();
-    run_samples(64'h0, 12);
+    run_samples(64'h0, GROUP0_SAMPLES);
 
     for (int group = 0; group < 6; group++)
       register_write(ADDR_RELEASE0 + GROUP_STRIDE * 12'(group), RELEASE_LARGEST);
     register_write(ADDR_GROUP_FORCE, 32'h20);
-    register_write(ADDR_CKPT_INTERVAL, 32'(written));
-    run_samples(64'h0, 2);
-    interval_status(13, 1'b0, written, problem);
-    run_samples(64'h0, 1);
-    interval_status(14, 1'b1, written, problem);
-
+    register_write(ADDR_CKPT_INTERVAL, 32'(interval));
+    expect_register(ADDR_CKPT_INTERVAL, 32'(interval), $sformatf("short interval: CKPT_INTERVAL %0d", interval));
+    if (start > GROUP0_SAMPLES)
+      run_samples(64'h0, start - GROUP0_SAMPLES);
     idle_register_port();
     end_window_beat(beat_cycle);
     wait_scan_end();
-    run_samples(64'h0, 27);
-    for (int branch = 0; branch < 2 && !failed; branch++) begin
-      logic [11:0] base;
-      base = BRANCH_STRIDE * 12'(branch);
-      register_read(ADDR_SELECTION + base, value);
-      reads_checked++;
-      if (value !== GROUP5_SELECTION)
-        fail($sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d SELECTION reads %08x after sample 41, expected %08x",
-                       written, branch, value, GROUP5_SELECTION));
-      register_read(ADDR_LANE0 + base, value);
-      reads_checked++;
-      if (value !== 32'h114)
-        fail($sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d LANE_0 reads %08x after sample 41, expected 00000114",
-                       written, branch, value));
+
+    // Bits 3 and 5 of BR_STATUS: result waiting, checkpoint in progress
+    interval_expect(interval, start - 1, ADDR_BR_STATUS, 32'h28, 32'h08, "BR_STATUS bits 5 and 3");
+    for (int n = start; n <= next && !failed; n++) begin
+      run_samples(64'h0, 1);
+      if (n == start || n == taken - 1)
+        interval_expect(interval, n, ADDR_BR_STATUS, 32'h28, n == start ? 32'h28 : 32'h08,
+                        "BR_STATUS bits 5 and 3");
+      else if (n == taken || n == taken + SWAP_LAST || n == next - 1 || n == next)
+        interval_expect(interval, n, ADDR_BR_STATUS, 32'h28, n == next ? 32'h20 : 32'h00,
+                        "BR_STATUS bits 5 and 3");
+      else if (n == taken + SWITCH_OFFSET - 1 || n == taken + SWITCH_OFFSET) begin
+        bit switched;
+        switched = n == taken + SWITCH_OFFSET;
+        interval_expect(interval, n, ADDR_SELECTION, 32'hFFFF_FFFF,
+                        switched ? GROUP5_SELECTION : GROUP0_SELECTION, "SELECTION");
+        interval_expect(interval, n, ADDR_LANE0, 32'hFFFF_FFFF, switched ? 32'h114 : 32'h100, "LANE_0");
+      end
     end
-    interval_status(41, 1'b0, written, problem);
-    run_samples(64'h0, 1);
-    interval_status(42, 1'b1, written, problem);
-    if (problem != "")
-      fail(problem);
-    expect_register(ADDR_CKPT_INTERVAL, INTERVAL_FLOOR, $sformatf("short interval: CKPT_INTERVAL written %0d", written));
   endtask
 
   task automatic interval_field_test();
     logic [31:0] written[6] = '{32'h0, 32'h1, 32'h1_000D, 32'h1_0000, 32'hE, 32'hFFFF};
-    logic [31:0] expected[6] = '{32'h0, 32'hE, 32'hE, 32'h0, 32'hE, 32'hFFFF};
+    logic [31:0] expected[6] = '{32'h0, 32'h1, 32'hD, 32'h0, 32'hE, 32'hFFFF};
     foreach (written[i]) begin
       register_write(ADDR_CKPT_INTERVAL, written[i]);
       expect_register(ADDR_CKPT_INTERVAL, expected[i],
@@ -2325,9 +2330,8 @@ module pimc_tb;
 
   task automatic interval_floor_test();
     note("short interval test: CKPT_INTERVAL 1 to 13 with a result waiting behind checkpoints");
-    interval_trial(13);
-    for (int written = 1; written < 13 && !failed; written++)
-      interval_trial(written);
+    for (int interval = 1; interval <= INTERVAL_LAST && !failed; interval++)
+      interval_trial(interval);
     if (!failed)
       interval_field_test();
   endtask
