@@ -53,10 +53,11 @@ Run                       Shows
                           accept (review R1). Then ``BOUND`` of each
                           branch cleared with its access cycle from
                           ``A(n) - 2`` to ``A(n) + 14``, and
-                          ``CKPT_INTERVAL`` written from 0 and from 40
+                          ``CKPT_INTERVAL`` written from 0, 40 and 2
                           to 2 from ``A(n) - 20`` to ``A(n) + 4``, each
                           judged by the setting at the start of slot
-                          ``n`` (Section 3)
+                          ``n`` and by the ready hold that follows the
+                          write (Section 3)
 ``+case=swap``            Window ends that admit, keep and drop groups
                           during adaptation, priority takeover and the
                           release threshold (R2, R7). A result held by
@@ -75,7 +76,8 @@ Run                       Shows
                           ``MON_WINDOW_LOG2`` 7 and an interval of 14
                           to 20, checked against a reference that skips
                           the newest good entry and the entries waiting
-                          for a rating, and a restore after a bound trip
+                          for a rating (Section 3), and a restore after
+                          a bound trip
 ``+case=spectrum``        Subcarriers in descending and random RB order
                           right after TLAST, host baseline writes to
                           the word being accumulated (R4), baseline
@@ -132,8 +134,10 @@ Run                       Shows
                           ``RELEASE_5``, ``GROUP_ENABLE`` and
                           ``PRIORITY`` written from ``A(N) - 3`` to
                           ``A(N) + 10`` against the slot that takes a
-                          result, and ``CKPT_INTERVAL`` written 1 to 13
-                          with a result waiting behind checkpoints
+                          result, and ``CKPT_INTERVAL`` of 1 to 13
+                          read back as written, with a result waiting
+                          behind a checkpoint and taken 13 slots after
+                          its start (Section 3)
 ``+case=sticky``          Residual saturated flag (``BR_STATUS`` bit
                           6), release 1.3. It reads 0 from reset and
                           while both branches adapt without
@@ -271,12 +275,39 @@ Setting at the slot start   The trial of the saturation edge, with one
                             puts the access cycle ``30 - DELAY`` cycles
                             after the accept ``A(n)``. A write with its
                             access cycle at ``A(n)`` or earlier is used by
-                            slot ``n``. After a ``CKPT_INTERVAL`` write no
-                            sample may be accepted in the first
-                            ``CKPT_WRITE_HOLD`` cycles from its access
-                            cycle (1 until the release states the hold),
-                            and the checkpoint rule is judged on the
-                            accept that results.
+                            slot ``n``. With ``C`` the access cycle of a
+                            ``CKPT_INTERVAL`` write, ``s_rx_tready`` must
+                            be low from ``C`` to ``C + 16`` when the write
+                            changes the interval, and in ``C`` and
+                            ``C + 1`` when it writes the value already
+                            set. A sample that an idle engine would take
+                            in that hold must be accepted in ``C + 17``
+                            (``C + 2``), and any other exactly two cycles
+                            after its valids rise. The checkpoint rule is
+                            judged on the accept that results.
+Short checkpoint interval   Lanes hold group 0, and a group 5 result is
+                            made to wait just before the first checkpoint
+                            start ``n0`` at or after sample 12. That
+                            checkpoint must start ahead of the result,
+                            and the result must be taken at ``n0 + 13``
+                            for every interval from 1 to 13, since a
+                            checkpoint due in the slot after the last one
+                            ended gives way to a waiting result. The
+                            switch must show in ``SELECTION`` and
+                            ``LANE_0`` at ``n0 + 17``, and the next
+                            checkpoint must start at the first multiple
+                            of the interval from ``n0 + 22``, when the
+                            swap engine is idle again.
+Checkpoint ring             The reference takes the next entry as the
+                            first of the four after the last one written
+                            that is not kept. Kept are the newest good
+                            entry (after a rating in the same slot), the
+                            newest checkpoint complete at the start of the
+                            window in progress if it completed during the
+                            window before, the one of the window that just
+                            ended up to its rating slot, and in the first
+                            slot of a window the newest complete
+                            checkpoint.
 Request held through a      ``reg_rst_n`` falls at each falling ``reg_clk``
 register reset              edge from the one that raises ``reg_req`` to
                             the last before ``reg_ack``. A flag access has
