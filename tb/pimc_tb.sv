@@ -413,6 +413,8 @@ module pimc_tb;
   logic [7:0] kept_user[int];
   bit     watch_fft        = 1'b0;
   longint fft_falls[$];
+  bit     watch_ready      = 1'b0;
+  longint ready_cycles[$];
   longint block_first[int];
   longint block_last[int];
   int     block_beats[int];
@@ -567,6 +569,8 @@ module pimc_tb;
         fft_falls.push_back(cycle);
     end
     fft_ready_before = s_fft_tready === 1'b1;
+    if (watch_ready && s_rx_tready === 1'b1)
+      ready_cycles.push_back(cycle);
     clk_step         = $realtime - clk_rise_time;
     clk_rise_time    = $realtime;
 
@@ -1868,6 +1872,8 @@ module pimc_tb;
   localparam int TIMED_EDGES   = 6;
   localparam int TIMED_TURN    = 30;
 
+  longint timed_raise = 0;
+
   task automatic send_sample(logic [63:0] rx, logic [63:0] tx);
     @(negedge clk);
     block_check = 1'b0;
@@ -1920,6 +1926,7 @@ module pimc_tb;
         s_tx_tdata  = 64'h0;
         s_rx_tvalid = 1'b1;
         s_tx_tvalid = 1'b1;
+        timed_raise = cycle;
         waiting_on  = "sample against a timed write";
         do
           @(negedge clk);
@@ -2124,19 +2131,24 @@ module pimc_tb;
   // CKPT_INTERVAL goes from 0 to 2 around the accept of an odd sample n, and
   // from 40 to 2 around an even n with n mod 40 = 14, one after the last
   // checkpoint has ended. BR_STATUS bit 5 after samples n, n + 1 and n + 2
-  // shows where the first checkpoint started. Any accept may be pushed back by
-  // the ready hold that follows the write, so the rule is judged on the
-  // accept that results.
-  localparam int CKPT_WRITE_HOLD = 1;
-  localparam int CKPT_EDGE_FIRST = -20;
-  localparam int CKPT_EDGE_LAST  = 4;
-  localparam int CKPT_NEW        = 2;
-  localparam int CKPT_WRITING    = 12;
-  localparam int CKPT_SHOWN      = 11;
+  // shows where the first checkpoint started. A write of 2 over 2 checks the
+  // shorter hold alone. The sample is raised two cycles ahead of the accept
+  // that an idle slot engine would give it, so an accept that falls in the
+  // hold moves to the first cycle after it, and the rule is judged on that.
+  localparam int CKPT_CHANGE_HOLD = 17;
+  localparam int CKPT_SAME_HOLD   = 2;
+  localparam int CKPT_EDGE_FIRST  = -20;
+  localparam int CKPT_EDGE_LAST   = 4;
+  localparam int CKPT_NEW         = 2;
+  localparam int CKPT_WRITING     = 12;
+  localparam int CKPT_SHOWN       = 11;
 
-  task automatic ckpt_trial(int old_interval, int turn_wanted, output bit used);
+  task automatic ckpt_trial(int old_interval, int turn_wanted, output bit used, output bit waited);
     longint accepted;
     longint access;
+    longint free;
+    longint expected;
+    int     hold;
     int     index;
     int     last_start;
     int     first_start;
@@ -2145,19 +2157,34 @@ module pimc_tb;
     core_reset_pulse(CORE_RESET_MIN);
     wait_core_ready();
     register_write(ADDR_CKPT_INTERVAL, 32'(old_interval));
-    if (old_interval == 0)
-      index = 1 + 2 * int'(random_word() % 16);
-    else
+    if (old_interval == 40)
       index = 14 + old_interval * int'(random_word() % 3);
+    else
+      index = 1 + 2 * int'(random_word() % 16);
     last_start = old_interval == 0 ? 0 : (index / old_interval) * old_interval;
     run_samples(64'h0, index);
 
+    // Ready hold from the access cycle
+    hold = old_interval == CKPT_NEW ? CKPT_SAME_HOLD : CKPT_CHANGE_HOLD;
+    ready_cycles.delete();
+    watch_ready = 1'b1;
     timed_write(ADDR_CKPT_INTERVAL, CKPT_NEW, turn_wanted, 64'h0, accepted, access);
-    turn = int'(access - accepted);
-    used = turn <= 0;
-    if (accepted >= access && accepted < access + longint'(CKPT_WRITE_HOLD))
-      fail($sformatf("checkpoint edge: sample %0d accepted %0d cycles after the access cycle of a CKPT_INTERVAL write",
-                     index, accepted - access));
+    watch_ready = 1'b0;
+    turn   = int'(access - accepted);
+    used   = turn <= 0;
+    free   = timed_raise + 2;
+    waited = free == access;
+    foreach (ready_cycles[i])
+      if (ready_cycles[i] >= access && ready_cycles[i] < access + longint'(hold))
+        fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d, s_rx_tready high in C+%0d of the write, held through C+%0d",
+                       old_interval, CKPT_NEW, ready_cycles[i] - access, hold - 1));
+    expected = free >= access && free < access + longint'(hold) ? access + longint'(hold) : free;
+    if (accepted != expected)
+      fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d, sample %0d free to go in C%s accepted in C%s, expected C%s",
+                     old_interval, CKPT_NEW, index, turn_text(int'(free - access)),
+                     turn_text(int'(accepted - access)), turn_text(int'(expected - access))));
+    if (old_interval == CKPT_NEW)
+      return;
 
     first_start = -1;
     for (int step = 0; step < 3 && !failed; step++) begin
@@ -2173,116 +2200,127 @@ module pimc_tb;
         first_start = sample;
       for (int branch = 0; branch < 2 && !failed; branch++) begin
         logic [31:0] value;
-        bit          expected;
-        expected = first_start >= 0 && sample - first_start <= CKPT_SHOWN;
+        bit          expected_bit;
+        expected_bit = first_start >= 0 && sample - first_start <= CKPT_SHOWN;
         register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
         reads_checked++;
-        if (value[5] !== expected)
+        if (value[5] !== expected_bit)
           fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d in access cycle A(%0d)%s (%s), RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
                          old_interval, CKPT_NEW, index, turn_text(turn), slot_side(turn), branch, value[5],
-                         sample, expected));
+                         sample, expected_bit));
       end
     end
   endtask
 
   task automatic ckpt_edge_test();
+    int from_values[3] = '{0, 40, CKPT_NEW};
     note("checkpoint edge test: CKPT_INTERVAL written in each cycle around the start of a slot");
-    for (int from = 0; from < 2 && !failed; from++) begin
-      int old_interval;
+    foreach (from_values[from]) begin
       bit used_seen;
       bit kept_seen;
-      old_interval = from == 0 ? 0 : 40;
-      used_seen    = 1'b0;
-      kept_seen    = 1'b0;
+      bit waited_seen;
+      used_seen   = 1'b0;
+      kept_seen   = 1'b0;
+      waited_seen = 1'b0;
       for (int wanted = CKPT_EDGE_FIRST; wanted <= CKPT_EDGE_LAST && !failed; wanted++) begin
         bit used;
-        ckpt_trial(old_interval, wanted, used);
-        if (used)
-          used_seen = 1'b1;
-        else
-          kept_seen = 1'b1;
+        bit waited;
+        ckpt_trial(from_values[from], wanted, used, waited);
+        used_seen   |= used;
+        kept_seen   |= !used;
+        waited_seen |= waited;
       end
-      if (!failed && !(used_seen && kept_seen))
+      if (failed)
+        break;
+      if (!(used_seen && kept_seen))
         fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no write landed on %s side of the slot start",
-                       old_interval, choose(used_seen, "the late", "the early")));
+                       from_values[from], choose(used_seen, "the late", "the early")));
+      if (!waited_seen)
+        fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no sample waited through the whole hold",
+                       from_values[from]));
     end
   endtask
 
   // ===========================================================================
   // Short checkpoint interval
   // ===========================================================================
-  // Lanes hold group 0, every RELEASE_g is at its largest value and a result
-  // asking for group 5 waits while the checkpoint of sample 14 is written. A
-  // write of 1 to 13 gives 14, so slot 27 is free and the result is taken
-  // there. Its switch at slot 31 keeps the engine busy through slot 35, so
-  // the checkpoint of sample 28 is skipped and the next one starts at 42.
-  localparam int          INTERVAL_FLOOR  = 14;
-  localparam logic [31:0] RELEASE_LARGEST = 32'h7FFFF;
+  // Lanes hold group 0 and every RELEASE_g is at its largest value. A result
+  // asking for group 5 is made to wait just before the first checkpoint
+  // start n0 >= 12, which goes ahead of it. The result is then taken at
+  // N = n0 + 13, where a checkpoint due at an interval of 1 or 13 gives way,
+  // and the swap engine holds off checkpoints up to N + 8.
+  localparam int          GROUP0_SAMPLES   = 12;
+  localparam int          INTERVAL_LAST    = 13;
+  localparam int          SWITCH_OFFSET    = 4;
+  localparam int          SWAP_LAST        = 8;
+  localparam logic [31:0] RELEASE_LARGEST  = 32'h7FFFF;
+  localparam logic [31:0] GROUP0_SELECTION = 32'h0101;
   localparam logic [31:0] GROUP5_SELECTION = 32'h2020;
 
-  task automatic interval_status(int sample, bit expected, int written, ref string problem);
-    for (int branch = 0; branch < 2; branch++) begin
+  task automatic interval_expect(int interval, int sample, logic [11:0] offset, logic [31:0] mask,
+                                 logic [31:0] expected, string name);
+    for (int branch = 0; branch < 2 && !failed; branch++) begin
       logic [31:0] value;
-      register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
+      register_read(offset + BRANCH_STRIDE * 12'(branch), value);
       reads_checked++;
-      if (value[5] !== expected && problem == "")
-        problem = $sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
-                            written, branch, value[5], sample, expected);
+      if ((value & mask) !== expected)
+        fail($sformatf("short interval: CKPT_INTERVAL %0d, RX%0d %s reads %08x after sample %0d, expected %08x",
+                       interval, branch, name, value & mask, sample, expected));
     end
   endtask
 
-  task automatic interval_trial(int written);
+  task automatic interval_trial(int interval);
     longint beat_cycle;
-    string  problem;
-    logic [31:0] value;
+    int     start;
+    int     taken;
+    int     next;
 
-    problem = "";
+    start = (GROUP0_SAMPLES + interval - 1) / interval * interval;
+    taken = start + CKPT_WRITING + 1;
+    next  = (taken + SWAP_LAST + interval) / interval * interval;
+
     core_reset_pulse(CORE_RESET_MIN);
     wait_core_ready();
     register_write(ADDR_GROUP_FORCE, 32'h1);
     idle_register_port();
     end_window_beat(beat_cycle);
     wait_scan_end();
-    run_samples(64'h0, 12);
+    run_samples(64'h0, GROUP0_SAMPLES);
 
     for (int group = 0; group < 6; group++)
       register_write(ADDR_RELEASE0 + GROUP_STRIDE * 12'(group), RELEASE_LARGEST);
     register_write(ADDR_GROUP_FORCE, 32'h20);
-    register_write(ADDR_CKPT_INTERVAL, 32'(written));
-    run_samples(64'h0, 2);
-    interval_status(13, 1'b0, written, problem);
-    run_samples(64'h0, 1);
-    interval_status(14, 1'b1, written, problem);
-
+    register_write(ADDR_CKPT_INTERVAL, 32'(interval));
+    expect_register(ADDR_CKPT_INTERVAL, 32'(interval), $sformatf("short interval: CKPT_INTERVAL %0d", interval));
+    if (start > GROUP0_SAMPLES)
+      run_samples(64'h0, start - GROUP0_SAMPLES);
     idle_register_port();
     end_window_beat(beat_cycle);
     wait_scan_end();
-    run_samples(64'h0, 27);
-    for (int branch = 0; branch < 2 && !failed; branch++) begin
-      logic [11:0] base;
-      base = BRANCH_STRIDE * 12'(branch);
-      register_read(ADDR_SELECTION + base, value);
-      reads_checked++;
-      if (value !== GROUP5_SELECTION)
-        fail($sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d SELECTION reads %08x after sample 41, expected %08x",
-                       written, branch, value, GROUP5_SELECTION));
-      register_read(ADDR_LANE0 + base, value);
-      reads_checked++;
-      if (value !== 32'h114)
-        fail($sformatf("short interval: CKPT_INTERVAL written %0d, RX%0d LANE_0 reads %08x after sample 41, expected 00000114",
-                       written, branch, value));
+
+    // Bits 3 and 5 of BR_STATUS: result waiting, checkpoint in progress
+    interval_expect(interval, start - 1, ADDR_BR_STATUS, 32'h28, 32'h08, "BR_STATUS bits 5 and 3");
+    for (int n = start; n <= next && !failed; n++) begin
+      run_samples(64'h0, 1);
+      if (n == start || n == taken - 1)
+        interval_expect(interval, n, ADDR_BR_STATUS, 32'h28, n == start ? 32'h28 : 32'h08,
+                        "BR_STATUS bits 5 and 3");
+      else if (n == taken || n == taken + SWAP_LAST || n == next - 1 || n == next)
+        interval_expect(interval, n, ADDR_BR_STATUS, 32'h28, n == next ? 32'h20 : 32'h00,
+                        "BR_STATUS bits 5 and 3");
+      else if (n == taken + SWITCH_OFFSET - 1 || n == taken + SWITCH_OFFSET) begin
+        bit switched;
+        switched = n == taken + SWITCH_OFFSET;
+        interval_expect(interval, n, ADDR_SELECTION, 32'hFFFF_FFFF,
+                        switched ? GROUP5_SELECTION : GROUP0_SELECTION, "SELECTION");
+        interval_expect(interval, n, ADDR_LANE0, 32'hFFFF_FFFF, switched ? 32'h114 : 32'h100, "LANE_0");
+      end
     end
-    interval_status(41, 1'b0, written, problem);
-    run_samples(64'h0, 1);
-    interval_status(42, 1'b1, written, problem);
-    if (problem != "")
-      fail(problem);
-    expect_register(ADDR_CKPT_INTERVAL, INTERVAL_FLOOR, $sformatf("short interval: CKPT_INTERVAL written %0d", written));
   endtask
 
   task automatic interval_field_test();
     logic [31:0] written[6] = '{32'h0, 32'h1, 32'h1_000D, 32'h1_0000, 32'hE, 32'hFFFF};
-    logic [31:0] expected[6] = '{32'h0, 32'hE, 32'hE, 32'h0, 32'hE, 32'hFFFF};
+    logic [31:0] expected[6] = '{32'h0, 32'h1, 32'hD, 32'h0, 32'hE, 32'hFFFF};
     foreach (written[i]) begin
       register_write(ADDR_CKPT_INTERVAL, written[i]);
       expect_register(ADDR_CKPT_INTERVAL, expected[i],
@@ -2292,9 +2330,8 @@ module pimc_tb;
 
   task automatic interval_floor_test();
     note("short interval test: CKPT_INTERVAL 1 to 13 with a result waiting behind checkpoints");
-    interval_trial(13);
-    for (int written = 1; written < 13 && !failed; written++)
-      interval_trial(written);
+    for (int interval = 1; interval <= INTERVAL_LAST && !failed; interval++)
+      interval_trial(interval);
     if (!failed)
       interval_field_test();
   endtask
@@ -2307,12 +2344,14 @@ module pimc_tb;
   // the samples, and before each checkpoint the RX0 live word of candidate 0,
   // which is in no lane, is set to a tag under the host freeze with the stream
   // idle, so that the entries and the restore can be told apart.
-  localparam int RING_ENTRIES = 8;
-  localparam int RING_LOG2    = 7;
-  localparam int RING_WINDOWS = 5;
-  localparam int RING_TAG     = 32'h100;
-  localparam int RING_TRIP    = 3;
-  localparam logic [63:0] RING_TRIP_RX = 64'h0000_0000_B1E0_4E20;
+  localparam int          RING_ENTRIES      = 8;
+  localparam int          RING_REACH        = 4;
+  localparam int          RING_INTERVAL_MIN = 14;
+  localparam int          RING_LOG2         = 7;
+  localparam int          RING_WINDOWS      = 5;
+  localparam int          RING_TAG          = 32'h100;
+  localparam int          RING_TRIP         = 3;
+  localparam logic [63:0] RING_TRIP_RX      = 64'h0000_0000_B1E0_4E20;
 
   localparam int ENTRY_EMPTY     = 0;
   localparam int ENTRY_WRITING   = 1;
@@ -2355,7 +2394,7 @@ module pimc_tb;
     ring_writing       = -1;
     ring_writing_start = 0;
     ring_window_start  = 0;
-    ring_waiting       = 0;
+    ring_waiting       = -1;
     ring_ended_first.delete();
     ring_ended_last.delete();
     ring_ended_waiting.delete();
@@ -2374,13 +2413,25 @@ module pimc_tb;
     return newest;
   endfunction
 
-  function automatic bit ring_skipped(int entry);
+  // Kept entries: the newest good one, the one that the window in progress
+  // will rate, the one of a window that ended and is not rated yet, and in
+  // the first slot of a window the newest complete one.
+  function automatic bit ring_kept(int entry, bit window_first);
     if (entry == ring_newest_good || entry == ring_waiting)
       return 1'b1;
     foreach (ring_ended_waiting[i])
       if (entry == ring_ended_waiting[i])
         return 1'b1;
-    return 1'b0;
+    return window_first && entry == ring_newest_complete();
+  endfunction
+
+  // Only a checkpoint that completed during the window now ending is rated by
+  // the next one, so an older newest entry waits for no rating.
+  function automatic int ring_next_waiting();
+    int newest = ring_newest_complete();
+    if (newest >= 0 && ring_state[newest] == ENTRY_COMPLETE && ring_done[newest] + 1 > ring_window_start)
+      return newest;
+    return -1;
   endfunction
 
   // Slot n of the reference, in the order of a slot: ratings, window end,
@@ -2415,8 +2466,8 @@ module pimc_tb;
       ring_ended_first.push_back(ring_window_start);
       ring_ended_last.push_back(n);
       ring_ended_waiting.push_back(ring_waiting);
+      ring_waiting      = ring_next_waiting();
       ring_window_start = n;
-      ring_waiting      = ring_newest_complete();
     end
 
     if (ring_trip >= 0 && n == ring_trip + 2) begin
@@ -2430,9 +2481,15 @@ module pimc_tb;
     frozen = ring_trip >= 0 && ring_trip <= n - 2 && n < ring_trip + FREEZE_SAMPLES;
     if (ring_interval != 0 && n != 0 && n % ring_interval == 0 && ring_writing < 0 && !frozen) begin
       int entry;
-      entry = (ring_last + 1) % RING_ENTRIES;
-      while (ring_skipped(entry))
-        entry = (entry + 1) % RING_ENTRIES;
+      entry = -1;
+      for (int step = 1; step <= RING_REACH && entry < 0; step++)
+        if (!ring_kept((ring_last + step) % RING_ENTRIES, n % size == 0))
+          entry = (ring_last + step) % RING_ENTRIES;
+      if (entry < 0) begin
+        fail($sformatf("ring: reference keeps entries %0d to %0d at the checkpoint of sample %0d",
+                       (ring_last + 1) % RING_ENTRIES, (ring_last + RING_REACH) % RING_ENTRIES, n));
+        return;
+      end
       ring_state[entry]  = ENTRY_WRITING;
       ring_start[entry]  = n;
       ring_tag[entry]    = tag;
@@ -2490,7 +2547,7 @@ module pimc_tb;
     int total;
     int n;
 
-    interval = INTERVAL_FLOOR + int'(random_word() % 7);
+    interval = RING_INTERVAL_MIN + int'(random_word() % 7);
     total    = RING_WINDOWS << RING_LOG2;
     note($sformatf("ring test: CKPT_INTERVAL %0d at MON_WINDOW_LOG2 %0d over %0d samples, then a bound trip on RX0",
                    interval, RING_LOG2, total));
