@@ -1,1 +1,1 @@
-caaee106d65610bf3c92a1f8dcce722f2f0072e133aa3d9302a8bb726314f540  build/flow/final/pimc.def
+61828ef495a3d0f1778133391e76e19a203bcd1f55baea3dbce36a47ada25b6b  build/flow/final/pimc.def
