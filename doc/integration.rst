@@ -264,6 +264,13 @@ trip through the crossing, so an access in flight has ended and its
 acknowledge has fallen before the register domain leaves reset. The two
 resets may rise in either order.
 
+The register front end keeps a flag without reset that marks a request as
+accepted, so that a request held through a register reset is performed
+once. The flag clears in any ``reg_clk`` cycle with ``reg_req`` low, so the
+chip's register master must hold ``reg_req`` low for at least one
+``reg_clk`` cycle after power-up, with ``reg_clk`` running, before its first
+request (interface, Section 5.2).
+
 5 Test
 ======
 

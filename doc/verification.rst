@@ -767,7 +767,45 @@ one, that every clock gate is enabled while the synchronized core reset is
 asserted (204 gates; the basis bank's gate is the listed exception), and
 it fails on a netlist with one gate's enable cut from the reset.
 
-7 Figures
+7 Release 2.2 changes and their cover
+=====================================
+
+Release 2.2 mends six rules of the port behaviour. Each mend has a directed
+test in the testbench, which failed on the release 2.1 RTL with the line
+given below and passes on release 2.2. The expected results of the twelve
+runs' programs are unchanged, and the model follows the two checkpoint
+rules with tests of its own (``model/test_model.py``).
+
+===============================  ===============  ==========================================================
+Rule                             Run              Failure on release 2.1
+===============================  ===============  ==========================================================
+``BOUND`` at the slot start      ``stalls``       RX0 ``BOUND`` cleared in access cycle ``A(6) + 1``,
+                                                  sample 6 ``m_res_tuser`` 51, expected 40
+Decision settings at the slot    ``groups``       ``RELEASE_5`` written in access cycle ``A(N) + 1``,
+start                                             RX0 ``SELECTION`` 0x101F, expected 0x103F
+``CKPT_INTERVAL`` at the slot    ``stalls``       0 to 2 in access cycle ``A(3) - 16``, RX0 checkpoint in
+start, with the stream hold                       progress after sample 3, expected none; a sample
+                                                  accepted in the access cycle of the write
+Checkpoint gives way to a        ``groups``       ``CKPT_INTERVAL`` 13, RX0 ``SELECTION`` 0x0101 after
+waiting result after a                            sample 41, expected 0x2020
+checkpoint
+Ring keeps entries waiting for   ``restore``      ``CKPT_INTERVAL`` 19 at ``MON_WINDOW_LOG2`` 7, good
+a rating                                          entries 0x01 and newest 0 after sample 265, expected
+                                                  0x41 and 6
+Request held through a           ``resets``       ``reg_rst_n`` in ``reg_clk`` cycle 2 of a clearing write
+register reset                                    after its access cycle, residual saturated reads 0,
+                                                  expected 1; a spectrum access performed twice
+===============================  ===============  ==========================================================
+
+The register crossing's mend was also run in a private simulation of the
+reported sequence, with the reset falling in each of ten ``reg_clk`` cycles
+of the transfer and with ``clk`` stopped so that the access is cut before
+it runs. The sign-off's crossings check reads the structure of its new
+synchronizer and of the held sequence bit. The
+sample stream hold is the one change of the stream ports, and the test
+checks it to the cycle.
+
+8 Figures
 =========
 
 The workload run prints the figures that the sign-off compares with the
@@ -801,7 +839,7 @@ while a branch is frozen is shown by the comparison of every residual, and
 of the coefficient and checkpoint reads of the ``regs`` and ``restore``
 runs, with the model, which discards those updates.
 
-8 Checks on bad inputs
+9 Checks on bad inputs
 ======================
 
 Each of the project's own checks also runs on an input with one known
