@@ -42,6 +42,7 @@ module pimc_tb;
   localparam logic [11:0] ADDR_LANE0         = 12'h050;
   localparam logic [11:0] BRANCH_STRIDE      = 12'h040;
   localparam logic [11:0] ADDR_SP0           = 12'h400;
+  localparam logic [11:0] SP_STRIDE          = 12'h400;
   localparam logic [11:0] ADDR_CK0           = 12'hC00;
   localparam logic [11:0] CK_STRIDE          = 12'h200;
 
@@ -1673,6 +1674,40 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Wide baselines
+  // ===========================================================================
+  // RBs 6 and 7 share SP word 3. Every baseline has bit 19 set, and the write
+  // of RB 7 and the scan both rewrite the whole word, so RB 6 must come
+  // through both unchanged.
+  localparam int          WIDE_RB           = 6;
+  localparam logic [31:0] WIDE_BASELINES[4] = '{32'hC3A8_5E71, 32'h9E0C_B35A,
+                                                32'h7F5A_9C3E, 32'h2B18_F6D4};
+
+  task automatic baseline_check(string context_text);
+    for (int branch = 0; branch < 2; branch++)
+      for (int pair = 0; pair < 2; pair++)
+        expect_register(ADDR_SP0 + SP_STRIDE * 12'(branch) + 12'(2 * (WIDE_RB + pair) + 1),
+                        WIDE_BASELINES[2 * branch + pair],
+                        $sformatf("%s, SP%0d RB %0d", context_text, branch, WIDE_RB + pair));
+  endtask
+
+  task automatic wide_baseline_test();
+    longint beat_cycle;
+    note("wide baseline test: baselines with bit 19 set on both RBs of one word, through a scan");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    for (int branch = 0; branch < 2; branch++)
+      for (int pair = 0; pair < 2; pair++)
+        register_write(ADDR_SP0 + SP_STRIDE * 12'(branch) + 12'(2 * (WIDE_RB + pair) + 1),
+                       WIDE_BASELINES[2 * branch + pair]);
+    baseline_check("wide baseline written");
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    baseline_check("wide baseline after a scan");
+  endtask
+
+  // ===========================================================================
   // Coefficient reads in a sustained stream
   // ===========================================================================
   // A coefficient access takes phase 8 of a slot. With samples back to back
@@ -2864,6 +2899,7 @@ module pimc_tb;
       scan_edge_test();
       result_edge_test();
       scan_read_test();
+      wide_baseline_test();
     end
     if (!failed && case_name == "regs")
       stream_read_test();
