@@ -1746,6 +1746,37 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Coefficient holding register across a read
+  // ===========================================================================
+  // An I write of RX1 word 40 is followed by a read of the I part of word 30
+  // that carries other write data, and then by the Q write. Only the I write
+  // may load the holding register, so the word must read back as written.
+  localparam logic [11:0] HOLD_WORD  = 12'hE50;
+  localparam logic [11:0] HOLD_READ  = 12'hE3C;
+  localparam logic [19:0] HOLD_I     = 20'h9C3A5;
+  localparam logic [19:0] HOLD_Q     = 20'h2B6E1;
+  localparam logic [31:0] HOLD_OTHER = 32'h0005_1D47;
+
+  task automatic hold_read_test();
+    logic [31:0] value;
+    bit          aborted;
+    note("hold test: RX1 I part read with write data between an I write and its Q write");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(HOLD_WORD, 32'(HOLD_I));
+    register_access(1'b0, HOLD_READ, HOLD_OTHER, value, aborted);
+    if (aborted)
+      fail("hold test: read cut by a register reset");
+    reads_checked++;
+    if (value !== 32'h0)
+      fail($sformatf("hold test: 0x%03x read with write data %08x reads %08x, expected 0",
+                     HOLD_READ, HOLD_OTHER, value));
+    register_write(HOLD_WORD + 12'h1, 32'(HOLD_Q));
+    expect_register(HOLD_WORD, {{12{HOLD_I[19]}}, HOLD_I}, "hold test: I part after a read between I and Q writes");
+    expect_register(HOLD_WORD + 12'h1, {{12{HOLD_Q[19]}}, HOLD_Q}, "hold test: Q part");
+  endtask
+
+  // ===========================================================================
   // Residual saturated flag at the access cycle
   // ===========================================================================
   // A request taken by the reg_clk edge after clk edge c is performed in the
@@ -2901,8 +2932,10 @@ module pimc_tb;
       scan_read_test();
       wide_baseline_test();
     end
-    if (!failed && case_name == "regs")
+    if (!failed && case_name == "regs") begin
       stream_read_test();
+      hold_read_test();
+    end
     if (!failed && case_name == "sticky")
       flag_edge_test();
 
