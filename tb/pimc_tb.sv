@@ -37,8 +37,11 @@ module pimc_tb;
   localparam logic [11:0] GROUP_STRIDE       = 12'h004;
   localparam logic [11:0] ADDR_BR_CONTROL    = 12'h040;
   localparam logic [11:0] ADDR_BOUND         = 12'h041;
+  localparam logic [11:0] ADDR_COEF_LIMIT    = 12'h043;
   localparam logic [11:0] ADDR_BR_STATUS     = 12'h044;
+  localparam logic [11:0] ADDR_TRIP_COUNT    = 12'h045;
   localparam logic [11:0] ADDR_SELECTION     = 12'h046;
+  localparam logic [11:0] ADDR_LAST_TRIP     = 12'h047;
   localparam logic [11:0] ADDR_LANE0         = 12'h050;
   localparam logic [11:0] BRANCH_STRIDE      = 12'h040;
   localparam logic [11:0] ADDR_SP0           = 12'h400;
@@ -2846,6 +2849,86 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Coefficient limit edges
+  // ===========================================================================
+  // Candidate 0 holds lane 0 of RX0. While the host freeze holds, one part of
+  // its live word is written as +m or -m and the other as 0, and COEF_LIMIT
+  // is set to m - 1, m or m + 1. All-zero samples give no update, so the
+  // coefficient stays as written and the first sample after the freeze trips
+  // exactly when m reaches the limit. The restore then loads entry 0, which
+  // is cleared, and checkpoints are off so that it stays the newest good
+  // entry.
+  localparam int          LIMIT_SAMPLES       = 10;
+  localparam logic [19:0] LIMIT_MAGNITUDES[4] = '{20'h2A5C4, 20'h2A5C5, 20'h2A5C6, 20'h2A5C7};
+
+  task automatic limit_trial(bit part, logic [19:0] value, logic [19:0] limit, inout int trips);
+    logic [19:0] magnitude;
+    logic [7:0]  user;
+    bit          expected;
+    int          first;
+    string       trial;
+
+    magnitude = value[19] ? -value : value;
+    expected  = magnitude >= limit;
+    trial     = $sformatf("limit test: %s part %05x, COEF_LIMIT %05x", choose(part, "Q", "I"), value, limit);
+
+    register_write(ADDR_BR_CONTROL, 32'h1);
+    register_write(ADDR_COEF_LIMIT, 32'(limit));
+    register_write(ADDR_CK0, part ? 32'h0 : 32'(value));
+    register_write(ADDR_CK0 + 12'h1, part ? 32'(value) : 32'h0);
+    register_write(ADDR_BR_CONTROL, 32'h0);
+
+    first = sample_index;
+    kept_user.delete();
+    keep_residuals = 1'b1;
+    run_samples(64'h0, LIMIT_SAMPLES);
+    keep_residuals = 1'b0;
+
+    for (int index = first; index < first + LIMIT_SAMPLES && !failed; index++) begin
+      bit trip_wanted;
+      trip_wanted = expected && index == first;
+      if (!kept_user.exists(index))
+        fail($sformatf("%s: no residual kept for sample %0d", trial, index));
+      user = kept_user[index];
+      if (user[4] !== trip_wanted || user[5] !== 1'b0)
+        fail($sformatf("%s: sample %0d m_res_tuser %02x, RX0 trip flag expected %0d",
+                       trial, index, user, trip_wanted));
+    end
+
+    if (expected)
+      trips++;
+    expect_register(ADDR_TRIP_COUNT, 32'(trips), trial);
+    if (expected)
+      expect_register(ADDR_LAST_TRIP, 32'h3, trial);
+  endtask
+
+  task automatic limit_edge_test();
+    longint beat_cycle;
+    int     trips = 0;
+    note("limit test: RX0 COEF_LIMIT one below, at and one above either part of lane 0");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_CKPT_INTERVAL, 32'h0);
+    register_write(ADDR_GROUP_FORCE, 32'h1);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_idle_samples(12);
+    expect_register(ADDR_LANE0, 32'h100, "limit test: candidate 0 in lane 0");
+    expect_register(ADDR_TRIP_COUNT, 32'h0, "limit test: before the first trial");
+
+    for (int part = 0; part < 2 && !failed; part++)
+      foreach (LIMIT_MAGNITUDES[i])
+        for (int sign = 0; sign < 2 && !failed; sign++)
+          for (int step = -1; step <= 1 && !failed; step++) begin
+            logic [19:0] value;
+            value = sign ? -LIMIT_MAGNITUDES[i] : LIMIT_MAGNITUDES[i];
+            limit_trial(part[0], value, LIMIT_MAGNITUDES[i] + 20'(step), trips);
+          end
+    note($sformatf("limit test: %0d trips taken", trips));
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -2938,6 +3021,8 @@ module pimc_tb;
     end
     if (!failed && case_name == "sticky")
       flag_edge_test();
+    if (!failed && case_name == "extremes")
+      limit_edge_test();
 
     if (!failed) begin
       if (case_name == "workload") begin
