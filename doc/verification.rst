@@ -86,7 +86,11 @@ Run                       Shows
                           ``GROUP_FORCE`` written at the last scan
                           cycle, a replaced result met by the first
                           sample at the last scan cycle, and a
-                          baseline read during a scan (Section 3)
+                          baseline read during a scan (Section 3).
+                          Last, baselines with bit 19 set on RBs 6
+                          and 7 of both branches, which share one
+                          word, read back after both are written and
+                          again after a scan
 ``+case=delay``           ``D`` = 512 past the ring's wrap, ``D`` = 1,
                           a change of ``D`` (R6), group 4 adapting on
                           RX0 at a basis power below 2^-8, TX0 samples
@@ -97,7 +101,10 @@ Run                       Shows
                           coefficient reads during adaptation (R11),
                           then coefficient reads of both branches
                           among back-to-back samples, each within the
-                          10-cycle limit
+                          10-cycle limit. Last, an I write to RX1 word
+                          40, a read of another I part with other
+                          write data and the Q write, after which the
+                          word must read back as written
 ``+case=resets +seed=2``  Each reset alone in mid-traffic, an access in
                           the first cycle after each reset, both resets
                           at their minimum length, alone and together,
@@ -162,7 +169,9 @@ Run                       Shows
                           bounds. The live word of every lane is read
                           back while frozen after each stage
                           (0xFFF80001 and 0x0007FFFE, then 0xFFF80000
-                          and 0x0007FFFF)
+                          and 0x0007FFFF). Then the RX0 coefficient
+                          limit one below, at and one above either
+                          part of lane 0 (Section 3)
 ========================  =============================================
 
 Release 1.3 regenerates every case with the model that holds bit 6. The
@@ -247,6 +256,17 @@ Staging saturation          Lane 0 of RX1 (candidate 0) is written 0x2600
                             ``S - 2``) takes both parts below -2^19. Both
                             parts of live word 0 of RX1 must read back
                             -2^19 (0xFFF80000) after the write-back.
+Coefficient limit edge      Candidate 0 holds lane 0 of RX0, and while the
+                            host freeze holds one part of its live word is
+                            written as +m or -m and the other as 0, with m
+                            from 0x2A5C4 to 0x2A5C7. ``COEF_LIMIT`` is set
+                            to m - 1, m or m + 1, and checkpoints are off.
+                            Samples of zero leave the coefficient as
+                            written. Of the ten samples after the freeze,
+                            the first must carry the RX0 trip flag exactly
+                            when m reaches the limit and no other may.
+                            ``TRIP_COUNT`` must count the trips, and
+                            ``LAST_TRIP`` must then read 3.
 Saturation at the access    A cycle is numbered by the ``clk`` edge that
 cycle                       ends it, as the testbench numbers the accept
                             cycle ``A`` of a sample. The residual of that
@@ -566,7 +586,7 @@ records, residual tags, power and compare sums, interval divider, host hold
 word and staging word). Before release 2.1 the proofs took a model that
 passed the clock, which covered those banks with their gates open.
 
-Survivor 102 of the default draw on the release 2.1 RTL holds the next
+Survivor 103 of the default draw (102 on the release 2.1 RTL) holds the next
 value of ``update_window`` in ``pimc_lane.sv`` (line 96,
 ``(slot_phase < 4'd2) | (slot_phase > 4'd6)``) at 1. The multiplier
 operands of a lane then also load in phase 7, and in phases 3 to 6 of an
@@ -629,7 +649,7 @@ too (``nlms-release-control``) and the step shift gate open in phase 0 only
 reaches are not compared, and scan shift is not covered. The pair of six
 lanes and the sum of one branch was not tried against release 2.0. Its
 lanes' products differ in unused cycles, as in the direct miter of survivor
-102, which did not finish for one lane.
+103, which did not finish for one lane.
 
 The table below lists the cases of ``make formal`` with their engines and
 the run times of one run at ``FORMAL_JOBS=3``.
@@ -650,33 +670,49 @@ Case                        Engine                  Expected  Result   Time (s)
 ``nlms-release-gate``       ``dprove``, miter       fail      fail     1
 ==========================  ======================  ========  =======  ==========
 
-The default draw on the release 2.1 RTL (run 023) gives 27 of 30 and 18 of
+The default draw on the release 2.1 RTL (run 023) gave 27 of 30 and 18 of
 20 in control logic, with three others proved equivalent and one set aside
 by the sign-off, and one other in control logic proved equivalent. Gate
 enables are drawn where the text of a load condition moved into them, so
-the numbers are new. The table below lists its survivors.
+the numbers differ from those of release 2.0. On the present RTL the same
+draw numbers the survivors 3, 13, 18, 31, 103 and 104. Three short tests
+were added for 3, 31 and 104, each at the end of an existing run, and a
+copy of the RTL with only that mutation applied fails that run in
+the new test while the other eleven runs pass. With them the draw gives 28
+of 30 and 19 of 20 in control logic. The sign-off proved two further
+mutants equivalent, and one further in control logic. The tests add well
+under a second of simulation, and the bench check with its build
+took 23 seconds, against 21 seconds before them. Lines stay at 100% and
+branches at 99.5% covered. The table below lists the survivors of the
+present draw and what settles each.
 
 =======  ============================  ==============================  ================================
 No.      Change                        Survived because                Settled by
 =======  ============================  ==============================  ================================
-3        ``pimc_sram_256x128.sv:49``,  Bit 19 of an even RB's          Known weakness of the locked
-         ``rdata[51]`` of the RX1      baseline, which no run writes   runs.
-         spectrum SRAM stuck at 0      that large.
+3        ``pimc_sram_256x128.sv:49``,  Bit 19 of an even RB's          ``+case=spectrum``: wide
+         ``rdata[51]`` of the RX1      baseline, which no run wrote    baselines (Section 2). RB 6 of
+         spectrum SRAM stuck at 0      that large.                     SP1 reads 0x7F529C3E for
+                                                                       0x7F5A9C3E.
 13       ``pimc_pkg.sv:34``, bit 16    Equivalent, as default 10       Proof ``default-10``.
          of the sum inverted in the    above (11 in release 2.0).
          lower saturation compare
-31       ``pimc_monitor.sv:187``, bit  The coefficient magnitude       Known weakness of the locked
-         1 of the folded magnitude     check then differs only for a   runs. The line is that of
-         stuck at 0 in the RX0         coefficient within 2 of the     release 2.0 moved by 16.
-         coefficient limit check       limit, which no run sets.
-102      ``pimc_lane.sv:96``,          Extra operand loads in phase 7  ``make formal``, case
+18       ``pimc_sram_256x64.sv:35``,   Equivalent in the design's      ``make formal``, cases
+         ``read_pending`` of the RX0   context, which the sign-off's   ``read-hold`` and
+         checkpoint SRAM stuck at 1    own analysis does not finish.   ``mutant-hold`` (above).
+31       ``pimc_monitor.sv:192``, bit  The check then misses only a    ``+case=extremes``: coefficient
+         1 of the sum of the folded    negative part whose magnitude   limit edge (Section 3). The I
+         magnitude and                 equals the limit, and no run    part 0xD5A3C must trip at
+         ``~bound_less`` stuck at 0    set a limit within 2 of a       ``COEF_LIMIT`` 0x2A5C4, and
+         in the RX0 coefficient        coefficient.                    does not.
+         limit check
+103      ``pimc_lane.sv:91``,          Extra operand loads in phase 7  ``make formal``, case
          ``update_window`` held at 1   and in idle lanes, whose        ``update-window`` (above).
                                        products nothing takes.
-103      ``pimc_monitor.sv:916``,      The held I part then loads in   Known weakness of the locked
-         ``host_start & coef_write``   every cycle with part 0         runs.
-         stuck at 1 in the hold load   selected, not only at an I
-         of RX1                        write. A Q write then differs
-                                       only where other write data
+104      ``pimc_monitor.sv:964``,      The held I part then loads in   ``+case=regs``: holding register
+         ``host_start & coef_write``   every cycle with part 0         across a read (Section 2). Word
+         stuck at 1 in the hold load   selected, not only at an I      40 of RX1 reads 0x00051D47, the
+         of RX1                        write. A Q write then differs   read's write data, for
+                                       only where other write data     0xFFF9C3A5.
                                        came after the last I write,
                                        with part 0 selected.
 =======  ============================  ==============================  ================================
@@ -741,7 +777,7 @@ Lane                   Update banks gated by load phase            Proved equal,
 Lane                   Multiplier operands loaded only for a       Testbench, coverage and mutants. The unit's
                        product that the gradient or the sum takes  ``product`` port differs in cycles that nothing
                                                                    reads, so the unit proof ends not equivalent
-                                                                   there; survivor 102 is settled by a property
+                                                                   there; survivor 103 is settled by a property
                                                                    (Section 4).
 Sum                    Five gates on its banks                     Proved equal, mode reset
 Monitor                Twelve gates, squarer and final compare     Proved equal, mode reset; ``make formal`` on
