@@ -37,11 +37,15 @@ module pimc_tb;
   localparam logic [11:0] GROUP_STRIDE       = 12'h004;
   localparam logic [11:0] ADDR_BR_CONTROL    = 12'h040;
   localparam logic [11:0] ADDR_BOUND         = 12'h041;
+  localparam logic [11:0] ADDR_COEF_LIMIT    = 12'h043;
   localparam logic [11:0] ADDR_BR_STATUS     = 12'h044;
+  localparam logic [11:0] ADDR_TRIP_COUNT    = 12'h045;
   localparam logic [11:0] ADDR_SELECTION     = 12'h046;
+  localparam logic [11:0] ADDR_LAST_TRIP     = 12'h047;
   localparam logic [11:0] ADDR_LANE0         = 12'h050;
   localparam logic [11:0] BRANCH_STRIDE      = 12'h040;
   localparam logic [11:0] ADDR_SP0           = 12'h400;
+  localparam logic [11:0] SP_STRIDE          = 12'h400;
   localparam logic [11:0] ADDR_CK0           = 12'hC00;
   localparam logic [11:0] CK_STRIDE          = 12'h200;
 
@@ -1673,6 +1677,40 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Wide baselines
+  // ===========================================================================
+  // RBs 6 and 7 share SP word 3. Every baseline has bit 19 set, and the write
+  // of RB 7 and the scan both rewrite the whole word, so RB 6 must come
+  // through both unchanged.
+  localparam int          WIDE_RB           = 6;
+  localparam logic [31:0] WIDE_BASELINES[4] = '{32'hC3A8_5E71, 32'h9E0C_B35A,
+                                                32'h7F5A_9C3E, 32'h2B18_F6D4};
+
+  task automatic baseline_check(string context_text);
+    for (int branch = 0; branch < 2; branch++)
+      for (int pair = 0; pair < 2; pair++)
+        expect_register(ADDR_SP0 + SP_STRIDE * 12'(branch) + 12'(2 * (WIDE_RB + pair) + 1),
+                        WIDE_BASELINES[2 * branch + pair],
+                        $sformatf("%s, SP%0d RB %0d", context_text, branch, WIDE_RB + pair));
+  endtask
+
+  task automatic wide_baseline_test();
+    longint beat_cycle;
+    note("wide baseline test: baselines with bit 19 set on both RBs of one word, through a scan");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    for (int branch = 0; branch < 2; branch++)
+      for (int pair = 0; pair < 2; pair++)
+        register_write(ADDR_SP0 + SP_STRIDE * 12'(branch) + 12'(2 * (WIDE_RB + pair) + 1),
+                       WIDE_BASELINES[2 * branch + pair]);
+    baseline_check("wide baseline written");
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    baseline_check("wide baseline after a scan");
+  endtask
+
+  // ===========================================================================
   // Coefficient reads in a sustained stream
   // ===========================================================================
   // A coefficient access takes phase 8 of a slot. With samples back to back
@@ -1708,6 +1746,37 @@ module pimc_tb;
       end
     join
     settle();
+  endtask
+
+  // ===========================================================================
+  // Coefficient holding register across a read
+  // ===========================================================================
+  // An I write of RX1 word 40 is followed by a read of the I part of word 30
+  // that carries other write data, and then by the Q write. Only the I write
+  // may load the holding register, so the word must read back as written.
+  localparam logic [11:0] HOLD_WORD  = 12'hE50;
+  localparam logic [11:0] HOLD_READ  = 12'hE3C;
+  localparam logic [19:0] HOLD_I     = 20'h9C3A5;
+  localparam logic [19:0] HOLD_Q     = 20'h2B6E1;
+  localparam logic [31:0] HOLD_OTHER = 32'h0005_1D47;
+
+  task automatic hold_read_test();
+    logic [31:0] value;
+    bit          aborted;
+    note("hold test: RX1 I part read with write data between an I write and its Q write");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(HOLD_WORD, 32'(HOLD_I));
+    register_access(1'b0, HOLD_READ, HOLD_OTHER, value, aborted);
+    if (aborted)
+      fail("hold test: read cut by a register reset");
+    reads_checked++;
+    if (value !== 32'h0)
+      fail($sformatf("hold test: 0x%03x read with write data %08x reads %08x, expected 0",
+                     HOLD_READ, HOLD_OTHER, value));
+    register_write(HOLD_WORD + 12'h1, 32'(HOLD_Q));
+    expect_register(HOLD_WORD, {{12{HOLD_I[19]}}, HOLD_I}, "hold test: I part after a read between I and Q writes");
+    expect_register(HOLD_WORD + 12'h1, {{12{HOLD_Q[19]}}, HOLD_Q}, "hold test: Q part");
   endtask
 
   // ===========================================================================
@@ -2780,6 +2849,86 @@ module pimc_tb;
   endtask
 
   // ===========================================================================
+  // Coefficient limit edges
+  // ===========================================================================
+  // Candidate 0 holds lane 0 of RX0. While the host freeze holds, one part of
+  // its live word is written as +m or -m and the other as 0, and COEF_LIMIT
+  // is set to m - 1, m or m + 1. All-zero samples give no update, so the
+  // coefficient stays as written and the first sample after the freeze trips
+  // exactly when m reaches the limit. The restore then loads entry 0, which
+  // is cleared, and checkpoints are off so that it stays the newest good
+  // entry.
+  localparam int          LIMIT_SAMPLES       = 10;
+  localparam logic [19:0] LIMIT_MAGNITUDES[4] = '{20'h2A5C4, 20'h2A5C5, 20'h2A5C6, 20'h2A5C7};
+
+  task automatic limit_trial(bit part, logic [19:0] value, logic [19:0] limit, inout int trips);
+    logic [19:0] magnitude;
+    logic [7:0]  user;
+    bit          expected;
+    int          first;
+    string       trial;
+
+    magnitude = value[19] ? -value : value;
+    expected  = magnitude >= limit;
+    trial     = $sformatf("limit test: %s part %05x, COEF_LIMIT %05x", choose(part, "Q", "I"), value, limit);
+
+    register_write(ADDR_BR_CONTROL, 32'h1);
+    register_write(ADDR_COEF_LIMIT, 32'(limit));
+    register_write(ADDR_CK0, part ? 32'h0 : 32'(value));
+    register_write(ADDR_CK0 + 12'h1, part ? 32'(value) : 32'h0);
+    register_write(ADDR_BR_CONTROL, 32'h0);
+
+    first = sample_index;
+    kept_user.delete();
+    keep_residuals = 1'b1;
+    run_samples(64'h0, LIMIT_SAMPLES);
+    keep_residuals = 1'b0;
+
+    for (int index = first; index < first + LIMIT_SAMPLES && !failed; index++) begin
+      bit trip_wanted;
+      trip_wanted = expected && index == first;
+      if (!kept_user.exists(index))
+        fail($sformatf("%s: no residual kept for sample %0d", trial, index));
+      user = kept_user[index];
+      if (user[4] !== trip_wanted || user[5] !== 1'b0)
+        fail($sformatf("%s: sample %0d m_res_tuser %02x, RX0 trip flag expected %0d",
+                       trial, index, user, trip_wanted));
+    end
+
+    if (expected)
+      trips++;
+    expect_register(ADDR_TRIP_COUNT, 32'(trips), trial);
+    if (expected)
+      expect_register(ADDR_LAST_TRIP, 32'h3, trial);
+  endtask
+
+  task automatic limit_edge_test();
+    longint beat_cycle;
+    int     trips = 0;
+    note("limit test: RX0 COEF_LIMIT one below, at and one above either part of lane 0");
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    register_write(ADDR_CKPT_INTERVAL, 32'h0);
+    register_write(ADDR_GROUP_FORCE, 32'h1);
+    idle_register_port();
+    end_window_beat(beat_cycle);
+    wait_scan_end();
+    run_idle_samples(12);
+    expect_register(ADDR_LANE0, 32'h100, "limit test: candidate 0 in lane 0");
+    expect_register(ADDR_TRIP_COUNT, 32'h0, "limit test: before the first trial");
+
+    for (int part = 0; part < 2 && !failed; part++)
+      foreach (LIMIT_MAGNITUDES[i])
+        for (int sign = 0; sign < 2 && !failed; sign++)
+          for (int step = -1; step <= 1 && !failed; step++) begin
+            logic [19:0] value;
+            value = sign ? -LIMIT_MAGNITUDES[i] : LIMIT_MAGNITUDES[i];
+            limit_trial(part[0], value, LIMIT_MAGNITUDES[i] + 20'(step), trips);
+          end
+    note($sformatf("limit test: %0d trips taken", trips));
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -2864,11 +3013,16 @@ module pimc_tb;
       scan_edge_test();
       result_edge_test();
       scan_read_test();
+      wide_baseline_test();
     end
-    if (!failed && case_name == "regs")
+    if (!failed && case_name == "regs") begin
       stream_read_test();
+      hold_read_test();
+    end
     if (!failed && case_name == "sticky")
       flag_edge_test();
+    if (!failed && case_name == "extremes")
+      limit_edge_test();
 
     if (!failed) begin
       if (case_name == "workload") begin
