@@ -81,9 +81,11 @@ set spare_row_gates       {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t
 # ---------------------------------------------------------------------------
 # Skew and sink slew in ps at SS. The sign-off holds clock pins to 60 ps of
 # slew at the typical corner, and registers on port paths to 30 ps of the
-# mean arrival.
+# mean arrival. At a sink slew of 40 ps the tree took ten levels for the
+# gated banks of the present RTL, 50 ps later than release 2.0's; at 45 ps
+# it keeps nine and its insertion delay.
 set cts_max_skew        30
-set cts_max_sink_slew   40
+set cts_max_sink_slew   45
 set hold_margin         15
 
 # Setup slack aimed at by the repairs from the clock tree on, in ps, since
