@@ -1,1 +1,1 @@
-61828ef495a3d0f1778133391e76e19a203bcd1f55baea3dbce36a47ada25b6b  build/flow/final/pimc.def
+b27b5e8534446c4147f213016919dc441cff2cfa4e1939740ed12cea67042964  build/flow/final/pimc.def
