@@ -6,7 +6,143 @@
 PIMC Uplink PIM Canceller: Releases
 ======================================
 
-1 Release 2.1
+1 Release 2.2
+=============
+
+Release 2.2 mends six rules of the port behaviour that release 2.1 broke,
+in a new layout of release 2.1's outline, pins and supply straps. The
+settings ``BOUND``, ``PRIORITY``, ``RELEASE_g``, ``GROUP_ENABLE`` and
+``CKPT_INTERVAL`` act from the slot that starts after their access cycle, a
+scan result is taken at every ``CKPT_INTERVAL``, a checkpoint written in a
+clean stretch becomes good at every setting, and a register request held
+through a register reset is performed once. The abstract is release 2.0's
+and the mean ``clk`` insertion delay is within 10 ps of it, so the chip's
+floorplan and tree take release 2.2 unchanged, but a ``CKPT_INTERVAL`` write
+now holds the sample stream for up to 17 cycles, and the register master
+must hold ``reg_req`` low for one ``reg_clk`` cycle after power-up. It holds
+the RTL, bench, constraints and flow of commit e997048. Its final DEF has
+the digest of ``eco/base.sha256``
+(b27b5e8534446c4147f213016919dc441cff2cfa4e1939740ed12cea67042964).
+
+What changed
+------------
+
+* Sample ``n`` compares its residual with ``BOUND`` as it stood at the start
+  of slot ``n``, kept in the monitor's per-slot record by sample parity. The
+  live register had been compared at ``A(n) + 14``, so a write in the 13
+  cycles after the slot start already acted on sample ``n``.
+* A decision takes ``PRIORITY``, every ``RELEASE_g`` and ``GROUP_ENABLE`` as
+  they stood at the start of its slot. The register block copies them at
+  every slot start while a scan result waits, and both branches' decision
+  pipelines read the copy in phases 3 to 8.
+* A checkpoint starts at ``n`` when ``n`` is a multiple of ``CKPT_INTERVAL``
+  as it stood at the start of slot ``n``. The new interval is applied to the
+  sample index by a serial division, which had run past the next slot start
+  for writes up to 16 cycles before an accept. The stream is now held while
+  it runs: ``s_rx_tready`` and ``s_tx_tready`` are low from the write's
+  access cycle ``C`` to ``C + 16`` for a new value and to ``C + 1`` for the
+  same value. This is the only new behaviour of the stream ports.
+* A checkpoint that is due in the slot after a checkpoint ended gives way to
+  a waiting scan result, which is taken in that slot. At ``CKPT_INTERVAL`` 1
+  and 13 a checkpoint had started in every slot that could take the result,
+  so the selector never acted. Every other interval behaves as before, and
+  the register takes every value as written.
+* The checkpoint ring keeps, beside the newest good entry, the newest
+  checkpoint that each pending window rating will rate, until that rating.
+  Where the ring turned in fewer samples than a rating takes (for example
+  ``MON_WINDOW_LOG2`` 10 with ``CKPT_INTERVAL`` 128, or any interval at
+  ``w`` = 19 or 20), no checkpoint had ever become good, and a trip restored
+  the zeros of entry 0.
+* The register front end completes a request that the host holds through a
+  register reset once: a pending flag without reset marks the accepted
+  request, a sequence bit crosses with the held fields, and the ``clk``
+  domain acknowledges a replayed request that it has already performed
+  without performing it again, with that access's read data. The access had
+  been performed a second time after the reset. The host must hold
+  ``reg_req`` low for one ``reg_clk`` cycle after power-up.
+* The testbench holds a directed test for each of these rules, each seen to
+  fail on release 2.1 (test plan, Section 7), and three more that catch
+  mutant survivors 3, 31 and 104 of the default draw. The model follows the
+  checkpoint rules. The expected results of the twelve runs are unchanged,
+  and the testbench and programs are no longer locked.
+  The interface and specification give the access cycle from which a read
+  shows a slot, the outcomes of scan settings written during a scan and of
+  a host write during a restore, the access cycle of a request held through
+  the clearing, and correct the swap engine's and checkpoint's busy spans.
+
+* The clock tree aims at 45 ps of sink slew, against 40 ps, which keeps it
+  at nine levels and its insertion delay within 10 ps of release 2.0's. At
+  40 ps the tree of the new RTL took ten levels and the insertion check
+  failed by 50.6 ps at SS (run 026).
+
+What was run
+------------
+
+The release run (run 027, record ``runs/027_release_2_2.rst``) cloned
+commit e997048 into a clean folder beside the sign-off's lock folder and
+ran, in one go:
+
+.. code-block:: text
+
+   THREADS=8 make signoff SIGNOFF_ARGS=--release
+   THREADS=8 make views
+
+The first command built the design to GDS and signed it off under the
+release bars (SIGNOFF PASS, nothing open), with the record check finding
+every figure of ``runs/signoff.csv`` (closure run 026) within its bound and
+the goals check holding the power at 60.889 mW and the die at 41,665 um2.
+Every own check of ``make signoff`` passed, and the base digest check failed
+on a moved DEF, as it must. The second command wrote every hand-off view.
+
+=====================================  =====================  =====================
+Figure                                 Release 2.1 (run 025)  Release 2.2 (run 027)
+=====================================  =====================  =====================
+Power (workload, TT)                   60.29 mW               60.89 mW
+Macro power                            40.673 mW              40.670 mW
+Die area                               41,665 um2             41,665 um2
+Setup at SS, functional mode           +6.8 ps                +10.0 ps
+Setup at SS, shift mode                +7,517.6 ps            +7,411.2 ps
+Hold at FF, at SS                      +17.0 ps, +46.8 ps     +17.8 ps, +51.9 ps
+Mean clk insertion at SS and FF        373.1, 208.9 ps        368.9, 206.8 ps
+Mean reg_clk insertion at SS and FF    81.4, 44.0 ps          108.2, 58.4 ps
+Clock slew at SS and TT, skew at SS    54.1, 26.4, 31.5 ps    56.0, 25.4, 30.3 ps
+Static IR drop                         1.22% (8.5 mV)         1.19% (8.3 mV)
+Standard-cell leakage at SS            266.9 uW               268.1 uW
+Vt mix by cell count                   SLVT 0.5%, RVT 84.7%   SLVT 0.2%, RVT 82.7%
+Synthesized, placed cells              79,788, 93,863         80,259, 94,985
+Cell area, utilization of the L        13,261 um2, 61.7%      13,447 um2, 62.3%
+Clock gates, gated clk flip-flops      205, 9,842             206, 10,050
+Scan chains                            6 x 1,604, 1,603, 83   6 x 1,635, 1,629, 87
+Throughput, latency, freeze            9, 16 and 2 cycles     9, 16 and 2 cycles
+Mutants (all modules, control logic)   27 of 30, 18 of 20     28 of 30, 19 of 20
+=====================================  =====================  =====================
+
+What was not run
+----------------
+
+* The DRC deck ran on the sign-off's draw of release 2.2's layout only; no
+  further seed was drawn on it.
+* No mutant draw other than the default one ran on release 2.2.
+* As in 2.0 and 2.1: no silicon or chip-level timing, no LVS against
+  transistor-level cell netlists, no antenna check, no dynamic IR drop or
+  electromigration analysis and no ATPG.
+
+Known limits
+------------
+
+* A ``CKPT_INTERVAL`` write holds the sample stream for up to 17 cycles,
+  so a sustained stream loses up to two sample slots at each such write.
+* The ``reg_clk`` tree takes three levels, and its mean insertion delay
+  rose from 81.4 to 108.2 ps at SS; no target bounds it.
+* The macro figure is 0.005 mW below release 2.0's, in the switching of the
+  SRAMs' read-data nets; their clock-edge power is unchanged.
+* The lanes' operand loads have no unit proof (the bench, coverage, mutants
+  and a property of ``make formal`` cover them), and the selector and the
+  256x64 wrappers' read capture are not gated.
+* Power and IR drop rest on typical-only SRAM views and fixed SRAM
+  estimates, so both are estimates.
+
+2 Release 2.1
 =============
 
 Release 2.1 keeps the function of release 2.0, bit-exact at every port and
@@ -121,7 +257,7 @@ Known limits
 * Power and IR drop rest on typical-only SRAM views and fixed SRAM
   estimates, so both are estimates.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 keeps the function of release 1.3, bit-exact and with the same
@@ -241,7 +377,7 @@ Known limits
 * The size is still about twice the requirements' estimate of 50,000 placed
   cells.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 adds a sticky residual-saturation flag to each branch's status
@@ -385,7 +521,7 @@ Known limits
   exercised.
 * The limits of releases 1.0 to 1.2 (Sections 4 to 6) stand.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 adds spare cells for metal-only changes. It holds the RTL,
@@ -485,7 +621,7 @@ Known limits
   a reference register that the standalone SDC chooses over all three
   corners and the sign-off for each corner alone (run 012, Section 7).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 cuts the hot leakage of the macro. It holds the RTL, bench,
@@ -569,7 +705,7 @@ Known limits
 * The recovery is greedy and moves back more cells than it must; 5,859 LVT
   cells with over 50 ps of slack stay LVT (run 008, Section 4).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the ``pimc`` hard macro. It holds the
