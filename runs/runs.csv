@@ -116,3 +116,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025,signoff,6.8,0.0,17.0,,0,13261,93863
 026,final,10.1,0.0,17.8,0,0,13447,94985
 026,signoff,10.0,0.0,17.8,,0,13447,94985
+027,final,10.1,0.0,17.8,0,0,13447,94985
+027,signoff,10.0,0.0,17.8,,0,13447,94985
