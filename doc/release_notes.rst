@@ -233,9 +233,9 @@ Mutants (all modules, control logic)   28 of 30, 20 of 20     27 of 30, 18 of 20
 What was not run
 ----------------
 
-* The DRC deck ran on the sign-off's draw and on seeds 2 to 5 of the same
-  final DEF, which cover 230 of the 441 windows; 59 undrawn windows hold
-  logic cells, and seeds 6 to 23 and 31 were not run (run 025, Section 4).
+* The DRC deck ran on the sign-off's draw and on seeds 2 to 23 and 31 of
+  the same final DEF, all passing, which cover 283 of the 441 windows; 15
+  undrawn windows hold logic cells (run 025, Section 4).
 * No mutant draw other than the default one ran on release 2.1.
 * As in 2.0: no silicon or chip-level timing, no LVS against
   transistor-level cell netlists, no antenna check, no dynamic IR drop or

@@ -159,40 +159,57 @@ insertion report passed too.
 -------------------
 
 The sign-off's drc check ran with further seeds on the same final DEF
-(caaee106...) in the project's build folder, two at a time with two cores
-each while the release ran. Seeds 2 to 5 of releases 1.3 and 2.0 ran, 34 to 38 minutes each:
+(caaee106...), rebuilt at eight threads from commit 9feb77c's flow in the
+project's build folder, two to six at a time with two cores each. Seeds 2
+to 23 and 31, those of releases 1.3 and 2.0, ran, 26 to 32 minutes each,
+beside the release draw made again in the same way:
 
 .. code-block:: text
 
-   signoff run signoff/pimc.toml --only drc --seed N -j 2 --out build/signoff/drc_final_seed_N
+   signoff run signoff/pimc.toml --only drc [--seed N] -j 2 --out build/signoff/drc_final_seed_N
 
-Their union with the release draw came from ``scripts/drc_windows.py`` with
-``--prune``, the command that ``make drc-windows`` runs, which deleted each
-passed draw's clips once its windows were recorded.
+Their union came from ``make drc-windows DRC_PRUNE=1`` with the 24 run
+folders in the order below, which deleted each passed draw's clips once its
+windows were recorded.
 
 =====================================  =====  =======  ====  =====
 Runs                                   drc    Windows  New   Union
 =====================================  =====  =======  ====  =====
-run 025, the release draw              pass   89       89    89
+the release draw                       pass   89       89    89
 seed 2                                 pass   88       51    140
 seed 3                                 pass   88       38    178
 seed 4                                 pass   88       30    208
 seed 5                                 pass   89       22    230
+seed 6                                 pass   88       8     238
+seed 7                                 pass   88       11    249
+seed 8                                 pass   87       4     253
+seed 9                                 pass   89       8     261
+seed 10                                pass   87       4     265
+seed 11                                pass   88       2     267
+seed 12                                pass   87       4     271
+seed 13                                pass   88       2     273
+seed 14                                pass   89       1     274
+seed 15                                pass   88       0     274
+seed 16                                pass   88       0     274
+seed 17                                pass   89       1     275
+seed 18                                pass   89       1     276
+seed 19                                pass   89       2     278
+seed 20                                pass   88       1     279
+seed 21                                pass   89       3     282
+seed 22                                pass   89       0     282
+seed 23                                pass   88       1     283
+seed 31                                pass   89       0     283
 =====================================  =====  =======  ====  =====
 
-Every draw passed. The five draws cover 230 of the 441 windows. Of the 211
-that no draw reached, 100 lie in the notch, 48 hold an SRAM and fill or
-taps at most, 4 fill and taps only, and 59 hold logic cells, which stay
-unchecked by the deck: (0,0) (0,2) (0,5) (0,7) (0,11) (1,0) (1,7) (1,10)
-(1,12) (2,6) (2,10) (2,18) (2,20) (3,6) (3,7) (3,14) (3,20) (4,3) (4,7)
-(4,8) (4,18) (4,19) (4,20) (5,3) (6,7) (6,8) (6,19) (6,20) (7,2) (7,5)
-(7,20) (8,2) (8,5) (8,12) (8,20) (9,4) (9,5) (9,11) (9,20) (10,0) (10,11)
-(10,14) (10,19) (10,20) (11,0) (11,8) (12,0) (13,3) (14,1) (14,2) (14,3)
-(15,8) (16,4) (17,1) (18,0) (18,10) (19,8) (19,9) (20,9), counted from the
-southwest corner in 9.72 um windows. Seeds 6 to 23 and 31, which release
-2.0 ran, were not run on this layout. Seeds 2 and 3 also ran on closure
-run 024's layout, whose cells and wires are the same but whose threshold
-flavours and fill differ, and passed.
+Every draw passed. The 24 draws cover 283 of the 441 windows. Of the 158
+that no draw reached, 100 lie in the notch, 39 hold an SRAM and fill or
+taps at most, 4 fill and taps only, and 15 hold logic cells, which stay
+unchecked by the deck: (0,0) (0,11) (1,0) (1,12) (2,20) (4,7) (4,8) (6,19)
+(6,20) (10,19) (10,20) (18,10) (19,8) (19,9) (20,9), counted from the
+southwest corner in 9.72 um windows. The last ten seeds added 10 windows,
+so further seeds of the same draw would add few. Seeds 2 and 3 also ran
+on closure run 024's layout, whose cells and wires are the same but whose
+threshold flavours and fill differ, and passed.
 
 5 Views
 -------
@@ -206,8 +223,8 @@ each file.
 6 Not run
 ---------
 
-* DRC seeds 6 to 23 and 31 were not run on this layout, so 59 windows with
-  logic cells stay unchecked by the deck (Section 4).
+* 15 windows with logic cells were drawn by none of the 24 DRC draws and
+  stay unchecked by the deck (Section 4).
 * No draw of mutants other than the default one (seeds 1 and 2) ran on
   release 2.1.
 * As in release 2.0: no silicon or chip-level timing, no LVS against
