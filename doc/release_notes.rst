@@ -120,8 +120,11 @@ Mutants (all modules, control logic)   27 of 30, 18 of 20     28 of 30, 19 of 20
 What was not run
 ----------------
 
-* The DRC deck ran on the sign-off's draw of release 2.2's layout only; no
-  further seed was drawn on it.
+* The DRC deck ran on the sign-off's draw and on seeds 2 to 7 of release
+  2.2's final DEF, all passing; seeds 8 to 23 and 31 were not run. The
+  union of the draws but seed 6, one of whose clips the union script
+  cannot place, covers 237 of the 441 windows, and 53 undrawn windows hold
+  logic cells (run 027, Section 4).
 * No mutant draw other than the default one ran on release 2.2.
 * As in 2.0 and 2.1: no silicon or chip-level timing, no LVS against
   transistor-level cell netlists, no antenna check, no dynamic IR drop or

@@ -104,11 +104,38 @@ Every own check of ``make signoff`` passed:
    insertion_compare: PASS, the mean clk insertion is within 10 ps at every corner
    base-digest-fails: digest_moved failed, as it must
 
-4 Not run
+4 Further DRC draws
+-------------------
+
+The sign-off's drc check then ran with seeds 2 to 7 on the same final DEF
+(b27b5e85...), in the release folder, up to six at a time with two cores
+each, 26 to 29 minutes each. Every draw passed. ``make drc-windows
+DRC_PRUNE=1`` gave the union of the release draw and seeds 2 to 5 and 7:
+
+=====================================  =====  =======  ====  =====
+Runs                                   drc    Windows  New   Union
+=====================================  =====  =======  ====  =====
+the release draw (run 027)             pass   89       89    89
+seed 2                                 pass   88       51    140
+seed 3                                 pass   88       39    179
+seed 4                                 pass   88       26    205
+seed 5                                 pass   89       20    225
+seed 7                                 pass   88       12    237
+=====================================  =====  =======  ====  =====
+
+The union script stopped on seed 6, whose check passed: one of its 89
+clips (``window87.gds``) holds a strip of cells from 134.2 to 137.6 um in
+x beside an SRAM, across the window boundary at 136.08 um, so the script
+cannot name its window, and it fails as it must on such a clip. Seed 6 is
+therefore left out of the union. The six draws counted cover 237 of the
+441 windows; of the 204 left, 100 lie in the notch, 48 hold an SRAM and
+fill or taps at most, 3 fill and taps only, and 53 hold logic cells.
+
+5 Not run
 ---------
 
-* The DRC deck ran on the sign-off's draw of this layout only; no further
-  seed was drawn on it.
+* DRC seeds 8 to 23 and 31 were not run on this layout, and seed 6's
+  windows are not in the union (Section 4).
 * No draw of mutants other than the default one ran on release 2.2.
 * As in releases 2.0 and 2.1: no silicon or chip-level timing, no LVS
   against transistor-level cell netlists, no antenna check, no dynamic IR

@@ -9,53 +9,54 @@ divergence monitor that freezes adaptation and restores a checkpoint. It is
 one flat ASAP7 hard macro (top module `pimc`) with six SRAM macros, for a
 1.10592 GHz core clock at SS and a 245.76 MHz register port.
 
-![Routed layout](runs/025_route.png)
+![Routed layout](runs/027_route.png)
 
-The picture is the routed layout of release 2.1 (run 025): an L-shaped
+The picture is the routed layout of release 2.2 (run 027): an L-shaped
 outline of 204.12 um whose northeast quarter is left to the neighbouring
 DPD block's SRAMs, with the six SRAMs at the outer edges and at the notch
 corner. It carries 94 clusters of spare cells for metal-only changes.
-Release 2.1 keeps release 2.0's function, outline, pins and supply straps,
-and draws about 14% less power on the workload, mostly by clock gates on the
-register banks that load in few of the slot's cycles.
+Release 2.2 keeps the outline, pins and supply straps of releases 2.0 and
+2.1 and release 2.1's clock gating, and mends six rules of the port
+behaviour: settings written around a slot start, the checkpoint interval,
+the checkpoint ring and a register request held through a register reset.
 
 ## Targets and measured results
 
-Every figure of the release 2.1 column comes from run 025, the release run
-of version 2.1 (record `runs/025_release_2_1.rst`), made by `make signoff
+Every figure of the release 2.2 column comes from run 027, the release run
+of version 2.2 (record `runs/027_release_2_2.rst`), made by `make signoff
 SIGNOFF_ARGS=--release` and `make views` from a clean checkout of commit
-9feb77c. Bench figures come from the sign-off's bench check in the same run.
-The release 2.0 column is run 021's (`runs/021_release_2_0.rst`).
+e997048. Bench figures come from the sign-off's bench check in the same run.
+The release 2.1 column is run 025's (`runs/025_release_2_1.rst`).
 
-| Target | Required | Release 2.1 (run 025) | Release 2.0 (run 021) |
+| Target | Required | Release 2.2 (run 027) | Release 2.1 (run 025) |
 |---|---|---|---|
-| Core clock, setup at SS | 904.224 ps, WNS >= 0 in every mode | +6.8 ps (func), +7,517.6 ps (shift) | +10.0 ps, +7,537.9 ps |
-| Hold at SS and FF | >= 0 in every mode | +17.0 ps (FF), +46.8 ps (SS) | +17.5 ps, +49.7 ps |
-| Register port clock | 245.76 MHz, asynchronous | met; crossings check passes | met |
+| Core clock, setup at SS | 904.224 ps, WNS >= 0 in every mode | +10.0 ps (func), +7,411.2 ps (shift) | +6.8 ps, +7,517.6 ps |
+| Hold at SS and FF | >= 0 in every mode | +17.8 ps (FF), +51.9 ps (SS) | +17.0 ps, +46.8 ps |
+| Register port clock | 245.76 MHz, asynchronous | met; crossings check passes, with the new sequence bit synchronizer | met |
 | Scan shift mode | 100 MHz | met in the sign-off's shift mode | met |
-| Throughput | one sample per branch every 9 cycles | 9 cycles | 9 cycles |
+| Throughput | one sample per branch every 9 cycles | 9 cycles (a `CKPT_INTERVAL` write holds the stream for up to 17 cycles) | 9 cycles |
 | Latency, receive accept to residual | <= 21 cycles | 16 cycles | 16 cycles |
 | Divergence freeze | <= 8 cycles after the crossing residual | 2 cycles (to the frozen flag at the port) | 2 cycles |
 | Coefficient loop | add, saturate and freeze select in one cycle | one cycle, met in the sign-off's timing | one cycle |
-| Power, workload at TT | <= 65.0 mW (release 2.1) | 60.29 mW, an estimate | 70.26 mW |
-| Macro power in that figure | not below release 2.0's | 40.673 mW (SRAM clock-edge power 17.868 mW in both) | 40.675 mW |
+| Power, workload at TT | <= 65.0 mW | 60.89 mW, an estimate | 60.29 mW |
+| Macro power in that figure | not below release 2.0's (40.675 mW) | 40.670 mW (SRAM clock-edge power 17.868 mW, as in 2.0 and 2.1) | 40.673 mW |
 | Die area | <= 41,665 um2 | 41,665 um2, release 2.0's outline, pins and straps (abstract check passes) | 41,665 um2 |
-| Utilization | 53% starting figure | 59.3% of the L's core placed, 61.7% final | 59.3% placed, 61.3% final |
-| Cells | about 50,000 placed (estimate) | 79,788 synthesized, 93,863 placed (1,316 spares), 13,261 um2 | 81,862, 93,350, 13,142 um2 |
-| Clock gating | clock gates by enable | 205 gates, 9,842 of 11,227 clk flip-flops behind a gate; every gate's enable holds the reset (204 proved, 1 listed exception) | 41 gates, 6,084 |
-| Vt mix by cell count | SLVT <= 28%, RVT >= 30% | SLVT 0.5%, RVT 84.7% | SLVT 0.4%, RVT 86.3% |
-| Standard-cell leakage at SS, 100 C | <= 511 uW | 266.9 uW | 240.2 uW |
+| Utilization | 53% starting figure | 59.7% of the L's core placed, 62.3% final | 59.3% placed, 61.7% final |
+| Cells | about 50,000 placed (estimate) | 80,259 synthesized, 94,985 placed (1,316 spares), 13,447 um2 | 79,788, 93,863, 13,261 um2 |
+| Clock gating | clock gates by enable | 206 gates, 10,050 of 11,439 clk flip-flops behind a gate; every gate's enable holds the reset (205 proved, 1 listed exception) | 205 gates, 9,842 of 11,227 |
+| Vt mix by cell count | SLVT <= 28%, RVT >= 30% | SLVT 0.2%, RVT 82.7% | SLVT 0.5%, RVT 84.7% |
+| Standard-cell leakage at SS, 100 C | <= 511 uW | 268.1 uW | 266.9 uW |
 | Signal layers | M1 to M7; M8, M9 power | routed on M1 to M7, grid to M9 | same |
-| Static IR drop | <= 2% per rail | 1.22% (8.5 mV) on VDD, 1.20% on VSS, an estimate (typical-only SRAM views) | 1.25% |
-| Clock slew | <= 60 ps at each corner | 54.1 ps at SS (the clock report fails over 60), 26.4 ps at TT | 56.0 ps, 22.1 ps |
-| Clock skew, clk at SS | reported | 31.5 ps | 32.6 ps |
-| Mean clk insertion, SS and FF | within 10 ps of release 2.0's | 373.1 ps (-4.5), 208.9 ps (+4.2) | 377.6 ps, 204.7 ps |
+| Static IR drop | <= 2% per rail | 1.19% (8.3 mV) on VDD, an estimate (typical-only SRAM views) | 1.22% |
+| Clock slew | <= 60 ps at each corner | 56.0 ps at SS (the clock report fails over 60), 25.4 ps at TT | 54.1 ps, 26.4 ps |
+| Clock skew, clk at SS | reported | 30.3 ps | 31.5 ps |
+| Mean clk insertion, SS and FF | within 10 ps of release 2.0's (377.6, 204.7 ps) | 368.9 ps (-8.7), 206.8 ps (+2.1) | 373.1 ps, 208.9 ps |
 | Notch | nothing of the block in it | GDS and LEF checks pass | pass |
-| Scan | full scan | 8 chains: 6 x 1,604 and 1 x 1,603 clk flops, 83 reg_clk flops; shift simulation passes | 6 x 1,597, 1,593, 83 |
+| Scan | full scan | 8 chains: 6 x 1,635 and 1 x 1,629 clk flops, 87 reg_clk flops; shift simulation passes | 6 x 1,604, 1,603, 83 |
 | Reset | no control output unknown after reset | four-state check passes on RTL and final netlist | passes |
-| Spare cells | within 15 um of any logic cell, at most 2% of the cell area | 94 clusters, 1,316 cells, 167.2 um2 (1.3%); floorplan check passes | 94, 1,316, 1.3% |
-| Bench coverage and mutants | sign-off bars | 100% lines, 99.4% branches; mutants 27 of 30, 18 of 20 in control logic (12 runs) | 100%, 99.8%; 28 of 30, 20 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 passed (record check included), every own check passing | SIGNOFF PASS |
+| Spare cells | within 15 um of any logic cell, at most 2% of the cell area | 94 clusters, 1,316 cells, 167.2 um2 (1.2%); floorplan check passes | 94, 1,316, 1.3% |
+| Bench coverage and mutants | sign-off bars | 100% lines, 99.5% branches; mutants 28 of 30, 19 of 20 in control logic (12 runs) | 100%, 99.4%; 27 of 30, 18 of 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, every own check passing | SIGNOFF PASS |
 
 Power and IR drop rest on the SRAMs' typical-only views and on the
 requirements' SRAM power estimates, so both are estimates. The leakage is
@@ -64,29 +65,35 @@ file.
 
 ## Status
 
-**Release 2.1**, commit 9feb77c, is the released version (release notes:
-`doc/release_notes.rst`; run 025, record `runs/025_release_2_1.rst`). It is
-a drop-in for release 2.0: the same function, bit-exact at every port and
-register (the interface is unchanged), the same outline, pin layers and
-positions and M9 supply straps, and the mean `clk` insertion delay within
+**Release 2.2**, commit e997048, is the released version (release notes:
+`doc/release_notes.rst`; run 027, record `runs/027_release_2_2.rst`). It
+keeps release 2.1's ports, registers and fields, outline, pin layers and
+positions and M9 supply straps, and its mean `clk` insertion delay is within
 10 ps of release 2.0's, so the chip's floorplan and tree take it unchanged.
 Its final DEF's digest is in `eco/base.sha256`.
 
-Release 2.1 gates the register banks that load in a minority of the slot's
-cycles (205 clock gates, against 41), holds the lane multipliers' operands
-and several adders' inputs in the cycles whose result is not taken, and
-builds the clock tree for the gated structure with larger buffers, which
-keeps the insertion delay of release 2.0. The power report of release 2.0
-(run 022, `make power-report`) gave where the power went; run 023 is the
-RTL freeze with its trials, run 024 the closure with the recorded figures,
-and run 025 the release from a fresh clone.
+Release 2.2 mends six rules of the port behaviour that release 2.1 broke.
+`BOUND`, the decision's `PRIORITY`, `RELEASE_g` and `GROUP_ENABLE`, and
+`CKPT_INTERVAL` now act from the first slot that starts after their access
+cycle. A `CKPT_INTERVAL` write holds the sample stream while the new
+interval is applied (17 cycles for a new value). A checkpoint due right
+after the last one ended gives way to a waiting scan result, so the
+selector acts at every interval, and the checkpoint ring keeps the entries
+that wait for their rating, so a checkpoint written in a clean stretch
+becomes good at every setting. A register request held through a register
+reset is performed once and acknowledged with its own data; the register
+master must hold `reg_req` low for one `reg_clk` cycle after power-up. The
+test plan (Section 7) lists the directed test of each rule. Run 026 is the
+closure, in which the clock tree's sink slew aim moved from 40 to 45 ps to
+keep the insertion delay, and run 027 the release from a fresh clone.
 
 Releases are rebuilt by checking out their commit into a clean folder,
 linking `build/` to an empty folder, and running `THREADS=8 make signoff
-SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. Release 2.0 and
-the 1.x releases are rebuilt beside the sign-off's lock folder holding that
-release's own locked files: for 2.0 (commit 437d019, run 021) its limits
-file, `tb/` and the eleven runs of release 1.3 in `tests/cases/`; for 1.x
+SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. Earlier releases
+are rebuilt beside the sign-off's lock folder holding that release's own
+locked files: for 2.1 (commit 9feb77c, run 025) its limits file, `tb/` and
+the twelve runs of release 2.0 in `tests/cases/`; for 2.0 (commit 437d019,
+run 021) its limits file, `tb/` and the eleven runs of release 1.3; for 1.x
 only its commit's `signoff/pimc.limits.toml`. Release 1.3 is commit 2a7a648
 (run 017; its views are those of the patched layout, and `make views
 LAYOUT_STAGE=final` writes those of the base), release 1.2 commit 91e8113
@@ -96,29 +103,33 @@ LAYOUT_STAGE=final` writes those of the base), release 1.2 commit 91e8113
 Open and known limits:
 
 - No row is pending in `signoff/pending`.
-- The sign-off's DRC deck runs on a draw of the die's windows: the release
-  draw and seeds 2 to 5, all passing, cover 230 of the 441 windows, and 59
-  undrawn windows hold logic cells. Seeds 6 to 23 and 31 were not run on
-  release 2.1's layout (`runs/025_release_2_1.rst`, Section 4).
+- The sign-off's DRC deck runs on a draw of the die's windows. On release
+  2.2's layout the release draw and seeds 2 to 7 ran, all passing; the
+  union of all but seed 6 covers 237 of the 441 windows, and 53 undrawn
+  windows hold logic cells. `make drc-windows` cannot name the window of
+  one of seed 6's clips, a strip of cells beside an SRAM that straddles a
+  window boundary, and fails on it (`runs/027_release_2_2.rst`, Section
+  4). On release 2.1's layout the release draw and seeds 2 to 23 and 31
+  ran, all passing, and cover 283 windows (`runs/025_release_2_1.rst`,
+  Section 4).
+- A `CKPT_INTERVAL` write holds the sample stream for 17 cycles (2 for the
+  same value), so a sustained stream loses up to two sample slots at each
+  such write.
 - The lanes' operand loads change the lane's `product` port in cycles that
-  nothing reads, so no unit proof covers them; the locked bench, coverage,
-  mutants and a property of `make formal` do. NLMS control is proved equal
-  to release 2.0 by `make formal`, every other gated unit by the unit
-  equivalence in mode reset (test plan, Section 6).
+  nothing reads, so no unit proof covers them; the bench, coverage, mutants
+  and a property of `make formal` do (test plan, Section 6).
 - The selector and the 256x64 wrappers' read capture stay on the free
-  clock: the selector's gated versions ended without an answer in the unit
-  proof, and the wrapper's gate would change its ports.
-- Of the default mutant draw, survivors 3, 31 and 103 are real differences
-  that the locked runs do not reach (a large baseline bit, a coefficient
-  within 2 of the limit, a host access order), 13 is equivalent and 102 is
-  settled by a property of `make formal` (test plan, Section 4). The
-  sign-off's count is 27 of 30 and 18 of 20.
-- The macro figure is 0.002 mW below release 2.0's, in the switching of the
+  clock; the selector's decision settings are copied at the slot start
+  behind a gate of the register block.
+- Of the default mutant draw, 13 is equivalent, 18 and 103 are settled by
+  `make formal`, and the sign-off counts 28 of 30 and 19 of 20 (test plan,
+  Section 4).
+- The macro figure is 0.005 mW below release 2.0's, in the switching of the
   SRAMs' read-data nets; their clock-edge power is the same to the last
   digit.
-- Setup at SS is +6.8 ps (+10.0 ps in release 2.0), so the leakage
-  recovery kept more LVT cells: 266.9 uW at SS against 240.2 uW, within
-  the 511 uW limit.
+- The `reg_clk` tree has three levels, and its mean insertion delay rose
+  from 81.4 to 108.2 ps at SS; no target bounds it (integration notes,
+  Section 4.2).
 - The clock report holds the slew at the register and SRAM clock pins; the
   pins of the gates and tree buffers are held by the tree builder's own
   slew limits and by the sign-off's clocks check at TT.
@@ -139,13 +150,13 @@ with its source, and give the pins, supply straps, insertion delays, port
 budgets, resets and scan rules. `make views` empties `build/views/` first,
 but not `build/views_timing/`, where `make views-timing` writes its report.
 
-The Vt-mix report of the release 2.1 layout (run 025) begins:
+The Vt-mix report of the release 2.2 layout (run 027) begins:
 
     flavour      cells   share   area um2   share    leak TT uW   share    leak SS uW   share
-    RVT          79462   84.7%    11523.2   86.9%          9.19   36.1%        125.21   46.9%
-    LVT          13915   14.8%     1681.7   12.7%         11.51   45.2%        112.76   42.3%
-    SLVT           486    0.5%       56.2    0.4%          4.75   18.7%         28.90   10.8%
-    total        93863  100.0%    13261.0  100.0%         25.45  100.0%        266.87  100.0%
+    RVT          78584   82.7%    11442.0   85.1%          9.20   37.8%        125.26   46.7%
+    LVT          16241   17.1%     1989.2   14.8%         13.61   55.9%        133.49   49.8%
+    SLVT           160    0.2%       15.7    0.1%          1.52    6.2%          9.31    3.5%
+    total        94985  100.0%    13446.9  100.0%         24.32  100.0%        268.05  100.0%
 
 Flip-flops, clock gates, the clock tree and the 1,316 spare cells are all
 RVT. The leakage is read at TT (0.70 V, 25 C) and SS (0.63 V, 100 C)
@@ -193,7 +204,7 @@ the cells by slack.
 | `make area-report` | the synthesized area of every unit, split into flip-flops, adders, multipliers, multiplexers and the rest |
 | `make formal` | the proofs on the monitor's SRAM read word (property and mutant miter), the lane's update window (property) and the NLMS control against release 2.0 (miter), with their bad inputs, in `build/formal/` |
 | `make unit-equivalence UNIT=name [BASE=commit] [UNIT_MODE=reset]` | proves one unit's RTL equal to its version at a base commit (release 2.0, 437d019, by default), from a few ticks on or from the end of a reset |
-| `python3 model/gen_cases.py` | regenerates the bench programs and expected results; those of the locked bench must come out unchanged |
+| `python3 model/gen_cases.py` | regenerates the bench programs and expected results of the twelve runs |
 
 The flow runs at a fixed thread count (`THREADS`, 8 by default), at which it
 repeats exactly. CI runs `.ci/run`, which calls the test command:
