@@ -195,9 +195,9 @@ Offset  Name            Access  Reset    Fields
 status bits mean the following, for the last sample whose slot has started:
 frozen is the host freeze bit as it stands or a trip freeze (``T`` to
 ``T + 7``), restoring is slots ``T + 2`` to ``T + 7``, swap engine busy is
-slots ``N`` to ``S + 4``, and checkpoint in progress is slots ``n`` to
-``n + 12``, up to phase 7 of slot ``n + 12``, of a checkpoint started at
-``n``. A read shows slot ``n`` from access cycle ``A(n) + 2``, and the
+slots ``N`` to ``S + 4``, up to phase 8 of slot ``S + 4``, and checkpoint in
+progress is slots ``n`` to ``n + 12``, up to phase 7 of slot ``n + 12``, of a
+checkpoint started at ``n``. A read shows slot ``n`` from access cycle ``A(n) + 2``, and the
 decision of slot ``N`` (bits 3 and 4) from ``A(N) + 3``. This applies to
 ``SAMPLE_COUNT``, ``BR_STATUS``, ``SELECTION`` and ``LANE_k``.
 
