@@ -21,11 +21,9 @@
 // The unit is the slot engine and one monitor, wired as in the top level,
 // with the block's clear done formed as there: it rises a cycle after every
 // clear, this monitor's included, has ended. Every other input is free, and
-// so is the macro's read data; the first cycle is a reset cycle. The stream
-// hold of the register block and of the other monitor is one free input
-// (other_holds). The kit's clock gate is a clock enable here
-// (formal/clock_gate_enable.sv), so every gated bank of the slot engine and
-// monitor loads only when its gate opens.
+// so is the macro's read data; the first cycle is a reset cycle. The kit's
+// clock gate is a clock enable here (formal/clock_gate_enable.sv), so every
+// gated bank of the slot engine and monitor loads only when its gate opens.
 
 module pimc_monitor_read_proof
   import pimc_pkg::*;
@@ -36,7 +34,6 @@ module pimc_monitor_read_proof
   input  logic                       rst,
   input  logic                       scan_en,
   input  logic                       other_clears_done,
-  input  logic                       other_holds,
   input  logic [63:0]                s_rx_tdata,
   input  logic                       s_rx_tvalid,
   input  logic [63:0]                s_tx_tdata,
@@ -79,7 +76,6 @@ module pimc_monitor_read_proof
   input  logic                       res_sat,
   input  logic                       saturated_clear,
   output logic                       stream_ready,
-  output logic                       interval_pending,
   output logic [63:0]                m_res_tdata,
   output logic [7:0]                 m_res_tuser,
   output logic                       m_res_tvalid,
@@ -138,8 +134,8 @@ module pimc_monitor_read_proof
 
   pimc_slot u_slot (
     .clk (clk), .rst (rst), .scan_en (scan_en), .clear_done (clear_done),
-    .accept_hold (interval_pending | other_holds), .s_rx_tdata (s_rx_tdata),
-    .s_rx_tvalid (s_rx_tvalid), .s_tx_tdata (s_tx_tdata), .s_tx_tvalid (s_tx_tvalid), .stream_ready (stream_ready),
+    .s_rx_tdata (s_rx_tdata), .s_rx_tvalid (s_rx_tvalid),
+    .s_tx_tdata (s_tx_tdata), .s_tx_tvalid (s_tx_tvalid), .stream_ready (stream_ready),
     .slot_start (slot_start), .slot_phase (slot_phase), .slot_index (slot_index),
     .sample_count (sample_count), .rx_sample (rx_sample), .tx_sample (tx_sample),
     .res_valid (slot_res_valid), .res_e0 (res_e0), .res_e1 (res_e1), .res_sat0 (res_sat0),

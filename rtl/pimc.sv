@@ -99,8 +99,6 @@ module pimc
   logic [NUM_GROUPS-1:0]              group_enable_slot;
   logic [17:0]                        priority_slot;
   logic [NUM_GROUPS-1:0][19:0]        release_slot;
-  logic                               interval_access;
-  logic [1:0]                         interval_pending;
 
   logic [1:0][23:0]                   monitor_status;
   logic [1:0][15:0]                   trip_count;
@@ -186,7 +184,6 @@ module pimc
     .group_enable_slot   (group_enable_slot),
     .priority_slot       (priority_slot),
     .release_slot        (release_slot),
-    .interval_access     (interval_access),
     .cfg_host_freeze     (cfg_host_freeze),
     .cfg_bound           (cfg_bound),
     .cfg_ratio           (cfg_ratio),
@@ -236,20 +233,15 @@ module pimc
   logic [1:0]        tag_valid;
   logic [1:0]        tag_frozen;
   logic [1:0]        tag_trip;
-  logic              accept_hold;
 
   assign s_rx_tready = stream_ready;
   assign s_tx_tready = stream_ready;
-
-  // A new checkpoint interval holds the stream until both dividers are done.
-  assign accept_hold = interval_access | (|interval_pending);
 
   pimc_slot u_slot (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
     .clear_done   (clear_done),
-    .accept_hold  (accept_hold),
     .s_rx_tdata   (s_rx_tdata),
     .s_rx_tvalid  (s_rx_tvalid),
     .s_tx_tdata   (s_tx_tdata),
@@ -515,7 +507,6 @@ module pimc
       .cfg_coef_limit      (cfg_coef_limit[b]),
       .cfg_mon_window_log2 (cfg_mon_window_log2),
       .cfg_ckpt_interval   (cfg_ckpt_interval),
-      .interval_pending    (interval_pending[b]),
       .res_valid           (res_valid[b]),
       .res_e               (res_e[b]),
       .res_r               (res_r[b]),

@@ -21,7 +21,6 @@ module pimc_monitor
   input  logic [19:0]                         cfg_coef_limit,
   input  logic [4:0]                          cfg_mon_window_log2,
   input  logic [15:0]                         cfg_ckpt_interval,
-  output logic                                interval_pending,
 
   // residual and tags
   input  logic                                res_valid,
@@ -579,34 +578,59 @@ module pimc_monitor
   // ---------------------------------------------------------------------------
   // Checkpoint due
   // ---------------------------------------------------------------------------
+  // ckpt_count is the index of the next slot modulo interval_used, the
+  // interval in use. The two change only together, so no slot ever judges
+  // one interval by the count of another.
   logic [15:0] ckpt_count;
+  logic [15:0] interval_used;
   logic        ckpt_due;
 
-  assign ckpt_due = (ckpt_count == 16'd0) & ~first_slot & (cfg_ckpt_interval != 16'd0);
+  assign ckpt_due = (ckpt_count == 16'd0) & ~first_slot & (interval_used != 16'd0);
+
+  function automatic logic [15:0] count_step(input logic [15:0] count, input logic [15:0] interval);
+    return (count + 16'd1 >= interval) ? 16'd0 : count + 16'd1;
+  endfunction
 
   // ---------------------------------------------------------------------------
-  // Sample index modulo the checkpoint interval
+  // Sample index modulo a new checkpoint interval
   // ---------------------------------------------------------------------------
-  // A new interval is applied to the index of the next slot by a serial
-  // division, two bits a cycle. Slot starts are counted meanwhile and
-  // added afterwards, one a cycle.
-  logic [15:0] interval_used;
+  // A new interval is divided into the index of the next slot by a serial
+  // division, two bits a cycle, in steps 0 to 15, while the interval in use
+  // and its count go on. Slots that start meanwhile are counted and added to
+  // the rest in steps 16 to 18, one a cycle; a slot that starts in one of
+  // these steps is added in the same step. At the end of step 18 the new
+  // interval and its rest replace the interval in use and its count.
+  //
+  // With C the access cycle of the write, the division starts in C + 1 and
+  // step 18 is cycle C + 20, so the first slot that uses the new interval
+  // starts in C + 21 or later. A slot starts at most every nine cycles, so at
+  // most two slots start in C + 1 to C + 17 and at most three in C + 1 to
+  // C + 20: the three added steps always leave no slot start uncounted, and
+  // two bits hold the count.
+  localparam logic [4:0] DIVIDE_LAST = 5'd15;
+  localparam logic [4:0] DIVIDE_TAKE = 5'd18;
+
+  logic [15:0] interval_next;
   logic        divide_busy;
-  logic [3:0]  divide_step;
+  logic [4:0]  divide_step;
   logic [31:0] divide_bits;
   logic [15:0] divide_rest;
   logic [15:0] rest_first;
   logic [15:0] rest_second;
-  logic [2:0]  catch_up;
-  logic        catch_step;
+  logic [1:0]  divide_starts;
   logic        divide_start;
-  logic        divide_last;
+  logic        divide_adding;
+  logic        divide_add;
+  logic        divide_take;
+  logic [15:0] rest_added;
 
-  assign divide_start = ~divide_busy & (cfg_ckpt_interval != interval_used);
-  assign divide_last  = divide_busy & (divide_step == 4'd15);
-  assign catch_step   = ~divide_busy & ~divide_start & (catch_up != 3'd0);
-  assign rest_first   = divide_bit(divide_rest, divide_bits[31], cfg_ckpt_interval);
-  assign rest_second  = divide_bit(rest_first, divide_bits[30], cfg_ckpt_interval);
+  assign divide_start  = ~divide_busy & (cfg_ckpt_interval != interval_used);
+  assign divide_adding = divide_busy & (divide_step > DIVIDE_LAST);
+  assign divide_add    = divide_adding & ((divide_starts != 2'd0) | slot_start);
+  assign divide_take   = divide_busy & (divide_step == DIVIDE_TAKE);
+  assign rest_first    = divide_bit(divide_rest, divide_bits[31], interval_next);
+  assign rest_second   = divide_bit(rest_first, divide_bits[30], interval_next);
+  assign rest_added    = divide_add ? count_step(divide_rest, interval_next) : divide_rest;
 
   function automatic logic [15:0] divide_bit(input logic [15:0] rest, input logic bit_in, input logic [15:0] divisor);
     logic [16:0] shifted;
@@ -616,28 +640,6 @@ module pimc_monitor
     end
     return shifted[15:0];
   endfunction
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      divide_busy <= 1'b0;
-      catch_up    <= '0;
-    end else begin
-      if (divide_start) begin
-        divide_busy <= 1'b1;
-        catch_up    <= {2'd0, slot_start};
-      end else begin
-        if (divide_last) begin
-          divide_busy <= 1'b0;
-        end
-        catch_up <= catch_up + {2'd0, slot_start} - {2'd0, catch_step};
-      end
-    end
-  end
-
-  // The stream is held until the count for the next slot is in place. The
-  // ready is a register, so the hold ends two steps before divide_last, and
-  // the next slot starts in the cycle after it at the earliest.
-  assign interval_pending = (cfg_ckpt_interval != interval_used) | (divide_busy & (divide_step < 4'd14));
 
   // Divider registers, idle between interval changes. Outside a division
   // the gate is shut, so the steps below run only while divide_busy is set.
@@ -652,39 +654,54 @@ module pimc_monitor
 
   always_ff @(posedge divide_clock) begin
     if (rst) begin
-      interval_used <= '0;
+      divide_busy   <= 1'b0;
+      interval_next <= '0;
       divide_step   <= '0;
       divide_bits   <= '0;
       divide_rest   <= '0;
+      divide_starts <= '0;
     end else if (divide_start) begin
-      interval_used <= cfg_ckpt_interval;
+      divide_busy   <= 1'b1;
+      interval_next <= cfg_ckpt_interval;
       divide_step   <= '0;
       divide_bits   <= upcoming_index;
       divide_rest   <= '0;
+      divide_starts <= {1'b0, slot_start};
     end else begin
-      divide_step <= divide_step + 4'd1;
-      divide_bits <= {divide_bits[29:0], 2'd0};
-      divide_rest <= rest_second;
+      divide_busy <= ~divide_take;
+      divide_step <= divide_step + 5'd1;
+      if (divide_adding) begin
+        divide_rest   <= rest_added;
+        divide_starts <= divide_starts + {1'b0, slot_start} - {1'b0, divide_add};
+      end else begin
+        divide_bits   <= {divide_bits[29:0], 2'd0};
+        divide_rest   <= rest_second;
+        divide_starts <= divide_starts + {1'b0, slot_start};
+      end
     end
   end
 
-  // Count within the interval
+  // Interval in use and its count: the count steps at every slot start, and
+  // takes the new rest, with the slot starting in that cycle added, at the
+  // end of step 18.
   logic count_clock;
 
   pimc_clock_gate u_count_gate (
     .clk     (clk),
-    .enable  (rst | divide_last | (catch_up != 3'd0)),
+    .enable  (rst | slot_start | divide_take),
     .scan_en (scan_en),
     .gclk    (count_clock)
   );
 
   always_ff @(posedge count_clock) begin
     if (rst) begin
-      ckpt_count <= '0;
-    end else if (divide_last) begin
-      ckpt_count <= rest_second;
-    end else if (catch_step) begin
-      ckpt_count <= (ckpt_count + 16'd1 >= cfg_ckpt_interval) ? 16'd0 : ckpt_count + 16'd1;
+      interval_used <= '0;
+      ckpt_count    <= '0;
+    end else if (divide_take) begin
+      interval_used <= interval_next;
+      ckpt_count    <= rest_added;
+    end else begin
+      ckpt_count    <= count_step(ckpt_count, interval_used);
     end
   end
 

@@ -39,9 +39,6 @@ module pimc_regs
   output logic [17:0]                         priority_slot,
   output logic [NUM_GROUPS-1:0][19:0]         release_slot,
 
-  // stream hold
-  output logic                                interval_access,
-
   // branch settings
   output logic [1:0]                          cfg_host_freeze,
   output logic [1:0][15:0]                    cfg_bound,
@@ -300,14 +297,6 @@ module pimc_regs
       return value;
     end
   endfunction
-
-  // ---------------------------------------------------------------------------
-  // Checkpoint interval write
-  // ---------------------------------------------------------------------------
-  // The stream ready is a register, so the hold for a new interval starts in
-  // the cycle before the access, from the crossing's request fields.
-  assign interval_access = (host_valid & host_write & (host_address == 12'h008)) |
-                           (access & access_write & (access_address == 12'h008));
 
   // ---------------------------------------------------------------------------
   // Decision settings

@@ -7,7 +7,6 @@ module pimc_slot (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        clear_done,
-  input  logic        accept_hold,
 
   input  logic [63:0] s_rx_tdata,
   input  logic        s_rx_tvalid,
@@ -70,7 +69,7 @@ module pimc_slot (
     if (rst) begin
       stream_ready <= 1'b0;
     end else begin
-      stream_ready <= both_valid & engine_free & credit & clear_done & ~accept_hold;
+      stream_ready <= both_valid & engine_free & credit & clear_done;
     end
   end
 
