@@ -131,7 +131,7 @@ WRAPPERS = {
 );
 
   pimc_slot u_slot (
-    .clk (clk), .rst (rst), .scan_en (1'b0), .clear_done (clear_done), .accept_hold (1'b0),
+    .clk (clk), .rst (rst), .scan_en (1'b0), .clear_done (clear_done),
     .s_rx_tdata (s_rx_tdata), .s_rx_tvalid (s_rx_tvalid),
     .s_tx_tdata (s_tx_tdata), .s_tx_tvalid (s_tx_tvalid), .stream_ready (stream_ready),
     .slot_start (slot_start), .slot_phase (slot_phase), .slot_index (slot_index),
@@ -207,7 +207,7 @@ endmodule
 );
 
   pimc_slot u_slot (
-    .clk (clk), .rst (rst), .scan_en (scan_en), .clear_done (clear_done), .accept_hold (1'b0),
+    .clk (clk), .rst (rst), .scan_en (scan_en), .clear_done (clear_done),
     .s_rx_tdata (s_rx_tdata), .s_rx_tvalid (s_rx_tvalid),
     .s_tx_tdata (s_tx_tdata), .s_tx_tvalid (s_tx_tvalid), .stream_ready (stream_ready),
     .slot_start (slot_start), .slot_phase (slot_phase), .slot_index (slot_index),
