@@ -69,8 +69,7 @@ combinationally on a TVALID.
 cycle at a time, only after both TVALIDs were high in the previous cycle, so
 a receive beat and a transmit beat are always accepted together as one
 sample. In a sustained stream with ``m_res_tready`` held high, one sample is
-accepted every 9 cycles. A ``CKPT_INTERVAL`` write holds the stream for up to
-17 cycles (Section 4). The transmit beat of sample ``n`` enters the delay
+accepted every 9 cycles. The transmit beat of sample ``n`` enters the delay
 line, and the receive beat of sample ``n`` is cancelled with the bases of
 transmit samples ``n - D`` to ``n - D - 3``.
 
@@ -136,7 +135,9 @@ Spectrum SRAM window (SP0, SP1)     100
 
 A register write takes effect at the end of its access cycle (Specification,
 Section 9), so at the latest from the first slot that starts after
-``reg_ack`` rises. Accesses to unmapped addresses are acknowledged, read as
+``reg_ack`` rises. A ``CKPT_INTERVAL`` write is used from the first slot
+that starts 21 cycles or more after its access cycle (Specification, Section
+8.4). Accesses to unmapped addresses are acknowledged, read as
 zero and write nothing.
 
 3.2 Register map
@@ -281,11 +282,10 @@ during a scan                              ``RB_RANGE_g`` as it adds each RB,
                                            ``GROUP_FORCE`` in its last cycle
 Register write and a slot in progress      Used from the first slot that
                                            starts after its access cycle
-``CKPT_INTERVAL`` write and the sample     ``s_rx_tready`` and ``s_tx_tready``
-stream                                     low from the access cycle ``C`` to
-                                           ``C + 16`` for a new value, to
-                                           ``C + 1`` for the same value
-                                           (specification, Section 8.4)
+``CKPT_INTERVAL`` write and a slot in      Used from the first slot that
+progress                                   starts in ``C + 21`` or later, with
+                                           ``C`` its access cycle; the stream
+                                           goes on (Specification, Section 8.4)
 ``rst_n`` and a register access in flight  The access is performed after the
                                            reset if the request is still held
 ``reg_rst_n`` and a register access in     Performed once and acknowledged if

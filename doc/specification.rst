@@ -92,8 +92,7 @@ the following held in the cycle before:
 * ``s_rx_tvalid`` and ``s_tx_tvalid`` were both high,
 * the slot engine will be idle or in phase 8 in the cycle of the accept,
 * the output has credit for one more residual beat (Section 3.3),
-* the clock domain is out of reset and the memories are cleared,
-* no ``CKPT_INTERVAL`` write is being performed or applied (Section 8.4).
+* the clock domain is out of reset and the memories are cleared.
 
 Because AXI4-Stream keeps TVALID and TDATA stable until the transfer, the
 accept happens in that cycle. No TREADY depends combinationally on any
@@ -120,7 +119,9 @@ fixed phase of that slot) or relative to the accept cycle ``A(n)`` of sample
 never change a result. Every setting that sample ``n`` uses is its value at
 the start of slot ``n`` (slot ``N`` for a decision), so a write whose access
 cycle (Section 9) is ``A(n)`` or earlier is used by sample ``n`` and a later
-one is not. The scan uses the values at the time of the scan.
+one is not. ``CKPT_INTERVAL`` is the one exception: a write with access cycle
+``C`` is used by sample ``n`` when ``A(n)`` is ``C + 20`` or later (Section
+8.4). The scan uses the values at the time of the scan.
 
 3.3 Latency and output
 ----------------------
@@ -489,13 +490,16 @@ in every slot that could take the result at ``CKPT_INTERVAL`` 1 and 13.
 Because a decision is never taken while a checkpoint is written, no candidate
 changes lane during a checkpoint.
 
-A new ``CKPT_INTERVAL`` is applied to the sample index by a serial division,
-and the stream is held meanwhile, so that every slot uses the interval as it
-stood at its start. With ``C`` the access cycle of the write,
-``s_rx_tready`` and ``s_tx_tready`` are low in cycles ``C`` to ``C + 16``
-when the write changes the value, and in ``C`` and ``C + 1`` when it writes
-the value that the register holds. The first sample after the write can
-therefore be accepted in ``C + 17`` or ``C + 2``.
+A new ``CKPT_INTERVAL`` is divided into the sample index by a serial
+division of 16 cycles, and the slots that start meanwhile are added to the
+rest in the next three. Checkpoints go on by the interval in use until the
+new interval and its count replace it, both at once, at the end of the 20th
+cycle of the division. The division starts in the cycle after the write's
+access cycle ``C``, so slots that start up to ``C + 20`` use the old interval
+and slots that start from ``C + 21`` on use the new one. No slot combines one
+interval with the count of another, and the stream is never held. A write of
+the value in use changes nothing. A write whose access cycle comes during a
+division is divided from the cycle after that division ends.
 
 The ring has eight entries (0 to 7). A checkpoint goes into the first entry
 after the last one written (an abandoned one counts as written) that is not
