@@ -417,8 +417,6 @@ module pimc_tb;
   logic [7:0] kept_user[int];
   bit     watch_fft        = 1'b0;
   longint fft_falls[$];
-  bit     watch_ready      = 1'b0;
-  longint ready_cycles[$];
   longint block_first[int];
   longint block_last[int];
   int     block_beats[int];
@@ -573,8 +571,6 @@ module pimc_tb;
         fft_falls.push_back(cycle);
     end
     fft_ready_before = s_fft_tready === 1'b1;
-    if (watch_ready && s_rx_tready === 1'b1)
-      ready_cycles.push_back(cycle);
     clk_step         = $realtime - clk_rise_time;
     clk_rise_time    = $realtime;
 
@@ -2197,116 +2193,116 @@ module pimc_tb;
   // ===========================================================================
   // Checkpoint interval at the slot start
   // ===========================================================================
-  // CKPT_INTERVAL goes from 0 to 2 around the accept of an odd sample n, and
-  // from 40 to 2 around an even n with n mod 40 = 14, one after the last
-  // checkpoint has ended. BR_STATUS bit 5 after samples n, n + 1 and n + 2
-  // shows where the first checkpoint started. A write of 2 over 2 checks the
-  // shorter hold alone. The sample is raised two cycles ahead of the accept
-  // that an idle slot engine would give it, so an accept that falls in the
-  // hold moves to the first cycle after it, and the rule is judged on that.
-  localparam int CKPT_CHANGE_HOLD = 17;
-  localparam int CKPT_SAME_HOLD   = 2;
-  localparam int CKPT_EDGE_FIRST  = -20;
-  localparam int CKPT_EDGE_LAST   = 4;
-  localparam int CKPT_NEW         = 2;
-  localparam int CKPT_WRITING     = 12;
-  localparam int CKPT_SHOWN       = 11;
+  // A CKPT_INTERVAL write with access cycle C is used by sample n only when
+  // A(n) >= C + 20, and it must never hold the stream. The interval goes from
+  // 0 or 40 to 2 around the accept of an even sample n, with n mod 40 = 14 one
+  // after the last checkpoint of 40 has ended, so the first new checkpoint
+  // starts at n if n uses the write and at n + 2 if not. A write of 2 over 2
+  // must leave the checkpoints of 2 where they were. BR_STATUS bit 5 after
+  // samples n, n + 1 and n + 2 shows where the checkpoints started.
+  localparam int CKPT_EDGE_FIRST = -6;
+  localparam int CKPT_EDGE_LAST  = 26;
+  localparam int CKPT_SWITCH     = 20;
+  localparam int CKPT_NEW        = 2;
+  localparam int CKPT_WRITING    = 12;
 
-  task automatic ckpt_trial(int old_interval, int turn_wanted, output bit used, output bit waited);
+  function automatic void ckpt_starts(ref int interval[$], ref int starts[$]);
+    starts.delete();
+    foreach (interval[n])
+      if (interval[n] != 0 && n != 0 && n % interval[n] == 0 &&
+          (starts.size() == 0 || n > starts[starts.size() - 1] + CKPT_WRITING))
+        starts.push_back(n);
+  endfunction
+
+  // BR_STATUS bit 5 as shown in a phase of a slot
+  function automatic bit ckpt_in_progress(ref int starts[$], input int slot, input int phase);
+    foreach (starts[i])
+      if (slot >= starts[i] && slot <= starts[i] + CKPT_WRITING &&
+          !(slot == starts[i] + CKPT_WRITING && phase == 8))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic ckpt_trial(int old_interval, int offset_wanted, output int offset, output bit used);
     longint accepted;
     longint access;
     longint free;
-    longint expected;
-    int     hold;
     int     index;
-    int     last_start;
-    int     first_start;
-    int     turn;
+    int     interval[$];
+    int     starts[$];
 
     core_reset_pulse(CORE_RESET_MIN);
     wait_core_ready();
     register_write(ADDR_CKPT_INTERVAL, 32'(old_interval));
+    idle_register_port();
     if (old_interval == 40)
       index = 14 + old_interval * int'(random_word() % 3);
+    else if (old_interval == 0)
+      index = 2 + 2 * int'(random_word() % 16);
     else
-      index = 1 + 2 * int'(random_word() % 16);
-    last_start = old_interval == 0 ? 0 : (index / old_interval) * old_interval;
+      index = 1 + int'(random_word() % 32);
     run_samples(64'h0, index);
+    for (int n = 0; n < index; n++)
+      interval.push_back(old_interval);
 
-    // Ready hold from the access cycle
-    hold = old_interval == CKPT_NEW ? CKPT_SAME_HOLD : CKPT_CHANGE_HOLD;
-    ready_cycles.delete();
-    watch_ready = 1'b1;
-    timed_write(ADDR_CKPT_INTERVAL, CKPT_NEW, turn_wanted, 64'h0, accepted, access);
-    watch_ready = 1'b0;
-    turn   = int'(access - accepted);
-    used   = turn <= 0;
+    // An idle slot engine takes the sample two cycles after it is raised
+    timed_write(ADDR_CKPT_INTERVAL, CKPT_NEW, -offset_wanted, 64'h0, accepted, access);
+    offset = int'(accepted - access);
+    used   = offset >= CKPT_SWITCH;
     free   = timed_raise + 2;
-    waited = free == access;
-    foreach (ready_cycles[i])
-      if (ready_cycles[i] >= access && ready_cycles[i] < access + longint'(hold))
-        fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d, s_rx_tready high in C+%0d of the write, held through C+%0d",
-                       old_interval, CKPT_NEW, ready_cycles[i] - access, hold - 1));
-    expected = free >= access && free < access + longint'(hold) ? access + longint'(hold) : free;
-    if (accepted != expected)
-      fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d, sample %0d free to go in C%s accepted in C%s, expected C%s",
-                     old_interval, CKPT_NEW, index, turn_text(int'(free - access)),
-                     turn_text(int'(accepted - access)), turn_text(int'(expected - access))));
-    if (old_interval == CKPT_NEW)
-      return;
+    if (accepted != free)
+      fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d, sample %0d free to go in C%s accepted in C%s",
+                     old_interval, CKPT_NEW, index, turn_text(int'(free - access)), turn_text(offset)));
 
-    first_start = -1;
     for (int step = 0; step < 3 && !failed; step++) begin
       int sample;
-      int interval;
-      sample   = index + step;
-      interval = step == 0 && !used ? old_interval : CKPT_NEW;
-      if (step > 0)
+      sample = index + step;
+      if (step > 0) begin
         send_sample(64'h0, 64'h0);
+        accepted = cycle;
+      end
+      interval.push_back(accepted >= access + CKPT_SWITCH ? CKPT_NEW : old_interval);
       settle();
-      if (first_start < 0 && interval != 0 && sample % interval == 0 &&
-          (last_start == 0 || sample > last_start + CKPT_WRITING))
-        first_start = sample;
+      ckpt_starts(interval, starts);
       for (int branch = 0; branch < 2 && !failed; branch++) begin
         logic [31:0] value;
-        bit          expected_bit;
-        expected_bit = first_start >= 0 && sample - first_start <= CKPT_SHOWN;
+        bit          expected;
+        expected = ckpt_in_progress(starts, sample, 8);
         register_read(ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), value);
         reads_checked++;
-        if (value[5] !== expected_bit)
-          fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d in access cycle A(%0d)%s (%s), RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
-                         old_interval, CKPT_NEW, index, turn_text(turn), slot_side(turn), branch, value[5],
-                         sample, expected_bit));
+        if (value[5] !== expected)
+          fail($sformatf("checkpoint edge: CKPT_INTERVAL %0d to %0d, sample %0d accepted in C%s (%s), RX%0d checkpoint in progress reads %0d after sample %0d, expected %0d",
+                         old_interval, CKPT_NEW, index, turn_text(offset),
+                         choose(used, "uses the write", "keeps the old interval"), branch, value[5],
+                         sample, expected));
       end
     end
   endtask
 
   task automatic ckpt_edge_test();
     int from_values[3] = '{0, 40, CKPT_NEW};
-    note("checkpoint edge test: CKPT_INTERVAL written in each cycle around the start of a slot");
+    note("checkpoint edge test: CKPT_INTERVAL written from 6 cycles after to 26 cycles before the accept of a sample");
     foreach (from_values[from]) begin
+      bit seen[int];
       bit used_seen;
       bit kept_seen;
-      bit waited_seen;
-      used_seen   = 1'b0;
-      kept_seen   = 1'b0;
-      waited_seen = 1'b0;
+      used_seen = 1'b0;
+      kept_seen = 1'b0;
       for (int wanted = CKPT_EDGE_FIRST; wanted <= CKPT_EDGE_LAST && !failed; wanted++) begin
+        int offset;
         bit used;
-        bit waited;
-        ckpt_trial(from_values[from], wanted, used, waited);
-        used_seen   |= used;
-        kept_seen   |= !used;
-        waited_seen |= waited;
+        ckpt_trial(from_values[from], wanted, offset, used);
+        seen[offset] = 1'b1;
+        used_seen |= used;
+        kept_seen |= !used;
       end
-      if (failed)
-        break;
-      if (!(used_seen && kept_seen))
-        fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no write landed on %s side of the slot start",
-                       from_values[from], choose(used_seen, "the late", "the early")));
-      if (!waited_seen)
-        fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no sample waited through the whole hold",
-                       from_values[from]));
+      for (int offset = CKPT_EDGE_FIRST; offset <= CKPT_EDGE_LAST && !failed; offset++)
+        if (!seen.exists(offset))
+          fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no sample was accepted in C%s",
+                         from_values[from], turn_text(offset)));
+      if (!failed && !(used_seen && kept_seen))
+        fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no write landed on %s side of C + %0d",
+                       from_values[from], choose(used_seen, "the late", "the early"), CKPT_SWITCH));
     end
   endtask
 
