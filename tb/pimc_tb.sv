@@ -2016,6 +2016,39 @@ module pimc_tb;
       fail($sformatf("timed write to 0x%03x requested on a clk edge", address));
   endtask
 
+  // Rising reg_clk edges, numbered, with the clk cycle and clk edge before each
+  longint  reg_edges      = 0;
+  realtime reg_edge_time  = 0;
+  realtime reg_edge_step  = 0;
+  longint  reg_edge_cycle = 0;
+  realtime reg_edge_clk   = 0;
+
+  always @(posedge reg_clk) begin
+    reg_edges      = reg_edges + 1;
+    reg_edge_step  = $realtime - reg_edge_time;
+    reg_edge_time  = $realtime;
+    reg_edge_cycle = cycle;
+    reg_edge_clk   = clk_rise_time;
+  end
+
+  // Called at a falling reg_clk edge, so the next rising edge is reg_edges + 1
+  task automatic placed_access(bit write, logic [11:0] address, logic [31:0] data, longint number,
+                               output logic [31:0] value);
+    bit aborted;
+
+    waiting_on = $sformatf("reg_clk edge %0d for an access to 0x%03x", number, address);
+    while (!failed && reg_edges + 1 < number)
+      @(negedge reg_clk);
+    if (reg_edges + 1 != number || reg_ack_seen)
+      fail($sformatf("access to 0x%03x cannot be placed on reg_clk edge %0d", address, number));
+    host_raise(write, address, data);
+    host_wait_ack(aborted);
+    if (aborted)
+      fail($sformatf("placed access to 0x%03x cut by a register reset", address));
+    value = reg_rdata_seen;
+    host_finish();
+  endtask
+
   function automatic string turn_text(int turn);
     return turn < 0 ? $sformatf("%0d", turn) : $sformatf("+%0d", turn);
   endfunction
@@ -2205,6 +2238,7 @@ module pimc_tb;
   localparam int CKPT_SWITCH     = 20;
   localparam int CKPT_NEW        = 2;
   localparam int CKPT_WRITING    = 12;
+  localparam int CKPT_RESET      = 1024;
 
   function automatic void ckpt_starts(ref int interval[$], ref int starts[$]);
     starts.delete();
@@ -2304,6 +2338,493 @@ module pimc_tb;
         fail($sformatf("checkpoint edge: from CKPT_INTERVAL %0d no write landed on %s side of C + %0d",
                        from_values[from], choose(used_seen, "the late", "the early"), CKPT_SWITCH));
     end
+  endtask
+
+  // ===========================================================================
+  // Checkpoint interval in a sustained stream
+  // ===========================================================================
+  // Samples go back to back in five legs of 90 while CKPT_INTERVAL is
+  // rewritten, and each accept must follow the one before by exactly 9
+  // cycles. Two reg_clk periods are close to nine clk periods, so within a leg
+  // the register port meets a slot in two phases only, four apart, one for
+  // each family of reg_clk edges (even and odd). Each leg starts against
+  // reg_clk so that five legs bring a new value and the value in use to every
+  // phase of a slot.
+  //
+  // In simulation the periods round to 0.904 and 4.070 ns, so the reg_clk
+  // edges slide against clk by 4 ps a slot. Accesses are therefore placed on
+  // numbered reg_clk edges, whose clk cycles are worked out from the two
+  // periods, and a leg starts only where neither family of edges crosses a
+  // clk edge before the leg ends.
+  //
+  // A new value is placed so that a checkpoint of the old or the new interval
+  // falls due one sample before the first sample that uses it, or at that
+  // sample. BR_STATUS is read among the samples, of RX0 and RX1 in turn: in
+  // slots s and s + 12 of every predicted checkpoint start s, in a slot where
+  // the rule and an outcome not yet ruled out read differently, and in every
+  // fourth slot besides. In the end the reads must have told every start from
+  // one a sample earlier or later, and every change of interval from one that
+  // comes a sample earlier or later. Starts in a chain of back-to-back
+  // checkpoints are left out of that, because bit 5 falls there only in phase
+  // 8, which is never read.
+  localparam int SWEEP_LEGS         = 5;
+  localparam int SWEEP_WRITES       = 4;
+  localparam int SWEEP_SAMPLES      = 90;
+  localparam int SWEEP_SLOTS        = SWEEP_LEGS * SWEEP_SAMPLES;
+  localparam int SWEEP_EDGES_APART  = 8;
+  localparam int SWEEP_MARGIN_PS    = 20;
+  localparam int SWEEP_SEARCH_EDGES = 600;
+
+  // Value and first sample that uses each write
+  localparam int SWEEP_VALUE[SWEEP_LEGS][SWEEP_WRITES] = '{
+    '{  25,   25,  37,  37},
+    '{   0,    0,  13,  13},
+    '{  13,  100,  40,  40},
+    '{1024, 1024,  25,  25},
+    '{  25,   37,  37,   0}};
+  localparam int SWEEP_FIRST_USE[SWEEP_LEGS][SWEEP_WRITES] = '{
+    '{ 26,  38,  75,  86},
+    '{148, 158, 170, 178},
+    '{200, 234, 241, 260},
+    '{320, 335, 351, 358},
+    '{365, 400, 430, 444}};
+
+  // Lower phase of each leg's pair {y, y + 4}, taken along 0, 4, 8, 3, 7, 2, 6, 1, 5
+  localparam int SWEEP_PAIR[SWEEP_LEGS] = '{0, 8, 7, 6, 5};
+
+  localparam int PLAN_WRITE = 0;
+  localparam int PLAN_READ  = 1;
+
+  typedef logic [SWEEP_SLOTS-1:0] cover_t;
+
+  longint sweep_accept[$];
+  int     sweep_starts[$];
+  cover_t sweep_cover;
+  bit     sweep_new[SWEEP_LEGS * SWEEP_WRITES];
+  longint sweep_write_edge[SWEEP_LEGS * SWEEP_WRITES];
+  longint sweep_write_access[SWEEP_LEGS * SWEEP_WRITES];
+  cover_t alt_cover[$];
+  int     alt_group[$];
+  string  alt_text[$];
+
+  longint reference_edge;
+  longint reference_ps;
+  longint reference_cycle;
+  longint reference_clk_ps;
+  longint clk_period_ps;
+  longint reg_period_ps;
+
+  longint sweep_edge;
+  longint sweep_request[2];
+  int     sweep_phase[2];
+  int     sweep_reader;
+  int     sweep_first;
+  longint sweep_start;
+  int     sweep_last_value;
+  longint sweep_last_access;
+  longint plan_edge[$];
+  int     plan_kind[$];
+  int     plan_item[$];
+  int     read_slot[$];
+
+  function automatic int modulo9(longint value);
+    return int'(((value % 9) + 9) % 9);
+  endfunction
+
+  function automatic longint picoseconds(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // Clk cycle of a rising reg_clk edge, from the reference edge of the leg
+  function automatic longint edge_offset(longint number);
+    return reference_ps + (number - reference_edge) * reg_period_ps - reference_clk_ps;
+  endfunction
+
+  function automatic longint edge_request(longint number);
+    return reference_cycle + edge_offset(number) / clk_period_ps;
+  endfunction
+
+  function automatic bit edge_clear(longint number);
+    longint rest = edge_offset(number) % clk_period_ps;
+    return rest >= SWEEP_MARGIN_PS && rest <= clk_period_ps - SWEEP_MARGIN_PS;
+  endfunction
+
+  // Both edges of a slot keep their phase and stay clear of clk edges
+  function automatic bit sweep_steady(longint first, longint count);
+    for (longint step = 0; step < count; step++)
+      if (!edge_clear(first + step) ||
+          edge_request(first + step) - 9 * (step / 2) != edge_request(first + step % 2))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Interval in use at each sample, with one change moved by shift samples
+  function automatic void sweep_intervals(int moved, int shift, ref int interval[$]);
+    int value = CKPT_RESET;
+    interval.delete();
+    for (int n = 0; n < SWEEP_SLOTS; n++) begin
+      for (int index = 0; index < SWEEP_LEGS * SWEEP_WRITES; index++)
+        if (sweep_new[index] &&
+            SWEEP_FIRST_USE[index / SWEEP_WRITES][index % SWEEP_WRITES] + (index == moved ? shift : 0) == n)
+          value = SWEEP_VALUE[index / SWEEP_WRITES][index % SWEEP_WRITES];
+      interval.push_back(value);
+    end
+  endfunction
+
+  function automatic cover_t sweep_cover_of(ref int starts[$]);
+    cover_t covered = '0;
+    foreach (starts[i])
+      for (int slot = starts[i]; slot <= starts[i] + CKPT_WRITING && slot < SWEEP_SLOTS; slot++)
+        covered[slot] = 1'b1;
+    return covered;
+  endfunction
+
+  // Other outcomes that the reads must rule out, grouped by what they stand for
+  task automatic sweep_alternatives();
+    int interval[$];
+    int moved[$];
+    int group = 0;
+
+    alt_cover.delete();
+    alt_group.delete();
+    alt_text.delete();
+    foreach (sweep_starts[i]) begin
+      bit chained;
+      chained = (i > 0 && sweep_starts[i - 1] == sweep_starts[i] - CKPT_WRITING - 1) ||
+                (i + 1 < sweep_starts.size() && sweep_starts[i + 1] == sweep_starts[i] + CKPT_WRITING + 1);
+      for (int shift = -1; shift <= 1 && !chained; shift += 2) begin
+        moved = sweep_starts;
+        moved[i] = sweep_starts[i] + shift;
+        alt_cover.push_back(sweep_cover_of(moved));
+        alt_group.push_back(group);
+        alt_text.push_back($sformatf("a checkpoint at sample %0d from one at %0d", sweep_starts[i], moved[i]));
+        group++;
+      end
+    end
+    foreach (sweep_new[index])
+      if (sweep_new[index]) begin
+        for (int shift = -1; shift <= 1; shift += 2) begin
+          sweep_intervals(index, shift, interval);
+          ckpt_starts(interval, moved);
+          alt_cover.push_back(sweep_cover_of(moved));
+          alt_group.push_back(group);
+        end
+        alt_text.push_back($sformatf("the write of %0d first used by sample %0d from one used a sample earlier or later",
+                                     SWEEP_VALUE[index / SWEEP_WRITES][index % SWEEP_WRITES],
+                                     SWEEP_FIRST_USE[index / SWEEP_WRITES][index % SWEEP_WRITES]));
+        group++;
+      end
+  endtask
+
+  function automatic bit sweep_parts(int alternative, int slot);
+    return alt_cover[alternative][slot] != sweep_cover[slot];
+  endfunction
+
+  function automatic bit group_told(int group);
+    foreach (alt_group[a])
+      if (alt_group[a] == group) begin
+        foreach (read_slot[i])
+          if (sweep_parts(a, read_slot[i]))
+            return 1'b1;
+        foreach (plan_kind[i])
+          if (plan_kind[i] == PLAN_READ && sweep_parts(a, plan_item[i]))
+            return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic longint sweep_accept_cycle(int sample);
+    return sweep_start + 9 * longint'(sample - sweep_first);
+  endfunction
+
+  // Number of the edge of one family with its access cycle in a window, or -1
+  function automatic longint family_edge(int family, longint low, longint high);
+    longint access = sweep_request[family] + ACCESS_OFFSET;
+    longint steps  = 0;
+    while (access + 9 * steps < low)
+      steps++;
+    return access + 9 * steps <= high ? sweep_edge + family + 2 * steps : -1;
+  endfunction
+
+  function automatic longint read_edge(int slot);
+    longint accepted = sweep_accept_cycle(slot);
+    return family_edge(sweep_reader, accepted + 3, accepted + 9);
+  endfunction
+
+  function automatic bit plan_free(longint number);
+    if (number < 0)
+      return 1'b0;
+    foreach (plan_edge[i])
+      if (number > plan_edge[i] - SWEEP_EDGES_APART && number < plan_edge[i] + SWEEP_EDGES_APART)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void plan_add(longint number, int kind, int item);
+    int at = 0;
+    while (at < plan_edge.size() && plan_edge[at] < number)
+      at++;
+    plan_edge.insert(at, number);
+    plan_kind.insert(at, kind);
+    plan_item.insert(at, item);
+  endfunction
+
+  function automatic bit plan_read(int slot);
+    longint number = read_edge(slot);
+    if (!plan_free(number))
+      return 1'b0;
+    plan_add(number, PLAN_READ, slot);
+    return 1'b1;
+  endfunction
+
+  // Writes on alternate edges for each kind, then pairs of reads that fix
+  // each start, then reads that rule out what is still open, then the rest
+  task automatic sweep_plan(int leg);
+    int last     = sweep_first + SWEEP_SAMPLES - 1;
+    int count[2] = '{1, 0};
+
+    plan_edge.delete();
+    plan_kind.delete();
+    plan_item.delete();
+    for (int write = 0; write < SWEEP_WRITES; write++) begin
+      int     index;
+      int     family;
+      longint accepted;
+      index    = leg * SWEEP_WRITES + write;
+      family   = count[sweep_new[index]] % 2;
+      count[sweep_new[index]]++;
+      accepted = sweep_accept_cycle(SWEEP_FIRST_USE[leg][write]);
+      sweep_write_edge[index] = family_edge(family, accepted - CKPT_SWITCH - 8, accepted - CKPT_SWITCH);
+      if (!plan_free(sweep_write_edge[index]))
+        fail($sformatf("checkpoint stream: leg %0d, the write of %0d used from sample %0d meets another access",
+                       leg, SWEEP_VALUE[leg][write], SWEEP_FIRST_USE[leg][write]));
+      plan_add(sweep_write_edge[index], PLAN_WRITE, index);
+    end
+
+    foreach (sweep_starts[i])
+      for (int shift = 0; shift < 2; shift++) begin
+        int     early;
+        int     late;
+        longint edges[2];
+        early = sweep_starts[i] - shift;
+        late  = sweep_starts[i] + CKPT_WRITING + shift;
+        if (early > sweep_first && late <= last) begin
+          edges[0] = read_edge(early);
+          edges[1] = read_edge(late);
+          if (plan_free(edges[0]) && plan_free(edges[1]) && edges[1] - edges[0] >= SWEEP_EDGES_APART) begin
+            plan_add(edges[0], PLAN_READ, early);
+            plan_add(edges[1], PLAN_READ, late);
+            break;
+          end
+        end
+      end
+
+    for (int group = 0; group < alt_text.size(); group++)
+      if (!group_told(group)) begin
+        bit placed;
+        placed = 1'b0;
+        foreach (alt_group[a])
+          if (alt_group[a] == group)
+            for (int slot = sweep_first + 1; slot <= last && !placed; slot++)
+              if (sweep_parts(a, slot))
+                placed = plan_read(slot);
+      end
+
+    for (int slot = sweep_first + 1; slot <= last; slot++)
+      void'(plan_read(slot));
+  endtask
+
+  // A leg starts on the first pair of edges that stays steady to its end, and
+  // an idle slot engine takes the first sample two cycles after it is raised.
+  task automatic sweep_align(int leg);
+    int behind;
+
+    // The reference edge must itself be clear of clk, or its cycle is in doubt
+    idle_register_port();
+    clk_period_ps = picoseconds(clk_step);
+    reg_period_ps = picoseconds(reg_edge_step);
+    do begin
+      @(negedge reg_clk);
+      reference_edge   = reg_edges;
+      reference_ps     = picoseconds(reg_edge_time);
+      reference_cycle  = reg_edge_cycle;
+      reference_clk_ps = picoseconds(reg_edge_clk);
+    end while (!edge_clear(reference_edge));
+
+    sweep_edge = reference_edge + 2;
+    while (!failed && !sweep_steady(sweep_edge, 2 * (SWEEP_SAMPLES + 6))) begin
+      sweep_edge++;
+      if (sweep_edge > reference_edge + SWEEP_SEARCH_EDGES)
+        fail($sformatf("checkpoint stream: reg_clk periods of %0d ps and clk periods of %0d ps leave no steady leg of %0d samples",
+                       reg_period_ps, clk_period_ps, SWEEP_SAMPLES));
+    end
+    for (int family = 0; family < 2; family++)
+      sweep_request[family] = edge_request(sweep_edge + family);
+
+    // The edge four phases behind the other takes SWEEP_PAIR
+    behind = modulo9(sweep_request[1] - sweep_request[0]) == 4 ? 0 : 1;
+    sweep_first = sweep_accept.size();
+    sweep_start = sweep_request[1] + 3;
+    while (modulo9(sweep_request[behind] + ACCESS_OFFSET - sweep_start - 1) != SWEEP_PAIR[leg])
+      sweep_start++;
+    for (int family = 0; family < 2; family++)
+      sweep_phase[family] = modulo9(sweep_request[family] + ACCESS_OFFSET - sweep_start - 1);
+    sweep_reader = sweep_phase[0] >= 2 ? 0 : 1;
+  endtask
+
+  task automatic sweep_stream(int count);
+    longint previous = 0;
+    int     taken = 0;
+
+    while (!failed && cycle < sweep_start - 2)
+      @(negedge clk);
+    block_check = 1'b0;
+    s_rx_tdata  = 64'h0;
+    s_tx_tdata  = 64'h0;
+    s_rx_tvalid = 1'b1;
+    s_tx_tvalid = 1'b1;
+    while (taken < count && !failed) begin
+      waiting_on = $sformatf("sample %0d of a sustained stream", sweep_accept.size());
+      @(negedge clk);
+      if (sample_taken) begin
+        longint expected;
+        expected = taken == 0 ? sweep_start : previous + 9;
+        if (cycle != expected)
+          fail($sformatf("checkpoint stream: sample %0d accepted in cycle %0d, expected %0d",
+                         sweep_accept.size(), cycle, expected));
+        previous = cycle;
+        sweep_accept.push_back(cycle);
+        taken++;
+      end else if (taken > 0 && cycle >= previous + 9)
+        fail($sformatf("checkpoint stream: no sample accepted 9 cycles after sample %0d, which came in C%s of the write of CKPT_INTERVAL %0d",
+                       sweep_accept.size() - 1, turn_text(int'(previous - sweep_last_access)),
+                       sweep_last_value));
+    end
+    s_rx_tvalid = 1'b0;
+    s_tx_tvalid = 1'b0;
+  endtask
+
+  task automatic sweep_check_edge(longint number);
+    if (request_cycle != edge_request(number))
+      fail($sformatf("checkpoint stream: reg_clk edge %0d took its request in cycle %0d, worked out as %0d",
+                     number, request_cycle, edge_request(number)));
+  endtask
+
+  task automatic sweep_write(int index);
+    logic [31:0] value;
+    sweep_last_value  = SWEEP_VALUE[index / SWEEP_WRITES][index % SWEEP_WRITES];
+    sweep_last_access = edge_request(sweep_write_edge[index]) + ACCESS_OFFSET;
+    placed_access(1'b1, ADDR_CKPT_INTERVAL, 32'(sweep_last_value), sweep_write_edge[index], value);
+    sweep_check_edge(sweep_write_edge[index]);
+    sweep_write_access[index] = request_cycle + ACCESS_OFFSET;
+  endtask
+
+  task automatic sweep_read(longint number);
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint      access;
+    int          branch;
+    int          slot;
+    int          phase;
+
+    branch = read_slot.size() % 2;
+    placed_access(1'b0, ADDR_BR_STATUS + BRANCH_STRIDE * 12'(branch), 32'h0, number, value);
+    sweep_check_edge(number);
+    reads_checked++;
+    access = request_cycle + ACCESS_OFFSET;
+    slot   = sweep_accept.size() - 1;
+    while (slot > 0 && sweep_accept[slot] + 2 > access)
+      slot--;
+    phase = int'(access - sweep_accept[slot] - 2);
+    read_slot.push_back(slot);
+
+    // Entry 0 stays the newest good one, since no monitor window ends
+    expected = 32'h10000 | 32'(ckpt_in_progress(sweep_starts, slot, phase)) << 5;
+    if (value !== expected) begin
+      int interval[$];
+      int last;
+      last = -1;
+      foreach (sweep_starts[i])
+        if (sweep_starts[i] <= slot)
+          last = sweep_starts[i];
+      sweep_intervals(-1, 0, interval);
+      fail($sformatf("checkpoint stream: RX%0d BR_STATUS reads %08x in phase %0d of slot %0d, expected %08x, with CKPT_INTERVAL %0d in use and the last checkpoint start predicted at sample %0d",
+                     branch, value, phase, slot, expected, interval[slot], last));
+    end
+  endtask
+
+  task automatic ckpt_stream_test();
+    int         interval[$];
+    int         value       = CKPT_RESET;
+    logic [8:0] new_phases  = '0;
+    logic [8:0] same_phases = '0;
+
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    sweep_last_value  = CKPT_RESET;
+    sweep_last_access = 0;
+    sweep_accept.delete();
+    read_slot.delete();
+    foreach (sweep_new[index]) begin
+      sweep_new[index] = SWEEP_VALUE[index / SWEEP_WRITES][index % SWEEP_WRITES] != value;
+      value = SWEEP_VALUE[index / SWEEP_WRITES][index % SWEEP_WRITES];
+    end
+    sweep_intervals(-1, 0, interval);
+    ckpt_starts(interval, sweep_starts);
+    sweep_cover = sweep_cover_of(sweep_starts);
+    sweep_alternatives();
+    note($sformatf("checkpoint stream test: %0d back-to-back samples in %0d legs, %0d CKPT_INTERVAL writes, %0d checkpoints",
+                   SWEEP_SLOTS, SWEEP_LEGS, SWEEP_LEGS * SWEEP_WRITES, sweep_starts.size()));
+
+    for (int leg = 0; leg < SWEEP_LEGS && !failed; leg++) begin
+      sweep_align(leg);
+      sweep_plan(leg);
+      fork
+        sweep_stream(SWEEP_SAMPLES);
+        begin
+          @(negedge reg_clk);
+          foreach (plan_edge[i])
+            if (!failed) begin
+              if (plan_kind[i] == PLAN_WRITE)
+                sweep_write(plan_item[i]);
+              else
+                sweep_read(plan_edge[i]);
+            end
+        end
+      join
+      settle();
+
+      // Each write is first used by its planned sample
+      for (int write = 0; write < SWEEP_WRITES && !failed; write++) begin
+        int index;
+        int first_use;
+        int phase;
+        index     = leg * SWEEP_WRITES + write;
+        first_use = sweep_first;
+        while (sweep_accept[first_use] < sweep_write_access[index] + CKPT_SWITCH)
+          first_use++;
+        if (first_use != SWEEP_FIRST_USE[leg][write])
+          fail($sformatf("checkpoint stream: the write of %0d in cycle %0d goes to sample %0d, planned for %0d",
+                         SWEEP_VALUE[leg][write], sweep_write_access[index], first_use,
+                         SWEEP_FIRST_USE[leg][write]));
+        phase = modulo9(sweep_write_access[index] - sweep_start - 1);
+        if (sweep_new[index])
+          new_phases[phase] = 1'b1;
+        else
+          same_phases[phase] = 1'b1;
+      end
+    end
+
+    if (!failed && (new_phases != 9'h1FF || same_phases != 9'h1FF))
+      fail($sformatf("checkpoint stream: writes met phases %03x with a new value and %03x with the value in use, expected 1ff",
+                     new_phases, same_phases));
+    plan_edge.delete();
+    plan_kind.delete();
+    plan_item.delete();
+    for (int group = 0; group < alt_text.size() && !failed; group++)
+      if (!group_told(group))
+        fail($sformatf("checkpoint stream: the reads cannot tell %s", alt_text[group]));
+    note($sformatf("checkpoint stream test: %0d reads of BR_STATUS", read_slot.size()));
   endtask
 
   // ===========================================================================
@@ -2995,8 +3516,10 @@ module pimc_tb;
       bound_edge_test();
       ckpt_edge_test();
     end
-    if (!failed && case_name == "restore")
+    if (!failed && case_name == "restore") begin
       ring_test();
+      ckpt_stream_test();
+    end
     if (!failed && case_name == "resets") begin
       reset_tests();
       held_reset_test();
