@@ -54,10 +54,10 @@ Run                       Shows
                           branch cleared with its access cycle from
                           ``A(n) - 2`` to ``A(n) + 14``, and
                           ``CKPT_INTERVAL`` written from 0, 40 and 2
-                          to 2 from ``A(n) - 20`` to ``A(n) + 4``, each
-                          judged by the setting at the start of slot
-                          ``n`` and by the ready hold that follows the
-                          write (Section 3)
+                          to 2 with its access cycle from ``A(n) - 26``
+                          to ``A(n) + 6``, each judged by where the
+                          checkpoints start and by an accept that the
+                          write must not delay (Section 3)
 ``+case=swap``            Window ends that admit, keep and drop groups
                           during adaptation, priority takeover and the
                           release threshold (R2, R7). A result held by
@@ -77,7 +77,9 @@ Run                       Shows
                           to 20, checked against a reference that skips
                           the newest good entry and the entries waiting
                           for a rating (Section 3), and a restore after
-                          a bound trip
+                          a bound trip. Last, 450 back-to-back samples
+                          while ``CKPT_INTERVAL`` is written 20 times
+                          (Section 3)
 ``+case=spectrum``        Subcarriers in descending and random RB order
                           right after TLAST, host baseline writes to
                           the word being accumulated (R4), baseline
@@ -295,16 +297,48 @@ Setting at the slot start   The trial of the saturation edge, with one
                             puts the access cycle ``30 - DELAY`` cycles
                             after the accept ``A(n)``. A write with its
                             access cycle at ``A(n)`` or earlier is used by
-                            slot ``n``. With ``C`` the access cycle of a
-                            ``CKPT_INTERVAL`` write, ``s_rx_tready`` must
-                            be low from ``C`` to ``C + 16`` when the write
-                            changes the interval, and in ``C`` and
-                            ``C + 1`` when it writes the value already
-                            set. A sample that an idle engine would take
-                            in that hold must be accepted in ``C + 17``
-                            (``C + 2``), and any other exactly two cycles
-                            after its valids rise. The checkpoint rule is
-                            judged on the accept that results.
+                            slot ``n``, except a ``CKPT_INTERVAL`` write
+                            with access cycle ``C``, which sample ``n``
+                            uses when ``A(n)`` is ``C + 20`` or later.
+                            Its trials put ``A(n)`` in every cycle from
+                            ``C - 6`` to ``C + 26``, and the sample must
+                            be accepted exactly two cycles after its
+                            valids rise, as by an idle engine.
+                            ``BR_STATUS`` bit 5 after samples ``n`` to
+                            ``n + 2`` must show the checkpoints where the
+                            interval in use at each sample puts them. A
+                            change from 0 or 40 to 2 at an even ``n``
+                            starts the first one at ``n`` when ``n`` uses
+                            the write and at ``n + 2`` when it does not,
+                            and both cases must occur. A write of 2 over
+                            2 must move none.
+Checkpoint interval in a    Five legs of 90 back-to-back samples, with
+sustained stream            both valids and ``m_res_tready`` held high.
+                            Each accept must follow the one before by
+                            exactly 9 cycles. Two ``reg_clk`` periods are
+                            close to nine ``clk`` periods, so a leg meets
+                            the register port in two phases of a slot,
+                            four apart. Each leg starts against
+                            ``reg_clk`` so that the five legs cover all
+                            nine phases, and only where neither phase
+                            moves before the leg ends, because the
+                            simulated periods (0.904 and 4.070 ns) slide
+                            by 4 ps a slot. Twenty writes of
+                            ``CKPT_INTERVAL`` (25, 37, 0, 13, 100, 40 and
+                            1024), half of them of the value in use, meet
+                            every phase with both kinds. Each new value
+                            is placed so that a checkpoint of the old or
+                            the new interval is due at the first sample
+                            that uses it or at the one before.
+                            ``BR_STATUS`` of RX0 and RX1 in turn is read
+                            about every fourth slot. It must read 0x10000
+                            but for bit 5, which must be set from the
+                            start of each predicted checkpoint to phase 7
+                            of its last slot. The reads must tell every start from one
+                            a sample earlier or later, starts in a chain
+                            of back-to-back checkpoints aside, and every
+                            change of interval from one a sample earlier
+                            or later.
 Short checkpoint interval   Lanes hold group 0, and a group 5 result is
                             made to wait just before the first checkpoint
                             start ``n0`` at or after sample 12. That
@@ -806,9 +840,9 @@ it fails on a netlist with one gate's enable cut from the reset.
 7 Release 2.2 changes and their cover
 =====================================
 
-Release 2.2 mends six rules of the port behaviour. Each mend has a directed
+Release 2.2 mends six rules of the port behaviour. Each mend had a directed
 test in the testbench, which failed on the release 2.1 RTL with the line
-given below and passes on release 2.2. The expected results of the twelve
+given below and passed on release 2.2. The expected results of the twelve
 runs' programs are unchanged, and the model follows the two checkpoint
 rules with tests of its own (``model/test_model.py``).
 
@@ -838,8 +872,27 @@ reported sequence, with the reset falling in each of ten ``reg_clk`` cycles
 of the transfer and with ``clk`` stopped so that the access is cut before
 it runs. The sign-off's crossings check reads the structure of its new
 synchronizer and of the held sequence bit. The
-sample stream hold is the one change of the stream ports, and the test
-checks it to the cycle.
+sample stream hold was the one change of the stream ports.
+
+A ``CKPT_INTERVAL`` write no longer holds the stream, and sample ``n`` uses
+it when ``A(n)`` is ``C + 20`` or later (specification, Section 8.4). The
+checkpoint edge test follows that rule, and the sustained stream test is
+new. The table below gives the first failure of each on the release 2.2 RTL.
+Both pass on the present RTL.
+
+==============================  ===========  ==========================================================
+Test                            Run          Failure on release 2.2
+==============================  ===========  ==========================================================
+Setting at the slot start,      ``stalls``   0 to 2, sample 26 free to go in ``C + 0`` and accepted in
+``CKPT_INTERVAL``                            ``C + 17``
+Checkpoint interval in a        ``restore``  No sample accepted 9 cycles after sample 23, which came in
+sustained stream                             ``C - 5`` of the write of 25
+==============================  ===========  ==========================================================
+
+Started at ``C + 17``, where release 2.2 holds nothing, the checkpoint edge
+test fails on the rule itself: 0 to 2 with sample 10 accepted in ``C + 17``,
+which keeps the old interval, and RX0 showing a checkpoint in progress after
+sample 10.
 
 8 Figures
 =========
