@@ -1049,7 +1049,10 @@ hexadecimal, in order. A program places window-ending ``fft`` beats and
 register accesses that change results outside ``par`` blocks followed by
 ``drain``, so their slot is fixed: a register write takes effect from the
 first slot that starts after its ``reg_ack``, and a scan result is taken at
-the first slot after the scan ends (Section 7.3). ``rd`` lines inside a
+the first slot after the scan ends (Section 7.3). A ``CKPT_INTERVAL`` write
+is used from the first slot that starts 21 cycles or more after its access
+cycle (Section 8.4), so a program follows it with another register access
+before the next sample. ``rd`` lines inside a
 ``par`` block read settings or spectrum baseline fields only, whose values
 no timing can change.
 
