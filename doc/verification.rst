@@ -837,14 +837,14 @@ one, that every clock gate is enabled while the synchronized core reset is
 asserted (204 gates; the basis bank's gate is the listed exception), and
 it fails on a netlist with one gate's enable cut from the reset.
 
-7 Release 2.2 changes and their cover
-=====================================
+7 Changes of releases 2.2 and 2.3 and their cover
+=================================================
 
-Release 2.2 mends six rules of the port behaviour. Each mend had a directed
+Release 2.2 mends six rules of the port behaviour. Each mend has a directed
 test in the testbench, which failed on the release 2.1 RTL with the line
-given below and passed on release 2.2. The expected results of the twelve
-runs' programs are unchanged, and the model follows the two checkpoint
-rules with tests of its own (``model/test_model.py``).
+given below. The expected results of the twelve runs' programs are
+unchanged, and the model follows the two checkpoint rules with tests of its
+own (``model/test_model.py``).
 
 ===============================  ===============  ==========================================================
 Rule                             Run              Failure on release 2.1
@@ -853,9 +853,8 @@ Rule                             Run              Failure on release 2.1
                                                   sample 6 ``m_res_tuser`` 51, expected 40
 Decision settings at the slot    ``groups``       ``RELEASE_5`` written in access cycle ``A(N) + 1``,
 start                                             RX0 ``SELECTION`` 0x101F, expected 0x103F
-``CKPT_INTERVAL`` at the slot    ``stalls``       0 to 2 in access cycle ``A(3) - 16``, RX0 checkpoint in
-start, with the stream hold                       progress after sample 3, expected none; a sample
-                                                  accepted in the access cycle of the write
+``CKPT_INTERVAL`` and the        ``stalls``       0 to 2 in access cycle ``A(3) - 16``, RX0 checkpoint in
+checkpoint slot                                   progress after sample 3, expected none
 Checkpoint gives way to a        ``groups``       ``CKPT_INTERVAL`` 13, RX0 ``SELECTION`` 0x0101 after
 waiting result after a                            sample 41, expected 0x2020
 checkpoint
@@ -871,14 +870,14 @@ The register crossing's mend was also run in a private simulation of the
 reported sequence, with the reset falling in each of ten ``reg_clk`` cycles
 of the transfer and with ``clk`` stopped so that the access is cut before
 it runs. The sign-off's crossings check reads the structure of its new
-synchronizer and of the held sequence bit. The
-sample stream hold was the one change of the stream ports.
+synchronizer and of the held sequence bit.
 
-A ``CKPT_INTERVAL`` write no longer holds the stream, and sample ``n`` uses
-it when ``A(n)`` is ``C + 20`` or later (specification, Section 8.4). The
-checkpoint edge test follows that rule, and the sustained stream test is
-new. The table below gives the first failure of each on the release 2.2 RTL.
-Both pass on the present RTL.
+Release 2.3 applies a new ``CKPT_INTERVAL`` without holding the sample
+stream: sample ``n`` uses a write when ``A(n)`` is ``C + 20`` or later
+(specification, Section 8.4). Release 2.2 held ``s_rx_tready`` and
+``s_tx_tready`` low for up to 17 cycles after such a write. The checkpoint
+edge test follows the new rule, and the sustained stream test is new. The
+table below gives the first failure of each on the release 2.2 RTL.
 
 ==============================  ===========  ==========================================================
 Test                            Run          Failure on release 2.2
@@ -892,7 +891,9 @@ sustained stream                             ``C - 5`` of the write of 25
 Started at ``C + 17``, where release 2.2 holds nothing, the checkpoint edge
 test fails on the rule itself: 0 to 2 with sample 10 accepted in ``C + 17``,
 which keeps the old interval, and RX0 showing a checkpoint in progress after
-sample 10.
+sample 10. The sustained stream test keeps its writes at least 36 cycles
+apart, so a write whose access cycle falls during the division of another
+is not simulated.
 
 8 Figures
 =========
