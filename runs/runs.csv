@@ -118,3 +118,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 026,signoff,10.0,0.0,17.8,,0,13447,94985
 027,final,10.1,0.0,17.8,0,0,13447,94985
 027,signoff,10.0,0.0,17.8,,0,13447,94985
+028,final,10.1,0.0,16.6,0,0,13187,92489
+028,signoff,9.8,0.0,16.6,,0,13187,92489

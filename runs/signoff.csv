@@ -3,19 +3,19 @@ pimc,bench_cycles,19412
 pimc,bench_freeze_latency_cycles,2
 pimc,bench_latency_cycles,16
 pimc,bench_sample_interval_cycles,9
-pimc,cell_area_um2,13446.9
+pimc,cell_area_um2,13187.1
 pimc,core_area_um2,40787.8
 pimc,die_area_um2,41665
-pimc,excepted_endpoints,35540
+pimc,excepted_endpoints,35636
 pimc,exceptions,15
-pimc,hold_slack_ns,0.017782
+pimc,hold_slack_ns,0.016584
 pimc,max_delays_ns,16.7817
 pimc,period_ns,0.904224
-pimc,power_mw,60.8889
-pimc,setup_slack_ns,0.010046
-pimc,synth_cells,80259
-pimc,timed_endpoints,59402
-pimc,wire_length_um,642111
+pimc,power_mw,60.1372
+pimc,setup_slack_ns,0.009807
+pimc,synth_cells,78415
+pimc,timed_endpoints,59562
+pimc,wire_length_um,639910
 pimc_patch,bench_cycles,19412
 pimc_patch,bench_freeze_latency_cycles,2
 pimc_patch,bench_latency_cycles,16
