@@ -120,3 +120,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 027,signoff,10.0,0.0,17.8,,0,13447,94985
 028,final,10.1,0.0,16.6,0,0,13187,92489
 028,signoff,9.8,0.0,16.6,,0,13187,92489
+029,final,10.1,0.0,16.6,0,0,13187,92489
+029,signoff,9.8,0.0,16.6,,0,13187,92489
