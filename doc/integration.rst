@@ -132,17 +132,17 @@ least every 21.6 um along its length.
 
 The static drop inside the macro is held to the specification's 2% per rail,
 with 3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM (estimates from
-the typical-only SRAM views). The sign-off of release 2.2 (run 027) gives
-1.19% (8.3 mV) on ``VDD`` at 60.9 mW, against 1.22% (8.5 mV) at 60.3 mW in
-release 2.1, 1.25% (8.8 mV) at 70.3 mW in release 2.0 and 1.45% (10.2 mV)
-at 71.8 mW in release 1.3. The chip's own drop to the macro's straps adds to it, so the
+the typical-only SRAM views). The sign-off of release 2.3 (run 029) gives
+1.20% (8.4 mV) on ``VDD`` at 60.1 mW, against 1.19% (8.3 mV) at 60.9 mW in
+release 2.2, 1.22% (8.5 mV) at 60.3 mW in release 2.1, 1.25% (8.8 mV) at
+70.3 mW in release 2.0 and 1.45% (10.2 mV) at 71.8 mW in release 1.3. The chip's own drop to the macro's straps adds to it, so the
 chip's budget must leave room for the macro's share.
 
 3.4 Power
 ---------
 
 The macro has one supply pair, so all of its power is drawn on ``VDD`` and
-returned on ``VSS``. On the workload at TT it draws 60.89 mW (run 027), an
+returned on ``VSS``. On the workload at TT it draws 60.14 mW (run 029), an
 estimate, because it rests on the SRAMs' typical-only views and the fixed
 SRAM estimates of the specification (Section 12.5). The table below gives
 the share of each unit, in mW, from the power report of that layout.
@@ -150,25 +150,25 @@ the share of each unit, in mW, from the power report of that layout.
 =========================  ======
 Unit                       mW
 =========================  ======
-SRAMs (Liberty)            18.670
+SRAMs (Liberty)            18.676
 SRAM estimates             22.000
-Lanes (12)                 10.003
-Clock tree of several      2.078
+Lanes (12)                 9.587
+Clock tree of several      2.116
 units
-Basis generator            1.657
-Monitor (2)                1.550
-Sum (2)                    1.295
-Selector (2)               0.943
-Spectrum (2)               0.736
-Basis power                0.673
+Basis generator            1.590
+Monitor (2)                1.480
+Sum (2)                    1.282
+Selector (2)               0.896
+Spectrum (2)               0.697
+Basis power                0.620
 Slot and residual queue    0.306
-Basis bank                 0.265
-Crossing and resets        0.197
-NLMS control (2)           0.186
-Delay line                 0.155
-Register file              0.152
-Ports                      0.022
-Total                      60.889
+Basis bank                 0.262
+Crossing and resets        0.202
+NLMS control (2)           0.185
+Delay line                 0.142
+Register file              0.081
+Ports                      0.015
+Total                      60.137
 =========================  ======
 
 4 Clocks and timing
@@ -187,8 +187,8 @@ The chip's clock tree must treat each clock pin of the macro as one sink
 whose insertion delay is the mean given below, so that the edge reaches the
 macro's registers together with the chip's own. The table gives the arrival
 of the rising edge at the sinks in ps, counted from the macro's clock pin.
-It was measured on the layout of release 2.2 (run 026, the same layout as
-run 027) with the extraction that the sign-off reads, the functional
+It was measured on the layout of release 2.3 (run 028, the same layout as
+run 029) with the extraction that the sign-off reads, the functional
 constraints and propagated clocks, one corner to a session. Each arrival is
 taken midway between the early and the late arrival, as the port budgets
 take it.
@@ -196,35 +196,35 @@ take it.
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 Clock        Sinks                     Count   SS min   SS mean  SS max   FF min   FF mean  FF max
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
-``clk``      flip-flops, ungated       1,389   362.8    370.9    378.4    201.6    210.5    218.6
-``clk``      flip-flops behind a gate  10,050  361.3    368.6    376.8    197.7    206.3    214.6
-``clk``      SRAM clock pins           6       371.6    382.1    390.6    210.6    219.9    226.1
-``clk``      all sinks                 11,445  361.3    368.9    390.6    197.7    206.8    226.1
-``reg_clk``  flip-flops, ungated       87      107.5    108.2    108.9    57.6     58.4     59.4
+``clk``      flip-flops, ungated       1,381   359.9    370.4    377.4    203.7    208.2    214.5
+``clk``      flip-flops behind a gate  10,090  358.3    367.5    381.9    195.9    205.4    217.8
+``clk``      SRAM clock pins           6       371.7    379.3    387.4    211.4    216.5    223.8
+``clk``      all sinks                 11,477  358.3    367.9    387.4    195.9    205.8    223.8
+``reg_clk``  flip-flops, ungated       87      114.5    115.1    115.7    61.4     62.4     63.4
 ===========  ========================  ======  =======  =======  =======  =======  =======  =======
 
-The chip's tree needs no change from release 2.0 or 2.1: the mean ``clk``
+The chip's tree needs no change from releases 2.0 to 2.2: the mean ``clk``
 insertion over all sinks is within 10 ps of release 2.0's (377.6 ps at SS
-and 204.7 ps at FF over 11,181 sinks), at -8.7 ps at SS and +2.1 ps at FF.
+and 204.7 ps at FF over 11,181 sinks), at -9.7 ps at SS and +1.1 ps at FF.
 ``make insertion-report`` fails where either mean moves further than 10 ps
 from the figures of a table of release 2.0's reports
 (``tests/cases/insertion_2_0.tsv``, written by
-``scripts/insertion_table.py``). The ``reg_clk`` tree has three levels in
-release 2.2, against two before, and its mean moved from 81.4 to 108.2 ps
-at SS and from 44.0 to 58.4 ps at FF. No target bounds it, but a chip that
-balanced its ``reg_clk`` tree to release 2.1's figure must add the
-difference.
+``scripts/insertion_table.py``). The ``reg_clk`` tree has three levels
+since release 2.2, against two before, and its mean is 115.1 ps at SS and
+62.4 ps at FF (81.4 and 44.0 ps in release 2.1, 108.2 and 58.4 ps in
+release 2.2). No target bounds it, but a chip that balanced its ``reg_clk``
+tree to an earlier release's figure must add the difference.
 
 The sinks are the clock pins of every flip-flop, on ungated branches and
 behind the 206 clock gates, and of the six SRAMs. The clock gates pass the
 clock on and are part of the tree, so they are not sinks. The 188 spare
 flip-flops have their clock input tied and are not sinks (Section 7). No
 ``reg_clk`` branch is gated. The spread from minimum to maximum is the
-macro's own skew, 29.3 ps for ``clk`` at SS. The port budgets count from
+macro's own skew, 29.1 ps for ``clk`` at SS. The port budgets count from
 the mean over the flip-flops alone, which differs from the mean over all
 sinks by less than 0.1 ps. The shift mode has the same tree and the same
 arrivals. The flow's clock report gives the late arrival, with the 5% late
-derate, and so reads higher (397.0 ps mean for ``clk`` at SS). ``make
+derate, and so reads higher (395.4 ps mean for ``clk`` at SS). ``make
 insertion-report`` repeats the measurement and writes one table a corner
 beside the final layout.
 
@@ -290,17 +290,18 @@ two new flip-flops into chain 4 (Section 7.3), and release 2.0, with 1,518
 fewer flip-flops, stitches its chains anew. Release 2.1 adds 52 flip-flops
 (the strobes of its gates) and stitches its chains anew; a gated register
 shifts because every gate's test enable is ``scan_en``. Release 2.2 adds
-212 ``clk`` and 4 ``reg_clk`` flip-flops and stitches its chains anew.
+212 ``clk`` and 4 ``reg_clk`` flip-flops, and release 2.3 another 32 ``clk``
+flip-flops, and each stitches its chains anew.
 
-=======  ===========  ===========  ===========  ===========  ===========  ===========
-Chain    Release 1.2  Release 1.3  Release 2.0  Release 2.1  Release 2.2  Clock
-=======  ===========  ===========  ===========  ===========  ===========  ===========
-0 to 3   1,813 each   1,813 each   1,597 each   1,604 each   1,635 each   ``clk``
-4        1,813        1,815        1,597        1,604        1,635        ``clk``
-5        1,813        1,813        1,597        1,604        1,635        ``clk``
-6        1,813        1,813        1,593        1,603        1,629        ``clk``
-7        83           83           83           83           87           ``reg_clk``
-=======  ===========  ===========  ===========  ===========  ===========  ===========
+=======  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+Chain    Release 1.2  Release 1.3  Release 2.0  Release 2.1  Release 2.2  Release 2.3  Clock
+=======  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+0 to 3   1,813 each   1,813 each   1,597 each   1,604 each   1,635 each   1,639 each   ``clk``
+4        1,813        1,815        1,597        1,604        1,635        1,639        ``clk``
+5        1,813        1,813        1,597        1,604        1,635        1,639        ``clk``
+6        1,813        1,813        1,593        1,603        1,629        1,637        ``clk``
+7        83           83           83           83           87           87           ``reg_clk``
+=======  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
 5.2 Scan enable
 ---------------
@@ -403,14 +404,14 @@ layout has two markers over the notch, the square die area and the notch's
 placement blockage, so the merge of the final and patch stages draws the die area as
 the L and leaves the blockage marker out.
 
-The abstract of release 2.2 equals release 2.0's: the same size and
+The abstract of release 2.3 equals release 2.0's: the same size and
 outline, every pin with its direction, layer and rectangles, the 20 M9
 strap rectangles and the 46 obstructions. ``make check-abstract-match``
 compares the LEF of ``make views`` with a table of release 2.0's abstract
 (``tests/cases/abstract_2_0.tsv``, written by ``scripts/abstract_table.py``
 from release 2.0's rebuilt LEF) and fails on any difference, and ``make
-signoff`` runs it. Runs 026 and 027 found no difference, so the chip's
-floorplan takes release 2.2 in place of release 2.0 or 2.1 unchanged.
+signoff`` runs it. Runs 028 and 029 found no difference, so the chip's
+floorplan takes release 2.3 in place of any release from 2.0 on unchanged.
 
 6.2 Timing models
 -----------------
@@ -487,10 +488,10 @@ Release 1.3's rows (release run 017) were within 3.6 ps.
 7.1 Placement
 -------------
 
-The layouts of releases 2.0 to 2.2 carry 94 clusters of spare cells for
+The layouts of releases 2.0 to 2.3 carry 94 clusters of spare cells for
 metal-only changes, on a grid of 16.83 um over the rows of the L
 (specification, Section 13.4); releases 1.1 to 1.3 carried 100 on a grid of
-18.27 um. Releases 2.1 and 2.2 keep the grid and the cluster contents of
+18.27 um. Releases 2.1 to 2.3 keep the grid and the cluster contents of
 2.0.
 Every logic cell lies within 15 um of a whole cluster. Each cluster holds
 the cells below in two abutting rows, all RVT.

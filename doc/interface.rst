@@ -209,7 +209,7 @@ core reset, but not by a register reset. A read whose access cycle is
 ``A(n) + 15`` or later shows the residual of sample ``n``, and a residual
 formed saturated in the access cycle of a clearing write keeps the flag set
 (specification, Section 8.5). Releases 1.0 to 1.2 read 0 in bit 6.
-Release 2.2 keeps every port, register and field of release 2.1. The
+Release 2.3 keeps every port, register and field of release 2.2. The
 release notes list where its behaviour differs.
 A setting's field bits are taken first and then clamped,
 so ``DELAY`` written as 0x400 gives 1.

@@ -6,7 +6,110 @@
 PIMC Uplink PIM Canceller: Releases
 ======================================
 
-1 Release 2.2
+1 Release 2.3
+=============
+
+Release 2.3 applies a new ``CKPT_INTERVAL`` without holding the sample
+stream, so one sample per branch is accepted every nine cycles whatever the
+host writes. Release 2.2 held ``s_rx_tready`` and ``s_tx_tready`` low for up
+to 17 cycles after such a write. A write with access cycle ``C`` is now used
+from the first slot that starts in ``C + 21`` or later. The layout is new,
+in release 2.0's outline, pins and supply straps, and the mean ``clk``
+insertion delay is within 10 ps of release 2.0's, so the chip's floorplan
+and tree take release 2.3 unchanged. It holds the RTL, bench, constraints
+and flow of commit d0882cb. Its final DEF has the digest of
+``eco/base.sha256`` (e68f2df65fc6a12f8204987d4cb2f54a53b8fb50ed5d781f48f45d13ac63ab29).
+
+What changed
+------------
+
+* Each monitor keeps the interval in use and its count, which steps at every
+  slot start, while a new interval is divided into the sample index beside
+  them in 16 cycles. The slots that start meanwhile are added to the rest in
+  the next three cycles, and at the end of ``C + 20`` the new interval and
+  its count replace the old pair together, so no slot judges one interval by
+  the count of another (specification, Section 8.4). A write of the value in
+  use changes nothing. The stream ports behave as in release 2.1.
+* The testbench's checkpoint edge test puts the accept in every cycle from
+  ``C - 6`` to ``C + 26`` and requires it where an idle engine takes the
+  sample, and a new test writes ``CKPT_INTERVAL`` 20 times in every phase
+  of a slot in a sustained stream and requires an accept every nine cycles.
+  Both failed on release 2.2 (test plan, Section 7).
+* The interface gives the end of "swap engine busy" (``BR_STATUS`` bit 4) as
+  phase 8 of slot ``S + 4``, where the design clears it.
+
+What was run
+------------
+
+The release run (run 029, record ``runs/029_release_2_3.rst``) cloned
+commit d0882cb into a clean folder beside the sign-off's lock folder and
+ran, in one go:
+
+.. code-block:: text
+
+   THREADS=8 make signoff SIGNOFF_ARGS=--release
+   THREADS=8 make views
+
+The first command built the design to GDS and signed it off under the
+release bars (SIGNOFF PASS, nothing open), with the record check finding
+every figure of ``runs/signoff.csv`` (closure run 028) within its bound and
+the goals check holding the power at 60.137 mW and the die at 41,665 um2.
+Every own check of ``make signoff`` passed, and the base digest check failed
+on a moved DEF, as it must. The second command wrote every hand-off view.
+
+=====================================  =====================  =====================
+Figure                                 Release 2.2 (run 027)  Release 2.3 (run 029)
+=====================================  =====================  =====================
+Power (workload, TT)                   60.89 mW               60.14 mW
+Macro power                            40.670 mW              40.676 mW
+Die area                               41,665 um2             41,665 um2
+Setup at SS, functional mode           +10.0 ps               +9.8 ps
+Setup at SS, shift mode                +7,411.2 ps            +7,459.4 ps
+Hold at FF, at SS                      +17.8 ps, +51.9 ps     +16.6 ps, +47.6 ps
+Mean clk insertion at SS and FF        368.9, 206.8 ps        367.9, 205.8 ps
+Mean reg_clk insertion at SS and FF    108.2, 58.4 ps         115.1, 62.4 ps
+Clock slew at SS and TT, skew at SS    56.0, 25.4, 30.3 ps    56.4, 39.5, 31.7 ps
+Static IR drop                         1.19% (8.3 mV)         1.20% (8.4 mV)
+Standard-cell leakage at SS            268.1 uW               283.1 uW
+Vt mix by cell count                   SLVT 0.2%, RVT 82.7%   SLVT 0.8%, RVT 83.4%
+Synthesized, placed cells              80,259, 94,985         78,415, 92,489
+Cell area, utilization of the L        13,447 um2, 62.3%      13,187 um2, 61.5%
+Clock gates, gated clk flip-flops      206, 10,050            206, 10,090
+Scan chains                            6 x 1,635, 1,629, 87   6 x 1,639, 1,637, 87
+Throughput, latency, freeze            9, 16 and 2 cycles     9, 16 and 2 cycles
+Mutants (all modules, control logic)   28 of 30, 19 of 20     28 of 30, 19 of 20
+=====================================  =====================  =====================
+
+What was not run
+----------------
+
+* The DRC deck ran on the sign-off's draw and on seeds 2 to 11 of release
+  2.3's final DEF, all passing; seeds 12 to 23 and 31 were not run. The
+  union of the draws but seeds 6, 9 and 11, one of whose clips each the
+  union script cannot place, covers 250 of the 441 windows, and 38 undrawn
+  windows hold logic cells (run 029, Section 4).
+* No mutant draw other than the default one ran on release 2.3.
+* The testbench writes ``CKPT_INTERVAL`` at least 36 cycles apart, so a
+  write whose access cycle falls during the division of another is not
+  simulated.
+* As in 2.0 to 2.2: no silicon or chip-level timing, no LVS against
+  transistor-level cell netlists, no antenna check, no dynamic IR drop or
+  electromigration analysis and no ATPG.
+
+Known limits
+------------
+
+* The mean ``clk`` insertion delay at SS is 9.7 ps under release 2.0's, 0.3
+  ps inside the 10 ps that the chip's tree allows.
+* The ``reg_clk`` tree takes three levels, and its mean insertion delay is
+  115.1 ps at SS (108.2 ps in release 2.2); no target bounds it.
+* The lanes' operand loads have no unit proof (the bench, coverage, mutants
+  and a property of ``make formal`` cover them), and the selector and the
+  256x64 wrappers' read capture are not gated.
+* Power and IR drop rest on typical-only SRAM views and fixed SRAM
+  estimates, so both are estimates.
+
+2 Release 2.2
 =============
 
 Release 2.2 mends six rules of the port behaviour that release 2.1 broke,
@@ -145,7 +248,7 @@ Known limits
 * Power and IR drop rest on typical-only SRAM views and fixed SRAM
   estimates, so both are estimates.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 keeps the function of release 2.0, bit-exact at every port and
@@ -260,7 +363,7 @@ Known limits
 * Power and IR drop rest on typical-only SRAM views and fixed SRAM
   estimates, so both are estimates.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 keeps the function of release 1.3, bit-exact and with the same
@@ -380,7 +483,7 @@ Known limits
 * The size is still about twice the requirements' estimate of 50,000 placed
   cells.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 adds a sticky residual-saturation flag to each branch's status
@@ -524,7 +627,7 @@ Known limits
   exercised.
 * The limits of releases 1.0 to 1.2 (Sections 4 to 6) stand.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 adds spare cells for metal-only changes. It holds the RTL,
@@ -624,7 +727,7 @@ Known limits
   a reference register that the standalone SDC chooses over all three
   corners and the sign-off for each corner alone (run 012, Section 7).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 cuts the hot leakage of the macro. It holds the RTL, bench,
@@ -708,7 +811,7 @@ Known limits
 * The recovery is greedy and moves back more cells than it must; 5,859 LVT
   cells with over 50 ps of slack stay LVT (run 008, Section 4).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the ``pimc`` hard macro. It holds the

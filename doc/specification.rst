@@ -729,7 +729,7 @@ condition, or a condition that holds in every cycle in which the bank loads.
 Enables come from registers or from one or two gates after them, because the
 gate samples its enable ahead of the clock edge at its registers. The SRAM
 clock pins stay on the free ``clk``. The table below lists the gates of each
-unit in release 2.2, 206 in all.
+unit, 206 in all.
 
 =====================  =====  ============================================
 Unit                   Gates  Banks behind the gates
@@ -820,19 +820,19 @@ operator inputs in cycles whose result is not taken. The budget below
 spends the cut where those bounds lie, with the clock tree's share falling
 with the flip-flops that leave the free clock.
 
-============================  ===========  ===========  ===========  ===========
-Share                         Release 2.0  Budget       Release 2.1  Release 2.2
-============================  ===========  ===========  ===========  ===========
-Macros                        40.675       40.675       40.673       40.670
-Clock tree and gates          6.831        6.000        4.763        5.355
-Flip-flops                    13.395       9.500        6.532        6.504
-Logic                         9.360        8.800        8.323        8.360
-Total                         70.261       64.975       60.291       60.889
-============================  ===========  ===========  ===========  ===========
+============================  ===========  ===========  ===========  ===========  ===========
+Share                         Release 2.0  Budget       Release 2.1  Release 2.2  Release 2.3
+============================  ===========  ===========  ===========  ===========  ===========
+Macros                        40.675       40.675       40.673       40.670       40.676
+Clock tree and gates          6.831        6.000        4.763        5.355        4.817
+Flip-flops                    13.395       9.500        6.532        6.504        6.468
+Logic                         9.360        8.800        8.323        8.360        8.176
+Total                         70.261       64.975       60.291       60.889       60.137
+============================  ===========  ===========  ===========  ===========  ===========
 
-The figures of releases 2.1 and 2.2 are those of their release runs (runs
-025 and 027), in mW. The clock tree of release 2.2 aims at a sink slew of
-45 ps, against 40 ps, so that it keeps nine levels (run 026).
+The figures of releases 2.1 to 2.3 are those of their release runs (runs
+025, 027 and 029), in mW. Since release 2.2 the clock tree aims at a sink
+slew of 45 ps, against 40 ps before (run 026).
 They rest on the SRAMs' typical-only views and on the estimates above, so
 they are estimates. The leakage at SS (0.63 V, 100 C) is judged apart,
 against at most 511 uW for the standard cells (Section 12.4).

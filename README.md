@@ -9,53 +9,52 @@ divergence monitor that freezes adaptation and restores a checkpoint. It is
 one flat ASAP7 hard macro (top module `pimc`) with six SRAM macros, for a
 1.10592 GHz core clock at SS and a 245.76 MHz register port.
 
-![Routed layout](runs/027_route.png)
+![Routed layout](runs/029_route.png)
 
-The picture is the routed layout of release 2.2 (run 027): an L-shaped
+The picture is the routed layout of release 2.3 (run 029): an L-shaped
 outline of 204.12 um whose northeast quarter is left to the neighbouring
 DPD block's SRAMs, with the six SRAMs at the outer edges and at the notch
 corner. It carries 94 clusters of spare cells for metal-only changes.
-Release 2.2 keeps the outline, pins and supply straps of releases 2.0 and
-2.1 and release 2.1's clock gating, and mends six rules of the port
-behaviour: settings written around a slot start, the checkpoint interval,
-the checkpoint ring and a register request held through a register reset.
+Release 2.3 keeps the outline, pins and supply straps of releases 2.0 to
+2.2, release 2.1's clock gating and release 2.2's port rules, and applies a
+new checkpoint interval without holding the sample stream.
 
 ## Targets and measured results
 
-Every figure of the release 2.2 column comes from run 027, the release run
-of version 2.2 (record `runs/027_release_2_2.rst`), made by `make signoff
+Every figure of the release 2.3 column comes from run 029, the release run
+of version 2.3 (record `runs/029_release_2_3.rst`), made by `make signoff
 SIGNOFF_ARGS=--release` and `make views` from a clean checkout of commit
-e997048. Bench figures come from the sign-off's bench check in the same run.
-The release 2.1 column is run 025's (`runs/025_release_2_1.rst`).
+d0882cb. Bench figures come from the sign-off's bench check in the same run.
+The release 2.2 column is run 027's (`runs/027_release_2_2.rst`).
 
-| Target | Required | Release 2.2 (run 027) | Release 2.1 (run 025) |
+| Target | Required | Release 2.3 (run 029) | Release 2.2 (run 027) |
 |---|---|---|---|
-| Core clock, setup at SS | 904.224 ps, WNS >= 0 in every mode | +10.0 ps (func), +7,411.2 ps (shift) | +6.8 ps, +7,517.6 ps |
-| Hold at SS and FF | >= 0 in every mode | +17.8 ps (FF), +51.9 ps (SS) | +17.0 ps, +46.8 ps |
-| Register port clock | 245.76 MHz, asynchronous | met; crossings check passes, with the new sequence bit synchronizer | met |
+| Core clock, setup at SS | 904.224 ps, WNS >= 0 in every mode | +9.8 ps (func), +7,459.4 ps (shift) | +10.0 ps, +7,411.2 ps |
+| Hold at SS and FF | >= 0 in every mode | +16.6 ps (FF), +47.6 ps (SS) | +17.8 ps, +51.9 ps |
+| Register port clock | 245.76 MHz, asynchronous | met; crossings check passes | met |
 | Scan shift mode | 100 MHz | met in the sign-off's shift mode | met |
-| Throughput | one sample per branch every 9 cycles | 9 cycles (a `CKPT_INTERVAL` write holds the stream for up to 17 cycles) | 9 cycles |
+| Throughput | one sample per branch every 9 cycles | 9 cycles, with `CKPT_INTERVAL` written in every phase of a slot (sustained stream test) | 9 cycles (a `CKPT_INTERVAL` write held the stream for up to 17 cycles) |
 | Latency, receive accept to residual | <= 21 cycles | 16 cycles | 16 cycles |
 | Divergence freeze | <= 8 cycles after the crossing residual | 2 cycles (to the frozen flag at the port) | 2 cycles |
 | Coefficient loop | add, saturate and freeze select in one cycle | one cycle, met in the sign-off's timing | one cycle |
-| Power, workload at TT | <= 65.0 mW | 60.89 mW, an estimate | 60.29 mW |
-| Macro power in that figure | not below release 2.0's (40.675 mW) | 40.670 mW (SRAM clock-edge power 17.868 mW, as in 2.0 and 2.1) | 40.673 mW |
+| Power, workload at TT | <= 65.0 mW | 60.14 mW, an estimate | 60.89 mW |
+| Macro power in that figure | not below release 2.0's (40.675 mW) | 40.676 mW (SRAM clock-edge power 17.868 mW, as in 2.0 to 2.2) | 40.670 mW |
 | Die area | <= 41,665 um2 | 41,665 um2, release 2.0's outline, pins and straps (abstract check passes) | 41,665 um2 |
-| Utilization | 53% starting figure | 59.7% of the L's core placed, 62.3% final | 59.3% placed, 61.7% final |
-| Cells | about 50,000 placed (estimate) | 80,259 synthesized, 94,985 placed (1,316 spares), 13,447 um2 | 79,788, 93,863, 13,261 um2 |
-| Clock gating | clock gates by enable | 206 gates, 10,050 of 11,439 clk flip-flops behind a gate; every gate's enable holds the reset (205 proved, 1 listed exception) | 205 gates, 9,842 of 11,227 |
-| Vt mix by cell count | SLVT <= 28%, RVT >= 30% | SLVT 0.2%, RVT 82.7% | SLVT 0.5%, RVT 84.7% |
-| Standard-cell leakage at SS, 100 C | <= 511 uW | 268.1 uW | 266.9 uW |
+| Utilization | 53% starting figure | 58.8% of the L's core placed, 61.5% final | 59.7% placed, 62.3% final |
+| Cells | about 50,000 placed (estimate) | 78,415 synthesized, 92,489 placed (1,316 spares), 13,187 um2 | 80,259, 94,985, 13,447 um2 |
+| Clock gating | clock gates by enable | 206 gates, 10,090 of 11,471 clk flip-flops behind a gate; every gate's enable holds the reset (205 proved, 1 listed exception) | 206 gates, 10,050 of 11,439 |
+| Vt mix by cell count | SLVT <= 28%, RVT >= 30% | SLVT 0.8%, RVT 83.4% | SLVT 0.2%, RVT 82.7% |
+| Standard-cell leakage at SS, 100 C | <= 511 uW | 283.1 uW | 268.1 uW |
 | Signal layers | M1 to M7; M8, M9 power | routed on M1 to M7, grid to M9 | same |
-| Static IR drop | <= 2% per rail | 1.19% (8.3 mV) on VDD, an estimate (typical-only SRAM views) | 1.22% |
-| Clock slew | <= 60 ps at each corner | 56.0 ps at SS (the clock report fails over 60), 25.4 ps at TT | 54.1 ps, 26.4 ps |
-| Clock skew, clk at SS | reported | 30.3 ps | 31.5 ps |
-| Mean clk insertion, SS and FF | within 10 ps of release 2.0's (377.6, 204.7 ps) | 368.9 ps (-8.7), 206.8 ps (+2.1) | 373.1 ps, 208.9 ps |
+| Static IR drop | <= 2% per rail | 1.20% (8.4 mV) on VDD, an estimate (typical-only SRAM views) | 1.19% |
+| Clock slew | <= 60 ps at each corner | 56.4 ps at SS (the clock report fails over 60), 39.5 ps at TT | 56.0 ps, 25.4 ps |
+| Clock skew, clk at SS | reported | 31.7 ps | 30.3 ps |
+| Mean clk insertion, SS and FF | within 10 ps of release 2.0's (377.6, 204.7 ps) | 367.9 ps (-9.7), 205.8 ps (+1.1) | 368.9 ps, 206.8 ps |
 | Notch | nothing of the block in it | GDS and LEF checks pass | pass |
-| Scan | full scan | 8 chains: 6 x 1,635 and 1 x 1,629 clk flops, 87 reg_clk flops; shift simulation passes | 6 x 1,604, 1,603, 83 |
+| Scan | full scan | 8 chains: 6 x 1,639 and 1 x 1,637 clk flops, 87 reg_clk flops; shift simulation passes | 6 x 1,635, 1,629, 87 |
 | Reset | no control output unknown after reset | four-state check passes on RTL and final netlist | passes |
-| Spare cells | within 15 um of any logic cell, at most 2% of the cell area | 94 clusters, 1,316 cells, 167.2 um2 (1.2%); floorplan check passes | 94, 1,316, 1.3% |
-| Bench coverage and mutants | sign-off bars | 100% lines, 99.5% branches; mutants 28 of 30, 19 of 20 in control logic (12 runs) | 100%, 99.4%; 27 of 30, 18 of 20 |
+| Spare cells | within 15 um of any logic cell, at most 2% of the cell area | 94 clusters, 1,316 cells, 167.2 um2 (1.3%); floorplan check passes | 94, 1,316, 1.2% |
+| Bench coverage and mutants | sign-off bars | 100% lines, 99.5% branches; mutants 28 of 30, 19 of 20 in control logic (12 runs) | 100%, 99.5%; 28 of 30, 19 of 20 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, every own check passing | SIGNOFF PASS |
 
 Power and IR drop rest on the SRAMs' typical-only views and on the
@@ -65,36 +64,30 @@ file.
 
 ## Status
 
-**Release 2.2**, commit e997048, is the released version (release notes:
-`doc/release_notes.rst`; run 027, record `runs/027_release_2_2.rst`). It
-keeps release 2.1's ports, registers and fields, outline, pin layers and
+**Release 2.3**, commit d0882cb, is the released version (release notes:
+`doc/release_notes.rst`; run 029, record `runs/029_release_2_3.rst`). It
+keeps release 2.2's ports, registers and fields, outline, pin layers and
 positions and M9 supply straps, and its mean `clk` insertion delay is within
 10 ps of release 2.0's, so the chip's floorplan and tree take it unchanged.
 Its final DEF's digest is in `eco/base.sha256`.
 
-Release 2.2 mends six rules of the port behaviour that release 2.1 broke.
-`BOUND`, the decision's `PRIORITY`, `RELEASE_g` and `GROUP_ENABLE`, and
-`CKPT_INTERVAL` now act from the first slot that starts after their access
-cycle. A `CKPT_INTERVAL` write holds the sample stream while the new
-interval is applied (17 cycles for a new value). A checkpoint due right
-after the last one ended gives way to a waiting scan result, so the
-selector acts at every interval, and the checkpoint ring keeps the entries
-that wait for their rating, so a checkpoint written in a clean stretch
-becomes good at every setting. A register request held through a register
-reset is performed once and acknowledged with its own data; the register
-master must hold `reg_req` low for one `reg_clk` cycle after power-up. The
-test plan (Section 7) lists the directed test of each rule. Run 026 is the
-closure, in which the clock tree's sink slew aim moved from 40 to 45 ps to
-keep the insertion delay, and run 027 the release from a fresh clone.
+Release 2.3 applies a new `CKPT_INTERVAL` without holding the sample
+stream, so one sample per branch is accepted every nine cycles whatever the
+host writes. A write with access cycle `C` is used from the first slot that
+starts in `C + 21` or later, and no slot combines one interval with the
+count of another (specification, Section 8.4). The test plan (Section 7)
+lists the checkpoint edge test and the sustained stream test that cover the
+rule. Run 028 is the closure and run 029 the release from a fresh clone.
 
 Releases are rebuilt by checking out their commit into a clean folder,
 linking `build/` to an empty folder, and running `THREADS=8 make signoff
-SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. Earlier releases
-are rebuilt beside the sign-off's lock folder holding that release's own
-locked files: for 2.1 (commit 9feb77c, run 025) its limits file, `tb/` and
-the twelve runs of release 2.0 in `tests/cases/`; for 2.0 (commit 437d019,
-run 021) its limits file, `tb/` and the eleven runs of release 1.3; for 1.x
-only its commit's `signoff/pimc.limits.toml`. Release 1.3 is commit 2a7a648
+SIGNOFF_ARGS=--release` and then `THREADS=8 make views`. Release 2.2 is
+commit e997048 (run 027), rebuilt with the same locked files as release
+2.3. Earlier releases are rebuilt beside the sign-off's lock folder
+holding that release's own locked files: for 2.1 (commit 9feb77c, run 025)
+its limits file, `tb/` and the twelve runs of release 2.0 in `tests/cases/`;
+for 2.0 (commit 437d019, run 021) its limits file, `tb/` and the eleven runs
+of release 1.3; for 1.x only its commit's `signoff/pimc.limits.toml`. Release 1.3 is commit 2a7a648
 (run 017; its views are those of the patched layout, and `make views
 LAYOUT_STAGE=final` writes those of the base), release 1.2 commit 91e8113
 (run 013), release 1.1 commit 9c6457b (run 010), release 1.0 commit e5d4ef3
@@ -104,17 +97,18 @@ Open and known limits:
 
 - No row is pending in `signoff/pending`.
 - The sign-off's DRC deck runs on a draw of the die's windows. On release
-  2.2's layout the release draw and seeds 2 to 7 ran, all passing; the
-  union of all but seed 6 covers 237 of the 441 windows, and 53 undrawn
-  windows hold logic cells. `make drc-windows` cannot name the window of
-  one of seed 6's clips, a strip of cells beside an SRAM that straddles a
-  window boundary, and fails on it (`runs/027_release_2_2.rst`, Section
-  4). On release 2.1's layout the release draw and seeds 2 to 23 and 31
-  ran, all passing, and cover 283 windows (`runs/025_release_2_1.rst`,
-  Section 4).
-- A `CKPT_INTERVAL` write holds the sample stream for 17 cycles (2 for the
-  same value), so a sustained stream loses up to two sample slots at each
-  such write.
+  2.3's layout the release draw and seeds 2 to 11 ran, all passing. The
+  union of all but seeds 6, 9 and 11 covers 250 of the 441 windows, and 38
+  undrawn windows hold logic cells. `make drc-windows` cannot name the
+  window of one clip in each of those three seeds and fails on it
+  (`runs/029_release_2_3.rst`, Section 4). On release 2.1's layout the
+  release draw and seeds 2 to 23 and 31 ran, all passing, and cover 283 of
+  the 441 windows (`runs/025_release_2_1.rst`, Section 4).
+- The mean `clk` insertion delay at SS is 9.7 ps under release 2.0's, 0.3 ps
+  inside the 10 ps that the chip's tree allows.
+- The sustained stream test keeps its `CKPT_INTERVAL` writes 36 cycles or
+  more apart, so a write whose access cycle falls during the division of
+  another is not simulated (test plan, Section 7).
 - The lanes' operand loads change the lane's `product` port in cycles that
   nothing reads, so no unit proof covers them; the bench, coverage, mutants
   and a property of `make formal` do (test plan, Section 6).
@@ -124,12 +118,9 @@ Open and known limits:
 - Of the default mutant draw, 13 is equivalent, 18 and 103 are settled by
   `make formal`, and the sign-off counts 28 of 30 and 19 of 20 (test plan,
   Section 4).
-- The macro figure is 0.005 mW below release 2.0's, in the switching of the
-  SRAMs' read-data nets; their clock-edge power is the same to the last
-  digit.
-- The `reg_clk` tree has three levels, and its mean insertion delay rose
-  from 81.4 to 108.2 ps at SS; no target bounds it (integration notes,
-  Section 4.2).
+- The `reg_clk` tree has three levels, and its mean insertion delay is
+  115.1 ps at SS (81.4 in release 2.1, 108.2 in 2.2); no target bounds it
+  (integration notes, Section 4.2).
 - The clock report holds the slew at the register and SRAM clock pins; the
   pins of the gates and tree buffers are held by the tree builder's own
   slew limits and by the sign-off's clocks check at TT.
@@ -150,13 +141,13 @@ with its source, and give the pins, supply straps, insertion delays, port
 budgets, resets and scan rules. `make views` empties `build/views/` first,
 but not `build/views_timing/`, where `make views-timing` writes its report.
 
-The Vt-mix report of the release 2.2 layout (run 027) begins:
+The Vt-mix report of the release 2.3 layout (run 029) begins:
 
     flavour      cells   share   area um2   share    leak TT uW   share    leak SS uW   share
-    RVT          78584   82.7%    11442.0   85.1%          9.20   37.8%        125.26   46.7%
-    LVT          16241   17.1%     1989.2   14.8%         13.61   55.9%        133.49   49.8%
-    SLVT           160    0.2%       15.7    0.1%          1.52    6.2%          9.31    3.5%
-    total        94985  100.0%    13446.9  100.0%         24.32  100.0%        268.05  100.0%
+    RVT          77109   83.4%    11292.1   85.6%          9.06   32.3%        123.20   43.5%
+    LVT          14634   15.8%     1808.8   13.7%         11.86   42.3%        116.16   41.0%
+    SLVT           746    0.8%       86.1    0.7%          7.12   25.4%         43.71   15.4%
+    total        92489  100.0%    13187.1  100.0%         28.03  100.0%        283.07  100.0%
 
 Flip-flops, clock gates, the clock tree and the 1,316 spare cells are all
 RVT. The leakage is read at TT (0.70 V, 25 C) and SS (0.63 V, 100 C)
