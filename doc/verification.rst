@@ -874,10 +874,9 @@ synchronizer and of the held sequence bit.
 
 Release 2.3 applies a new ``CKPT_INTERVAL`` without holding the sample
 stream: sample ``n`` uses a write when ``A(n)`` is ``C + 20`` or later
-(specification, Section 8.4). Release 2.2 held ``s_rx_tready`` and
-``s_tx_tready`` low for up to 17 cycles after such a write. The checkpoint
-edge test follows the new rule, and the sustained stream test is new. The
-table below gives the first failure of each on the release 2.2 RTL.
+(specification, Section 8.4). The checkpoint edge test follows that rule,
+and the sustained stream test is new. The table below gives the first
+failure of each on the release 2.2 RTL.
 
 ==============================  ===========  ==========================================================
 Test                            Run          Failure on release 2.2
